@@ -1,0 +1,294 @@
+Helmond-DRE interface
+=====================
+
+This is what the engine shows at its ports. Everything a testbench needs to
+check the engine bit for bit is here. The engine has no software-visible
+registers, so every setting arrives in the header beat of each frame.
+
+``BAND`` is the number of disparities scored per pixel and pass. It is a
+parameter of the RTL and of the model, fixed for a build at a value from 12
+to 16. ``HALF`` is BAND/2 rounded down.
+
+Ports
+-----
+
+================  ====  =====  ====  ==========================================
+Port              Dir   Width  Edge  Function
+================  ====  =====  ====  ==========================================
+``clk``           in    1      N     core clock, rising edge
+``rst_n``         in    1      N     synchronous reset, active low
+``desc_valid``    in    1      W     descriptor beat offered
+``desc_ready``    out   1      W     descriptor beat taken
+``desc_data``     in    512    W     header or descriptor beat
+``disp_valid``    out   1      E     disparity beat offered
+``disp_ready``    in    1      E     disparity beat taken
+``disp_data``     out   96     E     eight 8.4 results, or the frame-start beat
+``prior_valid``   in    1      N     prior word offered
+``prior_ready``   out   1      N     prior word taken
+``prior_data``    in    64     N     four prior map entries
+``cmap_valid``    out   1      N     coarse-map word offered
+``cmap_ready``    in    1      N     coarse-map word taken
+``cmap_data``     out   64     N     four coarse-map entries
+``scan_en``       in    1      N     scan shift enable, 0 in functional mode
+``scan_in``       in    8      N     scan chain inputs
+``scan_out``      out   8      N     scan chain outputs
+================  ====  =====  ====  ==========================================
+
+Every stream uses the usual valid/ready rule: a transfer happens at a rising
+edge of ``clk`` at which valid and ready are both high. A source that raises
+valid keeps it and its data until the transfer. The engine never makes valid
+or ready depend combinationally on the other side's valid or ready.
+
+Frames and levels
+-----------------
+
+A frame is W x H pixels at level 2. W is a multiple of 32 from 64 to 1920 and
+H a multiple of 4 from 16 to 1200. Level 1 is W/2 x H/2 and level 0 is
+W/4 x H/4. A row of level L holds ``G_L = W_L/8`` groups of eight pixels;
+group g holds pixels 8g to 8g+7.
+
+Every row is processed in four passes, and the front end sends the row once
+per pass, as ``G_L`` beats in x order. For each level-0 row r the rows come in
+this order:
+
+=====  ===========  ============================================
+Step   Level, row   Seeds for pass 0 come from
+=====  ===========  ============================================
+1      0, r         the warper (prior map or default seed)
+2      1, 2r        level-0 row r, pass-3 medians
+3      2, 4r        level-1 row 2r, pass-3 medians
+4      2, 4r+1      level-1 row 2r, pass-3 medians
+5      1, 2r+1      level-0 row r, pass-3 medians
+6      2, 4r+2      level-1 row 2r+1, pass-3 medians
+7      2, 4r+3      level-1 row 2r+1, pass-3 medians
+=====  ===========  ============================================
+
+The descriptor stream of a frame is one header beat and then
+``4 x (G_0 x H/4 + G_1 x H/2 + G_2 x H)`` descriptor beats in this order, each
+row's four passes back to back.
+
+Header beat
+-----------
+
+The header is split into sixteen 32-bit words; word i is
+``desc_data[32i+31:32i]``. Every bit that no field below uses must equal the
+same bit of the header pattern P, whose word i is
+
+``P[i] = (0x9E3779B9 * (i + 1) mod 2^32) XOR 0x44524548``
+
+so word 0 is a full 32-bit marker (``0xDA653CF1``) and word 15 is
+``0xA725DED8``.
+
+=====  ========  ==========  ===========================================
+Word   Bits      Field       Format
+=====  ========  ==========  ===========================================
+0      31:0      marker      must equal P[0]
+1      10:0      width       W, unsigned
+1      26:16     height      H, unsigned
+2      10:0      prior_w     width of the frame that made the prior map
+2      26:16     prior_h     height of that frame
+2      31        prior_en    1: seeds come from the prior map
+3      7:0       seed        default seed, integer disparity 0 to 255
+3      15:8      map_tag     tag written into this frame's coarse map
+3      23:16     prior_tag   tag expected on the prior map
+4      23:0      axx         signed, 12 fraction bits
+5      23:0      axy         signed, 12 fraction bits
+6      23:0      ax0         signed, 12 fraction bits
+7      23:0      ayx         signed, 12 fraction bits
+8      23:0      ayy         signed, 12 fraction bits
+9      23:0      ay0         signed, 12 fraction bits
+10     15:0      gain        signed, 12 fraction bits
+10     31:16     offset      signed, 4 fraction bits (8.4 disparity)
+=====  ========  ==========  ===========================================
+
+A beat is a valid header when every pattern bit matches and W and H are
+legal. When prior_en is 1, prior_w and prior_h must be legal frame sizes too.
+Any other beat that arrives while the engine looks for a header is taken and
+dropped. The engine looks for a header after reset and after the last
+descriptor beat of every frame, so a header with a bad field is never
+decoded: it is dropped like data, and the engine keeps looking. The affine
+terms, gain, offset and tags have no illegal values.
+
+Descriptor beats
+----------------
+
+Bits 255:0 hold the left descriptors of the eight pixels of the group (pixel
+i of the group in bits 32i+31:32i), and bits 511:256 hold the right
+descriptors of the same eight positions. Beat k of a row carries positions
+8k to 8k+7.
+
+Results
+-------
+
+For a group with band base b, pixel x is scored at d = b + j, j = 0 to
+BAND-1, by
+
+``C_j = popcount(left(x) XOR right(x - d))``
+
+where right(n) is the right descriptor at position n of the same row and
+pass, and right(n) = 0 for n < 0. The argmin j* is the j with the smallest
+C_j, the smaller j on a tie. If 0 < j* < BAND-1, with
+
+``N = C_{j*-1} - C_{j*+1}`` and ``D = C_{j*-1} + C_{j*+1} - 2 C_{j*}``
+
+(D is at least 1 because of the tie rule), the step is
+
+``q = ceil((16 N - D) / (2 D))``
+
+and otherwise q = 0. The result is ``16 (b + j*) + q``, a 12-bit 8.4 value.
+This is the exact value ``16 (b + j*) + 8N/D`` rounded to the nearest 1/16,
+with a tie rounded down, which is toward zero because no result is negative.
+For example b + j* = 20 with C = 20, 5, 22 gives N = -2, D = 32, an exact
+value of 319.5 and a result of 319. The largest result is 4080 (0xFF0).
+
+Band bases
+----------
+
+``clampb(t) = min(max(t - HALF, 0), 256 - BAND)``
+
+* Pass 1 to 3: ``b = clampb(m >> 4)``, where m is the lower median (the
+  fourth smallest of the eight results) of the same group in the pass
+  before.
+* Pass 0 at level 1 and 2: groups 2g and 2g+1 of rows 2r and 2r+1 take
+  ``b = clampb(m >> 3)``, where m is the pass-3 median of group g of row r
+  one level down.
+* Pass 0 at level 0: ``b = clampb(s)`` with the warper's seed s.
+
+Warper
+------
+
+For level-0 row y and group g the warper samples once, at level-0 pixel
+(x, y) with x = 8g + 4:
+
+``u = axx x + axy y + ax0`` and ``v = ayx x + ayy y + ay0``
+
+computed exactly (in units of 2^-12), then rounded half up to integers
+``U = floor(u / 4096 + 1/2)`` and ``V = floor(v / 4096 + 1/2)``.
+
+The seed is taken from the prior map when the prior is in use for the frame
+(see below), ``0 <= U < prior_w/4``, ``0 <= V < prior_h/4`` and
+``y - 5 <= V <= y + 6``. With p the map's 12-bit entry at (U, V),
+
+``s = min(max(floor((gain p + 4096 offset + 32768) / 65536), 0), 255)``
+
+Otherwise s is the header's default seed.
+
+Disparity output
+----------------
+
+Each frame starts on the east port with one frame-start beat, all 96 bits
+set. No result can equal it. It follows the previous frame's last beat. Then
+come the level-2 pass-3 results in raster order, ``G_2 x H`` beats; pixel i
+of the group is in ``disp_data[12i+11:12i]``. A post-filter restarts its frame
+count at every frame-start beat, so an engine reset in mid-frame costs it
+only the rest of that frame.
+
+Coarse map and prior map
+------------------------
+
+The coarse map is the level-0 pass-3 results of the frame in raster order,
+four 16-bit entries a word, ``W/16`` words a row and ``H/4`` rows. Entry i of
+a word is ``data[16i+15:16i]``, its 8.4 value in the low 12 bits. A level-0
+group gives two words: pixels 0 to 3 in the first and 4 to 7 in the second. The upper four bits of each
+entry are zero, except in word 0 of a map:
+
+======  ================
+Bits    Word 0 of a map
+======  ================
+15      start-of-map flag, 1
+31:28   tag bits 7:4
+47:44   tag bits 3:0
+======  ================
+
+The tag is the header's map_tag. A prior map has the same format. It is the
+coarse map of the earlier frame of the same camera pair, as returned by the
+fabric, ``prior_w/16`` words a row and ``prior_h/4`` rows.
+
+When prior_en is 1, the engine looks for the map's word 0 after taking the
+header. It takes and drops every prior word without the flag. On a flagged
+word it compares the word's tag T with prior_tag, modulo 256:
+
+* T = prior_tag: the word is word 0 of the prior map. The engine takes all
+  ``prior_w/16 x prior_h/4`` words of the map and uses it for the frame.
+* T - prior_tag from 128 to 255 (an older map): the word is dropped and the
+  search goes on.
+* T - prior_tag from 1 to 127 (a newer map): the word is not taken. The
+  frame runs as if prior_en were 0, and the word waits for a later frame.
+
+When prior_en is 0 the engine takes no prior word for the frame. Only the
+flag and, in a flagged word, the tag are read of the upper bits; every other
+upper bit is ignored.
+
+The engine takes the map at its own pace. Before level-0 row y starts, rows 0
+to min(y + 6, prior_h/4 - 1) must have arrived, and prior row v is taken only
+when the warper no longer needs row v - 12. The whole map is taken before the
+next frame's header is taken. At a full-rate prior stream, a frame start costs
+about 160 cycles a prior row for the first seven rows.
+
+Reset
+-----
+
+``rst_n`` is sampled at every rising edge. Let E_a be the first edge at which
+it is sampled low and E_b the first edge after that at which it is sampled
+high. A reset must be at least four edges long (E_b >= E_a + 4).
+
+* In every cycle that starts at an edge from E_a to E_b + 1, ``desc_ready``,
+  ``prior_ready``, ``disp_valid`` and ``cmap_valid`` are low, so no transfer
+  happens at the edges E_a + 1 to E_b + 2.
+* By E_b + 2 every valid bit, counter, buffer pointer, the frame state and
+  the stall are cleared. A frame in progress is abandoned, and its remaining
+  results are never sent. A transfer at edge E_a still counts and was taken
+  or sent by the engine before the reset.
+* After reset the engine looks for a header, as after a frame. It looks for
+  a flagged prior word when the next header asks for the prior.
+
+The scan chains and ``scan_en`` play no part in reset. The data registers
+are not reset, and no output depends on their content until a valid bit
+marks it.
+
+A reset of the engine alone leaves its neighbours in mid-stream. The front
+end and the fabric should restart their streams at a frame boundary with the
+engine's reset. When they do not, the header pattern and the prior map's
+flag and tag recover the framing: the rest of an abandoned frame's beats is
+dropped until the next valid header, and the rest of an abandoned prior map
+is dropped until a flagged word whose tag the next header names.
+
+Collisions
+----------
+
+========================================  ==========================================
+Where requests meet                       Outcome
+========================================  ==========================================
+Row-store bank, read and write            never in one bank of one set in one cycle:
+                                          set A takes the arriving word, set B the
+                                          one before it, and reads use the other set
+Seed store, read and write of one word    never in one cycle; the band-base source
+                                          waits a cycle (no effect at the ports)
+Prior band, prior write and warper read   the warper's read goes first and the write
+                                          waits; the warper never reads a slot that a
+                                          write may change, so the order is free
+East or north output full                 the stall holds every stage; no result
+                                          is dropped or repeated
+A transfer at E_a (last edge before the   taken or sent normally, then abandoned
+registered reset)                         with the frame
+A beat offered in the cycle after E_b     not taken (``desc_ready`` is low); it is
+                                          taken later as usual
+========================================  ==========================================
+
+Timing at the ports
+-------------------
+
+=======================  ===========================================
+Figure                   Value
+=======================  ===========================================
+Latency                  a beat's results leave within 12 cycles of
+                         its arrival when nothing stalls (level-2
+                         pass-3 beats; arrival and departure edges)
+Throughput               one descriptor beat a cycle, except at the
+                         waits in the specification
+Stall                    the engine stops taking and sending one
+                         cycle after the input runs dry or an output
+                         backs up
+Scan                     8 chains, ``scan_in[i]`` to ``scan_out[i]``;
+                         the chains invert (see the specification)
+=======================  ===========================================

@@ -1,0 +1,32 @@
+include = "signoff/dre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dre/synth/dre.v"
+def = "build/dre/place/dre.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dre_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
