@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from a reading of both. Each
+finding below has its failing case, the fix that the specification now
+carries, and the test or run that covers it. Test names are the
+testbench's runs (``+test=NAME``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Valid bits behind the data clock gates: a stage whose input is a
+       bubble keeps its valid bit, so at the end of a frame the east port
+       repeats the last beat for about 1,100 cycles, and reset cannot clear
+       state behind a closed gate.
+     - high
+     - Only data registers are gated (input valid and not stalled). Valid
+       bits and control state are clocked whenever the pipeline is not
+       stalled or reset is asserted. The SRAM holding registers have their
+       own enable.
+     - exact beat counts in every run, ``frame192``, reset runs, the
+       four-state reset check
+   * - 2
+     - 12-cycle latency fails on frames narrower than 128: at 64 pixels a
+       beat taken into the input buffer waits for its base and leaves about
+       17 cycles after arrival.
+     - high
+     - A beat is taken only when its band base is ready or will be by the
+       time it issues, so ``desc_ready`` falls ahead of a known wait.
+     - ``latency`` on 64x16 and 1920x16, goal latency_cycles at most 12
+   * - 3
+     - A reset of the engine alone in mid-traffic leaves both input streams
+       out of step: a held descriptor beat is decoded as a header and the
+       prior stream is offset by the words already taken.
+     - medium
+     - The header carries a fixed pattern and the coarse map's word 0 a
+       start-of-map flag and tag. After a reset the engine drops beats and
+       words until it sees them. The restart rule for the neighbours is in
+       the interface document.
+     - ``reset_restart``, ``reset_held``
+   * - 4
+     - The handshake outputs keep their pre-reset values in the first cycle
+       of the registered reset, so a beat taken then is lost in a buffer
+       that is cleared at the same edge.
+     - medium
+     - The handshake outputs are forced low and pushes blocked from the
+       first cycle of the registered reset. The minimum reset is four
+       edges.
+     - ``reset_min`` (minimum length, random start, a transfer offered in
+       every reset cycle and in the first cycle after)
+   * - 5
+     - A pass-0 seed used as the band base gives results past 12 bits
+       (seed 250 scores up to d = 265).
+     - medium
+     - Every seed is an integer disparity s and b = clampb(s).
+     - ``edges`` (seeds 0 and 250, prior entries near 255)
+   * - 6
+     - 1.6:1 at 56% needs 9,300 um2 of cells, 0.186 um2 a cell, more than
+       a usual ASAP7 mix gives.
+     - medium
+     - BAND is set by the cell count only. The outline is fixed at RTL
+       freeze from the measured area, at the core height that the prior
+       band needs and the ratio that follows.
+     - the trial synthesis and placement records in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7
+     - Rounding the signed step q toward zero rounds negative ties up:
+       b + j* = 20 with costs 20, 5, 22 gives 320 where the requirement
+       gives 319, and the next band can move with the median.
+     - medium
+     - The result, not the step, is rounded to nearest with ties down:
+       q = ceil((16N - D) / (2D)).
+     - the model's test of the worked example, ``edges`` with pattern 2
+       (exact-half ties of both signs counted above zero)
+   * - 8
+     - After a reset between a header and its map's word 0, the waiting
+       word 0 of the old map carries the flag and is taken for the next
+       frame, so every later frame gets the map of the frame before.
+     - high
+     - Word 0 of a map carries an 8-bit tag. The header names its own
+       map's tag and the prior's tag. An older map is dropped, and for a
+       newer one the frame runs on the default seed while the map waits.
+     - ``reset_held`` (reset after a header, before its map), ``edges``
+       (older and newer maps)
+   * - 9
+     - The disparity output has no frame marker, so after an engine reset
+       the post-filter splits every later frame at the wrong place.
+     - high
+     - Every frame starts on the east port with one beat of all ones,
+       which no result can equal.
+     - every run checks the frame-start beat, ``reset_restart`` and
+       ``reset_held`` check it after the reset
+   * - 10
+     - A 32-bit header marker can be matched by descriptor data while the
+       engine hunts after a reset, about once in 2,800 resets.
+     - medium
+     - All 267 unused header bits follow a fixed pattern that is matched
+       in full, together with the size fields, on every header. A beat
+       that fails is dropped and the search goes on.
+     - ``edges`` (headers with one wrong pattern bit and with a bad size
+       are dropped)

@@ -1,0 +1,296 @@
+Helmond-DRE specification
+=========================
+
+Helmond-DRE refines stereo disparity for the perception SoC. One engine is
+shared frame by frame across eight 1920x1200 camera pairs at 60 frames per
+second. For each frame it takes census descriptors from the pyramid front
+end, scores a band of disparities around a seed for every pixel, and sends
+the refined disparity map to the post-filter, while a coarse copy goes back
+to the memory fabric to seed the same pair's next frame.
+
+The block is one flat ASAP7 hard macro clocked at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C), with ten SRAM macros. What is seen at the ports
+is specified in the interface document (Helmond-DRE interface), and the test
+data in Helmond-DRE verification. This document covers the inside: the
+pipeline, the memories, the stall, reset and clocking, and the floorplan.
+
+Frame budget
+------------
+
+A frame is refined over three pyramid levels (level 2 is the full frame,
+level 1 half size, level 0 quarter size). Every level runs four passes, and
+one beat carries eight pixels, so a 1920x1200 frame needs
+
+``4 x (1920 x 1200 + 960 x 600 + 480 x 300) / 8 = 1,512,000`` beats.
+
+The engine takes one beat a cycle. The other cycles of a frame are:
+
+======================================  ===========  =========================
+Cause                                   Cycles       Reason
+======================================  ===========  =========================
+Coarse-map output                       18,000       two north words for each
+                                                     level-0 pass-3 beat, one
+                                                     word a cycle
+Prior fill at frame start               1,120        seven prior rows of 160
+                                                     band writes
+Frame-start beat, pipeline fill         about 20
+Turnaround waits                        0            none at 1920 pixels
+Total                                   1,531,140
+======================================  ===========  =========================
+
+The budget is 1.65 M cycles a frame, so the engine is 7% inside it. Eight
+pairs at 60 frames per second take ``480 x 1.531 M = 735 M`` cycles a second,
+and 1.0 GHz leaves a quarter in reserve.
+
+The testbench's workload is one 1920x48 frame, 60,480 beats plus 720
+coarse-map cycles and the 1,120-cycle prior fill, about 62,300 cycles
+against a scaled budget of ``1.65 M x 48 / 1200 = 66,000``.
+
+The band width BAND (disparities per pixel and pass) is the sizing
+parameter. It moves the comparator count (8 x BAND) and the window width
+(BAND + 7 descriptors) but not the cycle count. It is chosen from 12 to 16
+by the cell count of the first synthesis, the value nearest 50,000 cells.
+
+Processing order
+----------------
+
+The descriptor stream of a frame is one header beat and then the rows in
+the engine's own order. For each level-0 row r: level-0 row r, level-1 row
+2r, level-2 rows 4r and 4r+1, level-1 row 2r+1, level-2 rows 4r+2 and 4r+3.
+Each row is sent four times, once per pass. This depth-first order keeps the
+seeds of the next level to one row's worth, and it puts the level-2 rows on
+the east port in raster order.
+
+For example, a 64x16 frame has level-0 rows of 16 pixels (two groups),
+level-1 rows of four groups and level-2 rows of eight. Level-0 row 0 is sent
+as beats g0 g1 g0 g1 g0 g1 g0 g1 (passes 0 to 3), then level-1 row 0 as four
+passes of four beats, and so on.
+
+Pipeline
+--------
+
+A group is the eight pixels of one beat. Each pass gives the group a band
+base b, and every pixel x is scored at d = b to b + BAND - 1 by the Hamming
+distance between its left descriptor and the right descriptor at x - d. The
+argmin, a parabolic subpixel step and a lower median follow. The arithmetic
+is given exactly in the interface document (Results, Band bases).
+
+=========  ================================================================
+Stage      Work
+=========  ================================================================
+IN         two-entry input skid buffer; header detection and decode
+S0         issue: band base, row-store read addresses, set-A write of the
+           beat's right word
+S1         row-store read, set select (per bank: set A, set B, the arriving
+           word or zero)
+S1b        window alignment to BAND + 7 descriptors
+S2, S3     XOR and popcount, 8 x BAND costs of 6 bits
+S4, S5     argmin per pixel, with the two neighbour costs
+S6, S7     subpixel division and rounding; 8.4 result to the output buffers
+S8, S9     lower median, seed-store write
+=========  ================================================================
+
+The set select and the alignment take a stage each, because the SRAM's
+clock-to-output (about 240 ps at the slow corner with the 10% derate of its
+typical-only view), about 100 um of wire and the eight mux levels of the
+alignment do not fit one cycle at the slow corner with margin.
+
+A beat issued in cycle c has its results in the S7 register in cycle c + 9.
+The east buffer takes them at the next edge, so a beat that arrives at the
+west port at edge t leaves the east port at edge t + 11 at the earliest,
+inside the 12-cycle limit.
+
+Band-base source
+----------------
+
+Pass bases come from the seed store. A pass writes the median of each group
+into words 0 to 59, and the next pass of the same row reads it back. A
+level-0 row's pass-3 medians go into words 64 to 78 for the two level-1 rows
+above it, and a level-1 row's pass-3 medians into words 80 to 109 for its
+two level-2 rows. Level-0 pass-0 seeds come from the warper through the seed
+queue.
+
+The source reads a lane only after it has been written in an earlier cycle,
+and never from a word that is written in the same cycle, because the
+seed-store model makes such a read unknown. On a 1920-pixel frame the median
+of a group is written long before the next pass reaches the group. On short
+rows the source waits. For example at 64 pixels a level-2 row has eight
+groups, the median of group 0 is written about 12 cycles after its issue,
+and the next pass's group 0 would otherwise issue 8 cycles after it. This
+wait is the turnaround between a pass and the one before it, or between a
+row and the row it upsamples.
+
+The engine takes a descriptor beat only when the band base for it is ready,
+or will be by the time it issues. ``desc_ready`` therefore falls ahead of a
+known wait, no accepted beat waits in the input buffer, and the latency
+limit holds at every legal width.
+
+Warper and prior band
+---------------------
+
+The warper gives one seed for each level-0 group, sampling the previous
+frame's level-0 map (the prior) at the warped position of the group's pixel
+8g + 4. The prior map arrives on the north port in raster order, four
+entries a word. The band writer repacks it into the prior band, a ring of
+twelve rows of three entries a word, and a row is written only into a slot
+whose old row no window still to be sampled can reach. The warper for
+level-0 row y may sample rows y - 5 to y + 6, so row y starts once row
+min(y + 6, last row) is in the band, and a frame starts after the first
+seven rows are in. With the prior disabled, or a newer map waiting, every
+seed is the default.
+
+Memories
+--------
+
+==========  ==================  =====  =====================================
+Memory      Macro               Count  Contents
+==========  ==================  =====  =====================================
+Row store   fakeram7_64x256     8      the right row of the current pass,
+                                       held twice (set A and set B, four
+                                       banks each); word w in bank w mod 4
+                                       at address w/4; eight descriptors a
+                                       word
+Prior band  fakeram7_2048x39    1      twelve rows of the prior map; row v
+                                       in slot v mod 12, entry u in word
+                                       160 x slot + u/3, lane u mod 3
+Seed store  fakeregfile_128x64  1      pass medians (words 0-59), level-0
+                                       pass-3 medians (64-78), level-1
+                                       pass-3 medians (80-109); four 16-bit
+                                       lanes, written a lane at a time
+==========  ==================  =====  =====================================
+
+The row store is rewritten in every pass, because every pass resends the
+row. The read window of beat k covers at most four consecutive words up to
+and including word k, one in each bank. A single-port bank cannot be read
+and written in one cycle, so set A takes word k in the cycle of beat k and
+set B takes it in the next cycle. A window word in bank k mod 4 is then read
+from set B, every other word from set A, and word k itself comes from the
+input register. The row needs 240 of the 256 words of a set at 1920 pixels.
+
+The macro models make read data unknown after a cycle without a read. A read
+issued in the cycle before a stall therefore completes into a holding
+register, and the pipeline resumes from it.
+
+Stall and clock gating
+----------------------
+
+One registered stall, ``stall_q``, is set when the sequencer needs a
+descriptor beat and the input buffer will be empty, or when the east or
+north output buffer will have no room. While it is high every pipeline
+stage, every SRAM enable, the warper and the sequencer hold. It is not
+raised at the end of a frame or during a turnaround wait, so the pipeline
+drains. The output buffers have room for the beats that are in flight in
+the cycle that the stall takes to act, so both output ports keep the usual
+valid/ready rule.
+
+Every stage's data registers are behind a clock gate (``dre_clock_gate``
+around the kit's ICG cell), enabled when the stage's input is valid and the
+pipeline is not stalled. Valid bits and other control state are clocked
+whenever the pipeline is not stalled or reset is asserted, never through the
+data gates, so bubbles move and reset always acts. The stall thus drives the
+gate enables, the SRAM enables and the sequencer rather than every flop, and
+it is duplicated for each region of the floorplan.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the north edge
+and distributed through one more register stage. Reset clears control state
+only, and a frame in progress is abandoned. From the first cycle of the
+registered reset the four handshake outputs are forced low and no buffer
+takes a push. The minimum length is the pin register, the distribution stage
+and two cycles for the cleared state to reach the handshake outputs, four
+edges in all. The interface document gives the exact cycles and the frame
+markers that recover the streams after a reset of the engine alone.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, entering at the north edge, and no
+asynchronous clock.
+
+======  ===========  ==========  ===========================================
+Mode    ``scan_en``  Period      Use
+======  ===========  ==========  ===========================================
+func    0            1.000 ns    refinement
+shift   1            10.0 ns     scan shift
+======  ===========  ==========  ===========================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Timing is
+signed off at the slow corner (SS, 0.63 V, 100 C) for setup and hold and at
+the fast corner for hold, with 5% on-chip variation on cells and nets and
+10% on the SRAM macros, whose views are typical only.
+
+Every flop is a scan flop, in eight chains of about equal length, stitched
+by placement and ending at the north edge. The kit's scan flop has only an
+inverted output, so each chain inverts at every stage. No flop has an
+asynchronous reset. No multicycle or false path is used inside ``clk``.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the registers. Every port
+is driven by BUFx2_ASAP7_75t_R and loaded with 10 fF, and the minimum delay
+is zero in both modes.
+
+===================  =====  ==============================  ==============
+Interface            Edge   Ports                           Budget (func)
+===================  =====  ==============================  ==============
+Descriptor input     West   ``desc_*``                      350 ps
+Disparity output     East   ``disp_*``                      400 ps
+Prior input          North  ``prior_*``                     550 ps
+Coarse-map output    North  ``cmap_*``                      550 ps
+Clock and reset      North  ``clk``, ``rst_n``              550 ps
+Scan                 North  ``scan_*``                      350 ps
+===================  =====  ==============================  ==============
+
+In shift mode every port has 2.5 ns. Every port that switches in function
+goes straight to or from a register near its pin.
+
+Floorplan
+---------
+
+The outline is a rectangle with its long side east-west, at 56% utilization
+(cells and macros over the core). The prior band macro is 166.6 um tall and
+cannot be turned, so it sets the least core height, about 168 um. The
+macros take 16,117 um2 by their LEFs (eight row-store banks of
+33.25 x 46.8 um, the prior band of 20.33 x 166.6 um and the seed store of
+8.36 x 33.6 um). With a cell area A_cell the core width is
+
+``width = (A_cell + 16,117) / (0.56 x 168)``
+
+At the planned 1.6:1 the core would be about 270 x 168 um, which needs
+9,300 um2 of cells. The outline is fixed at RTL freeze from the measured
+cell area, at the ratio nearest 1.6:1 that the prior band allows.
+
+Data flows from west to east. The descriptor buffer lies along the west
+edge. Set A of the row store stands along the north edge and set B along the
+south edge, west of the centre, bank m of set A above bank m of set B. Each
+bank is mirrored so that its pins face east into a channel of about 12 um,
+where the set select of the bank pair sits. The window alignment runs along
+the centre band, and the comparators and argmin fill it in eight pixel
+columns. The subpixel fitter, median, sequencer, band-base source and seed
+store lie east of the banks. The prior band stands near the east edge with
+its pins facing west, and the warper and band writer at its north-west
+corner under the prior and coarse-map pins. A strip between it and the east
+edge holds the disparity output buffer at the east pins.
+
+The bank channels are the tightest routing, so the write bus reaches the
+banks over them on M6 and M7 and leaves the channels to the read data.
+
+Signals route on M1 to M7. The power grid uses the M1 and M2 rails and
+straps on M8 and M9, with M5 straps over the macros to reach their M4
+supply pins, and the block is fed over its M9 straps. Static IR drop must
+stay within 2% on each rail, with 4 mW for each 64x256 bank, 3 mW for the
+prior band and 2 mW for the seed store. SLVT cells may be at most 35% of
+all cells.
+
+Sign-off
+--------
+
+The block has one level, ``dre``, so its sign-off timing is the flat
+timing. The ``signoff`` command checks it with the limits of the
+specification in ``signoff/dre.limits.toml``. What the command does not
+measure (the scan shift, the four-state reset check, the SLVT share,
+utilization and outline, pin sides and the full-frame cycle count) is
+checked by the project's own scripts.
