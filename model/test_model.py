@@ -1,0 +1,295 @@
+"""Directed checks of the reference model."""
+
+import math
+import os
+import sys
+from fractions import Fraction
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dre_model as model  # noqa: E402
+
+
+def costs_with(band, values, rest=40):
+    costs = np.full(band, rest, dtype=np.uint8)
+    for j, cost in values.items():
+        costs[j] = cost
+    return costs
+
+
+def refined(costs, base):
+    return int(model.refine(costs[None, :], np.array([base]))[0][0])
+
+
+# datapath rules
+
+def test_worked_example():
+    costs = costs_with(16, {1: 20, 2: 5, 3: 22})
+    assert refined(costs, 18) == 319
+
+
+def test_argmin_tie_and_rounding():
+    band = 16
+    assert refined(costs_with(band, {4: 3, 9: 3, 3: 10, 5: 10}), 0) == 16 * 4
+    assert refined(costs_with(band, {4: 5, 3: 22, 5: 20}), 0) == 16 * 4
+    assert refined(costs_with(band, {4: 5, 3: 20, 5: 22}), 0) == 16 * 4 - 1
+    assert refined(costs_with(band, {0: 1}), 100) == 1600
+    assert refined(costs_with(band, {band - 1: 1, band - 2: 2}), 100) == 16 * (100 + band - 1)
+
+
+@pytest.mark.parametrize("band", [12, 16])
+def test_clampb_ends(band):
+    half = band // 2
+    top = 256 - band
+    samples = [0, half, half + 1, top + half, top + half + 1, 255, 510]
+    expected = [0, 0, 1, top, top, top, top]
+    assert [int(model.clampb(t, band)) for t in samples] == expected
+
+
+# header
+
+def test_header_pattern():
+    assert model.HEADER_PATTERN[0] == 0xDA653CF1
+    assert model.HEADER_PATTERN[15] == 0xA725DED8
+
+    header = model.Header(width=1920, height=1200, prior_w=64, prior_h=16, prior_en=1, seed=250,
+                          map_tag=0x5A, prior_tag=0xA5, axx=-(1 << 23), axy=(1 << 23) - 1,
+                          ax0=-1, gain=-32768, offset=32767)
+    words = model.build_header(header)
+    assert words[0] == 0xDA653CF1
+    assert words[15] == 0xA725DED8
+    decoded, problems = model.decode_header(words)
+    assert problems == []
+    assert decoded == header
+
+    flipped = list(words)
+    flipped[3] ^= 1 << 24
+    assert model.decode_header(flipped)[1]
+    narrow = model.build_header(model.Header(width=48, height=16))
+    assert model.decode_header(narrow)[1]
+    no_prior = model.build_header(model.Header(width=64, height=16, prior_w=0, prior_h=0, prior_en=0))
+    assert model.decode_header(no_prior)[1] == []
+    bad_prior = model.build_header(model.Header(width=64, height=16, prior_w=0, prior_h=0, prior_en=1))
+    assert model.decode_header(bad_prior)[1]
+
+
+# prior tags
+
+def test_tag_relation():
+    assert model.tag_relation(7, 7) == "equal"
+    assert model.tag_relation(6, 7) == "older"
+    assert model.tag_relation(7 + 128, 7) == "older"
+    assert model.tag_relation(8, 7) == "newer"
+    assert model.tag_relation(7 + 127, 7) == "newer"
+    assert model.tag_relation(2, 250) == "newer"
+    assert model.tag_relation(250, 2) == "older"
+
+
+def small_frame(prior_en=0, prior_tag=0, mode=0, map_tag_of_prior=0):
+    header = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=prior_en,
+                          prior_tag=prior_tag, seed=120)
+    return model.Frame(model.build_header(header), gen_seed=0x5EED, dbase=30, dx=2, dy=1,
+                       noise=0x00FF00FF, prior_mode=mode, prior_seed=0x77, prior_map_tag=map_tag_of_prior)
+
+
+def test_prior_stream_search():
+    frames = [
+        small_frame(mode=1, map_tag_of_prior=5),
+        small_frame(prior_en=1, prior_tag=7, mode=1, map_tag_of_prior=7),
+        small_frame(prior_en=1, prior_tag=8, mode=1, map_tag_of_prior=9),
+        small_frame(prior_en=1, prior_tag=9),
+        small_frame(prior_en=0),
+    ]
+    east, _, stats = model.run_case(frames, 16)
+    assert stats["prior_older"] == 1
+    assert stats["prior_newer"] == 1
+    assert stats["prior_equal"] == 2
+    assert stats["prior_words_dropped"] == 4 * 4 - 1
+    assert np.array_equal(east[2], east[4])
+    assert not np.array_equal(east[1], east[4])
+
+
+def test_dropped_header():
+    words = small_frame().header_words
+    words[0] ^= 1
+    bad = model.Frame(words, gen_seed=0x5EED)
+    frames = [small_frame(), bad, small_frame()]
+    east, north, stats = model.run_case(frames, 16)
+    assert stats["frames_dropped"] == 1
+    assert len(east[1]) == 0 and len(north[1]) == 0
+    assert np.array_equal(east[0], east[2])
+    assert model.frame_beat_count(bad) == 1
+
+    bad.prior_mode = 1
+    with pytest.raises(model.CaseError):
+        model.run_case(frames, 16)
+
+
+# whole frames against a plain loop
+
+MASK = 0xFFFFFFFF
+
+
+def loop_hash(x):
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & MASK
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & MASK
+    x ^= x >> 16
+    return x
+
+
+def loop_mix(seed, kind, level, y, n):
+    return loop_hash(loop_hash((kind << 24) | (level << 22) | (y << 11) | n) ^ seed)
+
+
+def loop_ramp(frame, level, x, y):
+    shift = 2 - level
+    full = (16 * frame.dbase + frame.dx * (x << shift) + frame.dy * (y << shift)) >> 4
+    return min(max(full, 0), 255) >> shift
+
+
+def loop_row(frame, level, y):
+    width = frame.width >> (2 - level)
+    seed = frame.gen_seed
+    if frame.pattern == 1:
+        return [0] * width, [0] * width
+    if frame.pattern == 2:
+        return [0] * width, [(1 << (loop_mix(seed, 5, level, y, n) % 33)) - 1 for n in range(width)]
+    right = [loop_mix(seed, 0, level, y, n) for n in range(width)]
+    left = []
+    for x in range(width):
+        d = loop_ramp(frame, level, x, y)
+        shifted = right[x - d] if x >= d else 0
+        noise = loop_mix(seed, 1, level, y, x) & loop_mix(seed, 2, level, y, x) & loop_mix(seed, 3, level, y, x)
+        left.append(shifted ^ (noise & frame.noise))
+    return left, right
+
+
+def loop_clampb(t, band):
+    return min(max(t - band // 2, 0), 256 - band)
+
+
+def loop_passes(left, right, bases, band):
+    for _ in range(4):
+        results = []
+        for x in range(len(left)):
+            b = bases[x // 8]
+            costs = [bin(left[x] ^ (right[x - b - j] if x - b - j >= 0 else 0)).count("1") for j in range(band)]
+            best = costs.index(min(costs))
+            step = 0
+            if 0 < best < band - 1:
+                exact = Fraction(8 * (costs[best - 1] - costs[best + 1]),
+                                 costs[best - 1] + costs[best + 1] - 2 * costs[best])
+                step = math.ceil(exact - Fraction(1, 2))
+            results.append(16 * (b + best) + step)
+        medians = [sorted(results[8 * g: 8 * g + 8])[3] for g in range(len(bases))]
+        bases = [loop_clampb(m >> 4, band) for m in medians]
+    return results, medians
+
+
+def loop_seed(header, prior, x, y):
+    if prior is None:
+        return header.seed
+    u = math.floor(Fraction(header.axx * x + header.axy * y + header.ax0, 4096) + Fraction(1, 2))
+    v = math.floor(Fraction(header.ayx * x + header.ayy * y + header.ay0, 4096) + Fraction(1, 2))
+    if not (0 <= u < len(prior[0]) and 0 <= v < len(prior) and y - 5 <= v <= y + 6):
+        return header.seed
+    p = prior[v][u]
+    return min(max(math.floor(Fraction(header.gain * p + 4096 * header.offset + 32768, 65536)), 0), 255)
+
+
+def loop_frame(frame, prior, band):
+    header = frame.header
+    medians = {}
+    east = []
+    coarse = []
+    for r in range(frame.height // 4):
+        for level, row in [(0, r), (1, 2 * r), (2, 4 * r), (2, 4 * r + 1), (1, 2 * r + 1), (2, 4 * r + 2), (2, 4 * r + 3)]:
+            groups = (frame.width >> (2 - level)) // 8
+            if level == 0:
+                bases = [loop_clampb(loop_seed(header, prior, 8 * g + 4, row), band) for g in range(groups)]
+            else:
+                below = medians[(level - 1, row // 2)]
+                bases = [loop_clampb(below[g // 2] >> 3, band) for g in range(groups)]
+            left, right = loop_row(frame, level, row)
+            results, medians[(level, row)] = loop_passes(left, right, bases, band)
+            if level == 0:
+                coarse.append(results)
+            if level == 2:
+                east += [results[8 * g: 8 * g + 8] for g in range(groups)]
+    return east, coarse
+
+
+def loop_map_words(entries, tag):
+    flat = [e for row in entries for e in row]
+    words = [sum(flat[4 * i + k] << (16 * k) for k in range(4)) for i in range(len(flat) // 4)]
+    words[0] |= (1 << 15) | ((tag >> 4) << 28) | ((tag & 15) << 44)
+    return words
+
+
+def tiny_case():
+    first = model.Header(width=64, height=16, prior_w=128, prior_h=32, prior_en=1, prior_tag=0x31,
+                         seed=9, map_tag=0xC4, axx=4096 + 300, axy=-500, ax0=-3 * 4096,
+                         ayx=200, ayy=4096, ay0=2048 * 3, gain=4096 + 700, offset=-40)
+    second = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=1, prior_tag=0xC4,
+                          seed=250, map_tag=0x02, ax0=4096 * 4, ay0=-4096, gain=3000, offset=100)
+    third = model.Header(width=64, height=16, seed=0, map_tag=0x03)
+    return [
+        model.Frame(model.build_header(first), gen_seed=0xA5A5F00D, dbase=20, dx=5, dy=-3,
+                    noise=0x10204081, prior_mode=1, prior_seed=0x1234, prior_map_tag=0x31),
+        model.Frame(model.build_header(second), gen_seed=0x0BADCAFE, prior_mode=2, pattern=2),
+        model.Frame(model.build_header(third), gen_seed=1, pattern=1),
+    ]
+
+
+def loop_case(frames, band):
+    east_lines = []
+    north_words = []
+    previous = None
+    for frame in frames:
+        header = frame.header
+        prior = None
+        if frame.prior_mode == 1:
+            prior = [[min(16 * loop_ramp(frame, 0, u, v) + (loop_mix(frame.prior_seed, 4, 0, v, u) & 15), 4095)
+                      for u in range(header.prior_w // 4)] for v in range(header.prior_h // 4)]
+        elif frame.prior_mode == 2:
+            prior = previous
+        east, coarse = loop_frame(frame, prior, band)
+        east_lines.append("f" * 24)
+        east_lines += ["".join(f"{value:03x}" for value in reversed(beat)) for beat in east]
+        north_words += loop_map_words(coarse, header.map_tag)
+        previous = coarse
+    return east_lines, [f"{word:016x}" for word in north_words]
+
+
+@pytest.mark.parametrize("band", [12, 16])
+def test_tiny_frames_against_loop(band, tmp_path):
+    frames = tiny_case()
+    case = tmp_path / "tiny.case"
+    model.write_case(str(case), frames)
+    assert model.main([str(case), "--band", str(band), "--out", str(tmp_path / "tiny")]) == 0
+
+    title = f"// generated by model/dre_model.py from tiny.case, BAND={band}"
+    disp = (tmp_path / "tiny.disp").read_text().splitlines()
+    cmap = (tmp_path / "tiny.cmap").read_text().splitlines()
+    assert disp[0] == title
+    assert cmap[0] == title
+
+    east, north = loop_case(frames, band)
+    assert disp[1:] == east
+    assert cmap[1:] == north
+
+    beats = list(model.frame_beats(frames[0]))
+    assert len(beats) == model.frame_beat_count(frames[0])
+    left, right = loop_row(frames[0], 0, 0)
+    assert [int(w) for w in beats[0]] == frames[0].header_words
+    assert [int(w) for w in beats[2]] == left[8:16] + right[8:16]
+
+    stats = model.case_stats(frames, band)
+    assert stats["warp_used"] > 0
+    assert stats["warp_outside_map"] > 0
+    assert stats["argmin_tie"] > 0
+    assert stats["half_negative"] > 0
