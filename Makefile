@@ -1,0 +1,61 @@
+# Helmond-DRE build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+BUILD := build/dre
+THREADS := 4
+
+# RTL, as design.json lists it, else every unit in rtl/
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/dre*.sv))
+endif
+
+# Band width for synthesis only; empty keeps the RTL's default
+BAND ?=
+
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dre.v
+SYNTH_INPUTS := $(RTL_FILES) constraints/dre_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk
+
+EQ_DIR ?= $(BUILD)/eq
+
+include tools/synth.mk
+-include flow/layout.mk
+
+# Equivalence proves the last netlist of the layout flow, or the synthesized
+# one where the flow has none
+EQ_NETLIST ?= $(or $(LAYOUT_NETLIST),$(SYNTH_NETLIST))
+
+.PHONY: synth eq clean FORCE
+
+# Synthesis
+# Each stage's stamp holds a hash of its inputs and changes only with their
+# content, so a stage is redone when an input changes and not when it is
+# merely touched.
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/content_stamp.sh $@ "band=$(BAND) $(SYNTH_VERSION)" $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(run_synthesis)
+
+# Equivalence
+eq: $(EQ_DIR)/pass
+
+$(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
+	@scripts/content_stamp.sh $@ "band=$(BAND) $(EQ_NETLIST) $(SYNTH_VERSION) $(EQ_VERSION)" \
+		$(RTL_FILES) $(EQ_NETLIST) $(SYNTH_DIR)/inputs.sha scripts/drop_output_port.tcl tools/synth.mk
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	$(run_equivalence)
+	cp $(EQ_DIR)/inputs.sha $@
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,62 @@
+# Functional mode: 1.0 GHz at the slow corner (times in ps, loads in fF)
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have typical views only, so their own delays get 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_2048x39 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Scan shift is off in functional mode, so the scan path into every flop is idle.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West edge, descriptor input
+set_input_delay {*}$outside -max 350 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$outside -max 350 [get_ports desc_ready]
+set_output_delay {*}$outside -min 0 [get_ports desc_ready]
+
+# East edge, disparity output
+set_input_delay {*}$outside -max 400 [get_ports disp_ready]
+set_input_delay {*}$outside -min 0 [get_ports disp_ready]
+set_output_delay {*}$outside -max 400 [get_ports {disp_valid disp_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*]}]
+
+# North edge, prior input
+set_input_delay {*}$outside -max 550 [get_ports {prior_valid prior_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {prior_valid prior_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports prior_ready]
+set_output_delay {*}$outside -min 0 [get_ports prior_ready]
+
+# North edge, coarse-map output
+set_input_delay {*}$outside -max 550 [get_ports cmap_ready]
+set_input_delay {*}$outside -min 0 [get_ports cmap_ready]
+set_output_delay {*}$outside -max 550 [get_ports {cmap_valid cmap_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cmap_valid cmap_data[*]}]
+
+# North edge, reset
+set_input_delay {*}$outside -max 550 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# North edge, scan
+set_input_delay {*}$outside -max 350 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 350 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
