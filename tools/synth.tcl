@@ -1,6 +1,6 @@
 # Synthesis of the dre block at the slow corner, run as: gatesyn tools/synth.tcl key=value.. rtl files..
 
-set settings [dict create out build/dre/synth stages "" band "" sdc constraints/dre_func.sdc threads 4]
+set settings [dict create top dre out build/dre/synth stages "" band "" sdc constraints/dre_func.sdc threads 4]
 set rtl_files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -64,7 +64,7 @@ set parameters {}
 if {[dict get $settings band] ne ""} {
     lappend parameters -parameter BAND=[dict get $settings band]
 }
-read_rtl -top dre {*}$parameters {*}$rtl_files
+read_rtl -top [dict get $settings top] {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
 # Build
