@@ -19,7 +19,7 @@ BAND ?=
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dre.v
-SYNTH_INPUTS := $(RTL_FILES) constraints/dre_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk
+SYNTH_INPUTS := $(RTL_FILES) constraints/dre_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk scripts/netlist_stats.py
 
 EQ_DIR ?= $(BUILD)/eq
 
@@ -41,8 +41,11 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@scripts/content_stamp.sh $@ "band=$(BAND) $(SYNTH_VERSION)" $(SYNTH_INPUTS)
 
+# Counts and the SLVT share come from the netlist itself
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(run_synthesis)
+	@python3 scripts/netlist_stats.py $@ --libraries $(SYNTH_DIR)/libraries.txt --max-slvt 0.35 \
+		> $(SYNTH_DIR)/stats.txt; status=$$?; cat $(SYNTH_DIR)/stats.txt; exit $$status
 
 # Equivalence
 eq: $(EQ_DIR)/pass
