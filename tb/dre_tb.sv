@@ -1,0 +1,900 @@
+// Self-checking top-level testbench of the engine
+
+module dre_tb;
+
+  import dre_tb_pkg::*;
+
+  localparam int MAX_FRAMES = 16;
+  localparam int CASE_WORDS = 1 + 24 * MAX_FRAMES;
+  localparam int MAX_DISP = 16384;
+  localparam int MAX_CMAP = 8192;
+  localparam int MAX_PRIOR = 8192;
+  localparam int MAX_ROW = 1920;
+  localparam int MAX_GROUPS = 240;
+  localparam int JUNK_BEATS = 16;
+  localparam int WATCHDOG_CYCLES = 5000;
+  localparam int DRAIN_CYCLES = 100;
+  localparam int MAX_ERRORS = 20;
+  localparam int LATENCY_LIMIT = 12;
+
+  // Unread entries keep these values. Neither is a legal line of the model's
+  // files, so a short or missing file shows up as a mismatch in length.
+  localparam logic [95:0] DISP_UNREAD = {8{12'hFFE}};
+  localparam logic [63:0] CMAP_UNREAD = {64{1'b1}};
+
+  localparam int PHASE_JUNK = 0;
+  localparam int PHASE_HEADER = 1;
+  localparam int PHASE_BODY = 2;
+  localparam int PHASE_DONE = 3;
+
+  localparam int RESET_RESTART = 0;
+  localparam int RESET_OFFER = 1;
+  localparam int RESET_HELD = 2;
+
+  localparam int STEP_LEVEL [7] = '{0, 1, 2, 2, 1, 2, 2};
+  localparam int STEP_ROW [7] = '{0, 0, 0, 1, 1, 2, 3};
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic [511:0] desc_data = '0;
+  logic disp_valid;
+  logic disp_ready = 1'b0;
+  logic [95:0] disp_data;
+  logic prior_valid = 1'b0;
+  logic prior_ready;
+  logic [63:0] prior_data = '0;
+  logic cmap_valid;
+  logic cmap_ready = 1'b0;
+  logic [63:0] cmap_data;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  dre dut (
+    .clk,
+    .rst_n,
+    .desc_valid,
+    .desc_ready,
+    .desc_data,
+    .disp_valid,
+    .disp_ready,
+    .disp_data,
+    .prior_valid,
+    .prior_ready,
+    .prior_data,
+    .cmap_valid,
+    .cmap_ready,
+    .cmap_data,
+    .scan_en,
+    .scan_in,
+    .scan_out
+  );
+
+  // run settings
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  real period_ns = 1.0;
+  int desc_gap = 0;
+  int prior_gap = 0;
+  int disp_gap = 0;
+  int cmap_gap = 0;
+  int cycle_limit = 200000;
+  bit setup_done = 1'b0;
+
+  // case and expected streams
+  logic [31:0] case_words [CASE_WORDS];
+  logic [95:0] disp_expected [MAX_DISP];
+  logic [63:0] cmap_expected [MAX_CMAP];
+  int frame_total;
+  logic [511:0] frame_header [MAX_FRAMES];
+  logic [31:0] frame_gen_seed [MAX_FRAMES];
+  logic [31:0] frame_ramp [MAX_FRAMES];
+  logic [31:0] frame_noise [MAX_FRAMES];
+  int frame_prior_mode [MAX_FRAMES];
+  logic [31:0] frame_prior_seed [MAX_FRAMES];
+  logic [7:0] frame_prior_map_tag [MAX_FRAMES];
+  int frame_pattern [MAX_FRAMES];
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
+  int frame_junk [MAX_FRAMES];
+  int disp_first [MAX_FRAMES + 1];
+  int cmap_first [MAX_FRAMES + 1];
+  int map_first [MAX_FRAMES];
+  int map_count [MAX_FRAMES];
+  int header_edge [MAX_FRAMES];
+  int disp_done_edge [MAX_FRAMES];
+  int disp_total;
+  int cmap_total;
+
+  // prior stream
+  logic [63:0] prior_words [MAX_PRIOR];
+  bit prior_filled [MAX_PRIOR];
+  int prior_total = 0;
+  int prior_avail = 0;
+  int prior_next = 0;
+  int prior_taken = 0;
+  int prior_end = 0;
+  int prior_limit = MAX_PRIOR;
+  bit prior_offer = 1'b0;
+  bit prior_pause = 1'b0;
+  bit prior_reload = 1'b0;
+
+  // descriptor stream
+  int desc_frame = 0;
+  int desc_phase = PHASE_HEADER;
+  int desc_junk = 0;
+  int desc_r = 0;
+  int desc_step = 0;
+  int desc_pass = 0;
+  int desc_group = 0;
+  int desc_level = 0;
+  int desc_row = 0;
+  int desc_groups = 0;
+  int desc_body_taken = 0;
+  logic [511:0] desc_beat = '0;
+  bit desc_have = 1'b0;
+  bit desc_offer = 1'b0;
+  bit desc_pause = 1'b0;
+  bit desc_reload = 1'b0;
+  logic [31:0] row_right [MAX_ROW];
+  logic [511:0] row_beats [MAX_GROUPS];
+
+  // handshake patterns
+  logic [31:0] desc_lfsr;
+  logic [31:0] prior_lfsr;
+  logic [31:0] disp_lfsr;
+  logic [31:0] cmap_lfsr;
+  bit random_inputs = 1'b0;
+
+  // output checking
+  int edge_n = 0;
+  int disp_next = 0;
+  int cmap_next = 0;
+  int disp_checked = 0;
+  int cmap_checked = 0;
+  int error_count = 0;
+  int last_progress = 0;
+  bit checking = 1'b0;
+  bit finishing = 1'b0;
+
+  // latency of level-2 pass-3 beats
+  int arrival_edge [MAX_DISP];
+  int arrivals = 0;
+  int departures = 0;
+  int latency_max = 0;
+
+  // reset sequencing
+  bit reset_request = 1'b0;
+  bit reset_busy = 1'b0;
+  int reset_length = 8;
+  int reset_kind = RESET_RESTART;
+  int reset_edge_a = -1;
+  int reset_edge_b = -1;
+  int reset_count = 0;
+
+  // reporting
+  task automatic fail_now(input string text);
+    $display("ERROR cycle %0d: %s", edge_n, text);
+    $display("BENCH FAIL: test %s, %0d errors", test_name, error_count + 1);
+    $fatal(1, "bench stopped");
+  endtask
+
+  task automatic report_error(input string text);
+    $display("ERROR cycle %0d: %s", edge_n, text);
+    error_count++;
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL: test %s, stopped after %0d errors", test_name, error_count);
+      $fatal(1, "bench stopped");
+    end
+  endtask
+
+  function automatic int frame_of_disp(input int index);
+    for (int f = frame_total - 1; f > 0; f--)
+      if (index >= disp_first[f])
+        return f;
+    return 0;
+  endfunction
+
+  function automatic int frame_of_cmap(input int index);
+    for (int f = frame_total - 1; f > 0; f--)
+      if (index >= cmap_first[f])
+        return f;
+    return 0;
+  endfunction
+
+  // generator
+  task automatic load_row(input int f, input int level, input int row);
+    int width;
+    int disparity;
+    int x;
+    logic [31:0] left;
+    logic [31:0] gen_seed;
+    width = frame_width[f] >> (2 - level);
+    gen_seed = frame_gen_seed[f];
+    for (int n = 0; n < width; n++) begin
+      case (frame_pattern[f])
+        1: row_right[n] = '0;
+        2: row_right[n] = pattern2_right(gen_seed, level, row, n);
+        default: row_right[n] = mix(gen_seed, 0, level, row, n);
+      endcase
+    end
+    for (int g = 0; g < width / 8; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        x = 8 * g + i;
+        left = '0;
+        if (frame_pattern[f] == 0) begin
+          disparity = ramp_disparity(frame_ramp[f], level, x, row);
+          if (x >= disparity)
+            left = row_right[x - disparity];
+          if (frame_noise[f] != 0)
+            left = left ^ (mix(gen_seed, 1, level, row, x) & mix(gen_seed, 2, level, row, x)
+                           & mix(gen_seed, 3, level, row, x) & frame_noise[f]);
+        end
+        row_beats[g][32 * i +: 32] = left;
+        row_beats[g][256 + 32 * i +: 32] = row_right[x];
+      end
+    end
+  endtask
+
+  // Each junk beat breaks exactly one rule of a header, and the last one
+  // is plain data, so the engine must take and drop all of them.
+  function automatic logic [511:0] junk_beat(input logic [511:0] header, input int index);
+    logic [511:0] beat;
+    beat = header;
+    case (index)
+      0: beat[7] = ~beat[7];
+      1: beat[43] = ~beat[43];
+      2: beat[127] = ~beat[127];
+      3: beat[480] = ~beat[480];
+      4: beat[152] = ~beat[152];
+      5: beat[32 +: 11] = 11'd80;
+      6: beat[32 +: 11] = 11'd1952;
+      7: beat[32 +: 11] = 11'd32;
+      8: beat[48 +: 11] = 11'd18;
+      9: beat[48 +: 11] = 11'd12;
+      10: beat[48 +: 11] = 11'd1204;
+      11: begin
+        beat[95] = 1'b1;
+        beat[64 +: 11] = 11'd48;
+        beat[80 +: 11] = 11'd16;
+      end
+      12: begin
+        beat[95] = 1'b1;
+        beat[64 +: 11] = 11'd64;
+        beat[80 +: 11] = 11'd1208;
+      end
+      13: beat[32 +: 11] = 11'd0;
+      14: beat = '0;
+      default: beat = {16{hash32(32'(index))}};
+    endcase
+    return beat;
+  endfunction
+
+  // descriptor stream
+  task automatic desc_select_row();
+    desc_level = STEP_LEVEL[desc_step];
+    desc_row = (desc_r << desc_level) + STEP_ROW[desc_step];
+    desc_groups = frame_width[desc_frame] >> (5 - desc_level);
+    load_row(desc_frame, desc_level, desc_row);
+  endtask
+
+  task automatic desc_load_beat();
+    desc_have = 1'b1;
+    case (desc_phase)
+      PHASE_JUNK: desc_beat = junk_beat(frame_header[desc_frame], desc_junk);
+      PHASE_HEADER: desc_beat = frame_header[desc_frame];
+      PHASE_BODY: desc_beat = row_beats[desc_group];
+      default: desc_have = 1'b0;
+    endcase
+  endtask
+
+  task automatic desc_start_frame(input int f);
+    desc_frame = f;
+    desc_junk = 0;
+    if (f >= frame_total)
+      desc_phase = PHASE_DONE;
+    else if (frame_junk[f] > 0)
+      desc_phase = PHASE_JUNK;
+    else
+      desc_phase = PHASE_HEADER;
+    desc_load_beat();
+  endtask
+
+  task automatic desc_advance();
+    case (desc_phase)
+      PHASE_JUNK: begin
+        desc_junk++;
+        if (desc_junk == frame_junk[desc_frame])
+          desc_phase = PHASE_HEADER;
+      end
+      PHASE_HEADER: begin
+        header_edge[desc_frame] = edge_n;
+        desc_phase = PHASE_BODY;
+        desc_body_taken = 0;
+        desc_r = 0;
+        desc_step = 0;
+        desc_pass = 0;
+        desc_group = 0;
+        desc_select_row();
+      end
+      PHASE_BODY: begin
+        desc_body_taken++;
+        desc_group++;
+        if (desc_group == desc_groups) begin
+          desc_group = 0;
+          desc_pass++;
+          if (desc_pass == 4) begin
+            desc_pass = 0;
+            desc_step++;
+            if (desc_step == 7) begin
+              desc_step = 0;
+              desc_r++;
+            end
+            if (desc_r == frame_height[desc_frame] / 4) begin
+              desc_start_frame(desc_frame + 1);
+              return;
+            end
+            desc_select_row();
+          end
+        end
+      end
+      default: ;
+    endcase
+    desc_load_beat();
+  endtask
+
+  // prior stream
+  task automatic build_prior_map(input int f);
+    int words_per_row;
+    int map_h;
+    int u;
+    int v;
+    int entry;
+    logic [63:0] word;
+    words_per_row = header_prior_w(frame_header[f]) / 16;
+    map_h = header_prior_h(frame_header[f]) / 4;
+    for (int w = 0; w < words_per_row * map_h; w++) begin
+      v = w / words_per_row;
+      word = '0;
+      for (int i = 0; i < 4; i++) begin
+        u = 4 * (w % words_per_row) + i;
+        entry = 16 * ramp_disparity(frame_ramp[f], 0, u, v) + int'(mix(frame_prior_seed[f], 4, 0, v, u) & 32'd15);
+        if (entry > 4095)
+          entry = 4095;
+        word[16 * i +: 12] = 12'(entry);
+      end
+      if (w == 0)
+        word = word | map_flag_word(frame_prior_map_tag[f]);
+      prior_words[map_first[f] + w] = word;
+      prior_filled[map_first[f] + w] = 1'b1;
+    end
+  endtask
+
+  task automatic prior_update_avail();
+    while (prior_avail < prior_total && prior_filled[prior_avail])
+      prior_avail++;
+  endtask
+
+  function automatic int map_at(input int position);
+    for (int f = 0; f < frame_total; f++)
+      if (map_first[f] == position && map_count[f] > 0)
+        return f;
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] map_tag_of(input int f);
+    if (frame_prior_mode[f] == 2)
+      return header_map_tag(frame_header[f - 1]);
+    return frame_prior_map_tag[f];
+  endfunction
+
+  // Where the engine must leave the prior stream after the frames from
+  // first on, by the flag and tag rules of the interface.
+  function automatic int prior_end_position(input int position, input int first);
+    int owner;
+    logic [7:0] step;
+    for (int f = first; f < frame_total; f++) begin
+      if (!header_prior_en(frame_header[f]))
+        continue;
+      forever begin
+        if (position >= prior_total)
+          return -1 - f;
+        owner = map_at(position);
+        if (owner < 0) begin
+          position++;
+          continue;
+        end
+        step = map_tag_of(owner) - header_prior_tag(frame_header[f]);
+        if (step == 0) begin
+          position += header_prior_w(frame_header[f]) / 16 * (header_prior_h(frame_header[f]) / 4);
+          break;
+        end
+        if (step >= 8'd128) begin
+          position++;
+          continue;
+        end
+        break;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic int first_map_from(input int f);
+    for (int k = f; k < frame_total; k++)
+      if (map_count[k] > 0)
+        return map_first[k];
+    return prior_total;
+  endfunction
+
+  // transfers
+  task automatic take_descriptor();
+    if (desc_phase == PHASE_BODY && desc_level == 2 && desc_pass == 3) begin
+      arrival_edge[arrivals % MAX_DISP] = edge_n;
+      arrivals++;
+    end
+    desc_offer = 1'b0;
+    desc_advance();
+  endtask
+
+  task automatic take_prior();
+    prior_offer = 1'b0;
+    prior_taken++;
+    prior_next++;
+  endtask
+
+  task automatic check_disp();
+    int f;
+    int latency;
+    if (disp_next >= disp_total) begin
+      report_error($sformatf("east port sent beat %h after the last expected beat", disp_data));
+      return;
+    end
+    f = frame_of_disp(disp_next);
+    if (disp_data !== disp_expected[disp_next])
+      report_error($sformatf("east beat %0d of frame %0d (line %0d): expected %h, got %h",
+                             disp_next - disp_first[f], f, disp_next, disp_expected[disp_next], disp_data));
+    if (disp_expected[disp_next] != FRAME_START) begin
+      if (departures >= arrivals)
+        report_error($sformatf("east beat %0d of frame %0d left before its level-2 pass-3 beat arrived",
+                               disp_next - disp_first[f], f));
+      else begin
+        latency = edge_n - arrival_edge[departures % MAX_DISP];
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+      departures++;
+    end
+    disp_next++;
+    disp_checked++;
+    if (disp_next == disp_first[f + 1])
+      disp_done_edge[f] = edge_n;
+  endtask
+
+  task automatic check_cmap();
+    int f;
+    int index;
+    if (cmap_next >= cmap_total) begin
+      report_error($sformatf("north port sent coarse-map word %h after the last expected word", cmap_data));
+      return;
+    end
+    f = frame_of_cmap(cmap_next);
+    index = cmap_next - cmap_first[f];
+    if (cmap_data !== cmap_expected[cmap_next])
+      report_error($sformatf("coarse-map word %0d of frame %0d (line %0d): expected %h, got %h",
+                             index, f, cmap_next, cmap_expected[cmap_next], cmap_data));
+    if (f + 1 < frame_total && frame_prior_mode[f + 1] == 2 && index < map_count[f + 1]) begin
+      prior_words[map_first[f + 1] + index] = cmap_data;
+      prior_filled[map_first[f + 1] + index] = 1'b1;
+      prior_update_avail();
+    end
+    cmap_next++;
+    cmap_checked++;
+  endtask
+
+  // reset
+  function automatic bit in_reset_window();
+    return reset_busy && edge_n >= reset_edge_a + 1 && edge_n <= reset_edge_b + 2;
+  endfunction
+
+  task automatic check_reset_outputs();
+    if (desc_ready !== 1'b0 || prior_ready !== 1'b0 || disp_valid !== 1'b0 || cmap_valid !== 1'b0)
+      report_error($sformatf("reset %0d, edge E_a+%0d: desc_ready %b prior_ready %b disp_valid %b cmap_valid %b, all must be low",
+                             reset_count, edge_n - reset_edge_a, desc_ready, prior_ready, disp_valid, cmap_valid));
+  endtask
+
+  task automatic check_known_outputs();
+    if ($isunknown({desc_ready, prior_ready, disp_valid, cmap_valid}))
+      report_error($sformatf("handshake output unknown: desc_ready %b prior_ready %b disp_valid %b cmap_valid %b",
+                             desc_ready, prior_ready, disp_valid, cmap_valid));
+  endtask
+
+  // The transfers at E_a have been counted. From here on the frame in
+  // progress is abandoned, and both output streams restart at the next frame.
+  task automatic enter_reset();
+    int next;
+    next = desc_phase == PHASE_BODY ? desc_frame + 1 : desc_frame;
+    if (checking && disp_next > disp_first[next])
+      report_error($sformatf("east port sent %0d beats past frame %0d before reset %0d",
+                             disp_next - disp_first[next], next - 1, reset_count));
+    if (checking && cmap_next > cmap_first[next])
+      report_error($sformatf("north port sent %0d coarse-map words past frame %0d before reset %0d",
+                             cmap_next - cmap_first[next], next - 1, reset_count));
+    $display("cycle %0d: reset %0d (kind %0d, %0d edges), frame %0d next, east %0d of %0d, north %0d of %0d, prior at %0d",
+             edge_n, reset_count, reset_kind, reset_edge_b - reset_edge_a, next, disp_next, disp_total,
+             cmap_next, cmap_total, prior_next);
+    disp_next = disp_first[next];
+    cmap_next = cmap_first[next];
+    arrivals = 0;
+    departures = 0;
+    if (reset_kind != RESET_HELD) begin
+      desc_start_frame(next);
+      prior_next = first_map_from(next);
+      desc_reload = 1'b1;
+      prior_reload = 1'b1;
+      desc_pause = reset_kind == RESET_RESTART;
+      prior_pause = reset_kind == RESET_RESTART;
+    end
+    prior_end = prior_end_position(prior_next, next);
+    if (prior_end < 0)
+      fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
+    random_inputs = 1'b0;
+    checking = 1'b1;
+    reset_count++;
+  endtask
+
+  // input drivers
+  task automatic drive_inputs();
+    if (random_inputs) begin
+      desc_lfsr = xorshift(desc_lfsr);
+      prior_lfsr = xorshift(prior_lfsr);
+      disp_lfsr = xorshift(disp_lfsr);
+      cmap_lfsr = xorshift(cmap_lfsr);
+      desc_valid <= desc_lfsr[3];
+      desc_data <= {16{desc_lfsr ^ prior_lfsr}};
+      prior_valid <= prior_lfsr[3];
+      prior_data <= {prior_lfsr, disp_lfsr};
+      disp_ready <= disp_lfsr[3];
+      cmap_ready <= cmap_lfsr[3];
+      return;
+    end
+
+    desc_lfsr = xorshift(desc_lfsr);
+    if (desc_pause || !desc_have)
+      desc_offer = 1'b0;
+    else if (!desc_offer || desc_reload)
+      desc_offer = desc_lfsr[7:0] >= 8'(desc_gap);
+    desc_reload = 1'b0;
+    desc_valid <= desc_offer;
+    if (desc_offer)
+      desc_data <= desc_beat;
+
+    prior_lfsr = xorshift(prior_lfsr);
+    if (prior_pause || prior_next >= prior_avail || prior_next >= prior_limit)
+      prior_offer = 1'b0;
+    else if (!prior_offer || prior_reload)
+      prior_offer = prior_lfsr[7:0] >= 8'(prior_gap);
+    prior_reload = 1'b0;
+    prior_valid <= prior_offer;
+    if (prior_offer)
+      prior_data <= prior_words[prior_next];
+
+    disp_lfsr = xorshift(disp_lfsr);
+    disp_ready <= disp_lfsr[7:0] >= 8'(disp_gap);
+    cmap_lfsr = xorshift(cmap_lfsr);
+    cmap_ready <= cmap_lfsr[7:0] >= 8'(cmap_gap);
+  endtask
+
+  // every rising edge
+  always @(posedge clk) begin
+    bit desc_moved;
+    bit prior_moved;
+    bit disp_moved;
+    bit cmap_moved;
+    edge_n++;
+
+    desc_moved = desc_valid === 1'b1 && desc_ready === 1'b1;
+    prior_moved = prior_valid === 1'b1 && prior_ready === 1'b1;
+    disp_moved = disp_valid === 1'b1 && disp_ready === 1'b1;
+    cmap_moved = cmap_valid === 1'b1 && cmap_ready === 1'b1;
+
+    if (in_reset_window()) begin
+      check_reset_outputs();
+      desc_moved = 1'b0;
+      prior_moved = 1'b0;
+      disp_moved = 1'b0;
+      cmap_moved = 1'b0;
+    end
+    else if (checking) begin
+      check_known_outputs();
+    end
+    else begin
+      desc_moved = 1'b0;
+      prior_moved = 1'b0;
+      disp_moved = 1'b0;
+      cmap_moved = 1'b0;
+    end
+
+    if (desc_moved)
+      take_descriptor();
+    if (prior_moved)
+      take_prior();
+    if (disp_moved)
+      check_disp();
+    if (cmap_moved)
+      check_cmap();
+    if (desc_moved || prior_moved || disp_moved || cmap_moved || reset_busy)
+      last_progress = edge_n;
+
+    if (reset_busy && edge_n == reset_edge_a)
+      enter_reset();
+    if (reset_busy && edge_n == reset_edge_b) begin
+      desc_pause = 1'b0;
+      prior_pause = 1'b0;
+    end
+    if (reset_busy && edge_n == reset_edge_b + 2)
+      reset_busy = 1'b0;
+
+    if (reset_request) begin
+      reset_request = 1'b0;
+      reset_busy = 1'b1;
+      reset_edge_a = edge_n + 1;
+      reset_edge_b = reset_edge_a + reset_length;
+    end
+    rst_n <= !(reset_busy && edge_n + 1 >= reset_edge_a && edge_n + 1 < reset_edge_b);
+
+    drive_inputs();
+
+    if (checking && !finishing && edge_n - last_progress > WATCHDOG_CYCLES)
+      fail_now($sformatf("watchdog: no transfer for %0d cycles; descriptor frame %0d phase %0d row %0d pass %0d group %0d, east %0d of %0d, north %0d of %0d, prior at %0d of %0d",
+                         WATCHDOG_CYCLES, desc_frame, desc_phase, desc_row, desc_pass, desc_group,
+                         disp_next, disp_total, cmap_next, cmap_total, prior_next, prior_total));
+    if (edge_n > cycle_limit)
+      fail_now($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+  end
+
+  // setup
+  task automatic configure_run();
+    case (test_name)
+      "smoke", "workload", "latency", "edges", "b2b": ;
+      "frame192": begin
+        desc_gap = 64;
+        prior_gap = 64;
+        disp_gap = 64;
+        cmap_gap = 64;
+      end
+      "reset_restart", "reset_held": begin
+        desc_gap = 32;
+        prior_gap = 32;
+        disp_gap = 32;
+        cmap_gap = 32;
+      end
+      "reset_min": ;
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic load_case();
+    string path;
+    int base;
+    int width;
+    int height;
+
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = '0;
+    for (int i = 0; i < MAX_DISP; i++)
+      disp_expected[i] = DISP_UNREAD;
+    for (int i = 0; i < MAX_CMAP; i++)
+      cmap_expected[i] = CMAP_UNREAD;
+
+    path = $sformatf("tests/cases/%s", test_name);
+    $readmemh({path, ".case"}, case_words);
+    $readmemh({path, ".disp"}, disp_expected);
+    $readmemh({path, ".cmap"}, cmap_expected);
+
+    frame_total = int'(case_words[0]);
+    if (frame_total < 1 || frame_total > MAX_FRAMES)
+      fail_now($sformatf("%s.case holds %0d frames, 1 to %0d expected", path, frame_total, MAX_FRAMES));
+
+    disp_first[0] = 0;
+    cmap_first[0] = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      base = 1 + 24 * f;
+      for (int i = 0; i < 16; i++)
+        frame_header[f][32 * i +: 32] = case_words[base + i];
+      frame_gen_seed[f] = case_words[base + 16];
+      frame_ramp[f] = case_words[base + 17];
+      frame_noise[f] = case_words[base + 18];
+      frame_prior_mode[f] = int'(case_words[base + 19]);
+      frame_prior_seed[f] = case_words[base + 20];
+      frame_prior_map_tag[f] = case_words[base + 21][7:0];
+      frame_pattern[f] = int'(case_words[base + 22]);
+      width = header_width(frame_header[f]);
+      height = header_height(frame_header[f]);
+      frame_width[f] = width;
+      frame_height[f] = height;
+      frame_junk[f] = 0;
+      if (header_word(frame_header[f], 0) != pattern_word(0) || !legal_size(width, height))
+        fail_now($sformatf("%s.case frame %0d has no valid header", path, f));
+      disp_first[f + 1] = disp_first[f] + 1 + width / 8 * height;
+      cmap_first[f + 1] = cmap_first[f] + width / 16 * (height / 4);
+      header_edge[f] = -1;
+      disp_done_edge[f] = -1;
+    end
+    disp_total = disp_first[frame_total];
+    cmap_total = cmap_first[frame_total];
+
+    if (disp_total >= MAX_DISP || cmap_total >= MAX_CMAP)
+      fail_now($sformatf("%s needs %0d east beats and %0d north words, more than the bench holds", path, disp_total, cmap_total));
+    if (disp_expected[disp_total - 1] === DISP_UNREAD || disp_expected[disp_total] !== DISP_UNREAD)
+      fail_now($sformatf("%s.disp does not hold exactly the %0d east beats of the case", path, disp_total));
+    if (cmap_expected[cmap_total - 1] === CMAP_UNREAD || cmap_expected[cmap_total] !== CMAP_UNREAD)
+      fail_now($sformatf("%s.cmap does not hold exactly the %0d coarse-map words of the case", path, cmap_total));
+
+    prior_total = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      map_first[f] = prior_total;
+      map_count[f] = 0;
+      if (frame_prior_mode[f] == 1)
+        map_count[f] = header_prior_w(frame_header[f]) / 16 * (header_prior_h(frame_header[f]) / 4);
+      else if (frame_prior_mode[f] == 2 && f > 0)
+        map_count[f] = cmap_first[f] - cmap_first[f - 1];
+      prior_total += map_count[f];
+    end
+    if (prior_total > MAX_PRIOR)
+      fail_now($sformatf("%s.case has %0d prior words, more than the bench holds", path, prior_total));
+    for (int i = 0; i < prior_total; i++)
+      prior_filled[i] = 1'b0;
+    for (int f = 0; f < frame_total; f++)
+      if (frame_prior_mode[f] == 1)
+        build_prior_map(f);
+    prior_update_avail();
+    prior_end = prior_end_position(0, 0);
+    if (prior_end < 0)
+      fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
+
+    $display("test %s: %0d frames, %0d east beats, %0d coarse-map words, %0d prior words, seed %0d",
+             test_name, frame_total, disp_total, cmap_total, prior_total, seed);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    configure_run();
+    load_case();
+    if (test_name == "edges") begin
+      frame_junk[0] = JUNK_BEATS;
+      frame_junk[frame_total - 2] = JUNK_BEATS;
+    end
+    desc_lfsr = hash32(seed * 4 + 1) | 32'd1;
+    prior_lfsr = hash32(seed * 4 + 2) | 32'd1;
+    disp_lfsr = hash32(seed * 4 + 3) | 32'd1;
+    cmap_lfsr = hash32(seed * 4 + 4) | 32'd1;
+    desc_start_frame(0);
+
+    // Every run but reset_min starts in reset at time zero. reset_min
+    // starts with toggling inputs from whatever state the design powers up in.
+    if (test_name == "reset_min") begin
+      rst_n = 1'b1;
+      random_inputs = 1'b1;
+    end
+    else begin
+      reset_kind = RESET_RESTART;
+      reset_busy = 1'b1;
+      reset_edge_a = 1;
+      reset_edge_b = 9;
+    end
+    setup_done = 1'b1;
+  end
+
+  initial begin
+    wait (setup_done);
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // run control, at falling edges
+  task automatic request_reset(input int length, input int kind);
+    @(negedge clk);
+    reset_length = length;
+    reset_kind = kind;
+    reset_request = 1'b1;
+    @(negedge clk);
+    while (reset_busy)
+      @(negedge clk);
+  endtask
+
+  task automatic run_reset_restart();
+    while (!(desc_frame == 0 && desc_phase == PHASE_BODY && prior_taken >= map_count[0] / 2))
+      @(negedge clk);
+    request_reset(6, RESET_RESTART);
+    while (!(disp_next >= disp_first[1] + (disp_first[2] - disp_first[1]) / 2))
+      @(negedge clk);
+    request_reset(5, RESET_RESTART);
+  endtask
+
+  task automatic run_reset_held();
+    prior_limit = map_first[2];
+    while (!(desc_frame == 0 && desc_phase == PHASE_BODY && prior_taken >= map_count[0] / 2))
+      @(negedge clk);
+    request_reset(5, RESET_HELD);
+    while (!(desc_frame == 2 && desc_phase == PHASE_BODY))
+      @(negedge clk);
+    repeat (40)
+      @(negedge clk);
+    if (prior_next != map_first[2])
+      report_error("second reset did not fall between header 2 and word 0 of its map");
+    request_reset(4, RESET_HELD);
+    prior_limit = MAX_PRIOR;
+  endtask
+
+  task automatic run_reset_min();
+    repeat (40)
+      @(negedge clk);
+    request_reset(4, RESET_OFFER);
+    while (!(desc_frame == 1 && desc_phase == PHASE_BODY && desc_body_taken >= 1000))
+      @(negedge clk);
+    if (!(desc_valid && prior_valid && disp_ready && cmap_ready))
+      report_error("second minimum reset must start with a transfer offered on every port");
+    request_reset(4, RESET_HELD);
+  endtask
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    repeat (DRAIN_CYCLES)
+      @(negedge clk);
+
+    if (desc_phase != PHASE_DONE)
+      report_error($sformatf("descriptor stream stopped in frame %0d", desc_frame));
+    if (disp_next != disp_total)
+      report_error($sformatf("east port sent %0d of %0d beats", disp_next, disp_total));
+    if (cmap_next != cmap_total)
+      report_error($sformatf("north port sent %0d of %0d coarse-map words", cmap_next, cmap_total));
+    if (prior_next != prior_end)
+      report_error($sformatf("engine left the prior stream at word %0d, expected %0d", prior_next, prior_end));
+    if (disp_checked == 0 || cmap_checked == 0)
+      report_error("no output was checked");
+
+    $display("checked %0d east beats, %0d coarse-map words; %0d prior words taken; %0d resets; %0d cycles",
+             disp_checked, cmap_checked, prior_taken, reset_count, edge_n);
+
+    if (test_name == "workload") begin
+      if (header_edge[0] < 0 || disp_done_edge[0] < 0)
+        report_error("workload frame did not complete");
+      $display("FIGURE frame_cycles %0d", disp_done_edge[0] - header_edge[0]);
+    end
+    if (test_name == "latency") begin
+      if (arrivals == 0 || departures != arrivals)
+        report_error($sformatf("latency: %0d level-2 pass-3 beats in, %0d result beats out", arrivals, departures));
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (latency_max > LATENCY_LIMIT)
+        report_error($sformatf("latency %0d cycles, the interface allows %0d", latency_max, LATENCY_LIMIT));
+    end
+
+    if (error_count > 0) begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, error_count);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    wait (setup_done);
+    case (test_name)
+      "reset_restart": run_reset_restart();
+      "reset_held": run_reset_held();
+      "reset_min": run_reset_min();
+      default: ;
+    endcase
+    while (!(desc_phase == PHASE_DONE && disp_next == disp_total && cmap_next == cmap_total))
+      @(negedge clk);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Write the testbench's case files and the model's expected streams for them."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import dre_model  # noqa: E402
+from dre_model import Frame, Header  # noqa: E402
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+
+def fixed(value, bits):
+    return int(round(value * (1 << bits)))
+
+
+def frame(width, height, gen_seed, dbase, dx=0, dy=0, noise=0, seed=None, map_tag=0,
+          prior=None, prior_en=None, prior_tag=None, prior_mode=0, prior_map_tag=None,
+          prior_seed=0, pattern=0, warp=(1.0, 0.0, 0.0, 0.0, 1.0, 0.0), gain=1.0, offset=0.0):
+    """One frame; prior is (prior_w, prior_h) of the map the header names."""
+    prior_w, prior_h = prior or (0, 0)
+    if prior_en is None:
+        prior_en = int(prior is not None)
+    if prior_tag is None:
+        prior_tag = map_tag - 1 & 255
+    if prior_map_tag is None:
+        prior_map_tag = prior_tag
+    axx, axy, ax0, ayx, ayy, ay0 = (fixed(term, 12) for term in warp)
+    header = Header(
+        width=width, height=height, prior_w=prior_w, prior_h=prior_h, prior_en=prior_en,
+        seed=dbase if seed is None else seed, map_tag=map_tag, prior_tag=prior_tag,
+        axx=axx, axy=axy, ax0=ax0, ayx=ayx, ayy=ayy, ay0=ay0,
+        gain=fixed(gain, 12), offset=fixed(offset, 4),
+    )
+    return Frame(
+        header_words=dre_model.build_header(header), gen_seed=gen_seed, dbase=dbase, dx=dx, dy=dy,
+        noise=noise, prior_mode=prior_mode, prior_seed=prior_seed, prior_map_tag=prior_map_tag,
+        pattern=pattern,
+    )
+
+
+def scaled_warp(width, height, prior_w, prior_h, shift_x=0.0, shift_y=0.0):
+    return (prior_w / width, 0.0, shift_x, 0.0, prior_h / height, shift_y)
+
+
+def smoke():
+    return [frame(64, 16, 0x5A0C1001, 10, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0x01)]
+
+
+def frame192():
+    return [frame(192, 120, 0x5A0C2002, 24, dx=3, dy=2, noise=0x00FF00FF, map_tag=0x21,
+                  prior=(192, 120), prior_mode=1, prior_seed=0x2222,
+                  warp=(1.0, 0.0, 1.5, 0.0, 1.0, -0.5), offset=0.25)]
+
+
+def workload():
+    return [frame(1920, 48, 0x5A0C3003, 40, dx=1, dy=-3, noise=0x0F0F0F0F, map_tag=0x31,
+                  prior=(1920, 48), prior_mode=1, prior_seed=0x3333,
+                  warp=(1.0, 0.0, 2.25, 0.0, 1.0, 0.75), offset=-0.5)]
+
+
+def latency():
+    return [
+        frame(64, 16, 0x5A0C4004, 5, dx=1, noise=0x01010101, map_tag=0x41),
+        frame(1920, 16, 0x5A0C4005, 12, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0x42),
+    ]
+
+
+def reset_case(first_tag, final_frames):
+    """A 64x64 frame whose 24-row prior map is still arriving in mid-frame, then the given frames."""
+    frames = [frame(64, 64, 0x5A0C5000 + first_tag, 14, dx=2, dy=1, noise=0x0F0F0F0F,
+                    map_tag=first_tag, prior=(64, 96), prior_mode=1, prior_seed=first_tag,
+                    warp=scaled_warp(64, 64, 64, 96, 0.5, -0.5))]
+    for k, (width, height) in enumerate(final_frames, 1):
+        frames.append(frame(width, height, 0x5A0C5000 + first_tag + k, 8 + 4 * k, dx=k, dy=1,
+                            noise=0x03030303, map_tag=first_tag + k, prior=(width, height),
+                            prior_mode=1, prior_seed=first_tag + k, warp=(1.0, 0.0, 1.0, 0.0, 1.0, 0.0)))
+    return frames
+
+
+def reset_restart():
+    return reset_case(0x51, [(64, 32), (128, 16)])
+
+
+def reset_held():
+    return reset_case(0x61, [(64, 32), (64, 16), (64, 16)])
+
+
+def reset_min():
+    return [
+        frame(64, 16, 0x5A0C6001, 9, dx=1, noise=0x0F0F0F0F, map_tag=0x71, prior=(64, 16),
+              prior_mode=1, prior_seed=0x71),
+        frame(128, 32, 0x5A0C6002, 17, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0x72, prior=(128, 32),
+              prior_mode=1, prior_seed=0x72),
+        frame(64, 16, 0x5A0C6003, 6, dy=2, noise=0x0F0F0F0F, map_tag=0x73, prior=(64, 16),
+              prior_mode=1, prior_seed=0x73),
+    ]
+
+
+def b2b():
+    sizes = [(128, 32), (64, 16), (192, 48), (96, 32)]
+    frames = [frame(128, 32, 0x5A0C7000, 20, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0x81,
+                    prior=(128, 32), prior_mode=1, prior_seed=0x80)]
+    for k in range(1, len(sizes)):
+        width, height = sizes[k]
+        prior_w, prior_h = sizes[k - 1]
+        frames.append(frame(width, height, 0x5A0C7000 + k, 12 + 6 * k, dx=k, dy=2 - k,
+                            noise=0x0F0F0F0F, map_tag=0x81 + k, prior=(prior_w, prior_h), prior_mode=2,
+                            warp=scaled_warp(width, height, prior_w, prior_h, 0.5, 0.25),
+                            gain=width / prior_w))
+    return frames
+
+
+def edges():
+    return [
+        # band base 0 with every window reaching left of the row start, seed 0
+        frame(64, 16, 0x5A0C8000, 2, seed=0, map_tag=0x90),
+        # band base 256-BAND, seed 250
+        frame(320, 16, 0x5A0C8001, 250, seed=250, noise=0x01010101, map_tag=0x91),
+        # a prior of entries near 255, with gain and offset clamping the seeds at 255
+        frame(320, 16, 0x5A0C8002, 200, dx=-4, map_tag=0x92, prior=(320, 16), prior_tag=0x91,
+              prior_mode=2, gain=1.5, offset=2.0),
+        # warps outside the map and outside the row window, seeds clamped at 0
+        frame(256, 16, 0x5A0C8003, 60, dx=1, noise=0x0F0F0F0F, map_tag=0x93, prior=(256, 64),
+              prior_tag=0x93, prior_mode=1, prior_seed=0x93,
+              warp=(1.0, 0.0, -6.0, 0.1, 1.0, 1.5), gain=-1.0, offset=10.0),
+        # an older map dropped, then the right map taken
+        frame(64, 16, 0x5A0C8004, 30, dx=2, map_tag=0xA2, prior=(64, 16), prior_tag=0xA1,
+              prior_mode=1, prior_map_tag=0xA0, prior_seed=0xA0),
+        # prior disabled, its map taken by the frame before; every cost zero
+        frame(64, 16, 0x5A0C8005, 30, prior=(64, 16), prior_en=0, map_tag=0xA3, prior_mode=1,
+              prior_map_tag=0xA1, prior_seed=0xA1, pattern=1),
+        # a newer map left waiting; cost ties and exact halves
+        frame(128, 16, 0x5A0C8006, 40, map_tag=0xB2, prior=(128, 16), prior_tag=0xB0,
+              prior_mode=1, prior_map_tag=0xB1, prior_seed=0xB1, pattern=2),
+        # the waiting map taken by the next frame
+        frame(192, 16, 0x5A0C8007, 40, map_tag=0xB3, prior=(128, 16), prior_tag=0xB1,
+              warp=scaled_warp(192, 16, 128, 16), gain=1.5, pattern=2),
+        # prior disabled with prior sizes that would be illegal
+        frame(64, 16, 0x5A0C8008, 8, dx=3, noise=0x0F0F0F0F, map_tag=0xB4),
+    ]
+
+
+CASES = {
+    "smoke": smoke,
+    "frame192": frame192,
+    "workload": workload,
+    "latency": latency,
+    "reset_restart": reset_restart,
+    "reset_held": reset_held,
+    "reset_min": reset_min,
+    "b2b": b2b,
+    "edges": edges,
+}
+
+# Edges that the directed case must reach, as the model counts them.
+EDGE_KEYS = [
+    "argmin_tie", "half_positive", "half_negative", "base_zero", "base_top", "window_left",
+    "warp_used", "warp_outside_map", "warp_outside_window", "prior_equal", "prior_older",
+    "prior_newer", "prior_words_dropped",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write tests/cases/*.case and the model's .disp and .cmap files.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--band", type=int, default=16, help="BAND of the build under test")
+    args = parser.parse_args()
+
+    failed = False
+    for name in args.names or CASES:
+        frames = CASES[name]()
+        path = os.path.join(CASES_DIR, name + ".case")
+        dre_model.write_case(path, frames, comment=f"{name}, written by tests/cases/make_cases.py")
+        command = [sys.executable, os.path.join(ROOT, "model", "dre_model.py"), path,
+                   "--band", str(args.band), "--out", os.path.join(CASES_DIR, name)]
+        if subprocess.run(command).returncode != 0:
+            print(f"make_cases: the model failed on {name}", file=sys.stderr)
+            failed = True
+
+    if "edges" in (args.names or CASES):
+        stats = dre_model.case_stats(edges(), args.band)
+        print("edges case, pixels and events at each edge:")
+        for key in EDGE_KEYS:
+            print(f"  {key:22s} {stats[key]}")
+            if stats[key] == 0:
+                print(f"make_cases: the edges case never reaches {key}", file=sys.stderr)
+                failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
