@@ -1,0 +1,87 @@
+// Disparity output: two-entry buffer at the east port.
+// It takes the level-2 pass-3 results and, when the first beat of a frame leaves
+// the pipeline, the frame-start beat. The head entry drives the port directly.
+module dre_east_output (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        reset_pin,
+  input  logic        stall,
+  input  logic        scan_en,
+
+  input  logic        result_valid,
+  input  logic [95:0] result_data,
+  input  logic        result_east,
+  input  logic        result_frame_first,
+
+  output logic        disp_valid,
+  input  logic        disp_ready,
+  output logic [95:0] disp_data,
+  output logic        full_next
+);
+
+  logic        head_valid_q;
+  logic        tail_valid_q;
+  logic [95:0] head_q;
+  logic [95:0] tail_q;
+
+  // push and pop
+  logic        push;
+  logic        pop;
+  logic [95:0] push_data;
+
+  assign push = result_valid && !stall && (result_east || result_frame_first);
+  assign push_data = result_frame_first ? {96{1'b1}} : result_data;
+  assign disp_valid = head_valid_q && !reset_pin;
+  assign pop = disp_valid && disp_ready;
+
+  logic [1:0] count;
+  logic [1:0] remaining;
+  logic [1:0] count_next;
+  logic       head_load;
+  logic       tail_load;
+
+  assign count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};
+  assign remaining = count - {1'b0, pop};
+  assign count_next = remaining + {1'b0, push};
+  assign head_load = (pop && tail_valid_q) || (push && remaining == 2'd0);
+  assign tail_load = push && remaining == 2'd1;
+
+  logic head_clock;
+  logic tail_clock;
+
+  dre_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_load),
+    .scan_en  (scan_en),
+    .gated_clk(head_clock)
+  );
+
+  dre_clock_gate u_tail_gate (
+    .clk      (clk),
+    .enable   (tail_load),
+    .scan_en  (scan_en),
+    .gated_clk(tail_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= tail_valid_q && pop ? tail_q : push_data;
+  end
+
+  always_ff @(posedge tail_clock) begin
+    tail_q <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= count_next != 2'd0;
+      tail_valid_q <= count_next == 2'd2;
+    end
+  end
+
+  assign disp_data = head_q;
+  assign full_next = count_next == 2'd2;
+
+endmodule
