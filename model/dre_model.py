@@ -514,7 +514,7 @@ def main(argv=None):
     try:
         frames = read_case(args.case)
         east, north, stats = run_case(frames, args.band)
-    except CaseError as error:
+    except (CaseError, OSError, ValueError) as error:
         print(f"dre_model: {args.case}: {error}", file=sys.stderr)
         return 1
     write_outputs(prefix, os.path.basename(args.case), args.band, east, north)

@@ -87,18 +87,18 @@ def test_tag_relation():
     assert model.tag_relation(250, 2) == "older"
 
 
-def small_frame(prior_en=0, prior_tag=0, mode=0, map_tag_of_prior=0):
+def small_frame(prior_en=0, prior_tag=0, mode=0, map_tag_of_prior=0, dbase=30):
     header = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=prior_en,
                           prior_tag=prior_tag, seed=120)
-    return model.Frame(model.build_header(header), gen_seed=0x5EED, dbase=30, dx=2, dy=1,
+    return model.Frame(model.build_header(header), gen_seed=0x5EED, dbase=dbase, dx=2, dy=1,
                        noise=0x00FF00FF, prior_mode=mode, prior_seed=0x77, prior_map_tag=map_tag_of_prior)
 
 
 def test_prior_stream_search():
     frames = [
-        small_frame(mode=1, map_tag_of_prior=5),
+        small_frame(mode=1, map_tag_of_prior=5, dbase=250),
         small_frame(prior_en=1, prior_tag=7, mode=1, map_tag_of_prior=7),
-        small_frame(prior_en=1, prior_tag=8, mode=1, map_tag_of_prior=9),
+        small_frame(prior_en=1, prior_tag=8, mode=1, map_tag_of_prior=9, dbase=60),
         small_frame(prior_en=1, prior_tag=9),
         small_frame(prior_en=0),
     ]
@@ -107,8 +107,14 @@ def test_prior_stream_search():
     assert stats["prior_newer"] == 1
     assert stats["prior_equal"] == 2
     assert stats["prior_words_dropped"] == 4 * 4 - 1
+
+    # frame 1 takes its own map, frame 2 runs on the default seed, frame 3 takes frame 2's map
+    assert np.array_equal(east[1], model.run_case(frames[1:2], 16)[0][0])
     assert np.array_equal(east[2], east[4])
     assert not np.array_equal(east[1], east[4])
+    alone = [small_frame(mode=1, map_tag_of_prior=9, dbase=60), small_frame(prior_en=1, prior_tag=9)]
+    assert np.array_equal(east[3], model.run_case(alone, 16)[0][1])
+    assert not np.array_equal(east[3], east[4])
 
 
 def test_dropped_header():
@@ -231,17 +237,20 @@ def loop_map_words(entries, tag):
 
 
 def tiny_case():
-    first = model.Header(width=64, height=16, prior_w=128, prior_h=32, prior_en=1, prior_tag=0x31,
-                         seed=9, map_tag=0xC4, axx=4096 + 300, axy=-500, ax0=-3 * 4096,
-                         ayx=200, ayy=4096, ay0=2048 * 3, gain=4096 + 700, offset=-40)
-    second = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=1, prior_tag=0xC4,
+    first = model.Header(width=64, height=32, prior_w=128, prior_h=32, prior_en=1, prior_tag=0x31,
+                         seed=9, map_tag=0xC4, axx=8192, axy=12288, ax0=-34816,
+                         ayx=3072, ayy=0, ay0=-10240, gain=4096 + 700, offset=-40)
+    second = model.Header(width=64, height=32, prior_w=64, prior_h=32, prior_en=1, prior_tag=0xC4,
                           seed=250, map_tag=0x02, ax0=4096 * 4, ay0=-4096, gain=3000, offset=100)
-    third = model.Header(width=64, height=16, seed=0, map_tag=0x03)
+    third = model.Header(width=128, height=32, prior_w=128, prior_h=32, prior_en=1, prior_tag=0x4D,
+                         seed=0, map_tag=0x03, axx=8192, axy=12288, ax0=-34816,
+                         ayx=3072, ayy=0, ay0=-10240, gain=-32768, offset=16 * 200)
     return [
         model.Frame(model.build_header(first), gen_seed=0xA5A5F00D, dbase=20, dx=5, dy=-3,
                     noise=0x10204081, prior_mode=1, prior_seed=0x1234, prior_map_tag=0x31),
         model.Frame(model.build_header(second), gen_seed=0x0BADCAFE, prior_mode=2, pattern=2),
-        model.Frame(model.build_header(third), gen_seed=1, pattern=1),
+        model.Frame(model.build_header(third), gen_seed=1, dbase=20, dx=2, dy=3, prior_mode=1,
+                    prior_seed=0x4321, prior_map_tag=0x4D, pattern=1),
     ]
 
 
@@ -255,6 +264,8 @@ def loop_case(frames, band):
         if frame.prior_mode == 1:
             prior = [[min(16 * loop_ramp(frame, 0, u, v) + (loop_mix(frame.prior_seed, 4, 0, v, u) & 15), 4095)
                       for u in range(header.prior_w // 4)] for v in range(header.prior_h // 4)]
+            words = model.dre_gen.prior_words(frame, header.prior_w, header.prior_h)
+            assert [int(word) for word in words] == loop_map_words(prior, frame.prior_map_tag)
         elif frame.prior_mode == 2:
             prior = previous
         east, coarse = loop_frame(frame, prior, band)
@@ -288,8 +299,24 @@ def test_tiny_frames_against_loop(band, tmp_path):
     assert [int(w) for w in beats[0]] == frames[0].header_words
     assert [int(w) for w in beats[2]] == left[8:16] + right[8:16]
 
+    # samples counted by hand from the affine terms of the three frames
     stats = model.case_stats(frames, band)
-    assert stats["warp_used"] > 0
-    assert stats["warp_outside_map"] > 0
-    assert stats["argmin_tie"] > 0
+    assert (stats["warp_used"], stats["warp_outside_map"], stats["warp_outside_window"]) == (31, 29, 4)
+    assert stats["half_positive"] > 0
     assert stats["half_negative"] > 0
+
+
+@pytest.mark.parametrize("band", [12, 16])
+def test_edge_counts(band):
+    header = model.Header(width=64, height=16, seed=0)
+    frames = [model.Frame(model.build_header(header), pattern=1)]
+    header.seed = 255
+    frames.append(model.Frame(model.build_header(header), pattern=1))
+    stats = model.case_stats(frames, band)
+
+    pixel_passes = 4 * (16 * 4 + 32 * 8 + 64 * 16)
+    assert stats["argmin_tie"] == 2 * pixel_passes
+    assert stats["half_positive"] == stats["half_negative"] == 0
+    assert stats["base_zero"] == pixel_passes // 8
+    assert stats["base_top"] == 2 * 4 + 4 * 8 + 8 * 16
+    assert stats["window_left"] == 4 * (4 + 8 + 16) * (band - 1) + pixel_passes
