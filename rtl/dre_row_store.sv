@@ -1,0 +1,228 @@
+// Row store and window read. The right descriptors of the current pass are held twice, in
+// set A and set B of four banks, word w in bank w mod 4 at address w/4. Set A takes word k in
+// its issue cycle and set B takes it in the next unstalled cycle, so a window word in bank
+// k mod 4 is read from set B, the other banks from set A, and word k from the issue register.
+// The next stage lines the four window words up in order and keeps them in a holding register
+// when the stall meets the cycle in which the read data are valid.
+module dre_row_store #(
+  parameter int BAND  = 16,
+  parameter int TAG_W = 24
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        stall,
+  input  logic                        scan_en,
+
+  input  logic                        issue_valid,
+  input  logic [7:0]                  issue_word,
+  input  logic [7:0]                  issue_base,
+  input  logic [255:0]                issue_left,
+  input  logic [255:0]                issue_right,
+  input  logic [TAG_W-1:0]            issue_tag,
+
+  output logic                        span_valid,
+  output logic [32*(BAND+14)-1:0]     span_data,
+  output logic [2:0]                  span_offset,
+  output logic [255:0]                span_left,
+  output logic [7:0]                  span_base,
+  output logic [TAG_W-1:0]            span_tag
+);
+
+  localparam int SPAN_BITS = 32 * (BAND + 14);
+
+  // Window geometry
+  // The window starts at position 8k - b - (BAND-1), in word k - words_back at
+  // descriptor offset. A 9-bit two's complement word index covers -34 to 242.
+  logic [5:0] words_back;
+  logic [8:0] first_word;
+  logic [2:0] offset;
+
+  assign words_back = 6'((9'(issue_base) + 9'(BAND + 6)) >> 3);
+  assign first_word = {1'b0, issue_word} - {3'b000, words_back};
+  assign offset = 3'(3'd0 - issue_base[2:0] - 3'(BAND - 1));
+
+  // Window word of each bank
+  logic [8:0] bank_word    [4];
+  logic [3:0] bank_read;
+  logic [3:0] bank_from_b;
+  logic [1:0] bank_slot    [4];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      bank_slot[m] = 2'(2'(m) - first_word[1:0]);
+      bank_word[m] = first_word + {7'd0, bank_slot[m]};
+      bank_read[m] = issue_valid && !bank_word[m][8] && (bank_word[m][7:0] < issue_word);
+      bank_from_b[m] = (issue_word[1:0] == 2'(m));
+    end
+  end
+
+  // Slot selects for the next stage
+  // Slot s holds word first_word + s. Word k itself sits in slot words_back.
+  logic [3:0] select_a_next [4];
+  logic [3:0] select_b_next [4];
+  logic [3:0] select_right_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int m = 0; m < 4; m++) begin
+        select_a_next[s][m] = bank_read[m] && !bank_from_b[m] && (bank_slot[m] == 2'(s));
+        select_b_next[s][m] = bank_read[m] && bank_from_b[m] && (bank_slot[m] == 2'(s));
+      end
+      select_right_next[s] = (words_back == 6'(s));
+    end
+  end
+
+  // Issue registers
+  logic                clk_issue;
+  logic                fetch_valid;
+  logic [7:0]          written_word;
+  logic [255:0]        right_q;
+  logic [255:0]        left_q;
+  logic [7:0]          base_q;
+  logic [TAG_W-1:0]    tag_q;
+  logic [2:0]          offset_q;
+  logic [3:0]          select_a   [4];
+  logic [3:0]          select_b   [4];
+  logic [3:0]          select_right;
+
+  dre_clock_gate u_gate_issue (
+    .clk      (clk),
+    .enable   (issue_valid),
+    .scan_en  (scan_en),
+    .gated_clk(clk_issue)
+  );
+
+  always_ff @(posedge clk_issue) begin
+    written_word <= issue_word;
+    right_q <= issue_right;
+    left_q <= issue_left;
+    base_q <= issue_base;
+    tag_q <= issue_tag;
+    offset_q <= offset;
+    select_a <= select_a_next;
+    select_b <= select_b_next;
+    select_right <= select_right_next;
+  end
+
+  // The beat issued in the cycle before is in its read stage, and its word is
+  // still owed to set B.
+  always_ff @(posedge clk) begin
+    if (rst)
+      fetch_valid <= 1'b0;
+    else if (!stall)
+      fetch_valid <= issue_valid;
+  end
+
+  // Bank controls
+  logic         a_enable  [4];
+  logic         a_write   [4];
+  logic [5:0]   a_address [4];
+  logic         b_enable  [4];
+  logic         b_write   [4];
+  logic [5:0]   b_address [4];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      a_write[m] = issue_valid && bank_from_b[m];
+      a_enable[m] = a_write[m] || (bank_read[m] && !bank_from_b[m]);
+      a_address[m] = a_write[m] ? issue_word[7:2] : bank_word[m][7:2];
+
+      b_write[m] = fetch_valid && !stall && (written_word[1:0] == 2'(m));
+      b_enable[m] = b_write[m] || (bank_read[m] && bank_from_b[m]);
+      b_address[m] = b_write[m] ? written_word[7:2] : bank_word[m][7:2];
+    end
+  end
+
+  // Banks
+  logic [255:0] a_read_data [4];
+  logic [255:0] b_read_data [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_bank
+    dre_sram_row u_set_a (
+      .clk       (clk),
+      .enable    (a_enable[m]),
+      .write     (a_write[m]),
+      .address   (a_address[m]),
+      .write_data(issue_right),
+      .read_data (a_read_data[m])
+    );
+
+    dre_sram_row u_set_b (
+      .clk       (clk),
+      .enable    (b_enable[m]),
+      .write     (b_write[m]),
+      .address   (b_address[m]),
+      .write_data(right_q),
+      .read_data (b_read_data[m])
+    );
+  end
+
+  // Set select and word order
+  logic [SPAN_BITS-1:0] assembled;
+
+  always_comb begin
+    for (int t = 0; t < BAND + 14; t++) begin
+      assembled[32*t +: 32] = select_right[t/8] ? right_q[32*(t%8) +: 32] : 32'd0;
+      for (int m = 0; m < 4; m++) begin
+        if (select_a[t/8][m])
+          assembled[32*t +: 32] = assembled[32*t +: 32] | a_read_data[m][32*(t%8) +: 32];
+        if (select_b[t/8][m])
+          assembled[32*t +: 32] = assembled[32*t +: 32] | b_read_data[m][32*(t%8) +: 32];
+      end
+    end
+  end
+
+  // Holding register
+  // The macros keep read data for one cycle only. When the stall is high in that
+  // cycle we keep the assembled words here and resume from them.
+  logic                    hold_full;
+  logic                    hold_capture;
+  logic                    clk_hold;
+  logic [SPAN_BITS-1:0]    hold_data;
+
+  assign hold_capture = fetch_valid && stall && !hold_full;
+
+  dre_clock_gate u_gate_hold (
+    .clk      (clk),
+    .enable   (hold_capture),
+    .scan_en  (scan_en),
+    .gated_clk(clk_hold)
+  );
+
+  always_ff @(posedge clk_hold) begin
+    hold_data <= assembled;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_full <= 1'b0;
+    else
+      hold_full <= stall && (hold_full || fetch_valid);
+  end
+
+  // Span registers
+  logic clk_span;
+
+  dre_clock_gate u_gate_span (
+    .clk      (clk),
+    .enable   (fetch_valid && !stall),
+    .scan_en  (scan_en),
+    .gated_clk(clk_span)
+  );
+
+  always_ff @(posedge clk_span) begin
+    span_data <= hold_full ? hold_data : assembled;
+    span_offset <= offset_q;
+    span_left <= left_q;
+    span_base <= base_q;
+    span_tag <= tag_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      span_valid <= 1'b0;
+    else if (!stall)
+      span_valid <= fetch_valid;
+  end
+
+endmodule
