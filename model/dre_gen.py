@@ -70,13 +70,6 @@ def descriptor_beats(stimulus, level, row):
     return np.concatenate([left.reshape(groups, 8), right.reshape(groups, 8)], axis=1)
 
 
-def beat_value(words):
-    value = 0
-    for i, word in enumerate(words):
-        value |= int(word) << (32 * i)
-    return value
-
-
 def generated_prior(stimulus, prior_w, prior_h):
     """Entries p(u, v) of a generated prior map, shape (prior_h/4, prior_w/4)."""
     u = np.arange(prior_w // 4, dtype=np.int64)[None, :]

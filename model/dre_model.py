@@ -22,7 +22,6 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dre_gen  # noqa: E402
 
-FRAME_START = (1 << 96) - 1
 PASSES = 4
 WINDOW_BELOW = 5
 WINDOW_ABOVE = 6
@@ -183,6 +182,8 @@ def parse_case(text):
             words.append(int(token.replace("_", ""), 16))
     if not words:
         raise CaseError("case file is empty")
+    if max(words) > 0xFFFFFFFF:
+        raise CaseError("case word wider than 32 bits")
     count = words[0]
     if len(words) != 1 + 24 * count:
         raise CaseError(f"case has {len(words)} words, {count} frames need {1 + 24 * count}")
