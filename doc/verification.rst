@@ -45,8 +45,9 @@ entries uses the same ramp at level 0 and the case's ``prior_seed``:
 
 ``p(u, v) = min(16 d(0, u, v) + (H(prior_seed, 4, 0, v, u) AND 15), 4095)``
 
-with word 0 carrying the flag and the frame's prior_tag as the interface
-describes.
+with word 0 carrying the flag and the tag of case word 21, as the
+interface describes. The map's size is the header's prior_w and prior_h,
+which must then be legal even where prior_en is 0.
 
 Directed patterns
 -----------------
@@ -82,6 +83,9 @@ Word    Content
 22      directed pattern number (0 for the generator above)
 23      reserved, 0
 ======  =====================================================================
+
+A frame whose header is illegal is sent as that header beat alone. It
+gives no output, takes prior mode 0, and the frame after it takes no mode 2.
 
 The prior stream of a run is the concatenation, in frame order, of the maps
 of every frame whose prior mode is 1 or 2, whatever its prior_en. The
