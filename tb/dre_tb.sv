@@ -148,6 +148,7 @@ module dre_tb;
   logic [31:0] disp_lfsr;
   logic [31:0] cmap_lfsr;
   bit random_inputs = 1'b0;
+  bit output_hold = 1'b0;
 
   // output checking
   int edge_n = 0;
@@ -515,6 +516,7 @@ module dre_tb;
   // progress is abandoned, and both output streams restart at the next frame.
   task automatic enter_reset();
     int next;
+    reset_count++;
     next = desc_phase == PHASE_BODY ? desc_frame + 1 : desc_frame;
     if (checking && disp_next > disp_first[next])
       report_error($sformatf("east port sent %0d beats past frame %0d before reset %0d",
@@ -542,7 +544,6 @@ module dre_tb;
       fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
     random_inputs = 1'b0;
     checking = 1'b1;
-    reset_count++;
   endtask
 
   // input drivers
@@ -582,9 +583,9 @@ module dre_tb;
       prior_data <= prior_words[prior_next];
 
     disp_lfsr = xorshift(disp_lfsr);
-    disp_ready <= disp_lfsr[7:0] >= 8'(disp_gap);
+    disp_ready <= !output_hold && disp_lfsr[7:0] >= 8'(disp_gap);
     cmap_lfsr = xorshift(cmap_lfsr);
-    cmap_ready <= cmap_lfsr[7:0] >= 8'(cmap_gap);
+    cmap_ready <= !output_hold && cmap_lfsr[7:0] >= 8'(cmap_gap);
   endtask
 
   // every rising edge
@@ -809,19 +810,37 @@ module dre_tb;
       @(negedge clk);
   endtask
 
-  task automatic run_reset_restart();
-    while (!(desc_frame == 0 && desc_phase == PHASE_BODY && prior_taken >= map_count[0] / 2))
+  // Both output buffers are left full, so that a handshake output that is
+  // not forced low in the first reset cycles shows up as a transfer.
+  task automatic fill_outputs();
+    output_hold = 1'b1;
+    repeat (8)
       @(negedge clk);
+    output_hold = 1'b0;
+  endtask
+
+  task automatic wait_mid_map();
+    while (!(desc_frame == 0 && desc_phase == PHASE_BODY && prior_taken >= map_count[0] / 2
+             && desc_body_taken >= 200))
+      @(negedge clk);
+    if (prior_taken >= map_count[0])
+      report_error("the first frame took its whole prior map before the reset");
+  endtask
+
+  task automatic run_reset_restart();
+    wait_mid_map();
+    fill_outputs();
     request_reset(6, RESET_RESTART);
     while (!(disp_next >= disp_first[1] + (disp_first[2] - disp_first[1]) / 2))
       @(negedge clk);
+    fill_outputs();
     request_reset(5, RESET_RESTART);
   endtask
 
   task automatic run_reset_held();
     prior_limit = map_first[2];
-    while (!(desc_frame == 0 && desc_phase == PHASE_BODY && prior_taken >= map_count[0] / 2))
-      @(negedge clk);
+    wait_mid_map();
+    fill_outputs();
     request_reset(5, RESET_HELD);
     while (!(desc_frame == 2 && desc_phase == PHASE_BODY))
       @(negedge clk);

@@ -72,10 +72,10 @@ def latency():
 
 
 def reset_case(first_tag, final_frames):
-    """A 64x64 frame whose 24-row prior map is still arriving in mid-frame, then the given frames."""
+    """A 64x64 frame whose 32-row prior map is still arriving in mid-frame, then the given frames."""
     frames = [frame(64, 64, 0x5A0C5000 + first_tag, 14, dx=2, dy=1, noise=0x0F0F0F0F,
-                    map_tag=first_tag, prior=(64, 96), prior_mode=1, prior_seed=first_tag,
-                    warp=scaled_warp(64, 64, 64, 96, 0.5, -0.5))]
+                    map_tag=first_tag, prior=(64, 128), prior_mode=1, prior_seed=first_tag,
+                    warp=scaled_warp(64, 64, 64, 128, 0.5, -0.5))]
     for k, (width, height) in enumerate(final_frames, 1):
         frames.append(frame(width, height, 0x5A0C5000 + first_tag + k, 8 + 4 * k, dx=k, dy=1,
                             noise=0x03030303, map_tag=first_tag + k, prior=(width, height),
