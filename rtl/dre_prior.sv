@@ -86,53 +86,66 @@ module dre_prior #(
     bias_q <= 17'($signed(cfg_offset)) + 17'sd8;
   end
 
-  // Input buffer, two entries
-  logic        head_q;
-  logic        tail_q;
+  // Input buffer, two entries, head in entry 0
+  // The buffer is the port's skid buffer: prior_ready comes straight from a
+  // register, so a word offered in a stalled cycle is still taken. Only the
+  // pop side halts for the stall.
+  logic [57:0] first_q;
+  logic [57:0] second_q;
   logic [1:0]  count_q;
   logic        ready_q;
 
   logic        push;
   logic        pop;
   logic        head_valid;
-  logic [1:0]  count_next;
+  logic [1:0]  count_kept;
   logic        push_row_end;
+  logic        push_last;
   logic [57:0] push_word;
-  logic [57:0] head_word;
   logic [47:0] head_entries;
   logic        head_flag;
   logic [7:0]  head_tag;
   logic        head_row_end;
+  logic        first_enable;
+  logic        second_enable;
+  logic        first_clk;
+  logic        second_clk;
 
-  assign prior_ready = ready_q && !stall;
-  assign push = prior_valid && prior_ready;
+  assign prior_ready = ready_q;
+  assign push = prior_valid && ready_q;
   assign head_valid = count_q != 2'd0;
+  assign {head_row_end, head_tag, head_flag, head_entries} = first_q;
 
-  // Only the entries' low 12 bits, the flag and the tag are kept.
+  // Only the entries' low 12 bits, the flag and the tag are kept. The second
+  // entry takes every word offered, since it only counts when the first is full.
   assign push_word = {push_row_end, prior_data[31:28], prior_data[47:44], prior_data[15],
                       prior_data[59:48], prior_data[43:32], prior_data[27:16], prior_data[11:0]};
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic        entry_enable;
-    logic        entry_clk;
-    logic [57:0] word_q;
+  assign count_kept = count_q - 2'(pop);
+  assign first_enable = pop || (push && count_q == 2'd0);
+  assign second_enable = push;
 
-    assign entry_enable = push && tail_q == 1'(i);
+  dre_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_enable),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
 
-    dre_clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (entry_enable),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  dre_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_enable),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      word_q <= push_word;
-    end
+  always_ff @(posedge first_clk) begin
+    first_q <= pop && count_q == 2'd2 ? second_q : push_word;
   end
 
-  assign head_word = head_q ? g_entry[1].word_q : g_entry[0].word_q;
-  assign {head_row_end, head_tag, head_flag, head_entries} = head_word;
+  always_ff @(posedge second_clk) begin
+    second_q <= push_word;
+  end
 
   // Map search
   logic       searching_q;
@@ -155,13 +168,12 @@ module dre_prior #(
   logic [6:0] take_col_q;
   logic [8:0] take_row_q;
   logic       taken_all_q;
-  logic [6:0] take_col_next;
-  logic [8:0] take_row_next;
-  logic       taken_all_next;
   logic       searching_next;
   logic       using_next;
-  logic       ready_next;
-  logic       admitted;
+  logic       admitted_here;
+  logic       admitted_after;
+  logic       ready_kept;
+  logic       ready_pushed;
 
   logic [8:0] rows_done;
   logic [8:0] rows_in;
@@ -170,46 +182,33 @@ module dre_prior #(
 
   // Prior row v may enter the band once the warper has finished level-0 row
   // v - 7, the last row whose window reaches row v - 12 in the same slot.
-  // Rows 0 to 11 find their slots empty.
+  // Rows 0 to 11 find their slots empty. The port's valid arrives late, so
+  // ready is worked out for both outcomes of this cycle's transfer.
+  function automatic logic admits(logic [8:0] row, logic [8:0] done, logic [8:0] last);
+    return done == last || row < 9'd12 || {1'b0, row} <= {1'b0, done} + 10'd6;
+  endfunction
+
   always_comb begin
     push_row_end = using_q && take_col_q == prior_words_q - 7'd1;
-
-    searching_next = searching_q && !found && !newer;
-    using_next = using_q || found;
-    take_col_next = take_col_q;
-    take_row_next = take_row_q;
-    taken_all_next = taken_all_q;
-    if (start) begin
-      searching_next = cfg_prior_en;
-      using_next = 1'b0;
-      take_col_next = 7'd0;
-      take_row_next = 9'd0;
-      taken_all_next = 1'b0;
-    end else if (found) begin
-      take_col_next = 7'd1;
-    end else if (push && using_q) begin
-      take_col_next = push_row_end ? 7'd0 : take_col_q + 7'd1;
-      if (push_row_end) begin
-        take_row_next = take_row_q + 9'd1;
-        taken_all_next = take_row_q == prior_rows_q - 9'd1;
-      end
-    end
-
+    push_last = push_row_end && take_row_q == prior_rows_q - 9'd1;
     pop = drop || word_take;
-    count_next = count_q + 2'(push) - 2'(pop);
 
-    admitted = rows_done == rows_q || take_row_next < 9'd12 || {1'b0, take_row_next} <= {1'b0, rows_done} + 10'd6;
+    searching_next = start ? cfg_prior_en : searching_q && !found && !newer;
+    using_next = !start && (using_q || found);
+
+    admitted_here = admits(take_row_q, rows_done, rows_q);
+    admitted_after = admits(push_row_end ? take_row_q + 9'd1 : take_row_q, rows_done, rows_q);
     if (searching_next) begin
-      ready_next = count_next == 2'd0;
+      ready_kept = count_kept == 2'd0;
+      ready_pushed = 1'b0;
     end else begin
-      ready_next = using_next && !taken_all_next && count_next <= 2'd1 && admitted;
+      ready_kept = using_next && !taken_all_q && count_kept <= 2'd1 && admitted_here;
+      ready_pushed = using_next && !push_last && count_kept == 2'd0 && admitted_after;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q <= 1'b0;
-      tail_q <= 1'b0;
       count_q <= 2'd0;
       ready_q <= 1'b0;
       searching_q <= 1'b0;
@@ -217,20 +216,26 @@ module dre_prior #(
       take_col_q <= 7'd0;
       take_row_q <= 9'd0;
       taken_all_q <= 1'b0;
-    end else if (!stall) begin
-      if (push) begin
-        tail_q <= !tail_q;
-      end
-      if (pop) begin
-        head_q <= !head_q;
-      end
-      count_q <= count_next;
-      ready_q <= ready_next;
+    end else begin
+      count_q <= count_kept + 2'(push);
+      ready_q <= push ? ready_pushed : ready_kept;
       searching_q <= searching_next;
       using_q <= using_next;
-      take_col_q <= take_col_next;
-      take_row_q <= take_row_next;
-      taken_all_q <= taken_all_next;
+      if (start) begin
+        take_col_q <= 7'd0;
+        take_row_q <= 9'd0;
+        taken_all_q <= 1'b0;
+      end else if (found) begin
+        take_col_q <= 7'd1;
+      end else if (push && using_q) begin
+        take_col_q <= push_row_end ? 7'd0 : take_col_q + 7'd1;
+        if (push_row_end) begin
+          take_row_q <= take_row_q + 9'd1;
+        end
+        if (push_last) begin
+          taken_all_q <= 1'b1;
+        end
+      end
     end
   end
 

@@ -381,20 +381,24 @@ module dre_warper #(
     .gated_clk (queue_clk)
   );
 
-  logic [COUNT_W-1:0] tail;
-  logic [7:0]         shifted [DEPTH];
+  // The pop comes late from the sequencer's issue logic, so it only picks
+  // between the kept and the shifted contents.
+  logic [7:0] kept [DEPTH];
+  logic [7:0] shifted [DEPTH];
 
   always_comb begin
-    tail = count_q - COUNT_W'(pop);
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      shifted[i] = pop ? queue_q[i + 1] : queue_q[i];
+    for (int i = 0; i < DEPTH; i++) begin
+      kept[i] = push && COUNT_W'(i) == count_q ? seed_in : queue_q[i];
+      shifted[i] = i < DEPTH - 1 ? queue_q[(i + 1) % DEPTH] : queue_q[i];
+      if (push && COUNT_W'(i + 1) == count_q) begin
+        shifted[i] = seed_in;
+      end
     end
-    shifted[DEPTH - 1] = queue_q[DEPTH - 1];
   end
 
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      queue_q[i] <= push && COUNT_W'(i) == tail ? seed_in : shifted[i];
+      queue_q[i] <= pop ? shifted[i] : kept[i];
     end
   end
 
