@@ -1,0 +1,79 @@
+# Layout settings of the dre level, by stage
+
+# Kit
+export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+export LIB_DIR        ?= $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS         = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAMES     = fakeram7_64x256 fakeram7_2048x39 fakeregfile_128x64
+export MACRO_LEFS      = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export SLOW_LIB_FILES  = $(foreach vt,RVT LVT SLVT,\
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                         $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export SITE            = asap7sc7p5t
+export TRACKS_TCL      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*
+
+# Inputs
+export DESIGN_NAME    ?= dre
+export SYNTH_NETLIST  ?= build/dre/synth/dre.v
+export SDC_FILE       ?= constraints/dre_flow.sdc
+export REPORT_SDC_FILE ?= constraints/dre_func.sdc
+
+# Floorplan: outline from the cell area at 56 % over the core
+export CORE_UTILIZATION    = 56
+export ASPECT_RATIO        = 1.6
+export CORE_MARGIN         = 2.16
+export MACRO_HALO          = 2.0
+export BAND_MACRO_HALO_Y   = 1.0
+
+# Floorplan: macro columns, west to east
+export WEST_STRIP          = 12.0
+export BANK_CHANNEL        = 12.0
+export EAST_STRIP          = 15.0
+export ROW_SET_A_PATTERN   = set_a
+export ROW_SET_B_PATTERN   = set_b
+
+# Pins
+export PIN_LAYER_HOR       = M4
+export PIN_LAYER_VER       = M5
+export PIN_CORNER_AVOID    = 4.0
+
+# Taps: the kit allows 30 um from a tap along each well
+export TAP_CELL            = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE        = 25
+# Row pieces under 9 um go, such as the slivers beside the seed store; the west strip keeps its rows
+export ROW_MIN_WIDTH       = 9
+
+# Power grid
+export PDN_RAIL_WIDTH      = 0.018
+export PDN_M5_WIDTH        = 0.12
+export PDN_M5_PITCH        = 10.8
+export PDN_M8_WIDTH        = 1.6
+export PDN_M8_PITCH        = 21.6
+export PDN_M9_WIDTH        = 1.6
+export PDN_M9_PITCH        = 21.6
+
+# Scan
+export SCAN_CHAINS         = 8
+export SCAN_BAND_HEIGHT    = 2.7
+
+# Routing layers: signals on M1 to M7, the router starts at M2 above the rails
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY       = 0.62
+export TIMING_DRIVEN       = 1
+
+# Placed reports: cells that mark the planned critical paths
+export REPORT_SPAN_CELLS       = *u_row_store.span_data*
+export REPORT_WINDOW_CELLS     = *u_window_align.window_data*
+export REPORT_LEFT_CELLS       = *u_window_align.window_left*
+export REPORT_COMPARATOR_CELLS = *u_hamming*
+export REPORT_STALL_CELLS      = *stall_q*
