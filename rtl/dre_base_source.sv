@@ -154,27 +154,39 @@ module dre_base_source #(
     base = lowered > 9'(256 - BAND) ? 8'(256 - BAND) : lowered[7:0];
   end
 
-  // base queue
+  // Base queue. Entries shift toward entry 0 on a pop, so the head that feeds the
+  // row-store addresses comes straight from registers.
   logic [DEPTH-1:0][ENTRY_W-1:0] entries;
-  logic [1:0]         write_pointer_q;
-  logic [1:0]         read_pointer_q;
-  logic               push;
+  logic [2:0]                    remaining;
+  logic                          push;
 
   assign push = r1_valid_q;
+  assign remaining = count_q - {2'b00, pop};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic               entry_clock;
+    logic               entry_load;
+    logic               entry_new;
     logic [ENTRY_W-1:0] entry_q;
+
+    assign entry_new = push && remaining == 3'(i);
+    assign entry_load = entry_new || (pop && 3'(i) < remaining);
 
     dre_clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (push && write_pointer_q == 2'(i)),
+      .enable   (entry_load),
       .scan_en  (scan_en),
       .gated_clk(entry_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
-      entry_q <= {r1_last_q, r1_tag_q, r1_group_q, base};
+    if (i == DEPTH - 1) begin : g_last
+      always_ff @(posedge entry_clock) begin
+        entry_q <= {r1_last_q, r1_tag_q, r1_group_q, base};
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_clock) begin
+        entry_q <= entry_new ? {r1_last_q, r1_tag_q, r1_group_q, base} : entries[i + 1];
+      end
     end
 
     assign entries[i] = entry_q;
@@ -182,18 +194,14 @@ module dre_base_source #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer_q <= 2'd0;
-      read_pointer_q <= 2'd0;
       count_q <= 3'd0;
     end else begin
-      write_pointer_q <= write_pointer_q + {1'b0, push};
-      read_pointer_q <= read_pointer_q + {1'b0, pop};
       count_q <= count_next;
     end
   end
 
-  assign count_next = count_q + {2'b00, push} - {2'b00, pop};
+  assign count_next = remaining + {2'b00, push};
   assign head_valid = count_q != 3'd0;
-  assign {head_last, head_tag, head_group, head_base} = entries[read_pointer_q];
+  assign {head_last, head_tag, head_group, head_base} = entries[0];
 
 endmodule

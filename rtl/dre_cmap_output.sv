@@ -1,6 +1,8 @@
 // Coarse-map output: level-0 pass-3 beats, two north words each.
 // A two-entry beat buffer feeds an output word register, the low half of the head
 // beat first. Word 0 of a map carries the start-of-map flag and the frame's map tag.
+// The beat entries are written in place and read through a pointer, so that
+// cmap_ready, which arrives late, reaches only the word register and a few flops.
 module dre_cmap_output (
   input  logic        clk,
   input  logic        rst,
@@ -22,74 +24,37 @@ module dre_cmap_output (
 
   localparam int ENTRY_W = 1 + 8 + 96;
 
-  logic               head_valid_q;
-  logic               tail_valid_q;
-  logic [ENTRY_W-1:0] head_q;
-  logic [ENTRY_W-1:0] tail_q;
-  logic               word_valid_q;
-  logic [63:0]        word_q;
-  logic               high_half_q;
-
-  // word register
-  logic transfer;
-  logic word_load;
-  logic pop;
-
-  assign cmap_valid = word_valid_q && !reset_pin;
-  assign transfer = cmap_valid && cmap_ready;
-  assign word_load = head_valid_q && (!word_valid_q || transfer);
-  assign pop = word_load && high_half_q;
+  logic [1:0]  count_q;
+  logic        write_pointer_q;
+  logic        read_pointer_q;
+  logic        high_half_q;
+  logic        word_valid_q;
+  logic [63:0] word_q;
 
   // beat buffer
   logic               push;
   logic [ENTRY_W-1:0] push_entry;
+  logic [ENTRY_W-1:0] entries [2];
 
   assign push = result_valid && !stall && result_cmap;
   assign push_entry = {result_map_first, map_tag, result_data};
 
-  logic [1:0] count;
-  logic [1:0] remaining;
-  logic [1:0] count_next;
-  logic       head_load;
-  logic       tail_load;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic               entry_clock;
+    logic [ENTRY_W-1:0] entry_q;
 
-  assign count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};
-  assign remaining = count - {1'b0, pop};
-  assign count_next = remaining + {1'b0, push};
-  assign head_load = (pop && tail_valid_q) || (push && remaining == 2'd0);
-  assign tail_load = push && remaining == 2'd1;
+    dre_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (push && write_pointer_q == 1'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
 
-  logic head_clock;
-  logic tail_clock;
-  logic word_clock;
+    always_ff @(posedge entry_clock) begin
+      entry_q <= push_entry;
+    end
 
-  dre_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (head_load),
-    .scan_en  (scan_en),
-    .gated_clk(head_clock)
-  );
-
-  dre_clock_gate u_tail_gate (
-    .clk      (clk),
-    .enable   (tail_load),
-    .scan_en  (scan_en),
-    .gated_clk(tail_clock)
-  );
-
-  dre_clock_gate u_word_gate (
-    .clk      (clk),
-    .enable   (word_load),
-    .scan_en  (scan_en),
-    .gated_clk(word_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_q <= tail_valid_q && pop ? tail_q : push_entry;
-  end
-
-  always_ff @(posedge tail_clock) begin
-    tail_q <= push_entry;
+    assign entries[i] = entry_q;
   end
 
   // words of the head beat
@@ -99,7 +64,7 @@ module dre_cmap_output (
   logic [63:0] low_word;
   logic [63:0] high_word;
 
-  assign {map_first, tag, pixels} = head_q;
+  assign {map_first, tag, pixels} = entries[read_pointer_q];
   assign low_word = {
     4'h0, pixels[47:36],
     map_first ? tag[3:0] : 4'h0, pixels[35:24],
@@ -113,25 +78,47 @@ module dre_cmap_output (
     4'h0, pixels[59:48]
   };
 
+  // word register
+  logic transfer;
+  logic word_load;
+  logic pop;
+  logic word_clock;
+
+  assign cmap_valid = word_valid_q && !reset_pin;
+  assign transfer = cmap_valid && cmap_ready;
+  assign word_load = count_q != 2'd0 && (!word_valid_q || transfer);
+  assign pop = word_load && high_half_q;
+
+  dre_clock_gate u_word_gate (
+    .clk      (clk),
+    .enable   (word_load),
+    .scan_en  (scan_en),
+    .gated_clk(word_clock)
+  );
+
   always_ff @(posedge word_clock) begin
     word_q <= high_half_q ? high_word : low_word;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid_q <= 1'b0;
-      tail_valid_q <= 1'b0;
-      word_valid_q <= 1'b0;
+      count_q <= 2'd0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
       high_half_q <= 1'b0;
+      word_valid_q <= 1'b0;
     end else begin
-      head_valid_q <= count_next != 2'd0;
-      tail_valid_q <= count_next == 2'd2;
-      word_valid_q <= word_load || (word_valid_q && !transfer);
+      count_q <= count_q + {1'b0, push} - {1'b0, pop};
+      write_pointer_q <= write_pointer_q ^ push;
+      read_pointer_q <= read_pointer_q ^ pop;
       high_half_q <= high_half_q ^ word_load;
+      word_valid_q <= word_load || (word_valid_q && !transfer);
     end
   end
 
+  // A push never meets a full buffer, since the stall holds pushes while it is full.
+  // The flag is therefore set only when no pop comes, which keeps cmap_ready late.
+  assign full_next = !pop && count_q + {1'b0, push} == 2'd2;
   assign cmap_data = word_q;
-  assign full_next = count_next == 2'd2;
 
 endmodule

@@ -81,7 +81,9 @@ module dre_east_output (
     end
   end
 
+  // A push never meets a full buffer, since the stall holds pushes while it is full.
+  // The flag is therefore set only when no pop comes, which keeps disp_ready late.
+  assign full_next = !pop && count + {1'b0, push} == 2'd2;
   assign disp_data = head_q;
-  assign full_next = count_next == 2'd2;
 
 endmodule
