@@ -62,9 +62,10 @@ module dre_warper #(
   logic               acc_enable;
   logic               acc_clk;
 
-  // The row step adds 4 axx once at the frame start so the accumulators sit
-  // on pixel x = 4 of the group. The start values carry the rounding half and
-  // the window offset of 5 rows already.
+  // The u side holds u plus the rounding half. The d side holds v less 4096 y
+  // plus the half and five rows, so the window test is a range check on it and
+  // its whole part is V's offset in the window. The first row step adds 4 axx
+  // and 4 ayx, which puts both on pixel x = 4 of group 0.
   always_comb begin
     rows_ready = !prior_used || rows_in == prior_rows || {1'b0, rows_in} >= {1'b0, row_q} + 10'd7;
     issue = !stall && pending_q && !init_q && prior_known && reserved_q < FULL && rows_ready;
