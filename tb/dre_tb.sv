@@ -100,6 +100,7 @@ module dre_tb;
   int frame_width [MAX_FRAMES];
   int frame_height [MAX_FRAMES];
   int frame_junk [MAX_FRAMES];
+  bit frame_valid [MAX_FRAMES];
   int disp_first [MAX_FRAMES + 1];
   int cmap_first [MAX_FRAMES + 1];
   int map_first [MAX_FRAMES];
@@ -313,6 +314,10 @@ module dre_tb;
       end
       PHASE_HEADER: begin
         header_edge[desc_frame] = edge_n;
+        if (!frame_valid[desc_frame]) begin
+          desc_start_frame(desc_frame + 1);
+          return;
+        end
         desc_phase = PHASE_BODY;
         desc_body_taken = 0;
         desc_r = 0;
@@ -398,7 +403,7 @@ module dre_tb;
     int owner;
     logic [7:0] step;
     for (int f = first; f < frame_total; f++) begin
-      if (!header_prior_en(frame_header[f]))
+      if (!frame_valid[f] || !header_prior_en(frame_header[f]))
         continue;
       forever begin
         if (position >= prior_total)
@@ -717,10 +722,17 @@ module dre_tb;
       frame_width[f] = width;
       frame_height[f] = height;
       frame_junk[f] = 0;
-      if (header_word(frame_header[f], 0) != pattern_word(0) || !legal_size(width, height))
-        fail_now($sformatf("%s.case frame %0d has no valid header", path, f));
-      disp_first[f + 1] = disp_first[f] + 1 + width / 8 * height;
-      cmap_first[f + 1] = cmap_first[f] + width / 16 * (height / 4);
+      frame_valid[f] = header_valid(frame_header[f]);
+      if (!frame_valid[f] && frame_prior_mode[f] != 0)
+        fail_now($sformatf("%s.case frame %0d has an illegal header and a prior map", path, f));
+      if (frame_prior_mode[f] == 2 && (f == 0 || !frame_valid[f - 1]))
+        fail_now($sformatf("%s.case frame %0d takes the coarse map of a frame that makes none", path, f));
+      disp_first[f + 1] = disp_first[f];
+      cmap_first[f + 1] = cmap_first[f];
+      if (frame_valid[f]) begin
+        disp_first[f + 1] += 1 + width / 8 * height;
+        cmap_first[f + 1] += width / 16 * (height / 4);
+      end
       header_edge[f] = -1;
       disp_done_edge[f] = -1;
     end
@@ -766,9 +778,18 @@ module dre_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     configure_run();
     load_case();
+    // Junk goes before the first good header and before the last but one.
     if (test_name == "edges") begin
-      frame_junk[0] = JUNK_BEATS;
       frame_junk[frame_total - 2] = JUNK_BEATS;
+      for (int f = 0; f < frame_total; f++)
+        if (frame_valid[f]) begin
+          frame_junk[f] = JUNK_BEATS;
+          break;
+        end
+      for (int f = 0; f < frame_total; f++)
+        for (int i = 0; i < frame_junk[f]; i++)
+          if (header_valid(junk_beat(frame_header[f], i)))
+            fail_now($sformatf("junk beat %0d before frame %0d is a valid header", i, f));
     end
     desc_lfsr = hash32(seed * 4 + 1) | 32'd1;
     prior_lfsr = hash32(seed * 4 + 2) | 32'd1;

@@ -104,6 +104,34 @@ package dre_tb_pkg;
     return width % 32 == 0 && width >= 64 && width <= 1920 && height % 4 == 0 && height >= 16 && height <= 1200;
   endfunction
 
+  function automatic logic [511:0] header_fields();
+    logic [511:0] fields;
+    fields = '0;
+    fields[32 +: 11] = '1;
+    fields[48 +: 11] = '1;
+    fields[64 +: 11] = '1;
+    fields[80 +: 11] = '1;
+    fields[95] = 1'b1;
+    fields[96 +: 24] = '1;
+    for (int w = 4; w < 10; w++)
+      fields[32 * w +: 24] = '1;
+    fields[320 +: 32] = '1;
+    return fields;
+  endfunction
+
+  function automatic bit header_valid(input logic [511:0] beat);
+    logic [511:0] pattern;
+    for (int i = 0; i < 16; i++)
+      pattern[32 * i +: 32] = pattern_word(i);
+    if (((beat ^ pattern) & ~header_fields()) != '0)
+      return 1'b0;
+    if (!legal_size(header_width(beat), header_height(beat)))
+      return 1'b0;
+    if (header_prior_en(beat) && !legal_size(header_prior_w(beat), header_prior_h(beat)))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
   // prior and coarse map words
   function automatic logic [63:0] map_flag_word(input logic [7:0] tag);
     return MAP_FLAG | (64'(tag[7:4]) << 28) | (64'(tag[3:0]) << 44);

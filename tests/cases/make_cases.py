@@ -116,8 +116,19 @@ def b2b():
     return frames
 
 
+def illegal(good, word, bits):
+    """A frame whose header is the good frame's with the given bits of one word inverted."""
+    words = list(good.header_words)
+    words[word] ^= bits
+    return Frame(header_words=words, gen_seed=good.gen_seed, dbase=good.dbase)
+
+
 def edges():
+    last = frame(64, 16, 0x5A0C8008, 8, dx=3, noise=0x0F0F0F0F, map_tag=0xB4)
     return [
+        # a pattern bit and a width that is no multiple of 32
+        illegal(last, 15, 1 << 7),
+        illegal(last, 1, 0x30),
         # band base 0 with every window reaching left of the row start, seed 0
         frame(64, 16, 0x5A0C8000, 2, seed=0, map_tag=0x90),
         # band base 256-BAND, seed 250
@@ -142,7 +153,7 @@ def edges():
         frame(192, 16, 0x5A0C8007, 40, map_tag=0xB3, prior=(128, 16), prior_tag=0xB1,
               warp=scaled_warp(192, 16, 128, 16), gain=1.5, pattern=2),
         # prior disabled with prior sizes that would be illegal
-        frame(64, 16, 0x5A0C8008, 8, dx=3, noise=0x0F0F0F0F, map_tag=0xB4),
+        last,
     ]
 
 
@@ -160,7 +171,7 @@ CASES = {
 
 # Edges that the directed case must reach, as the model counts them.
 EDGE_KEYS = [
-    "argmin_tie", "half_positive", "half_negative", "base_zero", "base_top", "window_left",
+    "frames_dropped", "argmin_tie", "half_positive", "half_negative", "base_zero", "base_top", "window_left",
     "warp_used", "warp_outside_map", "warp_outside_window", "prior_equal", "prior_older",
     "prior_newer", "prior_words_dropped",
 ]
