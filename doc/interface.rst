@@ -212,14 +212,19 @@ word it compares the word's tag T with prior_tag, modulo 256:
   ``prior_w/16 x prior_h/4`` words of the map and uses it for the frame.
 * T - prior_tag from 128 to 255 (an older map): the word is dropped and the
   search goes on.
-* T - prior_tag from 1 to 127 (a newer map): the word is not taken. The
-  frame runs as if prior_en were 0, and the word waits for a later frame.
+* T - prior_tag from 1 to 127 (a newer map): the word is not used. The
+  frame runs as if prior_en were 0. The word has crossed the port into the
+  engine's prior input buffer, where it waits as the first word that the
+  next frame's search looks at. A reset discards it, and the search after
+  the reset then finds the next map's word 0.
 
 When prior_en is 0 the engine takes no prior word for the frame. Only the
 flag and, in a flagged word, the tag are read of the upper bits; every other
 upper bit is ignored.
 
-The engine takes the map at its own pace. Before level-0 row y starts, rows 0
+The search looks at one word every two cycles. ``prior_ready`` comes from
+a register, and a word offered in a stalled cycle is still taken into the
+input buffer. The engine takes the map at its own pace. Before level-0 row y starts, rows 0
 to min(y + 6, prior_h/4 - 1) must have arrived, and prior row v is taken only
 when the warper no longer needs row v - 12. The whole map is taken before the
 next frame's header is taken. At a full-rate prior stream, a frame start costs
