@@ -1,6 +1,6 @@
 # Synthesis of the dre block at the slow corner, run as: gatesyn tools/synth.tcl key=value.. rtl files..
 
-set settings [dict create top dre out build/dre/synth stages "" band "" sdc constraints/dre_func.sdc threads 4]
+set settings [dict create top dre out build/dre/synth stages "" band "" sdc constraints/dre_func.sdc threads 4 effort high]
 set rtl_files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -68,12 +68,11 @@ read_rtl -top [dict get $settings top] {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
 # Build
-set stages [dict get $settings stages]
-if {$stages ne ""} {
-    synthesize -stages $stages
-} else {
-    synthesize
+set options [list -effort [dict get $settings effort]]
+if {[dict get $settings stages] ne ""} {
+    lappend options -stages [dict get $settings stages]
 }
+synthesize {*}$options
 
 # Netlist and reports
 write_netlist $out/dre.v
