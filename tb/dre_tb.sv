@@ -558,12 +558,12 @@ module dre_tb;
       prior_lfsr = xorshift(prior_lfsr);
       disp_lfsr = xorshift(disp_lfsr);
       cmap_lfsr = xorshift(cmap_lfsr);
-      desc_valid <= desc_lfsr[3];
+      desc_valid <= desc_lfsr[3] || reset_busy;
       desc_data <= {16{desc_lfsr ^ prior_lfsr}};
-      prior_valid <= prior_lfsr[3];
+      prior_valid <= prior_lfsr[3] || reset_busy;
       prior_data <= {prior_lfsr, disp_lfsr};
-      disp_ready <= disp_lfsr[3];
-      cmap_ready <= cmap_lfsr[3];
+      disp_ready <= disp_lfsr[3] || reset_busy;
+      cmap_ready <= cmap_lfsr[3] || reset_busy;
       return;
     end
 
