@@ -1,0 +1,25 @@
+Layout runs
+===========
+
+Each row is one run of the layout stages on a netlist of the full design.
+Slack is setup slack at the slow corner in the functional mode, with ideal
+clocks, estimated wires, 5% OCV and 30 ps uncertainty. Hold, routing
+violations and DRC come with the clock tree and the router, so placement runs
+show none. Overflow is that of the trial global route. Area is every cell,
+tap and macro, and utilization is that area over the core.
+
+.. image:: place.png
+   :width: 600
+
+====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
+Run   RTL                   Stage      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)      Record
+====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
+P1    e978549 and 07422fc   placement  -65.0     -99.5      n/a   failed    n/a  23,715 (57.1%)  `<place_pin_overlap.rst>`_
+P2    e978549 and 07422fc   placement  -65.0     -99.5      n/a   0         n/a  23,715 (57.1%)  `<place_west_strip.rst>`_
+P3    e978549 and 07422fc   placement  -76.1     -131.0     n/a   0         n/a  23,738 (57.1%)  `<place_channel_rows.rst>`_
+P4    e978549 and 07422fc   placement  -83.8     -83.8      n/a   0         n/a  23,743 (57.1%)  `<place_channel_rows.rst>`_
+P5    20522e3               placement  -32.4     -183.0     n/a   0         n/a  23,643 (57.1%)  `<place_first_full.rst>`_
+====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
+
+The SRAM views are typical only, so every figure that passes through a
+macro is an estimate.
