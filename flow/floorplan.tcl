@@ -106,6 +106,11 @@ tapcell -row_min_width $::env(ROW_MIN_WIDTH) -distance $::env(TAP_DISTANCE) \
   -halo_width_y $::env(MACRO_HALO)
 
 source flow/pdn.tcl
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    utl::error FLW 4 "the $net grid has unconnected shapes"
+  }
+}
 
 source flow/scan_swap.tcl
 
