@@ -162,6 +162,12 @@ module dre_tb;
   bit checking = 1'b0;
   bit finishing = 1'b0;
 
+  // beats offered and not yet taken
+  bit disp_waiting = 1'b0;
+  bit cmap_waiting = 1'b0;
+  logic [95:0] disp_waiting_data;
+  logic [63:0] cmap_waiting_data;
+
   // latency of level-2 pass-3 beats
   int arrival_edge [MAX_DISP];
   int arrivals = 0;
@@ -511,6 +517,17 @@ module dre_tb;
                              reset_count, edge_n - reset_edge_a, desc_ready, prior_ready, disp_valid, cmap_valid));
   endtask
 
+  // The engine is a source on both output ports, so an offered beat must
+  // stay, unchanged, until it is taken.
+  task automatic check_held_outputs();
+    if (disp_waiting && (disp_valid !== 1'b1 || disp_data !== disp_waiting_data))
+      report_error($sformatf("east port withdrew or changed beat %h before it was taken (now valid %b, data %h)",
+                             disp_waiting_data, disp_valid, disp_data));
+    if (cmap_waiting && (cmap_valid !== 1'b1 || cmap_data !== cmap_waiting_data))
+      report_error($sformatf("north port withdrew or changed coarse-map word %h before it was taken (now valid %b, data %h)",
+                             cmap_waiting_data, cmap_valid, cmap_data));
+  endtask
+
   task automatic check_known_outputs();
     if ($isunknown({desc_ready, prior_ready, disp_valid, cmap_valid}))
       report_error($sformatf("handshake output unknown: desc_ready %b prior_ready %b disp_valid %b cmap_valid %b",
@@ -615,6 +632,7 @@ module dre_tb;
     end
     else if (checking) begin
       check_known_outputs();
+      check_held_outputs();
     end
     else begin
       desc_moved = 1'b0;
@@ -622,6 +640,11 @@ module dre_tb;
       disp_moved = 1'b0;
       cmap_moved = 1'b0;
     end
+
+    disp_waiting = checking && !in_reset_window() && disp_valid === 1'b1 && disp_ready !== 1'b1;
+    cmap_waiting = checking && !in_reset_window() && cmap_valid === 1'b1 && cmap_ready !== 1'b1;
+    disp_waiting_data = disp_data;
+    cmap_waiting_data = cmap_data;
 
     if (desc_moved)
       take_descriptor();
