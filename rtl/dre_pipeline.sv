@@ -1,6 +1,6 @@
 // Datapath from issue to result: row store, window alignment, correlator, argmin and
-// subpixel fit. The depth is fixed at nine cycles from issue to the registered result, and
-// the stall freezes every stage, so a beat's results appear nine unstalled cycles after it.
+// subpixel fit. The depth is fixed at eight cycles from issue to the registered result, and
+// the stall freezes every stage, so a beat's results appear eight unstalled cycles after it.
 module dre_pipeline #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -24,8 +24,8 @@ module dre_pipeline #(
 
   // Row store
   logic                    span_valid;
-  logic [32*(BAND+14)-1:0] span_data;
-  logic [2:0]              span_offset;
+  logic [32*(BAND+10)-1:0] span_data;
+  logic [1:0]              span_offset;
   logic [255:0]            span_left;
   logic [7:0]              span_base;
   logic [TAG_W-1:0]        span_tag;

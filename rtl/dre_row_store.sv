@@ -2,8 +2,9 @@
 // set A and set B of four banks, word w in bank w mod 4 at address w/4. Set A takes word k in
 // its issue cycle and set B takes it in the next unstalled cycle, so a window word in bank
 // k mod 4 is read from set B, the other banks from set A, and word k from the issue register.
-// The next stage lines the four window words up in order and keeps them in a holding register
-// when the stall meets the cycle in which the read data are valid.
+// The next stage lines the four window words up in order, drops the first half word when the
+// window starts in the upper half, and keeps the result in a holding register when the stall
+// meets the cycle in which the read data are valid.
 module dre_row_store #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -21,37 +22,45 @@ module dre_row_store #(
   input  logic [TAG_W-1:0]            issue_tag,
 
   output logic                        span_valid,
-  output logic [32*(BAND+14)-1:0]     span_data,
-  output logic [2:0]                  span_offset,
+  output logic [32*(BAND+10)-1:0]     span_data,
+  output logic [1:0]                  span_offset,
   output logic [255:0]                span_left,
   output logic [7:0]                  span_base,
   output logic [TAG_W-1:0]            span_tag
 );
 
-  localparam int SPAN_BITS = 32 * (BAND + 14);
+  localparam int WORDS_BITS = 32 * (BAND + 14);
+  localparam int SPAN_BITS  = 32 * (BAND + 10);
 
   // Window geometry
-  // The window starts at position 8k - b - (BAND-1), in word k - words_back at
-  // descriptor offset. A 9-bit two's complement word index covers -34 to 242.
+  // The window starts at position 8k - b - (BAND-1), at descriptor offset in word
+  // k - words_back, words_back = (b + BAND + 6) >> 3. Bank m holds the window word
+  // whose address is bank_index[m] >> 2, bank_index[m] = k + 3 - m - words_back, and
+  // the word lies left of the row start when bank_index[m] is negative. We form it as
+  // one subtraction of b[7:3] with a carry, so the bank enables and addresses see a
+  // single adder.
+  localparam int BACK_WORDS = (BAND + 6) / 8;
+  localparam int BACK_REST  = (BAND + 6) % 8;
+
+  logic       back_carry;
   logic [5:0] words_back;
-  logic [8:0] first_word;
   logic [2:0] offset;
-
-  assign words_back = 6'((9'(issue_base) + 9'(BAND + 6)) >> 3);
-  assign first_word = {1'b0, issue_word} - {3'b000, words_back};
-  assign offset = 3'(3'd0 - issue_base[2:0] - 3'(BAND - 1));
-
-  // Window word of each bank
-  logic [8:0] bank_word    [4];
+  logic [8:0] bank_index   [4];
+  logic [1:0] bank_slot    [4];
   logic [3:0] bank_read;
   logic [3:0] bank_from_b;
-  logic [1:0] bank_slot    [4];
+
+  assign back_carry = ({1'b0, issue_base[2:0]} + 4'(BACK_REST)) > 4'd7;
+  assign words_back = {1'b0, issue_base[7:3]} + 6'(BACK_WORDS) + {5'd0, back_carry};
+  assign offset = 3'(3'd0 - issue_base[2:0] - 3'(BAND - 1));
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      bank_slot[m] = 2'(2'(m) - first_word[1:0]);
-      bank_word[m] = first_word + {7'd0, bank_slot[m]};
-      bank_read[m] = issue_valid && !bank_word[m][8] && (bank_word[m][7:0] < issue_word);
+      bank_index[m] = {1'b0, issue_word} - {4'd0, issue_base[7:3]} - {8'd0, back_carry}
+                      + 9'(3 - m - BACK_WORDS);
+      bank_slot[m] = 2'(2'(m) - issue_word[1:0] + words_back[1:0]);
+      bank_read[m] = issue_valid && !bank_index[m][8]
+                     && (words_back[5:2] != 4'd0 || bank_slot[m] < words_back[1:0]);
       bank_from_b[m] = (issue_word[1:0] == 2'(m));
     end
   end
@@ -125,11 +134,11 @@ module dre_row_store #(
     for (int m = 0; m < 4; m++) begin
       a_write[m] = issue_valid && bank_from_b[m];
       a_enable[m] = a_write[m] || (bank_read[m] && !bank_from_b[m]);
-      a_address[m] = a_write[m] ? issue_word[7:2] : bank_word[m][7:2];
+      a_address[m] = a_write[m] ? issue_word[7:2] : bank_index[m][7:2];
 
       b_write[m] = fetch_valid && !stall && (written_word[1:0] == 2'(m));
       b_enable[m] = b_write[m] || (bank_read[m] && bank_from_b[m]);
-      b_address[m] = b_write[m] ? written_word[7:2] : bank_word[m][7:2];
+      b_address[m] = b_write[m] ? written_word[7:2] : bank_index[m][7:2];
     end
   end
 
@@ -157,8 +166,9 @@ module dre_row_store #(
     );
   end
 
-  // Set select and word order
-  logic [SPAN_BITS-1:0] assembled;
+  // Set select, word order and the half-word shift
+  logic [WORDS_BITS-1:0] assembled;
+  logic [SPAN_BITS-1:0]  shifted;
 
   always_comb begin
     for (int t = 0; t < BAND + 14; t++) begin
@@ -171,6 +181,8 @@ module dre_row_store #(
       end
     end
   end
+
+  assign shifted = offset_q[2] ? assembled[WORDS_BITS-1:128] : assembled[SPAN_BITS-1:0];
 
   // Holding register
   // The macros keep read data for one cycle only. When the stall is high in that
@@ -190,7 +202,7 @@ module dre_row_store #(
   );
 
   always_ff @(posedge clk_hold) begin
-    hold_data <= assembled;
+    hold_data <= shifted;
   end
 
   always_ff @(posedge clk) begin
@@ -211,8 +223,8 @@ module dre_row_store #(
   );
 
   always_ff @(posedge clk_span) begin
-    span_data <= hold_full ? hold_data : assembled;
-    span_offset <= offset_q;
+    span_data <= hold_full ? hold_data : shifted;
+    span_offset <= offset_q[1:0];
     span_left <= left_q;
     span_base <= base_q;
     span_tag <= tag_q;

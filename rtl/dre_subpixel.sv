@@ -1,8 +1,8 @@
 // Subpixel fit. With N = C(j-1) - C(j+1) and D = C(j-1) + C(j+1) - 2 C(j), the step
 // 8N/D rounded to the nearest sixteenth, ties toward zero, is found from |N| by a restoring
-// division with three quotient bits and a last compare of the remainder. The three stages
-// hold the operands and first bit, two more bits, and the rounding with the 8.4 result.
-// When C(j+1) = C(j) the step is exactly 8, and at either end of the band it is 0.
+// division with three quotient bits and a last compare of the remainder. The first stage
+// forms the operands and two quotient bits, the second the last bit, the rounding and the
+// 8.4 result. When C(j+1) = C(j) the step is exactly 8, and at either end of the band it is 0.
 module dre_subpixel #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -25,13 +25,15 @@ module dre_subpixel #(
   output logic [TAG_W-1:0]            res_tag
 );
 
-  // Operands and first quotient bit
+  // Operands and the first two quotient bits
+  // |N| <= D, and |N| = D only when C(j+1) = C(j), so outside that case every
+  // remainder stays below D and fits six bits.
   logic [7:0] interior_next;
   logic [7:0] full_next;
   logic [7:0] negative_next;
   logic [6:0] divisor_next   [8];
   logic [5:0] remainder_next [8];
-  logic [7:0] quotient_next;
+  logic [1:0] quotient_next  [8];
   logic [7:0] whole_next     [8];
 
   always_comb begin
@@ -41,6 +43,7 @@ module dre_subpixel #(
       logic [5:0] below;
       logic [5:0] above;
       logic [5:0] magnitude;
+      logic [5:0] remainder;
       logic [6:0] trial;
 
       index = best_index[4*i +: 4];
@@ -55,128 +58,83 @@ module dre_subpixel #(
       divisor_next[i] = 7'({1'b0, below} + {1'b0, above} - {center, 1'b0});
 
       trial = {magnitude, 1'b0};
-      quotient_next[i] = trial >= divisor_next[i];
-      remainder_next[i] = 6'(quotient_next[i] ? trial - divisor_next[i] : trial);
+      quotient_next[i][1] = trial >= divisor_next[i];
+      remainder = 6'(quotient_next[i][1] ? trial - divisor_next[i] : trial);
+
+      trial = {remainder, 1'b0};
+      quotient_next[i][0] = trial >= divisor_next[i];
+      remainder_next[i] = 6'(quotient_next[i][0] ? trial - divisor_next[i] : trial);
+
       whole_next[i] = best_base + {4'd0, index};
     end
   end
 
-  logic             clk_first;
-  logic             first_valid;
-  logic [7:0]       first_interior;
-  logic [7:0]       first_full;
-  logic [7:0]       first_negative;
-  logic [6:0]       first_divisor   [8];
-  logic [5:0]       first_remainder [8];
-  logic [7:0]       first_quotient;
-  logic [7:0]       first_whole     [8];
-  logic [TAG_W-1:0] first_tag;
+  logic             clk_fit;
+  logic             fit_valid;
+  logic [7:0]       fit_interior;
+  logic [7:0]       fit_full;
+  logic [7:0]       fit_negative;
+  logic [6:0]       fit_divisor   [8];
+  logic [5:0]       fit_remainder [8];
+  logic [1:0]       fit_quotient  [8];
+  logic [7:0]       fit_whole     [8];
+  logic [TAG_W-1:0] fit_tag;
 
-  dre_clock_gate u_gate_first (
+  dre_clock_gate u_gate_fit (
     .clk      (clk),
     .enable   (best_valid && !stall),
     .scan_en  (scan_en),
-    .gated_clk(clk_first)
+    .gated_clk(clk_fit)
   );
 
-  always_ff @(posedge clk_first) begin
-    first_interior <= interior_next;
-    first_full <= full_next;
-    first_negative <= negative_next;
-    first_divisor <= divisor_next;
-    first_remainder <= remainder_next;
-    first_quotient <= quotient_next;
-    first_whole <= whole_next;
-    first_tag <= best_tag;
+  always_ff @(posedge clk_fit) begin
+    fit_interior <= interior_next;
+    fit_full <= full_next;
+    fit_negative <= negative_next;
+    fit_divisor <= divisor_next;
+    fit_remainder <= remainder_next;
+    fit_quotient <= quotient_next;
+    fit_whole <= whole_next;
+    fit_tag <= best_tag;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      first_valid <= 1'b0;
+      fit_valid <= 1'b0;
     else if (!stall)
-      first_valid <= best_valid;
+      fit_valid <= best_valid;
   end
 
-  // Second and third quotient bits
-  logic [2:0] quotient_more [8];
-  logic [5:0] remainder_more [8];
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      logic [6:0] trial;
-      logic [5:0] remainder;
-
-      trial = {first_remainder[i], 1'b0};
-      quotient_more[i][1] = trial >= first_divisor[i];
-      remainder = 6'(quotient_more[i][1] ? trial - first_divisor[i] : trial);
-
-      trial = {remainder, 1'b0};
-      quotient_more[i][0] = trial >= first_divisor[i];
-      remainder_more[i] = 6'(quotient_more[i][0] ? trial - first_divisor[i] : trial);
-
-      quotient_more[i][2] = first_quotient[i];
-    end
-  end
-
-  logic             clk_second;
-  logic             second_valid;
-  logic [7:0]       second_interior;
-  logic [7:0]       second_full;
-  logic [7:0]       second_negative;
-  logic [6:0]       second_divisor   [8];
-  logic [5:0]       second_remainder [8];
-  logic [2:0]       second_quotient  [8];
-  logic [7:0]       second_whole     [8];
-  logic [TAG_W-1:0] second_tag;
-
-  dre_clock_gate u_gate_second (
-    .clk      (clk),
-    .enable   (first_valid && !stall),
-    .scan_en  (scan_en),
-    .gated_clk(clk_second)
-  );
-
-  always_ff @(posedge clk_second) begin
-    second_interior <= first_interior;
-    second_full <= first_full;
-    second_negative <= first_negative;
-    second_divisor <= first_divisor;
-    second_remainder <= remainder_more;
-    second_quotient <= quotient_more;
-    second_whole <= first_whole;
-    second_tag <= first_tag;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      second_valid <= 1'b0;
-    else if (!stall)
-      second_valid <= first_valid;
-  end
-
-  // Rounding and the 8.4 result
-  // The remainder decides the last sixteenth: above half rounds up, and exactly half
-  // rounds up only in magnitude of a negative step, which is down in value.
+  // Last quotient bit, rounding and the 8.4 result
+  // Above half a sixteenth rounds up in magnitude. Exactly half rounds up in
+  // magnitude only for a negative step, which is down in value.
   logic [95:0] result;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
+      logic [6:0] trial;
+      logic       last_bit;
+      logic [5:0] remainder;
       logic [6:0] twice;
       logic       round_up;
       logic [3:0] step;
 
-      twice = {second_remainder[i], 1'b0};
-      round_up = second_negative[i] ? (twice >= second_divisor[i]) : (twice > second_divisor[i]);
-      step = {1'b0, second_quotient[i]} + {3'd0, round_up};
+      trial = {fit_remainder[i], 1'b0};
+      last_bit = trial >= fit_divisor[i];
+      remainder = 6'(last_bit ? trial - fit_divisor[i] : trial);
 
-      if (!second_interior[i])
-        result[12*i +: 12] = {second_whole[i], 4'd0};
-      else if (second_full[i])
-        result[12*i +: 12] = {second_whole[i], 4'd8};
-      else if (!second_negative[i] || step == 4'd0)
-        result[12*i +: 12] = {second_whole[i], step};
+      twice = {remainder, 1'b0};
+      round_up = fit_negative[i] ? (twice >= fit_divisor[i]) : (twice > fit_divisor[i]);
+      step = {1'b0, fit_quotient[i], last_bit} + {3'd0, round_up};
+
+      if (!fit_interior[i])
+        result[12*i +: 12] = {fit_whole[i], 4'd0};
+      else if (fit_full[i])
+        result[12*i +: 12] = {fit_whole[i], 4'd8};
+      else if (!fit_negative[i] || step == 4'd0)
+        result[12*i +: 12] = {fit_whole[i], step};
       else
-        result[12*i +: 12] = {second_whole[i] - 8'd1, 4'(5'd16 - {1'b0, step})};
+        result[12*i +: 12] = {fit_whole[i] - 8'd1, 4'(5'd16 - {1'b0, step})};
     end
   end
 
@@ -184,21 +142,21 @@ module dre_subpixel #(
 
   dre_clock_gate u_gate_result (
     .clk      (clk),
-    .enable   (second_valid && !stall),
+    .enable   (fit_valid && !stall),
     .scan_en  (scan_en),
     .gated_clk(clk_result)
   );
 
   always_ff @(posedge clk_result) begin
     res_data <= result;
-    res_tag <= second_tag;
+    res_tag <= fit_tag;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       res_valid <= 1'b0;
     else if (!stall)
-      res_valid <= second_valid;
+      res_valid <= fit_valid;
   end
 
 endmodule

@@ -9,8 +9,8 @@ module dre_window_align #(
   input  logic                        scan_en,
 
   input  logic                        span_valid,
-  input  logic [32*(BAND+14)-1:0]     span_data,
-  input  logic [2:0]                  span_offset,
+  input  logic [32*(BAND+10)-1:0]     span_data,
+  input  logic [1:0]                  span_offset,
   input  logic [255:0]                span_left,
   input  logic [7:0]                  span_base,
   input  logic [TAG_W-1:0]            span_tag,
@@ -23,12 +23,10 @@ module dre_window_align #(
 );
 
   // Descriptor shift, one level per offset bit
-  logic [32*(BAND+10)-1:0] shift_one;
-  logic [32*(BAND+8)-1:0]  shift_two;
-  logic [32*(BAND+7)-1:0]  aligned;
+  logic [32*(BAND+8)-1:0] shift_two;
+  logic [32*(BAND+7)-1:0] aligned;
 
-  assign shift_one = span_offset[2] ? span_data[32*(BAND+14)-1:128] : span_data[32*(BAND+10)-1:0];
-  assign shift_two = span_offset[1] ? shift_one[32*(BAND+10)-1:64] : shift_one[32*(BAND+8)-1:0];
+  assign shift_two = span_offset[1] ? span_data[32*(BAND+10)-1:64] : span_data[32*(BAND+8)-1:0];
   assign aligned = span_offset[0] ? shift_two[32*(BAND+8)-1:32] : shift_two[32*(BAND+7)-1:0];
 
   // Window registers
