@@ -78,7 +78,7 @@ synthesize {*}$options
 write_netlist $out/dre.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
-report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -slack_max 0 -path_count 100000 -format end > $out/failing_endpoints.txt
 report_checks -path_count 4 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_check_types > $out/electrical.txt
