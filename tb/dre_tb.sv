@@ -247,8 +247,8 @@ module dre_tb;
     end
   endtask
 
-  // Each junk beat breaks exactly one rule of a header, and the last one
-  // is plain data, so the engine must take and drop all of them.
+  // Each junk beat breaks one rule of a header, and the last two are all
+  // zeros and plain data, so the engine must take and drop every one.
   function automatic logic [511:0] junk_beat(input logic [511:0] header, input int index);
     logic [511:0] beat;
     beat = header;
