@@ -3,7 +3,7 @@
 include flow/config.mk
 include tools/pnr.mk
 
-LAYOUT_DIR    = build/$(DESIGN_NAME)
+export LAYOUT_DIR ?= build/$(DESIGN_NAME)
 LAYOUT_LOGS   = $(LAYOUT_DIR)/logs
 FLOORPLAN_DB  = $(LAYOUT_DIR)/floorplan/$(DESIGN_NAME).odb
 PLACE_DB      = $(LAYOUT_DIR)/place/$(DESIGN_NAME).odb

@@ -1,7 +1,7 @@
 # Placement: global placement, scan stitching, repair, detailed placement and the placed reports
 
 source flow/setup.tcl
-read_db build/$::env(DESIGN_NAME)/floorplan/$::env(DESIGN_NAME).odb
+read_db $::env(LAYOUT_DIR)/floorplan/$::env(DESIGN_NAME).odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -11,7 +11,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 
 proc stage_output {stage name} {
-  set folder build/$::env(DESIGN_NAME)/$stage
+  set folder $::env(LAYOUT_DIR)/$stage
   file mkdir $folder
   return $folder/$name
 }
