@@ -41,8 +41,10 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@scripts/content_stamp.sh $@ "band=$(BAND) $(SYNTH_VERSION)" $(SYNTH_INPUTS)
 
-# Counts and the SLVT share come from the netlist itself
+# A failed run leaves no netlist behind for the layout to pick up. Counts and
+# the SLVT share come from the netlist itself.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@rm -f $@
 	$(run_synthesis)
 	@python3 scripts/netlist_stats.py $@ --libraries $(SYNTH_DIR)/libraries.txt --max-slvt 0.35 \
 		> $(SYNTH_DIR)/stats.txt; status=$$?; cat $(SYNTH_DIR)/stats.txt; exit $$status
