@@ -26,13 +26,16 @@ $(PLACE_DB): $(FLOORPLAN_DB) $(PLACE_TCL)
 	mkdir -p $(LAYOUT_LOGS)
 	$(PNR_BATCH) flow/place.tcl > $(LAYOUT_LOGS)/place.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/place.log; exit 1; }
 
-# The picture comes from OpenROAD itself, which can draw without a display.
+# The picture comes from OpenROAD itself, which can draw without a display. Cells show only
+# at a fine resolution, so it is drawn large and then reduced for the repository.
 PLACE_IMAGE      ?= runs/place.png
-IMAGE_RESOLUTION ?= 0.3
+IMAGE_RESOLUTION ?= 0.12
+IMAGE_WIDTH      ?= 900
 
 place-image: $(PLACE_DB)
-	IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(PLACE_IMAGE) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	IMAGE_DEF=$(PLACE_DEF) IMAGE_FILE=$(LAYOUT_DIR)/place/place_full.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_LOGS)/image.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/image.log; exit 1; }
+	convert $(LAYOUT_DIR)/place/place_full.png -resize $(IMAGE_WIDTH)x -colors 48 $(PLACE_IMAGE)
 
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --config flow/config.mk \

@@ -19,6 +19,8 @@ P2    e978549 and 07422fc   placement  -65.0     -99.5      n/a   0         n/a 
 P3    e978549 and 07422fc   placement  -76.1     -131.0     n/a   0         n/a  23,738 (57.1%)  `<place_channel_rows.rst>`_
 P4    e978549 and 07422fc   placement  -83.8     -83.8      n/a   0         n/a  23,743 (57.1%)  `<place_channel_rows.rst>`_
 P5    20522e3               placement  -32.4     -183.0     n/a   0         n/a  23,643 (57.1%)  `<place_first_full.rst>`_
+P6    eedc4e4               placement  -10.3     -47.2      n/a   0         n/a  23,563 (57.1%)  `<place_timing_driven.rst>`_
+P7    eedc4e4, no timing    placement  -541.4    -111,222   n/a   0         n/a  23,438 (56.8%)  `<place_timing_driven.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 The SRAM views are typical only, so every figure that passes through a
