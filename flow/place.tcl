@@ -22,6 +22,23 @@ repair_design
 detailed_placement
 check_placement
 
+# Supplies of the cells that placement added, and gaps in the constraints
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  utl::error FLW 50 "$open_supplies supply pins are unconnected"
+}
+if {![check_setup -verbose]} {
+  utl::error FLW 51 "the constraints leave endpoints, ports or clocks untimed"
+}
+
 # Results
 write_db [stage_output place $::env(DESIGN_NAME).odb]
 write_def [stage_output place $::env(DESIGN_NAME).def]
