@@ -85,7 +85,19 @@ puts [format "  least core width    %9.2f um (bank columns, seed store and prior
 puts [format "  core                %7.2f x %.2f um, %d rows of %d sites, ratio %.3f:1" \
   $core_width $core_height $rows $sites [expr {$core_width / $core_height}]]
 
-if {$macro_row_width > $core_area / $core_height} {
+# A frozen outline replaces the derived one; the utilization it gives is printed for comparison.
+if {$::env(OUTLINE_ROWS) ne "" && $::env(OUTLINE_SITES) ne ""} {
+  set rows $::env(OUTLINE_ROWS)
+  set sites $::env(OUTLINE_SITES)
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+  puts [format "  frozen core         %7.2f x %.2f um, %d rows of %d sites, utilization %.1f %%" \
+    $core_width $core_height $rows $sites \
+    [expr {100.0 * ($macro_area + $logic_area + $tap_estimate) / ($core_width * $core_height)}]]
+  if {$core_width < $macro_row_width || $core_height < $need_height} {
+    utl::error FLW 5 "the frozen outline cannot hold the macros"
+  }
+} elseif {$macro_row_width > $core_area / $core_height} {
   utl::warn FLW 3 [format "the macro row sets the width: utilization falls to %.1f %%" \
     [expr {100.0 * ($macro_area + $logic_area + $tap_estimate) / ($core_width * $core_height)}]]
 }
