@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     set width [ord::dbu_to_microns [$master getWidth]]
     switch [$master getName] {
       fakeram7_64x256 {
+        # eight banks in four columns, each column with its channel
         set macro_row_width [expr {$macro_row_width + ($width + $::env(BANK_CHANNEL)) / 2.0}]
       }
       fakeram7_2048x39 {
@@ -60,7 +61,7 @@ set need_height [expr {$band_height + $::env(BAND_MACRO_HALO_Y)}]
 set rows [expr {int(ceil($need_height / $row_height))}]
 set logic_area [expr {$cell_area + $scan_growth}]
 
-# Taps depend on the width, so two rounds settle it.
+# Taps depend on the width, so a few rounds settle it.
 set core_width 0.0
 set tap_estimate 0.0
 for {set round 0} {$round < 3} {incr round} {
@@ -110,7 +111,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/macros.tcl
 source flow/pins.tcl
 
-# Taps: row pieces under the least width go, which empties the bank channels
+# Taps: row pieces under the least width go
 tapcell -row_min_width $::env(ROW_MIN_WIDTH) -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \

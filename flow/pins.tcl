@@ -1,8 +1,5 @@
 # Pins: descriptor input west, disparity output east, memory fabric, clock, reset and scan north
 
-set die [[ord::get_db_block] getDieArea]
-set die_ux [ord::dbu_to_microns [$die xMax]]
-
 proc ports_like {patterns} {
   set found {}
   foreach pattern $patterns {
