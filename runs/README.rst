@@ -21,7 +21,16 @@ P4    e978549 and 07422fc   placement  -83.8     -83.8      n/a   0         n/a 
 P5    20522e3               placement  -32.4     -183.0     n/a   0         n/a  23,643 (57.1%)  `<place_first_full.rst>`_
 P6    eedc4e4               placement  -10.3     -47.2      n/a   0         n/a  23,563 (57.1%)  `<place_timing_driven.rst>`_
 P7    eedc4e4, no timing    placement  -541.4    -111,222   n/a   0         n/a  23,438 (56.8%)  `<place_timing_driven.rst>`_
+P8    e909833 work tree     placement  -41.4     -116.2     n/a   0         n/a  23,523 (57.1%)  this page
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
+
+P8 is the present content of ``build/dre/place``, from ``make place`` on the
+RTL in the work tree at e909833, with edits to the row store and window
+alignment still in progress. It passes the floorplan check and the early
+sign-off run (SIGNOFF PARTIAL, lock, placement, exceptions, constrained and
+sdc passing, 39,722 endpoints). As in P5 and P6, every failing path ends in
+the subpixel fitter, whose worst path is some 30 cells of adder logic with
+short wires. The picture above is P8.
 
 The SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
