@@ -879,6 +879,9 @@ module dre_tb;
       @(negedge clk);
     fill_outputs();
     request_reset(5, RESET_RESTART);
+    while (!(desc_frame == 2 && desc_phase == PHASE_BODY && prior_next >= map_first[2] + 4))
+      @(negedge clk);
+    request_reset(4, RESET_RESTART);
   endtask
 
   task automatic run_reset_held();

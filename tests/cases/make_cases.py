@@ -84,7 +84,7 @@ def reset_case(first_tag, final_frames):
 
 
 def reset_restart():
-    return reset_case(0x51, [(64, 32), (128, 16)])
+    return reset_case(0x51, [(64, 32), (128, 16), (64, 16)])
 
 
 def reset_held():
