@@ -25,7 +25,6 @@ module dre_pipeline #(
   // Row store
   logic                    span_valid;
   logic [32*(BAND+10)-1:0] span_data;
-  logic [1:0]              span_offset;
   logic [255:0]            span_left;
   logic [7:0]              span_base;
   logic [TAG_W-1:0]        span_tag;
@@ -46,7 +45,6 @@ module dre_pipeline #(
     .issue_tag  (issue_tag),
     .span_valid (span_valid),
     .span_data  (span_data),
-    .span_offset(span_offset),
     .span_left  (span_left),
     .span_base  (span_base),
     .span_tag   (span_tag)
@@ -69,7 +67,6 @@ module dre_pipeline #(
     .scan_en     (scan_en),
     .span_valid  (span_valid),
     .span_data   (span_data),
-    .span_offset (span_offset),
     .span_left   (span_left),
     .span_base   (span_base),
     .span_tag    (span_tag),

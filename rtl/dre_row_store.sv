@@ -23,7 +23,6 @@ module dre_row_store #(
 
   output logic                        span_valid,
   output logic [32*(BAND+10)-1:0]     span_data,
-  output logic [1:0]                  span_offset,
   output logic [255:0]                span_left,
   output logic [7:0]                  span_base,
   output logic [TAG_W-1:0]            span_tag
@@ -33,8 +32,8 @@ module dre_row_store #(
   localparam int SPAN_BITS  = 32 * (BAND + 10);
 
   // Window geometry
-  // The window starts at position 8k - b - (BAND-1), at descriptor offset in word
-  // k - words_back, words_back = (b + BAND + 6) >> 3. Bank m holds the window word
+  // The window starts at position 8k - b - (BAND-1), in word k - words_back at
+  // descriptor (1 - b - BAND) mod 8, words_back = (b + BAND + 6) >> 3. Bank m holds the window word
   // whose address is bank_index[m] >> 2, bank_index[m] = k + 3 - m - words_back, and
   // the word lies left of the row start when bank_index[m] is negative. We form it as
   // one subtraction of b[7:3] with a carry, so the bank enables and addresses see a
@@ -44,7 +43,6 @@ module dre_row_store #(
 
   logic       back_carry;
   logic [5:0] words_back;
-  logic [2:0] offset;
   logic [8:0] bank_index   [4];
   logic [1:0] bank_slot    [4];
   logic [3:0] bank_read;
@@ -52,7 +50,6 @@ module dre_row_store #(
 
   assign back_carry = ({1'b0, issue_base[2:0]} + 4'(BACK_REST)) > 4'd7;
   assign words_back = {1'b0, issue_base[7:3]} + 6'(BACK_WORDS) + {5'd0, back_carry};
-  assign offset = 3'(3'd0 - issue_base[2:0] - 3'(BAND - 1));
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -66,10 +63,11 @@ module dre_row_store #(
   end
 
   // Slot selects for the next stage
-  // Slot s holds word first_word + s. Word k itself sits in slot words_back.
+  // Slot s holds word k - words_back + s, so word k sits in slot words_back. The
+  // window always reaches BACK_WORDS words back, and the lower slots never take it.
   logic [3:0] select_a_next [4];
   logic [3:0] select_b_next [4];
-  logic [3:0] select_right_next;
+  logic [3:BACK_WORDS] select_right_next;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -77,8 +75,9 @@ module dre_row_store #(
         select_a_next[s][m] = bank_read[m] && !bank_from_b[m] && (bank_slot[m] == 2'(s));
         select_b_next[s][m] = bank_read[m] && bank_from_b[m] && (bank_slot[m] == 2'(s));
       end
-      select_right_next[s] = (words_back == 6'(s));
     end
+    for (int s = BACK_WORDS; s < 4; s++)
+      select_right_next[s] = (words_back == 6'(s));
   end
 
   // Issue registers
@@ -89,10 +88,9 @@ module dre_row_store #(
   logic [255:0]        left_q;
   logic [7:0]          base_q;
   logic [TAG_W-1:0]    tag_q;
-  logic [2:0]          offset_q;
   logic [3:0]          select_a   [4];
   logic [3:0]          select_b   [4];
-  logic [3:0]          select_right;
+  logic [3:BACK_WORDS] select_right;
 
   dre_clock_gate u_gate_issue (
     .clk      (clk),
@@ -107,7 +105,6 @@ module dre_row_store #(
     left_q <= issue_left;
     base_q <= issue_base;
     tag_q <= issue_tag;
-    offset_q <= offset;
     select_a <= select_a_next;
     select_b <= select_b_next;
     select_right <= select_right_next;
@@ -167,12 +164,17 @@ module dre_row_store #(
   end
 
   // Set select, word order and the half-word shift
+  logic [3:0]            right_slot;
+  logic [2:0]            reach_low;
+  logic                  upper_half;
   logic [WORDS_BITS-1:0] assembled;
   logic [SPAN_BITS-1:0]  shifted;
 
+  assign right_slot = {select_right, {BACK_WORDS{1'b0}}};
+
   always_comb begin
     for (int t = 0; t < BAND + 14; t++) begin
-      assembled[32*t +: 32] = select_right[t/8] ? right_q[32*(t%8) +: 32] : 32'd0;
+      assembled[32*t +: 32] = right_slot[t/8] ? right_q[32*(t%8) +: 32] : 32'd0;
       for (int m = 0; m < 4; m++) begin
         if (select_a[t/8][m])
           assembled[32*t +: 32] = assembled[32*t +: 32] | a_read_data[m][32*(t%8) +: 32];
@@ -182,7 +184,10 @@ module dre_row_store #(
     end
   end
 
-  assign shifted = offset_q[2] ? assembled[WORDS_BITS-1:128] : assembled[SPAN_BITS-1:0];
+  // The window starts in the upper half word when bit 2 of -(b + BAND - 1) mod 8 is set.
+  assign reach_low = base_q[2:0] + 3'(BAND - 1);
+  assign upper_half = reach_low[2] ^ (reach_low[1] | reach_low[0]);
+  assign shifted = upper_half ? assembled[WORDS_BITS-1:128] : assembled[SPAN_BITS-1:0];
 
   // Holding register
   // The macros keep read data for one cycle only. When the stall is high in that
@@ -224,7 +229,6 @@ module dre_row_store #(
 
   always_ff @(posedge clk_span) begin
     span_data <= hold_full ? hold_data : shifted;
-    span_offset <= offset_q[1:0];
     span_left <= left_q;
     span_base <= base_q;
     span_tag <= tag_q;

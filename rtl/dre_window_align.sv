@@ -1,4 +1,4 @@
-// Window alignment: BAND + 7 descriptors taken from the span at its offset
+// Window alignment: BAND + 7 descriptors taken from the span at the window's offset
 module dre_window_align #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -10,7 +10,6 @@ module dre_window_align #(
 
   input  logic                        span_valid,
   input  logic [32*(BAND+10)-1:0]     span_data,
-  input  logic [1:0]                  span_offset,
   input  logic [255:0]                span_left,
   input  logic [7:0]                  span_base,
   input  logic [TAG_W-1:0]            span_tag,
@@ -23,11 +22,15 @@ module dre_window_align #(
 );
 
   // Descriptor shift, one level per offset bit
+  // The window starts at descriptor (1 - b - BAND) mod 8 of its first word, and
+  // the span has already dropped the half word that bit 2 selects.
+  logic [1:0]             offset;
   logic [32*(BAND+8)-1:0] shift_two;
   logic [32*(BAND+7)-1:0] aligned;
 
-  assign shift_two = span_offset[1] ? span_data[32*(BAND+10)-1:64] : span_data[32*(BAND+8)-1:0];
-  assign aligned = span_offset[0] ? shift_two[32*(BAND+8)-1:32] : shift_two[32*(BAND+7)-1:0];
+  assign offset = 2'(2'd0 - span_base[1:0] - 2'(BAND - 1));
+  assign shift_two = offset[1] ? span_data[32*(BAND+10)-1:64] : span_data[32*(BAND+8)-1:0];
+  assign aligned = offset[0] ? shift_two[32*(BAND+8)-1:32] : shift_two[32*(BAND+7)-1:0];
 
   // Window registers
   logic clk_window;
