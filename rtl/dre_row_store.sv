@@ -32,12 +32,12 @@ module dre_row_store #(
   localparam int SPAN_BITS  = 32 * (BAND + 10);
 
   // Window geometry
-  // The window starts at position 8k - b - (BAND-1), in word k - words_back at
-  // descriptor (1 - b - BAND) mod 8, words_back = (b + BAND + 6) >> 3. Bank m holds the window word
-  // whose address is bank_index[m] >> 2, bank_index[m] = k + 3 - m - words_back, and
-  // the word lies left of the row start when bank_index[m] is negative. We form it as
-  // one subtraction of b[7:3] with a carry, so the bank enables and addresses see a
-  // single adder.
+  // The window starts at position 8k - b - (BAND-1), which is descriptor
+  // (1 - b - BAND) mod 8 of word k - words_back, with words_back = (b + BAND + 6) >> 3.
+  // Bank m holds the window word at address bank_index[m] >> 2, where
+  // bank_index[m] = k + 3 - m - words_back, and that word lies left of the row start
+  // when bank_index[m] is negative. We form bank_index as one subtraction of b[7:3]
+  // with a carry, so the bank enables and addresses sit behind a single adder.
   localparam int BACK_WORDS = (BAND + 6) / 8;
   localparam int BACK_REST  = (BAND + 6) % 8;
 
@@ -120,6 +120,8 @@ module dre_row_store #(
   end
 
   // Bank controls
+  // The word owed to set B is k - 1, in another bank than the set-B read, or the
+  // last word of the pass before when k = 0, which reads no bank.
   logic         a_enable  [4];
   logic         a_write   [4];
   logic [5:0]   a_address [4];
