@@ -64,3 +64,17 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Landing checks: the function checks of the sign-off command, the model's
+# tests, and the flow through placement with its own checks
+.PHONY: ci ci-function ci-model ci-flow
+
+ci: ci-function ci-model ci-flow
+
+ci-function:
+	signoff run signoff/dre.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+ci-flow: place check-floorplan eq early
