@@ -99,3 +99,82 @@ frame-start beat included), 24 hex digits a line. ``NAME.cmap`` lists the
 expected coarse-map words, 16 hex digits a line. Each begins with a comment
 line naming the generator. The testbench derives the beat and word counts
 from the frame sizes.
+
+Runs
+----
+
+The testbench has nine runs, listed in ``design.json``. Every run checks every
+east beat and coarse-map word bit for bit with exact counts, then waits 100
+idle cycles and fails on any extra beat or word. It also checks that an
+offered output stays unchanged until it is taken, that no result leaves
+before its beat arrived, and that no handshake output is unknown after the
+first reset. A run ends with BENCH PASS only when it has checked at least
+one beat on each output.
+
+=================  ==========================================================
+Run                What it does
+=================  ==========================================================
+smoke              one 64x16 frame, no prior, full rate
+frame192           192x120 with a generated prior, a quarter of the input
+                   beats withheld and a quarter of the output cycles
+                   backpressured on both outputs, prior words gapped
+workload           one 1920x48 frame with the prior at full rate; prints
+                   ``FIGURE frame_cycles``
+latency            64x16 and 1920x16 at full rate; prints
+                   ``FIGURE latency_cycles``, the largest count from a
+                   level-2 pass-3 beat's arrival to its results' departure,
+                   and fails above 12
+reset_restart      reset in mid-frame with half of the prior map taken and
+                   both output buffers full; both streams restart at a new
+                   frame, offered in the first cycle after the reset
+reset_held         resets in mid-traffic with the old streams held and
+                   continuing, one of them after a header but before its
+                   map's word 0 (the older map must then be dropped)
+reset_min          the minimum reset of four edges from a random start, with
+                   a transfer offered on every port in each reset cycle and
+                   the handshake outputs checked low in each; a frame; a
+                   second minimum reset in mid-frame
+b2b                back-to-back frames of different sizes, each frame's
+                   coarse map fed back as the next one's prior
+edges              seeds 0 and 250, prior entries near 255 with gain and
+                   offset, bases at 0 and 256 - BAND, patterns 1 and 2 (ties
+                   and exact halves of both signs), windows left of the row
+                   start, warps outside the map and the row window, prior
+                   disabled, a newer map left waiting, an older map dropped,
+                   junk beats and headers with a bad field or pattern bit
+=================  ==========================================================
+
+``tests/cases/make_cases.py`` prints how many pixels of the edges case reach
+each edge, and fails if any count is zero. For BAND 16 these are 78,409
+argmin ties, 428 positive and 539 negative exact halves, 2,974 bases at 0 and
+2,169 at 240, 70,880 windows reaching left of the row start, 4 warps outside
+the map and 8 outside the row window, and one older and one newer map.
+
+Mutants
+-------
+
+The sign-off mutant check catches 27 of 30 drawn mutants and 19 of 20 in
+control logic. The survivors, as read from the RTL:
+
+* ``dre_prior``, bit 6 of the row number stuck at 1 in the test for the
+  first twelve prior rows. Rows 7 to 11 are then admitted only by the
+  general rule, a few hundred cycles later at the frame start. No output
+  changes, only the time at which prior words are taken, which the
+  interface leaves free.
+* ``dre``, the reset pin's mask on ``prior_valid`` into the prior path
+  stuck open. A word counted in the first reset cycle is cleared by the
+  distributed reset one edge later, so no output changes.
+* ``dre_sequencer``, the reset of the frame walker's step register. The
+  register is loaded at every header, and nothing reads it before, so no
+  output changes.
+* ``dre_base_source``, the lane select of the seed-store read moved out of
+  the word. The cause is not yet understood and no run has been added for
+  it. This survivor stays open.
+
+Not checked
+-----------
+
+The runs do not check the scan chains (a script of its own does), whether a
+valid or ready output depends combinationally on the other side, the
+throughput other than in the workload, reset lengths other than 4, 5, 6 and
+8 edges, or any BAND other than 16.
