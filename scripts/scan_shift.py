@@ -2,11 +2,12 @@
 """Trace the scan chains of a layout netlist and prepare the shift simulation that checks them."""
 
 import argparse
-import glob
 import os
 import re
 import sys
 from collections import defaultdict
+
+from cell_models import write_cell_models
 
 VT_SUFFIXES = ("_R", "_L", "_SL")
 PASS_THROUGH = ("BUF", "HB", "INV")
@@ -92,32 +93,6 @@ def trace_chains(instances, chains):
     return results, flops, seen
 
 
-def cell_models(model_dir, masters, output):
-    """One model file: the kit's primitives once, and each used cell in the threshold voltage it is used in."""
-    primitives = {}
-    modules = {}
-    for path in sorted(glob.glob(os.path.join(model_dir, "*.v"))):
-        if os.path.basename(path) == "dff.v":
-            continue
-        text = open(path).read()
-        for found in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
-            primitives.setdefault(found.group(1), found.group(0))
-        for found in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b(.*?)^endmodule", text, re.M | re.S):
-            modules.setdefault(found.group(1), found.group(2))
-    missing = []
-    with open(output, "w") as stream:
-        stream.write("`timescale 1ns/10ps\n")
-        for text in primitives.values():
-            stream.write(text + "\n\n")
-        for master in sorted(masters):
-            found = re.match(r"(\w+)_ASAP7_75t(_R|_L|_SL)$", master)
-            if not found or found.group(1) not in modules:
-                missing.append(master)
-                continue
-            stream.write(f"module {master}{modules[found.group(1)]}endmodule\n\n")
-    return missing
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -152,7 +127,7 @@ def main():
     # Cell models
     masters = {master for master, _, _ in instances if master.endswith(tuple("_ASAP7_75t" + s for s in VT_SUFFIXES))}
     cells = os.path.join(options.work, "cells.v")
-    missing = cell_models(options.models, masters, cells)
+    missing = write_cell_models(options.models, masters, cells)
     if missing:
         print(f"FAIL  no cell model for {', '.join(missing[:5])}")
         return 1
