@@ -2,4 +2,6 @@
 
 PNR_EXE     ?= laypnr
 PNR_THREADS ?= 4
-PNR_BATCH    = PNR_THREADS=$(PNR_THREADS) $(PNR_EXE) -threads $(PNR_THREADS) -no_init -no_splash -exit
+PNR_VERSION := $(shell $(PNR_EXE) -version)
+PNR_BATCH    = PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=tools/pnr_hooks.tcl \
+               $(PNR_EXE) -threads $(PNR_THREADS) -no_init -no_splash -exit
