@@ -82,12 +82,16 @@ IN         two-entry input skid buffer; header detection and decode
 S0         issue: band base, row-store read addresses, set-A write of the
            beat's right word
 S1         row-store read, set select (per bank: set A, set B, the arriving
-           word or zero)
-S1b        window alignment to BAND + 7 descriptors
-S2, S3     XOR and popcount, 8 x BAND costs of 6 bits
-S4, S5     argmin per pixel, with the two neighbour costs
-S6, S7     subpixel division and rounding; 8.4 result to the output buffers
-S8, S9     lower median, seed-store write
+           word or zero), word order
+S2         window alignment to BAND + 7 descriptors
+S3         XOR and a carry-save count of each half, 8 x BAND comparators
+S4         cost sums; argmin over each group of four band positions, decided
+           from its six pair compares
+S5         last two argmin levels, with the two neighbour costs
+S6         subpixel operands N, D and 3D
+S7         first radix-4 digit of the division
+S8         second digit, rounding, 8.4 result to the output buffers
+S9, S10    lower median (pair compares, then rank and pick), seed-store write
 =========  ================================================================
 
 The set select and the alignment take a stage each, because the SRAM's
@@ -95,7 +99,16 @@ clock-to-output (about 240 ps at the slow corner with the 10% derate of its
 typical-only view), about 100 um of wire and the eight mux levels of the
 alignment do not fit one cycle at the slow corner with margin.
 
-A beat issued in cycle c has its results in the S7 register in cycle c + 9.
+The subpixel fit takes three stages. It divides 16 times the magnitude of N
+by D in radix 4, and each digit compares four times the remainder with D,
+2D and 3D at once. Synthesis builds these 9-bit compares as ripple adders
+to save area, and a digit then arrives about 780 ps after the clock at the
+slow corner, so each digit has a stage of its own and the operands (N, D
+and 3D) the stage before. The two digits give the step to a sixteenth and
+the half below it, so the rounding needs only that last bit and a flag for
+an exact division.
+
+A beat issued in cycle c has its results in the S8 register in cycle c + 9.
 The east buffer takes them at the next edge, so a beat that arrives at the
 west port at edge t leaves the east port at edge t + 11 at the earliest,
 inside the 12-cycle limit.

@@ -1,7 +1,7 @@
-// Argmin of each pixel's BAND costs. A balanced tree of 16 leaves picks the smaller cost at
-// every node, the lower index on a tie, and carries the winner's two neighbour costs along
-// for the subpixel fit. Leaves past BAND hold a cost no real one reaches. The first two
-// levels run in the cycle of the costs, the last two after the node registers.
+// Argmin of each pixel's BAND costs, the lower index on a tie, with the winner's two
+// neighbour costs carried along for the subpixel fit. In the cycle of the costs each group
+// of four leaves is decided at once from its six pair compares, and after the node
+// registers two more levels pick the winner. Leaves past BAND hold a cost no real one reaches.
 module dre_argmin #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -54,22 +54,36 @@ module dre_argmin #(
     end
   end
 
-  // Levels 1 and 2
-  candidate_t level_one [8][8];
-  logic       upper_one [8][8];
+  // Groups of four leaves
+  // Leaf a of a group wins when it is below every leaf under it and not above
+  // any leaf over it. Deciding from all six compares at once keeps a compare
+  // and a wide select off the path from the costs to the node registers.
   candidate_t level_two [8][4];
   logic [1:0] index_two [8][4];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      for (int n = 0; n < 8; n++) begin
-        upper_one[i][n] = leaf[i][2*n+1].cost < leaf[i][2*n].cost;
-        level_one[i][n] = upper_one[i][n] ? leaf[i][2*n+1] : leaf[i][2*n];
-      end
       for (int n = 0; n < 4; n++) begin
-        index_two[i][n][1] = level_one[i][2*n+1].cost < level_one[i][2*n].cost;
-        level_two[i][n] = index_two[i][n][1] ? level_one[i][2*n+1] : level_one[i][2*n];
-        index_two[i][n][0] = index_two[i][n][1] ? upper_one[i][2*n+1] : upper_one[i][2*n];
+        logic [3:0] under [4];
+        logic [3:0] wins;
+
+        for (int a = 0; a < 4; a++) begin
+          under[a] = 4'd0;
+          for (int b = 0; b < a; b++)
+            under[a][b] = leaf[i][4*n+a].cost < leaf[i][4*n+b].cost;
+        end
+
+        wins[0] = !under[1][0] && !under[2][0] && !under[3][0];
+        wins[1] = under[1][0] && !under[2][1] && !under[3][1];
+        wins[2] = under[2][0] && under[2][1] && !under[3][2];
+        wins[3] = under[3][0] && under[3][1] && under[3][2];
+
+        index_two[i][n] = {wins[2] || wins[3], wins[1] || wins[3]};
+        level_two[i][n] = '0;
+        for (int a = 0; a < 4; a++) begin
+          if (wins[a])
+            level_two[i][n] = level_two[i][n] | leaf[i][4*n+a];
+        end
       end
     end
   end

@@ -1,6 +1,7 @@
-// Lower median of a beat's eight results, the fourth smallest. All 28 pairs are compared at
-// once, equal values ranked by pixel index, and the value of rank 3 is picked after the first
-// register, so the median is registered two cycles after its input.
+// Lower median of a beat's eight results, the fourth smallest. All 28 pairs are compared in
+// the first stage, equal values ranked by pixel index, and the second stage counts each
+// value's rank and picks the value of rank 3, so the median is registered two cycles after
+// its input.
 module dre_median #(
   parameter int TAG_W = 24
 ) (
@@ -18,57 +19,62 @@ module dre_median #(
   output logic [TAG_W-1:0]  out_tag
 );
 
-  // Ranks
-  // below[k][i] is set when value k ranks under value i.
-  logic [7:0] below [8];
-  logic [7:0] pick_next;
+  // Pair compares
+  // Bit pair(k, i) of lower is set when value k ranks under value i, for k < i.
+  function automatic int pair(input int k, input int i);
+    return k * (15 - k) / 2 + i - k - 1;
+  endfunction
+
+  logic [27:0] lower_next;
 
   always_comb begin
-    for (int i = 0; i < 8; i++)
-      below[i][i] = 1'b0;
-
     for (int k = 0; k < 8; k++) begin
-      for (int i = k + 1; i < 8; i++) begin
-        below[k][i] = in_data[12*k +: 12] <= in_data[12*i +: 12];
-        below[i][k] = !below[k][i];
-      end
-    end
-
-    for (int i = 0; i < 8; i++) begin
-      logic [2:0] rank;
-
-      rank = 3'd0;
-      for (int k = 0; k < 8; k++)
-        rank = rank + {2'd0, below[k][i]};
-      pick_next[i] = (rank == 3'd3);
+      for (int i = k + 1; i < 8; i++)
+        lower_next[pair(k, i)] = in_data[12*k +: 12] <= in_data[12*i +: 12];
     end
   end
 
-  // Rank registers
-  logic             clk_rank;
-  logic             rank_valid;
-  logic [7:0]       pick;
+  // Order registers
+  logic             clk_order;
+  logic             order_valid;
+  logic [27:0]      lower;
   logic [95:0]      values;
-  logic [TAG_W-1:0] rank_tag;
+  logic [TAG_W-1:0] order_tag;
 
-  dre_clock_gate u_gate_rank (
+  dre_clock_gate u_gate_order (
     .clk      (clk),
     .enable   (in_valid && !stall),
     .scan_en  (scan_en),
-    .gated_clk(clk_rank)
+    .gated_clk(clk_order)
   );
 
-  always_ff @(posedge clk_rank) begin
-    pick <= pick_next;
+  always_ff @(posedge clk_order) begin
+    lower <= lower_next;
     values <= in_data;
-    rank_tag <= in_tag;
+    order_tag <= in_tag;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      rank_valid <= 1'b0;
+      order_valid <= 1'b0;
     else if (!stall)
-      rank_valid <= in_valid;
+      order_valid <= in_valid;
+  end
+
+  // Ranks
+  logic [7:0] pick;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] rank;
+
+      rank = 3'd0;
+      for (int k = 0; k < i; k++)
+        rank = rank + {2'd0, lower[pair(k, i)]};
+      for (int k = i + 1; k < 8; k++)
+        rank = rank + {2'd0, !lower[pair(i, k)]};
+      pick[i] = (rank == 3'd3);
+    end
   end
 
   // Selection
@@ -84,21 +90,21 @@ module dre_median #(
 
   dre_clock_gate u_gate_median (
     .clk      (clk),
-    .enable   (rank_valid && !stall),
+    .enable   (order_valid && !stall),
     .scan_en  (scan_en),
     .gated_clk(clk_median)
   );
 
   always_ff @(posedge clk_median) begin
     out_median <= median;
-    out_tag <= rank_tag;
+    out_tag <= order_tag;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       out_valid <= 1'b0;
     else if (!stall)
-      out_valid <= rank_valid;
+      out_valid <= order_valid;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Datapath from issue to result: row store, window alignment, correlator, argmin and
-// subpixel fit. The depth is fixed at eight cycles from issue to the registered result, and
-// the stall freezes every stage, so a beat's results appear eight unstalled cycles after it.
+// subpixel fit. The depth is fixed at nine cycles from issue to the registered result, and
+// the stall freezes every stage, so a beat's results appear nine unstalled cycles after it.
 module dre_pipeline #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24

@@ -1,8 +1,9 @@
-// Subpixel fit. With N = C(j-1) - C(j+1) and D = C(j-1) + C(j+1) - 2 C(j), the step
-// 8N/D rounded to the nearest sixteenth, ties toward zero, is found from |N| by a restoring
-// division with three quotient bits and a last compare of the remainder. The first stage
-// forms the operands and two quotient bits, the second the last bit, the rounding and the
-// 8.4 result. When C(j+1) = C(j) the step is exactly 8, and at either end of the band it is 0.
+// Subpixel fit. With N = C(j-1) - C(j+1) and D = C(j-1) + C(j+1) - 2 C(j), the step is
+// 8N/D rounded to the nearest sixteenth, ties toward zero. We divide 16|N| by D in radix 4,
+// each digit from the compares of 4R with D, 2D and 3D, and round the four-bit quotient by
+// its last bit and an exact-remainder flag. The stages form the operands, the first digit,
+// and the second digit with the rounding and the 8.4 result. When C(j+1) = C(j) the step
+// is exactly 8, and at either end of the band it is 0.
 module dre_subpixel #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -25,15 +26,16 @@ module dre_subpixel #(
   output logic [TAG_W-1:0]            res_tag
 );
 
-  // Operands and the first two quotient bits
-  // |N| <= D, and |N| = D only when C(j+1) = C(j), so outside that case every
-  // remainder stays below D and fits six bits.
+  // Operands
+  // A cost is at most 32, the bits of a descriptor, and the minimum has
+  // C(j-1) > C(j) <= C(j+1), so 1 <= D <= 64 and |N| <= D, with |N| = D only when
+  // C(j+1) = C(j). Outside that case every remainder is below D and fits six bits.
   logic [7:0] interior_next;
   logic [7:0] full_next;
   logic [7:0] negative_next;
+  logic [5:0] magnitude_next [8];
   logic [6:0] divisor_next   [8];
-  logic [5:0] remainder_next [8];
-  logic [1:0] quotient_next  [8];
+  logic [7:0] triple_next    [8];
   logic [7:0] whole_next     [8];
 
   always_comb begin
@@ -42,9 +44,6 @@ module dre_subpixel #(
       logic [5:0] center;
       logic [5:0] below;
       logic [5:0] above;
-      logic [5:0] magnitude;
-      logic [5:0] remainder;
-      logic [6:0] trial;
 
       index = best_index[4*i +: 4];
       center = best_cost[6*i +: 6];
@@ -54,87 +53,149 @@ module dre_subpixel #(
       interior_next[i] = (index != 4'd0) && (index != 4'(BAND - 1));
       full_next[i] = (above == center);
       negative_next[i] = below < above;
-      magnitude = negative_next[i] ? above - below : below - above;
+      magnitude_next[i] = negative_next[i] ? above - below : below - above;
       divisor_next[i] = 7'({1'b0, below} + {1'b0, above} - {center, 1'b0});
-
-      trial = {magnitude, 1'b0};
-      quotient_next[i][1] = trial >= divisor_next[i];
-      remainder = 6'(quotient_next[i][1] ? trial - divisor_next[i] : trial);
-
-      trial = {remainder, 1'b0};
-      quotient_next[i][0] = trial >= divisor_next[i];
-      remainder_next[i] = 6'(quotient_next[i][0] ? trial - divisor_next[i] : trial);
-
+      triple_next[i] = 8'(3 * ({2'd0, below} + {2'd0, above}) - 6 * {2'd0, center});
       whole_next[i] = best_base + {4'd0, index};
     end
   end
 
-  logic             clk_fit;
-  logic             fit_valid;
-  logic [7:0]       fit_interior;
-  logic [7:0]       fit_full;
-  logic [7:0]       fit_negative;
-  logic [6:0]       fit_divisor   [8];
-  logic [5:0]       fit_remainder [8];
-  logic [1:0]       fit_quotient  [8];
-  logic [7:0]       fit_whole     [8];
-  logic [TAG_W-1:0] fit_tag;
+  logic             clk_operand;
+  logic             operand_valid;
+  logic [7:0]       operand_interior;
+  logic [7:0]       operand_full;
+  logic [7:0]       operand_negative;
+  logic [5:0]       operand_magnitude [8];
+  logic [6:0]       operand_divisor   [8];
+  logic [7:0]       operand_triple    [8];
+  logic [7:0]       operand_whole     [8];
+  logic [TAG_W-1:0] operand_tag;
 
-  dre_clock_gate u_gate_fit (
+  dre_clock_gate u_gate_operand (
     .clk      (clk),
     .enable   (best_valid && !stall),
     .scan_en  (scan_en),
-    .gated_clk(clk_fit)
+    .gated_clk(clk_operand)
   );
 
-  always_ff @(posedge clk_fit) begin
-    fit_interior <= interior_next;
-    fit_full <= full_next;
-    fit_negative <= negative_next;
-    fit_divisor <= divisor_next;
-    fit_remainder <= remainder_next;
-    fit_quotient <= quotient_next;
-    fit_whole <= whole_next;
-    fit_tag <= best_tag;
+  always_ff @(posedge clk_operand) begin
+    operand_interior <= interior_next;
+    operand_full <= full_next;
+    operand_negative <= negative_next;
+    operand_magnitude <= magnitude_next;
+    operand_divisor <= divisor_next;
+    operand_triple <= triple_next;
+    operand_whole <= whole_next;
+    operand_tag <= best_tag;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      fit_valid <= 1'b0;
+      operand_valid <= 1'b0;
     else if (!stall)
-      fit_valid <= best_valid;
+      operand_valid <= best_valid;
   end
 
-  // Last quotient bit, rounding and the 8.4 result
-  // Above half a sixteenth rounds up in magnitude. Exactly half rounds up in
-  // magnitude only for a negative step, which is down in value.
+  // First digit
+  // The digit compares 4R with D, 2D and 3D at once and keeps the matching difference.
+  logic [1:0] digit_next     [8];
+  logic [5:0] remainder_next [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [8:0] multiple [4];
+      logic [8:0] difference [4];
+
+      multiple[0] = 9'd0;
+      multiple[1] = {2'd0, operand_divisor[i]};
+      multiple[2] = {1'b0, operand_divisor[i], 1'b0};
+      multiple[3] = {1'b0, operand_triple[i]};
+
+      for (int k = 0; k < 4; k++)
+        difference[k] = {1'b0, operand_magnitude[i], 2'd0} - multiple[k];
+      digit_next[i] = !difference[3][8] ? 2'd3 : !difference[2][8] ? 2'd2 : !difference[1][8] ? 2'd1 : 2'd0;
+      remainder_next[i] = difference[digit_next[i]][5:0];
+    end
+  end
+
+  logic             clk_digit;
+  logic             digit_valid;
+  logic [7:0]       digit_interior;
+  logic [7:0]       digit_full;
+  logic [7:0]       digit_negative;
+  logic [1:0]       digit_first     [8];
+  logic [5:0]       digit_remainder [8];
+  logic [6:0]       digit_divisor   [8];
+  logic [7:0]       digit_triple    [8];
+  logic [7:0]       digit_whole     [8];
+  logic [TAG_W-1:0] digit_tag;
+
+  dre_clock_gate u_gate_digit (
+    .clk      (clk),
+    .enable   (operand_valid && !stall),
+    .scan_en  (scan_en),
+    .gated_clk(clk_digit)
+  );
+
+  always_ff @(posedge clk_digit) begin
+    digit_interior <= operand_interior;
+    digit_full <= operand_full;
+    digit_negative <= operand_negative;
+    digit_first <= digit_next;
+    digit_remainder <= remainder_next;
+    digit_divisor <= operand_divisor;
+    digit_triple <= operand_triple;
+    digit_whole <= operand_whole;
+    digit_tag <= operand_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      digit_valid <= 1'b0;
+    else if (!stall)
+      digit_valid <= operand_valid;
+  end
+
+  // Second digit, rounding and the 8.4 result
+  // The quotient is 16|N|/D truncated, so its last bit is the half. A half with
+  // a remainder rounds up in magnitude, and an exact half does so only for a
+  // negative step, which is down in value. The division is exact when 4R equals
+  // 0, D, 2D or 3D, which we test beside the digit rather than after it.
   logic [95:0] result;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [6:0] trial;
-      logic       last_bit;
-      logic [5:0] remainder;
-      logic [6:0] twice;
+      logic [8:0] multiple [4];
+      logic [8:0] trial;
+      logic [1:0] digit;
+      logic       exact;
       logic       round_up;
+      logic [4:0] rounded;
       logic [3:0] step;
 
-      trial = {fit_remainder[i], 1'b0};
-      last_bit = trial >= fit_divisor[i];
-      remainder = 6'(last_bit ? trial - fit_divisor[i] : trial);
+      multiple[0] = 9'd0;
+      multiple[1] = {2'd0, digit_divisor[i]};
+      multiple[2] = {1'b0, digit_divisor[i], 1'b0};
+      multiple[3] = {1'b0, digit_triple[i]};
 
-      twice = {remainder, 1'b0};
-      round_up = fit_negative[i] ? (twice >= fit_divisor[i]) : (twice > fit_divisor[i]);
-      step = {1'b0, fit_quotient[i], last_bit} + {3'd0, round_up};
+      trial = {1'b0, digit_remainder[i], 2'd0};
+      digit = (trial >= multiple[3]) ? 2'd3 : (trial >= multiple[2]) ? 2'd2 : (trial >= multiple[1]) ? 2'd1 : 2'd0;
+      exact = 1'b0;
+      for (int k = 0; k < 4; k++)
+        exact = exact || (trial == multiple[k]);
 
-      if (!fit_interior[i])
-        result[12*i +: 12] = {fit_whole[i], 4'd0};
-      else if (fit_full[i])
-        result[12*i +: 12] = {fit_whole[i], 4'd8};
-      else if (!fit_negative[i] || step == 4'd0)
-        result[12*i +: 12] = {fit_whole[i], step};
+      round_up = !exact || digit_negative[i];
+      rounded = {1'b0, digit_first[i], digit} + {4'd0, round_up};
+      step = rounded[4:1];
+
+      if (!digit_interior[i])
+        result[12*i +: 12] = {digit_whole[i], 4'd0};
+      else if (digit_full[i])
+        result[12*i +: 12] = {digit_whole[i], 4'd8};
+      else if (!digit_negative[i] || step == 4'd0)
+        result[12*i +: 12] = {digit_whole[i], step};
       else
-        result[12*i +: 12] = {fit_whole[i] - 8'd1, 4'(5'd16 - {1'b0, step})};
+        result[12*i +: 12] = {digit_whole[i] - 8'd1, 4'(5'd16 - {1'b0, step})};
     end
   end
 
@@ -142,21 +203,21 @@ module dre_subpixel #(
 
   dre_clock_gate u_gate_result (
     .clk      (clk),
-    .enable   (fit_valid && !stall),
+    .enable   (digit_valid && !stall),
     .scan_en  (scan_en),
     .gated_clk(clk_result)
   );
 
   always_ff @(posedge clk_result) begin
     res_data <= result;
-    res_tag <= fit_tag;
+    res_tag <= digit_tag;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       res_valid <= 1'b0;
     else if (!stall)
-      res_valid <= fit_valid;
+      res_valid <= digit_valid;
   end
 
 endmodule
