@@ -4,24 +4,22 @@ include tools/sim.mk
 
 CHECKS_DIR ?= build/checks
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-FINAL_DIR ?= $(BUILD)/final
-FINAL_NETLIST ?= $(FINAL_DIR)/dre.v
-FINAL_DEF ?= $(FINAL_DIR)/dre.def
+MACRO_MODELS = tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_2048x39.sv tb/macros/fakeregfile_128x64.sv
+RTL_CELLS = ICGx1_ASAP7_75t_R
 
-.PHONY: check-scan check-reset
+.PHONY: check-scan check-reset frame-full check-slvt check-floorplan-final
 
 # Scan shift
 # Every chain of the layout netlist is traced, and then a pattern is shifted
-# through all eight from an unknown start. Give the final netlist once routing
-# has made it.
+# through all eight from an unknown start. Set SCAN_NETLIST to the final
+# netlist once routing has made it.
 SCAN_NETLIST ?= $(or $(LAYOUT_NETLIST),$(BUILD)/place/dre.v)
 SCAN_DIR = $(CHECKS_DIR)/scan
-SCAN_MACROS = tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_2048x39.sv tb/macros/fakeregfile_128x64.sv
 
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains 8 --work $(SCAN_DIR) \
-		--models $(KIT_MODELS) --macros $(SCAN_MACROS) --bench tb/dre_scan_tb.sv; \
+		--models $(KIT_MODELS) --macros $(MACRO_MODELS) --bench tb/dre_scan_tb.sv; \
 	traced=$$?; \
 	test -f $(SCAN_DIR)/run.f || exit 1; \
 	$(call simulate,$(SCAN_DIR)/run.f,dre_scan_tb,$(SCAN_DIR)/sim.log,$(SIM_GATE_OPTIONS)); \
@@ -38,18 +36,17 @@ check-scan: $(SCAN_NETLIST)
 # then runs from random two-state starts, where only the forced-low cycles of
 # each reset are judged.
 RESET_DIR = $(CHECKS_DIR)/reset
-RESET_FILES = tb/dre_tb_pkg.sv $(SCAN_MACROS) $(RTL_FILES) tb/dre_reset_x_tb.sv
-RESET_CELLS = ICGx1_ASAP7_75t_R
+RESET_FILES = tb/dre_tb_pkg.sv $(MACRO_MODELS) $(RTL_FILES) tb/dre_reset_x_tb.sv
 RESET_SEEDS ?= 1 2 3
 
 # The run passes only with the simulator's status 0 and the bench's last line
 reset_verdict = if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ]; then \
-	grep -E 'ERROR|FAIL|rror' $(1) | head -20; echo "check-reset: failed, see $(1)"; exit 1; fi; \
+	grep -E 'ERROR|FAIL|error' $(1) | head -20; echo "check-reset: failed, see $(1)"; exit 1; fi; \
 	grep -E '^[0-9]+ (resets|cycles with)|^taken' $(1)
 
 check-reset: $(RESET_FILES)
 	@mkdir -p $(RESET_DIR)
-	@python3 scripts/cell_models.py $(RESET_CELLS) --models $(KIT_MODELS) --out $(RESET_DIR)/cells.v
+	@python3 scripts/cell_models.py $(RTL_CELLS) --models $(KIT_MODELS) --out $(RESET_DIR)/cells.v
 	@printf '%s\n' $(RESET_DIR)/cells.v $(RESET_FILES) > $(RESET_DIR)/run.f
 	@echo "check-reset: four-state start"
 	@$(call simulate,$(RESET_DIR)/run.f,dre_reset_x_tb,$(RESET_DIR)/unknown.log,+unknown_start); status=$$?; \
@@ -59,3 +56,36 @@ check-reset: $(RESET_FILES)
 		$(call simulate,$(RESET_DIR)/run.f,dre_reset_x_tb,$(RESET_DIR)/random_$$seed.log,$(call SIM_RANDOM_START,$$seed)); status=$$?; \
 		$(call reset_verdict,$(RESET_DIR)/random_$$seed.log); \
 	done
+
+# Full frame
+# One 1920x1200 frame with the prior at full rate and both outputs always
+# ready, checked beat for beat against the model. It prints the cycles from the
+# header's transfer to the last east beat's and fails past the 1.65 M budget.
+# It takes over a minute, so it stays out of the landing checks.
+FRAME_DIR = $(CHECKS_DIR)/frame
+FRAME_FILES = tb/dre_tb_pkg.sv $(MACRO_MODELS) $(RTL_FILES) tb/dre_frame_tb.sv
+
+frame-full: $(FRAME_FILES) scripts/frame_case.py
+	@mkdir -p $(FRAME_DIR)
+	@python3 scripts/frame_case.py $(FRAME_DIR)/frame_full.case
+	@python3 model/dre_model.py $(FRAME_DIR)/frame_full.case --out $(FRAME_DIR)/frame_full
+	@python3 scripts/cell_models.py $(RTL_CELLS) --models $(KIT_MODELS) --out $(FRAME_DIR)/cells.v
+	@printf '%s\n' $(FRAME_DIR)/cells.v $(FRAME_FILES) > $(FRAME_DIR)/run.f
+	@$(call simulate,$(FRAME_DIR)/run.f,dre_frame_tb,$(FRAME_DIR)/sim.log,+case=$(FRAME_DIR)/frame_full); status=$$?; \
+	grep -E '^(frame|checked|FIGURE|ERROR|BENCH)' $(FRAME_DIR)/sim.log | head -30; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(FRAME_DIR)/sim.log)" != "BENCH PASS" ]; then \
+		echo "frame-full: failed, see $(FRAME_DIR)/sim.log"; exit 1; fi
+
+# Final layout
+# The SLVT share of the routed netlist, and the outline, utilization, pin
+# sides, keep-outs and chains of the routed DEF, as the layout flow names them.
+SLVT_MAX ?= 0.35
+SLVT_NETLIST ?= $(FINAL_NETLIST)
+FLOORPLAN_FINAL_DEF ?= $(FINAL_DEF)
+
+check-slvt: $(SLVT_NETLIST)
+	python3 scripts/netlist_stats.py $(SLVT_NETLIST) --libraries $(SYNTH_DIR)/libraries.txt --max-slvt $(SLVT_MAX)
+
+check-floorplan-final: $(FLOORPLAN_FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_FINAL_DEF) --config flow/config.mk \
+		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
