@@ -22,6 +22,8 @@ P5    20522e3               placement  -32.4     -183.0     n/a   0         n/a 
 P6    eedc4e4               placement  -10.3     -47.2      n/a   0         n/a  23,563 (57.1%)  `<place_timing_driven.rst>`_
 P7    eedc4e4, no timing    placement  -541.4    -111,222   n/a   0         n/a  23,438 (56.8%)  `<place_timing_driven.rst>`_
 P8    e909833 work tree     placement  -41.4     -116.2     n/a   0         n/a  23,523 (57.1%)  this page
+P9    b543309               placement  -21.4     -53.1      n/a   0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
+P10   b543309, 90 ps synth  placement  +47.1     0.0        n/a   0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 is the present content of ``build/dre/place``, from ``make place`` on the
