@@ -1,6 +1,6 @@
 # Synthesis of the dre block at the slow corner, run as: gatesyn tools/synth.tcl key=value.. rtl files..
 
-set settings [dict create top dre out build/dre/synth stages "" band "" sdc constraints/dre_func.sdc threads 4 effort high]
+set settings [dict create top dre out build/dre/synth stages "" band "" sdc constraints/dre_synth.sdc threads 4 effort high]
 set rtl_files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
