@@ -19,7 +19,7 @@ BAND ?=
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dre.v
-SYNTH_INPUTS := $(RTL_FILES) constraints/dre_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk scripts/netlist_stats.py
+SYNTH_INPUTS := $(RTL_FILES) constraints/dre_synth.sdc constraints/dre_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk scripts/netlist_stats.py
 
 EQ_DIR ?= $(BUILD)/eq
 
