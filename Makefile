@@ -25,6 +25,7 @@ EQ_DIR ?= $(BUILD)/eq
 
 include tools/synth.mk
 -include flow/layout.mk
+include scripts/checks.mk
 
 # Equivalence proves the last netlist of the layout flow, or the synthesized
 # one where the flow has none
@@ -66,7 +67,8 @@ clean:
 FORCE:
 
 # Landing checks: the function checks of the sign-off command, the model's
-# tests, and the flow through placement with its own checks
+# tests, and the flow through placement with its own checks, the scan shift
+# and the reset from an unknown state
 .PHONY: ci ci-function ci-model ci-flow
 
 ci: ci-function ci-model ci-flow
@@ -77,4 +79,4 @@ ci-function:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-ci-flow: place check-floorplan eq early
+ci-flow: place check-floorplan check-scan check-reset eq early

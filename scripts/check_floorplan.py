@@ -136,7 +136,9 @@ def main():
     # Utilization: cells, taps and macros over the core
     missing = sorted({master for master, _ in design["components"].values() if master not in sizes})
     check.expect(not missing, f"every master has a LEF size {missing[:3] if missing else ''}")
-    used = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values() if master in sizes)
+    # Fillers and decaps only fill gaps, so they count as free area
+    used = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values()
+               if master in sizes and not re.match(r"(FILL|DECAP)", master))
     utilization = 100.0 * used / (core_width * core_height)
     target = float(config["CORE_UTILIZATION"])
     check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,

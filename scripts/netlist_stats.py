@@ -61,8 +61,10 @@ def main():
         with open(options.libraries) as stream:
             areas = liberty_areas([line.strip() for line in stream if line.strip()])
 
-    cells = {master: count for master, count in masters.items() if vt_of(master)}
-    macros = {master: count for master, count in masters.items() if not vt_of(master)}
+    # Taps, fillers and decaps have no function and no Liberty view
+    physical = {master: count for master, count in masters.items() if re.match(r"(TAPCELL|FILL|DECAP)", master)}
+    cells = {master: count for master, count in masters.items() if vt_of(master) and master not in physical}
+    macros = {master: count for master, count in masters.items() if not vt_of(master) and master not in physical}
     total = sum(cells.values())
     if total == 0:
         print(f"netlist_stats: no standard cells in {options.netlist}", file=sys.stderr)
@@ -98,6 +100,7 @@ def main():
     if areas:
         rows += [("cell area um2", f"{cell_area:.1f}"), ("macro area um2", f"{macro_area:.1f}")]
     rows += [(f"macro {master}", n) for master, n in sorted(macros.items())]
+    rows += [(f"physical {master}", n) for master, n in sorted(physical.items())]
     width = max(len(name) for name, _ in rows)
     for name, value in rows:
         print(f"{name:<{width}}  {value}")
