@@ -167,9 +167,15 @@ control logic. The survivors, as read from the RTL:
 * ``dre_sequencer``, the reset of the frame walker's step register. The
   register is loaded at every header, and nothing reads it before, so no
   output changes.
-* ``dre_base_source``, the lane select of the seed-store read moved out of
-  the word. The cause is not yet understood and no run has been added for
-  it. This survivor stays open.
+* ``dre_base_source``, the top bit of the index in
+  ``read_data[{r1_lane_q, 4'h3} +: 9]`` inverted. The index is read as a
+  signed 7-bit value whose top bit is a constant 0, so the mutant moves the
+  field 64 bits down and wholly out of the word. In four-state simulation
+  every seed-store base is then unknown, and the smoke run fails at its
+  first coarse-map word. The sign-off simulator, however, keeps only the six
+  index bits that a 64-bit word needs and drops the top bit when it
+  compiles the design. The mutant then computes exactly what the original
+  does, so no run can catch it there.
 
 Not checked
 -----------
