@@ -177,6 +177,34 @@ control logic. The survivors, as read from the RTL:
   compiles the design. The mutant then computes exactly what the original
   does, so no run can catch it there.
 
+Own checks
+----------
+
+The sign-off command does not trace scan chains, judge unknown values or
+run a full frame, so three short simulations of our own cover them. Each was
+seen to fail on a broken copy of its input.
+
+=====================  ====================================================  ================================
+Target                 What it checks                                        Failed once on
+=====================  ====================================================  ================================
+``check-scan``         traces the eight chains of the placed (or final)      a chain cut at flop 500, and a
+                       netlist, then shifts a pattern through all of them    chain one flop short
+                       from an unknown start; each must give the pattern
+                       after exactly its traced length, inverted as its
+                       flop and inverter count says
+``check-reset``        four-state RTL simulation from all unknown: two       an output buffer whose valid bit
+                       minimum resets, idle and in traffic; the handshake    is not reset
+                       outputs must be low in every reset cycle and no
+                       control output may be unknown once reset has acted
+``frame-full``         one 1920x1200 frame with the prior at full rate and   one east data bit flipped
+                       the outputs always ready, every beat against the
+                       model; fails past 1.65 M cycles
+``check-slvt``         SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
+=====================  ====================================================  ================================
+
+On the RTL at commit b543309 the full frame takes 1,530,844 cycles from the
+header's transfer to the last disparity beat's, 7.2% inside the budget.
+
 Not checked
 -----------
 
