@@ -14,6 +14,16 @@ export SLOW_LIB_FILES  = $(foreach vt,RVT LVT SLVT,\
                            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
                          $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export FAST_LIB_FILES  = $(foreach vt,RVT LVT SLVT,\
+                           $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                           $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+                           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+                         $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS        = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export SITE            = asap7sc7p5t
 export TRACKS_TCL      = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL          = $(PLATFORM_DIR)/setRC.tcl
@@ -23,6 +33,7 @@ export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*
 export DESIGN_NAME    ?= dre
 export SYNTH_NETLIST  ?= build/dre/synth/dre.v
 export SDC_FILE       ?= constraints/dre_flow.sdc
+export CLOCK_PORT      = clk
 export REPORT_SDC_FILE ?= constraints/dre_func.sdc
 
 # Floorplan: outline from the cell area at 56 % over the core
@@ -39,6 +50,8 @@ export OUTLINE_SITES      ?=
 export WEST_STRIP          = 12.0
 export BANK_CHANNEL        = 12.0
 export EAST_STRIP          = 15.0
+# Macro pins on M4 are entered from this layer, whose tracks they are aligned to
+export MACRO_ACCESS_LAYER  = M5
 export ROW_SET_A_PATTERN   = set_a
 export ROW_SET_B_PATTERN   = set_b
 
@@ -80,3 +93,33 @@ export REPORT_WINDOW_CELLS     = *u_window_align.window_data*
 export REPORT_LEFT_CELLS       = *u_window_align.window_left*
 export REPORT_COMPARATOR_CELLS = *u_hamming*
 export REPORT_STALL_CELLS      = *stall_q*
+
+# Clock tree: slew aimed at the kit's 60 ps clock-pin limit, at the slow corner
+export CTS_WIRE_LAYER      = M5
+export CTS_MAX_SLEW        = 60
+export CTS_MAX_SKEW        = 30
+export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
+export CTS_MACRO_BUFFER    = BUFx16f_ASAP7_75t_L
+export CTS_MACRO_TAP_LEVEL = 2
+export CTS_MACRO_WIDTH     = M2:M7 *2
+export CTS_MACRO_SPACING   = M2:M7 *2
+
+# Timing repair after the tree, both corners (times in ps)
+export SETUP_MARGIN        = 5
+export HOLD_MARGIN         = 10
+
+# Global route
+export GRT_ADJUSTMENT      = 0.1
+
+# Fill: decaps where they fit, then plain fillers, in each threshold voltage so that every gap
+# gets the implant of its neighbours
+export FILL_CELLS          = $(foreach vt,R L SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
+                               FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Final views: the SRAMs have no layout in the kit, so their cells stay empty in the GDS
+export GDS_ALLOW_EMPTY     = fakeram7_* fakeregfile_*
+
+# Hand-off views: the platform gives M8 and M9 no resistance, so we take the extraction rules' values
+export M8_RESISTANCE       = 8.4e-3
+export M9_RESISTANCE       = 8.9e-3

@@ -6,8 +6,18 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# Stages from the clock tree on name their corners in ::stage_corners, and repair at each
+if {[info exists ::stage_corners]} {
+  define_corners {*}$::stage_corners
+  foreach corner $::stage_corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 proc stage_output {stage name} {
