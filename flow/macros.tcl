@@ -22,16 +22,51 @@ proc macro_size {inst} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# A macro's M4 edge pins are 24 nm wide with supply shapes 24 nm inside them. A via from an M5
+# track through such a pin grows M4 past the pin and too close to those shapes, so each macro
+# moves by under one pitch to put its pins midway between two M5 tracks. The router then enters
+# them along M4 from outside the macro.
+proc align_pins_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::env(MACRO_ACCESS_LAYER)]
+  set grid [$block findTrackGrid $layer]
+  set tracks [$grid getGridX]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set shift ""
+    foreach track $tracks {
+      set gap [expr {$track + $pitch / 2 - $middle}]
+      if {$shift eq "" || abs($gap) < abs($shift)} {
+        set shift $gap
+      }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    return
+  }
+}
+
 # Locations snap to the site grid in x and the rows in y, so rows cut cleanly at the halos.
+# place_macro then moves each macro by under one M4 pitch in y so that its pins lie on M4 tracks,
+# since a mirrored or turned bank otherwise has none on track and the router cannot reach them.
 proc place_on_grid {inst x y orient} {
   set site [find_site $::env(SITE)]
   set pitch_x [ord::dbu_to_microns [$site getWidth]]
   set pitch_y [ord::dbu_to_microns [$site getHeight]]
   set x [expr {$::core_lx + floor(($x - $::core_lx) / $pitch_x + 1e-6) * $pitch_x}]
   set y [expr {$::core_ly + floor(($y - $::core_ly) / $pitch_y + 1e-6) * $pitch_y}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  align_pins_to_tracks $inst
   $inst setPlacementStatus FIRM
-  utl::info FLW 30 [format "%-48s %-18s %-4s at %7.2f %7.2f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+  lassign [$inst getLocation] placed_x placed_y
+  utl::info FLW 30 [format "%-48s %-18s %-4s at %7.3f %7.3f" [$inst getName] [[$inst getMaster] getName] $orient \
+    [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y]]
 }
 
 # Row store: bank m of set A on the north edge above bank m of set B on the south edge.
