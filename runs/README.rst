@@ -8,6 +8,12 @@ violations and DRC come with the clock tree and the router, so placement runs
 show none. Overflow is that of the trial global route. Area is every cell,
 tap and macro, and utilization is that area over the core.
 
+From the clock tree on, clocks are propagated and the runs repair at the
+slow and the fast corner. WNS and TNS are then the slow corner's, Hold is the
+worst hold slack at the fast corner, Overflow is that of the stage's global
+route, and DRC is the count of the router's markers. Clock tree rows use
+wires estimated from the placement, and routed rows extracted wires.
+
 .. image:: place.png
    :width: 600
 
@@ -24,15 +30,35 @@ P7    eedc4e4, no timing    placement  -541.4    -111,222   n/a   0         n/a 
 P8    e909833 work tree     placement  -41.4     -116.2     n/a   0         n/a  23,523 (57.1%)  this page
 P9    b543309               placement  -21.4     -53.1      n/a   0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
 P10   b543309, 90 ps synth  placement  +47.1     0.0        n/a   0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
+C1    e909833               tree       n/a       n/a        -205  n/a       n/a  n/a             `<cts_sram_clocks.rst>`_
+C2    e909833               tree       +18.6     0.0        +9.6  n/a       n/a  23,919 (57.9%)  `<cts_sram_clocks.rst>`_
+C4    e909833               tree       +19.9     0.0        +10   n/a       n/a  n/a             `<cts_sram_clocks.rst>`_
+R1    e909833               routing    n/a       n/a        n/a   0         n/a  n/a             `<route_macro_pins.rst>`_
+R2    e909833               routing    n/a       n/a        n/a   0         0    24,105 (58.4%)  `<route_macro_pins.rst>`_
+R3    b543309               routing    n/a       n/a        n/a   0         279  n/a             `<route_macro_pins.rst>`_
+R4    b543309               routing    n/a       n/a        n/a   0         278  n/a             `<route_macro_pins.rst>`_
+R5    b543309               routing    +34.4     0.0        +9.1  0         0    24,419 (58.5%)  `<route_macro_pins.rst>`_
+F1    2b75f6e               final      +37.4     0.0        +8.6  0         0    24,464 (58.5%)  this page
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
-P8 is the present content of ``build/dre/place``, from ``make place`` on the
+P8 was the content of ``build/dre/place``, from ``make place`` on the
 RTL in the work tree at e909833, with edits to the row store and window
 alignment still in progress. It passes the floorplan check and the early
 sign-off run (SIGNOFF PARTIAL, lock, placement, exceptions, constrained and
 sdc passing, 39,722 endpoints). As in P5 and P6, every failing path ends in
 the subpixel fitter, whose worst path is some 30 cells of adder logic with
 short wires. The picture above is P8.
+
+F1 is the present content of ``build/dre/final`` and ``build/dre/handoff``,
+from ``make handoff`` on the main build at 2b75f6e, synthesis included
+(44,221 cells, 9,034 flops, 2.5% SLVT in the synthesized netlist). The clock
+tree stage added 4,524 hold buffers and the route stage 1,880 more. The route
+left no marker and no wiring fault. The hand-off sessions, one corner each,
+read a setup slack of 37.4 ps and a hold slack of 22.9 ps at the slow corner,
+and 239.9 and 7.8 ps at the fast one. The picture below is F1.
+
+.. image:: route.png
+   :width: 600
 
 The SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
