@@ -80,3 +80,20 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 ci-flow: place check-floorplan check-scan check-reset eq early
+
+# Sign-off: the level from this checkout to GDS and the hand-off views, the
+# sign-off command, and our own checks on the final layout. Every step runs
+# even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/dre
+
+.PHONY: signoff
+
+signoff: layout handoff
+	@status=0; \
+	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-reset || status=1; \
+	$(MAKE) --no-print-directory check-slvt || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory frame-full || status=1; \
+	exit $$status

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dre/synth/dre.v"
-def = "build/dre/place/dre.def"
+def = "build/dre/final/dre.def"
+gds = "build/dre/final/dre.gds"
 
 [[mode]]
 name = "func"
