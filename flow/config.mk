@@ -105,7 +105,9 @@ export CTS_MACRO_TAP_LEVEL = 2
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 
-# Timing repair after the tree, both corners (times in ps)
+# Timing repair after the tree, both corners (times in ps). Clock inverters are kept for the
+# clock tree, so that data nets and the scan enable tree use plain buffers and inverters.
+export REPAIR_DONT_USE     = CKINVDC*
 export SETUP_MARGIN        = 5
 export HOLD_MARGIN         = 10
 

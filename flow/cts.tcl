@@ -6,6 +6,8 @@ read_db $::env(LAYOUT_DIR)/place/$::env(DESIGN_NAME).odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+set_dont_use $::env(REPAIR_DONT_USE)
+
 # Settings of the layout tool itself
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)

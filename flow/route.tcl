@@ -9,6 +9,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+set_dont_use $::env(REPAIR_DONT_USE)
+
 # Settings of the layout tool itself
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
