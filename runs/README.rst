@@ -39,6 +39,7 @@ R3    b543309               routing    n/a       n/a        n/a   0         279 
 R4    b543309               routing    n/a       n/a        n/a   0         278  n/a             `<route_macro_pins.rst>`_
 R5    b543309               routing    +34.4     0.0        +9.1  0         0    24,419 (58.5%)  `<route_macro_pins.rst>`_
 F1    2b75f6e               final      +37.4     0.0        +8.6  0         0    24,464 (58.5%)  this page
+F2    2b75f6e               final      +39.3     0.0        +8.9  0         0    24,422 (58.4%)  this page
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -49,13 +50,21 @@ sdc passing, 39,722 endpoints). As in P5 and P6, every failing path ends in
 the subpixel fitter, whose worst path is some 30 cells of adder logic with
 short wires. The picture above is P8.
 
-F1 is the present content of ``build/dre/final`` and ``build/dre/handoff``,
-from ``make handoff`` on the main build at 2b75f6e, synthesis included
-(44,221 cells, 9,034 flops, 2.5% SLVT in the synthesized netlist). The clock
-tree stage added 4,524 hold buffers and the route stage 1,880 more. The route
-left no marker and no wiring fault. The hand-off sessions, one corner each,
-read a setup slack of 37.4 ps and a hold slack of 22.9 ps at the slow corner,
-and 239.9 and 7.8 ps at the fast one. The picture below is F1.
+F1 was the first route of the main build at 2b75f6e, from ``make handoff``
+with synthesis included (44,221 cells, 9,034 flops, 2.5% SLVT in the
+synthesized netlist). The clock tree stage added 4,524 hold buffers and the
+route stage 1,880 more, and the route left no marker and no wiring fault.
+Its repairs had used clock inverters (CKINVDCx20) in the scan enable tree,
+which the floorplan check of the routed DEF does not follow, so 64 scan
+flops and clock gates seemed cut off from ``scan_en``. The repairs after the
+tree now leave clock inverters to the tree.
+
+F2 is the present content of ``build/dre/final`` and ``build/dre/handoff``.
+It passes the floorplan check of the routed DEF, all eight chains shift on
+its netlist, and 4.2% of its cells are SLVT. The hand-off sessions, one
+corner each, read a setup slack of 39.3 ps and a hold slack of 21.8 ps at
+the slow corner, and 238.6 and 4.3 ps at the fast one. The picture below is
+F2.
 
 .. image:: route.png
    :width: 600
