@@ -78,6 +78,21 @@ Router markers, first round    stopped     6,807       7,973       7,679       7
 Router markers left            stopped     0           279         278         0
 =============================  ==========  ==========  ==========  ==========  ==========
 
+A sign-off run of the slack, electrical and clocks checks alone on R5's DEF
+and GDS passed all three (SIGNOFF PARTIAL, 3 passed, 22 minutes, most of it
+in the clocks check):
+
+==============================  =========  =========  =========
+Figure                          SS         TT         FF
+==============================  =========  =========  =========
+Setup slack, func (ps)          40.8       166.0      211.6
+Hold slack, func (ps)           29.3       18.9       9.7
+Clock arrival, mean (ps)        268.6      202.5      165.8
+==============================  =========  =========  =========
+
+The clock skew was 37 ps, the port skew 26 ps, within its limit, and
+the worst clock pin slew 35 ps at the typical corner against 60 ps.
+
 What went unchecked
 -------------------
 
