@@ -13,7 +13,7 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
-# The platform estimates clock wires at M1's resistance; the tree runs on M5 and above.
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5 (19 ohm/um) and above.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # SRAM clock pins off the clock net
@@ -122,6 +122,7 @@ set macro_buffers {}
 set index 0
 dict for {inst_name iterms} $macro_pins_by_inst {
   lassign [[lindex $iterms 0] getAvgXY] found x y
+  # insert_buffer takes pins of one net, so the SRAM's pins join a tap net until it is fed properly
   set pin_names {}
   foreach iterm $iterms {
     $iterm connect [lindex $parents 0]

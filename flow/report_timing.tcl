@@ -1,4 +1,4 @@
-# Timing reports of a stage, under the constraints and parasitics that it has loaded: slack at each corner, the clock tree and the scan enable tree
+# Timing reports of a stage, under the constraints and parasitics that it has loaded
 
 report_design_area
 

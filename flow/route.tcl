@@ -30,9 +30,13 @@ check_placement
 global_route -verbose -guide_file [stage_output route $::env(DESIGN_NAME).guide] \
   -congestion_report_file [stage_output route congestion.rpt]
 
-# Antennas: the kit's technology LEF has no antenna rules, so this count is zero by construction
+# Antennas: the kit's technology LEF has no antenna rules and the kit no diode cell, so a
+# violation here would mean rules from elsewhere, which this flow cannot repair.
 set antenna_nets [check_antennas]
 utl::info FLW 70 "antenna violations on the global routes: $antenna_nets"
+if {$antenna_nets > 0} {
+  utl::error FLW 73 "$antenna_nets antenna violations and no diode cell to repair them"
+}
 
 # Fill goes in before detailed routing, so the router sees the decaps and no wire is broken later.
 filler_placement $::env(FILL_CELLS)
