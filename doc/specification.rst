@@ -273,8 +273,28 @@ macros take 16,117 um2 by their LEFs (eight row-store banks of
 ``width = (A_cell + 16,117) / (0.56 x 168)``
 
 At the planned 1.6:1 the core would be about 270 x 168 um, which needs
-9,300 um2 of cells. The outline is fixed at RTL freeze from the measured
-cell area, at the ratio nearest 1.6:1 that the prior band allows.
+9,300 um2 of cells. The block has fewer: BAND is 16, the largest value, and
+synthesis gives 44,221 cells. The outline was fixed at RTL freeze (commit
+b543309 for the RTL) from the area measured in that pass:
+
+===========================================  ===============
+Item                                         Area or size
+===========================================  ===============
+Macros, by their LEFs                        16,116.7 um2
+Standard cells after synthesis               6,495.9 um2
+Growth from the swap to scan flops           658.6 um2
+Tap cells (estimate)                         126.8 um2
+Core at 56%                                  41,785.0 um2
+Least core height (prior band and halo)      167.60 um
+Least core width (one row of macro columns)  244.69 um
+Core                                         249.21 x 167.67 um
+Die (2.16 um margin)                         253.53 x 171.99 um
+===========================================  ===============
+
+The core is 621 rows of 4,615 sites, a ratio of 1.49:1. This is the nearest
+to 1.6:1 that 56% allows, because a wider core at the least height would
+fall under 56% and a lower one cannot hold the prior band. The clock tree
+and hold repair add about 2.5 points, so the routed block is at 58.5%.
 
 Data flows from west to east. The descriptor buffer lies along the west
 edge. Set A of the row store stands along the north edge and set B along the

@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["prior_data[12]", "prior_data[13]", "prior_data[14]", "prior_data[60]", "prior_data[61]", "prior_data[62]", "prior_data[63]"]
+reason = "upper bits of a prior map entry that the interface ignores; only the start-of-map flag (bit 15) and the tag (bits 31:28, 47:44) are read"
