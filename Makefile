@@ -74,7 +74,7 @@ FORCE:
 ci: ci-function ci-model ci-flow
 
 ci-function:
-	signoff run signoff/dre.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py

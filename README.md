@@ -5,42 +5,49 @@ SoC. One engine serves eight 1920x1200 camera pairs at 60 frames per second.
 It scores a band of 16 disparities around a seed for every pixel over three
 pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
 seeds the next frame from a coarse map of this one. The block is a flat ASAP7
-hard macro at 1.0 GHz (SS, 0.63 V, 100 C) with about 42,000 cells and ten SRAM
+hard macro at 1.0 GHz (SS, 0.63 V, 100 C) with about 44,000 cells and ten SRAM
 macros.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The picture is placement run P8 (north up; row-store banks along the north
+The picture is the routed build F1 (north up; row-store banks along the north
 and south edges, prior band at the east edge, comparators in the centre band).
 
 ## Targets and results
 
-| Target | Specification | Measured | From |
+Figures are from sign-off run S1 (`runs/signoff_s1.rst`) on build F1, RTL at
+commit b543309, unless the row says otherwise. Slack, power and drop through
+the SRAMs rest on their typical-only views and are estimates.
+
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | WNS -41 ps at placement, ideal clock (estimate, typical-only SRAM views) | run P8, `runs/README.rst` |
-| Hold at FF, 8 ps uncertainty | no violation | not yet measured (no clock tree) | |
-| Frame cycles, 1920x48 workload | at most 66,000 | 62,331 | bench, commit 090129b |
-| Latency, arrival to departure | at most 12 cycles | 10 | bench, commit 090129b |
-| Bit-exact against the model | every beat | nine runs pass | bench, commit 090129b |
-| Cells | about 50,000 (ceiling 100,000) | 42,199 at BAND 16 | synthesis, `runs/synth_band.rst` |
-| Utilization | 56% | 57.1% | run P8 |
-| Outline | about 1.6:1, east-west | 246.4 x 167.7 um core, 1.47:1 (prior band sets the height) | run P8 |
-| SLVT share | at most 35% of cells | 2.8% after synthesis | `runs/synth_band.rst` |
-| Signal layers | M1 to M7 | M2 to M7 routed by the trial global route | run P8 |
-| Static IR drop | 2% per rail | not yet measured | |
-| Coverage | 90% lines and branches | 99.7% lines, 100% branches | sign-off coverage check, commit 090129b |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants check |
+| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +46.4 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +8.6 ps (FF) | met |
+| Scan shift mode, 100 MHz | no violation | +6.98 ns setup, +8.6 ps hold | met |
+| Frame cycles, 1920x48 workload | at most 66,000 | 62,332 | met |
+| Full 1920x1200 frame | at most 1.65 M | 1,530,844 (`make frame-full`) | met |
+| Latency, arrival to departure | at most 12 cycles | 11 | met |
+| Bit-exact against the model | every beat | nine runs pass, RTL and netlists | met |
+| Cells | about 50,000 (ceiling 100,000) | 44,221 after synthesis, BAND 16 | met, below plan |
+| Utilization | 56% | 58.4% routed (56% at the floorplan) | met |
+| Outline | about 1.6:1, east-west | 249.21 x 167.67 um core, 1.49:1 | fixed at RTL freeze |
+| SLVT share | at most 35% of cells | 2.5% after synthesis | met |
+| Signal layers | M1 to M7 | M2 to M7 | met |
+| Static IR drop | 2% per rail | 9.01% VDD, 3.42% VSS | open |
+| DRC | no class beyond a stock block's | 68 markers of M6.W.2 in the grid | open |
+| Coverage | 90% lines and branches | 99.7% lines, 100% branches | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | met |
 
 ## Status
 
-The design is not signed off. Closed: the specification, the reference model,
-the full RTL at BAND 16, the self-checking testbench (nine runs), the
-constraints of both modes, synthesis, equivalence of the placed netlist with
-the RTL, and the flow through placement with scan flops and stitched chains.
-Open: placed setup slack (the subpixel fitter misses by up to 41 ps before
-the clock tree), the clock tree, routing, GDS, the hand-off views and the full
-sign-off run. The RTL is not frozen yet, so the outline is still derived from
-the measured cell area at each run.
+The design is not signed off. Sign-off run S1 passes 25 checks, timing in
+both modes and at every corner among them, and fails on the static drop, 68
+DRC markers of the power grid's via stacks, and the run record, which has no
+row yet. Those items stand in `signoff/pending`. The RTL is frozen at commit
+b543309, and the outline derived from that pass is given in the
+specification (Floorplan). Our own checks pass: scan shift through all eight
+chains, the four-state reset check, the full-frame cycle count and the SLVT
+share.
 
 ## Running
 
@@ -48,13 +55,19 @@ The landing checks are one command:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-model's tests, synthesis, the floorplan, power grid, scan insertion and
-placement, our own floorplan and scan check, equivalence of the placed
-netlist with the RTL, and the early sign-off run on the placed design. Other
-targets: `make synth`, `make place`, `make eq`, `make place-image`,
-`python3 tests/cases/make_cases.py` (regenerates the cases and their expected
-streams with the model).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the model's tests, synthesis, the floorplan, power grid, scan
+insertion and placement, our own floorplan check, the scan shift and the
+four-state reset check, equivalence of the placed netlist with the RTL, and
+the early sign-off run on the placed design. It takes about 12 minutes.
+
+`make signoff` builds the level from a clean checkout to GDS and the hand-off
+views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast corners,
+netlist, SPEF and the SDC of each mode), then runs the sign-off command and
+our own checks on the final layout. Other targets: `make synth`, `make place`,
+`make route`, `make eq`, `make frame-full`, and
+`python3 tests/cases/make_cases.py`, which regenerates the cases and their
+expected streams with the model.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, Verilator,
