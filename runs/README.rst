@@ -63,7 +63,11 @@ F2 is the present content of ``build/dre/final`` and ``build/dre/handoff``.
 It passes the floorplan check of the routed DEF, all eight chains shift on
 its netlist, and 4.2% of its cells are SLVT. The hand-off sessions, one
 corner each, read a setup slack of 39.3 ps and a hold slack of 21.8 ps at
-the slow corner, and 238.6 and 4.3 ps at the fast one. The picture below is
+the slow corner, and 238.6 and 4.3 ps at the fast one. The sign-off slack,
+electrical and clocks checks pass on it, with 46.4 ps of setup slack, 8.6 ps
+of hold slack at the fast corner, 41 ps of clock skew, 14 ps of port skew and
+35 ps of clock pin slew at the typical corner. A rebuild from the scripts at
+4e0186c gave the same routed database, byte for byte. The picture below is
 F2.
 
 .. image:: route.png
