@@ -1,9 +1,25 @@
 Integration notes
 =================
 
-Helmond-DRE is delivered as one flat hard macro with its GDS, LEF, the
-routed netlist, Liberty views at the slow and fast corners, SPEF and the
-SDC of each mode. This note lists what the SoC must provide around it.
+Helmond-DRE is delivered as one flat hard macro. ``make handoff`` writes its
+views into ``build/dre/handoff``:
+
+=========================  ===============================================
+File                       Contents
+=========================  ===============================================
+``dre.gds``                layout; the SRAM cells are left empty, to be
+                           replaced by the memory compiler's GDS
+``dre.lef``                abstract with pins and obstructions
+``dre.v``                  routed netlist with scan
+``dre_slow.lib``           timing view at SS, 0.63 V, 100 C
+``dre_fast.lib``           timing view at FF
+``dre_slow.spef``          parasitics (one set of extraction rules serves
+``dre_fast.spef``          both corners)
+``dre_func.sdc``           functional mode constraints
+``dre_shift.sdc``          scan shift mode constraints
+=========================  ===============================================
+
+This note lists what the SoC must provide around it.
 
 Neighbours
 ----------

@@ -42,9 +42,9 @@ export ASPECT_RATIO        = 1.6
 export CORE_MARGIN         = 2.16
 export MACRO_HALO          = 2.0
 export BAND_MACRO_HALO_Y   = 1.0
-# Set at RTL freeze to fix the outline; empty derives it from the netlist
-export OUTLINE_ROWS       ?=
-export OUTLINE_SITES      ?=
+# Outline fixed at RTL freeze (RTL b543309); empty derives it from the netlist
+export OUTLINE_ROWS       ?= 621
+export OUTLINE_SITES      ?= 4615
 
 # Floorplan: macro columns, west to east
 export WEST_STRIP          = 12.0

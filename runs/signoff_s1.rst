@@ -1,8 +1,8 @@
 Sign-off run S1
 ===============
 
-The first whole run of the sign-off command, on the routed build F1 (RTL at
-b543309, flow at 2b75f6e, the layout later recorded as F1). It ran in about
+The first whole run of the sign-off command, on the routed build F2 (RTL at
+b543309, layout flow at 8e5c912). It ran in about
 24 minutes. The verdict was SIGNOFF FAIL with 25 checks passing and four
 failing: structure, ir, drc and record.
 

@@ -10,12 +10,12 @@ macros.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed build F1 (north up; row-store banks along the north
+The picture is the routed build F2 (north up; row-store banks along the north
 and south edges, prior band at the east edge, comparators in the centre band).
 
 ## Targets and results
 
-Figures are from sign-off run S1 (`runs/signoff_s1.rst`) on build F1, RTL at
+Figures are from sign-off run S1 (`runs/signoff_s1.rst`) on build F2, RTL at
 commit b543309, unless the row says otherwise. Slack, power and drop through
 the SRAMs rest on their typical-only views and are estimates.
 
