@@ -85,12 +85,14 @@ ci-flow: place check-floorplan check-scan check-reset eq early
 # sign-off command, and our own checks on the final layout. Every step runs
 # even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/dre
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
 signoff: layout handoff
 	@status=0; \
-	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
