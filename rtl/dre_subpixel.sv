@@ -1,5 +1,6 @@
 // Subpixel fit. With N = C(j-1) - C(j+1) and D = C(j-1) + C(j+1) - 2 C(j), the step is
-// 8N/D rounded to the nearest sixteenth, ties toward zero. We divide 16|N| by D in radix 4,
+// 8N/D sixteenths rounded to a whole one with a tie rounded down, also for negative steps,
+// because the rule applies to the result, which is never negative. We divide 16|N| by D in radix 4,
 // each digit from the compares of 4R with D, 2D and 3D, and round the four-bit quotient by
 // its last bit and an exact-remainder flag. The stages form the operands, the first digit,
 // and the second digit with the rounding and the 8.4 result. When C(j+1) = C(j) the step
