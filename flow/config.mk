@@ -66,14 +66,19 @@ export TAP_DISTANCE        = 25
 # Row pieces under 9 um go, such as the slivers beside the seed store; the west strip keeps its rows
 export ROW_MIN_WIDTH       = 9
 
-# Power grid
+# Power grid: M5 straps every 5.4 um a net, M8 every 10.8 um, M9 every 21.6 um
 export PDN_RAIL_WIDTH      = 0.018
-export PDN_M5_WIDTH        = 0.12
-export PDN_M5_PITCH        = 10.8
+export PDN_M5_WIDTH        = 0.216
+export PDN_M5_PITCH        = 5.4
 export PDN_M8_WIDTH        = 1.6
-export PDN_M8_PITCH        = 21.6
+export PDN_M8_PITCH        = 10.8
 export PDN_M9_WIDTH        = 1.6
 export PDN_M9_PITCH        = 21.6
+# Core straps end this far above and below the seed store, so that the first rail beside it gets its vias
+export PDN_MACRO_HALO_Y    = 0.5
+# The seed store draws about 10 mA from 8.4 um of width
+export PDN_SEED_M5_WIDTH   = 0.312
+export PDN_SEED_M5_PITCH   = 2.16
 
 # Scan
 export SCAN_CHAINS         = 8
