@@ -41,6 +41,7 @@ R5    b543309               routing    +34.4     0.0        +9.1  0         0   
 F1    2b75f6e               final      +37.4     0.0        +8.6  0         0    24,464 (58.5%)  this page
 F2    2b75f6e               final      +39.3     0.0        +8.9  0         0    24,422 (58.4%)  this page
 S1    b543309, F2 layout    sign-off   +46.4     0.0        +8.6  0         68   24,422 (58.4%)  `<signoff_s1.rst>`_
+G1    b543309, grid G1      final      +53.4     0.0        +7.3  0         0    24,384 (58.4%)  `<pdn_mesh.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
