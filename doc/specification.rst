@@ -311,12 +311,32 @@ edge holds the disparity output buffer at the east pins.
 The bank channels are the tightest routing, so the write bus reaches the
 banks over them on M6 and M7 and leaves the channels to the read data.
 
-Signals route on M1 to M7. The power grid uses the M1 and M2 rails and
-straps on M8 and M9, with M5 straps over the macros to reach their M4
-supply pins, and the block is fed over its M9 straps. Static IR drop must
-stay within 2% on each rail, with 4 mW for each 64x256 bank, 3 mW for the
-prior band and 2 mW for the seed store. SLVT cells may be at most 35% of
-all cells.
+Signals route on M1 to M7. Static IR drop must stay within 2% on each rail,
+with 4 mW for each 64x256 bank, 3 mW for the prior band and 2 mW for the
+seed store. The block is fed over its M9 straps.
+
+=======  ===========================  ==========================================
+Layer    Shape                        Purpose
+=======  ===========================  ==========================================
+M1, M2   rails, 18 nm                 cell supply, one via to M5 per strap
+M5       0.216 um, each net every     reaches every rail within 2.7 um, and runs
+         5.4 um                       on over the banks and the prior band to
+                                      their M4 supply pins
+M5       0.312 um every 2.16 um       the seed store, which draws about 10 mA
+                                      from 8.4 um of width
+M8       1.6 um, each net every       joins the M5 straps through via stacks of
+         10.8 um                      six rows of cuts, so that the M6 pads stay
+                                      under M6's 0.64 um width limit
+M9       1.6 um, each net every       the block's supply pins
+         21.6 um
+=======  ===========================  ==========================================
+
+The workload draws about 110 mW at the typical corner, 71 mW of it in the
+SRAMs by their views and the specification's allowances. With this grid the
+drop is 0.88% on VDD and 0.90% on VSS (grid run G1). The first grid, with
+0.12 um M5 straps every 10.8 um that stopped short of the macros, dropped
+9.0% on VDD, because one rail beside the south banks got no via across the
+centre band. SLVT cells may be at most 35% of all cells.
 
 Sign-off
 --------
