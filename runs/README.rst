@@ -42,6 +42,7 @@ F1    2b75f6e               final      +37.4     0.0        +8.6  0         0   
 F2    2b75f6e               final      +39.3     0.0        +8.9  0         0    24,422 (58.4%)  this page
 S1    b543309, F2 layout    sign-off   +46.4     0.0        +8.6  0         68   24,422 (58.4%)  `<signoff_s1.rst>`_
 G1    b543309, grid G1      final      +53.4     0.0        +7.3  0         0    24,384 (58.4%)  `<pdn_mesh.rst>`_
+S2    b543309, 71952a2      sign-off   +60.7     0.0        +6.6  0         0    24,385 (58.4%)  `<signoff_s2.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -61,16 +62,19 @@ which the floorplan check of the routed DEF does not follow, so 64 scan
 flops and clock gates seemed cut off from ``scan_en``. The repairs after the
 tree now leave clock inverters to the tree.
 
-F2 is the present content of ``build/dre/final`` and ``build/dre/handoff``.
-It passes the floorplan check of the routed DEF, all eight chains shift on
+F2 was the content of ``build/dre/final`` and ``build/dre/handoff`` before
+the grid was rebuilt. It passes the floorplan check of the routed DEF, all eight chains shift on
 its netlist, and 4.2% of its cells are SLVT. The hand-off sessions, one
 corner each, read a setup slack of 39.3 ps and a hold slack of 21.8 ps at
 the slow corner, and 238.6 and 4.3 ps at the fast one. The sign-off slack,
 electrical and clocks checks pass on it, with 46.4 ps of setup slack, 8.6 ps
 of hold slack at the fast corner, 41 ps of clock skew, 14 ps of port skew and
 35 ps of clock pin slew at the typical corner. A rebuild from the scripts at
-4e0186c gave the same routed database, byte for byte. The picture below is
-F2.
+4e0186c gave the same routed database, byte for byte.
+
+S2 is the release build: ``make signoff`` from a clean checkout of 71952a2,
+with the grid of G1. It gives SIGNOFF PASS and passes every own check. The
+picture below is S2's routed layout.
 
 .. image:: route.png
    :width: 600
