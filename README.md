@@ -10,44 +10,49 @@ macros.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed build F2 (north up; row-store banks along the north
-and south edges, prior band at the east edge, comparators in the centre band).
+The picture is the routed release build S2 (north up; row-store banks along
+the north and south edges, prior band at the east edge, comparators in the
+centre band).
 
 ## Targets and results
 
-Figures are from sign-off run S1 (`runs/signoff_s1.rst`) on build F2, RTL at
-commit b543309, unless the row says otherwise. Slack, power and drop through
-the SRAMs rest on their typical-only views and are estimates.
+Figures are from sign-off run S2 (`runs/signoff_s2.rst`): `make signoff` from
+a clean checkout of commit 71952a2, RTL frozen at b543309. Slack, power and
+drop through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +46.4 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +8.6 ps (FF) | met |
-| Scan shift mode, 100 MHz | no violation | +6.98 ns setup, +8.6 ps hold | met |
+| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +60.7 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +6.6 ps (FF), +31.5 ps (SS) | met |
+| Scan shift mode, 100 MHz | no violation | +6.95 ns setup, +6.6 ps hold | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,332 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,530,844 (`make frame-full`) | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | met |
-| Bit-exact against the model | every beat | nine runs pass, RTL and netlists | met |
-| Cells | about 50,000 (ceiling 100,000) | 44,221 after synthesis, BAND 16 | met, below plan |
-| Utilization | 56% | 58.4% routed (56% at the floorplan) | met |
+| Bit-exact against the model | every beat | nine runs pass on RTL and netlists | met |
+| Cells | about 50,000 (ceiling 100,000) | 44,221 after synthesis at BAND 16, 55,490 placed | met, below plan |
+| Utilization | 56% | 56% at the floorplan, 58.4% routed | met |
 | Outline | about 1.6:1, east-west | 249.21 x 167.67 um core, 1.49:1 | fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 2.5% after synthesis | met |
+| SLVT share | at most 35% of cells | 5.4% of the routed netlist | met |
 | Signal layers | M1 to M7 | M2 to M7 | met |
-| Static IR drop | 2% per rail | 9.01% VDD, 3.42% VSS | open |
-| DRC | no class beyond a stock block's | 68 markers of M6.W.2 in the grid | open |
+| Static IR drop | 2% per rail | 0.88% VDD, 0.90% VSS | met |
+| DRC, LVS | no class beyond a stock block's | no marker, LVS clean | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | met |
 
 ## Status
 
-The design is not signed off. Sign-off run S1 passes 25 checks, timing in
-both modes and at every corner among them, and fails on the static drop, 68
-DRC markers of the power grid's via stacks, and the run record, which has no
-row yet. Those items stand in `signoff/pending`. The RTL is frozen at commit
-b543309, and the outline derived from that pass is given in the
-specification (Floorplan). Our own checks pass: scan shift through all eight
-chains, the four-state reset check, the full-frame cycle count and the SLVT
-share.
+Signed off: `make signoff` from a clean checkout of 71952a2 gives SIGNOFF PASS
+and every own check passes (scan shift through all eight chains, the
+four-state reset check, the SLVT share, the floorplan and pin-side check,
+and the full-frame cycle count). `signoff/pending` is empty. The RTL is
+frozen at commit b543309, and the outline derived from that pass is fixed in
+the layout settings and given in the specification (Floorplan).
+
+Still open, and not judged by the sign-off command: the DRC deck ran on a
+sample of 94 of the die's 468 windows; the hold slack at the fast corner is
+small (+6.6 ps); the SRAM views are typical only; and a mutant survivor in the
+seed-store read rests on a simulator behaviour described in the
+verification document (Mutants).
 
 ## Running
 
