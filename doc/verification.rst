@@ -153,8 +153,9 @@ the map and 8 outside the row window, and one older and one newer map.
 Mutants
 -------
 
-The sign-off mutant check catches 27 of 30 drawn mutants and 19 of 20 in
-control logic. The survivors, as read from the RTL:
+The sign-off mutant check catches 28 of 30 drawn mutants and 19 of 20 in
+control logic on the frozen RTL (run S2). The survivors, as read from the
+RTL:
 
 * ``dre_prior``, bit 6 of the row number stuck at 1 in the test for the
   first twelve prior rows. Rows 7 to 11 are then admitted only by the
@@ -167,6 +168,10 @@ control logic. The survivors, as read from the RTL:
 * ``dre_sequencer``, the reset of the frame walker's step register. The
   register is loaded at every header, and nothing reads it before, so no
   output changes.
+
+An earlier draw, on the RTL before the subpixel fit took its third stage,
+also left this one:
+
 * ``dre_base_source``, the top bit of the index in
   ``read_data[{r1_lane_q, 4'h3} +: 9]`` inverted. The index is read as a
   signed 7-bit value whose top bit is a constant 0, so the mutant moves the
@@ -211,4 +216,6 @@ Not checked
 The runs do not check the scan chains (a script of its own does), whether a
 valid or ready output depends combinationally on the other side, the
 throughput other than in the workload, reset lengths other than 4, 5, 6 and
-8 edges, or any BAND other than 16.
+8 edges, or any BAND other than 16. The fourth entry of the band-base queue
+is never loaded by any run. Its load is the only code that coverage finds
+unreached (two lines), and no run shows whether the entry can fill.

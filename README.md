@@ -50,9 +50,8 @@ the layout settings and given in the specification (Floorplan).
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the hold slack at the fast corner is
-small (+6.6 ps); the SRAM views are typical only; and a mutant survivor in the
-seed-store read rests on a simulator behaviour described in the
-verification document (Mutants).
+small (+6.6 ps); the SRAM views are typical only; and the three mutant
+survivors, which the verification document (Mutants) shows change no output.
 
 ## Running
 
