@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the estimate of 50,000
+# a ceiling, not the planned size: twice the estimate of about 50,000 cells,
+# since synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -103,3 +104,9 @@ max = 66000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 56% utilization, core 249.21 x 167.67 um,
+# die 253.53 x 171.99 um with its 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 43605
