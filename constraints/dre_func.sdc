@@ -2,6 +2,9 @@
 
 # Clock
 create_clock -name clk -period 1000 [get_ports clk]
+# The kit's 60 ps clock-pin limit is held at every corner, because the SRAM clock-to-output
+# delays rest on typical-only views.
+set_max_transition -clock_path 60 [get_clocks clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
