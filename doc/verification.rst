@@ -205,7 +205,29 @@ Target                 What it checks                                        Fai
                        the outputs always ready, every beat against the
                        model; fails past 1.65 M cycles
 ``check-slvt``         SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
+``check-clock-slew``   slew at every pin of the final layout's clock         the S2 layout at the slow
+                       network (the clock port, tree buffers, clock gates,   corner in both modes, six pins
+                       register and SRAM clock pins) with extracted wires,   over, worst 70.2 ps at
+                       at the slow and fast corners in both modes. It fails  ``sram_clock_buffer_86766/A``
+                       on any pin over 60 ps or without a slew.
 =====================  ====================================================  ================================
+
+On the S2 layout the clock slew check reads at the slow corner, the same in
+both modes:
+
+.. code-block:: text
+
+   clock slew slow/func: 10020 pins (9044 register and SRAM clock pins), worst 70.2 ps at sram_clock_buffer_86766/A (BUFx16f_ASAP7_75t_L), 6 over 60 ps
+     over   70.2 ps  sram_clock_buffer_86766/A (BUFx16f_ASAP7_75t_L)
+     over   69.8 ps  clkbuf_0_clk/A (BUFx16f_ASAP7_75t_L)
+     over   69.1 ps  clk (port)
+     over   65.3 ps  clkbuf_leaf_7_clk/A (BUFx16f_ASAP7_75t_L)
+     over   64.1 ps  sram_clock_buffer_76765/A (BUFx16f_ASAP7_75t_L)
+     over   63.1 ps  sram_clock_buffer_56763/A (BUFx16f_ASAP7_75t_L)
+   [ERROR FLW-0126] 6 clock network pins over 60 ps at slow/func
+
+At the fast corner the same layout passes, with 59.7 ps at
+``sram_clock_buffer_86766/A`` the worst of its 10,020 pins.
 
 On the RTL at commit b543309 the full frame takes 1,530,844 cycles from the
 header's transfer to the last disparity beat's, 7.2% inside the budget.

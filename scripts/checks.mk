@@ -7,7 +7,7 @@ KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_2048x39.sv tb/macros/fakeregfile_128x64.sv
 RTL_CELLS = ICGx1_ASAP7_75t_R
 
-.PHONY: check-scan check-reset frame-full check-slvt check-floorplan-final
+.PHONY: check-scan check-reset frame-full check-slvt check-floorplan-final check-clock-slew
 
 # Scan shift
 # Every chain of the layout netlist is traced, and then a pattern is shifted
@@ -89,3 +89,24 @@ check-slvt: $(SLVT_NETLIST)
 check-floorplan-final: $(FLOORPLAN_FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_FINAL_DEF) --config flow/config.mk \
 		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+# Clock slew at the slow and fast corners
+# Every pin of the clock network of the final layout, in both modes, against the
+# clock-path limit of the constraints. Sign-off judges clock pins at the typical
+# corner only.
+CLOCK_SLEW_DB ?= $(FINAL_DB)
+CLOCK_SLEW_DIR = $(CHECKS_DIR)/clock_slew
+CLOCK_SLEW_LIMIT = 60
+
+check-clock-slew: $(CLOCK_SLEW_DB) flow/check_clock_slew.tcl constraints/dre_func.sdc constraints/dre_shift.sdc
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+		log=$(CLOCK_SLEW_DIR)/$${corner}_$${mode}.log; \
+		CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+		CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode \
+		$(PNR_BATCH) flow/check_clock_slew.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(clock slew|  over|\[ERROR)|^Error' $$log || { echo "check-clock-slew: no result in $$log"; status=1; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "check-clock-slew: failed, see $(CLOCK_SLEW_DIR)"; exit 1; fi; \
+	echo "check-clock-slew: every clock network pin within $(CLOCK_SLEW_LIMIT) ps at both corners in both modes"
