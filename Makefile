@@ -97,5 +97,6 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew || status=1; \
 	$(MAKE) --no-print-directory frame-full || status=1; \
 	exit $$status
