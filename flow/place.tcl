@@ -16,6 +16,9 @@ if {$::env(TIMING_DRIVEN)} {
 
 source flow/scan_stitch.tcl
 
+# Spares come after the stitching, so that no chain takes them, and before legalization
+source flow/spares.tcl
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
