@@ -338,6 +338,85 @@ drop is 0.88% on VDD and 0.90% on VSS (grid run G1). The first grid, with
 9.0% on VDD, because one rail beside the south banks got no via across the
 centre band. SLVT cells may be at most 35% of all cells.
 
+Spare cells
+-----------
+
+The block carries a small set of spare gates and flops, so that a late
+logic fix can be made in metal alone, with the base layers unchanged. The
+spares are added after global placement and the scan stitching, in 18
+groups spread over the regions of the floorplan. Each group is laid in one
+row at its anchor, and legalization leaves every cell within 5 um of it.
+Every spare is named ``spare_<group>_<cell>`` (``spare_centre_2_nand2_0``,
+for example), so an ECO's sign-off configuration can name the whole set as
+``spare_*``.
+
+==============  ======  ====================================================
+Region          Groups  Anchors
+==============  ======  ====================================================
+West strip      2       a third and two thirds up the centre band, beside
+                        the descriptor buffer
+Bank channels   8       the north and south mouths of the four channels,
+                        by the set selects
+Centre band     4       the middle of the band under each bank column,
+                        among the alignment, comparators and argmin
+East column     3       under the north pins (warper, band writer), at mid
+                        height (subpixel fitter, median, sequencer) and
+                        above the seed store (band-base source)
+East strip      1       level with the disparity pins, by the output buffer
+==============  ======  ====================================================
+
+Every group holds the same RVT cells:
+
+====================  =========  =====  ==========
+Cell                  Per group  Total  Area (um2)
+====================  =========  =====  ==========
+NAND2x1_ASAP7_75t_R   2          36     3.15
+NOR2x1_ASAP7_75t_R    2          36     3.15
+INVx1_ASAP7_75t_R     2          36     1.57
+BUFx2_ASAP7_75t_R     1          18     1.31
+AOI21x1_ASAP7_75t_R   1          18     2.10
+OAI21x1_ASAP7_75t_R   1          18     2.10
+AO22x1_ASAP7_75t_R    1          18     2.36
+DFFHQNx1_ASAP7_75t_R  1          18     5.25
+TIELOx1_ASAP7_75t_R   1          18     0.79
+Total                 12         216    21.78
+====================  =========  =====  ==========
+
+The kit has no two-input mux, so an AO22 with one of the group's inverters
+on the select serves as one. The set takes 21.78 um2, or 0.05% of the
+41,785 um2 core. Placed on the floorplan of run F2, the block is at 57.01%
+with the set and 56.96% without it. After routing both are at 58.4%, since
+the hold repair moves the area by more than the set does.
+
+One TIELOx1 in each group drives all 22 data inputs of the group over a few
+microns of wire, so no gate input floats and every output rests at a known
+value. To use a spare, the fix cuts its inputs from the tie net and joins
+them to the new nets in metal. A spare inverter left on the tie net also
+gives a constant one. The gates, the tie cells and their nets are marked
+dont_touch, so that no repair resizes, buffers or removes them, and a fix
+clears the mark on what it uses. The flops are not marked, because the
+clock tree builder cannot connect the clock pin of a dont_touch flop.
+
+The clock pin of each spare flop is on ``clk``, ungated, and the tree
+reaches it like any other register. We chose this over a tied clock for
+three reasons. A flop taken into use must be clocked like its neighbours,
+and joining it to a leaf of a finished tree would load that leaf and move
+its skew by an amount the tree was never balanced for. A flop with a tied
+clock is a register without a clock, which the timing checks report as
+untimed, so the placement's constraint check and the sign-off's check for
+unconstrained paths would both have to accept it. The cost is small: 18
+more sinks in a tree of over 9,000, and about 17 uW at the slow corner for
+18 clock pins switching at 1 GHz (0.93 uW each, an estimate with the
+placement's wires), against about 78 mW for the whole block at that corner
+with the timer's default activity. The data input stays on the tie net, so
+the flop holds a zero in both modes.
+
+The spare flops are plain DFFHQNx1 cells without a scan input, and they are
+the only flops in the block that are not scan flops. They are created after
+the stitching, so the chains keep exactly the 9,034 flops of the netlist. A
+flop that a fix takes into use is therefore not reached by scan, and the fix
+must be covered by a functional test.
+
 Sign-off
 --------
 
