@@ -106,7 +106,11 @@ export CTS_MAX_SKEW        = 30
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER    = BUFx16f_ASAP7_75t_L
-export CTS_MACRO_TAP_LEVEL = 2
+export CTS_MACRO_TAP_LEVEL = 3
+export CTS_MACRO_REPEAT_DISTANCE = 60
+# Clock gates of the registers that take these inputs are fed a level early
+export CTS_EARLY_PORTS     = desc_* prior_*
+export CTS_EARLY_MIN_REGISTERS = 8
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 

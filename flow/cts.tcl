@@ -38,6 +38,16 @@ utl::info FLW 60 "took [llength $macro_clock_pins] SRAM clock pins off $::env(CL
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_slew $::env(CTS_MAX_SLEW) -max_sink_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
 
+# Clock port buffer
+# The tree's root stands among its sinks, far from the pin, and the port's weak outside driver
+# cannot give that wire a sharp edge. A buffer beside the pin drives it instead.
+set clock_box [[lindex [$clock_port getBPins] 0] getBBox]
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $::env(CLOCK_PORT) \
+  -location [list [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]] \
+  -buffer_name clock_port_buffer -net_name clock_port
+set clock_net [$clock_port getNet]
+
 # Nets one level above the ungated leaves: each drives a buffer whose net reaches register clock pins
 # without a clock gate.
 proc leaf_parent_nets {net} {
@@ -74,18 +84,6 @@ proc leaf_parent_nets {net} {
   return [dict values $parents]
 }
 
-proc net_distance {locations x y} {
-  set best ""
-  foreach location $locations {
-    lassign $location ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
-}
-
 # SRAM clocks are fed from nets a set number of levels above the ungated leaves
 set parents [leaf_parent_nets $clock_net]
 for {set level 1} {$level < $::env(CTS_MACRO_TAP_LEVEL)} {incr level} {
@@ -107,60 +105,184 @@ if {[llength $parents] == 0} {
   utl::error FLW 61 "the clock tree has no ungated leaves for the SRAM clocks"
 }
 
-# Each SRAM gets a clock buffer of its own. The buffer goes to the nearest legal place from the
-# clock pin, which for most banks is the edge of the centre band 50 um away, and only then takes
-# the nearest net above the leaves, so both of its wires stay short.
+# Each SRAM clock pin gets a buffer of its own, placed beside the nearest pin of a tap net. The tap
+# net then keeps a short stub, and the long wire to the SRAM is the buffer's own, on a rule of
+# twice the width and spacing. Where that wire is longer than CTS_MACRO_REPEAT_DISTANCE, a
+# second buffer halfway keeps the slew at the SRAM pin under the limit.
+proc nearest_pin {locations x y} {
+  set best ""
+  foreach location $locations {
+    lassign $location ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $ix $iy]
+    }
+  }
+  return $best
+}
+
+proc nearest_net {parents parent_locations x y} {
+  set best ""
+  foreach net $parents {
+    set found [nearest_pin [dict get $parent_locations $net] $x $y]
+    if {$best eq "" || [lindex $found 0] < [lindex $best 1]} {
+      set best [concat [list $net] $found]
+    }
+  }
+  return $best
+}
+
 set parent_locations {}
 foreach net $parents {
   dict set parent_locations $net [lmap iterm [$net getITerms] {[$iterm getInst] getLocation}]
 }
 set macro_pins_by_inst {}
 foreach iterm $macro_clock_pins {
-  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+  dict lappend macro_pins_by_inst "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
 }
 set macro_buffers {}
 set index 0
 dict for {inst_name iterms} $macro_pins_by_inst {
   lassign [[lindex $iterms 0] getAvgXY] found x y
+  lassign [nearest_net $parents $parent_locations $x $y] net distance tap_x tap_y
   # insert_buffer takes pins of one net, so the SRAM's pins join a tap net until it is fed properly
   set pin_names {}
   foreach iterm $iterms {
     $iterm connect [lindex $parents 0]
     lappend pin_names [$iterm getName]
   }
-  lappend macro_buffers [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_names] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
+  lappend macro_buffers [list [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_names] \
+    -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index] $pin_names $x $y]
   incr index
 }
 detailed_placement
 
-foreach buffer $macro_buffers {
+set sram_clock_nets {}
+foreach entry $macro_buffers {
+  lassign $entry buffer pin_names pin_x pin_y
   set inst [$block findInst [get_full_name $buffer]]
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach net $parents {
-    set distance [net_distance [dict get $parent_locations $net] $x $y]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_net $parents $parent_locations $x $y] best best_distance
   set input [$inst findITerm A]
   $input disconnect
   $input connect $best
-  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away" [$inst getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set output_net [[$inst findITerm Y] getNet]
+  lappend sram_clock_nets $output_net
+  set reach [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, %.1f um from its SRAM" [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$best getName] [ord::dbu_to_microns $best_distance] $reach]
+  if {$reach > $::env(CTS_MACRO_REPEAT_DISTANCE)} {
+    set repeater [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_names] \
+      -location [list [ord::dbu_to_microns [expr {($x + $pin_x) / 2}]] [ord::dbu_to_microns [expr {($y + $pin_y) / 2}]]] \
+      -buffer_name sram_clock_repeater_$index -net_name sram_clock_$index]
+    incr index
+    set repeater_inst [$block findInst [get_full_name $repeater]]
+    lappend sram_clock_nets [[$repeater_inst findITerm Y] getNet]
+    utl::info FLW 63 "[$repeater_inst getName] halfway to the SRAM"
+  }
+}
+detailed_placement
+
+create_ndr -name sram_clock -width $::env(CTS_MACRO_WIDTH) -spacing $::env(CTS_MACRO_SPACING)
+foreach net $sram_clock_nets {
+  assign_ndr -ndr sram_clock -net [$net getName]
 }
 
-# The wire from each buffer to its SRAM runs some 50 um over the macro, so it gets double width
-# and spacing to keep the slew at the clock pin under the limit.
-create_ndr -name sram_clock -width $::env(CTS_MACRO_WIDTH) -spacing $::env(CTS_MACRO_SPACING)
-foreach buffer $macro_buffers {
-  set inst [$block findInst [get_full_name $buffer]]
-  assign_ndr -ndr sram_clock -net [[[$inst findITerm Y] getNet] getName]
+# Port registers clocked early
+# A port's minimum delay of 0 counts from the mean clock arrival, so a register that takes the port
+# after the mean needs hold padding on every bit. The clock gates of the registers that take the
+# ports in CTS_EARLY_PORTS are fed from one level higher in the tree, which clocks them a buffer
+# stage earlier, inside the port skew that sign-off allows.
+proc port_registers {net depth} {
+  set found {}
+  set frontier [list $net]
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDF* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] $inst
+          }
+        } elseif {![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $found]
 }
+
+set early_gates {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set matched 0
+  foreach pattern $::env(CTS_EARLY_PORTS) {
+    if {[string match $pattern $port]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  foreach register [port_registers [$bterm getNet] 3] {
+    set net [[$register findITerm CLK] getNet]
+    for {set step 0} {$step < 8} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict incr early_gates [$inst getName]
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+dict for {gate_name registers} $early_gates {
+  if {$registers < $::env(CTS_EARLY_MIN_REGISTERS)} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  set below [$clock_pin getNet]
+  set buffer [[$below getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    utl::warn FLW 64 "$gate_name is not fed by a buffer, so it keeps its place in the tree"
+    continue
+  }
+  set above [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $above
+  set left 0
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+  }
+  utl::info FLW 65 "$gate_name, which clocks $registers port registers, now fed from [$above getName]"
+}
+
+# Scan chains in the order of the clock leaves
+source flow/scan_restitch.tcl
+detailed_placement
+
 set_propagated_clock [all_clocks]
 repair_clock_nets
 

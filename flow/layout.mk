@@ -20,8 +20,8 @@ FINAL_GDS      = $(FINAL_DIR)/$(DESIGN_NAME).gds
 HANDOFF_DIR    = $(LAYOUT_DIR)/handoff
 
 FLOORPLAN_TCL = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_TCL     = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
-CTS_TCL       = flow/setup.tcl flow/cts.tcl flow/report_timing.tcl
+PLACE_TCL     = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_place.tcl
+CTS_TCL       = flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/report_timing.tcl
 ROUTE_TCL     = flow/setup.tcl flow/route.tcl flow/report_timing.tcl
 FINAL_TCL     = flow/setup.tcl flow/final.tcl
 HANDOFF_TCL   = flow/setup.tcl flow/handoff_timing.tcl flow/handoff_mode.tcl
@@ -40,7 +40,7 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BAND_M
 PLACE_SETTINGS     = SCAN_CHAINS SCAN_BAND_HEIGHT PLACE_DENSITY TIMING_DRIVEN REPORT_SDC_FILE REPORT_SPAN_CELLS \
                      REPORT_WINDOW_CELLS REPORT_LEFT_CELLS REPORT_COMPARATOR_CELLS REPORT_STALL_CELLS
 CTS_SETTINGS       = FAST_LIB_FILES CLOCK_PORT CTS_WIRE_LAYER CTS_MAX_SLEW CTS_MAX_SKEW CTS_BUFFERS \
-                     CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_TAP_LEVEL CTS_MACRO_WIDTH CTS_MACRO_SPACING \
+                     CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_TAP_LEVEL CTS_MACRO_REPEAT_DISTANCE CTS_EARLY_PORTS CTS_EARLY_MIN_REGISTERS CTS_MACRO_WIDTH CTS_MACRO_SPACING \
                      SETUP_MARGIN HOLD_MARGIN REPAIR_DONT_USE REPORT_SDC_FILE RCX_RULES
 ROUTE_SETTINGS     = $(CTS_SETTINGS) GRT_ADJUSTMENT FILL_CELLS
 FINAL_SETTINGS     = KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY

@@ -247,8 +247,10 @@ def main():
 
     # Scan: every flop is a scan flop on scan_en, in equal chains from and to the north edge
     flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")}
-    plain = [name for name, (master, _) in design["components"].items() if re.match(r"(DFF|DH|DL|SDFL)", master)]
-    check.expect(not plain, f"no flop without scan ({len(plain)} found)")
+    # Spare flops for metal-only changes stay out of the chains by design
+    plain = [name for name, (master, _) in design["components"].items()
+             if re.match(r"(DFF|DH|DL|SDFL)", master) and not name.startswith("spare_")]
+    check.expect(not plain, f"no flop without scan but the spares ({len(plain)} found)")
     pin_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
