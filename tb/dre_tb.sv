@@ -16,6 +16,8 @@ module dre_tb;
   localparam int DRAIN_CYCLES = 100;
   localparam int MAX_ERRORS = 20;
   localparam int LATENCY_LIMIT = 12;
+  localparam int FILL_ROWS = 7;
+  localparam int FILL_SETTLE = 4;
 
   // Unread entries keep these values. Neither is a legal line of the model's
   // files, so a short or missing file shows up as a mismatch in length.
@@ -122,6 +124,19 @@ module dre_tb;
   bit prior_offer = 1'b0;
   bit prior_pause = 1'b0;
   bit prior_reload = 1'b0;
+  bit prior_rest = 1'b0;
+  bit prior_rested = 1'b0;
+  int map_start [MAX_FRAMES];
+
+  // prior_ready while the first rows of a map arrive
+  int fill_frame = -1;
+  int fill_last = 0;
+  bit fill_closing = 1'b0;
+  int output_edge = 0;
+  bit prior_ready_before [2] = '{1'b0, 1'b0};
+  bit prior_moved_before [2] = '{1'b0, 1'b0};
+  int fill_checked = 0;
+  int fill_rests_checked = 0;
 
   // descriptor stream
   int desc_frame = 0;
@@ -403,17 +418,26 @@ module dre_tb;
     return frame_prior_map_tag[f];
   endfunction
 
-  // Where the engine must leave the prior stream after the frames from
-  // first on, by the flag and tag rules of the interface.
-  function automatic int prior_end_position(input int position, input int first);
+  function automatic int map_words(input int f);
+    return header_prior_w(frame_header[f]) / 16 * (header_prior_h(frame_header[f]) / 4);
+  endfunction
+
+  // Which map each frame from first on takes, and where the engine must
+  // leave the prior stream after them, by the flag and tag rules of the
+  // interface. A frame that finds no map of its own gets no map start.
+  task automatic follow_prior_stream(input int position, input int first);
     int owner;
     logic [7:0] step;
+    for (int f = 0; f < frame_total; f++)
+      map_start[f] = -1;
     for (int f = first; f < frame_total; f++) begin
       if (!frame_valid[f] || !header_prior_en(frame_header[f]))
         continue;
       forever begin
-        if (position >= prior_total)
-          return -1 - f;
+        if (position >= prior_total) begin
+          prior_end = -1 - f;
+          return;
+        end
         owner = map_at(position);
         if (owner < 0) begin
           position++;
@@ -421,7 +445,8 @@ module dre_tb;
         end
         step = map_tag_of(owner) - header_prior_tag(frame_header[f]);
         if (step == 0) begin
-          position += header_prior_w(frame_header[f]) / 16 * (header_prior_h(frame_header[f]) / 4);
+          map_start[f] = position;
+          position += map_words(f);
           break;
         end
         if (step >= 8'd128) begin
@@ -431,7 +456,30 @@ module dre_tb;
         break;
       end
     end
-    return position;
+    prior_end = position;
+  endtask
+
+  // Stream position of the last word of prior row min(6, last row) of the
+  // map that frame f takes
+  function automatic int fill_end_position(input int f);
+    int rows;
+    rows = header_prior_h(frame_header[f]) / 4;
+    if (rows > FILL_ROWS)
+      rows = FILL_ROWS;
+    return map_start[f] + header_prior_w(frame_header[f]) / 16 * rows - 1;
+  endfunction
+
+  // The source rests before the last word of prior row 6 until it has seen
+  // prior_ready high with nothing offered, so that the word finds the
+  // engine's prior buffer empty.
+  function automatic bit prior_resting();
+    if (!prior_rest || prior_rested)
+      return 1'b0;
+    for (int f = 0; f < frame_total; f++)
+      if (map_start[f] >= 0 && header_prior_h(frame_header[f]) / 4 > FILL_ROWS
+          && prior_next == fill_end_position(f))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int first_map_from(input int f);
@@ -453,6 +501,7 @@ module dre_tb;
 
   task automatic take_prior();
     prior_offer = 1'b0;
+    prior_rested = 1'b0;
     prior_taken++;
     prior_next++;
   endtask
@@ -504,6 +553,54 @@ module dre_tb;
     end
     cmap_next++;
     cmap_checked++;
+  endtask
+
+  // Rows 0 to 11 of a map never wait for the warper. Until row 6 is in, the
+  // warper cannot read the band, and once the frames before have sent their
+  // last results nothing stalls, so only the engine's two-word prior buffer
+  // may lower prior_ready (Helmond-DRE interface, Coarse map and prior map).
+  task automatic check_prior_fill(input bit active, input bit moved);
+    bit ready;
+    bit settled;
+    ready = prior_ready === 1'b1;
+    settled = fill_frame >= 0 && edge_n > output_edge + FILL_SETTLE
+              && disp_next >= disp_first[fill_frame] && cmap_next >= cmap_first[fill_frame];
+    if (active && settled) begin
+      fill_checked++;
+      if (prior_moved_before[0] && !prior_moved_before[1] && prior_ready_before[1])
+        fill_rests_checked++;
+    end
+    if (active && settled && !ready) begin
+      if (!prior_moved_before[0])
+        report_error($sformatf("prior_ready low in a cycle after no transfer, at word %0d of the map of frame %0d (rows 0 to 6)",
+                               prior_next - map_start[fill_frame], fill_frame));
+      else if (!prior_moved_before[1] && prior_ready_before[1])
+        report_error($sformatf("prior_ready low after word %0d of the map of frame %0d, which followed a cycle with prior_ready high and no transfer (rows 0 to 6)",
+                               prior_next - 1 - map_start[fill_frame], fill_frame));
+    end
+
+    if (fill_closing || !active) begin
+      fill_frame = -1;
+      fill_closing = 1'b0;
+    end
+    if (active && moved) begin
+      for (int f = 0; f < frame_total; f++)
+        if (map_start[f] >= 0 && prior_next == map_start[f] + 1) begin
+          fill_frame = f;
+          fill_last = fill_end_position(f);
+        end
+      if (fill_frame >= 0 && prior_next == fill_last) begin
+        if (fill_last == map_start[fill_frame] + map_words(fill_frame) - 1)
+          fill_frame = -1;
+        else
+          fill_closing = 1'b1;
+      end
+    end
+
+    prior_ready_before[1] = prior_ready_before[0];
+    prior_moved_before[1] = prior_moved_before[0];
+    prior_ready_before[0] = active && ready;
+    prior_moved_before[0] = active && moved;
   endtask
 
   // reset
@@ -561,7 +658,7 @@ module dre_tb;
       desc_pause = reset_kind == RESET_RESTART;
       prior_pause = reset_kind == RESET_RESTART;
     end
-    prior_end = prior_end_position(prior_next, next);
+    follow_prior_stream(prior_next, next);
     if (prior_end < 0)
       fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
     random_inputs = 1'b0;
@@ -595,7 +692,7 @@ module dre_tb;
       desc_data <= desc_beat;
 
     prior_lfsr = xorshift(prior_lfsr);
-    if (prior_pause || prior_next >= prior_avail || prior_next >= prior_limit)
+    if (prior_pause || prior_next >= prior_avail || prior_next >= prior_limit || prior_resting())
       prior_offer = 1'b0;
     else if (!prior_offer || prior_reload)
       prior_offer = prior_lfsr[7:0] >= 8'(prior_gap);
@@ -646,6 +743,12 @@ module dre_tb;
     disp_waiting_data = disp_data;
     cmap_waiting_data = cmap_data;
 
+    check_prior_fill(checking && !in_reset_window(), prior_moved);
+    if (disp_moved || cmap_moved)
+      output_edge = edge_n;
+    if (prior_resting() && prior_valid === 1'b0 && prior_ready === 1'b1)
+      prior_rested = 1'b1;
+
     if (desc_moved)
       take_descriptor();
     if (prior_moved)
@@ -693,12 +796,14 @@ module dre_tb;
         prior_gap = 64;
         disp_gap = 64;
         cmap_gap = 64;
+        prior_rest = 1'b1;
       end
       "reset_restart", "reset_held": begin
         desc_gap = 32;
         prior_gap = 32;
         disp_gap = 32;
         cmap_gap = 32;
+        prior_rest = 1'b1;
       end
       "reset_min": ;
       default: fail_now($sformatf("unknown test %s", test_name));
@@ -787,7 +892,7 @@ module dre_tb;
       if (frame_prior_mode[f] == 1)
         build_prior_map(f);
     prior_update_avail();
-    prior_end = prior_end_position(0, 0);
+    follow_prior_stream(0, 0);
     if (prior_end < 0)
       fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
 
@@ -925,9 +1030,13 @@ module dre_tb;
       report_error($sformatf("engine left the prior stream at word %0d, expected %0d", prior_next, prior_end));
     if (disp_checked == 0 || cmap_checked == 0)
       report_error("no output was checked");
+    if (prior_rest && fill_rests_checked == 0)
+      report_error("no transfer after a rest was checked in the first rows of a prior map");
 
     $display("checked %0d east beats, %0d coarse-map words; %0d prior words taken; %0d resets; %0d cycles",
              disp_checked, cmap_checked, prior_taken, reset_count, edge_n);
+    $display("prior_ready checked in %0d cycles of the first prior rows, %0d after a transfer that followed a rest",
+             fill_checked, fill_rests_checked);
 
     if (test_name == "workload") begin
       if (header_edge[0] < 0 || disp_done_edge[0] < 0)
