@@ -224,11 +224,37 @@ upper bit is ignored.
 
 The search looks at one word every two cycles. ``prior_ready`` comes from
 a register, and a word offered in a stalled cycle is still taken into the
-input buffer. The engine takes the map at its own pace. Before level-0 row y starts, rows 0
-to min(y + 6, prior_h/4 - 1) must have arrived, and prior row v is taken only
-when the warper no longer needs row v - 12. The whole map is taken before the
-next frame's header is taken. At a full-rate prior stream, a frame start costs
-about 160 cycles a prior row for the first seven rows.
+engine's prior input buffer, which holds two words. The band writer empties
+the buffer a word at a time as it writes the band, and its writes wait while
+the engine is stalled and while the warper reads the band. The engine takes
+the map at its own pace. Before level-0 row y starts, rows 0 to
+min(y + 6, prior_h/4 - 1) must have arrived, and prior row v is taken only
+when the warper no longer needs row v - 12, so rows 0 to 11 never wait for
+the warper. The whole map is taken before the next frame's header is taken.
+At a full-rate prior stream with nothing else waiting, the engine takes
+about three words in every four cycles, and a frame start costs about 160
+cycles a prior row for the first seven rows.
+
+While the first seven rows arrive, only the input buffer can hold
+``prior_ready`` low. The warper reads nothing until row 6 is in, and the
+frame can raise no stall before it has a seed, once the frames before have
+sent their results. This gives a rule that the ports show. It covers every
+cycle that starts at an edge from the transfer of word 1 of the map to the
+transfer of the last word of row min(6, prior_h/4 - 1), the last of these
+only if that word is not the map's last, and at least four cycles after the
+last east beat and coarse-map word of the frames before have been taken:
+
+* ``prior_ready`` is low in a cycle only if a word was taken at the edge
+  that starts the cycle, so it is never low in two cycles in a row.
+* If a word is taken at edge E, and none at edge E - 1 although
+  ``prior_ready`` was high there, ``prior_ready`` stays high in the cycle
+  that starts at E.
+
+For example, with a word offered in every cycle, ``prior_ready`` is low in
+about one cycle of four, each time right after a transfer. A fabric that
+leaves one cycle without a word finds ``prior_ready`` high after its next
+word as well. The same holds for rows 7 to 11, except around the stall and
+the warper's band reads, which the ports do not show.
 
 Reset
 -----

@@ -108,8 +108,12 @@ east beat and coarse-map word bit for bit with exact counts, then waits 100
 idle cycles and fails on any extra beat or word. It also checks that an
 offered output stays unchanged until it is taken, that no result leaves
 before its beat arrived, and that no handshake output is unknown after the
-first reset. A run ends with BENCH PASS only when it has checked at least
-one beat on each output.
+first reset. While the first seven rows of a prior map arrive, every run
+holds ``prior_ready`` to the rule of the interface document (Helmond-DRE
+interface, Coarse map and prior map) and prints how many cycles it checked.
+A run whose prior source rests before row 7 fails if no transfer after a
+rest was checked. A run ends with BENCH PASS only when it has checked at
+least one beat on each output.
 
 =================  ==========================================================
 Run                What it does
@@ -117,7 +121,9 @@ Run                What it does
 smoke              one 64x16 frame, no prior, full rate
 frame192           192x120 with a generated prior, a quarter of the input
                    beats withheld and a quarter of the output cycles
-                   backpressured on both outputs, prior words gapped
+                   backpressured on both outputs, prior words gapped; the
+                   prior source rests before the last word of prior row 6
+                   until ``prior_ready`` is high with nothing offered
 workload           one 1920x48 frame with the prior at full rate; prints
                    ``FIGURE frame_cycles``
 latency            64x16 and 1920x16 at full rate; prints
@@ -126,10 +132,12 @@ latency            64x16 and 1920x16 at full rate; prints
                    and fails above 12
 reset_restart      reset in mid-frame with half of the prior map taken and
                    both output buffers full; both streams restart at a new
-                   frame, offered in the first cycle after the reset
+                   frame, offered in the first cycle after the reset; the
+                   prior source rests before row 7 as in frame192
 reset_held         resets in mid-traffic with the old streams held and
                    continuing, one of them after a header but before its
-                   map's word 0 (the older map must then be dropped)
+                   map's word 0 (the older map must then be dropped); the
+                   prior source rests before row 7 as in frame192
 reset_min          the minimum reset of four edges from a random start, with
                    a transfer offered on every port in each reset cycle and
                    the handshake outputs checked low in each; a frame; a
@@ -153,15 +161,21 @@ the map and 8 outside the row window, and one older and one newer map.
 Mutants
 -------
 
-The sign-off mutant check catches 28 of 30 drawn mutants and 19 of 20 in
-control logic on the frozen RTL (run S2). The survivors, as read from the
-RTL:
+The sign-off mutant check caught 28 of 30 drawn mutants and 19 of 20 in
+control logic on the frozen RTL at run S2. With the testbench of commit
+d4085ad it catches 29 of 30 and 19 of 20, and coverage stays at 99.7% of
+lines and 100% of branches (sign-off command with bench, coverage and
+mutants only). The mutant caught since is in ``dre_prior``: bit 6 of the
+row number stuck at 1 in the test for the first twelve prior rows, where
+the engine works out ``prior_ready`` after a transfer. Row 7 is then
+admitted only once the warper has finished level-0 row 0, so
+``prior_ready`` falls after the last word of row 6 even when that word
+followed a cycle with ``prior_ready`` high and no transfer. The
+``prior_ready`` rule fails on this in frame192, reset_restart and
+reset_held, in both simulators. No data output changes.
 
-* ``dre_prior``, bit 6 of the row number stuck at 1 in the test for the
-  first twelve prior rows. Rows 7 to 11 are then admitted only by the
-  general rule, a few hundred cycles later at the frame start. No output
-  changes, only the time at which prior words are taken, which the
-  interface leaves free.
+The survivors, as read from the RTL:
+
 * ``dre``, the reset pin's mask on ``prior_valid`` into the prior path
   stuck open. A word counted in the first reset cycle is cleared by the
   distributed reset one edge later, so no output changes.
@@ -238,6 +252,37 @@ Not checked
 The runs do not check the scan chains (a script of its own does), whether a
 valid or ready output depends combinationally on the other side, the
 throughput other than in the workload, reset lengths other than 4, 5, 6 and
-8 edges, or any BAND other than 16. The fourth entry of the band-base queue
-is never loaded by any run. Its load is the only code that coverage finds
-unreached (two lines), and no run shows whether the entry can fill.
+8 edges, or any BAND other than 16. ``prior_ready`` is held to its rule only
+in the first seven rows of a map, because the stall and the warper's band
+reads, which the ports do not show, can hold it low in rows 7 to 11.
+
+Known weaknesses
+----------------
+
+The fourth entry of the band-base queue can never be loaded, whatever the
+inputs, so its load (two lines) is the only code that coverage finds
+unreached. The entry costs 31 flip-flops and a clock gate, and it stays
+because the RTL is frozen. Withheld beats, backpressure on either output,
+gaps in the prior stream and the frame size only change how often the
+queue reaches three bases. The reasoning, from the RTL:
+
+* The source accepts a request only while the queued bases and the one in
+  its read stage (R1) number at most three. The queue reaches four only if
+  it holds three, the read stage holds one, and nothing is popped. So the
+  cycle before must have accepted a request with three counted and popped
+  nothing.
+* Accepting needs a cycle without the stall, and in such a cycle a base is
+  popped whenever the input buffer holds a beat. The input buffer must
+  therefore be empty while at least two bases are queued.
+* The input buffer asks for a beat (``desc_ready`` high) whenever it is not
+  full and the queue holds more bases than it holds beats. If it asked in
+  the cycle before and no beat came, the input ran dry with bases waiting,
+  and the stall is high in this cycle. If it did not ask, the queue held no
+  more bases than the buffer held beats, and that is at most one, because
+  the buffer is empty a cycle later. A beat that it held was issued with one
+  of those bases, so with the one base that the read stage can add, the
+  queue holds at most one now.
+* Either way an unstalled cycle with an empty input buffer has at most one
+  queued base, the queue and its read stage never count more than three,
+  and the fourth entry is never written.
+
