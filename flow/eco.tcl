@@ -1,0 +1,289 @@
+# Post-route ECO: repair on extracted wires, then place and route only what the repair changed
+
+set ::stage_corners {slow fast}
+source flow/setup.tcl
+read_db $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set_dont_use $::env(REPAIR_DONT_USE)
+
+# Settings of the layout tool itself
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# The timer takes the extraction only through a SPEF file, read for each corner
+proc read_extraction {} {
+  set spef [stage_output eco $::env(DESIGN_NAME).spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Slack of both sign-off modes and of the layout constraints, which stay loaded for the repair.
+# The layout constraints leave scan_en free and so time the paths of both modes at the functional
+# clock. Each mode is still timed on its own, as sign-off does, because its case analysis on
+# scan_en changes what the timer sees through the clock gates.
+proc record_slack {when} {
+  foreach mode {func shift flow} {
+    if {$mode eq "flow"} {
+      read_sdc $::env(SDC_FILE)
+    } else {
+      read_sdc constraints/$::env(DESIGN_NAME)_$mode.sdc
+    }
+    set_propagated_clock [all_clocks]
+    foreach corner $::stage_corners {
+      set scene [sta::find_scene $corner]
+      foreach {check side} {setup max hold min} {
+        set ::slack($when,$mode,$corner,$check) [format "%8.1f %10.1f" \
+          [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+          [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+      }
+    }
+  }
+}
+
+read_extraction
+record_slack before
+
+# State of the routed design, without fill
+remove_fillers
+array set master_before {}
+array set place_before {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_before($name) [[$inst getMaster] getName]
+  set place_before($name) [list {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Repair at both corners, with the global router following the edits
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# What the repair changed
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)]} {
+    lappend added $inst
+  } elseif {[[$inst getMaster] getName] ne $master_before($name)} {
+    lappend resized $inst
+  } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne $place_before($name)} {
+    lappend moved $inst
+  }
+}
+set removed {}
+foreach name [lsort [array names master_before]] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins_before($name)] || [net_pins $net] ne $pins_before($name)} {
+    dict set changed_nets $name $net
+  }
+}
+set changed_cells [concat $added $resized $moved]
+array set changed_names {}
+foreach inst $changed_cells {
+  set changed_names([$inst getName]) 1
+}
+utl::info FLW 80 "repair: [llength $added] cells added, [llength $resized] resized,\
+  [llength $removed] removed, [llength $moved] moved, [dict size $changed_nets] nets with new pins"
+
+set change_count [expr {[llength $changed_cells] + [llength $removed] + [dict size $changed_nets]}]
+if {$change_count == 0} {
+  # Nothing to place or route, so the routed database goes on as it was, fill included
+  file copy -force $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).odb [stage_output eco $::env(DESIGN_NAME).odb]
+  file copy -force $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).def [stage_output eco $::env(DESIGN_NAME).def]
+  utl::info FLW 81 "the repair changed nothing; the routed database is written unchanged"
+  foreach key [array names slack before,*] {
+    set slack(after,[string range $key 7 end]) $slack($key)
+  }
+  set markers 0
+  set wiring_faults 0
+  set rerouted {}
+  set legalized {}
+} else {
+  # Every other cell is locked, so that the placer moves only the cells that the repair changed
+  array set place_repaired {}
+  foreach inst [concat $resized $moved] {
+    set place_repaired([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![info exists changed_names([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # A locked cell that moved would leave its wires behind
+  set strays 0
+  foreach inst $locked {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place_before([$inst getName])} {
+      incr strays
+    }
+  }
+  if {$strays > 0} {
+    utl::error FLW 82 "$strays locked cells moved in legalization"
+  }
+  set legalized {}
+  foreach inst [concat $resized $moved] {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place_repaired([$inst getName])} {
+      lappend legalized $inst
+    }
+  }
+
+  # Wires go from every net whose pins changed or moved, and the router wires them anew
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  set rerouted [lsort [dict keys $changed_nets]]
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # The kit has no antenna rules and no diode cell, as in the route stage
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    utl::error FLW 84 "$antenna_nets antenna violations on the new global routes and no diode cell to repair them"
+  }
+
+  # Fill goes in before detailed routing, as in the route stage
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # Detailed route of the changed nets around the wires that stay
+  set drc_report [stage_output eco drc.rpt]
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    while {[gets $report line] >= 0} {
+      if {[string match "*violation type*" $line]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  set wiring_faults [check_wiring]
+  utl::info FLW 85 "router DRC markers: $markers, wiring faults: $wiring_faults"
+
+  global_connect
+  write_db [stage_output eco $::env(DESIGN_NAME).odb]
+  write_def [stage_output eco $::env(DESIGN_NAME).def]
+
+  # Extraction stops on a faulty route, which the error below reports instead
+  if {$markers == 0 && $wiring_faults == 0} {
+    read_extraction
+    record_slack after
+  }
+}
+set run_time [expr {[clock seconds] - $start_time}]
+
+# Change report
+set report [open [stage_output eco changes.rpt] w]
+puts $report "ECO on $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).odb, $run_time s"
+puts $report "setup margin $::env(SETUP_MARGIN) ps, hold margin $::env(HOLD_MARGIN) ps"
+if {$change_count == 0} {
+  puts $report "no change: the routed database is written unchanged"
+}
+puts $report [format "cells added %d, resized %d, removed %d, moved by the repair %d, moved in legalization %d" \
+  [llength $added] [llength $resized] [llength $removed] [llength $moved] [llength $legalized]]
+puts $report "nets rerouted [llength $rerouted], router DRC markers $markers, wiring faults $wiring_faults"
+
+puts $report "\n== slack (ps)"
+puts $report [format "  %-6s %-6s %-7s %8s %10s %8s %10s" mode corner "" "setup" "TNS" "hold" "TNS"]
+foreach mode {func shift flow} {
+  foreach corner $::stage_corners {
+    foreach when {before after} {
+      if {[info exists slack($when,$mode,$corner,setup)]} {
+        puts $report [format "  %-6s %-6s %-7s %s %s" $mode $corner $when \
+          $slack($when,$mode,$corner,setup) $slack($when,$mode,$corner,hold)]
+      }
+    }
+  }
+}
+
+puts $report "\n== cells added"
+foreach inst $added {
+  puts $report "  [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+}
+puts $report "\n== cells resized"
+foreach inst $resized {
+  set name [$inst getName]
+  puts $report "  $name $master_before($name) -> [[$inst getMaster] getName]"
+}
+puts $report "\n== cells removed"
+foreach name $removed {
+  puts $report "  $name $master_before($name)"
+}
+puts $report "\n== cells moved by the repair or in legalization"
+foreach inst [lsort -unique [concat $moved $legalized]] {
+  set name [$inst getName]
+  puts $report "  $name [lrange $place_before($name) 0 1] -> [$inst getLocation]"
+}
+puts $report "\n== nets rerouted"
+foreach name $rerouted {
+  puts $report "  $name"
+}
+close $report
+utl::info FLW 83 "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
+  [llength $rerouted] nets rerouted, $run_time s"
+
+if {$markers > 0 || $wiring_faults > 0} {
+  utl::error FLW 86 "the ECO route leaves $markers DRC markers and $wiring_faults wiring faults"
+}
+
+# Timing reports of the functional mode on the final extraction
+read_sdc $::env(REPORT_SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/report_timing.tcl
