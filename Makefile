@@ -26,6 +26,7 @@ EQ_DIR ?= $(BUILD)/eq
 include tools/synth.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # Equivalence proves the last netlist of the layout flow, or the synthesized
 # one where the flow has none
@@ -93,10 +94,12 @@ SIGNOFF_FLAGS ?=
 signoff: layout handoff
 	@status=0; \
 	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-model || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-clock-slew || status=1; \
+	$(MAKE) --no-print-directory report-hold || status=1; \
 	$(MAKE) --no-print-directory frame-full || status=1; \
 	exit $$status

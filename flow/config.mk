@@ -108,9 +108,6 @@ export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER    = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_TAP_LEVEL = 3
 export CTS_MACRO_REPEAT_DISTANCE = 60
-# Clock gates of the registers that take these inputs are fed a level early
-export CTS_EARLY_PORTS     = desc_* prior_*
-export CTS_EARLY_MIN_REGISTERS = 8
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 
@@ -119,6 +116,12 @@ export CTS_MACRO_SPACING   = M2:M7 *2
 export REPAIR_DONT_USE     = CKINVDC*
 export SETUP_MARGIN        = 5
 export HOLD_MARGIN         = 10
+
+# Post-route ECO on extracted wires (ps). Its timing reads within 0.7 ps of sign-off's, and the hold
+# margin keeps the fast-corner slack above the 6.6 ps that S2 signed off without padding every
+# endpoint to the 10 ps of the earlier stages.
+export ECO_SETUP_MARGIN    = 5
+export ECO_HOLD_MARGIN     = 8
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1

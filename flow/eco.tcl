@@ -81,8 +81,8 @@ foreach net [$block getNets] {
 # Repair at both corners, with the global router following the edits
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # What the repair changed
 set added {}
@@ -232,7 +232,7 @@ set run_time [expr {[clock seconds] - $start_time}]
 # Change report
 set report [open [stage_output eco changes.rpt] w]
 puts $report "ECO on $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).odb, $run_time s"
-puts $report "setup margin $::env(SETUP_MARGIN) ps, hold margin $::env(HOLD_MARGIN) ps"
+puts $report "setup margin $::env(ECO_SETUP_MARGIN) ps, hold margin $::env(ECO_HOLD_MARGIN) ps"
 if {$change_count == 0} {
   puts $report "no change: the routed database is written unchanged"
 }

@@ -1,7 +1,7 @@
 # Final views of the routed design: database, DEF, netlist and the abstract for integration
 
 source flow/setup.tcl
-read_db $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).odb
+read_db $::env(LAYOUT_DIR)/eco/$::env(DESIGN_NAME).odb
 
 write_db [stage_output final $::env(DESIGN_NAME).odb]
 write_def [stage_output final $::env(DESIGN_NAME).def]

@@ -11,6 +11,7 @@ PLACE_DEF      = $(LAYOUT_DIR)/place/$(DESIGN_NAME).def
 LAYOUT_NETLIST = $(LAYOUT_DIR)/place/$(DESIGN_NAME).v
 CTS_DB         = $(LAYOUT_DIR)/cts/$(DESIGN_NAME).odb
 ROUTE_DB       = $(LAYOUT_DIR)/route/$(DESIGN_NAME).odb
+ECO_DB         = $(LAYOUT_DIR)/eco/$(DESIGN_NAME).odb
 FINAL_DIR      = $(LAYOUT_DIR)/final
 FINAL_DB       = $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_DEF      = $(FINAL_DIR)/$(DESIGN_NAME).def
@@ -23,6 +24,7 @@ FLOORPLAN_TCL = flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl 
 PLACE_TCL     = flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_place.tcl
 CTS_TCL       = flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/report_timing.tcl
 ROUTE_TCL     = flow/setup.tcl flow/route.tcl flow/report_timing.tcl
+ECO_TCL       = flow/setup.tcl flow/eco.tcl flow/report_timing.tcl
 FINAL_TCL     = flow/setup.tcl flow/final.tcl
 HANDOFF_TCL   = flow/setup.tcl flow/handoff_timing.tcl flow/handoff_mode.tcl
 SDC_INPUTS    = $(SDC_FILE) $(REPORT_SDC_FILE) constraints/dre_shift.sdc /opt/signoff/sdc.tcl
@@ -40,20 +42,22 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BAND_M
 PLACE_SETTINGS     = SCAN_CHAINS SCAN_BAND_HEIGHT PLACE_DENSITY TIMING_DRIVEN REPORT_SDC_FILE REPORT_SPAN_CELLS \
                      REPORT_WINDOW_CELLS REPORT_LEFT_CELLS REPORT_COMPARATOR_CELLS REPORT_STALL_CELLS
 CTS_SETTINGS       = FAST_LIB_FILES CLOCK_PORT CTS_WIRE_LAYER CTS_MAX_SLEW CTS_MAX_SKEW CTS_BUFFERS \
-                     CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_TAP_LEVEL CTS_MACRO_REPEAT_DISTANCE CTS_EARLY_PORTS CTS_EARLY_MIN_REGISTERS CTS_MACRO_WIDTH CTS_MACRO_SPACING \
+                     CTS_ROOT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_TAP_LEVEL CTS_MACRO_REPEAT_DISTANCE CTS_MACRO_WIDTH CTS_MACRO_SPACING \
                      SETUP_MARGIN HOLD_MARGIN REPAIR_DONT_USE REPORT_SDC_FILE RCX_RULES
 ROUTE_SETTINGS     = $(CTS_SETTINGS) GRT_ADJUSTMENT FILL_CELLS
+ECO_SETTINGS       = $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 FINAL_SETTINGS     = KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 HANDOFF_SETTINGS   = FAST_LIB_FILES RCX_RULES M8_RESISTANCE M9_RESISTANCE
 settings = $(PNR_VERSION) $(foreach name,$(KIT_SETTINGS) $(1),$(name)=$($(name)))
 PNR_INPUTS = tools/pnr.mk tools/pnr_hooks.tcl
 
-.PHONY: floorplan place cts route final handoff layout place-image route-image check-floorplan early
+.PHONY: floorplan place cts route eco final handoff layout place-image route-image check-floorplan early
 
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_GDS)
 handoff: $(HANDOFF_DIR)/done
 layout: final
@@ -98,11 +102,20 @@ $(LAYOUT_DIR)/route/inputs.sha: $(CTS_DB) FORCE
 $(ROUTE_DB): $(LAYOUT_DIR)/route/inputs.sha
 	$(call run_stage,route)
 
+# Post-route ECO: repair on extracted wires at both corners, with only new and resized cells
+# placed and their nets routed again. Later metal-only and functional changes start from here.
+$(LAYOUT_DIR)/eco/inputs.sha: $(ROUTE_DB) FORCE
+	@scripts/content_stamp.sh $@ "$(call settings,$(ECO_SETTINGS))" \
+		$(ROUTE_DB) $(SDC_INPUTS) $(ECO_TCL) $(PNR_INPUTS)
+
+$(ECO_DB): $(LAYOUT_DIR)/eco/inputs.sha
+	$(call run_stage,eco)
+
 # Final database, DEF, netlist and abstract, then the GDS merged from the DEF by KLayout.
 # The macros have no layout of their own, so their cells stay empty in the GDS.
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+$(FINAL_DIR)/inputs.sha: $(ECO_DB) FORCE
 	@scripts/content_stamp.sh $@ "$(call settings,$(FINAL_SETTINGS))" \
-		$(ROUTE_DB) $(FINAL_TCL) flow/merge_gds.py $(PNR_INPUTS)
+		$(ECO_DB) $(FINAL_TCL) flow/merge_gds.py $(PNR_INPUTS)
 
 $(FINAL_DIR)/views: $(FINAL_DIR)/inputs.sha
 	$(call run_stage,final)
@@ -115,8 +128,9 @@ $(FINAL_GDS): $(FINAL_DIR)/views
 		|| { rm -f $@; tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
 
 # Hand-off views: GDS, LEF and netlist as built, Liberty and SPEF for each corner, each written
-# in a session of its own, and the SDC of each mode. The timing models come from the functional
-# constraints without set_driving_cell, which would add the slow port driver to every arc.
+# in a session of its own, the SDC of each mode, the scan chains in shift order and the clock
+# insertion delay. The timing models come from the functional constraints without
+# set_driving_cell, which would add the slow port driver to every arc.
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
 HANDOFF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
@@ -139,6 +153,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/inputs.sha
 
 $(HANDOFF_DIR)/done: $(HANDOFF_VIEWS)
 	cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory scan-chains report-insertion
 	cp $(HANDOFF_DIR)/inputs.sha $@
 	ls -l $(HANDOFF_DIR)
 

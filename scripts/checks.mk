@@ -110,3 +110,8 @@ check-clock-slew: $(CLOCK_SLEW_DB) flow/check_clock_slew.tcl constraints/dre_fun
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "check-clock-slew: failed, see $(CLOCK_SLEW_DIR)"; exit 1; fi; \
 	echo "check-clock-slew: every clock network pin within $(CLOCK_SLEW_LIMIT) ps at both corners in both modes"
+
+# Hold buffers of the final netlist by the kind of path they pad
+.PHONY: report-hold
+report-hold: $(FINAL_NETLIST)
+	python3 scripts/hold_classes.py $(FINAL_NETLIST)
