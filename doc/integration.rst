@@ -1,25 +1,54 @@
 Integration notes
 =================
 
-Helmond-DRE is delivered as one flat hard macro. ``make handoff`` writes its
-views into ``build/dre/handoff``:
+Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
+253.53 x 171.99 um. It runs on one clock, ``clk``, at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C), takes descriptors at the west edge, sends
+disparities at the east edge and talks to the memory fabric at the north
+edge. Chip integration needs only the views and these notes.
 
-=========================  ===============================================
-File                       Contents
-=========================  ===============================================
-``dre.gds``                layout; the SRAM cells are left empty, to be
-                           replaced by the memory compiler's GDS
-``dre.lef``                abstract with pins and obstructions
-``dre.v``                  routed netlist with scan
-``dre_slow.lib``           timing view at SS, 0.63 V, 100 C
-``dre_fast.lib``           timing view at FF
-``dre_slow.spef``          parasitics (one set of extraction rules serves
-``dre_fast.spef``          both corners)
-``dre_func.sdc``           functional mode constraints
-``dre_shift.sdc``          scan shift mode constraints
-=========================  ===============================================
+Figures that come from a layout name the run that made it. They are from
+sign-off run S2 (commit 71952a2) and are kept in tables, so that they can
+be replaced when a later run is released. Figures that pass through an SRAM
+rest on the macros' typical-only views and are estimates.
 
-This note lists what the SoC must provide around it.
+Hand-off files
+--------------
+
+``make handoff`` writes the views into ``build/dre/handoff``. The two text
+files at the end are written there by ``make scan-chains`` and ``make
+report-insertion`` from the same views. The hand-off folder of S2 is older
+than these two targets, so their S2 figures below come from running them on
+the views of S2 afterwards.
+
+=====================  ===================================================  ======================
+File                   Contents                                             Corner or mode
+=====================  ===================================================  ======================
+``dre.gds``            layout, top cell ``dre``, database unit 0.25 nm;     all
+                       the SRAM cells are empty (see Layout)
+``dre.lef``            abstract: outline, signal and supply pins, and       all
+                       obstructions on M1 to M9 over the whole outline
+``dre.v``              routed netlist with the scan chains, tap and fill    all
+                       cells
+``dre_slow.lib``       timing model, one cell ``dre``                       SS, 0.63 V, 100 C,
+                                                                            functional mode
+``dre_fast.lib``       timing model, one cell ``dre``                       FF, 0.77 V, 0 C,
+                                                                            functional mode
+``dre_slow.spef``      extracted parasitics of the routed block             slow
+``dre_fast.spef``      extracted parasitics of the routed block (one set    fast
+                       of extraction rules serves both corners)
+``dre_func.sdc``       the block's own constraints, budgets counted from    func, 1.000 ns
+                       a reference register near the mean clock arrival
+``dre_shift.sdc``      the same for scan shift                              shift, 10.0 ns
+``dre_scan.chains``    the eight scan chains in shift order, with the       shift
+                       inversion at each flop (see Scan)
+``dre_insertion.txt``  clock arrival at every register, clock gate and      slow and fast
+                       SRAM clock pin, against the model (see Clock)
+=====================  ===================================================  ======================
+
+The two SDC files refer to a register inside the block, so they serve flat
+timing of the netlist with its SPEF. The top times the block through the
+Liberty model, as described under Timing model.
 
 Neighbours
 ----------
@@ -50,31 +79,284 @@ as its prior, and keep the tags of one camera pair increasing by one a
 frame (modulo 256), so that an older map is told from a newer one.
 
 Skid buffers
-------------
+~~~~~~~~~~~~
 
 The engine stops taking descriptor beats and stops sending one cycle after
 its stall is raised, and its handshake outputs come from registers. The
 neighbours size their skid buffers for that one-cycle delay. No multicycle
 or false path is used on the stall or on the broadcast descriptors.
 
-Power and clock
----------------
+Pins
+----
 
-The block is fed over its M9 straps and draws nothing through signal
-pins. The clock enters at the north edge and the block builds its own tree,
-whose latency is given by the Liberty views. Every register is a scan flop,
-in eight chains from ``scan_in[i]`` to ``scan_out[i]``. The chains invert,
-so a pattern comes out complemented after an odd number of flops.
+Every signal pin lies on the west, north or east edge, on M4 at the west
+and east edges and on M5 at the north edge. The south edge has none. The
+table below is generated by ``scripts/pin_table.py`` from the final DEF of
+run S2 (``python3 scripts/pin_table.py build/dre/final/dre.def``).
+Positions are pin centres in um from the die's south-west corner, along y
+at the west and east edges and along x at the north edge.
 
-Hand-off checks
----------------
+=====  =================  ======================================================  =====  ====  =========  =======  ================
+Edge   Interface          Ports                                                   Layer  Pins  From (um)  To (um)  Least pitch (um)
+=====  =================  ======================================================  =====  ====  =========  =======  ================
+West   Descriptor input   ``desc_data[511:0]``, ``desc_ready``, ``desc_valid``    M4     514   69.04      123.56   0.096
+North  Scan               ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``        M5     17    16.81      205.36   0.768
+North  Clock              ``clk``                                                 M5     1     130.48     130.48
+North  Prior input        ``prior_data[63:0]``, ``prior_ready``, ``prior_valid``  M5     66    180.11     236.36   0.096
+North  Coarse-map output  ``cmap_data[63:0]``, ``cmap_ready``, ``cmap_valid``     M5     66    186.06     211.60   0.096
+North  Reset              ``rst_n``                                               M5     1     195.56     195.56
+East   Disparity output   ``disp_data[95:0]``, ``disp_ready``, ``disp_valid``     M4     98    150.06     167.92   0.096
+=====  =================  ======================================================  =====  ====  =========  =======  ================
 
-Three make targets describe and check the hand-off views of a routed build.
-``make scan-chains`` writes ``dre_scan.chains`` into the hand-off folder,
-``make report-insertion`` writes ``dre_insertion.txt`` there, and ``make
-check-model`` times each Liberty view against the flat routed block. Each
-target fails when it cannot read an input. The figures below are from
-sign-off run S2.
+Each pin is a 24 x 84 nm rectangle at the edge. The layout tool places the
+pins within the ranges that the layout script gives each interface, so a
+pin's exact place may change from run to run, and the top should take it
+from the LEF of the release.
+
+Supply
+------
+
+The block draws nothing through signal pins. It is fed over its M9 straps,
+which are its supply pins and run north-south over the whole core. They
+come from the power grid settings (1.6 um wide, each net every 21.6 um,
+VDD and VSS 10.8 um apart). The table is the second part of the output of
+``scripts/pin_table.py`` on the final DEF of run S2, with centres in um
+from the die's west edge and spans from its south edge.
+
+===  =====  ===========  ======  ==========  ==========  =================  ================
+Net  Layer  Direction    Straps  Width (um)  Pitch (um)  First centre (um)  Span (um)
+===  =====  ===========  ======  ==========  ==========  =================  ================
+VDD  M9     north-south  11      1.600       21.600      18.360             2.151 to 169.839
+VSS  M9     north-south  12      1.600       21.600      7.560              2.151 to 169.839
+===  =====  ===========  ======  ==========  ==========  =================  ================
+
+The block uses every metal layer up to M9. Signals are routed on M2 to
+M7, and the grid takes the M1 and M2 rails, M5 straps, and straps on M8 and
+M9. The LEF therefore obstructs M1 to M9 over the whole outline, and
+nothing of the top can be routed over the block. A top-level M9 strap that
+crosses the block must lie exactly on one of the block's straps of its own
+net, because no layer above M9 is left to join them.
+
+The power below is the sign-off's figure for the workload of the testbench
+at the typical corner. We divide it by 0.70 V, the supply of the kit's
+typical libraries at which the power was computed, and the drop figures
+are percentages of the same 0.70 V. VDD carries the current in and VSS
+takes the same current back. The straps share it evenly only in the mean,
+because the SRAMs and the comparators of the centre band draw more than
+the rest.
+
+=====================================  ==================================
+Figure                                 S2
+=====================================  ==================================
+Workload power, typical corner         110.5 mW
+SRAM share, views and allowances       70.8 mW
+Current per rail at 0.70 V             158 mA
+Mean current per M9 strap              14.3 mA (VDD), 13.2 mA (VSS)
+Static drop inside the block           0.88% (6.2 mV) on VDD,
+                                       0.90% (6.3 mV) on VSS
+=====================================  ==================================
+
+The drop was analysed with ideal supplies at the block's M9 pins, and the
+limit is 2% on each rail. The top's own drop up to those pins adds to it,
+so the 2% must be shared out between the top and the block. The SRAM power
+is the figure of the macros' typical-only views plus the allowances of the
+specification (4 mW a row-store bank, 3 mW for the prior band and 2 mW for
+the seed store), so the power, the current and the drop are estimates. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Clock
+-----
+
+``clk`` enters at the north edge. In S2 the layout tool was free to place
+it anywhere along that edge and put it at x = 130.48 um, over the row
+store. The layout script now places it over the rows between the row store
+and the prior band, so that the port buffer stands right under the pin and
+the driver outside sees a short wire. The pin table of the release run
+will give its new position.
+
+The block builds its own tree. The top must balance its clock to the
+``clk`` pin against the block's insertion delay, which the Liberty model
+gives as ``min_clock_tree_path`` and ``max_clock_tree_path`` against the
+slew at ``clk``. ``make report-insertion`` reads the routed database with
+each corner's SPEF and the constraints from which the views were written
+(functional, no port drivers, so the ``clk`` slew is 0). It reports the
+rising arrival at every register, clock gate and SRAM clock pin, nominal
+and with the 5% derates, and compares the range with the model's clock
+tree path. That path runs from the earliest to the latest nominal arrival
+over the registers and the SRAM clock pins together. The clock gates are
+not counted. The check fails when either end differs from the model by
+more than 1 ps.
+
+===============================  ===============  ===============
+S2, ps from the edge at ``clk``  Slow             Fast
+===============================  ===============  ===============
+Registers, nominal               191.7 to 249.9   119.3 to 152.6
+Registers, with 5% derates       182.2 to 262.4   113.3 to 160.2
+SRAM clock pins, nominal         182.3 to 230.6   116.0 to 149.5
+Clock gates, nominal             80.8 to 213.2    52.7 to 132.7
+Mean register arrival, derated   211.4            131.6
+Model clock tree path            182.27, 249.90   115.99, 152.60
+Port registers, sign-off skew    17.2             7.7
+===============================  ===============  ===============
+
+Both ends agree with the model to 0.01 ps at both corners. At both corners
+the earliest sink is the clock pin of the prior band and the latest is a
+register of the sequencer (``u_sequencer.row_q[8]``). The arrivals of all
+eleven SRAM clock pins (the seed store has two) are in
+``dre_insertion.txt``. The insertion delay grows with the slew at ``clk``,
+and the model's table holds that as well. At a slew of 40 ps both ends are
+about 10 ps later at the slow corner and about 6 ps later at the fast
+corner than at 0. The port register skew is the sign-off's figure, the
+largest distance of the clock arrival at one of the 1,342 registers at the
+ports from their mean, against a limit of 50 ps.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, registered at the north edge and
+then distributed. Let E_a be the first rising edge at which it is sampled
+low and E_b the first edge after that at which it is sampled high. A reset
+must be at least four edges long (E_b >= E_a + 4), which covers the pin
+register, the distribution stage and two cycles for the cleared state to
+reach the handshake outputs. In every cycle from E_a to E_b + 1 the four
+handshake outputs (``desc_ready``, ``prior_ready``, ``disp_valid``,
+``cmap_valid``) are low, so no transfer happens at the edges E_a + 1 to
+E_b + 2. A frame in progress is abandoned. The interface document
+(Helmond-DRE interface, Reset) gives the rest. The reset is timed like any
+other input, with a budget of 550 ps, and the scan chains and ``scan_en``
+play no part in it.
+
+Timing
+------
+
+The block was closed with every port driven by BUFx2_ASAP7_75t_R and
+loaded with 10 fF, with a minimum delay of 0 in both modes and these
+budgets, counted from the mean clock arrival at the registers:
+
+===================  =====  =============  =============
+Interface            Edge   func           shift
+===================  =====  =============  =============
+Descriptor input     West   350 ps         2.5 ns
+Disparity output     East   400 ps         2.5 ns
+Prior input          North  550 ps         2.5 ns
+Coarse-map output    North  550 ps         2.5 ns
+Reset                North  550 ps         2.5 ns
+Scan                 North  350 ps         2.5 ns
+===================  =====  =============  =============
+
+=============================  ==================
+Sign-off result                S2
+=============================  ==================
+Setup, SS, func                +60.7 ps
+Hold, FF, func                 +6.6 ps
+Hold, SS, func                 +31.5 ps
+Setup, SS, shift               +6.95 ns
+Clock skew, sign-off figure    44 ps
+=============================  ==================
+
+Timing model
+~~~~~~~~~~~~
+
+``dre_slow.lib`` and ``dre_fast.lib`` each hold one cell, ``dre``, with
+setup and hold arcs from ``clk`` to every input, clock-to-output arcs to
+every output, and the clock tree path. The arcs count from the ``clk`` pin,
+so they include the block's clock insertion delay. The views were written
+with the functional constraints without port drivers, and two of their
+properties matter at the top:
+
+* The clock-to-output arcs and the clock tree path are nominal. The setup
+  and hold arcs already include the 5% on-chip variation of the block's
+  paths. The top must therefore apply its 5% cell derate to this cell as to
+  any other, and the check arcs are left alone because a cell derate does
+  not touch them.
+* An output pin's capacitance includes the routed wire from the block's
+  output buffer to its pin (39 fF on ``desc_ready`` in S2, whose buffer
+  stands about 185 um from the pin).
+
+``make check-model`` times the block at each corner in two sessions. The
+first reads the routed database with that corner's SPEF and the functional
+constraints, with clocks propagated, and records every port's worst setup
+and hold slack. The second reads the corner's Liberty view under a wrapper
+that passes each port straight to the cell, reads the same functional
+constraints, and compares port by port.
+
+The functional constraints count each budget from the clock arrival at a
+reference register near the mean arrival, late for an input's setup and an
+output's hold, early for an input's hold and an output's setup. In the
+wrapper no register is visible, so the same constraints count the budgets
+from the edge at the ``clk`` port. Both sides measure the same budget when
+the wrapper's slack is moved by the reference register's arrival: less the
+late arrival for an input's setup, plus the early arrival for its hold,
+plus the early arrival for an output's setup and less the late arrival for
+its hold. An integrator who times the block under the model does the same.
+An input budget of B ps becomes an input delay of B ps plus this arrival,
+counted from the edge at the block's ``clk`` pin, and an output budget of
+B ps becomes an output delay of B ps less the arrival.
+
+An output budget's capture clock lies outside the model, so the model
+cannot take back the pessimism of the clock path that the output's register
+shares with the reference register. The flat timing does, so the model
+reads that much less slack at every output, which is safe. The check
+compares the model with the flat slack without that credit and reports the
+credit beside it.
+
+The tolerance is 2 ps either way. Without port drivers the model gives
+every input's flat slack to 0.01 ps and every output's to 0.5 ps on S2,
+because its tables hold the slews and loads at which it was written. With
+the BUFx2 drivers of the functional constraints, two assumptions of the
+model come in. The driver in the wrapper sees the model's pin capacitance as one
+lumped load, where in the flat block it drives the routed net. The rising
+``clk`` slew of about 70 ps at the slow corner falls between the table
+points at 40 and 80 ps, where the tables are read by linear interpolation.
+A difference beyond 2 ps is therefore taken as a fault of the model. Any
+port of the netlist that is missing from the model, a port that is timed on
+one side only, a missing report and an unreadable line fail the check as
+well.
+
+=========================================  ==============================  ==============================
+S2, functional constraints with drivers    Slow                            Fast
+=========================================  ==============================  ==============================
+Ports timed on both sides                  754                             754
+Reference register arrival, early, late    234.4 ps, 275.0 ps              136.9 ps, 159.9 ps
+Setup, model less flat                     -1.39 ps (``scan_in[2]``)       -1.50 ps (``cmap_data[44]``)
+Hold, model less flat                      +0.99 ps (``scan_in[2]``)       -1.16 ps (``desc_data[415]``)
+Credit of the flat timing at outputs       13.1 to 24.0 ps                 6.7 to 10.1 ps
+Setup, model less credited flat, worst     -19.30 ps (``disp_valid``)      -11.30 ps (``scan_out[2]``)
+Hold, model less credited flat, worst      -23.49 ps (``prior_ready``)     -9.26 ps (``scan_out[2]``)
+=========================================  ==============================  ==============================
+
+Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
+function, and ``prior_data`` bits 12 to 14 and 60 to 63, which no register
+reads. The model was checked in the functional mode only, and its minimum
+period and pulse width are not compared. Shift mode has no model of its
+own, and its ports have budgets of 2.5 ns in a 10 ns period.
+
+Scan
+----
+
+Every register is a scan flop, in eight chains from ``scan_in[i]`` to
+``scan_out[i]``. A test controller sets ``scan_en`` to 1 and shifts at
+100 MHz (shift mode, 10.0 ns). In function ``scan_en`` must be held at 0.
+The kit's scan flop has only an inverted output, so a chain's output is
+inverted when its flops and the inverters on its scan path add up to an
+odd number.
+
+=====  ===========  ===================  ==================
+Chain  Flops (S2)   Inverters on path    Output inverted
+=====  ===========  ===================  ==================
+0      1,129        0                    yes
+1      1,129        0                    yes
+2      1,129        4                    yes
+3      1,130        6                    no
+4      1,129        6                    yes
+5      1,129        4                    yes
+6      1,129        16                   yes
+7      1,130        0                    no
+=====  ===========  ===================  ==================
+
+The chains hold all 9,034 scan flops of S2. The spare flops (see Layout)
+are plain flops outside the chains.
 
 Scan chain file
 ~~~~~~~~~~~~~~~
@@ -104,134 +386,59 @@ entered at ``scan_in``. ``unload_inverted`` is 1 where ``scan_out`` shows the
 complement of the stored value. The register holds the stored value in the
 RTL's polarity. To load value v into the flop at position p, a controller
 shifts v, inverted when ``load_inverted`` is 1, as the p-th bit from the end
-of an L-bit load. After capture, that flop's value appears at ``scan_out`` after
-L - p shifts, inverted when ``unload_inverted`` is 1. Instance names are
-given as the timer and the layout use them (``u_input.tail_q[389]$_DFF_P_``).
-The netlist escapes them with a backslash and the DEF escapes the brackets.
+of an L-bit load. After capture, that flop's value appears at ``scan_out``
+after L - p shifts, inverted when ``unload_inverted`` is 1. Instance names
+are given as the timer and the layout use them
+(``u_input.tail_q[389]$_DFF_P_``). The netlist escapes them with a
+backslash and the DEF escapes the brackets.
 
-Each flop inverts (the kit's scan flop has only QN), and the trace counts
-the inverters on the scan path as well, so a chain's output is inverted when
-its flops and inverters add up to an odd number. On S2 chains 3 and 7 have
-1,130 flops and do not invert. The other six have 1,129 flops and invert. All
-inverter counts are even (0 to 16). Two simulations of the routed netlist
-confirm the file before it is written into the hand-off folder. The first
-is the shift of the scan check, which shifts a pattern through all eight
-chains from an unknown start and checks every bit at ``scan_out`` against
-the pattern, inverted where the chain's parity says so. The trace must give
-every chain the length and the inversion with which it shifted. The second
-is generated from the file itself. It loads the chains as the file says,
-checks the QN of every flop, and checks every bit of the unload at the scan
-outputs. It does so twelve times, once with all zeros and then once for each
-bit of the position number, so a flop in the wrong place or with the wrong
-inversion fails in at least one load. On S2 both pass. The script writes no
-file on a dead end, a branch or loop of the scan path, a chain that ends at
-another chain's output, or a flop in two chains or in none.
+Two simulations of the routed netlist confirm the file before it is
+written. The first is the shift of the scan check, which shifts a pattern
+through all eight chains from an unknown start and checks every bit at
+``scan_out`` against the pattern, inverted where the chain's parity says
+so. The trace must give every chain the length and the inversion with which
+it shifted. The second is generated from the file itself. It loads the
+chains as the file says, checks the QN of every flop, and checks every bit
+of the unload at the scan outputs. It does so twelve times, once with all
+zeros and then once for each bit of the position number, so a flop in the
+wrong place or with the wrong inversion fails in at least one load. On S2
+both pass. The script writes no file on a dead end, a branch or loop of the
+scan path, a chain that ends at another chain's output, or a flop in two
+chains or in none.
 
-Timing model
-~~~~~~~~~~~~
+Layout
+------
 
-``dre_slow.lib`` and ``dre_fast.lib`` each hold one cell, ``dre``, with
-setup and hold arcs from ``clk`` to every input, clock-to-output arcs to
-every output, and the clock tree path. The arcs count from the ``clk`` pin,
-so they include the block's clock insertion delay. The views were written
-with the functional constraints without port drivers, and two of their
-properties matter at the top:
+The kit has no layout for its SRAMs. The cells ``fakeram7_64x256`` (eight
+row-store banks), ``fakeram7_2048x39`` (the prior band) and
+``fakeregfile_128x64`` (the seed store) are therefore present in
+``dre.gds`` but empty, and the block's own DRC and LVS took them as black
+boxes with their LEF pins. Before the top's DRC and LVS, each must be
+replaced by the memory compiler's GDS of the same name, outline and pins.
 
-* The clock-to-output arcs and the clock tree path are nominal. The setup
-  and hold arcs already include the 5% on-chip variation of the block's
-  paths. The top must therefore apply its 5% cell derate to this cell as to
-  any other, and the check arcs are left alone because a cell derate does
-  not touch them.
-* An output pin's capacitance includes the routed wire from the block's
-  output buffer to its pin (35 fF on ``desc_ready``, whose buffer stands
-  167 um from the pin).
+The block carries spare cells for metal-only changes, added by the layout
+flow after S2, so S2 has none. There are 216 RVT cells in 18 groups spread
+over the floorplan, each group of two NAND2, two NOR2, two inverters, a
+BUF, an AOI21, an OAI21, an AO22, a DFFHQN flop and a TIELO cell. They are
+named ``spare_<group>_<cell>``, so a change can name them all as
+``spare_*``. Every data input is tied low, the gates and ties are marked
+dont_touch, and the flops are clocked from the tree with their inputs tied
+low. The flops are not in the scan chains, so a fix that uses one must be
+covered by a functional test. The specification (Helmond-DRE
+specification, Spare cells) gives the groups and their places.
 
-``make check-model`` times the block at each corner in two sessions. The
-first reads the routed database with that corner's SPEF and the functional
-constraints, with clocks propagated, and records every port's worst setup
-and hold slack. The second reads the corner's Liberty view under a wrapper
-that passes each port straight to the cell, reads the same functional
-constraints, and compares port by port.
+What is not checked
+-------------------
 
-The functional constraints count each budget from the clock arrival at a
-reference register near the mean arrival, late for an input's setup and an
-output's hold, early for an input's hold and an output's setup. In the
-wrapper no register is visible, so the same constraints count the budgets
-from the edge at the ``clk`` port. Both sides measure the same budget when
-the wrapper's slack is moved by the reference register's arrival: less the
-late arrival for an input's setup, plus the early arrival for its hold,
-plus the early arrival for an output's setup and less the late arrival for
-its hold. With the functional BUFx2 driver on ``clk`` that arrival is 235.9
-ps early and 275.5 ps late at the slow corner, and 138.8 and 161.6 ps at the
-fast corner. An integrator who times the block under the model does the
-same. An input budget of B ps becomes an input delay of B ps plus this
-arrival, counted from the edge at the block's ``clk`` pin, and an output
-budget of B ps becomes an output delay of B ps less the arrival.
-
-An output budget's capture clock lies outside the model, so the model
-cannot take back the pessimism of the clock path that the output's register
-shares with the reference register. The flat timing does, and on S2 it
-credits 13.4 ps at the slow corner and 6.9 to 14.6 ps at the fast corner.
-The model therefore reads that much less slack at every output, which is
-safe. The check compares the model with the flat slack without that credit
-and reports the credit beside it.
-
-The tolerance is 2 ps either way. Without port drivers the model gives
-every input's flat slack to 0.01 ps, because its tables hold the slews and
-loads at which it was written. With the BUFx2 drivers of the functional
-constraints, two assumptions of the model come in. The driver in the
-wrapper sees the model's pin capacitance as one lumped load, where in the
-flat block it drives the routed net. The ``clk`` slew of about 60 ps falls
-between the table points at 40 and 80 ps, where the tables are read by
-linear interpolation. On S2 these moved a port's slack by 1.4 ps at most. A
-difference beyond 2 ps is therefore taken as a fault of the model. Any port
-of the netlist that is missing from the model, a port that is timed on one
-side only, a missing report and an unreadable line fail the check as well.
-
-===========  ==========  ==============================  ==============================
-Corner       Ports       Setup, model less flat          Hold, model less flat
-===========  ==========  ==============================  ==============================
-slow         754 timed   -1.28 ps (``scan_in[5]``)       +0.89 ps (``scan_in[5]``)
-fast         754 timed   -1.41 ps (``disp_data[80]``)    -1.07 ps (``disp_ready``)
-===========  ==========  ==============================  ==============================
-
-The differences are against the flat slack without the credit. With the
-credit, the model reads at most 14.62 ps less setup slack and 13.06 ps less
-hold slack at the slow corner, and 15.75 and 13.84 ps less at the fast
-corner (``scan_out[2]``), all on outputs. Eight inputs are timed on neither side: ``scan_en``, which
-is held at 0 in function, and ``prior_data`` bits 12 to 14 and 60 to 63,
-which no register reads. The model was checked in the functional mode
-only, and its minimum period and pulse width are not compared.
-
-Clock insertion delay
-~~~~~~~~~~~~~~~~~~~~~
-
-``make report-insertion`` reads the routed database with each corner's SPEF
-and the constraints from which the views were written (functional, no port
-drivers, so the ``clk`` slew is 0). It reports the rising arrival at every
-register, clock gate and SRAM clock pin, nominal and with the 5% derates,
-and compares the range with the model's clock tree path. The model's
-``min_clock_tree_path`` and ``max_clock_tree_path`` are the earliest and
-latest nominal arrival over the registers and the SRAM clock pins together.
-The clock gates are not counted. The check fails when either end differs
-from the model by more than 1 ps. The table values have two decimals, and no
-interpolation is involved at a slew of 0.
-
-===============================  ===============  ===============
-S2, ps from the edge at ``clk``  Slow             Fast
-===============================  ===============  ===============
-Registers, nominal               195.4 to 250.1   121.3 to 160.2
-Registers, with 5% derates       185.7 to 262.6   115.2 to 168.2
-SRAM clock pins, nominal         180.6 to 250.3   121.3 to 169.4
-Clock gates, nominal             78.0 to 218.5    50.6 to 141.2
-Mean register arrival, derated   214.9            134.3
-Model clock tree path            180.57, 250.27   121.28, 169.38
-===============================  ===============  ===============
-
-Both ends agree with the model to 0.01 ps at both corners. At the slow
-corner both ends are set by SRAMs, the earliest by bank 1 of set A and the
-latest by bank 0 of set A. The per-pin arrivals of all eleven SRAM clock
-pins (the seed store has two) are in ``dre_insertion.txt``. The insertion
-delay grows with the slew at ``clk``, and the model's table holds that as
-well. At the slow corner both ends are about 10 ps later at a slew of 40 ps
-than at 0.
+* The DRC deck ran on a sample of 94 of the die's 468 windows in S2, and
+  the rest of the die is unchecked. The 71,106 markers in rules that stock
+  blocks break too were not judged.
+* The SRAM views are typical only. Slack through the macros, the power and
+  the drop are estimates, and the SRAM delays carry a 10% derate for it.
+* Three mutants survived the testbench, two in the draw on the frozen RTL
+  and one in an earlier draw. They are argued from the RTL to change no
+  output, not shown so by a run (Helmond-DRE verification, Mutants).
+* The kit has no antenna rules and no current-density limits, so neither
+  was judged, on the M9 straps or elsewhere.
+* The timing model was compared with the flat block in the functional mode
+  only.
