@@ -199,9 +199,9 @@ also left this one:
 Own checks
 ----------
 
-The sign-off command does not trace scan chains, judge unknown values or
-run a full frame, so three short simulations of our own cover them. Each was
-seen to fail on a broken copy of its input.
+The sign-off command does not trace scan chains, judge unknown values, run a
+full frame or judge clock slew away from the typical corner, so checks of
+our own cover them. Each was seen to fail on a bad input.
 
 =====================  ====================================================  ================================
 Target                 What it checks                                        Failed once on
@@ -220,9 +220,9 @@ Target                 What it checks                                        Fai
                        model; fails past 1.65 M cycles
 ``check-slvt``         SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
 ``check-clock-slew``   slew at every pin of the final layout's clock         the S2 layout at the slow
-                       network (the clock port, tree buffers, clock gates,   corner in both modes, six pins
-                       register and SRAM clock pins) with extracted wires,   over, worst 70.2 ps at
-                       at the slow and fast corners in both modes. It fails  ``sram_clock_buffer_86766/A``
+                       network (the clock port, tree buffers, clock gates,   corner in both modes, seven
+                       register and SRAM clock pins) with extracted wires,   pins over, worst 75.9 ps at
+                       at the slow and fast corners in both modes. It fails  ``sram_clock_buffer_76759/A``
                        on any pin over 60 ps or without a slew.
 =====================  ====================================================  ================================
 
@@ -231,17 +231,18 @@ both modes:
 
 .. code-block:: text
 
-   clock slew slow/func: 10020 pins (9044 register and SRAM clock pins), worst 70.2 ps at sram_clock_buffer_86766/A (BUFx16f_ASAP7_75t_L), 6 over 60 ps
-     over   70.2 ps  sram_clock_buffer_86766/A (BUFx16f_ASAP7_75t_L)
-     over   69.8 ps  clkbuf_0_clk/A (BUFx16f_ASAP7_75t_L)
-     over   69.1 ps  clk (port)
-     over   65.3 ps  clkbuf_leaf_7_clk/A (BUFx16f_ASAP7_75t_L)
-     over   64.1 ps  sram_clock_buffer_76765/A (BUFx16f_ASAP7_75t_L)
-     over   63.1 ps  sram_clock_buffer_56763/A (BUFx16f_ASAP7_75t_L)
-   [ERROR FLW-0126] 6 clock network pins over 60 ps at slow/func
+   clock slew slow/func: 9898 pins (9044 register and SRAM clock pins), worst 75.9 ps at sram_clock_buffer_76759/A (BUFx16f_ASAP7_75t_L), 7 over 60 ps
+     over   75.9 ps  sram_clock_buffer_76759/A (BUFx16f_ASAP7_75t_L)
+     over   74.6 ps  sram_clock_buffer_86760/A (BUFx16f_ASAP7_75t_L)
+     over   74.6 ps  clkbuf_0_clk/A (BUFx16f_ASAP7_75t_L)
+     over   73.8 ps  clk (port)
+     over   65.5 ps  sram_clock_buffer_56757/A (BUFx16f_ASAP7_75t_L)
+     over   61.7 ps  clkbuf_leaf_16_clk/A (BUFx8_ASAP7_75t_L)
+     over   60.3 ps  u_input.u_tail_gate.u_icg/CLK (ICGx8DC_ASAP7_75t_SL)
+   [ERROR FLW-0126] 7 clock network pins over 60 ps at slow/func
 
-At the fast corner the same layout passes, with 59.7 ps at
-``sram_clock_buffer_86766/A`` the worst of its 10,020 pins.
+At the fast corner the same layout fails too, with two SRAM clock buffer
+inputs over the limit (62.4 ps at ``sram_clock_buffer_76759/A``).
 
 On the RTL at commit b543309 the full frame takes 1,530,844 cycles from the
 header's transfer to the last disparity beat's, 7.2% inside the budget.
