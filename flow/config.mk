@@ -117,11 +117,11 @@ export REPAIR_DONT_USE     = CKINVDC*
 export SETUP_MARGIN        = 5
 export HOLD_MARGIN         = 10
 
-# Post-route ECO on extracted wires (ps). Its timing reads within 0.7 ps of sign-off's, and the hold
-# margin keeps the fast-corner slack above the 6.6 ps that S2 signed off without padding every
-# endpoint to the 10 ps of the earlier stages.
+# Post-route ECO on extracted wires (ps). Hold is repaired here and not on the global routes. The
+# stage's timing reads within 0.7 ps of sign-off's, so its hold margin keeps the fast-corner slack
+# above the 6.6 ps that S2 signed off.
 export ECO_SETUP_MARGIN    = 5
-export ECO_HOLD_MARGIN     = 8
+export ECO_HOLD_MARGIN     = 7.5
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1

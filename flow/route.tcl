@@ -20,11 +20,12 @@ if {[info exists ::env(PNR_HOOKS)]} {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
 global_route -verbose -congestion_report_file [stage_output route congestion.rpt]
 
-# Repair on the global routes at both corners, then route again around the changes
+# Repair on the global routes at both corners, then route again around the changes. Hold is left
+# to the ECO stage: on the global routes the fast corner read some 1,500 hold misses that the
+# extracted wires do not have, and padding them cost as many buffers.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -verbose -guide_file [stage_output route $::env(DESIGN_NAME).guide] \

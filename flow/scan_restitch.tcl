@@ -96,15 +96,18 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
 
-  # Leaves, walked from the head of the chain, with the leaf of the tail kept for last
+  # Leaves, walked from the leaf of the head flop, with the leaf of the tail kept for last. The
+  # head flop stays first, so the wire from the scan input port keeps its length.
   set leaves {}
   foreach flop $order {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
+  set head [lindex $order 0]
+  set head_leaf [[[$head findITerm CLK] getNet] getName]
   set tail_leaf [[[[lindex $order end] findITerm CLK] getNet] getName]
   set items {}
   dict for {leaf members} $leaves {
-    if {$leaf eq $tail_leaf} {
+    if {$leaf eq $head_leaf || $leaf eq $tail_leaf} {
       continue
     }
     set sum_x 0
@@ -116,11 +119,17 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     lappend items [list $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]]
   }
-  lassign [nearest_walk $items [centre [lindex $order 0]]] leaf_order here
-  lappend leaf_order $tail_leaf
-
-  set new_order {}
-  set here [centre [lindex $order 0]]
+  set head_members [lsearch -all -inline -not -exact [dict get $leaves $head_leaf] $head]
+  set items_head {}
+  foreach flop $head_members {
+    lappend items_head [list $flop [centre $flop]]
+  }
+  lassign [nearest_walk $items_head [centre $head]] new_order here
+  set new_order [concat [list $head] $new_order]
+  lassign [nearest_walk $items $here] leaf_order
+  if {$tail_leaf ne $head_leaf} {
+    lappend leaf_order $tail_leaf
+  }
   foreach leaf $leaf_order {
     set items {}
     foreach flop [dict get $leaves $leaf] {

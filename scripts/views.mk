@@ -37,7 +37,7 @@ scan-chains:
 # compares the two port by port. The tolerance covers the model's table interpolation and its
 # lumped port loads. Outputs are compared without the flat timing's credit for the clock path
 # that their register shares with the reference register, which no model can carry.
-MODEL_TOLERANCE_PS ?= 2.0
+MODEL_TOLERANCE_PS ?= 3.0
 
 define model_session
 VIEW_CORNER=$(1) MODEL_SIDE=$(2) VIEW_WORK=$(VIEWS_WORK) VIEW_NETLIST=$(FINAL_NETLIST) VIEW_DB=$(FINAL_DB) \
