@@ -235,9 +235,41 @@ the fast corner for hold, with 5% on-chip variation on cells and nets and
 10% on the SRAM macros, whose views are typical only.
 
 Every flop is a scan flop, in eight chains of about equal length, stitched
-by placement and ending at the north edge. The kit's scan flop has only an
+by placement, walked again by clock leaf once the tree is built, and
+ending at the north edge. The kit's scan flop has only an
 inverted output, so each chain inverts at every stage. No flop has an
 asynchronous reset. No multicycle or false path is used inside ``clk``.
+
+Clock tree
+----------
+
+``clk`` enters on the north edge between the row store and the prior band,
+where rows reach the edge, and a BUFx16f right under the pin drives the
+tree's root. The register tree is built with a 30 ps skew target and a
+60 ps slew target. The clock-path slew must stay within the kit's 60 ps at
+every pin of the tree, at the slow and the fast corner, because the SRAM
+clock-to-output delays rest on typical-only views.
+
+The SRAMs are kept off the register tree while it is built and get their
+clock afterwards. Each of the eleven SRAM clock pins (the seed store has two)
+has a BUFx16f of its own, placed beside the nearest net three levels above
+the ungated leaves, so that the stub on that net stays short. The wire from
+that buffer to the SRAM is the buffer's own and runs at twice the width and
+spacing, with a second BUFx16f halfway where it is longer than 60 um. An
+SRAM pin has 50 ps of hold, so the SRAMs are clocked from higher in the
+tree than the registers that write them, and their input pins need little
+hold padding.
+
+A scan input is driven straight from the previous flop's output, so every
+step of a chain between two clock leaves needs the skew between them as hold
+padding. Once the tree stands, each chain keeps its flops and its first
+flop, and visits them leaf net by leaf net. Across the eight chains the
+steps between leaves fall from about 3,700 to about 440.
+
+Hold is repaired twice: after the tree on wires estimated from the
+placement, to 10 ps, and after routing on extracted wires, to 7.5 ps, in
+the ECO stage. The global routes read some 1,500 hold misses that the
+extracted wires do not have, so the route stage repairs setup only.
 
 Port timing
 -----------

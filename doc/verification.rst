@@ -200,8 +200,9 @@ Own checks
 ----------
 
 The sign-off command does not trace scan chains, judge unknown values, run a
-full frame or judge clock slew away from the typical corner, so checks of
-our own cover them. Each was seen to fail on a bad input.
+full frame, judge clock slew away from the typical corner or compare the
+hand-off views with the block, so checks of our own cover them. Each was
+seen to fail on a bad input.
 
 =====================  ====================================================  ================================
 Target                 What it checks                                        Failed once on
@@ -224,6 +225,16 @@ Target                 What it checks                                        Fai
                        register and SRAM clock pins) with extracted wires,   pins over, worst 75.9 ps at
                        at the slow and fast corners in both modes. It fails  ``sram_clock_buffer_76759/A``
                        on any pin over 60 ps or without a slew.
+``scan-chains``        writes the hand-off chain file from the final         a netlist with one scan input
+                       netlist, then loads and unloads every flop twelve     cut, and a chain file with two
+                       times by that file in a gate-level simulation         flops swapped
+``check-model``        each Liberty view in a wrapper against the flat       a view with one setup arc
+                       routed block, port by port, at both corners, within   removed, and one with a
+                       3 ps                                                  clock-to-output delay scaled
+                                                                             by 1.02
+``report-insertion``   earliest and latest clock arrival at the registers    a view with its latest clock
+                       and SRAM clock pins against the Liberty views'        tree path raised by 2 ps
+                       clock tree path, within 1 ps
 =====================  ====================================================  ================================
 
 On the S2 layout the clock slew check reads at the slow corner, the same in
