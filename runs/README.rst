@@ -43,6 +43,20 @@ F2    2b75f6e               final      +39.3     0.0        +8.9  0         0   
 S1    b543309, F2 layout    sign-off   +46.4     0.0        +8.6  0         68   24,422 (58.4%)  `<signoff_s1.rst>`_
 G1    b543309, grid G1      final      +53.4     0.0        +7.3  0         0    24,384 (58.4%)  `<pdn_mesh.rst>`_
 S2    b543309, 71952a2      sign-off   +60.7     0.0        +6.6  0         0    24,385 (58.4%)  `<signoff_s2.rst>`_
+E1    b543309, F2 layout    ECO        n/a       0.0        +12.9 n/a       0    n/a             `<eco_stage.rst>`_
+E2    b543309, F2 layout    ECO        n/a       0.0        +8.9  n/a       n/a  n/a             `<eco_stage.rst>`_
+E3    b543309, F2 layout    ECO        n/a       0.0        +10.6 n/a       0    n/a             `<eco_stage.rst>`_
+E4    F2, 39 buffers less   ECO        n/a       0.0        +12.9 n/a       0    n/a             `<eco_stage.rst>`_
+E5    b543309, S2 layout    ECO        n/a       0.0        +13.6 n/a       0    n/a             `<eco_stage.rst>`_
+H1    b543309               tree       n/a       n/a        n/a   n/a       n/a  n/a             `<hold_causes.rst>`_
+H2    b543309               tree       n/a       n/a        n/a   n/a       n/a  n/a             `<hold_causes.rst>`_
+H3    b543309               routing    +53.2     0.0        +10.4 0         0    n/a             `<hold_causes.rst>`_
+H4    b543309, 98cb0c5      ECO        +50.7     0.0        +12.4 0         0    n/a             `<hold_causes.rst>`_
+H5    b543309               ECO        n/a       n/a        n/a   0         0    n/a             `<hold_causes.rst>`_
+H6    b543309               ECO        +58.3     0.0        +10.7 0         0    n/a             `<hold_causes.rst>`_
+H7    b543309               ECO        +56.9     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
+H8    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
+H9    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

@@ -177,3 +177,8 @@ layout that already meets hold, and raises the fast-corner hold slack of S2
 from 6.6 to 13.6 ps at sign-off. A margin just under zero would repair only
 the endpoints that miss. The SRAM views are typical only, so every figure
 through a macro is an estimate.
+
+The flow now gives the stage margins of its own, 5 ps for setup and 7.5 ps
+for hold, and leaves all hold repair after the tree to it, since the global
+routes read hold misses that the extracted wires do not have (runs H8 and
+H9 in ``hold_causes.rst``).
