@@ -57,6 +57,7 @@ H6    b543309               ECO        +58.3     0.0        +10.7 0         0   
 H7    b543309               ECO        +56.9     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
 H8    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
 H9    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
+S3    b543309, 17b9ee0      sign-off   +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<signoff_s3.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -86,9 +87,11 @@ of hold slack at the fast corner, 41 ps of clock skew, 14 ps of port skew and
 35 ps of clock pin slew at the typical corner. A rebuild from the scripts at
 4e0186c gave the same routed database, byte for byte.
 
-S2 is the release build: ``make signoff`` from a clean checkout of 71952a2,
-with the grid of G1. It gives SIGNOFF PASS and passes every own check. The
-picture below is S2's routed layout.
+S2 was the first signed-off build: ``make signoff`` from a clean checkout
+of 71952a2, with the grid of G1. S3 rebuilt it with the clock tree of H9,
+the ECO stage and the spare cells, from a clean checkout of 17b9ee0, and
+gives SIGNOFF PASS with every own check passing. The picture below is S3's
+routed layout.
 
 .. image:: route.png
    :width: 600

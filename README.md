@@ -10,48 +10,64 @@ macros.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed release build S2 (north up; row-store banks along
-the north and south edges, prior band at the east edge, comparators in the
-centre band).
+The picture is the routed layout of sign-off run S3 (north up; row-store
+banks along the north and south edges, prior band at the east edge,
+comparators in the centre band).
 
 ## Targets and results
 
-Figures are from sign-off run S2 (`runs/signoff_s2.rst`): `make signoff` from
-a clean checkout of commit 71952a2, RTL frozen at b543309. Slack, power and
-drop through the SRAMs rest on their typical-only views and are estimates.
+Figures are from sign-off run S3 (`runs/signoff_s3.rst`): `make signoff` from
+a clean checkout of commit 17b9ee0, RTL frozen at b543309, outline frozen at
+the same commit. Slack, power and drop through the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +60.7 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +6.6 ps (FF), +31.5 ps (SS) | met |
-| Scan shift mode, 100 MHz | no violation | +6.95 ns setup, +6.6 ps hold | met |
+| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +62.7 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +11.1 ps (FF), +27.4 ps (SS) | met |
+| Scan shift mode, 100 MHz | no violation | +6.97 ns setup, +11.1 ps hold | met |
+| Clock-pin slew at every corner | at most 60 ps | 57.3 ps (SS), 50.3 ps (FF), 36.0 ps (TT) | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,332 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,530,844 (`make frame-full`) | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | met |
 | Bit-exact against the model | every beat | nine runs pass on RTL and netlists | met |
-| Cells | about 50,000 (ceiling 100,000) | 44,221 after synthesis at BAND 16, 55,490 placed | met, below plan |
-| Utilization | 56% | 56% at the floorplan, 58.4% routed | met |
-| Outline | about 1.6:1, east-west | 249.21 x 167.67 um core, 1.49:1 | fixed at RTL freeze |
-| SLVT share | at most 35% of cells | 5.4% of the routed netlist | met |
+| Cells | about 50,000 (ceiling 100,000) | 44,221 after synthesis at BAND 16, 53,580 placed | met, below plan |
+| Utilization | 56% | 56% at the floorplan, 58.1% routed | met |
+| Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 (core 1.49:1) | met |
+| SLVT share | at most 35% of cells | 11.2% of the routed netlist | met |
 | Signal layers | M1 to M7 | M2 to M7 | met |
-| Static IR drop | 2% per rail | 0.88% VDD, 0.90% VSS | met |
+| Static IR drop | 2% per rail | 0.88% VDD, 1.00% VSS | met |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met |
+| Timing model against the block | within 3 ps a port | 2.21 ps at most | met |
 
 ## Status
 
-Signed off: `make signoff` from a clean checkout of 71952a2 gives SIGNOFF PASS
-and every own check passes (scan shift through all eight chains, the
+Signed off: `make signoff` from a clean checkout of 17b9ee0 gives SIGNOFF PASS
+and every own check passes: scan shift through all eight chains, the
 four-state reset check, the SLVT share, the floorplan and pin-side check,
-and the full-frame cycle count). `signoff/pending` is empty. The RTL is
-frozen at commit b543309, and the outline derived from that pass is fixed in
-the layout settings and given in the specification (Floorplan).
+the clock slew at the slow and fast corners, the hand-off scan chain file
+and clock insertion delay, the timing model against the flat block, and the
+full-frame cycle count. `signoff/pending` is empty. The RTL is frozen at
+commit b543309, and the outline is fixed in the layout settings, given in
+the specification (Floorplan) and held by the locked limits.
+
+Closed in this round: the clock meets 60 ps at every pin and corner, hold is
+padded where the extracted wires need it (3,359 hold buffers against 5,534
+in S2, `runs/hold_causes.rst`), the post-route ECO stage runs in the build,
+216 spare cells stand in the layout for metal-only changes, and the
+hand-off views come with a scan chain file, the clock insertion delay and a
+checked timing model (`doc/integration.rst`).
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
-sample of 94 of the die's 468 windows; the hold slack at the fast corner is
-small (+6.6 ps); the SRAM views are typical only; and the three mutant
-survivors, which the verification document (Mutants) shows change no output.
+sample of 94 of the die's 468 windows; the SRAM views are typical only; two
+mutant survivors, which the verification document (Mutants) argues change
+no output; the fourth entry of the band-base queue, which the verification
+document shows cannot be reached; and the 2,166 hold buffers on the
+descriptor input, whose cause (the specification's minimum port delay of 0
+and the short paths on both sides of the capture registers) we left as it
+is.
 
 ## Running
 
@@ -63,13 +79,14 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the model's tests, synthesis, the floorplan, power grid, scan
 insertion and placement, our own floorplan check, the scan shift and the
 four-state reset check, equivalence of the placed netlist with the RTL, and
-the early sign-off run on the placed design. It takes about 12 minutes.
+the early sign-off run on the placed design. It takes about 8 minutes.
 
 `make signoff` builds the level from a clean checkout to GDS and the hand-off
 views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast corners,
-netlist, SPEF and the SDC of each mode), then runs the sign-off command and
-our own checks on the final layout. Other targets: `make synth`, `make place`,
-`make route`, `make eq`, `make frame-full`, and
+netlist, SPEF and the SDC of each mode, the scan chain file and the clock
+insertion delay), then runs the sign-off command and our own checks on the
+final layout. It takes about 35 minutes. Other targets: `make synth`, `make place`,
+`make route`, `make eco`, `make handoff`, `make report-hold`, `make eq`, `make frame-full`, and
 `python3 tests/cases/make_cases.py`, which regenerates the cases and their
 expected streams with the model.
 
