@@ -449,6 +449,13 @@ the stitching, so the chains keep exactly the 9,034 flops of the netlist. A
 flop that a fix takes into use is therefore not reached by scan, and the fix
 must be covered by a functional test.
 
+The sign-off configuration needs no entry for the spares. Their outputs
+drive nothing, which the structure check does not count as a constant
+output or an undriven net, and the equivalence check leaves out registers
+that drive nothing (run S3). The tree reaches the spare flops last, so in S3
+they set the latest clock arrival, 1 to 2 ps after the latest working
+register.
+
 Sign-off
 --------
 
