@@ -204,8 +204,8 @@ the earliest sink is the clock pin of the prior band. The SRAMs are clocked
 from higher in the tree than the registers (see the specification, Clock
 tree), so their pins lie at the early end. The latest sinks are spare flops
 (``spare_channel_1_south_flop`` at the slow corner), which the tree reaches
-last, so the model's latest path is 1 to 2 ps later than that of any
-working register. The arrivals of all eleven SRAM clock pins (the seed
+last, so the model's latest path is 0.1 ps (slow) and 0.8 ps (fast) later
+than that of any working register. The arrivals of all eleven SRAM clock pins (the seed
 store has two) are in ``dre_insertion.txt``. The insertion delay grows with
 the slew at ``clk``, and the model's table holds that as well. At a slew of
 40 ps both ends are about 10 ps later at the slow corner and about 6 ps

@@ -453,8 +453,8 @@ The sign-off configuration needs no entry for the spares. Their outputs
 drive nothing, which the structure check does not count as a constant
 output or an undriven net, and the equivalence check leaves out registers
 that drive nothing (run S3). The tree reaches the spare flops last, so in S3
-they set the latest clock arrival, 1 to 2 ps after the latest working
-register.
+they set the latest clock arrival, 0.1 ps (slow corner) and 0.8 ps (fast
+corner) after the latest working register.
 
 Sign-off
 --------
