@@ -58,6 +58,7 @@ H7    b543309               ECO        +56.9     0.0        +11.5 0         0   
 H8    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
 H9    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
 S3    b543309, 17b9ee0      sign-off   +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<signoff_s3.rst>`_
+1.0   b543309, 9bebad3      release    +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<release_1_0.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -90,8 +91,9 @@ of hold slack at the fast corner, 41 ps of clock skew, 14 ps of port skew and
 S2 was the first signed-off build: ``make signoff`` from a clean checkout
 of 71952a2, with the grid of G1. S3 rebuilt it with the clock tree of H9,
 the ECO stage and the spare cells, from a clean checkout of 17b9ee0, and
-gives SIGNOFF PASS with every own check passing. The picture below is S3's
-routed layout.
+gives SIGNOFF PASS with every own check passing. Release 1.0 is commit
+9bebad3, whose run with the release bars rebuilt the same layout and passed.
+The picture below is that routed layout.
 
 .. image:: route.png
    :width: 600

@@ -10,15 +10,19 @@ macros.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of sign-off run S3 (north up; row-store
-banks along the north and south edges, prior band at the east edge,
-comparators in the centre band).
+**Release 1.0 is commit 9bebad3.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it gives SIGNOFF PASS, and every own check passes
+(`runs/release_1_0.rst`).
+
+The picture is the routed layout of release 1.0, which equals that of
+sign-off run S3 (north up; row-store banks along the north and south edges,
+prior band at the east edge, comparators in the centre band).
 
 ## Targets and results
 
-Figures are from sign-off run S3 (`runs/signoff_s3.rst`): `make signoff` from
-a clean checkout of commit 17b9ee0, RTL frozen at b543309, outline frozen at
-the same commit. Slack, power and drop through the SRAMs rest on their
+Figures are from the release run of 9bebad3 (`runs/release_1_0.rst`), which
+equal those of sign-off run S3 (`runs/signoff_s3.rst`, from a clean checkout
+of 17b9ee0, which wrote `runs/signoff.csv`). The RTL is frozen at b543309. Slack, power and drop through the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Status |
@@ -44,8 +48,9 @@ typical-only views and are estimates.
 
 ## Status
 
-Signed off: `make signoff` from a clean checkout of 17b9ee0 gives SIGNOFF PASS
-and every own check passes: scan shift through all eight chains, the
+Signed off and released as 1.0: `make signoff` from a clean checkout of
+9bebad3 gives SIGNOFF PASS with the release bars (and from 17b9ee0 without
+them), and every own check passes: scan shift through all eight chains, the
 four-state reset check, the SLVT share, the floorplan and pin-side check,
 the clock slew at the slow and fast corners, the hand-off scan chain file
 and clock insertion delay, the timing model against the flat block, and the
