@@ -30,6 +30,7 @@ Figure                              S2                           S3
 ==================================  ===========================  ===========================
 Verdict                             SIGNOFF PASS                 SIGNOFF PASS
 Setup, SS, func                     +60.7 ps                     +62.7 ps
+Setup, FF, func                     +230.1 ps                    +234.2 ps
 Hold, FF                            +6.6 ps                      +11.1 ps
 Hold, SS                            +31.5 ps                     +27.4 ps
 Setup, SS, shift                    +6.95 ns                     +6.97 ns
@@ -43,7 +44,7 @@ Placed cells                        55,490                       53,580
 Utilization                         58.4%                        58.1%
 Die area (goal 43,605 um2)          43,604.6 um2                 43,604.6 um2
 Power, TT workload                  110.5 mW                     111.6 mW
-Clock power, TT workload            n/a                          4.7 mW
+Clock power, TT workload            4.4 mW                       4.7 mW
 Drop VDD / VSS                      0.88% / 0.90%                0.88% / 1.00%
 DRC markers, router markers         0, 0                         0, 0
 SLVT share of the routed netlist    5.4%                         11.2%
@@ -51,8 +52,9 @@ Mutants, all and control            28 of 30, 19 of 20           29 of 30, 19 of
 ==================================  ===========================  ===========================
 
 The 11.2% SLVT share comes from the ECO stage's repairs and stays well
-under the 35% limit. The power rose by 1.1 mW, within the spread of the
-repairs, and the spare flops' clock pins take part of it.
+under the 35% limit. The power rose by 1.1 mW, 0.3 mW of it in the clock
+tree, which now has the SRAM repeaters, the port buffer and the spare
+flops' clock pins.
 
 Hold buffers by class (``make report-hold``):
 
