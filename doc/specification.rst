@@ -326,7 +326,8 @@ Die (2.16 um margin)                         253.53 x 171.99 um
 The core is 621 rows of 4,615 sites, a ratio of 1.49:1. This is the nearest
 to 1.6:1 that 56% allows, because a wider core at the least height would
 fall under 56% and a lower one cannot hold the prior band. The clock tree
-and hold repair add about 2.5 points, so the routed block is at 58.5%.
+and hold repair add about 2 points, so the routed block is at 58.1% (run
+S3).
 
 Data flows from west to east. The descriptor buffer lies along the west
 edge. Set A of the row store stands along the north edge and set B along the

@@ -165,7 +165,8 @@ The sign-off mutant check caught 28 of 30 drawn mutants and 19 of 20 in
 control logic on the frozen RTL at run S2. With the testbench of commit
 d4085ad it catches 29 of 30 and 19 of 20, and coverage stays at 99.7% of
 lines and 100% of branches (sign-off command with bench, coverage and
-mutants only). The mutant caught since is in ``dre_prior``: bit 6 of the
+mutants only), and the release run of 1.0 gives the same figures. The
+mutant caught since is in ``dre_prior``: bit 6 of the
 row number stuck at 1 in the test for the first twelve prior rows, where
 the engine works out ``prior_ready`` after a transfer. Row 7 is then
 admitted only once the warper has finished level-0 row 0, so
