@@ -90,6 +90,8 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY       = 0.62
+# Input ports are buffered by a delay cell, which the platform otherwise keeps from use
+export PORT_INPUT_BUFFER   = HB4xp67_ASAP7_75t_R
 export TIMING_DRIVEN       = 1
 
 # Placed reports: cells that mark the planned critical paths

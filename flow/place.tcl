@@ -5,7 +5,13 @@ read_db $::env(LAYOUT_DIR)/floorplan/$::env(DESIGN_NAME).odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-buffer_ports
+# Port buffers: outputs get the smallest strong buffer, inputs a delay cell. An input's minimum
+# delay of 0 counts from the mean clock arrival, so every register that takes a port needs about
+# 15 ps of padding at the fast corner; the port's own buffer gives it.
+buffer_ports -outputs
+unset_dont_use $::env(PORT_INPUT_BUFFER)
+buffer_ports -inputs -buffer_cell $::env(PORT_INPUT_BUFFER)
+set_dont_use $::env(PORT_INPUT_BUFFER)
 
 # Global placement
 if {$::env(TIMING_DRIVEN)} {

@@ -256,12 +256,12 @@ def main():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
     def through_buffers(net):
-        """Nets reached from net through buffers and inverters, net included."""
+        """Nets reached from net through buffers, delay cells and inverters, net included."""
         reached, frontier = {net}, [net]
         while frontier:
             for inst, pin in design["nets"].get(frontier.pop(), []):
                 master = design["components"].get(inst, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "INV")):
+                if pin == "A" and master.startswith(("BUF", "HB", "INV")):
                     out = pin_net.get((inst, "Y"))
                     if out is not None and out not in reached:
                         reached.add(out)
