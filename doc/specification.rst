@@ -252,10 +252,10 @@ clock-to-output delays rest on typical-only views.
 
 The SRAMs are kept off the register tree while it is built and get their
 clock afterwards. Each of the eleven SRAM clock pins (the seed store has two)
-has a BUFx16f of its own, placed beside the nearest net three levels above
+has a BUFx24 of its own, placed beside the nearest net three levels above
 the ungated leaves, so that the stub on that net stays short. The wire from
 that buffer to the SRAM is the buffer's own and runs at twice the width and
-spacing, with a second BUFx16f halfway where it is longer than 60 um. An
+spacing, with a second BUFx24 halfway where it is longer than 45 um. An
 SRAM pin has 50 ps of hold, so the SRAMs are clocked from higher in the
 tree than the registers that write them, and their input pins need little
 hold padding.
@@ -290,7 +290,12 @@ Scan                 North  ``scan_*``                      350 ps
 ===================  =====  ==============================  ==============
 
 In shift mode every port has 2.5 ns. Every port that switches in function
-goes straight to or from a register near its pin.
+goes straight to or from a register near its pin. Each input port is
+buffered by an HB4xp67 delay cell rather than a plain buffer, because the
+register that takes it is clocked near the mean arrival from which the
+minimum delay of 0 counts and needs about 15 ps of hold padding at the fast
+corner. The delay cell gives it, where plain buffers took two repair cells
+a bit, and the input paths keep ample setup slack.
 
 Floorplan
 ---------
