@@ -8,9 +8,14 @@ disparities at the east edge and talks to the memory fabric at the north
 edge. Chip integration needs only the views and these notes.
 
 Figures that come from a layout name the run that made it. They are from
-sign-off run S3 (commit 17b9ee0), whose layout the release rebuilds, and
-are kept in tables, so that they can be replaced when a later run is
-released. Figures that pass through an SRAM
+sign-off run S3 (commit 17b9ee0), whose layout release 1.0 (commit 9bebad3)
+rebuilds, and are kept in tables, so that they can be replaced when a later
+run is released. After the release the flow buffers each input port with an
+HB4xp67 delay cell in place of a BUFx2 and drives the SRAM clock pins with
+BUFx24 (sign-off run S6). Views built from a later commit therefore differ
+from those of release 1.0 in the input pin capacitances, the inputs' hold
+arcs and the clock insertion delay, and their figures are in that build's
+hand-off folder and run record. Figures that pass through an SRAM
 rest on the macros' typical-only views and are estimates.
 
 Hand-off files

@@ -59,6 +59,12 @@ H8    b543309               ECO        +56.6     0.0        +11.5 0         0   
 H9    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
 S3    b543309, 17b9ee0      sign-off   +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<signoff_s3.rst>`_
 1.0   b543309, 9bebad3      release    +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<release_1_0.rst>`_
+H10   b543309               ECO        +69.2     0.0        +8.6  0         0    n/a             `<hold_causes.rst>`_
+S5    b543309, 8e9ebfb      sign-off   +64.3     0.0        +7.8  0         0    24,089 (57.6%)  `<signoff_s5.rst>`_
+K1    b543309               ECO        +76.7     0.0        +10.6 0         0    n/a             `<signoff_s5.rst>`_
+K2    b543309               ECO        +63.5     0.0        +10.9 0         0    n/a             `<signoff_s5.rst>`_
+K3    b543309               ECO        +76.7     0.0        +10.6 0         0    n/a             `<signoff_s5.rst>`_
+S6    b543309, 284c056      sign-off   +64.1     0.0        +10.5 0         0    24,095 (57.7%)  `<signoff_s6.rst>`_
 ====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -93,7 +99,9 @@ of 71952a2, with the grid of G1. S3 rebuilt it with the clock tree of H9,
 the ECO stage and the spare cells, from a clean checkout of 17b9ee0, and
 gives SIGNOFF PASS with every own check passing. Release 1.0 is commit
 9bebad3, whose run with the release bars rebuilt the same layout and passed.
-The picture below is that routed layout.
+S6 moved the input port buffers to delay cells and the SRAM clock feeds to
+BUFx24 after the release, from a clean checkout of 284c056, and passes as
+well. The picture below is S6's routed layout.
 
 .. image:: route.png
    :width: 600

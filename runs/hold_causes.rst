@@ -1,5 +1,5 @@
-H1 to H9: hold padding at its causes
-====================================
+H1 to H10: hold padding at its causes
+=====================================
 
 S2 signed off with 5,534 hold buffers in its routed netlist: 4,524 were
 inserted at the clock tree stage and 1,880 at routing, some of which later
@@ -10,17 +10,17 @@ its loads. A buffer behind a gate whose fan-in reaches a port is counted for
 that port, since a port's minimum delay of 0 is far shorter than any
 clock-to-output.
 
-===================  =====  =====  =====
-Class                S2     H3     S3
-===================  =====  =====  =====
-input ``desc``       2,368  1,641  S3D
-scan-in path         1,867  255    S3S
-register to SRAM     714    412    S3M
-register to register 290    1,074  S3R
-input ``prior``      257    99     S3P
-other inputs         38     31     S3O
-all                  5,534  3,512  S3A
-===================  =====  =====  =====
+===================  =====  =====  =====  =====
+Class                S2     H3     S3     H10
+===================  =====  =====  =====  =====
+input ``desc``       2,368  1,641  2,166  323
+scan-in path         1,867  255    262    255
+register to SRAM     714    412    260    303
+register to register 290    1,074  396    363
+input ``prior``      257    99     239    7
+other inputs         38     31     36     37
+all                  5,534  3,512  3,359  1,288
+===================  =====  =====  =====  =====
 
 Causes and fixes
 ----------------
@@ -45,13 +45,18 @@ Routing. The route stage repaired hold on the global routes, where about
 extracted layout still met hold by 4.0 ps (H8). Hold after the tree is now
 repaired only in the ECO stage, on extracted wires, to 7.5 ps (H9).
 
-Descriptor input. A port's minimum delay of 0 counts from the mean clock
+Input ports. A port's minimum delay of 0 counts from the mean clock
 arrival, and the registers that take ``desc_data`` sit at the mean, so each
-bit needs about 15 ps of padding at the fast corner. Feeding their clock
-gates a level higher in the tree (H3, H5) cut this class by some 700, but
-the same registers then launched early into the row store, whose registers
-took as much padding again: H5 ended with 4,035 buffers against 4,025 for
-H4 without it. We left the tree as it is, so this class stays.
+bit needs about 15 ps of padding at the fast corner, which the repairs gave
+as two buffers a bit behind a BUFx2 port buffer. Feeding the registers'
+clock gates a level higher in the tree (H3, H5) cut this class by some 700,
+but the same registers then launched early into the row store, whose
+registers took as much padding again: H5 ended with 4,035 buffers against
+4,025 for H4 without it. The port buffer itself is the place for that
+delay. With the kit's HB4xp67 delay cell as the buffer of every input port
+(H10), the descriptor class falls from 2,166 to 323 and the prior class
+from 239 to 7, and setup improves. The platform keeps the xp cells from
+use, so the flow frees this one cell for the port buffers alone.
 
 Register to register. The rest are short shift paths in the row store and
 window alignment (``left_q`` to ``span_left`` to ``window_left``) that cross
@@ -61,7 +66,8 @@ stage for 283 more clock buffers, which switch every cycle, so we kept 30 ps.
 Runs
 ----
 
-All runs start from the placement of the current netlist, at four threads.
+All runs start from the placement of the current netlist, at four threads,
+except H10, which places again with its new port buffers.
 Counts are hold buffers inserted by each stage. Setup is at the slow corner
 and hold at the fast corner, on the extracted wires of the last stage run.
 
@@ -78,6 +84,7 @@ H6    H4 with HB delay cells for hold          1,276  2,000  202    3,478  +58.3
 H7    H4 keeping the chain heads               2,232  1,482  186    3,900  +56.9  +11.5
 H8    H7 without hold repair at routing        2,232  14     1,224  3,470  +56.6  +11.5
 H9    H8 with a 7.5 ps ECO margin              2,232  14     1,113  3,359  +56.6  +11.5
+H10   H9 with delay cells as input buffers     579    10     699    1,288  +69.2  +8.6
 ====  =======================================  =====  =====  =====  =====  =====  =====
 
 H6 used the kit's HB delay cells, which the platform's list of cells not to
@@ -87,5 +94,7 @@ count by class.
 
 The figures at the ECO stage and after are the stage's own, on its
 extraction, which read within 0.7 ps of sign-off in the ECO stage's runs.
-Sign-off figures for the chosen flow are in run S3. The SRAM views are
+Sign-off figures for the flow of H9 are in run S3, for that of H10 in run
+S5, and for H10 with the SRAM clock feeds of K2 in run S6 (1,243 hold
+buffers). The SRAM views are
 typical only, so every slack through a macro is an estimate.

@@ -13,8 +13,21 @@ make target therefore failed, and the design at 8e9ebfb is not signed off.
 The new placement moved the tap nets, and the buffer of the row-store bank
 1 set B clock pin landed 59.5 um from its SRAM, just under the 60 um at
 which the flow adds a second buffer halfway. That wire and the pin's 25 fF
-gave 60.3 ps. The fix is a shorter distance for the second buffer, chosen
-in the runs that follow this record.
+gave 60.3 ps. Three runs from S5's placement through the ECO stage then
+tried the SRAM clock feed, judged by the clock slew check on the ECO
+stage's database:
+
+====  ======================================  ===========  =====  =====
+Run   SRAM clock buffer, second buffer past   Worst, SS    Setup  Hold
+====  ======================================  ===========  =====  =====
+K1    BUFx16f, 45 um                          59.4 ps      +76.7  +10.6
+K2    BUFx24, 45 um                           58.4 ps      +63.5  +10.9
+K3    BUFx16f, 35 um                          59.4 ps      +76.7  +10.6
+====  ======================================  ===========  =====  =====
+
+K1 and K3 made the same seven second buffers, and their worst pin is one
+that has a second buffer already, so a shorter distance alone gains
+nothing more. The flow now takes K2's BUFx24 and 45 um (run S6).
 
 ==================================  ===========================  ===========================
 Figure                              S3                           S5
