@@ -17,56 +17,56 @@ wires estimated from the placement, and routed rows extracted wires.
 .. image:: place.png
    :width: 600
 
-====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
-Run   RTL                   Stage      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)      Record
-====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
-P1    e978549 and 07422fc   placement  -65.0     -99.5      n/a   failed    n/a  23,715 (57.1%)  `<place_pin_overlap.rst>`_
-P2    e978549 and 07422fc   placement  -65.0     -99.5      n/a   0         n/a  23,715 (57.1%)  `<place_west_strip.rst>`_
-P3    e978549 and 07422fc   placement  -76.1     -131.0     n/a   0         n/a  23,738 (57.1%)  `<place_channel_rows.rst>`_
-P4    e978549 and 07422fc   placement  -83.8     -83.8      n/a   0         n/a  23,743 (57.1%)  `<place_channel_rows.rst>`_
-P5    20522e3               placement  -32.4     -183.0     n/a   0         n/a  23,643 (57.1%)  `<place_first_full.rst>`_
-P6    eedc4e4               placement  -10.3     -47.2      n/a   0         n/a  23,563 (57.1%)  `<place_timing_driven.rst>`_
-P7    eedc4e4, no timing    placement  -541.4    -111,222   n/a   0         n/a  23,438 (56.8%)  `<place_timing_driven.rst>`_
-P8    e909833 work tree     placement  -41.4     -116.2     n/a   0         n/a  23,523 (57.1%)  this page
-P9    b543309               placement  -21.4     -53.1      n/a   0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
-P10   b543309, 90 ps synth  placement  +47.1     0.0        n/a   0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
-C1    e909833               tree       n/a       n/a        -205  n/a       n/a  n/a             `<cts_sram_clocks.rst>`_
-C2    e909833               tree       +18.6     0.0        +9.6  n/a       n/a  23,919 (57.9%)  `<cts_sram_clocks.rst>`_
-C4    e909833               tree       +19.9     0.0        +10   n/a       n/a  n/a             `<cts_sram_clocks.rst>`_
-R1    e909833               routing    n/a       n/a        n/a   0         n/a  n/a             `<route_macro_pins.rst>`_
-R2    e909833               routing    n/a       n/a        n/a   0         0    24,105 (58.4%)  `<route_macro_pins.rst>`_
-R3    b543309               routing    n/a       n/a        n/a   0         279  n/a             `<route_macro_pins.rst>`_
-R4    b543309               routing    n/a       n/a        n/a   0         278  n/a             `<route_macro_pins.rst>`_
-R5    b543309               routing    +34.4     0.0        +9.1  0         0    24,419 (58.5%)  `<route_macro_pins.rst>`_
-F1    2b75f6e               final      +37.4     0.0        +8.6  0         0    24,464 (58.5%)  this page
-F2    2b75f6e               final      +39.3     0.0        +8.9  0         0    24,422 (58.4%)  this page
-S1    b543309, F2 layout    sign-off   +46.4     0.0        +8.6  0         68   24,422 (58.4%)  `<signoff_s1.rst>`_
-G1    b543309, grid G1      final      +53.4     0.0        +7.3  0         0    24,384 (58.4%)  `<pdn_mesh.rst>`_
-S2    b543309, 71952a2      sign-off   +60.7     0.0        +6.6  0         0    24,385 (58.4%)  `<signoff_s2.rst>`_
-E1    b543309, F2 layout    ECO        n/a       0.0        +12.9 n/a       0    n/a             `<eco_stage.rst>`_
-E2    b543309, F2 layout    ECO        n/a       0.0        +8.9  n/a       n/a  n/a             `<eco_stage.rst>`_
-E3    b543309, F2 layout    ECO        n/a       0.0        +10.6 n/a       0    n/a             `<eco_stage.rst>`_
-E4    F2, 39 buffers less   ECO        n/a       0.0        +12.9 n/a       0    n/a             `<eco_stage.rst>`_
-E5    b543309, S2 layout    ECO        n/a       0.0        +13.6 n/a       0    n/a             `<eco_stage.rst>`_
-H1    b543309               tree       n/a       n/a        n/a   n/a       n/a  n/a             `<hold_causes.rst>`_
-H2    b543309               tree       n/a       n/a        n/a   n/a       n/a  n/a             `<hold_causes.rst>`_
-H3    b543309               routing    +53.2     0.0        +10.4 0         0    n/a             `<hold_causes.rst>`_
-H4    b543309, 98cb0c5      ECO        +50.7     0.0        +12.4 0         0    n/a             `<hold_causes.rst>`_
-H5    b543309               ECO        n/a       n/a        n/a   0         0    n/a             `<hold_causes.rst>`_
-H6    b543309               ECO        +58.3     0.0        +10.7 0         0    n/a             `<hold_causes.rst>`_
-H7    b543309               ECO        +56.9     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
-H8    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
-H9    b543309               ECO        +56.6     0.0        +11.5 0         0    n/a             `<hold_causes.rst>`_
-S3    b543309, 17b9ee0      sign-off   +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<signoff_s3.rst>`_
-1.0   b543309, 9bebad3      release    +62.7     0.0        +11.1 0         0    24,294 (58.1%)  `<release_1_0.rst>`_
-H10   b543309               ECO        +69.2     0.0        +8.6  0         0    n/a             `<hold_causes.rst>`_
-S5    b543309, 8e9ebfb      sign-off   +64.3     0.0        +7.8  0         0    24,089 (57.6%)  `<signoff_s5.rst>`_
-K1    b543309               ECO        +76.7     0.0        +10.6 0         0    n/a             `<signoff_s5.rst>`_
-K2    b543309               ECO        +63.5     0.0        +10.9 0         0    n/a             `<signoff_s5.rst>`_
-K3    b543309               ECO        +76.7     0.0        +10.6 0         0    n/a             `<signoff_s5.rst>`_
-S6    b543309, 284c056      sign-off   +64.1     0.0        +10.5 0         0    24,095 (57.7%)  `<signoff_s6.rst>`_
-1.1   b543309, 31f4a8a      release    +64.1     0.0        +10.5 0         0    24,095 (57.7%)  `<release_1_1.rst>`_
-====  ====================  =========  ========  =========  ====  ========  ===  ==============  =========================
+====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
+Run   RTL                   Stage      WNS (ps)  TNS (ps)   Hold   Overflow  DRC  Area (um2)      Record
+====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
+P1    e978549 and 07422fc   placement  -65.0     -99.5      n/a    failed    n/a  23,715 (57.1%)  `<place_pin_overlap.rst>`_
+P2    e978549 and 07422fc   placement  -65.0     -99.5      n/a    0         n/a  23,715 (57.1%)  `<place_west_strip.rst>`_
+P3    e978549 and 07422fc   placement  -76.1     -131.0     n/a    0         n/a  23,738 (57.1%)  `<place_channel_rows.rst>`_
+P4    e978549 and 07422fc   placement  -83.8     -83.8      n/a    0         n/a  23,743 (57.1%)  `<place_channel_rows.rst>`_
+P5    20522e3               placement  -32.4     -183.0     n/a    0         n/a  23,643 (57.1%)  `<place_first_full.rst>`_
+P6    eedc4e4               placement  -10.3     -47.2      n/a    0         n/a  23,563 (57.1%)  `<place_timing_driven.rst>`_
+P7    eedc4e4, no timing    placement  -541.4    -111,222   n/a    0         n/a  23,438 (56.8%)  `<place_timing_driven.rst>`_
+P8    e909833 work tree     placement  -41.4     -116.2     n/a    0         n/a  23,523 (57.1%)  this page
+P9    b543309               placement  -21.4     -53.1      n/a    0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
+P10   b543309, 90 ps synth  placement  +47.1     0.0        n/a    0         n/a  23,800 (57.0%)  `<place_subpixel_stage.rst>`_
+C1    e909833               tree       n/a       n/a        -205   n/a       n/a  n/a             `<cts_sram_clocks.rst>`_
+C2    e909833               tree       +18.6     0.0        +9.6   n/a       n/a  23,919 (57.9%)  `<cts_sram_clocks.rst>`_
+C4    e909833               tree       +19.9     0.0        +10    n/a       n/a  n/a             `<cts_sram_clocks.rst>`_
+R1    e909833               routing    n/a       n/a        n/a    0         n/a  n/a             `<route_macro_pins.rst>`_
+R2    e909833               routing    n/a       n/a        n/a    0         0    24,105 (58.4%)  `<route_macro_pins.rst>`_
+R3    b543309               routing    n/a       n/a        n/a    0         279  n/a             `<route_macro_pins.rst>`_
+R4    b543309               routing    n/a       n/a        n/a    0         278  n/a             `<route_macro_pins.rst>`_
+R5    b543309               routing    +34.4     0.0        +9.1   0         0    24,419 (58.5%)  `<route_macro_pins.rst>`_
+F1    2b75f6e               final      +37.4     0.0        +8.6   0         0    24,464 (58.5%)  this page
+F2    2b75f6e               final      +39.3     0.0        +8.9   0         0    24,422 (58.4%)  this page
+S1    b543309, F2 layout    sign-off   +46.4     0.0        +8.6   0         68   24,422 (58.4%)  `<signoff_s1.rst>`_
+G1    b543309, grid G1      final      +53.4     0.0        +7.3   0         0    24,384 (58.4%)  `<pdn_mesh.rst>`_
+S2    b543309, 71952a2      sign-off   +60.7     0.0        +6.6   0         0    24,385 (58.4%)  `<signoff_s2.rst>`_
+E1    b543309, F2 layout    ECO        n/a       0.0        +12.9  n/a       0    n/a             `<eco_stage.rst>`_
+E2    b543309, F2 layout    ECO        n/a       0.0        +8.9   n/a       n/a  n/a             `<eco_stage.rst>`_
+E3    b543309, F2 layout    ECO        n/a       0.0        +10.6  n/a       0    n/a             `<eco_stage.rst>`_
+E4    F2, 39 buffers less   ECO        n/a       0.0        +12.9  n/a       0    n/a             `<eco_stage.rst>`_
+E5    b543309, S2 layout    ECO        n/a       0.0        +13.6  n/a       0    n/a             `<eco_stage.rst>`_
+H1    b543309               tree       n/a       n/a        n/a    n/a       n/a  n/a             `<hold_causes.rst>`_
+H2    b543309               tree       n/a       n/a        n/a    n/a       n/a  n/a             `<hold_causes.rst>`_
+H3    b543309               routing    +53.2     0.0        +10.4  0         0    n/a             `<hold_causes.rst>`_
+H4    b543309, 98cb0c5      ECO        +50.7     0.0        +12.4  0         0    n/a             `<hold_causes.rst>`_
+H5    b543309               ECO        n/a       n/a        n/a    0         0    n/a             `<hold_causes.rst>`_
+H6    b543309               ECO        +58.3     0.0        +10.7  0         0    n/a             `<hold_causes.rst>`_
+H7    b543309               ECO        +56.9     0.0        +11.5  0         0    n/a             `<hold_causes.rst>`_
+H8    b543309               ECO        +56.6     0.0        +11.5  0         0    n/a             `<hold_causes.rst>`_
+H9    b543309               ECO        +56.6     0.0        +11.5  0         0    n/a             `<hold_causes.rst>`_
+S3    b543309, 17b9ee0      sign-off   +62.7     0.0        +11.1  0         0    24,294 (58.1%)  `<signoff_s3.rst>`_
+1.0   b543309, 9bebad3      release    +62.7     0.0        +11.1  0         0    24,294 (58.1%)  `<release_1_0.rst>`_
+H10   b543309               ECO        +69.2     0.0        +8.6   0         0    n/a             `<hold_causes.rst>`_
+S5    b543309, 8e9ebfb      sign-off   +64.3     0.0        +7.8   0         0    24,089 (57.6%)  `<signoff_s5.rst>`_
+K1    b543309               ECO        +76.7     0.0        +10.6  0         0    n/a             `<signoff_s5.rst>`_
+K2    b543309               ECO        +63.5     0.0        +10.9  0         0    n/a             `<signoff_s5.rst>`_
+K3    b543309               ECO        +76.7     0.0        +10.6  0         0    n/a             `<signoff_s5.rst>`_
+S6    b543309, 284c056      sign-off   +64.1     0.0        +10.5  0         0    24,095 (57.7%)  `<signoff_s6.rst>`_
+1.1   b543309, 31f4a8a      release    +64.1     0.0        +10.5  0         0    24,095 (57.7%)  `<release_1_1.rst>`_
+====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
 RTL in the work tree at e909833, with edits to the row store and window
