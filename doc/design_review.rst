@@ -109,8 +109,9 @@ Second review
      - The disparity output has no frame marker, so after an engine reset
        the post-filter splits every later frame at the wrong place.
      - high
-     - Every frame starts on the east port with one beat of all ones,
-       which no result can equal.
+     - Every frame starts on the east port with one beat whose bits 95:1
+       are all ones, which no result can equal (bit 0 is the prior flag
+       from release 1.2).
      - every run checks the frame-start beat, ``reset_restart`` and
        ``reset_held`` check it after the reset
    * - 10

@@ -64,7 +64,8 @@ Pyramid front end       West   send each frame as a header beat and the
                                descriptor beats in the engine's order; hold a
                                beat until it is taken; budget 350 ps
 Post-filter             East   restart its frame count at every frame-start
-                               beat (96 bits of ones); budget 400 ps
+                               beat, found by bits 95:1 all ones, and read
+                               bit 0 as the prior flag; budget 400 ps
 Memory fabric           North  return each pair's coarse map unchanged, word 0
                                with its flag and tag, as the next frame's
                                prior; budget 550 ps each way
@@ -73,6 +74,10 @@ Clock and reset         North  one clock at 1.0 GHz; ``rst_n`` synchronous to
 Test controller         North  ``scan_en``, eight scan inputs and outputs;
                                shift at 100 MHz
 ======================  =====  ===============================================
+
+From release 1.2 bit 0 of the frame-start beat is 0 for a frame that ran
+without its prior map. A post-filter that compares all 96 bits with ones, as
+release 1.1 allowed, misses the start of every such frame.
 
 The front end and the fabric should restart their streams at a frame
 boundary when the engine is reset. If they do not, the engine recovers by

@@ -176,12 +176,35 @@ Otherwise s is the header's default seed.
 Disparity output
 ----------------
 
-Each frame starts on the east port with one frame-start beat, all 96 bits
-set. No result can equal it. It follows the previous frame's last beat. Then
-come the level-2 pass-3 results in raster order, ``G_2 x H`` beats; pixel i
-of the group is in ``disp_data[12i+11:12i]``. A post-filter restarts its frame
-count at every frame-start beat, so an engine reset in mid-frame costs it
-only the rest of that frame.
+Each frame starts on the east port with one frame-start beat, which follows
+the previous frame's last beat. Then come the level-2 pass-3 results in
+raster order, ``G_2 x H`` beats; pixel i of the group is in
+``disp_data[12i+11:12i]``.
+
+Bits 95:1 of the frame-start beat are all ones. Bit 0, the lowest bit of
+pixel 0's field, is the prior flag. It tells the post-filter whether the
+frame's level-0 seeds came from the prior map:
+
+=====  =====================================================================
+Bit 0  The frame
+=====  =====================================================================
+1      took its prior map: prior_en was 1, and the search found the map
+       whose word 0 carries the header's prior_tag
+0      ran on the default seed: prior_en was 0, or the search met a newer
+       map first
+=====  =====================================================================
+
+Every 12-bit field of the beat is therefore 0xFFE or 0xFFF. A post-filter
+recognises the beat by bits 95:1 all ones and must not look at bit 0 for
+that. No result beat can match the rule, because every result is at most
+0xFF0 (see Results), while bits 95:1 all ones need 0xFFF in pixels 1 to 7
+and at least 0xFFE in pixel 0. A post-filter restarts its frame count at
+every frame-start beat, so an engine reset in mid-frame costs it only the
+rest of that frame.
+
+The flag says that the map was taken, not that each group was seeded from
+it. A group whose sample falls outside the map or the row window still takes
+the default seed (see Warper), and the flag is 1 even when every group does.
 
 Coarse map and prior map
 ------------------------
@@ -221,6 +244,12 @@ word it compares the word's tag T with prior_tag, modulo 256:
 When prior_en is 0 the engine takes no prior word for the frame. Only the
 flag and, in a flagged word, the tag are read of the upper bits; every other
 upper bit is ignored.
+
+The outcome of the search is what the prior flag of the frame-start beat
+shows (see Disparity output). For example, a frame with prior_tag 0x21 that
+meets maps tagged 0x1F and then 0x21 drops the first, takes the second and
+starts with a beat of all ones. Had it met a map tagged 0x22 first, it would
+run on the default seed and start with 0xFFE in pixel 0.
 
 The search looks at one word every two cycles. ``prior_ready`` comes from
 a register, and a word offered in a stalled cycle is still taken into the
@@ -266,12 +295,14 @@ high. A reset must be at least four edges long (E_b >= E_a + 4).
 * In every cycle that starts at an edge from E_a to E_b + 1, ``desc_ready``,
   ``prior_ready``, ``disp_valid`` and ``cmap_valid`` are low, so no transfer
   happens at the edges E_a + 1 to E_b + 2.
-* By E_b + 2 every valid bit, counter, buffer pointer, the frame state and
-  the stall are cleared. A frame in progress is abandoned, and its remaining
-  results are never sent. A transfer at edge E_a still counts and was taken
+* By E_b + 2 every valid bit, counter, buffer pointer, the frame state, the
+  prior flag and the stall are cleared. A frame in progress is abandoned, and
+  its remaining results are never sent. A transfer at edge E_a still counts and was taken
   or sent by the engine before the reset.
 * After reset the engine looks for a header, as after a frame. It looks for
-  a flagged prior word when the next header asks for the prior.
+  a flagged prior word when the next header asks for the prior. The prior
+  flag of each frame after the reset follows from that frame's own search,
+  by the same rule as for any other frame.
 
 The scan chains and ``scan_en`` play no part in reset. The data registers
 are not reset, and no output depends on their content until a valid bit

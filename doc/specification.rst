@@ -152,6 +152,16 @@ min(y + 6, last row) is in the band, and a frame starts after the first
 seven rows are in. With the prior disabled, or a newer map waiting, every
 seed is the default.
 
+The prior path keeps whether the frame took its map in ``using_q``, which is
+set when word 0 with the expected tag is found and cleared by the next
+header and by reset. The east output builds the frame-start beat when the
+frame's first result leaves the pipeline, with all bits set but bit 0, which
+it takes from ``using_q`` (the prior flag of the interface document,
+Disparity output). The search has ended by then, because the first level-0
+group cannot issue without its seed, and the next header comes only after
+the frame's last descriptor beat, so the flag is settled for the whole
+frame.
+
 Memories
 --------
 
@@ -209,7 +219,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered at the north edge
 and distributed through one more register stage. Reset clears control state
-only, and a frame in progress is abandoned. From the first cycle of the
+only, the prior flag ``using_q`` included, and a frame in progress is
+abandoned. From the first cycle of the
 registered reset the four handshake outputs are forced low and no buffer
 takes a push. The minimum length is the pin register, the distribution stage
 and two cycles for the cleared state to reach the handshake outputs, four

@@ -95,7 +95,8 @@ cases. A mode-2 map is the engine's own coarse map of the frame before,
 which the testbench captures and sends back.
 
 ``NAME.disp`` lists the expected east beats of all frames in order (the
-frame-start beat included), 24 hex digits a line. ``NAME.cmap`` lists the
+frame-start beat included, with the prior flag that the model decides for
+the frame), 24 hex digits a line. ``NAME.cmap`` lists the
 expected coarse-map words, 16 hex digits a line. Each begins with a comment
 line naming the generator. The testbench derives the beat and word counts
 from the frame sizes.
@@ -115,6 +116,33 @@ A run whose prior source rests before row 7 fails if no transfer after a
 rest was checked. A run ends with BENCH PASS only when it has checked at
 least one beat on each output.
 
+From release 1.2 the testbench checks bit 0 of every frame-start beat of
+every run, the prior flag, against the model's stream. It recognises the
+beat by bits 95:1 all ones, in the expected stream and at the port alike,
+reports a wrong flag with its frame and the expected and seen values, and
+prints how many flags of each value it checked. A run whose stream holds a
+frame-start beat fails if it checked none. The outcomes of the prior search
+are spread over the runs as follows (frames counted from 0 in the case):
+
+================================  =====================================  =====
+Outcome                           Run and frames                         Bit 0
+================================  =====================================  =====
+map taken                         frame192 0, workload 0, b2b 0 to 3,    1
+                                  edges 4, 5
+prior_en 0                        smoke 0, latency 0 and 1, edges 2, 3,  0
+                                  7, 10
+newer map met first               edges 8                                0
+the waiting newer map taken by    edges 9                                1
+the next frame
+older map dropped, then the       edges 6; reset_held 3, which drops     1
+right one taken                   frame 2's map after the reset that
+                                  falls before its word 0
+reset in mid-frame, then a frame  reset_restart 1 (reset in frame 0),    1
+with the map                      reset_held 1, reset_min 2
+reset in mid-frame, then a frame  reset_restart 3 (reset in frame 2)     0
+without it
+================================  =====================================  =====
+
 =================  ==========================================================
 Run                What it does
 =================  ==========================================================
@@ -133,7 +161,9 @@ latency            64x16 and 1920x16 at full rate; prints
 reset_restart      reset in mid-frame with half of the prior map taken and
                    both output buffers full; both streams restart at a new
                    frame, offered in the first cycle after the reset; the
-                   prior source rests before row 7 as in frame192
+                   prior source rests before row 7 as in frame192; two more
+                   resets in frames 1 and 2, and the last frame runs
+                   without the prior
 reset_held         resets in mid-traffic with the old streams held and
                    continuing, one of them after a header but before its
                    map's word 0 (the older map must then be dropped); the
@@ -157,6 +187,13 @@ each edge, and fails if any count is zero. For BAND 16 these are 78,409
 argmin ties, 428 positive and 539 negative exact halves, 2,974 bases at 0 and
 2,169 at 240, 70,880 windows reaching left of the row start, 4 warps outside
 the map and 8 outside the row window, and one older and one newer map.
+
+The script also reads every ``NAME.disp`` back, finds its frame-start beats
+by bits 95:1 and prints each frame's prior flag beside the model's outcome
+for the frame. It fails when a flag differs from that outcome, when no case
+holds a frame taking its map, taking it after an older one, meeting a newer
+one or running with prior_en 0, or when the frames of reset_restart after
+frame 0 do not show both flag values.
 
 Mutants
 -------
@@ -268,6 +305,12 @@ throughput other than in the workload, reset lengths other than 4, 5, 6 and
 8 edges, or any BAND other than 16. ``prior_ready`` is held to its rule only
 in the first seven rows of a map, because the stall and the warper's band
 reads, which the ports do not show, can hold it low in rows 7 to 11.
+
+The clearing of the prior flag by reset cannot be told at the ports from its
+clearing by the next header, which every frame has, so no run shows it
+apart. No run has a frame that takes its map while every sample falls
+outside it, so that the flag is 1 and every seed is the default. Only the
+model's own tests cover that case.
 
 Known weaknesses
 ----------------

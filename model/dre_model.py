@@ -275,7 +275,8 @@ class PriorStream:
         raise CaseError(f"prior stream ends while {what}")
 
     def take(self, prior_tag, prior_w, prior_h, stats):
-        """Search for the map named by prior_tag; its entries, or None when a newer map waits."""
+        """Search for the map named by prior_tag; its entries and the older maps dropped, or None when a newer map waits."""
+        older = 0
         while True:
             flags = np.flatnonzero(self.words[self.position:] & np.uint64(dre_gen.FLAG))
             if len(flags) == 0:
@@ -285,8 +286,9 @@ class PriorStream:
             relation = tag_relation(dre_gen.map_tag(self.words[self.position]), prior_tag)
             stats[f"prior_{relation}"] += 1
             if relation == "newer":
-                return None
+                return None, older
             if relation == "older":
+                older += 1
                 self.position += 1
                 continue
             size = prior_w // 16 * prior_h // 4
@@ -294,7 +296,7 @@ class PriorStream:
                 self.starved("the frame takes its prior map")
             words = self.words[self.position: self.position + size]
             self.position += size
-            return dre_gen.map_entries(words, prior_w // 4, prior_h // 4)
+            return dre_gen.map_entries(words, prior_w // 4, prior_h // 4), older
 
 
 # correlation, argmin, subpixel
@@ -392,13 +394,26 @@ def warp_seeds(header, entries, stats):
 
 # frames and cases
 
+def frame_start_beat(prior_used):
+    """The eight fields of the frame-start beat; bit 0 is set when the frame took its prior map."""
+    beat = np.full((1, 8), 0xFFF, dtype=np.int64)
+    beat[0, 0] = 0xFFE | int(bool(prior_used))
+    return beat
+
+
+def is_frame_start(fields):
+    """Bits 95:1 all ones, which no result beat can show because every result is at most 0xFF0."""
+    fields = np.asarray(fields)
+    return bool(np.all(fields[1:] == 0xFFF) and fields[0] | 1 == 0xFFF)
+
+
 def run_frame(frame, entries, band, stats):
-    """East beats (n, 8) and coarse-map entries (H/4, W/4) of one valid frame."""
+    """East beats (n, 8), frame-start beat first, and coarse-map entries (H/4, W/4) of one valid frame."""
     seeds = warp_seeds(frame.header, entries, stats)
     coarse, medians = run_level(frame, 0, clampb(seeds, band), band, stats)
     _, medians = run_level(frame, 1, upsample(medians, band), band, stats)
     fine, _ = run_level(frame, 2, upsample(medians, band), band, stats)
-    return fine.reshape(-1, 8), coarse
+    return np.concatenate([frame_start_beat(entries is not None), fine.reshape(-1, 8)]), coarse
 
 
 def new_stats():
@@ -406,6 +421,7 @@ def new_stats():
         "frames", "frames_dropped", "argmin_tie", "half_positive", "half_negative",
         "base_zero", "base_top", "window_left", "warp_used", "warp_outside_map",
         "warp_outside_window", "prior_equal", "prior_older", "prior_newer", "prior_words_dropped",
+        "flag_set", "flag_clear",
     ]
     return dict.fromkeys(keys, 0)
 
@@ -420,8 +436,12 @@ def check_prior_modes(frames):
             raise CaseError(f"frame {k}: prior mode 2 needs a valid frame before it")
 
 
-def run_case(frames, band, stats=None):
-    """East beats and coarse-map words of a case, one array a frame (empty for a dropped header)."""
+def run_case(frames, band, stats=None, decisions=None):
+    """East beats and coarse-map words of a case, one array a frame (empty for a dropped header).
+
+    When decisions is a list, it gets each frame's prior outcome: dropped, disabled, newer, taken
+    or taken after older.
+    """
     if not 12 <= band <= 16:
         raise CaseError(f"BAND = {band} is outside 12 to 16")
     check_prior_modes(frames)
@@ -448,15 +468,25 @@ def run_case(frames, band, stats=None):
             stats["frames_dropped"] += 1
             east.append(np.zeros((0, 8), dtype=np.int64))
             north.append(np.zeros(0, dtype=np.uint64))
+            if decisions is not None:
+                decisions.append("dropped")
             continue
 
         header = frame.header
         entries = None
+        decision = "disabled"
         if header.prior_en:
             try:
-                entries = stream.take(header.prior_tag, header.prior_w, header.prior_h, stats)
+                entries, older = stream.take(header.prior_tag, header.prior_w, header.prior_h, stats)
             except CaseError as error:
                 raise CaseError(f"frame {k}: {error}") from None
+            if entries is None:
+                decision = "newer"
+            else:
+                decision = "taken after older" if older else "taken"
+        if decisions is not None:
+            decisions.append(decision)
+        stats["flag_set" if entries is not None else "flag_clear"] += 1
 
         beats, coarse = run_frame(frame, entries, band, stats)
         coarse_maps[k] = dre_gen.map_words(coarse, header.map_tag)
@@ -488,12 +518,11 @@ def hex_lines(values, digits):
 
 def write_outputs(prefix, case_name, band, east, north):
     title = f"// generated by model/dre_model.py from {case_name}, BAND={band}\n".encode()
-    start = np.full((1, 8), 0xFFF, dtype=np.int64)
     with open(prefix + ".disp", "wb") as handle:
         handle.write(title)
         for beats in east:
             if len(beats):
-                handle.write(hex_lines(np.concatenate([start, beats]), 3))
+                handle.write(hex_lines(beats, 3))
     with open(prefix + ".cmap", "wb") as handle:
         handle.write(title)
         for words in north:
@@ -523,7 +552,7 @@ def main(argv=None):
     if args.stats:
         for key, value in stats.items():
             print(f"{key} {value}")
-    beats = sum(len(b) + 1 for b in east if len(b))
+    beats = sum(len(b) for b in east)
     words = sum(len(w) for w in north)
     print(f"dre_model: {len(frames)} frames, {beats} east beats, {words} north words, "
           f"{time.monotonic() - started:.2f} s", file=sys.stderr)

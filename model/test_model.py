@@ -94,15 +94,21 @@ def small_frame(prior_en=0, prior_tag=0, mode=0, map_tag_of_prior=0, dbase=30):
                        noise=0x00FF00FF, prior_mode=mode, prior_seed=0x77, prior_map_tag=map_tag_of_prior)
 
 
-def test_prior_stream_search():
-    frames = [
+def prior_search_frames():
+    return [
         small_frame(mode=1, map_tag_of_prior=5, dbase=250),
         small_frame(prior_en=1, prior_tag=7, mode=1, map_tag_of_prior=7),
         small_frame(prior_en=1, prior_tag=8, mode=1, map_tag_of_prior=9, dbase=60),
         small_frame(prior_en=1, prior_tag=9),
         small_frame(prior_en=0),
     ]
-    east, _, stats = model.run_case(frames, 16)
+
+
+def test_prior_stream_search():
+    frames = prior_search_frames()
+    decisions = []
+    east, _, stats = model.run_case(frames, 16, decisions=decisions)
+    assert decisions == ["disabled", "taken after older", "newer", "taken", "disabled"]
     assert stats["prior_older"] == 1
     assert stats["prior_newer"] == 1
     assert stats["prior_equal"] == 2
@@ -115,6 +121,66 @@ def test_prior_stream_search():
     alone = [small_frame(mode=1, map_tag_of_prior=9, dbase=60), small_frame(prior_en=1, prior_tag=9)]
     assert np.array_equal(east[3], model.run_case(alone, 16)[0][1])
     assert not np.array_equal(east[3], east[4])
+
+
+# frame-start beat
+
+def test_frame_start_beat():
+    assert model.frame_start_beat(True).tolist() == [[0xFFF] * 8]
+    assert model.frame_start_beat(False).tolist() == [[0xFFE] + [0xFFF] * 7]
+    assert model.is_frame_start([0xFFF] * 8)
+    assert model.is_frame_start([0xFFE] + [0xFFF] * 7)
+    assert not model.is_frame_start([0xFFD] + [0xFFF] * 7)
+    assert not model.is_frame_start([0xFFF] * 7 + [0xFFE])
+    assert not model.is_frame_start([0xFF0] * 8)
+
+    # the largest result, 16 x 255, from a base of 256 - BAND and the last band position
+    band = 16
+    assert refined(costs_with(band, {band - 1: 0}), 256 - band) == 0xFF0
+
+
+def disp_flags(path):
+    """Bit 0 of every frame-start beat of a .disp file, found by the rule on bits 95:1."""
+    flags = []
+    results = 0
+    for line in path.read_text().splitlines()[1:]:
+        fields = [int(line[21 - 3 * i: 24 - 3 * i], 16) for i in range(8)]
+        if model.is_frame_start(fields):
+            flags.append(fields[0] & 1)
+        else:
+            assert max(fields) <= 0xFF0
+            results += 1
+    return flags, results
+
+
+def test_prior_flag_in_stream(tmp_path):
+    frames = prior_search_frames()
+    case = tmp_path / "flags.case"
+    model.write_case(str(case), frames)
+    assert model.main([str(case), "--out", str(tmp_path / "flags")]) == 0
+    flags, results = disp_flags(tmp_path / "flags.disp")
+    assert flags == [0, 1, 0, 1, 0]
+    assert results == 5 * 64 // 8 * 16
+
+    east = model.run_case(frames, 16)[0]
+    assert [int(beats[0, 0]) for beats in east] == [0xFFE, 0xFFF, 0xFFE, 0xFFF, 0xFFE]
+
+
+def test_prior_flag_without_samples():
+    # The map is taken but every sample falls left of it, so only bit 0 differs from a frame without the prior.
+    shifted = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=1, prior_tag=3,
+                           seed=120, ax0=-4096 * 100)
+    frame = model.Frame(model.build_header(shifted), gen_seed=0x5EED, dbase=30, dx=2, dy=1,
+                        noise=0x00FF00FF, prior_mode=1, prior_seed=0x77, prior_map_tag=3)
+    decisions = []
+    east, _, stats = model.run_case([frame], 16, decisions=decisions)
+    assert decisions == ["taken"]
+    assert stats["warp_used"] == 0 and stats["warp_outside_map"] == 8
+    assert (stats["flag_set"], stats["flag_clear"]) == (1, 0)
+
+    plain = model.run_case([small_frame(prior_en=0)], 16)[0][0]
+    assert east[0][0, 0] == 0xFFF and plain[0, 0] == 0xFFE
+    assert np.array_equal(east[0][1:], plain[1:])
 
 
 def test_dropped_header():
@@ -245,12 +311,14 @@ def tiny_case():
     third = model.Header(width=128, height=32, prior_w=128, prior_h=32, prior_en=1, prior_tag=0x4D,
                          seed=0, map_tag=0x03, axx=8192, axy=12288, ax0=-34816,
                          ayx=3072, ayy=0, ay0=-10240, gain=-32768, offset=16 * 200)
+    fourth = model.Header(width=64, height=16, seed=75, map_tag=0x04)
     return [
         model.Frame(model.build_header(first), gen_seed=0xA5A5F00D, dbase=20, dx=5, dy=-3,
                     noise=0x10204081, prior_mode=1, prior_seed=0x1234, prior_map_tag=0x31),
         model.Frame(model.build_header(second), gen_seed=0x0BADCAFE, prior_mode=2, pattern=2),
         model.Frame(model.build_header(third), gen_seed=1, dbase=20, dx=2, dy=3, prior_mode=1,
                     prior_seed=0x4321, prior_map_tag=0x4D, pattern=1),
+        model.Frame(model.build_header(fourth), gen_seed=0x600D, dbase=70, dx=-3, dy=2, noise=0x0F0F0F0F),
     ]
 
 
@@ -269,7 +337,7 @@ def loop_case(frames, band):
         elif frame.prior_mode == 2:
             prior = previous
         east, coarse = loop_frame(frame, prior, band)
-        east_lines.append("f" * 24)
+        east_lines.append("f" * 21 + ("fff" if prior is not None else "ffe"))
         east_lines += ["".join(f"{value:03x}" for value in reversed(beat)) for beat in east]
         north_words += loop_map_words(coarse, header.map_tag)
         previous = coarse

@@ -72,23 +72,30 @@ def latency():
 
 
 def reset_case(first_tag, final_frames):
-    """A 64x64 frame whose 32-row prior map is still arriving in mid-frame, then the given frames."""
+    """A 64x64 frame whose 32-row prior map is still arriving in mid-frame, then the given frames.
+
+    Each later frame is (width, height, with_prior).
+    """
     frames = [frame(64, 64, 0x5A0C5000 + first_tag, 14, dx=2, dy=1, noise=0x0F0F0F0F,
                     map_tag=first_tag, prior=(64, 128), prior_mode=1, prior_seed=first_tag,
                     warp=scaled_warp(64, 64, 64, 128, 0.5, -0.5))]
-    for k, (width, height) in enumerate(final_frames, 1):
+    for k, (width, height, with_prior) in enumerate(final_frames, 1):
         frames.append(frame(width, height, 0x5A0C5000 + first_tag + k, 8 + 4 * k, dx=k, dy=1,
-                            noise=0x03030303, map_tag=first_tag + k, prior=(width, height),
-                            prior_mode=1, prior_seed=first_tag + k, warp=(1.0, 0.0, 1.0, 0.0, 1.0, 0.0)))
+                            noise=0x03030303, map_tag=first_tag + k,
+                            prior=(width, height) if with_prior else None,
+                            prior_mode=int(with_prior), prior_seed=first_tag + k,
+                            warp=(1.0, 0.0, 1.0, 0.0, 1.0, 0.0)))
     return frames
 
 
+# The last frame runs without the prior, so that the frames after the
+# mid-frame resets show the frame-start flag both set and clear.
 def reset_restart():
-    return reset_case(0x51, [(64, 32), (128, 16), (64, 16)])
+    return reset_case(0x51, [(64, 32, True), (128, 16, True), (64, 16, False)])
 
 
 def reset_held():
-    return reset_case(0x61, [(64, 32), (64, 16), (64, 16)])
+    return reset_case(0x61, [(64, 32, True), (64, 16, True), (64, 16, True)])
 
 
 def reset_min():
@@ -177,6 +184,28 @@ EDGE_KEYS = [
 ]
 
 
+# Prior outcomes that some run must show in a frame-start flag
+PRIOR_OUTCOMES = ["taken", "taken after older", "newer", "disabled"]
+
+# First frame after the bench's first mid-frame reset; the frames from there on must show both flags
+FIRST_FRAME_AFTER_RESET = {"reset_restart": 1}
+
+
+def start_flags(path):
+    """Bit 0 of each frame-start beat of a .disp file, found by bits 95:1 all ones."""
+    flags = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("//"):
+                continue
+            fields = [int(line[21 - 3 * i: 24 - 3 * i], 16) for i in range(8)]
+            if dre_model.is_frame_start(fields):
+                flags.append(fields[0] & 1)
+            elif max(fields) > 0xFF0:
+                raise ValueError(f"{path}: result beat {line.strip()} is above 0xFF0")
+    return flags
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write tests/cases/*.case and the model's .disp and .cmap files.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
@@ -184,6 +213,8 @@ def main():
     args = parser.parse_args()
 
     failed = False
+    outcomes = set()
+    print("frame-start flags by frame (- for a dropped header):", flush=True)
     for name in args.names or CASES:
         frames = CASES[name]()
         path = os.path.join(CASES_DIR, name + ".case")
@@ -193,6 +224,31 @@ def main():
         if subprocess.run(command).returncode != 0:
             print(f"make_cases: the model failed on {name}", file=sys.stderr)
             failed = True
+            continue
+
+        # The flags are read back from the written stream and held to the model's own decisions.
+        decisions = []
+        dre_model.run_case(frames, args.band, stats=dre_model.new_stats(), decisions=decisions)
+        flags = start_flags(os.path.join(CASES_DIR, name + ".disp"))
+        expected = [int(d.startswith("taken")) for d in decisions if d != "dropped"]
+        if flags != expected:
+            print(f"make_cases: {name}.disp has frame-start flags {flags}, the model decided {decisions}",
+                  file=sys.stderr)
+            failed = True
+            continue
+        shown = iter(flags)
+        print(f"  {name:14s} " + "  ".join(
+            "-" if d == "dropped" else f"{next(shown)} ({d})" for d in decisions), flush=True)
+        outcomes.update(decisions)
+        if name in FIRST_FRAME_AFTER_RESET and set(flags[FIRST_FRAME_AFTER_RESET[name]:]) != {0, 1}:
+            print(f"make_cases: the frames after the first reset of {name} do not show both flags", file=sys.stderr)
+            failed = True
+
+    if not args.names:
+        for outcome in PRIOR_OUTCOMES:
+            if outcome not in outcomes:
+                print(f"make_cases: no case has a frame whose prior outcome is {outcome}", file=sys.stderr)
+                failed = True
 
     if "edges" in (args.names or CASES):
         stats = dre_model.case_stats(edges(), args.band)
