@@ -3,3 +3,8 @@
 # Its repair buffers nets against crosstalk, which no limit of ours asks for; at one top that
 # took 17,000 buffers and overflowed the router.
 set_signoff_parts -noise_cures 0
+
+# Layers that the router keeps given nets to, for an ECO that changes as few masks as it can
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
