@@ -95,8 +95,7 @@ cases. A mode-2 map is the engine's own coarse map of the frame before,
 which the testbench captures and sends back.
 
 ``NAME.disp`` lists the expected east beats of all frames in order (the
-frame-start beat included, with the prior flag that the model decides for
-the frame), 24 hex digits a line. ``NAME.cmap`` lists the
+frame-start beat included), 24 hex digits a line. ``NAME.cmap`` lists the
 expected coarse-map words, 16 hex digits a line. Each begins with a comment
 line naming the generator. The testbench derives the beat and word counts
 from the frame sizes.
@@ -116,33 +115,6 @@ A run whose prior source rests before row 7 fails if no transfer after a
 rest was checked. A run ends with BENCH PASS only when it has checked at
 least one beat on each output.
 
-From release 1.2 the testbench checks bit 0 of every frame-start beat of
-every run, the prior flag, against the model's stream. It recognises the
-beat by bits 95:1 all ones, in the expected stream and at the port alike,
-reports a wrong flag with its frame and the expected and seen values, and
-prints how many flags of each value it checked. A run whose stream holds a
-frame-start beat fails if it checked none. The outcomes of the prior search
-are spread over the runs as follows (frames counted from 0 in the case):
-
-================================  =====================================  =====
-Outcome                           Run and frames                         Bit 0
-================================  =====================================  =====
-map taken                         frame192 0, workload 0, b2b 0 to 3,    1
-                                  edges 4, 5
-prior_en 0                        smoke 0, latency 0 and 1, edges 2, 3,  0
-                                  7, 10
-newer map met first               edges 8                                0
-the waiting newer map taken by    edges 9                                1
-the next frame
-older map dropped, then the       edges 6; reset_held 3, which drops     1
-right one taken                   frame 2's map after the reset that
-                                  falls before its word 0
-reset in mid-frame, then a frame  reset_restart 1 (reset in frame 0),    1
-with the map                      reset_held 1, reset_min 2
-reset in mid-frame, then a frame  reset_restart 3 (reset in frame 2)     0
-without it
-================================  =====================================  =====
-
 =================  ==========================================================
 Run                What it does
 =================  ==========================================================
@@ -161,9 +133,7 @@ latency            64x16 and 1920x16 at full rate; prints
 reset_restart      reset in mid-frame with half of the prior map taken and
                    both output buffers full; both streams restart at a new
                    frame, offered in the first cycle after the reset; the
-                   prior source rests before row 7 as in frame192; two more
-                   resets in frames 1 and 2, and the last frame runs
-                   without the prior
+                   prior source rests before row 7 as in frame192
 reset_held         resets in mid-traffic with the old streams held and
                    continuing, one of them after a header but before its
                    map's word 0 (the older map must then be dropped); the
@@ -187,13 +157,6 @@ each edge, and fails if any count is zero. For BAND 16 these are 78,409
 argmin ties, 428 positive and 539 negative exact halves, 2,974 bases at 0 and
 2,169 at 240, 70,880 windows reaching left of the row start, 4 warps outside
 the map and 8 outside the row window, and one older and one newer map.
-
-The script also reads every ``NAME.disp`` back, finds its frame-start beats
-by bits 95:1 and prints each frame's prior flag beside the model's outcome
-for the frame. It fails when a flag differs from that outcome, when no case
-holds a frame taking its map, taking it after an older one, meeting a newer
-one or running with prior_en 0, or when the frames of reset_restart after
-frame 0 do not show both flag values.
 
 Mutants
 -------
@@ -242,38 +205,46 @@ full frame, judge clock slew away from the typical corner or compare the
 hand-off views with the block, so checks of our own cover them. Each was
 seen to fail on a bad input.
 
-=====================  ====================================================  ================================
-Target                 What it checks                                        Failed once on
-=====================  ====================================================  ================================
-``check-scan``         traces the eight chains of the placed (or final)      a chain cut at flop 500, and a
-                       netlist, then shifts a pattern through all of them    chain one flop short
-                       from an unknown start; each must give the pattern
-                       after exactly its traced length, inverted as its
-                       flop and inverter count says
-``check-reset``        four-state RTL simulation from all unknown: two       an output buffer whose valid bit
-                       minimum resets, idle and in traffic; the handshake    is not reset
-                       outputs must be low in every reset cycle and no
-                       control output may be unknown once reset has acted
-``frame-full``         one 1920x1200 frame with the prior at full rate and   one east data bit flipped
-                       the outputs always ready, every beat against the
-                       model; fails past 1.65 M cycles
-``check-slvt``         SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
-``check-clock-slew``   slew at every pin of the final layout's clock         the S2 layout at the slow
-                       network (the clock port, tree buffers, clock gates,   corner in both modes, seven
-                       register and SRAM clock pins) with extracted wires,   pins over, worst 75.9 ps at
-                       at the slow and fast corners in both modes. It fails  ``sram_clock_buffer_76759/A``
-                       on any pin over 60 ps or without a slew.
-``scan-chains``        writes the hand-off chain file from the final         a netlist with one scan input
-                       netlist, then loads and unloads every flop twelve     cut, and a chain file with two
-                       times by that file in a gate-level simulation         flops swapped
-``check-model``        each Liberty view in a wrapper against the flat       a view with one setup arc
-                       routed block, port by port, at both corners, within   removed, and one with a
-                       3 ps                                                  clock-to-output delay scaled
-                                                                             by 1.02
-``report-insertion``   earliest and latest clock arrival at the registers    a view with its latest clock
-                       and SRAM clock pins against the Liberty views'        tree path raised by 2 ps
-                       clock tree path, within 1 ps
-=====================  ====================================================  ================================
+=========================  ====================================================  ================================
+Target                     What it checks                                        Failed once on
+=========================  ====================================================  ================================
+``check-scan``             traces the eight chains of the placed (or final)      a chain cut at flop 500, and a
+                           netlist, then shifts a pattern through all of them    chain one flop short
+                           from an unknown start; each must give the pattern
+                           after exactly its traced length, inverted as its
+                           flop and inverter count says
+``check-reset``            four-state RTL simulation from all unknown: two       an output buffer whose valid bit
+                           minimum resets, idle and in traffic; the handshake    is not reset
+                           outputs must be low in every reset cycle and no
+                           control output may be unknown once reset has acted
+``frame-full``             one 1920x1200 frame with the prior at full rate and   one east data bit flipped
+                           the outputs always ready, every beat against the
+                           model; fails past 1.65 M cycles
+``check-slvt``             SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
+``check-floorplan-final``  outline, utilization, macros, keep-outs, pin sides    ``desc_valid`` moved from the
+                           and layers, and the chains of the final DEF, as       west edge to the east edge
+                           ``check-floorplan`` holds the placed one in CI
+``check-clock-slew``       slew at every pin of the final layout's clock         the S2 layout at the slow
+                           network (the clock port, tree buffers, clock gates,   corner in both modes, seven
+                           register and SRAM clock pins) with extracted wires,   pins over, worst 75.9 ps at
+                           at the slow and fast corners in both modes. It fails  ``sram_clock_buffer_76759/A``
+                           on any pin over 60 ps or without a slew.
+``scan-chains``            writes the hand-off chain file from the final         a netlist with one scan input
+                           netlist, then loads and unloads every flop twelve     cut, and a chain file with two
+                           times by that file in a gate-level simulation         flops swapped
+``check-chains``           loads and unloads every flop twelve times by a given  the hand-off chain file with the
+                           chain file (the hand-off one unless ``CHAINS_FILE``   first two flops of chain 0
+                           names another) in a gate-level simulation of the      swapped
+                           final netlist; ``scan-chains`` runs it on the file
+                           it has just written
+``check-model``            each Liberty view in a wrapper against the flat       a view with one setup arc
+                           routed block, port by port, at both corners, within   removed, and one with a
+                           3 ps                                                  clock-to-output delay scaled
+                                                                                 by 1.02
+``report-insertion``       earliest and latest clock arrival at the registers    a view with its latest clock
+                           and SRAM clock pins against the Liberty views'        tree path raised by 2 ps
+                           clock tree path, within 1 ps
+=========================  ====================================================  ================================
 
 On the S2 layout the clock slew check reads at the slow corner, the same in
 both modes:
@@ -296,6 +267,40 @@ inputs over the limit (62.4 ps at ``sram_clock_buffer_76759/A``).
 On the RTL at commit b543309 the full frame takes 1,530,844 cycles from the
 header's transfer to the last disparity beat's, 7.2% inside the budget.
 
+Four of these checks are also planted as faults in the sign-off
+configuration, so that every release run of the sign-off command sees each of
+them fail. The command copies the project and its build and runs the check
+twice, on a clean copy, where it must pass, and on a copy with one built file
+damaged, where it must fail and print the message that the entry gives. The
+damage is written over the built file itself, because both runs name the same
+path, and that file is given to make with ``-o`` (or the target has no
+prerequisite), so that no stage of the layout is rebuilt in the copy. The
+scripts that damage the files are in ``tests/faults``.
+
+=======================  =========================  =============================================
+Fault                    Check                      Damage
+=======================  =========================  =============================================
+``raised_clock_slew``    ``check-clock-slew``       the clock buffer of the prior band SRAM
+                                                    (BUFx24) swapped for a BUFx2, and its two
+                                                    nets routed again
+``dropped_arc``          ``check-model``            the setup arc of ``cmap_ready`` removed from
+                                                    the slow Liberty view
+``swapped_chain_flops``  ``check-chains``           the first two flops of chain 0 swapped in the
+                                                    hand-off chain file
+``moved_pin``            ``check-floorplan-final``  ``desc_valid`` moved from the west edge to the
+                                                    east edge of the final DEF
+=======================  =========================  =============================================
+
+The clock slew fault is kept to release runs, because its check takes about
+40 s on each copy. The other three run whenever the faults check runs. On the
+S6 build the faults check alone caught all four in 106 s, with the clock slew
+fault let into a run without ``--release`` (the command takes no ``--only``
+together with ``--release``). The prior band SRAM's clock pin read 132.6 ps
+at the slow corner, the model check printed ``FAIL setup timed on one side
+only: cmap_ready``, the load by the chain file gave 20 errors at positions 1
+and 2 of chain 0, and the floorplan check printed ``desc_valid (east, want
+west)``.
+
 Not checked
 -----------
 
@@ -305,12 +310,6 @@ throughput other than in the workload, reset lengths other than 4, 5, 6 and
 8 edges, or any BAND other than 16. ``prior_ready`` is held to its rule only
 in the first seven rows of a map, because the stall and the warper's band
 reads, which the ports do not show, can hold it low in rows 7 to 11.
-
-The clearing of the prior flag by reset cannot be told at the ports from its
-clearing by the next header, which every frame has, so no run shows it
-apart. No run has a frame that takes its map while every sample falls
-outside it, so that the flag is 1 and every seed is the default. Only the
-model's own tests cover that case.
 
 Known weaknesses
 ----------------

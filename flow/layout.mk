@@ -102,6 +102,8 @@ $(LAYOUT_DIR)/route/inputs.sha: $(CTS_DB) FORCE
 $(ROUTE_DB): $(LAYOUT_DIR)/route/inputs.sha
 	$(call run_stage,route)
 
+# With an ECO base, the ECO's own stage makes the database that the final stage reads
+ifeq ($(ECO_BASE_DIR),)
 # Post-route ECO: repair on extracted wires at both corners, with only new and resized cells
 # placed and their nets routed again. Later metal-only and functional changes start from here.
 $(LAYOUT_DIR)/eco/inputs.sha: $(ROUTE_DB) FORCE
@@ -110,6 +112,7 @@ $(LAYOUT_DIR)/eco/inputs.sha: $(ROUTE_DB) FORCE
 
 $(ECO_DB): $(LAYOUT_DIR)/eco/inputs.sha
 	$(call run_stage,eco)
+endif
 
 # Final database, DEF, netlist and abstract, then the GDS merged from the DEF by KLayout.
 # The macros have no layout of their own, so their cells stay empty in the GDS.

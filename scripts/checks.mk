@@ -19,7 +19,7 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_shift.py $(SCAN_NETLIST) --chains 8 --work $(SCAN_DIR) \
-		--models $(KIT_MODELS) --macros $(MACRO_MODELS) --bench tb/dre_scan_tb.sv; \
+		--models $(KIT_MODELS) --macros $(MACRO_MODELS) --bench $(TB_DIR)/dre_scan_tb.sv; \
 	traced=$$?; \
 	test -f $(SCAN_DIR)/run.f || exit 1; \
 	$(call simulate,$(SCAN_DIR)/run.f,dre_scan_tb,$(SCAN_DIR)/sim.log,$(SIM_GATE_OPTIONS)); \
@@ -36,7 +36,7 @@ check-scan: $(SCAN_NETLIST)
 # then runs from random two-state starts, where only the forced-low cycles of
 # each reset are judged.
 RESET_DIR = $(CHECKS_DIR)/reset
-RESET_FILES = tb/dre_tb_pkg.sv $(MACRO_MODELS) $(RTL_FILES) tb/dre_reset_x_tb.sv
+RESET_FILES = $(TB_DIR)/dre_tb_pkg.sv $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/dre_reset_x_tb.sv
 RESET_SEEDS ?= 1 2 3
 
 # The run passes only with the simulator's status 0 and the bench's last line
@@ -63,7 +63,7 @@ check-reset: $(RESET_FILES)
 # header's transfer to the last east beat's and fails past the 1.65 M budget.
 # It takes over a minute, so it stays out of the landing checks.
 FRAME_DIR = $(CHECKS_DIR)/frame
-FRAME_FILES = tb/dre_tb_pkg.sv $(MACRO_MODELS) $(RTL_FILES) tb/dre_frame_tb.sv
+FRAME_FILES = $(TB_DIR)/dre_tb_pkg.sv $(MACRO_MODELS) $(RTL_FILES) $(TB_DIR)/dre_frame_tb.sv
 
 frame-full: $(FRAME_FILES) scripts/frame_case.py
 	@mkdir -p $(FRAME_DIR)

@@ -7,7 +7,7 @@ VIEWS_WORK ?= $(LAYOUT_DIR)/views
 VIEWS_LOGS  = $(VIEWS_WORK)/logs
 VIEWS_CORNERS = slow fast
 
-.PHONY: scan-chains check-model report-insertion
+.PHONY: scan-chains check-chains check-model report-insertion
 
 # Scan chains
 # The chains are traced from the routed netlist and shifted in simulation, and the trace must
@@ -22,15 +22,24 @@ scan-chains:
 	@rm -f $(SCAN_CHAINS_FILE) $(CHAINS_DIR)/$(DESIGN_NAME)_scan.chains
 	@$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(VIEWS_WORK)/checks
 	python3 scripts/scan_chains.py $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --design $(DESIGN_NAME) \
-		--shift-log $(VIEWS_WORK)/checks/scan/sim.log --out $(CHAINS_DIR)/$(DESIGN_NAME)_scan.chains \
-		--bench $(CHAINS_DIR)/chains_tb.sv
+		--shift-log $(VIEWS_WORK)/checks/scan/sim.log --out $(CHAINS_DIR)/$(DESIGN_NAME)_scan.chains
+	@$(MAKE) --no-print-directory check-chains CHAINS_FILE=$(CHAINS_DIR)/$(DESIGN_NAME)_scan.chains
+	cp $(CHAINS_DIR)/$(DESIGN_NAME)_scan.chains $(SCAN_CHAINS_FILE)
+
+# Load and unload by a chain file, the hand-off one unless another is named. The cell models
+# are those that the scan shift of the final netlist wrote.
+CHAINS_FILE ?= $(SCAN_CHAINS_FILE)
+
+check-chains:
+	@mkdir -p $(CHAINS_DIR)
+	@PYTHONPATH=scripts python3 -c 'import sys, scan_chains; scan_chains.write_bench(*sys.argv[1:])' \
+		$(CHAINS_DIR)/chains_tb.sv $(DESIGN_NAME) $(CHAINS_FILE)
 	@printf '%s\n' $(VIEWS_WORK)/checks/scan/cells.v $(MACRO_MODELS) $(FINAL_NETLIST) $(CHAINS_DIR)/chains_tb.sv \
 		> $(CHAINS_DIR)/run.f
 	@$(call simulate,$(CHAINS_DIR)/run.f,$(DESIGN_NAME)_chains_tb,$(CHAINS_DIR)/sim.log,$(SIM_GATE_OPTIONS)); status=$$?; \
 	grep -E '^(ERROR|[0-9]+ flops)' $(CHAINS_DIR)/sim.log | head -12; \
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CHAINS_DIR)/sim.log)" != "CHAINS PASS" ]; then \
-		echo "scan-chains: load and unload by the description failed, see $(CHAINS_DIR)/sim.log"; exit 1; fi
-	cp $(CHAINS_DIR)/$(DESIGN_NAME)_scan.chains $(SCAN_CHAINS_FILE)
+		echo "check-chains: load and unload by $(CHAINS_FILE) failed, see $(CHAINS_DIR)/sim.log"; exit 1; fi
 
 # Timing model
 # Each corner takes two sessions, the flat block and then the model in a wrapper, which

@@ -1,10 +1,16 @@
 include = "signoff/dre.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 [files]
 synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
+
+# Release 1.2 is a metal-only ECO on release 1.1, whose layout make rebuilds as the base
+[frozen]
+start = "build/base/final/dre.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9"]
 
 [[mode]]
 name = "func"
@@ -36,3 +42,34 @@ reason = "scan flops are swapped in and stitched by placement after synthesis"
 what = "unread_input"
 names = ["prior_data[12]", "prior_data[13]", "prior_data[14]", "prior_data[60]", "prior_data[61]", "prior_data[62]", "prior_data[63]"]
 reason = "upper bits of a prior map entry that the interface ignores; only the start-of-map flag (bit 15) and the tag (bits 31:28, 47:44) are read"
+
+# Own checks, each on a planted fault
+[[fault]]
+name = "raised_clock_slew"
+build = "make --no-print-directory --eval 'raise-clock-slew: ; $(PNR_BATCH) tests/faults/raise_clock_slew.tcl' raise-clock-slew"
+command = "make -o build/dre/final/dre.odb check-clock-slew CLOCK_SLEW_DB=build/dre/final/dre.odb"
+says = "clock network pins over 60 ps"
+needs = ["build/dre/final/dre.odb"]
+release = true
+
+[[fault]]
+name = "dropped_arc"
+build = "python3 tests/faults/drop_arc.py"
+command = "make check-model"
+says = "setup timed on one side only: cmap_ready"
+needs = ["build/dre/final/dre.odb", "build/dre/final/dre.v", "build/dre/handoff/dre_slow.lib",
+         "build/dre/handoff/dre_fast.lib", "build/dre/handoff/dre_slow.spef", "build/dre/handoff/dre_fast.spef"]
+
+[[fault]]
+name = "swapped_chain_flops"
+build = "python3 tests/faults/swap_chain_flops.py"
+command = "make check-chains CHAINS_FILE=build/dre/handoff/dre_scan.chains"
+says = "chain 0, QN at position"
+needs = ["build/dre/final/dre.v", "build/dre/handoff/dre_scan.chains", "build/dre/views/checks/scan/cells.v"]
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py"
+command = "make -o build/dre/final/dre.def check-floorplan-final FLOORPLAN_FINAL_DEF=build/dre/final/dre.def"
+says = "desc_valid (east, want west)"
+needs = ["build/dre/final/dre.def"]

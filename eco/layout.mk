@@ -1,0 +1,40 @@
+# The ECO's layout stage, and the base that it starts from
+
+BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BASE_DIR) LAYOUT_DIR=$(ECO_BASE_DIR) \
+	CHECKS_DIR=$(ECO_BASE_DIR)/checks DESIGN_FILE=design.json TB_DIR=tb ECO_SOURCE_STAMP= ECO_BASE_DIR=
+
+.PHONY: base report-masks
+
+# Release 1.1's layout with its hand-off views
+base:
+	$(BASE_MAKE) layout handoff
+
+ifneq ($(ECO_BASE_DIR),)
+ECO_BASE_DB      = $(ECO_BASE_DIR)/final/$(DESIGN_NAME).odb
+ECO_PATCH_TCL    = flow/setup.tcl eco/prior_flag.tcl
+ECO_PATCH_SETTINGS = $(CTS_SETTINGS) ECO_REPEAT_DISTANCE ECO_ROUTE_LAYERS
+
+# The base is remade only where its own inputs changed
+$(ECO_BASE_DIR)/final/views: FORCE
+	@$(BASE_MAKE) final
+
+# The spare cells are wired on the base's final database. The resynthesized netlist is made
+# here too, since sign-off proves the patched layout equal to it.
+$(LAYOUT_DIR)/eco/inputs.sha: $(ECO_BASE_DIR)/final/views $(SYNTH_NETLIST) FORCE
+	@scripts/content_stamp.sh $@ "$(call settings,$(ECO_PATCH_SETTINGS))" \
+		$(ECO_BASE_DB) $(SDC_INPUTS) $(ECO_PATCH_TCL) $(PNR_INPUTS)
+
+$(ECO_DB): $(LAYOUT_DIR)/eco/inputs.sha
+	@mkdir -p $(LAYOUT_LOGS)
+	ECO_BASE_DB=$(ECO_BASE_DB) $(PNR_BATCH) eco/prior_flag.tcl > $(LAYOUT_LOGS)/eco.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/eco.log; exit 1; }
+	@sed -n '1,/^== spare/p' $(LAYOUT_DIR)/eco/changes.rpt
+endif
+
+# Layers on which the patched GDS differs from the base's: the masks that the ECO costs.
+# It fails where M8 or M9, which carry only the supply, differ.
+MASKS_REPORT = $(LAYOUT_DIR)/eco/masks.txt
+
+report-masks: $(FINAL_GDS)
+	klayout -b -r scripts/compare_masks.py -rd base_gds=$(ECO_BASE_DIR)/final/$(DESIGN_NAME).gds \
+		-rd patched_gds=$(FINAL_GDS) -rd tech=$(KLAYOUT_TECH) -rd keep="M8 M9" -rd out=$(MASKS_REPORT)
