@@ -460,3 +460,23 @@ What is not checked
   was judged, on the M9 straps or elsewhere.
 * The timing model was compared with the flat block in the functional mode
   only.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one thing at the ports: bit 0 of the frame-start beat on
+the disparity output is the prior flag, 1 when the prior map seeded the
+frame and 0 when the frame ran on the default seed (Helmond-DRE interface,
+Disparity output). A post-filter recognises the beat by bits 95:1 all ones.
+A check written for release 1.1 that compares all 96 bits with all ones
+misses every frame without the map.
+
+The change is a metal-only ECO on release 1.1. Cells, their places, the
+clock tree, the pins and the outline are release 1.1's, and the masks that
+differ are M1 to M5 and V1 to V4 (run X1, Helmond-DRE run records). M6 to
+M9 and V5 to V8 are unchanged. Of the hand-off views, the LEF, both SDC
+files and the scan chain file are unchanged. The GDS, the netlist, the SPEF
+and the Liberty views are written anew; in X1 the clock insertion delays
+moved by 0.01 ps at most. The Liberty arcs of 1.2 were not compared with
+1.1's, and the figures of this section come from the work build, not from a
+release run.

@@ -10,12 +10,21 @@ macros.
 
 ![Routed layout](runs/route.png)
 
-**Release 1.0 is commit 9bebad3** (tag `v1.0`). `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of it gives SIGNOFF PASS, and
-every own check passes (`runs/release_1_0.rst`). Main has moved on since:
-the input ports are buffered by delay cells and the SRAM clock pins by
-BUFx24, and sign-off run S6 from a clean checkout of 284c056 gives SIGNOFF
-PASS with every own check passing. No release run was made after that.
+Releases: **1.0 is commit 9bebad3** (tag `v1.0`, `runs/release_1_0.rst`)
+and **1.1 is commit 31f4a8a** (tag `v1.1`, `runs/release_1_1.rst`). Each
+gives SIGNOFF PASS with `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout, and every own check passes. Release 1.1 carries the layout of run
+S6.
+
+Release 1.2, in progress on main, is a late functional change made as a
+metal-only ECO on release 1.1: bit 0 of the frame-start beat now says
+whether the prior map seeded the frame (`doc/interface.rst`, Disparity
+output). rtl/ and tb/ stay as release 1.1 left them; the RTL and bench
+changes are patches in `eco/` that make applies to a copy, and
+`eco/design.json` describes the patched design. `make base` rebuilds release
+1.1's layout, and the ECO stage wires five spare cells on its final database
+and routes only the twelve nets that changed. No release run of 1.2 has been
+made yet (see Status).
 
 The picture is the routed layout of S6 (north up; row-store banks along the
 north and south edges, prior band at the east edge, comparators in the
@@ -23,7 +32,7 @@ centre band).
 
 ## Targets and results
 
-Figures are from sign-off run S6 (`runs/signoff_s6.rst`, from a clean
+Figures are from sign-off run S6, which release 1.1 repeats exactly (`runs/signoff_s6.rst`, from a clean
 checkout of 284c056, which wrote `runs/signoff.csv`); release 1.0's are in
 `runs/release_1_0.rst`, equal to those of run S3. The RTL is frozen at
 b543309. Slack, power and drop through the SRAMs rest on their typical-only
@@ -54,33 +63,34 @@ views and are estimates.
 
 ## Status
 
-Signed off: `make signoff` from a clean checkout of 284c056 gives SIGNOFF
-PASS (run S6), and release 1.0 (9bebad3) gives it with the release bars.
-In both, every own check passes: scan shift through all eight chains, the
-four-state reset check, the SLVT share, the floorplan and pin-side check,
-the clock slew at the slow and fast corners, the hand-off scan chain file
-and clock insertion delay, the timing model against the flat block, and the
-full-frame cycle count. `signoff/pending` is empty. The RTL is frozen at
-commit b543309, and the outline is fixed in the layout settings, given in
-the specification (Floorplan) and held by the locked limits.
+Signed off: releases 1.0 (9bebad3) and 1.1 (31f4a8a), each with SIGNOFF
+PASS under the release bars from a clean checkout and every own check
+passing. `signoff/pending` is empty. The RTL of the base is frozen at commit
+b543309.
 
-Closed in this round: the clock meets 60 ps at every pin and corner; hold is
-padded at its causes, with the scan chains ordered by clock leaf, the SRAM
-clocks fed from higher in the tree, hold repaired on extracted wires only,
-and a delay cell as the buffer of every input port (1,243 hold buffers
-against 5,534 in S2, `runs/hold_causes.rst`); the post-route ECO stage runs
-in the build; 216 spare cells stand in the layout for metal-only changes;
-and the hand-off views come with a scan chain file, the clock insertion
-delay and a checked timing model (`doc/integration.rst`, which gives
-release 1.0's figures).
+Release 1.2 (open). Done on main at 39262c9 and run in the work build only:
+the specification, model, case generator and expected streams of the prior
+flag; the RTL and bench patches; the bench fails on release 1.1's final
+netlist on the flag alone and passes on the patched RTL, with coverage at
+99.7% lines and 100% branches and mutants 29 of 30 (19 of 20 control);
+`make base` rebuilds release 1.1's layout byte for byte (DEF, netlists);
+the ECO stage uses five spare cells, adds, removes, moves and resizes no
+cell, and reroutes 12 nets on M2 to M5 with no router marker and no other
+net's wire moved; `signoff run --only frozen` on an earlier draw of the
+same patch passed every kept item (0 cells changed, 12 nets rerouted); the
+mask report gives M1 to M5 and V1 to V4 as the changed layers, with M8 and
+M9 unchanged. The four own checks stand as `[[fault]]` entries, each caught
+in a faults-only run on a copy of the S6 build. Not yet run: the full
+`--record` and `--release` runs of release 1.2 (a record run from a clean
+checkout of 39262c9 had started when this was written), and therefore the
+1.2 equivalence, rtl, gatesim, slack and faults checks under the release.
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the SRAM views are typical only; two
 mutant survivors, which the verification document (Mutants) argues change
 no output; the fourth entry of the band-base queue, which the verification
-document shows cannot be reached; the worst SRAM clock pin is within 1.6 ps
-of the 60 ps limit at the slow corner; and no release run has been made
-on the layout of S6.
+document shows cannot be reached; and the worst SRAM clock pin is within
+1.6 ps of the 60 ps limit at the slow corner.
 
 ## Running
 
@@ -88,17 +98,20 @@ The landing checks are one command:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the model's tests, synthesis, the floorplan, power grid, scan
-insertion and placement, our own floorplan check, the scan shift and the
-four-state reset check, equivalence of the placed netlist with the RTL, and
-the early sign-off run on the placed design. It takes about 8 minutes.
+It applies the ECO's patches to a copy (`make eco-source`), runs the
+sign-off command's lock, design, bench, coverage and mutant checks on
+release 1.2, the model's tests, and for the base the synthesis, floorplan,
+power grid, scan insertion and placement, our own floorplan check, the scan
+shift, equivalence of the placed netlist with the RTL and the early sign-off
+run; then release 1.2's synthesis with its equivalence to the patched RTL
+and the four-state reset check. It takes about 10 minutes.
 
-`make signoff` builds the level from a clean checkout to GDS and the hand-off
-views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast corners,
+`make signoff` builds the base (release 1.1) and then release 1.2 by the ECO
+stage, from a clean checkout to GDS and the hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast corners,
 netlist, SPEF and the SDC of each mode, the scan chain file and the clock
 insertion delay), then runs the sign-off command and our own checks on the
-final layout. It takes about 35 minutes. Other targets: `make synth`, `make place`,
+final layout, and the mask report against the base's GDS. It takes about 40
+minutes. Other targets: `make base`, `make report-masks`, `make bench-netlist`, `make synth`, `make place`,
 `make route`, `make eco`, `make handoff`, `make report-hold`, `make eq`, `make frame-full`, and
 `python3 tests/cases/make_cases.py`, which regenerates the cases and their
 expected streams with the model.
@@ -117,8 +130,10 @@ and pytest. `.ci/run` installs the Python packages.
 | `rtl/` | SystemVerilog, one module per file, top `dre` |
 | `tb/` | self-checking testbench and the SRAM simulation models |
 | `tests/cases/` | generated cases and expected output streams, with their generator |
+| `tests/faults/` | the bad inputs that the sign-off command plants for our own checks |
 | `constraints/` | SDC of the functional and shift modes, and the layout variant |
 | `flow/` | layout stages and their settings |
+| `eco/` | release 1.2: RTL and bench patches, its design description, the ECO stage |
 | `tools/` | tool-specific scripts and command lines, and which tool runs each step |
 | `scripts/` | our own checks and small helpers |
 | `signoff/` | sign-off configuration and the specification's limits |
