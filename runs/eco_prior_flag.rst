@@ -137,6 +137,12 @@ The sign-off command's full runs on release 1.2 (record and release), and
 with them equivalence against the resynthesized netlist, the rtl check,
 gatesim on the patched netlist, power, drop, DRC and LVS, and the faults
 check under the release. ``bench-netlist`` was not run on the patched
-netlist. The frozen check passed on the draw that routed up to M7
-(``signoff run --only frozen``, 0 cells changed, 12 nets rerouted), not yet
-on this one.
+netlist.
+
+The frozen check (``signoff run signoff/dre.toml --only frozen``) passed on
+X1 against the rebuilt base:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 225 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=12

@@ -76,8 +76,8 @@ netlist on the flag alone and passes on the patched RTL, with coverage at
 `make base` rebuilds release 1.1's layout byte for byte (DEF, netlists);
 the ECO stage uses five spare cells, adds, removes, moves and resizes no
 cell, and reroutes 12 nets on M2 to M5 with no router marker and no other
-net's wire moved; `signoff run --only frozen` on an earlier draw of the
-same patch passed every kept item (0 cells changed, 12 nets rerouted); the
+net's wire moved; `signoff run --only frozen` passes all 9 items (0 cells
+changed, 12 nets rerouted, M8 and M9 unchanged); the
 mask report gives M1 to M5 and V1 to V4 as the changed layers, with M8 and
 M9 unchanged. The four own checks stand as `[[fault]]` entries, each caught
 in a faults-only run on a copy of the S6 build. Not yet run: the full
