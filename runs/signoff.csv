@@ -8,8 +8,8 @@ dre,excepted_endpoints,0
 dre,exceptions,2
 dre,hold_slack_ns,0.010518
 dre,period_ns,1
-dre,power_mw,109.898
-dre,setup_slack_ns,0.064126
-dre,synth_cells,44221
+dre,power_mw,109.899
+dre,setup_slack_ns,0.065198
+dre,synth_cells,44805
 dre,timed_endpoints,41144
-dre,wire_length_um,704876
+dre,wire_length_um,705220

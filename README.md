@@ -24,7 +24,9 @@ changes are patches in `eco/` that make applies to a copy, and
 `eco/design.json` describes the patched design. `make base` rebuilds release
 1.1's layout, and the ECO stage wires five spare cells on its final database
 and routes only the twelve nets that changed. No release run of 1.2 has been
-made yet (see Status).
+made yet, but run R12 from a clean checkout of 39262c9 gives SIGNOFF PASS
+with `frozen`, `equiv`, `rtl`, `gatesim` and `faults` passing and every own
+check passing (`runs/signoff_r12.rst`, which wrote `runs/signoff.csv`).
 
 The picture is the routed layout of S6 (north up; row-store banks along the
 north and south edges, prior band at the east edge, comparators in the
@@ -80,10 +82,11 @@ net's wire moved; `signoff run --only frozen` passes all 9 items (0 cells
 changed, 12 nets rerouted, M8 and M9 unchanged); the
 mask report gives M1 to M5 and V1 to V4 as the changed layers, with M8 and
 M9 unchanged. The four own checks stand as `[[fault]]` entries, each caught
-in a faults-only run on a copy of the S6 build. Not yet run: the full
-`--record` and `--release` runs of release 1.2 (a record run from a clean
-checkout of 39262c9 had started when this was written), and therefore the
-1.2 equivalence, rtl, gatesim, slack and faults checks under the release.
+in a faults-only run on a copy of the S6 build. Run R12 (`--record`, clean checkout of 39262c9) gives
+SIGNOFF PASS, 30 checks passing with `frozen`, `equiv`, `rtl`, `gatesim` and
+`faults` among them, and every own check passes: setup +65.2 ps at SS, hold
++10.5 ps at FF, 109.9 mW. Not yet run: the `--release` run of release 1.2,
+which would make it a release and plant the clock slew fault too.
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the SRAM views are typical only; two
