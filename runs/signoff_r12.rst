@@ -1,5 +1,5 @@
 Sign-off run R12: release 1.2 recorded
-=====================================
+======================================
 
 Run R12 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 39262c9 with an empty build folder and the locked limits beside it. The
