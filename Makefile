@@ -114,4 +114,5 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory report-hold || status=1; \
 	$(MAKE) --no-print-directory frame-full || status=1; \
 	$(MAKE) --no-print-directory report-masks || status=1; \
+	$(MAKE) --no-print-directory report-views || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BASE_DIR) LAYOUT_DIR=$(ECO_BASE_DIR) \
 	CHECKS_DIR=$(ECO_BASE_DIR)/checks DESIGN_FILE=design.json TB_DIR=tb ECO_SOURCE_STAMP= ECO_BASE_DIR=
 
-.PHONY: base report-masks
+.PHONY: base report-masks report-views
 
 # Release 1.1's layout with its hand-off views
 base:
@@ -38,3 +38,19 @@ MASKS_REPORT = $(LAYOUT_DIR)/eco/masks.txt
 report-masks: $(FINAL_GDS)
 	klayout -b -r scripts/compare_masks.py -rd base_gds=$(ECO_BASE_DIR)/final/$(DESIGN_NAME).gds \
 		-rd patched_gds=$(FINAL_GDS) -rd tech=$(KLAYOUT_TECH) -rd keep="M8 M9" -rd out=$(MASKS_REPORT)
+
+# What the ECO changed in the hand-off views: each Liberty arc against the base's, the other
+# files byte for byte. A report for the integration notes, with no bar; it fails only when a
+# view is missing or cannot be read. Both folders must have been built.
+VIEWS_FIRST  ?= $(ECO_BASE_DIR)/handoff
+VIEWS_SECOND ?= $(HANDOFF_DIR)
+VIEWS_REPORT ?= $(LAYOUT_DIR)/eco/views.txt
+
+report-views:
+	@mkdir -p $(dir $(VIEWS_REPORT))
+	python3 scripts/compare_views.py --first $(VIEWS_FIRST) --second $(VIEWS_SECOND) \
+		--liberty $(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).lib) \
+		--files $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME).gds \
+		$(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc) \
+		$(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).spef) \
+		$(DESIGN_NAME)_scan.chains $(DESIGN_NAME)_insertion.txt --out $(VIEWS_REPORT)
