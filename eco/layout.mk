@@ -40,17 +40,20 @@ report-masks: $(FINAL_GDS)
 		-rd patched_gds=$(FINAL_GDS) -rd tech=$(KLAYOUT_TECH) -rd keep="M8 M9" -rd out=$(MASKS_REPORT)
 
 # What the ECO changed in the hand-off views: each Liberty arc against the base's, the other
-# files byte for byte. A report for the integration notes, with no bar; it fails only when a
-# view is missing or cannot be read. Both folders must have been built.
+# files byte for byte, save the GDS, which carries its time of writing; report-masks compares
+# its shapes. A report for the integration notes, with no bar; it fails only when a
+# view is missing or cannot be read. The base's views are built first, unless VIEWS_FIRST
+# names another folder; the ECO's views must have been built.
 VIEWS_FIRST  ?= $(ECO_BASE_DIR)/handoff
 VIEWS_SECOND ?= $(HANDOFF_DIR)
 VIEWS_REPORT ?= $(LAYOUT_DIR)/eco/views.txt
 
 report-views:
+	@if [ "$(VIEWS_FIRST)" = "$(ECO_BASE_DIR)/handoff" ]; then $(BASE_MAKE) handoff; fi
 	@mkdir -p $(dir $(VIEWS_REPORT))
 	python3 scripts/compare_views.py --first $(VIEWS_FIRST) --second $(VIEWS_SECOND) \
 		--liberty $(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).lib) \
-		--files $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME).gds \
+		--files $(DESIGN_NAME).lef $(DESIGN_NAME).v \
 		$(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc) \
 		$(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).spef) \
 		$(DESIGN_NAME)_scan.chains $(DESIGN_NAME)_insertion.txt --out $(VIEWS_REPORT)
