@@ -12,6 +12,12 @@ import sys
 import klayout.db as db
 
 
+def fail(message):
+    """Stop with status 1; under KLayout, sys.exit with a message would exit with 0."""
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 def layer_names(tech):
     names = {}
     with open(tech) as handle:
@@ -78,9 +84,9 @@ try:
     base.read(base_gds)
     patched.read(patched_gds)
 except NameError:
-    sys.exit("compare_masks: give -rd base_gds=GDS -rd patched_gds=GDS -rd tech=LYT")
+    fail("compare_masks: give -rd base_gds=GDS -rd patched_gds=GDS -rd tech=LYT")
 except RuntimeError as error:
-    sys.exit(f"compare_masks: {error}")
+    fail(f"compare_masks: {error}")
 
 names = layer_names(tech)
 diff = MaskDiff(base, patched)
