@@ -3,7 +3,7 @@
 BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BASE_DIR) LAYOUT_DIR=$(ECO_BASE_DIR) \
 	CHECKS_DIR=$(ECO_BASE_DIR)/checks DESIGN_FILE=design.json TB_DIR=tb ECO_SOURCE_STAMP= ECO_BASE_DIR=
 
-.PHONY: base report-masks report-views
+.PHONY: base report-masks report-views eco-image
 
 # Release 1.1's layout with its hand-off views
 base:
@@ -38,6 +38,16 @@ MASKS_REPORT = $(LAYOUT_DIR)/eco/masks.txt
 report-masks: $(FINAL_GDS)
 	klayout -b -r scripts/compare_masks.py -rd base_gds=$(ECO_BASE_DIR)/final/$(DESIGN_NAME).gds \
 		-rd patched_gds=$(FINAL_GDS) -rd tech=$(KLAYOUT_TECH) -rd keep="M8 M9" -rd out=$(MASKS_REPORT)
+
+# Picture of the wires that the ECO added (in colour, by layer) and took away (grey), over the
+# die and the macros
+ECO_IMAGE ?= runs/eco_masks.png
+
+eco-image: $(FINAL_GDS)
+	klayout -b -r scripts/draw_mask_diff.py -rd base_gds=$(ECO_BASE_DIR)/final/$(DESIGN_NAME).gds \
+		-rd patched_gds=$(FINAL_GDS) -rd tech=$(KLAYOUT_TECH) -rd design_def=$(FINAL_DEF) \
+		-rd lefs="$(MACRO_LEFS)" -rd width=$(IMAGE_WIDTH) -rd out=$(LAYOUT_DIR)/eco/masks.png
+	cp $(LAYOUT_DIR)/eco/masks.png $(ECO_IMAGE)
 
 # What the ECO changed in the hand-off views: each Liberty arc against the base's, the other
 # files byte for byte, save the GDS, which carries its time of writing; report-masks compares
