@@ -51,8 +51,11 @@ Masks changed                       n/a                 M1 to M5, V1 to V4
 ==================================  ==================  ==================
 
 Power, drop and the slack through the SRAMs are estimates, since the SRAM
-views are typical only. The setup gain of 1.1 ps comes from the rewired nets'
-new routes; no path through the new cells is near the worst.
+views are typical only. The setup gain of 1.1 ps is not a faster path: the
+worst path is release 1.1's, and the port budgets count from another
+reference register, whose clock arrives 1.1 ps earlier (release 1.2's record,
+Timing, power and drop). This record first put the gain down to the rewired
+nets' routes, which the path reports do not bear out.
 
 Not run: the release run of 1.2 (with its clock slew fault), and
 ``make bench-netlist`` on the patched netlist; the command's gatesim ran the
