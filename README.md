@@ -10,90 +10,101 @@ macros.
 
 ![Routed layout](runs/route.png)
 
-Releases: **1.0 is commit 9bebad3** (tag `v1.0`, `runs/release_1_0.rst`)
-and **1.1 is commit 31f4a8a** (tag `v1.1`, `runs/release_1_1.rst`). Each
-gives SIGNOFF PASS with `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, and every own check passes. Release 1.1 carries the layout of run
-S6.
+Releases, each with SIGNOFF PASS from `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout and every own check passing:
 
-Release 1.2, in progress on main, is a late functional change made as a
-metal-only ECO on release 1.1: bit 0 of the frame-start beat now says
-whether the prior map seeded the frame (`doc/interface.rst`, Disparity
-output). rtl/ and tb/ stay as release 1.1 left them; the RTL and bench
-changes are patches in `eco/` that make applies to a copy, and
-`eco/design.json` describes the patched design. `make base` rebuilds release
-1.1's layout, and the ECO stage wires five spare cells on its final database
-and routes only the twelve nets that changed. No release run of 1.2 has been
-made yet, but run R12 from a clean checkout of 39262c9 gives SIGNOFF PASS
-with `frozen`, `equiv`, `rtl`, `gatesim` and `faults` passing and every own
-check passing (`runs/signoff_r12.rst`, which wrote `runs/signoff.csv`).
+| Release | Commit | Tag | What it is | Record |
+|---|---|---|---|---|
+| 1.0 | 9bebad3 | `v1.0` | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
+| 1.1 | 31f4a8a | `v1.1` | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
+| 1.2 | bedb006 | `v1.2` | release 1.1 with bit 0 of the frame-start beat as the prior flag, a metal-only ECO | `runs/release_1_2.rst` |
 
-The picture is the routed layout of S6 (north up; row-store banks along the
-north and south edges, prior band at the east edge, comparators in the
-centre band).
+In release 1.2, bit 0 of the frame-start beat says whether the prior map
+seeded the frame (`doc/interface.rst`, Disparity output). rtl/ and tb/ stay
+as release 1.1 left them; the RTL and bench changes are patches in `eco/`
+that make applies to a copy, and `eco/design.json` describes the patched
+design. `make base` rebuilds release 1.1's layout, and the ECO stage wires
+five spare cells on its final database and routes only the twelve nets that
+changed, on M2 to M5. No cell is added, removed, moved or resized; the masks
+M1 to M5 and V1 to V4 change, M6 to M9 do not.
+
+The picture is the routed layout of S6, which releases 1.1 and 1.2 share
+cell for cell (north up; row-store banks along the north and south edges,
+prior band at the east edge, comparators in the centre band). The wires
+that release 1.2 changed are drawn in `runs/eco_masks.png`.
 
 ## Targets and results
 
-Figures are from sign-off run S6, which release 1.1 repeats exactly (`runs/signoff_s6.rst`, from a clean
-checkout of 284c056, which wrote `runs/signoff.csv`); release 1.0's are in
-`runs/release_1_0.rst`, equal to those of run S3. The RTL is frozen at
-b543309. Slack, power and drop through the SRAMs rest on their typical-only
-views and are estimates.
+Figures are from the release run of release 1.2 (`runs/release_1_2.rst`,
+from a clean checkout of bedb006); its figures agree with those that run R12
+wrote to `runs/signoff.csv` (`runs/signoff_r12.rst`). Release 1.1's are
+those of its release run, equal to run S6's, and release 1.0's equal run
+S3's. The RTL of the base is frozen at b543309. Slack, power and drop
+through the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Specification | Measured (S6) | Release 1.0 | Status |
-|---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +64.1 ps | +62.7 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +10.5 ps (FF), +26.6 ps (SS) | +11.1, +27.4 ps | met |
-| Scan shift mode, 100 MHz | no violation | +6.97 ns setup, +10.5 ps hold | +6.97 ns, +11.1 ps | met |
-| Clock-pin slew at every corner | at most 60 ps | 58.4 (SS), 52.6 (FF), 33.8 ps (TT) | 57.3, 50.3, 36.0 ps | met |
-| Frame cycles, 1920x48 workload | at most 66,000 | 62,332 | 62,332 | met |
-| Full 1920x1200 frame | at most 1.65 M | 1,530,844 (`make frame-full`) | 1,530,844 | met |
-| Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
-| Bit-exact against the model | every beat | nine runs pass on RTL and netlists | same | met |
-| Cells | about 50,000 (ceiling 100,000) | 44,221 after synthesis, 52,185 placed | 44,221, 53,580 | met, below plan |
-| Hold buffers | none asked | 1,243 | 3,359 | S2 had 5,534 |
-| Utilization | 56% | 56% at the floorplan, 57.7% routed | 58.1% | met |
-| Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 (core 1.49:1) | same | met |
-| SLVT share | at most 35% of cells | 6.4% of the routed netlist | 11.2% | met |
-| Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 0.88% VDD, 0.94% VSS | 0.88%, 1.00% | met |
-| Power, typical corner workload | none | 109.9 mW | 111.6 mW | estimate |
-| DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
-| Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | same | met |
-| Timing model against the block | within 3 ps a port | 2.35 ps at most | 2.21 ps | met |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|---|---|
+| Setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | no violation | +65.2 ps | +64.1 ps | +62.7 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +10.5 ps (FF), +26.6 ps (SS) | +10.5, +26.6 ps | +11.1, +27.4 ps | met |
+| Scan shift mode, 100 MHz | no violation | +6.97 ns setup, +10.5 ps hold | same | +6.97 ns, +11.1 ps | met |
+| Clock-pin slew at every corner | at most 60 ps | 58.4 (SS), 52.6 (FF), 33.8 ps (TT) | same | 57.3, 50.3, 36.0 ps | met |
+| Frame cycles, 1920x48 workload | at most 66,000 | 62,332 | 62,332 | 62,332 | met |
+| Full 1920x1200 frame | at most 1.65 M | 1,530,844 (`make frame-full`) | 1,530,844 | 1,530,844 | met |
+| Latency, arrival to departure | at most 12 cycles | 11 | 11 | 11 | met |
+| Bit-exact against the model | every beat | nine runs pass on the RTL, the synthesized and the final netlist | same | same | met |
+| Prior flag in the frame-start beat | set when the prior map seeded the frame | checked at every frame-start beat; fails on release 1.1's netlist, passes on 1.2's | absent | absent | met |
+| Metal-only ECO on release 1.1 | base layers, cells and places kept | 0 cells added, removed, resized or moved; 12 nets rerouted; M8, M9 unchanged | n/a | n/a | met |
+| Cells | about 50,000 (ceiling 100,000) | 44,221 in the layout (1.1's), 52,185 placed | 44,221, 52,185 | 44,221, 53,580 | met, below plan |
+| Hold buffers | none asked | 1,243 | 1,243 | 3,359 | S2 had 5,534 |
+| Utilization | 56% | 56% at the floorplan, 57.7% routed | 57.7% | 58.1% | met |
+| Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 (core 1.49:1) | same | same | met |
+| SLVT share | at most 35% of cells | 6.4% of the routed netlist | 6.4% | 11.2% | met |
+| Signal layers | M1 to M7 | M2 to M7 | same | same | met |
+| Static IR drop | 2% per rail | 0.88% VDD, 0.94% VSS | 0.88%, 0.94% | 0.88%, 1.00% | met |
+| Power, typical corner workload | none | 109.9 mW | 109.9 mW | 111.6 mW | estimate |
+| DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | same | met |
+| Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | same | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | same | same | met |
+| Timing model against the block | within 3 ps a port | 2.35 ps at most | 2.35 ps | 2.21 ps | met |
+
+The resynthesized netlist of release 1.2 has 44,805 cells; only equivalence
+uses it, since the layout keeps release 1.1's cells.
 
 ## Status
 
-Signed off: releases 1.0 (9bebad3) and 1.1 (31f4a8a), each with SIGNOFF
-PASS under the release bars from a clean checkout and every own check
-passing. `signoff/pending` is empty. The RTL of the base is frozen at commit
-b543309.
+Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006), each
+with SIGNOFF PASS under the release bars from a clean checkout and every
+own check passing. `signoff/pending` is empty. The RTL of the base is frozen
+at commit b543309; release 1.2's RTL change stands as a patch in `eco/`.
 
-Release 1.2 (open). Done on main at 39262c9 and run in the work build only:
-the specification, model, case generator and expected streams of the prior
-flag; the RTL and bench patches; the bench fails on release 1.1's final
-netlist on the flag alone and passes on the patched RTL, with coverage at
-99.7% lines and 100% branches and mutants 29 of 30 (19 of 20 control);
-`make base` rebuilds release 1.1's layout byte for byte (DEF, netlists);
-the ECO stage uses five spare cells, adds, removes, moves and resizes no
-cell, and reroutes 12 nets on M2 to M5 with no router marker and no other
-net's wire moved; `signoff run --only frozen` passes all 9 items (0 cells
-changed, 12 nets rerouted, M8 and M9 unchanged); the
-mask report gives M1 to M5 and V1 to V4 as the changed layers, with M8 and
-M9 unchanged. The four own checks stand as `[[fault]]` entries, each caught
-in a faults-only run on a copy of the S6 build. Run R12 (`--record`, clean checkout of 39262c9) gives
-SIGNOFF PASS, 30 checks passing with `frozen`, `equiv`, `rtl`, `gatesim` and
-`faults` among them, and every own check passes: setup +65.2 ps at SS, hold
-+10.5 ps at FF, 109.9 mW. Not yet run: the `--release` run of release 1.2,
-which would make it a release and plant the clock slew fault too.
+Release 1.2's release run passed 31 checks: `frozen` (all nine items, 0
+cells added, removed, resized or moved, 12 nets rerouted, M8 and M9
+unchanged), `equiv` against the resynthesized netlist, `rtl`, `gatesim` on
+the patched netlist, `faults` (each of the four own checks failing on its
+planted bad input, the clock slew one included) and `record` against run
+R12's figures. The bench fails on release 1.1's final netlist on the flag
+alone and passes on release 1.2's. The masks that the change costs are M1
+to M5 and V1 to V4.
+
+Commits after bedb006 add reports, not design changes: `make report-views`
+(each Liberty arc and view file against the base's), `make eco-image` (the
+picture of the changed wires), and a mask report that now exits 1 on an
+unreadable GDS, where it had passed silently. They ran on the release's
+files after the release run. `make signoff` on main now runs
+`report-views` too; run R13, a plain `make signoff` of b2d0927 from a clean
+checkout, is in progress and not yet recorded.
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
-sample of 94 of the die's 468 windows; the SRAM views are typical only; two
-mutant survivors, which the verification document (Mutants) argues change
-no output; the fourth entry of the band-base queue, which the verification
-document shows cannot be reached; and the worst SRAM clock pin is within
-1.6 ps of the 60 ps limit at the slow corner.
+sample of 94 of the die's 468 windows; the SRAM views are typical only; the
+`rtl` check rests 33 of its 29,657 compare points (registers of the prior
+warper) on random cycles rather than a proof; two mutant survivors, which
+the verification document (Mutants) argues change no output; the fourth
+entry of the band-base queue, which the verification document shows cannot
+be reached; the worst SRAM clock pin is within 1.6 ps of the 60 ps limit at
+the slow corner; the ECO's cone was derived by hand (equivalence proves
+it); clearing the prior flag at reset cannot be seen at the ports; and the
+fault scripts find their targets by instance and pin names, so a rebuilt
+layout with other names would need them renewed.
 
 ## Running
 
@@ -113,8 +124,9 @@ and the four-state reset check. It takes about 10 minutes.
 stage, from a clean checkout to GDS and the hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast corners,
 netlist, SPEF and the SDC of each mode, the scan chain file and the clock
 insertion delay), then runs the sign-off command and our own checks on the
-final layout, and the mask report against the base's GDS. It takes about 40
-minutes. Other targets: `make base`, `make report-masks`, `make bench-netlist`, `make synth`, `make place`,
+final layout, the mask report against the base's GDS and the report on the
+views against the base's. It takes about 45 minutes. Other targets: `make base`,
+`make report-masks`, `make report-views`, `make eco-image`, `make bench-netlist`, `make synth`, `make place`,
 `make route`, `make eco`, `make handoff`, `make report-hold`, `make eq`, `make frame-full`, and
 `python3 tests/cases/make_cases.py`, which regenerates the cases and their
 expected streams with the model.
