@@ -69,6 +69,7 @@ S6    b543309, 284c056      sign-off   +64.1     0.0        +10.5  0         0  
 X1    eco, 39262c9          ECO        +63.5     0.0        +10.9  0         0    n/a             `<eco_prior_flag.rst>`_
 R12   eco, 39262c9          sign-off   +65.2     0.0        +10.5  0         0    24,095 (57.7%)  `<signoff_r12.rst>`_
 1.2   eco, bedb006          release    +65.2     0.0        +10.5  0         0    24,095 (57.7%)  `<release_1_2.rst>`_
+R13   eco, b2d0927          sign-off   +65.2     0.0        +10.5  0         0    24,095 (57.7%)  `<signoff_r13.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

@@ -92,7 +92,8 @@ picture of the changed wires), and a mask report that now exits 1 on an
 unreadable GDS, where it had passed silently. They ran on the release's
 files after the release run. `make signoff` on main now runs
 `report-views` too; run R13, a plain `make signoff` of b2d0927 from a clean
-checkout, is in progress and not yet recorded.
+checkout, gives SIGNOFF PASS with every own check passing and the same
+layout and figures as the release (`runs/signoff_r13.rst`).
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the SRAM views are typical only; the
