@@ -8,13 +8,8 @@ SHELL := /bin/bash
 BUILD := build/dre
 THREADS := 4
 
-# The design is release 1.2: the RTL and bench of release 1.1 with the ECO's
-# patches applied to a copy. The base layout is built from release 1.1 itself
-# (DESIGN_FILE=design.json, ECO_SOURCE_STAMP empty, TB_DIR=tb).
-include eco/eco.mk
-DESIGN_FILE ?= eco/design.json
-ECO_SOURCE_STAMP ?= $(ECO_SOURCE)/applied
-TB_DIR ?= $(ECO_SOURCE)/tb
+DESIGN_FILE ?= design.json
+TB_DIR ?= tb
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL files in $(DESIGN_FILE))
@@ -31,7 +26,7 @@ EQ_DIR ?= $(BUILD)/eq
 
 include tools/synth.mk
 -include flow/layout.mk
-include eco/layout.mk
+include scripts/releases.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/bench_netlist.mk
@@ -48,7 +43,7 @@ EQ_NETLIST ?= $(or $(LAYOUT_NETLIST),$(SYNTH_NETLIST))
 # merely touched.
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: $(ECO_SOURCE_STAMP) FORCE
+$(SYNTH_DIR)/inputs.sha: FORCE
 	@scripts/content_stamp.sh $@ "band=$(BAND) $(SYNTH_VERSION)" $(SYNTH_INPUTS)
 
 # A failed run leaves no netlist behind for the layout to pick up. Counts and
@@ -75,23 +70,23 @@ clean:
 
 FORCE:
 
-# Landing checks: the function checks of the sign-off command on release 1.2,
-# the model's tests, the base's flow through placement with its own checks,
-# the scan shift and its equivalence, and release 1.2's synthesis, its
-# equivalence and the reset from an unknown state
+# Landing checks: the function checks of the sign-off command, the model's
+# tests, the flow through placement with its own checks, the scan shift and
+# the placed netlist's equivalence, and the synthesized netlist's equivalence
+# and the reset from an unknown state
 .PHONY: ci ci-function ci-model ci-flow
 
 ci: ci-function ci-model ci-flow
 
-ci-function: eco-source
+ci-function:
 	signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-ci-flow: eco-source
-	$(BASE_MAKE) place check-floorplan check-scan eq early
-	$(MAKE) --no-print-directory check-reset eq EQ_NETLIST=$(SYNTH_NETLIST)
+ci-flow:
+	$(MAKE) --no-print-directory place check-floorplan check-scan eq early
+	$(MAKE) --no-print-directory check-reset eq EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(BUILD)/eq-synth
 
 # Sign-off: the level from this checkout to GDS and the hand-off views, the
 # sign-off command, and our own checks on the final layout. Every step runs
@@ -102,7 +97,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: layout handoff
+signoff: layout handoff release-1.2
 	@status=0; \
 	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-model || status=1; \
@@ -113,6 +108,5 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory check-clock-slew || status=1; \
 	$(MAKE) --no-print-directory report-hold || status=1; \
 	$(MAKE) --no-print-directory frame-full || status=1; \
-	$(MAKE) --no-print-directory report-masks || status=1; \
 	$(MAKE) --no-print-directory report-views || status=1; \
 	exit $$status

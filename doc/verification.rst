@@ -244,19 +244,20 @@ Target                     What it checks                                       
 ``report-insertion``       earliest and latest clock arrival at the registers    a view with its latest clock
                            and SRAM clock pins against the Liberty views'        tree path raised by 2 ps
                            clock tree path, within 1 ps
-``report-masks``           the layers on which release 1.2's GDS differs from    the base GDS with one M9 box
-                           the base's; fails where M8 or M9 differ or a GDS      added, and a missing GDS
-                           cannot be read
 =========================  ====================================================  ================================
 
-Until the commits after release 1.2, ``report-masks`` exited 0 when it could
-not read a GDS: under the layout viewer's interpreter, a message handed to
-the exit call ends the script with status 0. The release runs read both
-files and printed every layer, so their results stand; the script now exits
-1 on an unreadable file, and was seen to. ``report-views`` compares the
-hand-off views with the base's and has no bar; it fails only where a view
-is missing or cannot be read, which it was seen to do on a truncated
-Liberty file.
+Release 1.2 also had a mask report, ``report-masks``, that listed the
+layers on which its GDS differed from release 1.1's and failed where M8 or
+M9 differed; it was seen to fail on the base GDS with one M9 box added and
+on a missing GDS. Until the commits after release 1.2 it exited 0 when it
+could not read a GDS: under the layout viewer's interpreter, a message
+handed to the exit call ends the script with status 0. The release runs
+read both files and printed every layer, so their results stand. It left
+main with the fold of release 1.2 into ``rtl/`` and stands at bedb006's
+successors up to that fold (``runs/release_1_2.rst``). ``report-views``
+compares the hand-off views with release 1.2's, as ``make release-1.2``
+rebuilds them, and has no bar; it fails only where a view is missing or
+cannot be read, which it was seen to do on a truncated Liberty file.
 
 On the S2 layout the clock slew check reads at the slow corner, the same in
 both modes:

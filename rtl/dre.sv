@@ -148,6 +148,7 @@ module dre #(
   logic             seed_valid;
   logic [7:0]       seed_value;
   logic             seed_pop;
+  logic             prior_used;
   logic             median_valid;
   logic [11:0]      median_value;
   logic [TAG_W-1:0] median_tag;
@@ -239,6 +240,7 @@ module dre #(
     .result_data       (result_data),
     .result_east       (result_tag[1]),
     .result_frame_first(result_tag[0]),
+    .frame_prior_used  (prior_used),
     .disp_valid        (disp_valid),
     .disp_ready        (disp_ready),
     .disp_data         (disp_data),
@@ -296,7 +298,8 @@ module dre #(
     .prior_data   (prior_data),
     .seed_valid   (seed_valid),
     .seed_value   (seed_value),
-    .seed_pop     (seed_pop)
+    .seed_pop     (seed_pop),
+    .prior_used   (prior_used)
   );
 
   assign prior_ready = prior_ready_warper && !reset_pin;

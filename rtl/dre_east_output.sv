@@ -1,6 +1,9 @@
 // Disparity output: two-entry buffer at the east port.
 // It takes the level-2 pass-3 results and, when the first beat of a frame leaves
 // the pipeline, the frame-start beat. The head entry drives the port directly.
+// The prior path decides whether the map seeds the frame before the frame's first
+// request issues, and keeps that until the next header, which comes only after the
+// frame's last request; so the flag is settled when the frame's first beat leaves.
 module dre_east_output (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +15,7 @@ module dre_east_output (
   input  logic [95:0] result_data,
   input  logic        result_east,
   input  logic        result_frame_first,
+  input  logic        frame_prior_used,
 
   output logic        disp_valid,
   input  logic        disp_ready,
@@ -30,7 +34,8 @@ module dre_east_output (
   logic [95:0] push_data;
 
   assign push = result_valid && !stall && (result_east || result_frame_first);
-  assign push_data = result_frame_first ? {96{1'b1}} : result_data;
+  // The frame-start beat is all ones but for bit 0, which says whether the prior map seeded the frame
+  assign push_data = result_frame_first ? {{95{1'b1}}, frame_prior_used} : result_data;
   assign disp_valid = head_valid_q && !reset_pin;
   assign pop = disp_valid && disp_ready;
 

@@ -36,7 +36,8 @@ module dre_prior #(
   input  logic [63:0] prior_data,
   output logic        seed_valid,
   output logic [7:0]  seed_value,
-  input  logic        seed_pop
+  input  logic        seed_pop,
+  output logic        prior_used
 );
 // verilator lint_on UNUSEDSIGNAL
 // verilator lint_on UNUSEDPARAM
@@ -251,6 +252,9 @@ module dre_prior #(
   end
 
   assign idle = idle_q;
+
+  // The frame's seeds come from the prior map once its word 0 is found, until the next header
+  assign prior_used = using_q;
 
   // Band writer, warper and the band port
   logic        read_go;

@@ -1,16 +1,16 @@
 include = "signoff/dre.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [files]
 synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
 
-# Release 1.2 is a metal-only ECO on release 1.1, whose layout make rebuilds as the base
+# Release 1.2's final layout, rebuilt from its commit by make release-1.2
 [frozen]
-start = "build/base/final/dre.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9"]
+start = "build/release-1.2/src/build/dre/final/dre.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "this layout is a new one behind release 1.2's interface: it keeps release 1.2's ports, pin shapes, pin order and outline, so that it drops into release 1.2's place in the floorplan of the chip; cells, macros and the supply grid may move"
 
 [[mode]]
 name = "func"

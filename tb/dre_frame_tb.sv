@@ -199,6 +199,10 @@ module dre_frame_tb;
       if (disp_valid === 1'b1 && disp_ready) begin
         if (disp_next >= disp_total)
           report_error($sformatf("east beat %h after the last expected beat", disp_data));
+        else if (disp_next == 0 && frame_start_beat(disp_data)) begin
+          if (disp_data[0] !== disp_expected[0][0])
+            report_error($sformatf("frame-start flag: expected %b, seen %b", disp_expected[0][0], disp_data[0]));
+        end
         else if (disp_data !== disp_expected[disp_next])
           report_error($sformatf("east beat %0d: expected %h, got %h", disp_next, disp_expected[disp_next], disp_data));
         disp_next++;
@@ -268,6 +272,9 @@ module dre_frame_tb;
     if ($isunknown(disp_expected[disp_total - 1]) || !$isunknown(disp_expected[disp_total])
         || $isunknown(cmap_expected[cmap_total - 1]) || !$isunknown(cmap_expected[cmap_total]))
       report_error("the expected files do not hold exactly the frame's east beats and coarse-map words");
+    // The bench sends the whole map and requires it taken, so the frame is seeded from it
+    if (!frame_start_beat(disp_expected[0]) || disp_expected[0][0] !== 1'b1)
+      report_error($sformatf("the expected stream must open with a frame-start beat with the prior flag set, not %h", disp_expected[0]));
     if (error_count > 0)
       $fatal(1, "bad case");
     $display("frame %0dx%0d: %0d east beats, %0d coarse-map words, %0d prior words",

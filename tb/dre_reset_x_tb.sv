@@ -155,7 +155,7 @@ module dre_reset_x_tb;
     end
     if (disp_moved) begin
       disp_taken++;
-      if (disp_data === FRAME_START)
+      if (frame_start_beat(disp_data))
         frame_starts++;
     end
     if (cmap_moved)

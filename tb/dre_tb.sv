@@ -177,6 +177,10 @@ module dre_tb;
   bit checking = 1'b0;
   bit finishing = 1'b0;
 
+  // frame-start flags, counted by their expected value
+  int frame_starts = 0;
+  int flags_checked [2] = '{0, 0};
+
   // beats offered and not yet taken
   bit disp_waiting = 1'b0;
   bit cmap_waiting = 1'b0;
@@ -506,18 +510,35 @@ module dre_tb;
     prior_next++;
   endtask
 
+  // The expected flag must also agree with the map search that the bench
+  // follows on the prior stream, so a wrong expected stream shows too.
+  task automatic check_start_flag(input int f, input logic expected, input logic seen);
+    logic taken;
+    taken = map_start[f] >= 0;
+    if (expected !== taken)
+      report_error($sformatf("case error: frame %0d has the prior flag %b in the expected stream, but by the prior stream that the bench sends it takes %s",
+                             f, expected, taken ? "its map" : "no map"));
+    if (seen !== expected)
+      report_error($sformatf("frame-start flag of frame %0d: expected %b, seen %b", f, expected, seen));
+    flags_checked[expected === 1'b1]++;
+  endtask
+
   task automatic check_disp();
     int f;
     int latency;
+    bit start;
     if (disp_next >= disp_total) begin
       report_error($sformatf("east port sent beat %h after the last expected beat", disp_data));
       return;
     end
     f = frame_of_disp(disp_next);
-    if (disp_data !== disp_expected[disp_next])
+    start = frame_start_beat(disp_expected[disp_next]);
+    if (start && frame_start_beat(disp_data))
+      check_start_flag(f, disp_expected[disp_next][0], disp_data[0]);
+    else if (disp_data !== disp_expected[disp_next])
       report_error($sformatf("east beat %0d of frame %0d (line %0d): expected %h, got %h",
                              disp_next - disp_first[f], f, disp_next, disp_expected[disp_next], disp_data));
-    if (disp_expected[disp_next] != FRAME_START) begin
+    if (!start) begin
       if (departures >= arrivals)
         report_error($sformatf("east beat %0d of frame %0d left before its level-2 pass-3 beat arrived",
                                disp_next - disp_first[f], f));
@@ -874,6 +895,18 @@ module dre_tb;
     if (cmap_expected[cmap_total - 1] === CMAP_UNREAD || cmap_expected[cmap_total] !== CMAP_UNREAD)
       fail_now($sformatf("%s.cmap does not hold exactly the %0d coarse-map words of the case", path, cmap_total));
 
+    // frame-start beats: the first line of each frame and no other
+    frame_starts = 0;
+    for (int i = 0; i < disp_total; i++)
+      if (frame_start_beat(disp_expected[i])) begin
+        if (i != disp_first[frame_of_disp(i)])
+          fail_now($sformatf("%s.disp line %0d is a frame-start beat inside frame %0d", path, i, frame_of_disp(i)));
+        frame_starts++;
+      end
+    for (int f = 0; f < frame_total; f++)
+      if (frame_valid[f] && !frame_start_beat(disp_expected[disp_first[f]]))
+        fail_now($sformatf("%s.disp line %0d, the first of frame %0d, is no frame-start beat", path, disp_first[f], f));
+
     prior_total = 0;
     for (int f = 0; f < frame_total; f++) begin
       map_first[f] = prior_total;
@@ -1032,11 +1065,15 @@ module dre_tb;
       report_error("no output was checked");
     if (prior_rest && fill_rests_checked == 0)
       report_error("no transfer after a rest was checked in the first rows of a prior map");
+    if (frame_starts > 0 && flags_checked[0] + flags_checked[1] == 0)
+      report_error("no frame-start flag was checked");
 
     $display("checked %0d east beats, %0d coarse-map words; %0d prior words taken; %0d resets; %0d cycles",
              disp_checked, cmap_checked, prior_taken, reset_count, edge_n);
     $display("prior_ready checked in %0d cycles of the first prior rows, %0d after a transfer that followed a rest",
              fill_checked, fill_rests_checked);
+    $display("frame-start flags checked: %0d set (prior map taken), %0d clear; %0d frame-start beats in the expected stream",
+             flags_checked[1], flags_checked[0], frame_starts);
 
     if (test_name == "workload") begin
       if (header_edge[0] < 0 || disp_done_edge[0] < 0)

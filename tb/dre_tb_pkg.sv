@@ -6,7 +6,6 @@ package dre_tb_pkg;
   localparam logic [31:0] HASH_MULTIPLIER_B = 32'h846CA68B;
   localparam logic [31:0] PATTERN_STEP = 32'h9E3779B9;
   localparam logic [31:0] PATTERN_MASK = 32'h44524548;
-  localparam logic [95:0] FRAME_START = {96{1'b1}};
   localparam logic [63:0] MAP_FLAG = 64'h8000;
 
   // generator
@@ -130,6 +129,12 @@ package dre_tb_pkg;
     if (header_prior_en(beat) && !legal_size(header_prior_w(beat), header_prior_h(beat)))
       return 1'b0;
     return 1'b1;
+  endfunction
+
+  // The frame-start beat is all ones above bit 0, which tells whether the
+  // prior map seeded the frame. No result beat matches, as a result is at most 0xFF0.
+  function automatic bit frame_start_beat(input logic [95:0] beat);
+    return (&beat[95:1]) === 1'b1;
   endfunction
 
   // prior and coarse map words

@@ -20,13 +20,18 @@ on a clean checkout and every own check passing:
 | 1.2 | bedb006 | `v1.2` | release 1.1 with bit 0 of the frame-start beat as the prior flag, a metal-only ECO | `runs/release_1_2.rst` |
 
 In release 1.2, bit 0 of the frame-start beat says whether the prior map
-seeded the frame (`doc/interface.rst`, Disparity output). rtl/ and tb/ stay
-as release 1.1 left them; the RTL and bench changes are patches in `eco/`
-that make applies to a copy, and `eco/design.json` describes the patched
-design. `make base` rebuilds release 1.1's layout, and the ECO stage wires
-five spare cells on its final database and routes only the twelve nets that
-changed, on M2 to M5. No cell is added, removed, moved or resized; the masks
-M1 to M5 and V1 to V4 change, M6 to M9 do not.
+seeded the frame (`doc/interface.rst`, Disparity output). Release 1.2 was a
+metal-only ECO on release 1.1; its RTL and bench changes, which it applied
+as patches at build time, now stand in `rtl/` and `tb/` themselves, so that
+`rtl/`, `tb/` and `design.json` on main describe release 1.2's design.
+`make release-1.2` rebuilds release 1.2 (with release 1.1 as its base) from
+its commit in the history, in `build/release-1.2`, with the hand-off views
+of both; it fails plainly where the commit is missing from the clone.
+
+Release 2.0, the 1.2 GHz grade for ten camera pairs, is in work on main:
+release 1.2's function in release 1.2's outline and pins, closed at 0.833 ns
+at the slow corner. Until it is signed off, the figures below are release
+1.2's.
 
 The picture is the routed layout of S6, which releases 1.1 and 1.2 share
 cell for cell (north up; row-store banks along the north and south edges,
@@ -74,8 +79,12 @@ uses it, since the layout keeps release 1.1's cells.
 
 Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006), each
 with SIGNOFF PASS under the release bars from a clean checkout and every
-own check passing. `signoff/pending` is empty. The RTL of the base is frozen
-at commit b543309; release 1.2's RTL change stands as a patch in `eco/`.
+own check passing. `signoff/pending` is empty. Main holds release 1.2's RTL
+and bench in `rtl/` and `tb/`, with no patch applied at build time.
+
+Open: release 2.0 at 0.833 ns. The sign-off configuration's `[frozen]`
+section now starts from release 1.2's final DEF as `make release-1.2`
+rebuilds it, and keeps only the ports, pin shapes, pin order and outline.
 
 Release 1.2's release run passed 31 checks: `frozen` (all nine items, 0
 cells added, removed, resized or moved, 12 nets rerouted, M8 and M9
@@ -86,14 +95,10 @@ R12's figures. The bench fails on release 1.1's final netlist on the flag
 alone and passes on release 1.2's. The masks that the change costs are M1
 to M5 and V1 to V4.
 
-Commits after bedb006 add reports, not design changes: `make report-views`
-(each Liberty arc and view file against the base's), `make eco-image` (the
-picture of the changed wires), and a mask report that now exits 1 on an
-unreadable GDS, where it had passed silently. They ran on the release's
-files after the release run. `make signoff` on main now runs
-`report-views` too; run R13, a plain `make signoff` of b2d0927 from a clean
-checkout, gives SIGNOFF PASS with every own check passing and the same
-layout and figures as the release (`runs/signoff_r13.rst`).
+Commits after bedb006 and before the fold of release 1.2 into `rtl/` added
+reports on the ECO (Liberty arcs and masks against release 1.1); run R13, a
+plain `make signoff` of b2d0927 from a clean checkout, gave SIGNOFF PASS
+with the release's layout and figures (`runs/signoff_r13.rst`).
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the SRAM views are typical only; the
@@ -113,24 +118,22 @@ The landing checks are one command:
 
     make ci
 
-It applies the ECO's patches to a copy (`make eco-source`), runs the
-sign-off command's lock, design, bench, coverage and mutant checks on
-release 1.2, the model's tests, and for the base the synthesis, floorplan,
-power grid, scan insertion and placement, our own floorplan check, the scan
-shift, equivalence of the placed netlist with the RTL and the early sign-off
-run; then release 1.2's synthesis with its equivalence to the patched RTL
-and the four-state reset check. It takes about 10 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the model's tests, the synthesis, floorplan, power grid, scan
+insertion and placement, our own floorplan check, the scan shift,
+equivalence of the placed netlist with the RTL and the early sign-off run,
+then the synthesized netlist's equivalence and the four-state reset check.
 
-`make signoff` builds the base (release 1.1) and then release 1.2 by the ECO
-stage, from a clean checkout to GDS and the hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast corners,
-netlist, SPEF and the SDC of each mode, the scan chain file and the clock
-insertion delay), then runs the sign-off command and our own checks on the
-final layout, the mask report against the base's GDS and the report on the
-views against the base's. It takes about 45 minutes. Other targets: `make base`,
-`make report-masks`, `make report-views`, `make eco-image`, `make bench-netlist`, `make synth`, `make place`,
-`make route`, `make eco`, `make handoff`, `make report-hold`, `make eq`, `make frame-full`, and
-`python3 tests/cases/make_cases.py`, which regenerates the cases and their
-expected streams with the model.
+`make signoff` builds the level from a clean checkout to GDS and the
+hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
+corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
+clock insertion delay), rebuilds release 1.2 by `make release-1.2` for the
+frozen check, runs the sign-off command and our own checks on the final
+layout, and the report on the views against release 1.2's. Other targets:
+`make release-1.2`, `make report-views`, `make bench-netlist`, `make synth`,
+`make place`, `make route`, `make eco`, `make handoff`, `make report-hold`,
+`make eq`, `make frame-full`, and `python3 tests/cases/make_cases.py`, which
+regenerates the cases and their expected streams with the model.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, Verilator,
@@ -149,7 +152,6 @@ and pytest. `.ci/run` installs the Python packages.
 | `tests/faults/` | the bad inputs that the sign-off command plants for our own checks |
 | `constraints/` | SDC of the functional and shift modes, and the layout variant |
 | `flow/` | layout stages and their settings |
-| `eco/` | release 1.2: RTL and bench patches, its design description, the ECO stage |
 | `tools/` | tool-specific scripts and command lines, and which tool runs each step |
 | `scripts/` | our own checks and small helpers |
 | `signoff/` | sign-off configuration and the specification's limits |
