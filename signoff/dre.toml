@@ -1,6 +1,11 @@
 include = "signoff/dre.limits.toml"
 design = "design.json"
 
+# Release 2.0's speed grade: ten camera pairs at 60 frames a second need 990 M cycles a second
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
