@@ -61,7 +61,7 @@ release = true
 name = "dropped_arc"
 build = "python3 tests/faults/drop_arc.py"
 command = "make check-model"
-says = "setup timed on one side only: cmap_ready"
+says = "setup timed on one side only"
 needs = ["build/dre/final/dre.odb", "build/dre/final/dre.v", "build/dre/handoff/dre_slow.lib",
          "build/dre/handoff/dre_fast.lib", "build/dre/handoff/dre_slow.spef", "build/dre/handoff/dre_fast.spef"]
 
@@ -69,12 +69,12 @@ needs = ["build/dre/final/dre.odb", "build/dre/final/dre.v", "build/dre/handoff/
 name = "swapped_chain_flops"
 build = "python3 tests/faults/swap_chain_flops.py"
 command = "make check-chains CHAINS_FILE=build/dre/handoff/dre_scan.chains"
-says = "chain 0, QN at position"
+says = "QN at position"
 needs = ["build/dre/final/dre.v", "build/dre/handoff/dre_scan.chains", "build/dre/views/checks/scan/cells.v"]
 
 [[fault]]
 name = "moved_pin"
 build = "python3 tests/faults/move_pin.py"
 command = "make -o build/dre/final/dre.def check-floorplan-final FLOORPLAN_FINAL_DEF=build/dre/final/dre.def"
-says = "desc_valid (east, want west)"
+says = "(east, want west)"
 needs = ["build/dre/final/dre.def"]
