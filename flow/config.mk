@@ -90,8 +90,11 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY       = 0.62
-# Input ports are buffered by a delay cell, which the platform otherwise keeps from use
+# The west edge's input ports are buffered by a delay cell, which the platform otherwise keeps
+# from use, and the other inputs by a plain buffer
 export PORT_INPUT_BUFFER   = HB4xp67_ASAP7_75t_R
+export PORT_DELAY_INPUTS   = desc_*
+export PORT_PLAIN_BUFFER   = BUFx2_ASAP7_75t_R
 export TIMING_DRIVEN       = 1
 
 # Placed reports: cells that mark the planned critical paths
@@ -110,6 +113,7 @@ export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER    = BUFx24_ASAP7_75t_L
 export CTS_MACRO_TAP_LEVEL = 3
 export CTS_MACRO_REPEAT_DISTANCE = 45
+export CTS_MACRO_REPEAT_REACH = 8
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 

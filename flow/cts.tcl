@@ -108,7 +108,9 @@ if {[llength $parents] == 0} {
 # Each SRAM clock pin gets a buffer of its own, placed beside the nearest pin of a tap net. The tap
 # net then keeps a short stub, and the long wire to the SRAM is the buffer's own, on a rule of
 # twice the width and spacing. Where that wire is longer than CTS_MACRO_REPEAT_DISTANCE, a
-# second buffer halfway keeps the slew at the SRAM pin under the limit.
+# second buffer close to the SRAM pin (CTS_MACRO_REPEAT_REACH before it) drives the pin itself.
+# Placed halfway, it was legalized next to the first buffer beside the row-store columns, and
+# left up to 67 um of wire and 57.5 ps of slew at the pin.
 proc nearest_pin {locations x y} {
   set best ""
   foreach location $locations {
@@ -159,6 +161,7 @@ dict for {inst_name iterms} $macro_pins_by_inst {
 detailed_placement
 
 set sram_clock_nets {}
+set repeaters {}
 foreach entry $macro_buffers {
   lassign $entry buffer pin_names pin_x pin_y
   set inst [$block findInst [get_full_name $buffer]]
@@ -173,16 +176,26 @@ foreach entry $macro_buffers {
   utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, %.1f um from its SRAM" [$inst getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$best getName] [ord::dbu_to_microns $best_distance] $reach]
   if {$reach > $::env(CTS_MACRO_REPEAT_DISTANCE)} {
+    set share [expr {$::env(CTS_MACRO_REPEAT_REACH) / $reach}]
+    set repeat_x [expr {round($pin_x + ($x - $pin_x) * $share)}]
+    set repeat_y [expr {round($pin_y + ($y - $pin_y) * $share)}]
     set repeater [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_names] \
-      -location [list [ord::dbu_to_microns [expr {($x + $pin_x) / 2}]] [ord::dbu_to_microns [expr {($y + $pin_y) / 2}]]] \
+      -location [list [ord::dbu_to_microns $repeat_x] [ord::dbu_to_microns $repeat_y]] \
       -buffer_name sram_clock_repeater_$index -net_name sram_clock_$index]
     incr index
     set repeater_inst [$block findInst [get_full_name $repeater]]
     lappend sram_clock_nets [[$repeater_inst findITerm Y] getNet]
-    utl::info FLW 63 "[$repeater_inst getName] halfway to the SRAM"
+    lappend repeaters [list $repeater_inst $pin_x $pin_y]
   }
 }
 detailed_placement
+
+foreach entry $repeaters {
+  lassign $entry repeater_inst pin_x pin_y
+  lassign [$repeater_inst getLocation] repeat_x repeat_y
+  utl::info FLW 63 [format "%s placed %.1f um from its SRAM" [$repeater_inst getName] \
+    [ord::dbu_to_microns [expr {abs($repeat_x - $pin_x) + abs($repeat_y - $pin_y)}]]]
+}
 
 create_ndr -name sram_clock -width $::env(CTS_MACRO_WIDTH) -spacing $::env(CTS_MACRO_SPACING)
 foreach net $sram_clock_nets {

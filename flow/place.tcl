@@ -5,13 +5,36 @@ read_db $::env(LAYOUT_DIR)/floorplan/$::env(DESIGN_NAME).odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Port buffers: outputs get the smallest strong buffer, inputs a delay cell. An input's minimum
-# delay of 0 counts from the mean clock arrival, so every register that takes a port needs about
-# 15 ps of padding at the fast corner; the port's own buffer gives it.
+# Port buffers: outputs get the smallest strong buffer, inputs a delay cell where hold needs it.
+# An input's minimum delay of 0 counts from the mean clock arrival, so a register that takes a
+# port right at the edge needs about 15 ps of padding at the fast corner. The west edge's
+# registers do, and the delay cell gives it; the north and east inputs keep a plain buffer,
+# since the north budget leaves only 283 ps of the cycle and hold repair pads the few paths
+# there that need it.
 buffer_ports -outputs
 unset_dont_use $::env(PORT_INPUT_BUFFER)
 buffer_ports -inputs -buffer_cell $::env(PORT_INPUT_BUFFER)
 set_dont_use $::env(PORT_INPUT_BUFFER)
+
+set plain_master [[ord::get_db] findMaster $::env(PORT_PLAIN_BUFFER)]
+set plain_count 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [string match $::env(PORT_DELAY_INPUTS) [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::env(PORT_INPUT_BUFFER)} {
+      $inst swapMaster $plain_master
+      incr plain_count
+    }
+  }
+}
+utl::info FLW 46 "$plain_count input ports outside $::env(PORT_DELAY_INPUTS) have a plain buffer"
 
 # Global placement
 if {$::env(TIMING_DRIVEN)} {
