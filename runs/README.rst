@@ -70,6 +70,10 @@ X1    eco, 39262c9          ECO        +63.5     0.0        +10.9  0         0  
 R12   eco, 39262c9          sign-off   +65.2     0.0        +10.5  0         0    24,095 (57.7%)  `<signoff_r12.rst>`_
 1.2   eco, bedb006          release    +65.2     0.0        +10.5  0         0    24,095 (57.7%)  `<release_1_2.rst>`_
 R13   eco, b2d0927          sign-off   +65.2     0.0        +10.5  0         0    24,095 (57.7%)  `<signoff_r13.rst>`_
+T1    9f076fb               placement  -51.3     -949.9     n/a    n/a       n/a  23,837 (57.0%)  `<grade_trials.rst>`_
+T2    9f076fb, counters     placement  -105.6    -2,140.1   n/a    0         n/a  n/a             `<grade_trials.rst>`_
+B1    a77e9c4               ECO        -53.7     -173.0     +10.5  0         0    n/a             `<grade_trials.rst>`_
+B2    a77e9c4, new flow     ECO        -25.4     -195.1     +10.3  0         0    24,166 (58.0%)  `<grade_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
