@@ -5,6 +5,10 @@ read_db $::env(LAYOUT_DIR)/floorplan/$::env(DESIGN_NAME).odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Clock inverters stay for the clock tree: with only a plain buffer at scan_en, placement's
+# repair built the enable's tree from CKINVDCx20 cells.
+set_dont_use $::env(REPAIR_DONT_USE)
+
 # Port buffers: outputs get the smallest strong buffer, inputs a delay cell where hold needs it.
 # An input's minimum delay of 0 counts from the mean clock arrival, so a register that takes a
 # port right at the edge needs about 15 ps of padding at the fast corner. The west edge's
