@@ -89,15 +89,20 @@ module dre_cmap_output (
   assign word_load = count_q != 2'd0 && (!word_valid_q || transfer);
   assign pop = word_load && high_half_q;
 
+  // The gate opens whenever a beat waits, and the transfer decides at the flops whether the
+  // word loads. A gate is clocked about 160 ps ahead of the registers, so an enable behind
+  // cmap_ready would leave the port too little of its budget.
   dre_clock_gate u_word_gate (
     .clk      (clk),
-    .enable   (word_load),
+    .enable   (count_q != 2'd0),
     .scan_en  (scan_en),
     .gated_clk(word_clock)
   );
 
   always_ff @(posedge word_clock) begin
-    word_q <= high_half_q ? high_word : low_word;
+    if (word_load) begin
+      word_q <= high_half_q ? high_word : low_word;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -116,9 +121,11 @@ module dre_cmap_output (
     end
   end
 
-  // A push never meets a full buffer, since the stall holds pushes while it is full.
-  // The flag is therefore set only when no pop comes, which keeps cmap_ready late.
-  assign full_next = !pop && count_q + {1'b0, push} == 2'd2;
+  // Full when the entries and this cycle's push fill both, whether or not a beat leaves,
+  // so that cmap_ready reaches only this buffer's registers. Two entries still suffice
+  // because the port needs two cycles a beat. The stall holds pushes while the buffer
+  // is full, so a push never meets a full buffer.
+  assign full_next = count_q + {1'b0, push} >= 2'd2;
   assign cmap_data = word_q;
 
 endmodule

@@ -1,6 +1,8 @@
-// Disparity output: two-entry buffer at the east port.
+// Disparity output: three-entry buffer at the east port.
 // It takes the level-2 pass-3 results and, when the first beat of a frame leaves
 // the pipeline, the frame-start beat. The head entry drives the port directly.
+// The full flag ignores this cycle's transfer, so that disp_ready reaches only the
+// buffer's own registers. The third entry takes the beat in flight while the stall acts.
 // The prior path decides whether the map seeds the frame before the frame's first
 // request issues, and keeps that until the next header, which comes only after the
 // frame's last request; so the flag is settled when the frame's first beat leaves.
@@ -24,8 +26,10 @@ module dre_east_output (
 );
 
   logic        head_valid_q;
+  logic        middle_valid_q;
   logic        tail_valid_q;
   logic [95:0] head_q;
+  logic [95:0] middle_q;
   logic [95:0] tail_q;
 
   // push and pop
@@ -43,15 +47,18 @@ module dre_east_output (
   logic [1:0] remaining;
   logic [1:0] count_next;
   logic       head_load;
+  logic       middle_load;
   logic       tail_load;
 
-  assign count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};
+  assign count = {1'b0, head_valid_q} + {1'b0, middle_valid_q} + {1'b0, tail_valid_q};
   assign remaining = count - {1'b0, pop};
   assign count_next = remaining + {1'b0, push};
-  assign head_load = (pop && tail_valid_q) || (push && remaining == 2'd0);
-  assign tail_load = push && remaining == 2'd1;
+  assign head_load = (pop && middle_valid_q) || (push && remaining == 2'd0);
+  assign middle_load = (pop && tail_valid_q) || (push && remaining == 2'd1);
+  assign tail_load = push && remaining == 2'd2;
 
   logic head_clock;
+  logic middle_clock;
   logic tail_clock;
 
   dre_clock_gate u_head_gate (
@@ -59,6 +66,13 @@ module dre_east_output (
     .enable   (head_load),
     .scan_en  (scan_en),
     .gated_clk(head_clock)
+  );
+
+  dre_clock_gate u_middle_gate (
+    .clk      (clk),
+    .enable   (middle_load),
+    .scan_en  (scan_en),
+    .gated_clk(middle_clock)
   );
 
   dre_clock_gate u_tail_gate (
@@ -69,7 +83,11 @@ module dre_east_output (
   );
 
   always_ff @(posedge head_clock) begin
-    head_q <= tail_valid_q && pop ? tail_q : push_data;
+    head_q <= middle_valid_q && pop ? middle_q : push_data;
+  end
+
+  always_ff @(posedge middle_clock) begin
+    middle_q <= tail_valid_q && pop ? tail_q : push_data;
   end
 
   always_ff @(posedge tail_clock) begin
@@ -79,16 +97,18 @@ module dre_east_output (
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
+      middle_valid_q <= 1'b0;
       tail_valid_q <= 1'b0;
     end else begin
       head_valid_q <= count_next != 2'd0;
-      tail_valid_q <= count_next == 2'd2;
+      middle_valid_q <= count_next[1];
+      tail_valid_q <= count_next == 2'd3;
     end
   end
 
-  // A push never meets a full buffer, since the stall holds pushes while it is full.
-  // The flag is therefore set only when no pop comes, which keeps disp_ready late.
-  assign full_next = !pop && count + {1'b0, push} == 2'd2;
+  // Full when the entries and this cycle's push fill all three, whether or not a
+  // beat leaves. The stall then holds pushes, so a push never meets a full buffer.
+  assign full_next = tail_valid_q || (middle_valid_q && push);
   assign disp_data = head_q;
 
 endmodule

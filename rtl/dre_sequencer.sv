@@ -186,7 +186,8 @@ module dre_sequencer #(
   assign issue_tag = base_tag;
 
   // Stall when a base waits for a beat that the source did not offer, or when an
-  // output buffer will be full. A wait for a base raises no stall, so the pipeline drains.
+  // output buffer may be full. A wait for a base raises no stall, so the pipeline drains.
+  // The buffers' flags come from registers and the push alone, never from a ready port.
   logic stall_next;
 
   assign stall_next = (base_count_next != 3'd0 && starved_next) || east_full_next || north_full_next;
