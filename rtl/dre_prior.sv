@@ -1,8 +1,10 @@
 // Prior path: the north prior input, the band writer and the warper. After a
 // header asks for the prior we search the stream for the map's flagged word 0
 // with the expected tag, then take the map row by row, each row only once the
-// warper has finished the row whose ring slot it reuses. The warper turns the
-// band into one level-0 seed a group and queues the seeds for the sequencer.
+// warper has finished the row whose ring slot it reuses. Words land in a port
+// register first, and the search and the map position work from there. The
+// warper turns the band into one level-0 seed a group and queues the seeds
+// for the sequencer.
 // The band width and the low bits of the sizes and of each prior entry play
 // no part in the prior path, so lint is told to expect them unused.
 // verilator lint_off UNUSEDPARAM
@@ -87,94 +89,130 @@ module dre_prior #(
     bias_q <= 17'($signed(cfg_offset)) + 17'sd8;
   end
 
-  // Input buffer, two entries, head in entry 0
-  // The buffer is the port's skid buffer: prior_ready comes straight from a
-  // register, so a word offered in a stalled cycle is still taken. Only the
-  // pop side halts for the stall.
-  logic [57:0] first_q;
-  logic [57:0] second_q;
-  logic [1:0]  count_q;
+  // Port stage
+  // The pins go straight into port_word_q, valid bit included, and ready_q
+  // is picked from four registered candidates by this cycle's transfer and
+  // by the word that entered at the last edge, so the port's timing does not
+  // depend on where the control behind it is placed. A word stays in the
+  // port register until it moves into the buffer or the search drops it, and
+  // the candidates never let a new word in while it stays.
   logic        ready_q;
+  (* keep *) logic ready_out_q;
+  logic        ready_last_q;
+  logic [57:0] port_word_q;
+  logic [1:0]  ready_kept_q;
+  logic [1:0]  ready_pushed_q;
 
   logic        push;
+  logic        entered;
+  logic        ready_next;
+  logic        port_clk;
+
+  assign prior_ready = ready_out_q;
+  assign push = prior_valid && ready_q;
+  assign entered = ready_last_q && port_word_q[57];
+  assign ready_next = push ? ready_pushed_q[entered] : ready_kept_q[entered];
+
+  dre_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (ready_q),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  // Only the entries' low 12 bits, the flag and the tag are kept
+  always_ff @(posedge port_clk) begin
+    port_word_q <= {prior_valid, prior_data[31:28], prior_data[47:44], prior_data[15],
+                    prior_data[59:48], prior_data[43:32], prior_data[27:16], prior_data[11:0]};
+  end
+
+  // A copy of ready_q drives the pin alone, so that it can be placed there
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      ready_out_q <= 1'b0;
+      ready_last_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+      ready_out_q <= ready_next;
+      ready_last_q <= ready_q;
+    end
+  end
+
+  // Input buffer, three entries in a ring
+  // Each entry has its own clock gate and takes the port register's word
+  // without a multiplexer, so the move from the port register drives three
+  // gate enables rather than the whole buffer.
+  logic [2:0][48:0] entry_q;
+  logic [1:0]  write_q;
+  logic [1:0]  read_q;
+  logic [1:0]  count_q;
+  logic        held_q;
+
+  logic        port_valid;
   logic        pop;
+  logic        move;
   logic        head_valid;
   logic [1:0]  count_kept;
-  logic        push_row_end;
-  logic        push_last;
-  logic [57:0] push_word;
+  logic        move_row_end;
+  logic [48:0] move_word;
   logic [47:0] head_entries;
-  logic        head_flag;
-  logic [7:0]  head_tag;
   logic        head_row_end;
-  logic        first_enable;
-  logic        second_enable;
-  logic        first_clk;
-  logic        second_clk;
 
-  assign prior_ready = ready_q;
-  assign push = prior_valid && ready_q;
+  assign port_valid = entered || held_q;
   assign head_valid = count_q != 2'd0;
-  assign {head_row_end, head_tag, head_flag, head_entries} = first_q;
-
-  // Only the entries' low 12 bits, the flag and the tag are kept. The second
-  // entry takes every word offered, since it only counts when the first is full.
-  assign push_word = {push_row_end, prior_data[31:28], prior_data[47:44], prior_data[15],
-                      prior_data[59:48], prior_data[43:32], prior_data[27:16], prior_data[11:0]};
-
+  assign {head_row_end, head_entries} = entry_q[read_q];
+  assign move_word = {move_row_end, port_word_q[47:0]};
   assign count_kept = count_q - 2'(pop);
-  assign first_enable = pop || (push && count_q == 2'd0);
-  assign second_enable = push;
 
-  dre_clock_gate u_first_gate (
-    .clk       (clk),
-    .enable    (first_enable),
-    .scan_en   (scan_en),
-    .gated_clk (first_clk)
-  );
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic entry_clk;
 
-  dre_clock_gate u_second_gate (
-    .clk       (clk),
-    .enable    (second_enable),
-    .scan_en   (scan_en),
-    .gated_clk (second_clk)
-  );
+    dre_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (move && write_q == 2'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
 
-  always_ff @(posedge first_clk) begin
-    first_q <= pop && count_q == 2'd2 ? second_q : push_word;
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= move_word;
+    end
   end
 
-  always_ff @(posedge second_clk) begin
-    second_q <= push_word;
-  end
-
-  // Map search
+  // Map search on the word in the port register
   logic       searching_q;
   logic       using_q;
+  logic       port_flag;
+  logic [7:0] port_tag;
   logic [7:0] tag_step;
   logic       examine;
   logic       found;
   logic       drop;
   logic       newer;
 
+  assign {port_tag, port_flag} = port_word_q[56:48];
+
   always_comb begin
-    tag_step = head_tag - tag_q;
-    examine = searching_q && head_valid && !stall;
-    found = examine && head_flag && tag_step == 8'd0;
-    drop = examine && (!head_flag || tag_step[7]);
-    newer = examine && head_flag && tag_step != 8'd0 && !tag_step[7];
+    tag_step = port_tag - tag_q;
+    examine = searching_q && port_valid && !stall;
+    found = examine && port_flag && tag_step == 8'd0;
+    drop = examine && (!port_flag || tag_step[7]);
+    newer = examine && port_flag && tag_step != 8'd0 && !tag_step[7];
   end
 
-  // Port-side map position
+  // Map position and the ready candidates
   logic [6:0] take_col_q;
   logic [8:0] take_row_q;
-  logic       taken_all_q;
   logic       searching_next;
   logic       using_next;
-  logic       admitted_here;
-  logic       admitted_after;
-  logic       ready_kept;
-  logic       ready_pushed;
+  logic [2:0] words_kept;
+  logic [2:0] words_after;
+  logic [1:0] offset;
+  logic [8:0] ahead_row [4];
+  logic [3:0] ahead_admitted;
+  logic [1:0] ready_kept;
+  logic [1:0] ready_pushed;
 
   logic [8:0] rows_done;
   logic [8:0] rows_in;
@@ -183,58 +221,75 @@ module dre_prior #(
 
   // Prior row v may enter the band once the warper has finished level-0 row
   // v - 7, the last row whose window reaches row v - 12 in the same slot.
-  // Rows 0 to 11 find their slots empty. The port's valid arrives late, so
-  // ready is worked out for both outcomes of this cycle's transfer.
-  function automatic logic admits(logic [8:0] row, logic [8:0] done, logic [8:0] last);
-    return done == last || row < 9'd12 || {1'b0, row} <= {1'b0, done} + 10'd6;
+  // Rows 0 to 11 find their slots empty.
+  function automatic logic admits(logic [8:0] row, logic [8:0] done, logic [8:0] frame_rows, logic [8:0] map_rows);
+    return row < map_rows && (done == frame_rows || row < 9'd12 || {1'b0, row} <= {1'b0, done} + 10'd6);
   endfunction
 
+  // Ready for the cycle after next. Index b says whether a word enters the
+  // port register at this edge, and ready_pushed also assumes one at the
+  // next. The band writer's takes in those two cycles are not counted, which
+  // costs an entry, so the buffer has three. While searching we hold at most
+  // one word, so that a newer map's word 0 waits alone for the next frame.
   always_comb begin
-    push_row_end = using_q && take_col_q == prior_words_q - 7'd1;
-    push_last = push_row_end && take_row_q == prior_rows_q - 9'd1;
-    pop = drop || word_take;
+    pop = word_take;
+    move = port_valid && using_q && count_kept != 2'd3;
+    move_row_end = take_col_q == prior_words_q - 7'd1;
 
     searching_next = start ? cfg_prior_en : searching_q && !found && !newer;
     using_next = !start && (using_q || found);
 
-    admitted_here = admits(take_row_q, rows_done, rows_q);
-    admitted_after = admits(push_row_end ? take_row_q + 9'd1 : take_row_q, rows_done, rows_q);
-    if (searching_next) begin
-      ready_kept = count_kept == 2'd0;
-      ready_pushed = 1'b0;
-    end else begin
-      ready_kept = using_next && !taken_all_q && count_kept <= 2'd1 && admitted_here;
-      ready_pushed = using_next && !push_last && count_kept == 2'd0 && admitted_after;
+    words_kept = 3'(count_kept) + 3'(port_valid && !drop);
+    for (int j = 0; j < 4; j++) begin
+      ahead_row[j] = take_row_q + 9'({1'b0, take_col_q} + 8'(j) >= {1'b0, prior_words_q});
+      ahead_admitted[j] = admits(ahead_row[j], rows_done, rows_q, prior_rows_q);
+    end
+
+    for (int b = 0; b < 2; b++) begin
+      words_after = words_kept + 3'(b);
+      offset = 2'(port_valid) + 2'(b);
+      if (searching_next) begin
+        ready_kept[b] = words_after == 3'd0;
+        ready_pushed[b] = 1'b0;
+      end else begin
+        ready_kept[b] = using_next && words_after <= 3'd3 && ahead_admitted[offset];
+        ready_pushed[b] = using_next && words_after <= 3'd2 && ahead_admitted[offset + 2'd1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_q <= 2'd0;
-      ready_q <= 1'b0;
+      write_q <= 2'd0;
+      read_q <= 2'd0;
+      held_q <= 1'b0;
+      ready_kept_q <= 2'b00;
+      ready_pushed_q <= 2'b00;
       searching_q <= 1'b0;
       using_q <= 1'b0;
       take_col_q <= 7'd0;
       take_row_q <= 9'd0;
-      taken_all_q <= 1'b0;
     end else begin
-      count_q <= count_kept + 2'(push);
-      ready_q <= push ? ready_pushed : ready_kept;
+      count_q <= count_kept + 2'(move);
+      if (move) begin
+        write_q <= write_q == 2'd2 ? 2'd0 : write_q + 2'd1;
+      end
+      if (pop) begin
+        read_q <= read_q == 2'd2 ? 2'd0 : read_q + 2'd1;
+      end
+      held_q <= port_valid && !move && !drop;
+      ready_kept_q <= ready_kept;
+      ready_pushed_q <= ready_pushed;
       searching_q <= searching_next;
       using_q <= using_next;
       if (start) begin
         take_col_q <= 7'd0;
         take_row_q <= 9'd0;
-        taken_all_q <= 1'b0;
-      end else if (found) begin
-        take_col_q <= 7'd1;
-      end else if (push && using_q) begin
-        take_col_q <= push_row_end ? 7'd0 : take_col_q + 7'd1;
-        if (push_row_end) begin
+      end else if (move) begin
+        take_col_q <= move_row_end ? 7'd0 : take_col_q + 7'd1;
+        if (move_row_end) begin
           take_row_q <= take_row_q + 9'd1;
-        end
-        if (push_last) begin
-          taken_all_q <= 1'b1;
         end
       end
     end
