@@ -251,18 +251,19 @@ meets maps tagged 0x1F and then 0x21 drops the first, takes the second and
 starts with a beat of all ones. Had it met a map tagged 0x22 first, it would
 run on the default seed and start with 0xFFE in pixel 0.
 
-The search looks at one word every two cycles. ``prior_ready`` comes from
-a register, and a word offered in a stalled cycle is still taken into the
-engine's prior input buffer, which holds two words. The band writer empties
-the buffer a word at a time as it writes the band, and its writes wait while
-the engine is stalled and while the warper reads the band. The engine takes
-the map at its own pace. Before level-0 row y starts, rows 0 to
-min(y + 6, prior_h/4 - 1) must have arrived, and prior row v is taken only
-when the warper no longer needs row v - 12, so rows 0 to 11 never wait for
-the warper. The whole map is taken before the next frame's header is taken.
-At a full-rate prior stream with nothing else waiting, the engine takes
-about three words in every four cycles, and a frame start costs about 160
-cycles a prior row for the first seven rows.
+The search looks at one word every three cycles. ``prior_ready`` comes from
+a register, and ``prior_valid`` and ``prior_data`` go straight into a port
+register, so a word offered in a stalled cycle is still taken. The engine's
+prior input buffer holds four words, the port register and three entries
+behind it. The band writer empties the buffer a word at a time as it writes
+the band, and its writes wait while the engine is stalled and while the
+warper reads the band. The engine takes the map at its own pace. Before
+level-0 row y starts, rows 0 to min(y + 6, prior_h/4 - 1) must have arrived,
+and prior row v is taken only when the warper no longer needs row v - 12, so
+rows 0 to 11 never wait for the warper. The whole map is taken before the
+next frame's header is taken. At a full-rate prior stream with nothing else
+waiting, the engine takes about three words in every four cycles, and a
+frame start costs about 160 cycles a prior row for the first seven rows.
 
 While the first seven rows arrive, only the input buffer can hold
 ``prior_ready`` low. The warper reads nothing until row 6 is in, and the
@@ -350,7 +351,10 @@ Throughput               one descriptor beat a cycle, except at the
                          waits in the specification
 Stall                    the engine stops taking and sending one
                          cycle after the input runs dry or an output
-                         backs up
+                         backs up. An output counts as backed up
+                         when its buffer (three beats east, two
+                         north) would be full if no word left it in
+                         that cycle
 Scan                     8 chains, ``scan_in[i]`` to ``scan_out[i]``;
                          the chains invert (see the specification)
 =======================  ===========================================

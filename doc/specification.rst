@@ -28,14 +28,15 @@ The engine takes one beat a cycle. The other cycles of a frame are:
 ======================================  ===========  =========================
 Cause                                   Cycles       Reason
 ======================================  ===========  =========================
-Coarse-map output                       18,000       two north words for each
+Coarse-map output                       18,300       two north words for each
                                                      level-0 pass-3 beat, one
-                                                     word a cycle
+                                                     word a cycle, and one
+                                                     stall cycle a level-0 row
 Prior fill at frame start               1,120        seven prior rows of 160
                                                      band writes
 Frame-start beat, pipeline fill         about 20
 Turnaround waits                        0            none at 1920 pixels
-Total                                   1,531,140
+Total                                   1,531,440
 ======================================  ===========  =========================
 
 The budget is 1.65 M cycles a frame, so the engine is 7% inside it. Eight
@@ -152,6 +153,92 @@ min(y + 6, last row) is in the band, and a frame starts after the first
 seven rows are in. With the prior disabled, or a newer map waiting, every
 seed is the default.
 
+The prior port is registered on both sides, so that its timing does not
+depend on where the prior control is placed, which can be some 120 um west
+of the prior pins. Whenever ``ready_q`` is high the port register takes
+``prior_data`` and ``prior_valid`` (masked only by the registered reset),
+with no other logic in front of it. ``prior_ready`` is ``ready_out_q``, a
+copy of ``ready_q`` that drives nothing else. The search, the map position
+and the admission of prior rows work from registers behind the port, one
+cycle later.
+
+====================  =====  ===============================================
+Register              Bits   Content
+====================  =====  ===============================================
+``port_word_q``       58     the word offered at the last edge with
+                             ``ready_q`` high: valid bit, tag, flag and the
+                             low 12 bits of the four entries
+``ready_q``           1      ready in this cycle, for the port register's
+                             clock gate and the transfer
+``ready_out_q``       1      the same, for ``prior_ready`` alone
+``ready_last_q``      1      ``ready_q`` of the cycle before
+``ready_kept_q``      2      candidates for ``ready_q`` if no word is taken
+                             in the cycle they are used, one for each case
+                             of the edge that starts it
+``ready_pushed_q``    2      the same if a word is taken in that cycle
+``held_q``            1      the port register keeps a word from an earlier
+                             edge
+``entry_q``           3x49   input buffer, a ring of three words with their
+                             row-end mark
+``count_q``           2      words in the input buffer
+``take_col_q``,       7, 9   map position of the next word to move into the
+``take_row_q``               input buffer
+====================  =====  ===============================================
+
+A word taken at edge E is in the port register in the cycle after E, which
+the control sees from ``ready_last_q`` and the register's valid bit. While
+the search runs, the word is examined there. A word without the flag or with
+an older tag is dropped, the frame's word 0 stays and starts the map, and a
+newer map's word 0 stays for the next frame's search. Once the map is in
+use, each word moves into the input buffer at the first edge with a free
+entry and takes its row-end mark from the map position on the way. The band
+writer takes words from the head of the buffer.
+
+Readiness is decided two cycles ahead, from registers. In every cycle the
+control works out ``ready_q`` for the cycle after next, for the four cases of
+a transfer or none at each of the next two edges, and registers the four
+candidates. In the next cycle, whether a word entered the port register at
+its starting edge and whether a word is taken in it (``prior_valid`` and
+``ready_q``) select one of them, and ``ready_q`` takes it at the edge that
+ends the cycle. A candidate is high while using the map only if the
+word it would admit is in the map, its row is admitted, and the buffer and
+the port register would hold at most three words with the transfers it
+assumes. The band writer's takes in the two cycles are not counted, so a
+word taken on a high ``ready_q`` always finds the port register free by the
+next edge. Counting them would need the stall and the warper's band reads
+two cycles early, so the buffer has a third entry instead, and it then
+keeps the rate of the two-entry buffer that it replaces. While the search
+runs, a candidate is high only when no word is held and none is assumed, so
+the engine holds at most one word of a stream whose map it has not found,
+and the search looks at one word in three cycles (one in two before).
+
+The transfer selects the candidate at the register's input because the
+interface document lets ``prior_ready`` fall during the first seven prior
+rows only in a cycle that starts with a transfer (Coarse map and prior map).
+A ready register whose input does not see that transfer cannot know whether
+the fabric used the cycle, so it could never lower ``prior_ready`` in those
+rows. The band writer takes only three words in four cycles, and a full-rate
+stream would overfill any buffer in the first seven rows of a 1920-wide map
+(840 words). The AND that forms the transfer and the select are the only
+logic between ``prior_valid`` and a register, apart from the reset mask.
+
+On the RTL the port stage costs about three cycles at a frame start: the
+1920x48 workload takes 62,347 cycles (62,344 with the two-entry buffer at
+the pins) and the latency run gives 11 cycles, both from the testbench's
+runs. The full 1920x1200 frame takes 1,531,147 cycles (1,531,144 before). At
+placement at 0.833 ns (slow corner, ideal clocks, estimated wires) the port
+paths have the following slack in three placements of different netlists,
+with the map position and the ready candidates at x = 55 to 65 um in all
+three:
+
+==================================================  ===========
+Path                                                Slack
+==================================================  ===========
+``prior_valid`` to ``ready_q`` and ``ready_out_q``  17 to 84 ps
+``prior_data`` to ``port_word_q``                   42 to 89 ps
+``ready_out_q`` to ``prior_ready``                  50 to 94 ps
+==================================================  ===========
+
 The prior path keeps whether the frame took its map in ``using_q``, which is
 set when word 0 with the expected tag is found and cleared by the next
 header and by reset. The east output builds the frame-start beat when the
@@ -199,12 +286,40 @@ Stall and clock gating
 
 One registered stall, ``stall_q``, is set when the sequencer needs a
 descriptor beat and the input buffer will be empty, or when the east or
-north output buffer will have no room. While it is high every pipeline
+north output buffer may have no room. While it is high every pipeline
 stage, every SRAM enable, the warper and the sequencer hold. It is not
 raised at the end of a frame or during a turnaround wait, so the pipeline
-drains. The output buffers have room for the beats that are in flight in
-the cycle that the stall takes to act, so both output ports keep the usual
-valid/ready rule.
+drains.
+
+An output buffer counts as full for the stall when its beats and this
+cycle's push would fill it, whether or not its port sends a word in the
+cycle. The flag thus comes from registers and the push alone. The ready
+ports arrive late (``cmap_ready`` leaves 283 ps of the cycle and
+``disp_ready`` 433 ps), while the stall flops are placed for their loads
+across the die, 85 to 145 um from the north pin in the placements at
+0.833 ns. Each ready port therefore reaches only the registers of its own
+buffer at the die edge. Because the flag ignores the word that may leave,
+each buffer has room for the beat in flight while the stall acts, and both
+output ports keep the usual valid/ready rule.
+
+=========  =======  =======================  ==================================
+Buffer     Beats    Full for the stall       Cost of ignoring the transfer
+=========  =======  =======================  ==================================
+East       3        beats plus push reach 3  none at full rate, since with
+                                             ``disp_ready`` high the buffer
+                                             holds one beat
+North      2        beats plus push reach 2  about one stall cycle for each
+                                             level-0 row
+=========  =======  =======================  ==================================
+
+The east port can take a beat every cycle, so a two-beat buffer with this
+flag would stall every other beat, and the third entry removes that. The
+north port needs two cycles a beat, so its buffer is full through level-0
+pass 3 in any case and two beats suffice. The head of the east buffer still
+drives ``disp_data``, so the latency stays at 11 cycles. The extra stall
+cycle for each level-0 row adds 300 cycles to a 1920x1200 frame in the
+full-frame simulation and 12 to the testbench's 1920x48 workload, against a
+flag that counted the transfer.
 
 Every stage's data registers are behind a clock gate (``dre_clock_gate``
 around the kit's ICG cell), enabled when the stage's input is valid and the
