@@ -2,14 +2,16 @@ Helmond-DRE specification
 =========================
 
 Helmond-DRE refines stereo disparity for the perception SoC. One engine is
-shared frame by frame across eight 1920x1200 camera pairs at 60 frames per
+shared frame by frame across ten 1920x1200 camera pairs at 60 frames per
 second. For each frame it takes census descriptors from the pyramid front
 end, scores a band of disparities around a seed for every pixel, and sends
 the refined disparity map to the post-filter, while a coarse copy goes back
 to the memory fabric to seed the same pair's next frame.
 
-The block is one flat ASAP7 hard macro clocked at 1.0 GHz at the slow
-corner (SS, 0.63 V, 100 C), with ten SRAM macros. What is seen at the ports
+The block is one flat ASAP7 hard macro clocked at 1.2 GHz (0.833 ns) at the
+slow corner (SS, 0.63 V, 100 C), with ten SRAM macros. This is the speed
+grade of release 2.0; releases 1.0 to 1.2 ran the same function at 1.0 GHz
+for eight camera pairs. What is seen at the ports
 is specified in the interface document (Helmond-DRE interface), and the test
 data in Helmond-DRE verification. This document covers the inside: the
 pipeline, the memories, the stall, reset and clocking, and the floorplan.
@@ -39,9 +41,10 @@ Turnaround waits                        0            none at 1920 pixels
 Total                                   1,531,440
 ======================================  ===========  =========================
 
-The budget is 1.65 M cycles a frame, so the engine is 7% inside it. Eight
-pairs at 60 frames per second take ``480 x 1.531 M = 735 M`` cycles a second,
-and 1.0 GHz leaves a quarter in reserve.
+The budget is 1.65 M cycles a frame, so the engine is 7% inside it. Ten
+pairs at 60 frames per second take ``600 x 1.65 M = 990 M`` cycles a second
+at the budget, and 1.2 GHz keeps a fifth in reserve (1.188 GHz is the
+least clock that does).
 
 The testbench's workload is one 1920x48 frame, 60,480 beats plus 720
 coarse-map cycles and the 1,120-cycle prior fill, about 62,300 cycles
@@ -351,7 +354,7 @@ asynchronous clock.
 ======  ===========  ==========  ===========================================
 Mode    ``scan_en``  Period      Use
 ======  ===========  ==========  ===========================================
-func    0            1.000 ns    refinement
+func    0            0.833 ns    refinement
 shift   1            10.0 ns     scan shift
 ======  ===========  ==========  ===========================================
 
@@ -381,7 +384,12 @@ clock afterwards. Each of the eleven SRAM clock pins (the seed store has two)
 has a BUFx24 of its own, placed beside the nearest net three levels above
 the ungated leaves, so that the stub on that net stays short. The wire from
 that buffer to the SRAM is the buffer's own and runs at twice the width and
-spacing, with a second BUFx24 halfway where it is longer than 45 um. An
+spacing, with a second BUFx24 toward the SRAM where it is longer than 45 um.
+That repeater is aimed 8 um before the SRAM pin and legalized into the
+nearest free row, which beside the row-store columns lies 44 to 52 um from
+the pin (run R20). Aimed halfway, it was legalized next to the first buffer and left
+up to 67 um of wire before the pin (57.5 ps at the slow corner in run B1).
+An
 SRAM pin has 50 ps of hold, so the SRAMs are clocked from higher in the
 tree than the registers that write them, and their input pins need little
 hold padding.
@@ -416,12 +424,71 @@ Scan                 North  ``scan_*``                      350 ps
 ===================  =====  ==============================  ==============
 
 In shift mode every port has 2.5 ns. Every port that switches in function
-goes straight to or from a register near its pin. Each input port is
-buffered by an HB4xp67 delay cell rather than a plain buffer, because the
-register that takes it is clocked near the mean arrival from which the
-minimum delay of 0 counts and needs about 15 ps of hold padding at the fast
-corner. The delay cell gives it, where plain buffers took two repair cells
-a bit, and the input paths keep ample setup slack.
+goes straight to or from a register near its pin. A register that takes an
+input is clocked near the mean arrival from which the minimum delay of 0
+counts, so it needs about 15 ps of hold padding at the fast corner. On the
+west edge the descriptor registers sit at the pins, and each ``desc_*``
+input is buffered by an HB4xp67 delay cell that gives the padding; with
+plain buffers there, hold repair put 500 buffers behind ``desc_data`` (run
+X2), against 4 with the delay cells. The north and east inputs have a plain
+BUFx2, because the north budget leaves only 283 ps of the 0.833 ns cycle;
+their few hold misses (about 100 behind ``prior_data`` either way) are
+padded by hold repair.
+
+No port may reach a clock gate's enable through logic. A gate is clocked
+ahead of the registers it feeds (175 ps against a mean of 331 ps in run
+B1), while the budgets count from the mean, so such a path loses some
+160 ps of its budget.
+
+Speed grade
+-----------
+
+Release 2.0 runs release 1.2's function at 0.833 ns in release 1.2's die,
+pins and floorplan. Placed at the new clock, release 1.2's RTL failed 26
+endpoints, worst -51.3 ps (run T1), and taken through the clock tree and
+routing it failed 8 (run B1). Each class was traced to its cause and fixed
+where the cause lies:
+
+===================================  ==========================  =====================================
+Class (worst, run)                   Cause                       Fix
+===================================  ==========================  =====================================
+``prior_valid`` into ``u_prior``'s   the transfer fed the take   RTL: a port register, the search and
+take counters and ready (-51.3 ps,   counters and the buffer's   map position one cycle behind it, a
+T1), and into its buffer's clock     gate enables, 120 um from   third buffer entry, and ready chosen
+gate enables (-53.4 ps, B1)          the pins, and a gate is     from registered candidates (Warper
+                                     clocked 160 ps early        and prior band)
+``cmap_ready`` into ``stall_q``      the ready port was part of  RTL: full flags from registers and
+(-16.4 ps, T2) and into the          the stall's cone and of a   the push alone, a third east entry,
+coarse-map word gate (-8.8 ps, B1)   gate enable                 the word gate opened by a waiting beat
+                                                                 (Stall and clock gating)
+North inputs behind delay cells      hold padding on ports that  flow: a plain buffer on the north and
+                                     have 283 ps                 east inputs (Port timing)
+Window alignment to correlator,      fanout of each window       none needed: repair after the tree
+argmin to subpixel, sequencer,       descriptor into the full    sizes and swaps threshold voltage, and
+base queue to row store (-24.4 ps    adders of the counts, and   each met in B2 and C1
+in B1, -23.8, -18.4, -18.0 in T1)    placement, which moved
+                                     them by tens of ps between
+                                     netlists
+SRAM clock pins (57.5 ps of 60,      the repeater landed beside  flow: the repeater aimed at the pin
+B1)                                  the first buffer            (Clock tree)
+===================================  ==========================  =====================================
+
+The floorplan, the macros, the power grid and the pins are release 1.2's.
+The paths that failed were port paths whose budget the clock gates' early
+clock or the distance to the control used up, and moving macros or rows
+does not shorten either; every path between registers met after repair.
+With the changes, the block placed at -19.3 ps (run C1, within 5% of the
+period) and met after routing (+20.6 ps in C1).
+
+Latency stays at 11 of 12 cycles, since no stage was added on the
+descriptor path, so one cycle remains for a later stage. The full frame
+takes 1,531,147 cycles of the 1.65 M budget, 7% inside it; the port
+changes cost about 300 cycles a frame. The threshold voltages come from
+repair: the share of SLVT cells went from 6.4% of the routed netlist in
+release 1.2 to 12.0% in C1, against the limit of 35%. Of C1's 6,377 SLVT
+cells, 56% are synthesized logic, 32% buffers and gates that repair added or
+rebuilt, and 11% flops and clock gates; the clock tree, the hold buffers and
+the spare cells have none.
 
 Floorplan
 ---------
