@@ -277,8 +277,9 @@ both modes:
 At the fast corner the same layout fails too, with two SRAM clock buffer
 inputs over the limit (62.4 ps at ``sram_clock_buffer_76759/A``).
 
-On the RTL at commit b543309 the full frame takes 1,530,844 cycles from the
-header's transfer to the last disparity beat's, 7.2% inside the budget.
+On the RTL at commit b39b0c0 the full frame takes 1,531,147 cycles from the
+header's transfer to the last disparity beat's, 7.2% inside the budget
+(1,530,844 on release 1.2's RTL).
 
 Four of these checks are also planted as faults in the sign-off
 configuration, so that every release run of the sign-off command sees each of
@@ -293,26 +294,35 @@ scripts that damage the files are in ``tests/faults``.
 =======================  =========================  =============================================
 Fault                    Check                      Damage
 =======================  =========================  =============================================
-``raised_clock_slew``    ``check-clock-slew``       the clock buffer of the prior band SRAM
-                                                    (BUFx24) swapped for a BUFx2, and its two
-                                                    nets routed again
-``dropped_arc``          ``check-model``            the setup arc of ``cmap_ready`` removed from
-                                                    the slow Liberty view
-``swapped_chain_flops``  ``check-chains``           the first two flops of chain 0 swapped in the
-                                                    hand-off chain file
-``moved_pin``            ``check-floorplan-final``  ``desc_valid`` moved from the west edge to the
-                                                    east edge of the final DEF
+``raised_clock_slew``    ``check-clock-slew``       the buffer that drives the SRAM clock pin
+                                                    with the largest slew at the slow corner
+                                                    swapped for the smallest buffer of its
+                                                    library, and its two nets routed again
+``dropped_arc``          ``check-model``            every setup arc of the input with the largest
+                                                    setup constraint removed from the slow
+                                                    Liberty view
+``swapped_chain_flops``  ``check-chains``           the first two flops of the first chain with
+                                                    two flops swapped in the hand-off chain file
+``moved_pin``            ``check-floorplan-final``  the west-most signal pin moved to the east
+                                                    edge of the final DEF
 =======================  =========================  =============================================
 
-The clock slew fault is kept to release runs, because its check takes about
-40 s on each copy. The other three run whenever the faults check runs. On the
-S6 build the faults check alone caught all four in 106 s, with the clock slew
+Each script finds its target by query on the layout at hand and exits 1
+where it finds none, so the faults follow a rebuilt layout. The clock slew
+fault is kept to release runs, because its check takes about 40 s on each
+copy. The other three run whenever the faults check runs. On the
+S6 build, with the scripts of that time, which named their targets, the
+faults check alone caught all four in 106 s, with the clock slew
 fault let into a run without ``--release`` (the command takes no ``--only``
 together with ``--release``). The prior band SRAM's clock pin read 132.6 ps
 at the slow corner, the model check printed ``FAIL setup timed on one side
 only: cmap_ready``, the load by the chain file gave 20 errors at positions 1
 and 2 of chain 0, and the floorplan check printed ``desc_valid (east, want
-west)``.
+west)``. On release 1.2's layout the scripts that query picked the clock pin
+of row-store bank 1, set A (58.4 ps, which the cut buffer raised to
+197.9 ps), ``desc_data[109]`` (a setup constraint of 214.6 ps), the first
+two flops of chain 0 and ``desc_data[0]``, and each check failed with its
+message and passed on the clean copy.
 
 Not checked
 -----------
