@@ -55,7 +55,8 @@ export MACRO_ACCESS_LAYER  = M5
 export ROW_SET_A_PATTERN   = set_a
 export ROW_SET_B_PATTERN   = set_b
 
-# Pins
+# Pins: release 1.2's, as its final DEF has them; empty lets the pin placer place them
+export PIN_LIST            = flow/pins_release_1_2.txt
 export PIN_LAYER_HOR       = M4
 export PIN_LAYER_VER       = M5
 export PIN_CORNER_AVOID    = 4.0

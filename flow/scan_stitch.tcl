@@ -164,13 +164,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $buffer setLocation [$tail_box xMin] [$tail_box yMin]
   $buffer setPlacementStatus PLACED
 
-  # Ports above the ends of the chain
-  set head_x [free_north_slot [lindex $order 0 1]]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $::env(PIN_LAYER_VER) -location [list $head_x $die_uy] \
-    -force_to_die_boundary
-  set tail_x [free_north_slot [lindex $order end 1]]
-  place_pin -pin_name "scan_out\[$chain\]" -layer $::env(PIN_LAYER_VER) -location [list $tail_x $die_uy] \
-    -force_to_die_boundary
+  # Ports above the ends of the chain, unless the pins are an earlier release's; the chain then
+  # runs from where its pins stand, which shift at 100 MHz allows.
+  if {$::env(PIN_LIST) eq ""} {
+    set head_x [free_north_slot [lindex $order 0 1]]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $::env(PIN_LAYER_VER) -location [list $head_x $die_uy] \
+      -force_to_die_boundary
+    set tail_x [free_north_slot [lindex $order end 1]]
+    place_pin -pin_name "scan_out\[$chain\]" -layer $::env(PIN_LAYER_VER) -location [list $tail_x $die_uy] \
+      -force_to_die_boundary
+  } else {
+    set head_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set head_x [ord::dbu_to_microns [expr {([$head_box xMin] + [$head_box xMax]) / 2}]]
+    set tail_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set tail_x [ord::dbu_to_microns [expr {([$tail_box xMin] + [$tail_box xMax]) / 2}]]
+  }
 
   lappend lengths [llength $order]
   utl::info FLW 43 [format "chain %d: %d flops, from %.1f %.1f to %.1f %.1f" $chain [llength $order] \

@@ -13,7 +13,7 @@ RELEASE_1_2_DEF     = $(RELEASE_1_2_SRC)/build/dre/final/$(DESIGN_NAME).def
 RELEASE_1_2_HANDOFF = $(RELEASE_1_2_SRC)/build/dre/handoff
 RELEASE_1_1_HANDOFF = $(RELEASE_1_2_SRC)/build/base/handoff
 
-.PHONY: release-1.2 release-1.2-source report-views
+.PHONY: release-1.2 release-1.2-source report-views pin-list
 
 release-1.2-source:
 	@if ! git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null; then \
@@ -53,3 +53,9 @@ report-views:
 		$(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc) \
 		$(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).spef) \
 		$(DESIGN_NAME)_scan.chains $(DESIGN_NAME)_insertion.txt --out $(VIEWS_REPORT)
+
+# Release 1.2's pins, which this layout keeps, as a list for the floorplan: a generated file,
+# committed with this target and scripts/pin_list.py
+pin-list: release-1.2
+	python3 scripts/pin_list.py $(RELEASE_1_2_DEF) --source "release 1.2's final DEF (make release-1.2)" \
+		--out flow/pins_release_1_2.txt
