@@ -430,7 +430,7 @@ counts, so it needs about 15 ps of hold padding at the fast corner. On the
 west edge the descriptor registers sit at the pins, and each ``desc_*``
 input is buffered by an HB4xp67 delay cell that gives the padding; with
 plain buffers there, hold repair put 500 buffers behind ``desc_data`` (run
-X2), against 4 with the delay cells. The north and east inputs have a plain
+Y1), against 4 with the delay cells. The north and east inputs have a plain
 BUFx2, because the north budget leaves only 283 ps of the 0.833 ns cycle;
 their few hold misses (about 100 behind ``prior_data`` either way) are
 padded by hold repair.
@@ -465,7 +465,7 @@ North inputs behind delay cells      hold padding on ports that  flow: a plain b
                                      have 283 ps                 east inputs (Port timing)
 Window alignment to correlator,      fanout of each window       none needed: repair after the tree
 argmin to subpixel, sequencer,       descriptor into the full    sizes and swaps threshold voltage, and
-base queue to row store (-24.4 ps    adders of the counts, and   each met in B2 and C1
+base queue to row store (-24.4 ps    adders of the counts, and   each met in B2 and D1
 in B1, -23.8, -18.4, -18.0 in T1)    placement, which moved
                                      them by tens of ps between
                                      netlists
@@ -477,15 +477,15 @@ The floorplan, the macros, the power grid and the pins are release 1.2's.
 The paths that failed were port paths whose budget the clock gates' early
 clock or the distance to the control used up, and moving macros or rows
 does not shorten either; every path between registers met after repair.
-With the changes, the block placed at -19.3 ps (run C1, within 5% of the
-period) and met after routing (+20.6 ps in C1).
+With the changes, the block placed at -19.3 ps (run D1, within 5% of the
+period) and met after routing (+20.6 ps in D1).
 
 Latency stays at 11 of 12 cycles, since no stage was added on the
 descriptor path, so one cycle remains for a later stage. The full frame
 takes 1,531,147 cycles of the 1.65 M budget, 7% inside it; the port
 changes cost about 300 cycles a frame. The threshold voltages come from
 repair: the share of SLVT cells went from 6.4% of the routed netlist in
-release 1.2 to 12.0% in C1, against the limit of 35%. Of C1's 6,377 SLVT
+release 1.2 to 12.0% in D1, against the limit of 35%. Of D1's 6,377 SLVT
 cells, 56% are synthesized logic, 32% buffers and gates that repair added or
 rebuilt, and 11% flops and clock gates; the clock tree, the hold buffers and
 the spare cells have none.

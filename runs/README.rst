@@ -74,9 +74,9 @@ T1    9f076fb               placement  -51.3     -949.9     n/a    n/a       n/a
 T2    9f076fb, counters     placement  -105.6    -2,140.1   n/a    0         n/a  n/a             `<grade_trials.rst>`_
 B1    a77e9c4               ECO        -53.7     -173.0     +10.5  0         0    n/a             `<grade_trials.rst>`_
 B2    a77e9c4, new flow     ECO        -25.4     -195.1     +10.3  0         0    24,166 (58.0%)  `<grade_trials.rst>`_
-C1    b39b0c0               ECO        +20.6     0.0        +9.9   0         0    24,353 (58.3%)  `<grade_trials.rst>`_
+D1    b39b0c0               ECO        +20.6     0.0        +9.9   0         0    24,353 (58.3%)  `<grade_trials.rst>`_
 R20   b39b0c0               sign-off   +20.3     0.0        +10.0  0         0    n/a             `<grade_trials.rst>`_
-C2    03ce01e               ECO        +19.5     0.0        +10.1  0         0    24,249 (58.0%)  `<grade_trials.rst>`_
+D2    03ce01e               ECO        +19.5     0.0        +10.1  0         0    24,249 (58.0%)  `<grade_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

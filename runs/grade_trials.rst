@@ -98,27 +98,27 @@ Utilization, routed         n/a          58%          57.7%
 RTL changes and the layout
 --------------------------
 
-C1 adds the registered prior port (commit b39b0c0) and the ready-free stall
+D1 adds the registered prior port (commit b39b0c0) and the ready-free stall
 flags (714da2b) to B2's flow, in a clean checkout of 714da2b with the new
 ``dre_prior.sv`` (its array then unpacked, since packed). It placed at
 -19.3 ps, TNS -38.8 ps, within 5% of the period, with four row-store
 address endpoints failing and nothing in ``u_prior``. After the tree setup
 was +2.8 ps, after routing +21.9 ps, and after the ECO stage +20.6 ps with
 hold +9.9 ps at the fast corner and no failing endpoint. The worst SRAM
-clock pin read 50.3 ps at the slow corner and 44.6 ps at the fast. C1 has
+clock pin read 50.3 ps at the slow corner and 44.6 ps at the fast. D1 has
 52,985 cells, 12.0% of them SLVT, at 58% utilization.
 
 Run R20, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 b39b0c0, met setup at +20.3 ps in the ECO stage and passed every check up
 to DRC that had reported, but ``frozen`` failed: the pin placer orders pins
 by the netlist, and 741 pins (710 in edge order) had moved from release
-1.2's places. The run was stopped there and recorded nothing. C2 places
+1.2's places. The run was stopped there and recorded nothing. D2 places
 release 1.2's pins from a list made from its final DEF (commit 03ce01e),
 with the scan chains starting and ending where their pins stand. It met
 setup at +19.5 ps and hold at +10.1 ps after the ECO stage, and ``frozen``
 passed all four items on it.
 
-The delay cells' figure comes from trial X2, which built the clock tree with
+The delay cells' figure comes from trial Y1, which built the clock tree with
 plain buffers on every input. Its work tree also held an unfinished change
 to the stall logic, which touches no port register of the west edge. Hold
 repair after the tree then put 500 buffers behind ``desc_data``, against 4
@@ -126,6 +126,10 @@ in the same step of a run with the delay cells, and 110 and 91 behind
 ``prior_data``. The west edge's registers sit at the pins and need the
 delay cell's padding; the prior data needs about as much repair either way.
 
-Not run: sign-off on T1 to C2, other than ``frozen`` on C2; the fast
-corner's setup beyond the stage reports; B1, B2 and C1 were not taken to the
+Not run: sign-off on T1 to D2, other than ``frozen`` on D2; the fast
+corner's setup beyond the stage reports; B1, B2 and D1 were not taken to the
 hand-off views.
+
+The messages of commits 0c4184e, b39b0c0, 03ce01e and 3e42373 call runs Y1,
+D1 and D2 X2, C1 and C2; they were renamed because those names belong to
+earlier runs in the table.
