@@ -485,10 +485,11 @@ descriptor path, so one cycle remains for a later stage. The full frame
 takes 1,531,147 cycles of the 1.65 M budget, 7% inside it; the port
 changes cost about 300 cycles a frame. The threshold voltages come from
 repair: the share of SLVT cells went from 6.4% of the routed netlist in
-release 1.2 to 12.0% in D1, against the limit of 35%. Of D1's 6,377 SLVT
-cells, 56% are synthesized logic, 32% buffers and gates that repair added or
-rebuilt, and 11% flops and clock gates; the clock tree, the hold buffers and
-the spare cells have none.
+release 1.2 to 8.5% in the sign-off run R21 (12.0% in D1, whose placement
+differed), against the limit of 35%. Of R21's 4,453 SLVT cells, 53% are
+synthesized logic, 42% buffers and gates that repair added or rebuilt, and
+4% flops and clock gates; the clock tree, the hold buffers and the spare
+cells have almost none.
 
 Floorplan
 ---------
