@@ -77,6 +77,7 @@ B2    a77e9c4, new flow     ECO        -25.4     -195.1     +10.3  0         0  
 D1    b39b0c0               ECO        +20.6     0.0        +9.9   0         0    24,353 (58.3%)  `<grade_trials.rst>`_
 R20   b39b0c0               sign-off   +20.3     0.0        +10.0  0         0    n/a             `<grade_trials.rst>`_
 D2    03ce01e               ECO        +19.5     0.0        +10.1  0         0    24,249 (58.0%)  `<grade_trials.rst>`_
+R21   03ce01e               sign-off   +19.8     0.0        +10.0  0         0    24,249 (58.0%)  `<signoff_r21.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -113,7 +114,10 @@ gives SIGNOFF PASS with every own check passing. Release 1.0 is commit
 9bebad3, whose run with the release bars rebuilt the same layout and passed.
 S6 moved the input port buffers to delay cells and the SRAM clock feeds to
 BUFx24 after the release, from a clean checkout of 284c056, and passes as
-well. The picture below is S6's routed layout.
+well; releases 1.1 and 1.2 keep its cells and places. The T, B, D and R2x
+rows are the 1.2 GHz grade (``grade_trials.rst``): R21 is its first
+signed-off layout, with release 1.2's pins, and the picture below is R21's
+routed layout.
 
 .. image:: route.png
    :width: 600
