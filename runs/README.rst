@@ -78,6 +78,7 @@ D1    b39b0c0               ECO        +20.6     0.0        +9.9   0         0  
 R20   b39b0c0               sign-off   +20.3     0.0        +10.0  0         0    n/a             `<grade_trials.rst>`_
 D2    03ce01e               ECO        +19.5     0.0        +10.1  0         0    24,249 (58.0%)  `<grade_trials.rst>`_
 R21   03ce01e               sign-off   +19.8     0.0        +10.0  0         0    24,249 (58.0%)  `<signoff_r21.rst>`_
+2.0   36eb30b               release    +19.8     0.0        +10.0  0         0    24,249 (58.0%)  `<release_2_0.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
