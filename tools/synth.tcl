@@ -27,7 +27,7 @@ foreach macro {fakeram7_64x256 fakeram7_2048x39 fakeregfile_128x64} {
     lappend libraries $platform/lib/NLDM/$macro.lib
 }
 
-# Equivalence reads the same list
+# The netlist statistics read the same list
 foreach library $libraries {
     read_liberty $library
 }
