@@ -255,7 +255,7 @@ handed to the exit call ends the script with status 0. The release runs
 read both files and printed every layer, so their results stand. It left
 main with the fold of release 1.2 into ``rtl/`` and stands at bedb006's
 successors up to that fold (``runs/release_1_2.rst``). ``report-views``
-compares the hand-off views with release 1.2's, as ``make release-1.2``
+compares the hand-off views with release 2.0's, as ``make release-2.0``
 rebuilds them, and has no bar; it fails only where a view is missing or
 cannot be read, which it was seen to do on a truncated Liberty file.
 

@@ -6,16 +6,21 @@ design = "design.json"
 figure = "period_ns"
 max = 0.833
 
+# Release 2.1's power on the workload, at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 110
+
 [files]
 synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
 
-# Release 1.2's final layout, rebuilt from its commit by make release-1.2
+# Release 2.0's final layout, rebuilt from its commit by make release-2.0
 [frozen]
-start = "build/release-1.2/src/build/dre/final/dre.def"
+start = "build/release-2.0/src/build/dre/final/dre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "this layout is a new one behind release 1.2's interface: it keeps release 1.2's ports, pin shapes, pin order and outline, so that it drops into release 1.2's place in the floorplan of the chip; cells, macros and the supply grid may move"
+reason = "this layout is release 2.1, a new layout behind release 2.0's interface: it keeps release 2.0's ports, pin shapes, pin order and outline, so that it drops into release 2.0's place in the floorplan of the chip; cells, macros and the supply grid may move"
 
 [[mode]]
 name = "func"

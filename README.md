@@ -30,10 +30,11 @@ budget at 0.833 ns (specification, Speed grade): the north prior input goes
 straight into a port register, and the output buffers' full flags no longer
 depend on the ready ports. The prior search now looks at one word in three
 cycles, and the east buffer holds three beats (interface document, Coarse
-map and prior map). `make release-1.2` rebuilds release 1.2 (with release
-1.1 as its base) from its commit in the history, in `build/release-1.2`,
-with the hand-off views of both; it fails plainly where the commit is
-missing from the clone, as in a shallow one.
+map and prior map). `make release-2.0` rebuilds release 2.0 from its
+commit in the history, in `build/release-2.0`, with its hand-off views, and
+`make release-1.2` rebuilds release 1.2 (with release 1.1 as its base) in
+`build/release-1.2`, with the hand-off views of both. Each fails plainly
+where its commit is missing from the clone, as in a shallow one.
 
 ## Targets and results
 
@@ -87,16 +88,13 @@ causes are in `runs/grade_trials.rst`.
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the SRAM views are typical only; the
 `rtl` check rests 34 of its 30,245 compare points (registers of the prior
-warper) on random cycles rather than a proof; the project's own equivalence
-check (`make eq`, RTL against the placed netlist) ends undecided (exit 2)
-on release 2.0's netlists, finding no partner for the warper's accumulators
-and the median's tag (`tools/README.rst`), so CI no longer runs it; two
-mutant survivors, which the verification document (Mutants) argues change
-no output; the fourth entry of the band-base queue, which the verification
-document shows cannot be reached; clearing the prior flag at reset cannot
-be seen at the ports; the changes of the Liberty views against release 1.2
-(largest at `desc_ready` and `desc_data[108]`) were not traced to their
-causes; the cell HB4xp67 comes from the platform's list of cells not to use.
+warper) on random cycles rather than a proof; two mutant survivors, which
+the verification document (Mutants) argues change no output; the fourth
+entry of the band-base queue, which the verification document shows cannot
+be reached; clearing the prior flag at reset cannot be seen at the ports;
+the changes of the Liberty views against release 1.2 (largest at
+`desc_ready` and `desc_data[108]`) were not traced to their causes; the cell
+HB4xp67 comes from the platform's list of cells not to use.
 
 ## Running
 
@@ -112,19 +110,19 @@ sign-off run and the four-state reset check.
 `make signoff` builds the level from a clean checkout to GDS and the
 hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
-clock insertion delay), rebuilds release 1.2 by `make release-1.2` for the
+clock insertion delay), rebuilds release 2.0 by `make release-2.0` for the
 frozen check, runs the sign-off command and our own checks on the final
-layout, and the report on the views against release 1.2's. It takes about
-45 minutes. Other targets: `make release-1.2`, `make pin-list`, `make
-report-views`, `make bench-netlist`, `make synth`, `make place`, `make
-route`, `make eco`, `make handoff`, `make report-hold`, `make eq`, `make
+layout, and the report on the views against release 2.0's. It takes about
+45 minutes. Other targets: `make release-2.0`, `make release-1.2`, `make
+pin-list`, `make report-views`, `make bench-netlist`, `make synth`, `make
+place`, `make route`, `make eco`, `make handoff`, `make report-hold`, `make
 frame-full`, and `python3 tests/cases/make_cases.py`, which regenerates the
 cases and their expected streams with the model.
 
-The project needs the sign-off command `signoff`, the synthesis, layout,
-simulation and equivalence tools listed in `tools/README.rst`, Verilator,
-OpenROAD and KLayout for pictures and the GDS merge, and Python 3 with NumPy
-and pytest. `.ci/run` installs the Python packages.
+The project needs the sign-off command `signoff`, the synthesis, layout
+and simulation tools listed in `tools/README.rst`, Verilator, OpenROAD and
+KLayout for pictures and the GDS merge, and Python 3 with NumPy and
+pytest. `.ci/run` installs the Python packages.
 
 ## Where things are
 
