@@ -280,9 +280,23 @@ set B takes it in the next cycle. A window word in bank k mod 4 is then read
 from set B, every other word from set A, and word k itself comes from the
 input register. The row needs 240 of the 256 words of a set at 1920 pixels.
 
-The macro models make read data unknown after a cycle without a read. A read
-issued in the cycle before a stall therefore completes into a holding
+The macro models make read data unknown after a clock edge without a read. A
+read issued in the cycle before a stall therefore completes into a holding
 register, and the pipeline resumes from it.
+
+Each macro clock pin has a clock gate of its own in the SRAM wrapper, enabled
+with the macro (each seed-store port apart), because the SRAM views charge
+their clock-pin energy at every edge, enabled or not (section Power). A macro
+then sees an edge only in a cycle with an access, and between accesses it
+keeps its last read data on its outputs. The row store uses this. In a
+smooth disparity field, beat k + 1's window starts one word after beat k's,
+so two of its three set-A words are the ones beat k read, and those banks
+have not been clocked since. Each bank of both sets has a tracking register
+with the address whose data its outputs hold, valid after a read and cleared
+by a write to the bank and by the reset. A bank whose tracked address is the
+one a beat needs is not enabled, and the next stage takes its outputs as if
+it had been read. The seed store does the same for its read port, because
+four groups share a word, and a write to the tracked word clears the entry.
 
 Stall and clock gating
 ----------------------

@@ -112,7 +112,12 @@ export CTS_MAX_SKEW        = 30
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER    = BUFx24_ASAP7_75t_L
-export CTS_MACRO_TAP_LEVEL = 3
+# Each SRAM clock pin has a clock gate of its own (the SRAM wrappers), moved beside the pin and
+# made this cell, which drives the pin's 25 fF with a sharp edge
+export CTS_MACRO_GATE_PATTERN = ICG*
+export CTS_MACRO_GATE      = ICGx3_ASAP7_75t_L
+export CTS_MACRO_CLOCK_PINS = 11
+export CTS_MACRO_TAP_LEVEL = 4
 export CTS_MACRO_REPEAT_DISTANCE = 45
 export CTS_MACRO_REPEAT_REACH = 8
 export CTS_MACRO_WIDTH     = M2:M7 *2

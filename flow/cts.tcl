@@ -1,4 +1,4 @@
-# Clock tree: register tree from the north entry, SRAM clocks hung on it, repair at both corners
+# Clock tree: register tree from the north entry, SRAM clock gates hung on it, repair at both corners
 
 set ::stage_corners {slow fast}
 source flow/setup.tcl
@@ -16,23 +16,55 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # The platform prices clock wires at 51 ohm/um, while the tree runs on M5 (19 ohm/um) and above.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# SRAM clock pins off the clock net
-# Left on it, the tree builder gives the SRAMs a tree of their own, which clocks them well
-# ahead of the registers and costs hundreds of hold buffers. We hang them on the register
-# tree once it stands.
+# SRAM clock gates off the clock net
+# Each SRAM clock pin is driven by a clock gate of its own, which the clock net feeds. Left
+# on it, the gates would stand among the register sinks and the SRAMs be clocked a gate's
+# delay after the registers. We move each gate beside its SRAM's clock pin, take it off the
+# clock net for the tree, and hang it on the register tree once that stands.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm $::env(CLOCK_PORT)]
 set clock_net [$clock_port getNet]
 set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match $::env(CTS_MACRO_GATE_PATTERN) [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne $clock_net} {
+      utl::error FLW 64 "the clock gate [$gate getName] of [$inst getName]/[[$iterm getMTerm] getName] is not on $::env(CLOCK_PORT)"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    lappend sram_gates [list $gate $net]
+    lappend macro_clock_pins $gate_clock
   }
 }
+if {[llength $sram_gates] != $::env(CTS_MACRO_CLOCK_PINS)} {
+  utl::error FLW 65 "found [llength $sram_gates] SRAM clock gates, want $::env(CTS_MACRO_CLOCK_PINS)"
+}
+foreach entry $sram_gates {
+  lassign $entry gate net
+  if {![$gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]]} {
+    utl::error FLW 66 "cannot make [$gate getName] a $::env(CTS_MACRO_GATE)"
+  }
+}
+detailed_placement
 foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
-utl::info FLW 60 "took [llength $macro_clock_pins] SRAM clock pins off $::env(CLOCK_PORT) for the tree"
+utl::info FLW 60 "took [llength $macro_clock_pins] SRAM clock gates off $::env(CLOCK_PORT) for the tree"
 
 # Tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -105,10 +137,10 @@ if {[llength $parents] == 0} {
   utl::error FLW 61 "the clock tree has no ungated leaves for the SRAM clocks"
 }
 
-# Each SRAM clock pin gets a buffer of its own, placed beside the nearest pin of a tap net. The tap
-# net then keeps a short stub, and the long wire to the SRAM is the buffer's own, on a rule of
-# twice the width and spacing. Where that wire is longer than CTS_MACRO_REPEAT_DISTANCE, a
-# second buffer close to the SRAM pin (CTS_MACRO_REPEAT_REACH before it) drives the pin itself.
+# Each SRAM clock gate gets a buffer of its own, placed beside the nearest pin of a tap net. The
+# tap net then keeps a short stub, and the long wire to the gate is the buffer's own, on a rule
+# of twice the width and spacing. Where that wire is longer than CTS_MACRO_REPEAT_DISTANCE, a
+# second buffer close to the gate (CTS_MACRO_REPEAT_REACH before it) drives the gate itself.
 # Placed halfway, it was legalized next to the first buffer beside the row-store columns, and
 # left up to 67 um of wire and 57.5 ps of slew at the pin.
 proc nearest_pin {locations x y} {
@@ -147,7 +179,7 @@ set index 0
 dict for {inst_name iterms} $macro_pins_by_inst {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   lassign [nearest_net $parents $parent_locations $x $y] net distance tap_x tap_y
-  # insert_buffer takes pins of one net, so the SRAM's pins join a tap net until it is fed properly
+  # insert_buffer takes pins of one net, so the gate's pin joins a tap net until it is fed properly
   set pin_names {}
   foreach iterm $iterms {
     $iterm connect [lindex $parents 0]
@@ -173,7 +205,7 @@ foreach entry $macro_buffers {
   set output_net [[$inst findITerm Y] getNet]
   lappend sram_clock_nets $output_net
   set reach [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, %.1f um from its SRAM" [$inst getName] \
+  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, %.1f um from its SRAM clock gate" [$inst getName] \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$best getName] [ord::dbu_to_microns $best_distance] $reach]
   if {$reach > $::env(CTS_MACRO_REPEAT_DISTANCE)} {
     set share [expr {$::env(CTS_MACRO_REPEAT_REACH) / $reach}]
@@ -193,10 +225,13 @@ detailed_placement
 foreach entry $repeaters {
   lassign $entry repeater_inst pin_x pin_y
   lassign [$repeater_inst getLocation] repeat_x repeat_y
-  utl::info FLW 63 [format "%s placed %.1f um from its SRAM" [$repeater_inst getName] \
+  utl::info FLW 63 [format "%s placed %.1f um from its SRAM clock gate" [$repeater_inst getName] \
     [ord::dbu_to_microns [expr {abs($repeat_x - $pin_x) + abs($repeat_y - $pin_y)}]]]
 }
 
+foreach entry $sram_gates {
+  lappend sram_clock_nets [lindex $entry 1]
+}
 create_ndr -name sram_clock -width $::env(CTS_MACRO_WIDTH) -spacing $::env(CTS_MACRO_SPACING)
 foreach net $sram_clock_nets {
   assign_ndr -ndr sram_clock -net [$net getName]

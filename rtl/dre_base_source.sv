@@ -79,9 +79,35 @@ module dre_base_source #(
 
   assign read_enable = request_accept && !request_seed;
 
+  // Read reuse
+  // The read port's clock runs only in a cycle with a read, so its data stay as the last read
+  // left them. Four groups share a word, and a request for the word last read, with no write
+  // to that word since, takes the data still on the port instead of reading again.
+  logic       kept_valid_q;
+  logic [6:0] kept_word_q;
+  logic       kept;
+  logic       store_read;
+
+  assign kept = kept_valid_q && kept_word_q == request_word;
+  assign store_read = read_enable && !kept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_valid_q <= 1'b0;
+    end else if (store_read) begin
+      kept_valid_q <= 1'b1;
+    end else if (write_enable && median_word == kept_word_q) begin
+      kept_valid_q <= 1'b0;
+    end
+    if (store_read) begin
+      kept_word_q <= request_word;
+    end
+  end
+
   dre_sram_seed u_store (
     .clk          (clk),
-    .read_enable  (read_enable),
+    .scan_en      (scan_en),
+    .read_enable  (store_read),
     .read_address (request_word),
     .read_data    (read_data),
     .write_enable (write_enable),

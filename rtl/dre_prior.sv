@@ -370,6 +370,7 @@ module dre_prior #(
 
   dre_sram_band u_band (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (read_go || write_go),
     .write      (write_go),
     .address    (read_go ? read_address : write_address),

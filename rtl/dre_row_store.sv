@@ -122,22 +122,60 @@ module dre_row_store #(
   // Bank controls
   // The word owed to set B is k - 1, in another bank than the set-B read, or the
   // last word of the pass before when k = 0, which reads no bank.
+  //
+  // A bank's clock runs only in a cycle in which the bank is enabled, so its read data
+  // stay as its last read left them until its next access. A bank whose last access was a
+  // read of the address that this beat needs is therefore not read again, and its data are
+  // on its outputs in the next cycle as if it had been. A write to the bank, or the reset,
+  // ends that. With a smooth disparity, beat k + 1 finds two of its three set-A words still
+  // on the outputs from beat k, so most cycles read one set-A bank instead of three.
+  logic         a_read    [4];
+  logic         a_kept    [4];
   logic         a_enable  [4];
   logic         a_write   [4];
   logic [5:0]   a_address [4];
+  logic         b_read    [4];
+  logic         b_kept    [4];
   logic         b_enable  [4];
   logic         b_write   [4];
   logic [5:0]   b_address [4];
+  logic         a_kept_valid   [4];
+  logic [5:0]   a_kept_address [4];
+  logic         b_kept_valid   [4];
+  logic [5:0]   b_kept_address [4];
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       a_write[m] = issue_valid && bank_from_b[m];
-      a_enable[m] = a_write[m] || (bank_read[m] && !bank_from_b[m]);
+      a_read[m] = bank_read[m] && !bank_from_b[m];
+      a_kept[m] = a_kept_valid[m] && a_kept_address[m] == bank_index[m][7:2];
+      a_enable[m] = a_write[m] || (a_read[m] && !a_kept[m]);
       a_address[m] = a_write[m] ? issue_word[7:2] : bank_index[m][7:2];
 
       b_write[m] = fetch_valid && !stall && (written_word[1:0] == 2'(m));
-      b_enable[m] = b_write[m] || (bank_read[m] && bank_from_b[m]);
+      b_read[m] = bank_read[m] && bank_from_b[m];
+      b_kept[m] = b_kept_valid[m] && b_kept_address[m] == bank_index[m][7:2];
+      b_enable[m] = b_write[m] || (b_read[m] && !b_kept[m]);
       b_address[m] = b_write[m] ? written_word[7:2] : bank_index[m][7:2];
+    end
+  end
+
+  // The address that each bank's read data hold, and whether they hold one
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (rst) begin
+        a_kept_valid[m] <= 1'b0;
+        b_kept_valid[m] <= 1'b0;
+      end else begin
+        if (a_enable[m])
+          a_kept_valid[m] <= !a_write[m];
+        if (b_enable[m])
+          b_kept_valid[m] <= !b_write[m];
+      end
+      if (a_enable[m])
+        a_kept_address[m] <= a_address[m];
+      if (b_enable[m])
+        b_kept_address[m] <= b_address[m];
     end
   end
 
@@ -148,6 +186,7 @@ module dre_row_store #(
   for (genvar m = 0; m < 4; m++) begin : g_bank
     dre_sram_row u_set_a (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (a_enable[m]),
       .write     (a_write[m]),
       .address   (a_address[m]),
@@ -157,6 +196,7 @@ module dre_row_store #(
 
     dre_sram_row u_set_b (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (b_enable[m]),
       .write     (b_write[m]),
       .address   (b_address[m]),

@@ -1,4 +1,5 @@
-# Plants a deliberate fault for check-clock-slew: the buffer at the SRAM clock pin of largest slew cut to the smallest buffer
+# Plants a deliberate fault for check-clock-slew: the buffer that feeds the SRAM clock pin of largest
+# slew, or its clock gate, cut to the smallest buffer
 
 # Slow corner, functional mode, extracted as check-clock-slew does
 set ::stage_corners slow
@@ -44,21 +45,27 @@ set sram_pin [sta::sta_to_db_pin $worst_pin]
 puts [format "worst SRAM clock pin %s (%s), slew %.1f ps at slow/func" \
   $pin_name [[[$sram_pin getInst] getMaster] getName] $worst_slew]
 
-# Its driver must be a buffer
-set net [$sram_pin getNet]
-set buffer ""
-foreach pin [$net getITerms] {
-  if {[$pin isOutputSignal]} {
-    set buffer [$pin getInst]
+# The buffer that drives it, through its clock gate where it has one
+proc clock_driver {pin_name net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
   }
-}
-if {$buffer eq ""} {
   utl::error FLW 132 "no cell drives $pin_name"
+}
+set net [$sram_pin getNet]
+set buffer [clock_driver $pin_name $net]
+if {[string match ICG* [[$buffer getMaster] getName]]} {
+  set gate [$buffer getName]
+  set net [[$buffer findITerm CLK] getNet]
+  set buffer [clock_driver "$gate/CLK" $net]
+  puts "its clock gate $gate is fed by [$buffer getName]"
 }
 set master [$buffer getMaster]
 set cell [sta::find_liberty_cell [$master getName]]
 if {$cell eq "NULL" || ![$cell is_buffer]} {
-  utl::error FLW 133 "$pin_name is driven by [$buffer getName] ([$master getName]), not a buffer"
+  utl::error FLW 133 "[$net getName] is driven by [$buffer getName] ([$master getName]), not a buffer"
 }
 
 # Smallest buffer of the same library, leaving out the cells the flow does not use
