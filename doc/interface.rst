@@ -325,14 +325,14 @@ apart). While its clock is stopped, a macro keeps the read data of its last
 access on its outputs, since they change only at a clock edge. The row store
 and the seed store use this. A bank whose outputs hold the window word that
 a beat needs is not read again, nor is the seed-store word that the last
-read left on the read port. The row store tracks, for each bank, the address
-of the data on its outputs, and the seed store the word on its read port. A
+read left on the read port. The row store tracks, for each set-A bank, the
+address of the data on its outputs, and the seed store the word on its read port. A
 write to that bank or word, and the reset, clear the entry. Every other use
 of read data is in the cycle after the read, as before.
 
-In the stall's cycle no macro is enabled, so no macro clock runs. A read
-issued in the cycle before the stall completes into the row store's holding
-register as before, and kept data stay on the outputs through the stall.
+In the stall's cycle no macro is enabled, so no macro clock runs. The data of
+a read issued in the cycle before the stall stay on the macro's outputs until
+the next stage takes them after the stall, and kept data stay there too.
 None of this is seen at the ports. In scan shift (``scan_en`` high) the gates
 pass the clock, and the tracked entries are meaningless until the next reset.
 
@@ -349,8 +349,8 @@ Seed store, read and write of one word    never in one cycle; the band-base sour
                                           waits a cycle (no effect at the ports)
 Seed store, write to the word whose read  the kept data are dropped, and the next
 data the read port keeps                  request for that word reads it again
-Row-store bank, write to a bank whose     the kept data are dropped, and the next
-read data are kept                        window word from that bank is read again
+Row-store set-A bank, write to a bank     the kept data are dropped, and the next
+whose read data are kept                  window word from that bank is read again
 Prior band, prior write and warper read   the warper's read goes first and the write
                                           waits; the warper never reads a slot that a
                                           write may change, so the order is free

@@ -280,23 +280,31 @@ set B takes it in the next cycle. A window word in bank k mod 4 is then read
 from set B, every other word from set A, and word k itself comes from the
 input register. The row needs 240 of the 256 words of a set at 1920 pixels.
 
-The macro models make read data unknown after a clock edge without a read. A
-read issued in the cycle before a stall therefore completes into a holding
-register, and the pipeline resumes from it.
-
 Each macro clock pin has a clock gate of its own in the SRAM wrapper, enabled
 with the macro (each seed-store port apart), because the SRAM views charge
 their clock-pin energy at every edge, enabled or not (section Power). A macro
 then sees an edge only in a cycle with an access, and between accesses it
-keeps its last read data on its outputs. The row store uses this. In a
-smooth disparity field, beat k + 1's window starts one word after beat k's,
-so two of its three set-A words are the ones beat k read, and those banks
-have not been clocked since. Each bank of both sets has a tracking register
-with the address whose data its outputs hold, valid after a read and cleared
-by a write to the bank and by the reset. A bank whose tracked address is the
-one a beat needs is not enabled, and the next stage takes its outputs as if
-it had been read. The seed store does the same for its read port, because
-four groups share a word, and a write to the tracked word clears the entry.
+keeps its last read data on its outputs. The macro models make read data
+unknown only after an edge without a read, which the gates never pass in the
+functional mode.
+
+In the stall's cycle no macro is enabled, so no macro clock runs, and a read
+issued in the cycle before a stall keeps its data on the macro's outputs
+until the stage after it moves again. Release 2.0 parked such data in
+holding registers (832 bits behind the row store, 12 behind the warper's
+band read). With the gates those registers never held anything that the
+outputs did not, and they are gone.
+
+The row store also reads no word that a bank still holds. In a smooth
+disparity field, beat k + 1's window starts one word after beat k's, so two
+of its three set-A words are the ones beat k read, and those banks have not
+been clocked since. Each set-A bank has a tracking register with the address
+whose data its outputs hold, valid after a read and cleared by a write to
+the bank and by the reset. A bank whose tracked address is the one a beat
+needs is not enabled, and the next stage takes its outputs as if it had been
+read. Set B is written between any two reads of one bank, so it keeps
+nothing. The seed store does the same for its read port, because four
+groups share a word, and a write to the tracked word clears the entry.
 
 Stall and clock gating
 ----------------------
@@ -395,18 +403,19 @@ clock-to-output delays rest on typical-only views.
 
 The SRAMs are kept off the register tree while it is built and get their
 clock afterwards. Each of the eleven SRAM clock pins (the seed store has two)
-has a BUFx24 of its own, placed beside the nearest net three levels above
-the ungated leaves, so that the stub on that net stays short. The wire from
-that buffer to the SRAM is the buffer's own and runs at twice the width and
-spacing, with a second BUFx24 toward the SRAM where it is longer than 45 um.
-That repeater is aimed 8 um before the SRAM pin and legalized into the
-nearest free row, which beside the row-store columns lies 44 to 52 um from
-the pin (run R20). Aimed halfway, it was legalized next to the first buffer and left
-up to 67 um of wire before the pin (57.5 ps at the slow corner in run B1).
-An
-SRAM pin has 50 ps of hold, so the SRAMs are clocked from higher in the
-tree than the registers that write them, and their input pins need little
-hold padding.
+is driven by its own clock gate, which the flow moves beside the pin and
+sizes to an ICGx3, so that the gate's output wire is a few microns long. The
+gates' clock inputs are taken off ``clk`` for the tree. Each then gets a
+BUFx24 of its own, placed beside the nearest net four levels above the
+ungated leaves, so that the stub on that net stays short. The wire from that
+buffer to the gate is the buffer's own and runs at twice the width and
+spacing, with a second BUFx24 toward the gate where it is longer than 45 um,
+aimed 8 um before the gate's pin. The gate adds its own delay to the SRAM
+clock, which the tap one level higher than in release 2.0 makes up. An SRAM
+pin has 50 ps of hold, so the SRAMs are clocked from higher in the tree than
+the registers that write them, and their input pins need little hold
+padding. A gate's enable is timed against the gate's own clock edge, which
+comes before the SRAM pin's.
 
 A scan input is driven straight from the previous flop's output, so every
 step of a chain between two clock leaves needs the skew between them as hold

@@ -2,9 +2,9 @@
 // set A and set B of four banks, word w in bank w mod 4 at address w/4. Set A takes word k in
 // its issue cycle and set B takes it in the next unstalled cycle, so a window word in bank
 // k mod 4 is read from set B, the other banks from set A, and word k from the issue register.
-// The next stage lines the four window words up in order, drops the first half word when the
-// window starts in the upper half, and keeps the result in a holding register when the stall
-// meets the cycle in which the read data are valid.
+// The next stage lines the four window words up in order and drops the first half word when
+// the window starts in the upper half. A stall stops every bank's clock, so the read data stay
+// on the outputs until the span registers take them.
 module dre_row_store #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -124,25 +124,23 @@ module dre_row_store #(
   // last word of the pass before when k = 0, which reads no bank.
   //
   // A bank's clock runs only in a cycle in which the bank is enabled, so its read data
-  // stay as its last read left them until its next access. A bank whose last access was a
-  // read of the address that this beat needs is therefore not read again, and its data are
-  // on its outputs in the next cycle as if it had been. A write to the bank, or the reset,
-  // ends that. With a smooth disparity, beat k + 1 finds two of its three set-A words still
-  // on the outputs from beat k, so most cycles read one set-A bank instead of three.
+  // stay as its last read left them until its next access. A set-A bank whose last access
+  // was a read of the address that this beat needs is therefore not read again, and its data
+  // are on its outputs in the next cycle as if it had been. A write to the bank, or the
+  // reset, ends that. With a smooth disparity, beat k + 1 finds two of its three set-A words
+  // still on the outputs from beat k, so most cycles read one set-A bank instead of three.
+  // Set B takes a write between any two reads of one bank, so it keeps nothing.
   logic         a_read    [4];
   logic         a_kept    [4];
   logic         a_enable  [4];
   logic         a_write   [4];
   logic [5:0]   a_address [4];
   logic         b_read    [4];
-  logic         b_kept    [4];
   logic         b_enable  [4];
   logic         b_write   [4];
   logic [5:0]   b_address [4];
   logic         a_kept_valid   [4];
   logic [5:0]   a_kept_address [4];
-  logic         b_kept_valid   [4];
-  logic [5:0]   b_kept_address [4];
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -154,28 +152,21 @@ module dre_row_store #(
 
       b_write[m] = fetch_valid && !stall && (written_word[1:0] == 2'(m));
       b_read[m] = bank_read[m] && bank_from_b[m];
-      b_kept[m] = b_kept_valid[m] && b_kept_address[m] == bank_index[m][7:2];
-      b_enable[m] = b_write[m] || (b_read[m] && !b_kept[m]);
+      b_enable[m] = b_write[m] || b_read[m];
       b_address[m] = b_write[m] ? written_word[7:2] : bank_index[m][7:2];
     end
   end
 
-  // The address that each bank's read data hold, and whether they hold one
+  // The address that each set-A bank's read data hold, and whether they hold one
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (rst) begin
         a_kept_valid[m] <= 1'b0;
-        b_kept_valid[m] <= 1'b0;
-      end else begin
-        if (a_enable[m])
-          a_kept_valid[m] <= !a_write[m];
-        if (b_enable[m])
-          b_kept_valid[m] <= !b_write[m];
+      end else if (a_enable[m]) begin
+        a_kept_valid[m] <= !a_write[m];
       end
       if (a_enable[m])
         a_kept_address[m] <= a_address[m];
-      if (b_enable[m])
-        b_kept_address[m] <= b_address[m];
     end
   end
 
@@ -231,34 +222,6 @@ module dre_row_store #(
   assign upper_half = reach_low[2] ^ (reach_low[1] | reach_low[0]);
   assign shifted = upper_half ? assembled[WORDS_BITS-1:128] : assembled[SPAN_BITS-1:0];
 
-  // Holding register
-  // The macros keep read data for one cycle only. When the stall is high in that
-  // cycle we keep the assembled words here and resume from them.
-  logic                    hold_full;
-  logic                    hold_capture;
-  logic                    clk_hold;
-  logic [SPAN_BITS-1:0]    hold_data;
-
-  assign hold_capture = fetch_valid && stall && !hold_full;
-
-  dre_clock_gate u_gate_hold (
-    .clk      (clk),
-    .enable   (hold_capture),
-    .scan_en  (scan_en),
-    .gated_clk(clk_hold)
-  );
-
-  always_ff @(posedge clk_hold) begin
-    hold_data <= shifted;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      hold_full <= 1'b0;
-    else
-      hold_full <= stall && (hold_full || fetch_valid);
-  end
-
   // Span registers
   logic clk_span;
 
@@ -270,7 +233,7 @@ module dre_row_store #(
   );
 
   always_ff @(posedge clk_span) begin
-    span_data <= hold_full ? hold_data : shifted;
+    span_data <= shifted;
     span_left <= left_q;
     span_base <= base_q;
     span_tag <= tag_q;

@@ -197,17 +197,13 @@ module dre_warper #(
   assign read_go = valid2_q && hit2_q && !stall;
   assign read_address = address2_q;
 
-  // S3: read data, held over a stall
+  // S3: read data
   logic        valid3_q;
   logic        hit3_q;
   logic [1:0]  lane3_q;
-  logic        fresh_q;
   logic [11:0] lane_entry;
-  logic [11:0] hold_q;
   logic        s3_enable;
   logic        s3_clk;
-  logic        hold_enable;
-  logic        hold_clk;
 
   assign s3_enable = valid2_q && !stall;
 
@@ -231,20 +227,8 @@ module dre_warper #(
     endcase
   end
 
-  // The macro's output is only good in the cycle after the read, so a stall
-  // in that cycle parks the entry here.
-  assign hold_enable = fresh_q && stall;
-
-  dre_clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (hold_enable),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_q <= lane_entry;
-  end
+  // The band's clock stops in a stall, since no read or write goes out, so
+  // its output keeps the entry until S4 takes it.
 
   // S4: the entry, and the product in two halves
   logic               valid4_q;
@@ -264,7 +248,7 @@ module dre_warper #(
 
   always_ff @(posedge s4_clk) begin
     hit4_q <= hit3_q;
-    entry4_q <= fresh_q ? lane_entry : hold_q;
+    entry4_q <= lane_entry;
   end
 
   logic               valid5_q;
@@ -325,10 +309,8 @@ module dre_warper #(
       valid3_q <= 1'b0;
       valid4_q <= 1'b0;
       valid5_q <= 1'b0;
-      fresh_q <= 1'b0;
       rows_done_q <= 9'd0;
     end else begin
-      fresh_q <= read_go;
       if (!stall) begin
         valid1_q <= issue;
         valid2_q <= valid1_q;
