@@ -19,12 +19,11 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # SRAM clock gates off the clock net
 # Each SRAM clock pin is driven by a clock gate of its own, which the clock net feeds. Left
 # on it, the gates would stand among the register sinks and the SRAMs be clocked a gate's
-# delay after the registers. We move each gate beside its SRAM's clock pin, take it off the
-# clock net for the tree, and hang it on the register tree once that stands.
+# delay and a long weak wire after the registers. We take the gates off the clock net for the
+# tree and hang each on a tap net once the tree stands, with a strong buffer behind it.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm $::env(CLOCK_PORT)]
 set clock_net [$clock_port getNet]
-set macro_clock_pins {}
 set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -45,26 +44,20 @@ foreach inst [$block getInsts] {
       utl::error FLW 64 "the clock gate [$gate getName] of [$inst getName]/[[$iterm getMTerm] getName] is not on $::env(CLOCK_PORT)"
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    $gate setLocation $pin_x $pin_y
-    $gate setPlacementStatus PLACED
-    lappend sram_gates [list $gate $net]
-    lappend macro_clock_pins $gate_clock
+    lappend sram_gates [list $gate $iterm $pin_x $pin_y]
   }
 }
 if {[llength $sram_gates] != $::env(CTS_MACRO_CLOCK_PINS)} {
   utl::error FLW 65 "found [llength $sram_gates] SRAM clock gates, want $::env(CTS_MACRO_CLOCK_PINS)"
 }
 foreach entry $sram_gates {
-  lassign $entry gate net
+  lassign $entry gate
   if {![$gate swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]]} {
     utl::error FLW 66 "cannot make [$gate getName] a $::env(CTS_MACRO_GATE)"
   }
+  [$gate findITerm CLK] disconnect
 }
-detailed_placement
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
-}
-utl::info FLW 60 "took [llength $macro_clock_pins] SRAM clock gates off $::env(CLOCK_PORT) for the tree"
+utl::info FLW 60 "took [llength $sram_gates] SRAM clock gates off $::env(CLOCK_PORT) for the tree"
 
 # Tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -137,12 +130,12 @@ if {[llength $parents] == 0} {
   utl::error FLW 61 "the clock tree has no ungated leaves for the SRAM clocks"
 }
 
-# Each SRAM clock gate gets a buffer of its own, placed beside the nearest pin of a tap net. The
-# tap net then keeps a short stub, and the long wire to the gate is the buffer's own, on a rule
-# of twice the width and spacing. Where that wire is longer than CTS_MACRO_REPEAT_DISTANCE, a
-# second buffer close to the gate (CTS_MACRO_REPEAT_REACH before it) drives the gate itself.
-# Placed halfway, it was legalized next to the first buffer beside the row-store columns, and
-# left up to 67 um of wire and 57.5 ps of slew at the pin.
+# Each SRAM clock gate is placed beside the nearest pin of a tap net, so that its clock input
+# has a short stub, and drives a buffer of its own beside it. The long wire to the SRAM is the
+# buffer's, on a rule of twice the width and spacing. Where that wire is longer than
+# CTS_MACRO_REPEAT_DISTANCE, a second buffer close to the SRAM pin (CTS_MACRO_REPEAT_REACH
+# before it) drives the pin itself. Placed halfway, it was legalized next to the first buffer
+# beside the row-store columns, and left up to 67 um of wire and 57.5 ps of slew at the pin.
 proc nearest_pin {locations x y} {
   set best ""
   foreach location $locations {
@@ -170,24 +163,17 @@ set parent_locations {}
 foreach net $parents {
   dict set parent_locations $net [lmap iterm [$net getITerms] {[$iterm getInst] getLocation}]
 }
-set macro_pins_by_inst {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins_by_inst "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
-}
 set macro_buffers {}
 set index 0
-dict for {inst_name iterms} $macro_pins_by_inst {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  lassign [nearest_net $parents $parent_locations $x $y] net distance tap_x tap_y
-  # insert_buffer takes pins of one net, so the gate's pin joins a tap net until it is fed properly
-  set pin_names {}
-  foreach iterm $iterms {
-    $iterm connect [lindex $parents 0]
-    lappend pin_names [$iterm getName]
-  }
-  lappend macro_buffers [list [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_names] \
+foreach entry $sram_gates {
+  lassign $entry gate iterm pin_x pin_y
+  lassign [nearest_net $parents $parent_locations $pin_x $pin_y] net distance tap_x tap_y
+  $gate setLocation $tap_x $tap_y
+  $gate setPlacementStatus PLACED
+  set pin_name [$iterm getName]
+  lappend macro_buffers [list $gate [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_name] \
     -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index] $pin_names $x $y]
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index] $pin_name $pin_x $pin_y]
   incr index
 }
 detailed_placement
@@ -195,23 +181,23 @@ detailed_placement
 set sram_clock_nets {}
 set repeaters {}
 foreach entry $macro_buffers {
-  lassign $entry buffer pin_names pin_x pin_y
+  lassign $entry gate buffer pin_name pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [nearest_net $parents $parent_locations $gate_x $gate_y] best best_distance
+  [$gate findITerm CLK] connect $best
   set inst [$block findInst [get_full_name $buffer]]
   lassign [$inst getLocation] x y
-  lassign [nearest_net $parents $parent_locations $x $y] best best_distance
-  set input [$inst findITerm A]
-  $input disconnect
-  $input connect $best
   set output_net [[$inst findITerm Y] getNet]
   lappend sram_clock_nets $output_net
   set reach [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, %.1f um from its SRAM clock gate" [$inst getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$best getName] [ord::dbu_to_microns $best_distance] $reach]
+  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, drives %s %.1f um away" [$gate getName] \
+    [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] [$best getName] [ord::dbu_to_microns $best_distance] \
+    $pin_name $reach]
   if {$reach > $::env(CTS_MACRO_REPEAT_DISTANCE)} {
     set share [expr {$::env(CTS_MACRO_REPEAT_REACH) / $reach}]
     set repeat_x [expr {round($pin_x + ($x - $pin_x) * $share)}]
     set repeat_y [expr {round($pin_y + ($y - $pin_y) * $share)}]
-    set repeater [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_names] \
+    set repeater [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_name] \
       -location [list [ord::dbu_to_microns $repeat_x] [ord::dbu_to_microns $repeat_y]] \
       -buffer_name sram_clock_repeater_$index -net_name sram_clock_$index]
     incr index
@@ -225,13 +211,10 @@ detailed_placement
 foreach entry $repeaters {
   lassign $entry repeater_inst pin_x pin_y
   lassign [$repeater_inst getLocation] repeat_x repeat_y
-  utl::info FLW 63 [format "%s placed %.1f um from its SRAM clock gate" [$repeater_inst getName] \
+  utl::info FLW 63 [format "%s placed %.1f um from its SRAM" [$repeater_inst getName] \
     [ord::dbu_to_microns [expr {abs($repeat_x - $pin_x) + abs($repeat_y - $pin_y)}]]]
 }
 
-foreach entry $sram_gates {
-  lappend sram_clock_nets [lindex $entry 1]
-}
 create_ndr -name sram_clock -width $::env(CTS_MACRO_WIDTH) -spacing $::env(CTS_MACRO_SPACING)
 foreach net $sram_clock_nets {
   assign_ndr -ndr sram_clock -net [$net getName]

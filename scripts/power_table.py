@@ -320,9 +320,20 @@ def main():
             unit = unit_of(name) or cone_unit(name)
             if unit:
                 return ("Logic", unit)
-            if outputs[name] and all(ports.get(net) == "output" for net in outputs[name]):
+            if drives_only_ports(name):
                 return ("Repair and ports", "Port buffers")
         return None
+
+    # A cell whose outputs reach output ports alone, through other logic such as hold buffers
+    def drives_only_ports(name):
+        if not outputs[name]:
+            return False
+        for net in outputs[name]:
+            if ports.get(net) == "output":
+                continue
+            if not sinks[net] or not all(load in logic and drives_only_ports(load) for load, _ in sinks[net]):
+                return False
+        return True
 
     dynamic = defaultdict(float)
     counts = defaultdict(int)
