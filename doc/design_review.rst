@@ -123,3 +123,58 @@ Second review
        that fails is dropped and the search goes on.
      - ``edges`` (headers with one wrong pattern bit and with a bad size
        are dropped)
+
+Review of the SRAM clock gates
+------------------------------
+
+Release 2.1 gates each SRAM clock and reads no word that a stopped macro
+still holds, which changes the plan's rule that the design never uses read
+data past the cycle after the read. A reader with no part in the change
+worked the stall, pass and frame boundaries, reset, scan and the random
+start states through the RTL, planted 17 mistakes in copies of it and ran
+the testbench on each. No functional fault was found. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The stall holding registers (832 bits behind the row store, 12
+       behind the warper) hold nothing: no macro clock runs in a stall, so
+       the outputs keep the data. With them bypassed every run passes,
+       where release 2.0's RTL fails five.
+     - low
+     - Both are removed (specification, Memories).
+     - every run, with stalls in ``frame192``, ``b2b`` and ``workload``
+   * - 12
+     - Set B is written between any two reads of one bank, so its read
+       tracking never hits (0 of 58,495 set-B reads on the workload) and
+       a mistake in it cannot be seen.
+     - low
+     - The set-B tracking is removed.
+     - none needed
+   * - 13
+     - With the gate moved beside its SRAM pin, the specification's claim
+       that the SRAMs are clocked ahead of the registers that write them
+       did not hold: SRAM pins came 37 ps before to 77 ps after the mean
+       register arrival, and hold buffers into SRAM pins doubled.
+     - low
+     - The gate now stands at the tap net with a BUFx24 behind it
+       (specification, Clock tree), and the text gives the measured
+       arrivals.
+     - ``check-clock-slew``, ``report-hold`` in ``make signoff``
+   * - 14
+     - The testbench sees some mistakes in the seed-store reuse thinly: an
+       invalidation that compares the write's word with the requested word,
+       or acts only on lane 0, passes every run. Only 26 invalidations in
+       all runs change the value that a reuse takes.
+     - medium
+     - None in the RTL, which keeps the plain rule (any write to the kept
+       word clears it). Listed as an open weakness, since the testbench is
+       the specification's and is not changed.
+     - open

@@ -403,19 +403,22 @@ clock-to-output delays rest on typical-only views.
 
 The SRAMs are kept off the register tree while it is built and get their
 clock afterwards. Each of the eleven SRAM clock pins (the seed store has two)
-is driven by its own clock gate, which the flow moves beside the pin and
-sizes to an ICGx3, so that the gate's output wire is a few microns long. The
-gates' clock inputs are taken off ``clk`` for the tree. Each then gets a
-BUFx24 of its own, placed beside the nearest net four levels above the
-ungated leaves, so that the stub on that net stays short. The wire from that
-buffer to the gate is the buffer's own and runs at twice the width and
-spacing, with a second BUFx24 toward the gate where it is longer than 45 um,
-aimed 8 um before the gate's pin. The gate adds its own delay to the SRAM
-clock, which the tap one level higher than in release 2.0 makes up. An SRAM
-pin has 50 ps of hold, so the SRAMs are clocked from higher in the tree than
-the registers that write them, and their input pins need little hold
-padding. A gate's enable is timed against the gate's own clock edge, which
-comes before the SRAM pin's.
+is driven by its own clock gate, sized to an ICGx3, whose clock input is
+taken off ``clk`` for the tree. Once the tree stands, each gate is placed
+beside the nearest pin of a net four levels above the ungated leaves, joined
+to it by a short stub, and drives a BUFx24 beside it. The wire from that
+buffer to the SRAM is the buffer's own and runs at twice the width and
+spacing, with a second BUFx24 toward the SRAM where it is longer than 45 um.
+That repeater is aimed 8 um before the SRAM pin and legalized into the
+nearest free row, which beside the row-store columns lies 44 to 56 um from
+the pin. Aimed halfway, it was legalized next to the first buffer and left
+up to 67 um of wire before the pin (57.5 ps at the slow corner in run B1).
+Placed beside its SRAM pin instead, a gate had to drive that wire itself and
+reached 148.5 ps (run R22). The tap sits one level higher than release 2.0's
+to make up for the gate's delay. An SRAM pin has 50 ps of hold, so the
+earlier the SRAM clock against the registers that write its pins, the less
+hold padding they need. A gate's enable is timed against the gate's own
+clock edge, which comes before the SRAM pin's.
 
 A scan input is driven straight from the previous flop's output, so every
 step of a chain between two clock leaves needs the skew between them as hold
