@@ -2,18 +2,52 @@ Integration notes
 =================
 
 Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
-253.53 x 171.99 um. Release 2.0 is the 1.2 GHz speed grade. It runs
-release 1.2's function on one clock, ``clk``, with a period of 0.833 ns at
-the slow corner (SS, 0.63 V, 100 C), in release 1.2's die and with release
-1.2's pins. It takes descriptors at the west edge, sends disparities at the
+253.53 x 171.99 um. Release 2.1 is the 1.2 GHz speed grade at lower power.
+It runs release 1.2's function on one clock, ``clk``, with a period of
+0.833 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
+pins of releases 1.2 and 2.0. It takes descriptors at the west edge, sends disparities at the
 east edge and talks to the memory fabric at the north edge. Chip
 integration needs only the views and these notes.
 
-Every figure here is from run R21, a complete sign-off build of release
-2.0 (commit 03ce01e) that ended in SIGNOFF PASS, unless another run is
-named. Figures that pass through an SRAM rest on the macros' typical-only
+Every figure here is from run R24, a complete sign-off build of release
+2.1 (commit 2e3b919) that ended in SIGNOFF PASS, unless another run is
+named. Release 2.0's figures are from its run R21. Figures that pass through an SRAM rest on the macros' typical-only
 views and are estimates. Releases 1.0 to 1.2 are the 1.0 GHz grade (see
 Release 1.2 below).
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 has release 2.0's function, ports, timing budgets and LEF: the
+LEF of R24 is byte for byte release 2.0's, and the sign-off command's frozen
+check found no change of ports, pins, pin order or outline against release
+2.0's final DEF. A top built for release 2.0 keeps its floorplan and its
+routing to the block, and takes the new Liberty, SPEF, netlist and chain
+files. What changes for the integrator:
+
+======================================  ==================  ==================
+Figure                                  Release 2.1 (R24)   Release 2.0 (R21)
+======================================  ==================  ==================
+Workload power, typical corner          105.0 mW            124.0 mW
+Current per rail at 0.70 V              150 mA              177 mA
+Static drop, VDD and VSS                0.93%, 1.07%        1.01%, 1.02%
+Clock tree path, slow (min, max)        213.62, 312.41 ps   211.39, 289.65 ps
+Clock tree path, fast (min, max)        139.35, 203.63 ps   139.04, 187.70 ps
+Setup at SS, hold at FF                 +19.9 ps, +7.3 ps   +19.8 ps, +10.0 ps
+Scan flops                              8,420               9,230
+======================================  ==================  ==================
+
+The latest sink of the clock tree path is now an SRAM clock pin (row-store
+bank 2, set A), so the top sees a 23 ps longer maximum at the slow corner
+and 16 ps at the fast one. ``make report-views`` compared every Liberty
+entry with release 2.0's. Of the 6,936 entries of the slow view 6,451
+differ, 3,710 by more than 1 ps, and of the fast view 6,454, 3,591 by more
+than 1 ps. The largest changes are at ``cmap_valid``'s output transition
+(237 ps at one table point), the setup of ``desc_data[110]`` (102 ps at
+one table point) and ``scan_out[6]``'s clock-to-output, and the largest pin
+capacitance change is at ``desc_ready`` (20.3 fF). These were not traced to
+their causes. The scan chains are stitched anew, so a test program must be
+regenerated from the new chain file.
 
 Hand-off files
 --------------
@@ -177,21 +211,22 @@ because the SRAMs and the comparators of the centre band draw more than
 the rest.
 
 =====================================  ==================================
-Figure, R21                            Release 2.0
+Figure, R24                            Release 2.1
 =====================================  ==================================
-Workload power, typical corner         124.0 mW
-SRAM share, views and allowances       77.3 mW
-Clock tree share                       5.6 mW
-Current per rail at 0.70 V             177 mA
-Mean current per M9 strap              16.1 mA (VDD), 14.8 mA (VSS)
-Static drop inside the block           1.01% (7.06 mV) on VDD,
-                                       1.02% (7.12 mV) on VSS
+Workload power, typical corner         105.0 mW
+SRAM share, views and allowances       58.9 mW
+Clock tree share                       5.5 mW
+Current per rail at 0.70 V             150 mA
+Mean current per M9 strap              13.6 mA (VDD), 12.5 mA (VSS)
+Static drop inside the block           0.93% (6.53 mV) on VDD,
+                                       1.07% (7.49 mV) on VSS
 =====================================  ==================================
 
 The workload ran ``clk`` at 0.834 ns against the signed-off 0.833 ns.
-Release 1.2 drew 109.9 mW (157 mA) at 1.0 GHz with a drop of 0.88% and
-0.94%. The worst VDD drop lies at the seed store and the worst VSS drop in
-the core at (82.5, 120.4) um.
+Release 2.0 drew 124.0 mW (177 mA) with a drop of 1.01% and 1.02%, and
+release 1.2 109.9 mW (157 mA) at 1.0 GHz with 0.88% and 0.94%. Each SRAM's
+clock now runs only in cycles in which the macro is accessed, so the SRAMs'
+share of the current follows the workload more than in release 2.0.
 
 The drop was analysed with ideal supplies at the block's M9 pins, and the
 limit is 2% on each rail. The top's own drop up to those pins adds to it,
@@ -208,10 +243,11 @@ Clock
 ``clk`` enters at the north edge at x = 211.88 um, over the rows
 between the row store and the prior band, so that the block's port buffer
 stands right under the pin and the driver outside sees a short wire. Every
-pin of the tree, the SRAM clock pins included, stays within 60 ps of slew
-at the slow and the fast corner. In R21 the worst was 53.1 ps at the slow
-corner (a clock gate in ``u_argmin``) and 41.8 ps at the fast corner (the
-clock pin of row-store bank 1, set B).
+pin of the tree, the SRAM clock pins and their clock gates included, stays
+within 60 ps of slew at the slow and the fast corner. In R24 the worst was
+58.3 ps at the slow corner and 51.3 ps at the fast corner, both at the clock
+input of the gate of row-store bank 3, set A. Each SRAM clock pin has a
+clock gate of its own (Helmond-DRE specification, Clock tree).
 
 The block builds its own tree. The top must balance its clock to the
 ``clk`` pin against the block's insertion delay, which the Liberty model
@@ -227,26 +263,22 @@ not counted. The check fails when either end differs from the model by
 more than 1 ps.
 
 ======================================  ===============  ===============
-R21, ps from the edge at clk            Slow             Fast
+R24, ps from the edge at clk            Slow             Fast
 ======================================  ===============  ===============
-Registers, nominal                      251.1 to 289.7   158.7 to 182.0
-Registers, with 5% derates              238.6 to 304.1   150.8 to 191.1
-SRAM clock pins, nominal                211.4 to 282.6   139.0 to 187.7
-Clock gates, nominal                    136.4 to 254.4   88.5 to 161.3
-Mean register arrival, derated          270.3            170.4
-Model clock tree path                   211.39, 289.65   139.04, 187.70
-Port registers, sign-off skew           10.4             6.6
+Registers, nominal                      257.3 to 296.7   163.0 to 190.8
+Registers, with 5% derates              244.5 to 311.6   154.9 to 200.4
+SRAM clock pins, nominal                213.6 to 312.4   139.4 to 203.6
+Clock gates, nominal                    144.1 to 269.8   93.2 to 171.7
+Mean register arrival, derated          278.5            174.8
+Model clock tree path                   213.62, 312.41   139.35, 203.63
 ======================================  ===============  ===============
 
 Both ends agree with the model to 0.01 ps at both corners. At both corners
-the earliest sink is the clock pin of the prior band. The latest sink is a
-register of the prior band writer (``u_prior.u_band_writer.address_q[1]``)
-at the slow corner and the clock pin of the row-store bank
-``g_bank[0].u_set_b`` at the fast corner. The register figures include the
-18 spare flops (9,248 registers in all). The arrivals of all eleven SRAM
-clock pins (the seed store has two) are in ``dre_insertion.txt``. Against
-release 1.2 both ends of the clock tree path are about 28 ps earlier at the
-slow corner and 12 to 15 ps earlier at the fast corner. The insertion delay
+the earliest sink is the clock pin of the prior band and the latest the
+clock pin of the row-store bank ``g_bank[2].u_set_a``. The register figures
+include the 18 spare flops (8,438 registers in all). The sign-off port
+register skew is 10.2 ps at the slow corner. The arrivals of all eleven SRAM
+clock pins (the seed store has two) are in ``dre_insertion.txt``. The insertion delay
 grows with the slew at ``clk``, and the model's table holds that as well.
 At a slew of 40 ps both ends were about 10 ps later at the slow corner and
 about 6 ps later at the fast corner than at 0 (measured on S2, not
@@ -289,17 +321,18 @@ Scan                 North  350 ps         2.5 ns
 ===================  =====  =============  =============
 
 =============================  ==================
-Sign-off result, R21           Release 2.0
+Sign-off result, R24           Release 2.1
 =============================  ==================
-Setup, SS, func                +19.8 ps
-Hold, FF, func                 +10.0 ps
-Hold, SS, func                 +26.5 ps
-Setup, SS, shift               +7.09 ns
-Clock skew, sign-off figure    24 ps
+Setup, SS, func                +19.9 ps
+Hold, FF, func                 +7.3 ps
+Hold, SS, func                 +24.7 ps
+Setup, SS, shift               +7.10 ns
+Clock skew, sign-off figure    26 ps
 =============================  ==================
 
-The worst setup path runs from ``prior_data[1]`` into its port register,
-and the worst hold path is a scan path between two coarse-map registers.
+The worst setup path runs from ``prior_data[56]`` into its port register,
+and the worst hold path from ``cmap_ready`` into a coarse-map word register.
+Release 2.0 closed with +19.8 ps of setup and +10.0 ps of hold.
 Release 1.2 closed at 1.0 GHz with +65.2 ps of setup.
 
 Timing model
@@ -359,23 +392,25 @@ slew of about 70 ps at the slow corner falls between the table points at 40
 and 80 ps, where the tables are read by linear interpolation. On S2 the two
 moved a port's slack by 1.5 ps at most. From run S3 on, the scan inputs
 that enter over the north banks run 53 um to their first cell, and
-``scan_in[2]`` differs by 2.76 ps at the fast corner in R21, so we allow
-3 ps. A
+``scan_in[2]`` differed by 2.76 ps at the fast corner in R21, so we allow
+3 ps. In run R22 a timing-repair inverter straight behind ``desc_data[347]``
+made that port differ by 6.5 ps, and the check failed; R24 has no such
+inverter and differs by 2.09 ps at most. A
 difference beyond that is taken as a fault of the model. Any
 port of the netlist that is missing from the model, a port that is timed on
 one side only, a missing report and an unreadable line fail the check as
 well.
 
 =========================================  ==============================  ==============================
-R21, functional, with drivers              Slow                            Fast
+R24, functional, with drivers              Slow                            Fast
 =========================================  ==============================  ==============================
 Ports timed on both sides                  754                             754
-Reference register arrival, early, late    263.5 ps, 305.5 ps              163.9 ps, 190.3 ps
-Setup, model less flat                     -2.76 ps (``scan_in[2]``)       -2.75 ps (``scan_in[2]``)
-Hold, model less flat                      +2.39 ps (``scan_in[2]``)       +2.76 ps (``scan_in[2]``)
-Credit of the flat timing at outputs       18.3 ps (28.3 at most)          10.8 ps (13.6 at most)
-Setup, model less credited flat, worst     -28.23 ps (``scan_out[0]``)     -13.68 ps (``scan_out[4]``)
-Hold, model less credited flat, worst      -28.47 ps (``scan_out[0]``)     -13.76 ps (``scan_out[4]``)
+Reference register arrival, early, late    257.2 ps, 299.9 ps              161.2 ps, 188.4 ps
+Setup, model less flat                     -2.09 ps (``scan_in[2]``)       -1.83 ps (``scan_in[2]``)
+Hold, model less flat                      +1.81 ps (``scan_in[2]``)       +1.90 ps (``scan_in[2]``)
+Credit of the flat timing at outputs       18.4 ps (39.5 at most)          14.1 ps (14.3 at most)
+Setup, model less credited flat, worst     -38.90 ps (``scan_out[2]``)     -14.73 ps (``prior_ready``)
+Hold, model less credited flat, worst      -40.22 ps (``scan_out[2]``)     -20.44 ps (``desc_ready``)
 =========================================  ==============================  ==============================
 
 Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
@@ -397,19 +432,19 @@ odd number.
 =====  ===========  ===================  ==================
 Chain  Flops        Inverters on path    Output inverted
 =====  ===========  ===================  ==================
-0      1,153        0                    yes
-1      1,154        34                   no
-2      1,154        46                   no
-3      1,154        28                   no
-4      1,153        34                   yes
-5      1,154        12                   no
-6      1,154        4                    no
-7      1,154        0                    no
+0      1,052        0                    no
+1      1,053        10                   yes
+2      1,052        10                   no
+3      1,053        54                   yes
+4      1,052        4                    no
+5      1,053        0                    yes
+6      1,052        8                    no
+7      1,053        2                    yes
 =====  ===========  ===================  ==================
 
-The chains hold all 9,230 scan flops of release 2.0 (R21's chain file).
+The chains hold all 8,420 scan flops of release 2.1 (R24's chain file).
 They are stitched anew, so every chain's length and inversion differ from
-release 1.2's, and a test program written for release 1.2 must be
+release 2.0's, and a test program written for release 2.0 must be
 regenerated from the new chain file. The spare flops (see Layout) are plain
 flops outside the chains.
 
@@ -457,8 +492,8 @@ chains as the file says, checks the QN of every flop, and checks every bit
 of the unload at the scan outputs. It does so twelve times, once with all
 zeros and then once for each bit of the position number, so a flop in the
 wrong place or with the wrong inversion fails in at least one load. Both pass in
-R21 (9,230 flops loaded and unloaded twelve times, no error), as they did in
-the release runs of releases 1.0, 1.1 and 1.2. The script writes no file on a dead end, a branch or loop of the
+R24 (8,420 flops loaded and unloaded twelve times, no error), as they did in
+the release runs of releases 1.0 to 2.0. The script writes no file on a dead end, a branch or loop of the
 scan path, a chain that ends at another chain's output, or a flop in two
 chains or in none.
 
@@ -481,25 +516,27 @@ named ``spare_<group>_<cell>``, so a change can name them all as
 dont_touch, and the flops are clocked from the tree with their inputs tied
 low. The flops are not in the scan chains, so a fix that uses one must be
 covered by a functional test. The specification (Helmond-DRE
-specification, Spare cells) gives the groups and their places. Release 2.0
-is a new layout, and its use of spare cells was not counted for these
-notes. Its 9,248 registers are the 9,230 scan flops and the 18 spare flops.
+specification, Spare cells) gives the groups and their places. Releases 2.0
+and 2.1 are new layouts, and their use of spare cells was not counted for
+these notes. Release 2.1's 8,438 registers are the 8,420 scan flops and the
+18 spare flops.
 
 What is not checked
 -------------------
 
-* The DRC deck ran on a sample of 94 of the die's 468 windows in R21, and
-  the rest of the die is unchecked. The 71,353 markers in 14 rules that
+* The DRC deck ran on a sample of 94 of the die's 468 windows in R24, and
+  the rest of the die is unchecked. The 69,530 markers in 14 rules that
   stock blocks break too were not judged.
-* The sign-off command's proof of the netlist against the RTL rests 34 of
-  its 30,245 compare points, registers of the prior warper, on 20,000
-  random cycles, and compares with ``scan_en`` at 0 only.
+* The sign-off command's proof of the netlist against the RTL rests 86 of
+  its 27,826 compare points, registers of the prior warper and of the
+  correlator, on 20,000 random cycles, and compares with ``scan_en`` at 0
+  only.
 * The SRAM views are typical only. Slack through the macros, the power and
   the drop are estimates, and the SRAM delays carry a 10% derate for it.
-* Two mutants survived the testbench in R21, one in each draw
-  (``u_cmap.reset_pin`` in the logic of ``prior_valid`` and
-  ``u_argmin.rst`` in the logic of ``u_sequencer.step_q``), and two control
-  mutants were set aside by rule without proof.
+* Three mutants survived the testbench in R24: ``u_cmap.reset_pin`` in
+  the logic of ``prior_valid``, ``u_argmin.rst`` in the logic of
+  ``u_sequencer.step_q``, and and the row store's read tracking held in reset
+  (``a_kept_valid``), which only turns the read reuse off. Two control mutants were set aside by rule without proof.
 * The kit has no antenna rules and no current-density limits, so neither
   was judged, on the M9 straps or elsewhere.
 * The timing model was compared with the flat block in the functional mode

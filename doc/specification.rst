@@ -517,6 +517,79 @@ synthesized logic, 42% buffers and gates that repair added or rebuilt, and
 4% flops and clock gates; the clock tree, the hold buffers and the spare
 cells have almost none.
 
+Power
+-----
+
+The workload's power is judged at the typical corner on the final netlist
+with extracted parasitics, with the activity of the testbench's workload
+(one 1920x48 frame) simulated on that netlist, plus the fixed allowances of
+4 mW for each row-store bank, 3 mW for the prior band and 2 mW for the seed
+store (37 mW). The goal is at most 110 mW. The SRAM views are typical only,
+so every figure here is an estimate. ``make power-table`` gives the power by
+class, unit and threshold voltage and the access rates of a sign-off run,
+and ``make signoff`` runs it. Grouped, release 2.0 (run R21) and release 2.1
+(run R24) compare as follows:
+
+================================  ==========  ==========  ==========
+Class                             R21 (mW)    R24 (mW)    Change
+================================  ==========  ==========  ==========
+SRAM clock pins                   35.52       17.11       -18.41
+SRAM other pins                   3.49        3.48        -0.01
+SRAM allowances                   37.00       37.00       0
+Clock tree buffers                5.34        5.25        -0.09
+Clock gates                       0.24        0.23        -0.01
+Registers                         16.87       16.63       -0.24
+Logic                             14.02       13.88       -0.14
+Timing-repair buffers             8.41        8.12        -0.29
+Hold buffers                      0.67        0.91        +0.24
+Port and slew-repair buffers      1.10        1.00        -0.10
+Leakage (1.29 mW in the macros)   1.35        1.36        +0.01
+Total                             124.0       105.0       -19.0
+================================  ==========  ==========  ==========
+
+An SRAM view charges 1.345 pJ at each clock edge, enabled or not, and in
+release 2.0 every macro ran on the free clock. Its access rates on the
+workload were:
+
+======================  =================  =================
+Macro                   R21: read, write   R24: read, write
+======================  =================  =================
+Row store, set A        70-73%, 24.2%      34-35%, 24.2%
+Row store, set B        23.4%, 24.2%       23.4%, 24.2%
+Prior band              1.1%, 3.1%         1.1%, 3.1%
+Seed store              95.7%, 78.4%       21.0%, 78.4%
+======================  =================  =================
+
+The table called for three fixes, each taken where the power arises (run
+records: ``runs/power_trials.rst``):
+
+=================================  ===========  ================================
+Fix                                Saving       Cost
+=================================  ===========  ================================
+A clock gate for each SRAM clock   8.5 mW       11 gates and 11 BUFx24, and the
+pin, enabled with the macro        (P1e)        gate's delay in the SRAM clock
+                                                path; hold buffers into SRAM
+                                                pins 522 to 676
+Set-A read reuse: no read of a     5.7 mW       four 7-bit tracking registers
+word still on a bank's outputs     (P1b)        and comparators on the bank
+                                                enables; no cycle
+Seed-store read reuse              4.8 mW       one 8-bit tracking register;
+                                   (P1c)        no cycle
+=================================  ===========  ================================
+
+With the gates in, the stall holding registers (844 bits) held nothing and
+were removed (Memories). Setup slack stayed at +19.9 ps and hold at the fast
+corner fell from +10.0 to +7.3 ps, latency and frame cycles are unchanged,
+and the design has 810 fewer registers (8,420 against 9,230).
+
+The table did not call for the other usual fixes. The pipeline's clock
+gates are open in 96.8% of cycles, because the pipeline takes a beat in
+nearly every cycle of the workload, so gating the registers further or
+holding idle comparators still would save at most about 3% of the 30.5 mW of
+registers and logic. Hold buffers draw under 1 mW, and leakage outside the
+macros is 0.07 mW at the typical corner, so neither threshold voltage nor
+hold repair repays a change at this corner.
+
 Floorplan
 ---------
 

@@ -184,6 +184,24 @@ The survivors, as read from the RTL:
   register is loaded at every header, and nothing reads it before, so no
   output changes.
 
+On release 2.1's RTL (run R24) the check catches 29 of 30 and 18 of 20,
+with 99.7% of lines and 100% of branches covered. The control draw left a
+third survivor:
+
+* ``dre_row_store``, the reset condition of the set-A read tracking
+  (``a_kept_valid``) stuck at 1. The tracking then never holds an entry, so
+  every window word is read from its bank again, as in release 2.0. The
+  outputs are the same and only the power rises, which no run of the
+  testbench measures.
+
+The review of the SRAM clock gates (Helmond-DRE design review, finding 14)
+planted mistakes in the seed-store reuse that the testbench does not see:
+an invalidation that compares the write's word with the requested word
+instead of the kept one, or that acts on lane 0 only. In all nine runs only
+26 invalidations change the data that a reuse takes. The RTL keeps the
+plain rule, and the gap stays open, since the testbench is the
+specification's and is not changed.
+
 An earlier draw, on the RTL before the subpixel fit took its third stage,
 also left this one:
 
