@@ -79,6 +79,14 @@ R20   b39b0c0               sign-off   +20.3     0.0        +10.0  0         0  
 D2    03ce01e               ECO        +19.5     0.0        +10.1  0         0    24,249 (58.0%)  `<grade_trials.rst>`_
 R21   03ce01e               sign-off   +19.8     0.0        +10.0  0         0    24,249 (58.0%)  `<signoff_r21.rst>`_
 2.0   36eb30b               release    +19.8     0.0        +10.0  0         0    24,249 (58.0%)  `<release_2_0.rst>`_
+P1e   586ad7b, no reuse     ECO        +5.7      0.0        +10.3  0         0    n/a             `<power_trials.rst>`_
+P1a   586ad7b, tap 3, no    ECO        +2.4      0.0        +9.8   0         0    n/a             `<power_trials.rst>`_
+      seed reuse
+P1b   586ad7b, no seed      ECO        +9.7      0.0        +9.9   0         0    n/a             `<power_trials.rst>`_
+      reuse
+P1c   586ad7b, tap 3        ECO        +17.2     0.0        +8.5   0         0    n/a             `<power_trials.rst>`_
+R22   586ad7b               sign-off   +18.7     0.0        +7.4   0         0    24,373 (58.3%)  `<power_trials.rst>`_
+R24   2e3b919               sign-off   +19.9     0.0        +7.3   0         0    23,842 (57.1%)  `<signoff_r24.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -117,8 +125,10 @@ S6 moved the input port buffers to delay cells and the SRAM clock feeds to
 BUFx24 after the release, from a clean checkout of 284c056, and passes as
 well; releases 1.1 and 1.2 keep its cells and places. The T, B, D and R2x
 rows are the 1.2 GHz grade (``grade_trials.rst``): R21 is its first
-signed-off layout, with release 1.2's pins, and the picture below is R21's
-routed layout.
+signed-off layout, with release 1.2's pins. The P1 and R22 to R24 rows are
+the power trials of release 2.1 (``power_trials.rst``), whose ECO rows give
+the layout flow's own slack after its ECO stage; R24 is release 2.1's
+recording sign-off, and the picture below is R24's routed layout.
 
 .. image:: route.png
    :width: 600
