@@ -67,7 +67,12 @@ its reads of one bank, so its reuse never hit (0 of 58,495 reads) and was
 removed.
 
 R22 ran ``make signoff`` on the result and passed every check of the sign-off
-command but ``faults``, at 107.9 mW. Three own checks failed:
+command but ``faults``, at 107.9 mW. Its routed layout:
+
+.. image:: power_r22.png
+   :width: 600
+
+Three own checks failed:
 
 - ``check-clock-slew``: 22 clock pins over 60 ps at the slow corner, worst
   148.5 ps at a gate's output. The gates had been moved beside their SRAM
@@ -86,3 +91,8 @@ leaves, and drives a BUFx24 of its own, which drives the long wire as in
 release 2.0. The power table follows buffers to the ports. The same layout,
 built to the hand-off views in a copy, passes the clock slew check (worst
 58.3 ps at a gate's clock input, slow corner) and the model check (1.9 ps).
+
+Release 2.1's layout is run R24 (``signoff_r24.rst``), which passed with
+every own check at 105.0 mW. The trials' figures rest on the typical-only
+SRAM views. P1a to P1c ran only the layout and timing groups of the sign-off
+command, and P1e only its power check, so their other checks were not run.
