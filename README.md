@@ -5,12 +5,12 @@ SoC. One engine serves ten 1920x1200 camera pairs at 60 frames per second.
 It scores a band of 16 disparities around a seed for every pixel over three
 pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
 seeds the next frame from a coarse map of this one. The block is a flat ASAP7
-hard macro at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) with about 44,650
-cells and ten SRAM macros.
+hard macro at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) with about 41,600
+cells and ten SRAM macros, and draws about 105 mW on its workload.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of run R21, release 2.0's layout (north
+The picture is the routed layout of run R24, release 2.1's layout (north
 up; row-store banks along the north and south edges, prior band at the east
 edge, comparators in the centre band).
 
@@ -18,10 +18,21 @@ Releases:
 
 | Release | Commit | Tag | Grade | What it is | Record |
 |---|---|---|---|---|---|
+| 2.1 | 40c2aa1 | `v2.1` | 1.2 GHz | release 2.0's function, die and pins at 105 mW: a clock gate on each SRAM clock pin, no re-read of a word that a stopped macro still holds | `runs/release_2_1.rst` |
 | 2.0 | 36eb30b | `v2.0` | 1.2 GHz | release 1.2's function at 0.833 ns in release 1.2's die and pins: a registered prior port, ready ports off the stall, a new layout | `runs/release_2_0.rst` |
 | 1.2 | bedb006 | `v1.2` | 1.0 GHz | release 1.1 with bit 0 of the frame-start beat as the prior flag, a metal-only ECO | `runs/release_1_2.rst` |
 | 1.1 | 31f4a8a | `v1.1` | 1.0 GHz | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
+
+Release 2.1 keeps release 2.0's function, die, pins and every limit of the
+specification, and adds the workload power goal of at most 110 mW. The
+SRAM views charge their clock-pin energy at every edge, so each SRAM clock
+pin now has a clock gate of its own that runs only in cycles with an
+access, the row store and the seed store read no word that a stopped macro
+still holds on its outputs, and the stall holding registers, which the
+gates made redundant, are gone (specification, Memories and Power;
+interface document, Memory clocks). Power fell from 124.0 to 105.0 mW at
+the same slack (`runs/power_trials.rst`).
 
 Release 2.0 keeps release 1.2's function, die, pins (name, layer, shape,
 place and edge order), macros and every limit of the specification but the
@@ -31,70 +42,77 @@ straight into a port register, and the output buffers' full flags no longer
 depend on the ready ports. The prior search now looks at one word in three
 cycles, and the east buffer holds three beats (interface document, Coarse
 map and prior map). `make release-2.0` rebuilds release 2.0 from its
-commit in the history, in `build/release-2.0`, with its hand-off views, and
+commit in the history, in `build/release-2.0`, with its hand-off views, as
+the start of release 2.1's frozen check, and
 `make release-1.2` rebuilds release 1.2 (with release 1.1 as its base) in
 `build/release-1.2`, with the hand-off views of both. Each fails plainly
 where its commit is missing from the clone, as in a shallow one.
 
 ## Targets and results
 
-Release 2.0's figures are from run R21 (`runs/signoff_r21.rst`), the
-recording sign-off of the layout that the release run rebuilt; release
-1.2's are from its release run. Slack, power and drop through the SRAMs
+Release 2.1's figures are from run R24 (`runs/signoff_r24.rst`) and release
+2.0's from run R21 (`runs/signoff_r21.rst`), the recording sign-offs of the
+layouts that the release runs rebuilt. Slack, power and drop through the SRAMs
 rest on their typical-only views and are estimates.
 
-| Target | Specification | Release 2.0 | Release 1.2 | Status |
+| Target | Specification | Release 2.1 | Release 2.0 | Status |
 |---|---|---|---|---|
-| Clock, SS | 0.833 ns (2.0), 1.0 ns (1.x) | 0.833 ns, judged as a goal | 1.0 ns | met |
-| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +19.8 ps | +65.2 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +10.0 ps (FF), +26.5 ps (SS) | +10.5, +26.6 ps | met |
-| Scan shift mode, 100 MHz | no violation | +7.09 ns setup | +6.97 ns | met |
-| Clock-pin slew, SS and FF | at most 60 ps | 53.1 ps (SS), 41.8 ps (FF) | 58.4, 52.6 ps | met |
-| Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,332 | met |
-| Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,530,844 | met |
+| Clock, SS | 0.833 ns (2.x), 1.0 ns (1.x) | 0.833 ns, judged as a goal | 0.833 ns | met |
+| Workload power, typical corner | at most 110 mW (2.1) | 105.0 mW, judged as a goal; 17.1 mW of it at the SRAM clock pins | 124.0 mW (35.5 mW) | met, estimate |
+| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +19.9 ps | +19.8 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +7.3 ps (FF), +24.7 ps (SS) | +10.0, +26.5 ps | met |
+| Scan shift mode, 100 MHz | no violation | +7.10 ns setup | +7.09 ns | met |
+| Clock-pin slew, SS and FF | at most 60 ps | 58.3 ps (SS), 51.3 ps (FF) | 53.1, 41.8 ps | met |
+| Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,347 | met |
+| Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,531,147 | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
 | Bit-exact against the model | every beat | nine runs pass on the RTL and the synthesized and final netlists | same | met |
-| Interface of release 1.2 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged | n/a | met |
-| Cells | about 50,000 (ceiling 100,000) | 44,650 synthesized, 52,453 placed | 44,221, 52,185 | met, below plan |
-| Hold buffers | none asked | 1,248 | 1,243 | |
-| Utilization | 56% | 58.0% routed | 57.7% | met |
+| Interface of release 2.0 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.0's | against release 1.2 | met |
+| Cells | about 50,000 (ceiling 100,000) | 41,630 synthesized, 50,279 placed | 44,650, 52,453 | met, below plan |
+| Hold buffers | none asked | 1,851 | 1,248 | |
+| Utilization | 56% | 57.1% routed | 58.0% | met |
 | Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 | same | met |
-| SLVT share | at most 35% of cells | 8.5% of the routed netlist | 6.4% | met |
+| SLVT share | at most 35% of cells | 9.4% of the routed netlist | 8.5% | met |
 | Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 1.01% VDD, 1.02% VSS | 0.88%, 0.94% | met |
-| Power, typical corner workload | none | 124.0 mW, 5.6 mW of it in the clock tree | 109.9 mW | estimate |
+| Static IR drop | 2% per rail | 0.93% VDD, 1.07% VSS | 1.01%, 1.02% | met |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | same | met |
-| Timing model against the block | within 3 ps a port | 2.76 ps at most | 2.35 ps | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29, 19 | met |
+| Timing model against the block | within 3 ps a port | 2.09 ps at most | 2.76 ps | met |
 
 ## Status
 
 Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006) at
-1.0 GHz, each with SIGNOFF PASS under the release bars from a clean
-checkout and every own check passing. Release 2.0 at 1.2 GHz is commit
-36eb30b: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with
-an empty build folder gave SIGNOFF PASS, 31 checks passing with `faults` 4
-of 4 and `record` 16 of 16, and every own check passing
-(`runs/release_2_0.rst`).
-`signoff/pending` is empty.
+1.0 GHz, release 2.0 (36eb30b) at 1.2 GHz, and release 2.1 (40c2aa1) at
+1.2 GHz and 105.0 mW, each with SIGNOFF PASS under the release bars from a
+clean checkout and every own check passing. Release 2.1's run gave 31
+checks passing, `frozen` on release 2.0's ports, pins, pin order and
+outline, both goals (period at most 0.833 ns, workload power at most
+110 mW), `faults` 4 of 4 and `record` 16 of 16 against run R24
+(`runs/release_2_1.rst`). `signoff/pending` is empty.
 
-Run R21 gave SIGNOFF PASS with 30 checks passing, `frozen` on release 1.2's
-ports, pins, pin order and outline and the `period_ns` goal (at most
-0.833 ns) among them, and every own check passing; it renewed
-`runs/signoff.csv`. The trials that found the failing paths and their
-causes are in `runs/grade_trials.rst`.
+The figures in this README come from commit 2e3b919 (run R24) for release
+2.1 and 03ce01e (run R21) for release 2.0.
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
-sample of 94 of the die's 468 windows; the SRAM views are typical only; the
-`rtl` check rests 34 of its 30,245 compare points (registers of the prior
-warper) on random cycles rather than a proof; two mutant survivors, which
-the verification document (Mutants) argues change no output; the fourth
-entry of the band-base queue, which the verification document shows cannot
-be reached; clearing the prior flag at reset cannot be seen at the ports;
-the changes of the Liberty views against release 1.2 (largest at
-`desc_ready` and `desc_data[108]`) were not traced to their causes; the cell
-HB4xp67 comes from the platform's list of cells not to use.
+sample of 94 of the die's 468 windows; the SRAM views are typical only, so
+power, drop and slack through the macros are estimates; the `rtl` check
+rests 86 of its 27,826 compare points (registers of the prior warper and
+the correlator) on random cycles rather than a proof (34 of 30,245 in
+release 2.0); the project runs no equivalence checker of its own, since the
+one it had ended undecided on release 2.0's netlists, and the sign-off
+command's `equiv` and `rtl` checks stand for it; three mutant survivors,
+which the verification document (Mutants) argues change no output, one of
+them the read reuse held off, which only raises the power; the testbench
+sees some mistakes in the seed-store read reuse only thinly (design review,
+finding 14); hold at the fast corner fell from +10.0 to +7.3 ps, and the
+SRAM clocks now come up to 34 ps after the mean register arrival, which
+takes 154 more hold buffers into SRAM pins than release 2.0; the worst
+clock pin is 1.7 ps under its 60 ps limit; the fourth entry of the
+band-base queue cannot be reached; clearing the prior flag at reset cannot
+be seen at the ports; the changes of the Liberty views against release 2.0
+were not traced to their causes; the cell HB4xp67 comes from the
+platform's list of cells not to use.
 
 ## Running
 
@@ -112,8 +130,9 @@ hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
 clock insertion delay), rebuilds release 2.0 by `make release-2.0` for the
 frozen check, runs the sign-off command and our own checks on the final
-layout, and the report on the views against release 2.0's. It takes about
-45 minutes. Other targets: `make release-2.0`, `make release-1.2`, `make
+layout, the report on the views against release 2.0's and the power table
+(`make power-table`). It takes about 50 minutes. Other targets: `make
+power-table`, `make release-2.0`, `make release-1.2`, `make
 pin-list`, `make report-views`, `make bench-netlist`, `make synth`, `make
 place`, `make route`, `make eco`, `make handoff`, `make report-hold`, `make
 frame-full`, and `python3 tests/cases/make_cases.py`, which regenerates the
