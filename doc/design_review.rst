@@ -165,8 +165,9 @@ the testbench on each. No functional fault was found. The findings:
        register arrival, and hold buffers into SRAM pins doubled.
      - low
      - The gate now stands at the tap net with a BUFx24 behind it
-       (specification, Clock tree), and the text gives the measured
-       arrivals.
+       (specification, Clock tree). In R24 the SRAM pins come 65 ps
+       before to 34 ps after the mean register arrival, and the integration
+       notes give each pin's arrival.
      - ``check-clock-slew``, ``report-hold`` in ``make signoff``
    * - 14
      - The testbench sees some mistakes in the seed-store reuse thinly: an
