@@ -55,11 +55,12 @@ clean:
 FORCE:
 
 # Landing checks: the function checks of the sign-off command, the model's
-# tests, the flow through placement with its own checks, the scan shift and
-# the reset from an unknown state
+# tests, the seed-store reuse bench with its planted mistakes, the flow through
+# placement with its own checks, the scan shift and the reset from an unknown
+# state
 .PHONY: ci ci-function ci-model ci-flow
 
-ci: ci-function ci-model ci-flow
+ci: ci-function ci-model check-seed-reuse ci-flow
 
 ci-function:
 	signoff run signoff/dre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -90,6 +91,7 @@ signoff: layout handoff release-2.0
 	$(CHECK_MAKE) check-model || status=1; \
 	$(CHECK_MAKE) check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(CHECK_MAKE) check-reset || status=1; \
+	$(CHECK_MAKE) check-seed-reuse || status=1; \
 	$(CHECK_MAKE) check-slvt || status=1; \
 	$(CHECK_MAKE) check-floorplan-final || status=1; \
 	$(CHECK_MAKE) check-clock-slew || status=1; \

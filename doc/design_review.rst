@@ -176,6 +176,12 @@ the testbench on each. No functional fault was found. The findings:
        all runs change the value that a reuse takes.
      - medium
      - None in the RTL, which keeps the plain rule (any write to the kept
-       word clears it). Listed as an open weakness, since the testbench is
-       the specification's and is not changed.
-     - open
+       word clears it). A bench of the band-base source alone writes to the
+       kept word in each lane and to the words beside it, asks for the kept
+       word in the next cycle and the one after, with a stall between and a
+       reset in the middle, and checks every base against a reference of the
+       seed store (verification plan, Seed-store reuse). It fails on both
+       mistakes, which the nine runs still pass.
+     - the bench ``dre_seed_reuse_tb`` (seeds 1 and 2, counted by the
+       coverage and mutant checks), and ``check-seed-reuse`` in ``make ci``
+       and ``make signoff``, which plants both mistakes

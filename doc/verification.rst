@@ -158,6 +158,100 @@ argmin ties, 428 positive and 539 negative exact halves, 2,974 bases at 0 and
 2,169 at 240, 70,880 windows reaching left of the row start, 4 warps outside
 the map and 8 outside the row window, and one older and one newer map.
 
+Seed-store reuse
+----------------
+
+The band-base source takes a seed-store word that its read port still holds
+instead of reading it again, and a write to that word drops it (Helmond-DRE
+interface, Memory clocks). The nine runs see this only thinly. The interlock
+lets a pass read a word only once the medians it needs are written, and the
+medians of one word are written in consecutive cycles. Counted in a copy of
+the RTL over the nine runs in the simulator, the writes that hit the kept
+word (431 of them) therefore all fall on lane 0, and in all but one the
+request in the write's cycle is for the kept word itself. An invalidation
+that compares the write's word with the requested word, or acts on lane 0
+only, then never takes a stale word, and every run passes with either
+mistake.
+
+We cover the reuse with a bench of the band-base source alone
+(``tests/dre_seed_reuse_tb.sv``), with its seed store and clock gates,
+because at the ports the order of reads and writes cannot be chosen. It
+drives the source cycle by cycle and checks every base that leaves the
+queue, with its group, tag and last flag, against a reference of the seed
+store written from the specification. Each lane holds the last median
+written to it, and the base is clamp(s - BAND/2, 0, 256 - BAND) with s the
+warper seed, m >> 3 in pass 0 of levels 1 and 2, or m >> 4 in the other
+passes. The bench also checks that each request is taken in the first cycle
+that allows it, which is not in a stall, not with four bases queued or in
+the read stage, not without a warper seed and not with a write to the same
+word. Each median differs in its integer part from the hundred written
+before it, so a stale base differs from the right one.
+
+After every lane of every word has been written once, the directed part
+takes the kept words 0, 37, 59, 64, 109 and 127 in turn. For each kept
+word K and each lane L it runs these cases:
+
+====================  ======================================================
+Case                  Cycles
+====================  ======================================================
+next cycle            K is read and then taken from the port; lane L of K is
+                      written while the request port is idle on K + 1; lane
+                      L of K is asked for in the next cycle
+cycle after next      K is read, lane L of K is written, an idle cycle
+                      follows, and lane L of K is asked for
+stall between         lane L of K is written, a stall holds a request for K
+                      and a median for K + 1, and the request is taken in
+                      the cycle after the stall
+warper seed           a warper seed is taken in the write's cycle, with the
+                      word field on K + 1, then lane L of K is asked for
+same word             a request for K in the write's cycle waits a cycle
+words beside          K - 1 and K + 1 are written while K is kept, K is
+                      taken from the port, then K + 1 and K - 1 are read
+====================  ======================================================
+
+Each kept word is then left for every word one address bit away and asked
+for again. After word 59 the reset comes in the middle of the run, once for
+each lane. K is kept, lane L is written in the first of three reset cycles,
+which also drop a queued base and one in the read stage, and lane L of K is
+asked for in the first cycle after the reset. A random part of 4,000 cycles
+follows, around a few words and their neighbours, with stalls, held pops
+(which fill the queue to four, as the engine never does), warper seeds,
+medians without a store and resets. The bench has two runs, seeds 1 and 2,
+of about 5,300 cycles each.
+
+The bench counts every read after a write to the kept word where the kept
+data would have given another base, and fails if the directed part leaves a
+lane without one in the next cycle, in the cycle after, with a stall between
+and with another word asked for in the write's cycle, or the reset without
+one. Seed 1 prints:
+
+.. code-block:: text
+
+   directed part: reads again after a write to the kept word that a reuse would have got wrong, by lane
+     in the next cycle                18  18  18  18
+     in the cycle after               12  12  12  12
+     with a stall between              6   6   6   6
+     another word asked in the write  24  24  24  24
+     after a reset                     4
+     reuses after a write beside it   72
+
+The bench is an extra bench of the sign-off configuration, so the coverage
+and mutant checks run it outside a release. ``make check-seed-reuse``, part
+of ``make ci``, runs it in the simulator on the RTL and then on a copy of the
+RTL for each mistake in ``tests/faults``: the invalidation compares the
+write's word with the requested word, or acts on lane 0 only. Each copy must
+fail with a wrong base at the queue head, and does:
+
+.. code-block:: text
+
+   check-seed-reuse: seed_reuse_requested_word caught: ERROR cycle 522: queue head, word 0 lane 0, read again in the cycle after a write to this lane of the kept word: expected base 69 group 2 tag 29dd last 0, got base 12 group 2 tag 29dd last 0
+   check-seed-reuse: seed_reuse_lane0 caught: ERROR cycle 546: queue head, word 0 lane 1, read again in the cycle after a write to this lane of the kept word: expected base 62 group 19 tag 01ec last 0, got base 49 group 19 tag 01ec last 0
+
+The nine runs pass on both copies (sign-off command, bench check only). The
+bench holds the interlock open (``request_check`` low), because its medians
+are not tied to its requests, and never raises ``scan_en``; the nine runs
+cover both.
+
 Mutants
 -------
 
@@ -195,12 +289,15 @@ third survivor:
   testbench measures.
 
 The review of the SRAM clock gates (Helmond-DRE design review, finding 14)
-planted mistakes in the seed-store reuse that the testbench does not see:
-an invalidation that compares the write's word with the requested word
-instead of the kept one, or that acts on lane 0 only. In all nine runs only
-26 invalidations change the data that a reuse takes. The RTL keeps the
-plain rule, and the gap stays open, since the testbench is the
-specification's and is not changed.
+planted mistakes in the seed-store reuse that the testbench does not see: an
+invalidation that compares the write's word with the requested word instead
+of the kept one, or that acts on lane 0 only. In all nine runs only 26
+invalidations change the data that a reuse takes. The RTL keeps the plain
+rule, and the seed-store reuse bench (section Seed-store reuse) fails on
+both mistakes. With that bench added to release 2.1's RTL, the check
+(coverage and mutants only) still catches 29 of 30 and 18 of 20 with the
+same survivors, since none of the drawn mutants lies in the reuse, and
+covers all 742 lines, the fourth queue entry's load included.
 
 An earlier draw, on the RTL before the subpixel fit took its third stage,
 also left this one:
@@ -238,6 +335,10 @@ Target                     What it checks                                       
 ``frame-full``             one 1920x1200 frame with the prior at full rate and   one east data bit flipped
                            the outputs always ready, every beat against the
                            model; fails past 1.65 M cycles
+``check-seed-reuse``       the seed-store reuse bench on the RTL, seeds 1 and    the RTL with the lane-0 mistake
+                           2, then on a copy of the RTL for each planted         planted, and a planted patch
+                           mistake, which must fail with a wrong base at the     that changes a comment only
+                           queue head
 ``check-slvt``             SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
 ``check-floorplan-final``  outline, utilization, macros, keep-outs, pin sides    ``desc_valid`` moved from the
                            and layers, and the chains of the final DEF, as       west edge to the east edge
@@ -356,11 +457,13 @@ Known weaknesses
 ----------------
 
 The fourth entry of the band-base queue can never be loaded, whatever the
-inputs, so its load (two lines) is the only code that coverage finds
-unreached. The entry costs 31 flip-flops and a clock gate, and it stays
-because the RTL is frozen. Withheld beats, backpressure on either output,
-gaps in the prior stream and the frame size only change how often the
-queue reaches three bases. The reasoning, from the RTL:
+inputs, so its load (two lines) is the only code that the nine runs leave
+unreached. The seed-store reuse bench loads it, because it holds the
+source's pops where the sequencer would not. The entry costs 31 flip-flops
+and a clock gate, and it stays because the RTL is frozen. Withheld beats,
+backpressure on either output, gaps in the prior stream and the frame size
+only change how often the queue reaches three bases. The reasoning, from the
+RTL:
 
 * The source accepts a request only while the queued bases and the one in
   its read stage (R1) number at most three. The queue reaches four only if

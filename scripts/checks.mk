@@ -7,7 +7,7 @@ KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = tb/macros/fakeram7_64x256.sv tb/macros/fakeram7_2048x39.sv tb/macros/fakeregfile_128x64.sv
 RTL_CELLS = ICGx1_ASAP7_75t_R
 
-.PHONY: check-scan check-reset frame-full check-slvt check-floorplan-final check-clock-slew
+.PHONY: check-scan check-reset check-seed-reuse frame-full check-slvt check-floorplan-final check-clock-slew
 
 # Scan shift
 # Every chain of the layout netlist is traced, and then a pattern is shifted
@@ -55,6 +55,40 @@ check-reset: $(RESET_FILES)
 		echo "check-reset: random start $$seed"; \
 		$(call simulate,$(RESET_DIR)/run.f,dre_reset_x_tb,$(RESET_DIR)/random_$$seed.log,$(call SIM_RANDOM_START,$$seed)); status=$$?; \
 		$(call reset_verdict,$(RESET_DIR)/random_$$seed.log); \
+	done
+
+# Seed-store read reuse
+# The band-base source alone, against a reference of the seed store, on the RTL
+# and then on a copy of the RTL for each planted mistake in the reuse. Each
+# copy must fail with a wrong base at the queue head; a copy that fails to
+# build or stops in any other way counts as a miss.
+SEED_REUSE_DIR = $(CHECKS_DIR)/seed_reuse
+SEED_REUSE_RTL = rtl/dre_clock_gate.sv rtl/dre_sram_seed.sv rtl/dre_base_source.sv
+SEED_REUSE_FILES = $(TB_DIR)/dre_tb_pkg.sv tb/macros/fakeregfile_128x64.sv $(SEED_REUSE_RTL) tests/dre_seed_reuse_tb.sv
+SEED_REUSE_SEEDS = 1 2
+SEED_REUSE_MISTAKES = seed_reuse_requested_word seed_reuse_lane0
+
+check-seed-reuse: $(SEED_REUSE_FILES) $(SEED_REUSE_MISTAKES:%=tests/faults/%.patch)
+	@rm -rf $(SEED_REUSE_DIR)
+	@mkdir -p $(SEED_REUSE_DIR)
+	@python3 scripts/cell_models.py $(RTL_CELLS) --models $(KIT_MODELS) --out $(SEED_REUSE_DIR)/cells.v
+	@printf '%s\n' $(SEED_REUSE_DIR)/cells.v $(SEED_REUSE_FILES) > $(SEED_REUSE_DIR)/run.f
+	@for seed in $(SEED_REUSE_SEEDS); do \
+		log=$(SEED_REUSE_DIR)/seed_$$seed.log; \
+		$(call simulate,$(SEED_REUSE_DIR)/run.f,dre_seed_reuse_tb,$$log,+seed=$$seed); status=$$?; \
+		if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+			grep -E 'ERROR|FAIL|error' $$log | head -20; echo "check-seed-reuse: seed $$seed failed, see $$log"; exit 1; fi; \
+		grep -E '^[0-9]+ requests' $$log; \
+	done
+	@for mistake in $(SEED_REUSE_MISTAKES); do \
+		copy=$(SEED_REUSE_DIR)/$$mistake; \
+		mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+		patch -s -p1 -d $$copy < tests/faults/$$mistake.patch || { echo "check-seed-reuse: $$mistake.patch does not apply"; exit 1; }; \
+		sed "s#^rtl/#$$copy/rtl/#" $(SEED_REUSE_DIR)/run.f > $$copy/run.f; \
+		$(call simulate,$$copy/run.f,dre_seed_reuse_tb,$$copy/sim.log,+seed=1); status=$$?; \
+		if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL' $$copy/sim.log || ! grep -q '^ERROR cycle [0-9]*: queue head' $$copy/sim.log; then \
+			tail -n 5 $$copy/sim.log; echo "check-seed-reuse: $$mistake not caught, see $$copy/sim.log"; exit 1; fi; \
+		echo "check-seed-reuse: $$mistake caught: $$(grep -m 1 '^ERROR' $$copy/sim.log)"; \
 	done
 
 # Full frame

@@ -83,3 +83,11 @@ build = "python3 tests/faults/move_pin.py"
 command = "make -o build/dre/final/dre.def check-floorplan-final FLOORPLAN_FINAL_DEF=build/dre/final/dre.def"
 says = "(east, want west)"
 needs = ["build/dre/final/dre.def"]
+
+# The seed-store read reuse at the band-base source, where the order of reads
+# and writes can be set cycle by cycle
+[[extra_bench]]
+top = "dre_seed_reuse_tb"
+files = ["tb/dre_tb_pkg.sv", "tb/macros/fakeregfile_128x64.sv", "tests/dre_seed_reuse_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"

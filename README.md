@@ -103,9 +103,8 @@ release 2.0); the project runs no equivalence checker of its own, since the
 one it had ended undecided on release 2.0's netlists, and the sign-off
 command's `equiv` and `rtl` checks stand for it; three mutant survivors,
 which the verification document (Mutants) argues change no output, one of
-them the read reuse held off, which only raises the power; the testbench
-sees some mistakes in the seed-store read reuse only thinly (design review,
-finding 14); hold at the fast corner fell from +10.0 to +7.3 ps, and the
+them the read reuse held off, which only raises the power; hold at the
+fast corner fell from +10.0 to +7.3 ps, and the
 SRAM clocks now come up to 34 ps after the mean register arrival, which
 takes 154 more hold buffers into SRAM pins than release 2.0; the worst
 clock pin is 1.7 ps under its 60 ps limit; the fourth entry of the
@@ -121,7 +120,8 @@ The landing checks are one command:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the model's tests, the synthesis, floorplan, power grid, scan
+checks, the model's tests, the seed-store reuse bench on the RTL and on two
+copies with a planted mistake, the synthesis, floorplan, power grid, scan
 insertion and placement, our own floorplan check, the scan shift, the early
 sign-off run and the four-state reset check.
 
@@ -135,8 +135,9 @@ layout, the report on the views against release 2.0's and the power table
 power-table`, `make release-2.0`, `make release-1.2`, `make
 pin-list`, `make report-views`, `make bench-netlist`, `make synth`, `make
 place`, `make route`, `make eco`, `make handoff`, `make report-hold`, `make
-frame-full`, and `python3 tests/cases/make_cases.py`, which regenerates the
-cases and their expected streams with the model.
+frame-full`, `make check-seed-reuse`, and `python3
+tests/cases/make_cases.py`, which regenerates the cases and their expected
+streams with the model.
 
 The project needs the sign-off command `signoff`, the synthesis, layout
 and simulation tools listed in `tools/README.rst`, Verilator, OpenROAD and
@@ -151,8 +152,9 @@ pytest. `.ci/run` installs the Python packages.
 | `model/` | bit-exact reference model and the shared descriptor generator |
 | `rtl/` | SystemVerilog, one module per file, top `dre` |
 | `tb/` | self-checking testbench and the SRAM simulation models |
+| `tests/` | the bench of the seed-store read reuse, on the band-base source alone |
 | `tests/cases/` | generated cases and expected output streams, with their generator |
-| `tests/faults/` | the bad inputs that the sign-off command plants for our own checks |
+| `tests/faults/` | the bad inputs that the sign-off command plants for our own checks, and the reuse mistakes that `check-seed-reuse` plants |
 | `constraints/` | SDC of the functional and shift modes, and the layout variant |
 | `flow/` | layout stages and their settings, and release 1.2's pin list |
 | `tools/` | tool-specific scripts and command lines, and which tool runs each step |
