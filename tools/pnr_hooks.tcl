@@ -8,3 +8,9 @@ set_signoff_parts -noise_cures 0
 proc keep_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Its hold repair also pads ends that already meet the margin, which took 900 buffers where 124
+# ends missed it; only the ends that miss the margin are repaired.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
