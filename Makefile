@@ -85,7 +85,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff
 
-signoff: layout handoff release-2.0
+signoff: layout handoff release-2.1
 	@status=0; \
 	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_MAKE) check-model || status=1; \
