@@ -96,6 +96,7 @@ signoff: layout handoff release-2.1
 	$(CHECK_MAKE) check-floorplan-final || status=1; \
 	$(CHECK_MAKE) check-clock-slew || status=1; \
 	$(CHECK_MAKE) report-hold || status=1; \
+	$(CHECK_MAKE) report-sram-clocks || status=1; \
 	$(CHECK_MAKE) frame-full || status=1; \
 	$(CHECK_MAKE) report-views || status=1; \
 	$(CHECK_MAKE) power-table || status=1; \

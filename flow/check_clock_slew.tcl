@@ -83,6 +83,7 @@ if {[llength $bare] > 0} {
 
 # Slew at each pin
 set register_pins [llength [all_registers -clock_pins]]
+set measured {}
 set worst_slew 0.0
 set worst_name ""
 set over {}
@@ -94,6 +95,7 @@ dict for {name entry} $clock_pins {
     lappend unmeasured $name
     continue
   }
+  lappend measured [list "$name ($cell)" $slew]
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_name "$name ($cell)"
@@ -111,6 +113,10 @@ puts [format "clock slew %s/%s: %d pins (%d register and SRAM clock pins), worst
 foreach entry [lsort -real -decreasing -index 1 $over] {
   lassign $entry name slew
   puts [format "  over %6.1f ps  %s" $slew $name]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $measured] 0 9] {
+  lassign $entry name slew
+  puts [format "  worst %6.1f ps  %s" $slew $name]
 }
 
 if {[llength $over] > 0} {

@@ -84,6 +84,8 @@ export PDN_SEED_M5_PITCH   = 2.16
 # Scan
 export SCAN_CHAINS         = 8
 export SCAN_BAND_HEIGHT    = 2.7
+# Clock leaves within this many ps of each other are one step of the chain order
+export SCAN_ARRIVAL_STEP   = 5
 
 # Routing layers: signals on M1 to M7, the router starts at M2 above the rails
 export MIN_ROUTING_LAYER   = M2
@@ -105,21 +107,31 @@ export REPORT_LEFT_CELLS       = *u_window_align.window_left*
 export REPORT_COMPARATOR_CELLS = *u_hamming*
 export REPORT_STALL_CELLS      = *stall_q*
 
-# Clock tree: slew aimed at the kit's 60 ps clock-pin limit, at the slow corner
+# Clock tree: slew aimed 10 ps under the kit's 60 ps clock-pin limit at the slow corner, since
+# setup repair later upsizes flops on the leaves (a leaf built to 60 ps reached 55.1 ps)
 export CTS_WIRE_LAYER      = M5
-export CTS_MAX_SLEW        = 60
+export CTS_MAX_SLEW        = 50
 export CTS_MAX_SKEW        = 30
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER    = BUFx24_ASAP7_75t_L
 # Each SRAM clock pin has a clock gate of its own (the SRAM wrappers), moved beside the pin and
-# made this cell, which drives the pin's 25 fF with a sharp edge
+# made this cell, with a BUFx24 behind it
 export CTS_MACRO_GATE_PATTERN = ICG*
 export CTS_MACRO_GATE      = ICGx3_ASAP7_75t_L
 export CTS_MACRO_CLOCK_PINS = 11
-export CTS_MACRO_TAP_LEVEL = 4
-export CTS_MACRO_REPEAT_DISTANCE = 45
-export CTS_MACRO_REPEAT_REACH = 8
+# Each gate is fed from the register tree by a buffer of its own, at the tap that brings the SRAM
+# clock this far ahead of the mean arrival at the registers that write it (ps, fast corner). The
+# tap is chosen from an estimate of the delay through feed, gate and buffer and of the feed wire
+# (ps per um), within a reach in um, and checked over a number of passes.
+export CTS_MACRO_LEAD      = 30
+export CTS_MACRO_FEED      = BUFx12_ASAP7_75t_L
+export CTS_MACRO_FEED_DELAY = 60
+export CTS_MACRO_FEED_WIRE = 0.25
+export CTS_MACRO_FEED_REACH = 120
+export CTS_MACRO_FEEDS_PER_NET = 4
+export CTS_MACRO_FEED_PASSES = 7
+export CTS_MACRO_FEED_TOLERANCE = 3
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 
@@ -127,12 +139,11 @@ export CTS_MACRO_SPACING   = M2:M7 *2
 # clock tree, so that data nets and the scan enable tree use plain buffers and inverters.
 export REPAIR_DONT_USE     = CKINVDC*
 export SETUP_MARGIN        = 5
-export HOLD_MARGIN         = 10
 
-# Post-route ECO on extracted wires (ps). Hold is repaired here and not on the global routes. The
-# stage's timing reads within 0.7 ps of sign-off's, so its hold margin keeps the fast-corner slack
-# above the 6.6 ps that S2 signed off.
-export ECO_SETUP_MARGIN    = 5
+# Post-route ECO on extracted wires (ps), the one place where hold is repaired. The stage's timing
+# reads within 0.7 ps of sign-off's. Setup is repaired to 10 ps, since the hold buffers and their
+# routes then take up to 5 ps of it.
+export ECO_SETUP_MARGIN    = 10
 export ECO_HOLD_MARGIN     = 7.5
 
 # Global route

@@ -19,8 +19,8 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # SRAM clock gates off the clock net
 # Each SRAM clock pin is driven by a clock gate of its own, which the clock net feeds. Left
 # on it, the gates would stand among the register sinks and the SRAMs be clocked a gate's
-# delay and a long weak wire after the registers. We take the gates off the clock net for the
-# tree and hang each on a tap net once the tree stands, with a strong buffer behind it.
+# delay and a long wire after the registers that write them. We take the gates off the clock
+# net for the tree and feed each one from the tree once it stands.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm $::env(CLOCK_PORT)]
 set clock_net [$clock_port getNet]
@@ -73,10 +73,10 @@ insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $::env(CLOCK_PORT) \
   -buffer_name clock_port_buffer -net_name clock_port
 set clock_net [$clock_port getNet]
 
-# Nets one level above the ungated leaves: each drives a buffer whose net reaches register clock pins
-# without a clock gate.
-proc leaf_parent_nets {net} {
-  set parents {}
+# Points of the ungated register tree where an SRAM clock can be tapped: every pin on a net that
+# the clock reaches through buffers alone, with its place
+proc tree_points {net} {
+  set points {}
   set frontier [list $net]
   while {[llength $frontier] > 0} {
     set next {}
@@ -86,133 +86,274 @@ proc leaf_parent_nets {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend points [list $current $iterm {*}[$inst getLocation]]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
           continue
         }
-        foreach output [$inst getITerms] {
-          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-            continue
-          }
-          set below [$output getNet]
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} {
           lappend next $below
-          foreach load [$below getITerms] {
-            if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-              dict set parents [$current getName] $current
-              break
-            }
-          }
         }
       }
     }
     set frontier $next
   }
-  return [dict values $parents]
+  return $points
 }
 
-# SRAM clocks are fed from nets a set number of levels above the ungated leaves
-set parents [leaf_parent_nets $clock_net]
-for {set level 1} {$level < $::env(CTS_MACRO_TAP_LEVEL)} {incr level} {
-  set above {}
-  foreach net $parents {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The fast corner's early arrival: with both corners loaded, the least arrival at the pin
+proc early_arrival {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins -quiet [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+}
+
+# Each SRAM gate, and a BUFx24 behind it for the pin's 25 fF, at the nearest place to the SRAM
+# pin that takes cells. A row-store pin lies at the far end of its bank channel, which has no
+# rows, so its gate stands at the channel's mouth.
+proc inside {box x y} {
+  return [expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}]
+}
+
+proc free_point {x y} {
+  set block [ord::get_db_block]
+  if {![inside [$block getCoreArea] $x $y]} {
+    return 0
+  }
+  foreach blockage [$block getBlockages] {
+    if {[inside [$blockage getBBox] $x $y]} {
+      return 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [inside [$inst getBBox] $x $y]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc near_point {x y} {
+  set block [ord::get_db_block]
+  set step [ord::microns_to_dbu 1.0]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x < [$box xMin] - $step || $x > [$box xMax] + $step || $y < [$box yMin] - $step || $y > [$box yMax] + $step} {
       continue
     }
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        dict set above [[$iterm getNet] getName] [$iterm getNet]
+    set best ""
+    foreach {px py} [list $x [expr {[$box yMin] - $step}] $x [expr {[$box yMax] + $step}] \
+                          [expr {[$box xMin] - $step}] $y [expr {[$box xMax] + $step}] $y] {
+      if {![free_point $px $py]} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
       }
     }
-  }
-  set parents [dict values $above]
-}
-if {[llength $parents] == 0} {
-  utl::error FLW 61 "the clock tree has no ungated leaves for the SRAM clocks"
-}
-
-# Each SRAM clock gate is placed beside the nearest pin of a tap net, so that its clock input
-# has a short stub, and drives a buffer of its own beside it. The long wire to the SRAM is the
-# buffer's, on a rule of twice the width and spacing. Where that wire is longer than
-# CTS_MACRO_REPEAT_DISTANCE, a second buffer close to the SRAM pin (CTS_MACRO_REPEAT_REACH
-# before it) drives the pin itself. Placed halfway, it was legalized next to the first buffer
-# beside the row-store columns, and left up to 67 um of wire and 57.5 ps of slew at the pin.
-proc nearest_pin {locations x y} {
-  set best ""
-  foreach location $locations {
-    lassign $location ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $ix $iy]
+    if {$best ne ""} {
+      return [lrange $best 1 2]
     }
   }
-  return $best
+  return [list $x $y]
 }
 
-proc nearest_net {parents parent_locations x y} {
-  set best ""
-  foreach net $parents {
-    set found [nearest_pin [dict get $parent_locations $net] $x $y]
-    if {$best eq "" || [lindex $found 0] < [lindex $best 1]} {
-      set best [concat [list $net] $found]
-    }
-  }
-  return $best
-}
-
-set parent_locations {}
-foreach net $parents {
-  dict set parent_locations $net [lmap iterm [$net getITerms] {[$iterm getInst] getLocation}]
-}
 set macro_buffers {}
 set index 0
 foreach entry $sram_gates {
   lassign $entry gate iterm pin_x pin_y
-  lassign [nearest_net $parents $parent_locations $pin_x $pin_y] net distance tap_x tap_y
-  $gate setLocation $tap_x $tap_y
+  lassign [near_point $pin_x $pin_y] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
-  set pin_name [$iterm getName]
-  lappend macro_buffers [list $gate [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_name] \
-    -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index] $pin_name $pin_x $pin_y]
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins [$iterm getName]] \
+    -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
+  lappend macro_buffers [$block findInst [get_full_name $buffer]]
   incr index
 }
 detailed_placement
 
-set sram_clock_nets {}
-set repeaters {}
-foreach entry $macro_buffers {
-  lassign $entry gate buffer pin_name pin_x pin_y
-  lassign [$gate getLocation] gate_x gate_y
-  lassign [nearest_net $parents $parent_locations $gate_x $gate_y] best best_distance
-  [$gate findITerm CLK] connect $best
-  set inst [$block findInst [get_full_name $buffer]]
-  lassign [$inst getLocation] x y
-  set output_net [[$inst findITerm Y] getNet]
-  lappend sram_clock_nets $output_net
-  set reach [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-  utl::info FLW 62 [format "%s at %.1f %.1f, fed from %s %.1f um away, drives %s %.1f um away" [$gate getName] \
-    [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] [$best getName] [ord::dbu_to_microns $best_distance] \
-    $pin_name $reach]
-  if {$reach > $::env(CTS_MACRO_REPEAT_DISTANCE)} {
-    set share [expr {$::env(CTS_MACRO_REPEAT_REACH) / $reach}]
-    set repeat_x [expr {round($pin_x + ($x - $pin_x) * $share)}]
-    set repeat_y [expr {round($pin_y + ($y - $pin_y) * $share)}]
-    set repeater [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $pin_name] \
-      -location [list [ord::dbu_to_microns $repeat_x] [ord::dbu_to_microns $repeat_y]] \
-      -buffer_name sram_clock_repeater_$index -net_name sram_clock_$index]
-    incr index
-    set repeater_inst [$block findInst [get_full_name $repeater]]
-    lappend sram_clock_nets [[$repeater_inst findITerm Y] getNet]
-    lappend repeaters [list $repeater_inst $pin_x $pin_y]
+# Input pins of each SRAM clock: the register file's read pins start with r, its write pins with w
+set sram_inputs {}
+foreach entry $sram_gates {
+  lassign $entry gate iterm
+  set clock_name [[$iterm getMTerm] getName]
+  set inputs {}
+  foreach other [[$iterm getInst] getITerms] {
+    set name [[$other getMTerm] getName]
+    if {[$other getNet] eq "NULL" || [$other isOutputSignal] || [string match *clk $name]} {
+      continue
+    }
+    if {($clock_name eq "rclk" && ![string match r* $name]) || ($clock_name eq "wclk" && ![string match w* $name])} {
+      continue
+    }
+    set pin [sta_pin $other]
+    if {$pin ne ""} {
+      lappend inputs $pin
+    }
   }
+  lappend sram_inputs $inputs
+}
+
+# Arrival aimed at for an SRAM clock: CTS_MACRO_LEAD before the mean arrival at the registers
+# that write it, at the fast corner, where hold into the SRAM's 50 ps hold window binds
+proc sram_aim {iterm inputs} {
+  set writers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_clock]} {
+      lappend writers [early_arrival $start]
+    }
+  }
+  if {[llength $writers] == 0} {
+    utl::error FLW 67 "no register writes [$iterm getName]"
+  }
+  return [expr {[mean $writers] - $::env(CTS_MACRO_LEAD)}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set points [tree_points $clock_net]
+
+# Feed of each gate: a buffer at the tap, which keeps the gate's clock pin and the feed wire off
+# the tap net. The tap is chosen so that the arrival at the SRAM pin, estimated from the tap's
+# arrival, a fixed delay through feed, gate and BUFx24, and the feed wire, comes nearest the aim.
+# A net takes at most CTS_MACRO_FEEDS_PER_NET feeds.
+proc choose_tap {points taken gate_x gate_y target fixed} {
+  set best ""
+  foreach point $points {
+    lassign $point net iterm x y
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $::env(CTS_MACRO_FEEDS_PER_NET)} {
+      continue
+    }
+    set reach [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    if {$reach > $::env(CTS_MACRO_FEED_REACH)} {
+      continue
+    }
+    set estimate [expr {[early_arrival [sta_pin $iterm]] + $fixed + $::env(CTS_MACRO_FEED_WIRE) * $reach}]
+    set error [expr {abs($estimate - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $estimate $net $x $y]
+    }
+  }
+  return $best
+}
+
+proc connect_feed {feed net x y} {
+  set feed_input [$feed findITerm A]
+  if {$net ne [$feed_input getNet]} {
+    $feed_input disconnect
+    $feed_input connect $net
+  }
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+}
+
+# The first feeds aim at CTS_MACRO_LEAD before the mean register arrival, with
+# CTS_MACRO_FEED_DELAY as the fixed delay
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [early_arrival $pin]
+  if {$arrival ne "" && $arrival < 1e6} {
+    lappend register_arrivals $arrival
+  }
+}
+set first_aim [expr {[mean $register_arrivals] - $::env(CTS_MACRO_LEAD)}]
+set feeds {}
+set taken {}
+set index 0
+foreach entry $sram_gates {
+  lassign $entry gate
+  lassign [$gate getLocation] gate_x gate_y
+  set choice [choose_tap $points $taken $gate_x $gate_y $first_aim $::env(CTS_MACRO_FEED_DELAY)]
+  if {$choice eq ""} {
+    utl::error FLW 61 "no tree point within $::env(CTS_MACRO_FEED_REACH) um of [$gate getName]"
+  }
+  lassign $choice error estimate net x y
+  dict incr taken [$net getName]
+  [$gate findITerm CLK] connect $net
+  set feed [insert_buffer -buffer_cell $::env(CTS_MACRO_FEED) -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
+  lappend feeds [$block findInst [get_full_name $feed]]
+  incr index
 }
 detailed_placement
 
-foreach entry $repeaters {
-  lassign $entry repeater_inst pin_x pin_y
-  lassign [$repeater_inst getLocation] repeat_x repeat_y
-  utl::info FLW 63 [format "%s placed %.1f um from its SRAM" [$repeater_inst getName] \
-    [ord::dbu_to_microns [expr {abs($repeat_x - $pin_x) + abs($repeat_y - $pin_y)}]]]
+# Each later pass measures the arrival that each feed gives against the SRAM's own aim, takes the
+# SRAM's fixed delay from it, and moves the feed where a better tap is estimated. The feed
+# nearest its aim over all passes is kept.
+set best_feeds [lrepeat [llength $feeds] ""]
+for {set pass 1} {$pass <= $::env(CTS_MACRO_FEED_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  set taken {}
+  foreach feed $feeds {
+    dict incr taken [[[$feed findITerm A] getNet] getName]
+  }
+  set targets [lmap entry $sram_gates inputs $sram_inputs {sram_aim [lindex $entry 1] $inputs}]
+  set moved 0
+  set misses {}
+  set new_best {}
+  foreach entry $sram_gates target $targets feed $feeds best_feed $best_feeds {
+    lassign $entry gate iterm
+    lassign [$gate getLocation] gate_x gate_y
+    set feed_input [$feed findITerm A]
+    lassign [$feed getLocation] feed_x feed_y
+    set reach [ord::dbu_to_microns [expr {abs($feed_x - $gate_x) + abs($feed_y - $gate_y)}]]
+    set arrival [early_arrival [sta_pin $iterm]]
+    set fixed [expr {$arrival - [early_arrival [sta_pin $feed_input]] - $::env(CTS_MACRO_FEED_WIRE) * $reach}]
+    set error [expr {abs($arrival - $target)}]
+    lappend misses [format %.1f [expr {$arrival - $target}]]
+    if {$best_feed eq "" || $error < [lindex $best_feed 0]} {
+      set best_feed [list $error [$feed_input getNet] $feed_x $feed_y]
+    }
+    lappend new_best $best_feed
+    if {$pass == $::env(CTS_MACRO_FEED_PASSES) || $error <= $::env(CTS_MACRO_FEED_TOLERANCE)} {
+      continue
+    }
+    set choice [choose_tap $points $taken $gate_x $gate_y $target $fixed]
+    if {$choice eq ""} {
+      utl::error FLW 69 "no free tree point within $::env(CTS_MACRO_FEED_REACH) um of [$gate getName]"
+    }
+    lassign $choice estimate_error estimate net x y
+    if {$estimate_error < $error} {
+      dict incr taken [$net getName]
+      connect_feed $feed $net $x $y
+      incr moved
+    }
+  }
+  set best_feeds $new_best
+  utl::info FLW 68 "SRAM clock feeds, pass $pass: arrival less aim [join $misses { }] ps; $moved moved"
+  detailed_placement
+}
+
+foreach feed $feeds best_feed $best_feeds {
+  lassign $best_feed error net x y
+  connect_feed $feed $net $x $y
+}
+detailed_placement
+
+# The feed, gate and buffer nets are clock nets, on a rule of twice the width and spacing
+estimate_parasitics -placement
+set sram_clock_nets {}
+foreach entry $sram_gates target $targets feed $feeds buffer $macro_buffers {
+  lassign $entry gate iterm pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$feed getLocation] feed_x feed_y
+  utl::info FLW 62 [format "%s: aim %.1f ps, arrival %.1f ps at the fast corner; fed from %s %.1f um away, gate %.1f um from the pin" \
+    [$iterm getName] $target [early_arrival [sta_pin $iterm]] [[[$feed findITerm A] getNet] getName] \
+    [ord::dbu_to_microns [expr {abs($feed_x - $gate_x) + abs($feed_y - $gate_y)}]] \
+    [ord::dbu_to_microns [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]]]
+  foreach net [list [[$feed findITerm Y] getNet] [[$gate findITerm GCLK] getNet] [[$buffer findITerm Y] getNet]] {
+    $net setSigType CLOCK
+    lappend sram_clock_nets $net
+  }
 }
 
 create_ndr -name sram_clock -width $::env(CTS_MACRO_WIDTH) -spacing $::env(CTS_MACRO_SPACING)
@@ -234,12 +375,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # Repair at both corners
+# Hold is repaired once, on extracted wires after routing (the ECO stage). Repaired here on
+# estimated wires as well, it padded paths that routing then made fast enough on their own.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# Hold buffers can land on long nets, so limits are repaired once more.
 repair_design
 detailed_placement
 check_placement

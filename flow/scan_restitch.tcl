@@ -2,7 +2,9 @@
 #
 # A scan input is driven straight from the previous flop, so any skew between the two clocks
 # comes out of its hold slack. Each chain keeps its flops and its ends, and walks them leaf net
-# by leaf net, so that only the steps between leaves cross a skew.
+# by leaf net, so that only the steps between leaves cross a skew. The leaves are taken from the
+# latest clock to the earliest, so that a step between them goes to an earlier clock, which
+# costs no hold slack; leaves within SCAN_ARRIVAL_STEP ps of each other are walked by distance.
 
 set block [ord::get_db_block]
 
@@ -126,7 +128,18 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   lassign [nearest_walk $items_head [centre $head]] new_order here
   set new_order [concat [list $head] $new_order]
-  lassign [nearest_walk $items $here] leaf_order
+  set bands {}
+  foreach item $items {
+    set first [lindex [dict get $leaves [lindex $item 0]] 0]
+    set arrival [get_property [get_pins [$first getName]/CLK] arrival_min_rise]
+    dict lappend bands [expr {int(floor($arrival / $::env(SCAN_ARRIVAL_STEP)))}] $item
+  }
+  set leaf_order {}
+  set leaf_here $here
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    lassign [nearest_walk [dict get $bands $band] $leaf_here] band_order leaf_here
+    set leaf_order [concat $leaf_order $band_order]
+  }
   if {$tail_leaf ne $head_leaf} {
     lappend leaf_order $tail_leaf
   }

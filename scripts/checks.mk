@@ -140,7 +140,7 @@ check-clock-slew: $(CLOCK_SLEW_DB) flow/check_clock_slew.tcl constraints/dre_fun
 		CLOCK_SLEW_DB=$(CLOCK_SLEW_DB) CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 		CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode \
 		$(PNR_BATCH) flow/check_clock_slew.tcl > $$log 2>&1 || status=1; \
-		grep -E '^(clock slew|  over|\[ERROR)|^Error' $$log || { echo "check-clock-slew: no result in $$log"; status=1; }; \
+		grep -E '^(clock slew|  over|  worst|\[ERROR)|^Error' $$log || { echo "check-clock-slew: no result in $$log"; status=1; }; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "check-clock-slew: failed, see $(CLOCK_SLEW_DIR)"; exit 1; fi; \
 	echo "check-clock-slew: every clock network pin within $(CLOCK_SLEW_LIMIT) ps at both corners in both modes"

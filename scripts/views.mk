@@ -7,7 +7,7 @@ VIEWS_WORK ?= $(LAYOUT_DIR)/views
 VIEWS_LOGS  = $(VIEWS_WORK)/logs
 VIEWS_CORNERS = slow fast
 
-.PHONY: scan-chains check-chains check-model report-insertion
+.PHONY: scan-chains check-chains check-model report-insertion report-sram-clocks
 
 # Scan chains
 # The chains are traced from the routed netlist and shifted in simulation, and the trace must
@@ -91,3 +91,23 @@ report-insertion:
 	[ $$status -eq 0 ] || { echo "report-insertion: failed, see $(VIEWS_LOGS)"; exit 1; }; \
 	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/insertion_$(corner).txt) > $(INSERTION_FILE); \
 	cat $(INSERTION_FILE)
+
+# SRAM clock arrivals
+# Each SRAM clock pin's arrival against the mean register arrival and against the registers that
+# write and read the SRAM, with the worst slack of the SRAM's pins, one session a corner. A report
+# with no bar; it fails only when it cannot run.
+SRAM_CLOCKS_FILE = $(LAYOUT_DIR)/compare/sram_clocks.txt
+
+report-sram-clocks: $(HANDOFF_DIR)/done
+	@mkdir -p $(VIEWS_LOGS) $(dir $(SRAM_CLOCKS_FILE))
+	@rm -f $(SRAM_CLOCKS_FILE)
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_DB=$(FINAL_DB) VIEW_SDC=$(REPORT_SDC_FILE) \
+		VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef SRAM_CLOCK_PINS=$(CTS_MACRO_CLOCK_PINS) \
+		$(PNR_BATCH) flow/report_sram_clocks.tcl > $(VIEWS_LOGS)/sram_clocks_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEWS_LOGS)/sram_clocks_$$corner.log; status=1; continue; }; \
+		sed -n '/mean register arrival/,/(ps)$$/p' $(VIEWS_LOGS)/sram_clocks_$$corner.log >> $(SRAM_CLOCKS_FILE); \
+	done; \
+	[ $$status -eq 0 ] || { echo "report-sram-clocks: failed, see $(VIEWS_LOGS)"; exit 1; }; \
+	cat $(SRAM_CLOCKS_FILE)
