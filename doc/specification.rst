@@ -404,32 +404,54 @@ clock-to-output delays rest on typical-only views.
 The SRAMs are kept off the register tree while it is built and get their
 clock afterwards. Each of the eleven SRAM clock pins (the seed store has two)
 is driven by its own clock gate, sized to an ICGx3, whose clock input is
-taken off ``clk`` for the tree. Once the tree stands, each gate is placed
-beside the nearest pin of a net four levels above the ungated leaves, joined
-to it by a short stub, and drives a BUFx24 beside it. The wire from that
-buffer to the SRAM is the buffer's own and runs at twice the width and
-spacing, with a second BUFx24 toward the SRAM where it is longer than 45 um.
-That repeater is aimed 8 um before the SRAM pin and legalized into the
-nearest free row, which beside the row-store columns lies 44 to 56 um from
-the pin. Aimed halfway, it was legalized next to the first buffer and left
-up to 67 um of wire before the pin (57.5 ps at the slow corner in run B1).
-Placed beside its SRAM pin instead, a gate had to drive that wire itself and
-reached 148.5 ps (run R22). The tap sits one level higher than release 2.0's
-to make up for the gate's delay. An SRAM pin has 50 ps of hold, so the
-earlier the SRAM clock against the registers that write its pins, the less
-hold padding they need. A gate's enable is timed against the gate's own
-clock edge, which comes before the SRAM pin's.
+taken off ``clk`` for the tree. Once the tree stands, each gate and a BUFx24
+behind it are placed at the nearest place to the SRAM pin that takes cells.
+A row-store clock pin lies at the far end of its bank channel, which has no
+rows, so its gate stands at the channel's mouth and the BUFx24 drives the
+47 um into the channel. Every gate is fed from the register tree by a BUFx12
+of its own that stands at the tap, so that neither the gate's clock pin nor
+the feed wire loads the tap net. In release 2.1 the gates hung on tap nets
+that the tree builder had sized for its own loads, and the worst clock pin
+of the block (58.3 ps at the slow corner, run R24) was a gate's clock input
+on a net that carried five of them.
+
+The tap is chosen by arrival. An SRAM input has 50 ps of hold, so the SRAM
+clock should come well before the registers that write the SRAM, and we aim
+it 30 ps before their mean arrival at the fast corner, where hold binds. Any
+pin of the ungated tree within 120 um of the gate can be the tap. The choice
+estimates the SRAM's arrival as the tap's arrival plus a fixed delay through
+feed, gate and buffer (60 ps at first) and 0.25 ps per um of feed wire. Each
+of six later passes measures the arrival that each feed gives, takes that
+SRAM's own fixed delay from it, and moves the feed where a better tap is
+estimated; the feed nearest its aim is kept, and a net takes at most four
+feeds. The upper nets of the tree are few, so the aim is met within 30 ps,
+and the SRAMs come 20 to 85 ps before the mean register arrival at the fast
+corner (integration notes, SRAM clocks). Setup into the SRAMs (50 ps of
+setup) keeps at least 79 ps at the slow corner. A gate's enable is timed
+against the gate's own clock edge, which comes before the SRAM pin's.
+
+The register tree is built to 50 ps of slew, 10 ps under the limit, because
+setup repair later upsizes flops on the leaves. Built to 60 ps, a leaf of
+the window registers reached 55.1 ps once its flops had been upsized (run
+A11).
 
 A scan input is driven straight from the previous flop's output, so every
-step of a chain between two clock leaves needs the skew between them as hold
-padding. Once the tree stands, each chain keeps its flops and its first
-flop, and visits them leaf net by leaf net. Across the eight chains the
-steps between leaves fall from about 3,700 to about 440.
+step of a chain from one clock leaf to a later one needs the skew between
+them as hold padding. Once the tree stands, each chain keeps its flops and
+its first flop, and visits them leaf net by leaf net, from the latest clock
+to the earliest. Leaves within 5 ps of each other are visited by distance.
+A step between leaves then goes to an earlier clock, which costs no hold
+slack. Across the eight chains the steps between leaves fall from about
+3,300 to about 430, and the scan-in hold buffers from 294 (run R24) to
+about 20.
 
-Hold is repaired twice: after the tree on wires estimated from the
-placement, to 10 ps, and after routing on extracted wires, to 7.5 ps, in
-the ECO stage. The global routes read some 1,500 hold misses that the
-extracted wires do not have, so the route stage repairs setup only.
+Hold is repaired once, after routing on extracted wires, to 7.5 ps in the
+ECO stage, and only at ends that miss that margin. Release 2.1 also
+repaired it after the tree on estimated wires, to 10 ps, and both repairs
+padded ends that met the margin narrowly as well. Run R24 got 1,111 hold
+buffers at the tree stage and 729 at the ECO stage, where only 4 ends missed
+the margin (1,851 in its final netlist). Setup is repaired to 10 ps before the hold
+buffers go in, because they and their routes take up to 5 ps of it.
 
 Port timing
 -----------
@@ -452,14 +474,28 @@ Scan                 North  ``scan_*``                      350 ps
 In shift mode every port has 2.5 ns. Every port that switches in function
 goes straight to or from a register near its pin. A register that takes an
 input is clocked near the mean arrival from which the minimum delay of 0
-counts, so it needs about 15 ps of hold padding at the fast corner. On the
-west edge the descriptor registers sit at the pins, and each ``desc_*``
-input is buffered by an HB4xp67 delay cell that gives the padding; with
-plain buffers there, hold repair put 500 buffers behind ``desc_data`` (run
-Y1), against 4 with the delay cells. The north and east inputs have a plain
-BUFx2, because the north budget leaves only 283 ps of the 0.833 ns cycle;
-their few hold misses (about 100 behind ``prior_data`` either way) are
-padded by hold repair.
+counts, and the 5% derates on some 200 ps of clock path on either side, the
+8 ps of uncertainty and the flop's hold time ask for about 35 to 40 ps of
+data delay at the fast corner. On the west edge the descriptor registers sit
+at the pins, and each ``desc_*`` input is buffered by an HB4xp67 delay cell
+that gives that delay (55 to 64 ps at the fast corner); with plain buffers
+there, hold repair put 500 buffers behind ``desc_data`` (run Y1). The north
+and east inputs have a plain BUFx2, because the north budget leaves only
+283 ps of the 0.833 ns cycle, and their hold misses (about 130 buffers
+behind ``prior_data``) are padded by hold repair.
+
+The delay cell is on the platform's list of cells not to use, which bars
+every cell of fractional drive (``*xp*`` and ``*x1p*``). The list keeps weak
+cells off nets that placement and repair could stretch: the Liberty of
+HB4xp67 allows 23.04 fF on its output, against 92.16 fF for a BUFx2. Here
+each one drives a single register input of under 1 fF beside the pin, which
+lies in the first columns of its tables (0.36 to 1.44 fF). There it takes
+35 to 42 ps at the fast corner and 69 to 85 ps at the slow one, for input
+slews of 10 to 20 ps, with an output transition of at most 50 ps at the slow
+corner. The cell is freed only while the input ports are buffered, so
+placement and repair never choose it. The only other cells from the list in
+the layout are the fillers FILLERxp5, which hold no transistor and fill
+gaps of half a site.
 
 No port may reach a clock gate's enable through logic. A gate is clocked
 ahead of the registers it feeds (175 ps against a mean of 331 ps in run
