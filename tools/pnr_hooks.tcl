@@ -11,6 +11,6 @@ proc keep_net_layers {nets layers} {
 
 # Its hold repair also pads ends that already meet the margin, which took 900 buffers where 124
 # ends missed it; only the ends that miss the margin are repaired.
-proc repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+proc repair_hold {hold_margin setup_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 }
