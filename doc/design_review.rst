@@ -185,3 +185,74 @@ the testbench on each. No functional fault was found. The findings:
      - the bench ``dre_seed_reuse_tb`` (seeds 1 and 2, counted by the
        coverage and mutant checks), and ``check-seed-reuse`` in ``make ci``
        and ``make signoff``, which plants both mistakes
+
+Review of the SRAM clock feed
+-----------------------------
+
+Release 2.2 feeds each SRAM clock gate from the register tree by a buffer of
+its own at a tap chosen by arrival, walks the scan chains from later to
+earlier clock leaves, and repairs hold once, in the ECO stage, only at ends
+that miss the margin. A reader with no part in the change worked the
+corners, both modes, the gates' enables, the seed store's two clocks, the
+tap choice and the ECO stage through trial A12's layout, with timing
+sessions one corner at a time and both together, and reran A12's ECO stage
+on copies of its routed database. The sign-off command was not run on A12.
+No check failed on A12. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The ECO stage's hold repair kept no setup margin: its buffers took
+       the worst setup slack at the slow corner from 15.3 to 8.2 ps, past
+       the 5 ps that the specification allowed, on ``cmap_ready`` into a
+       coarse-map word register.
+     - medium
+     - The hold repair keeps the ECO stage's 10 ps setup margin. A13 ends
+       at +12.9 ps (specification, Clock tree).
+     - the ECO stage's ``changes.rpt``, sign-off timing (R25)
+   * - 16
+     - The specification said that every step of a chain between clock
+       leaves goes to an earlier clock. Leaves within 5 ps are walked by
+       distance, so 203 of A12's 410 steps went to a later clock, 6 of
+       them by more than 5 ps (36 in R24), the worst by 9.1 ps.
+     - low
+     - The text is corrected. The order removes the large steps only.
+     - hold timing of the scan inputs in every sign-off run
+   * - 17
+     - The tap choice could count the feed's own tap as a move, never
+       lowered a net's count when a feed left it, ran every pass when
+       nothing moved, put the best feeds back without measuring them, and
+       took the clock port's own net as a tap. Four SRAMs stayed 15 to
+       26.5 ps after their aims.
+     - low
+     - The present tap is skipped, counts follow the moves, the passes stop
+       when no feed moves, the port's net is left out, and the stage fails
+       if an SRAM clock ends after the mean arrival at its writers. The
+       misses remain where no earlier tap lies within reach.
+     - ``FLW-0062`` and ``FLW-0068`` in the tree stage's log, and
+       ``make report-sram-clocks``
+   * - 18
+     - The specification gave a 60 ps slew target where the tree is built
+       to 50 ps, and said the aim is met within 30 ps, which holds only on
+       the tree stage's estimated wires.
+     - low
+     - The text is corrected.
+     - none needed
+
+Checked and found sound: the feeds hang on a chain of single buffers at the
+top of the tree, so their load delays every register alike (spread of flop
+arrivals 14.1 ps at the fast corner against 18.4 ps in R24); hold into the
+SRAM inputs is at least 7.7 ps at the fast corner and setup at least
+79.7 ps at the slow corner, the same in the shift mode; the SRAM gates'
+enables keep at least 35.6 ps of setup; the seed store's two clocks arrive
+within 0.1 ps of each other and the register file has no check between
+them; the chains are 3.4% longer than in R24 and cross the die no more
+often; the eleven feed nets carry 103 fF, under 0.1 mW by hand estimate.
+

@@ -397,7 +397,7 @@ Clock tree
 ``clk`` enters on the north edge between the row store and the prior band,
 where rows reach the edge, and a BUFx16f right under the pin drives the
 tree's root. The register tree is built with a 30 ps skew target and a
-60 ps slew target. The clock-path slew must stay within the kit's 60 ps at
+50 ps slew target. The clock-path slew must stay within the kit's 60 ps at
 every pin of the tree, at the slow and the fast corner, because the SRAM
 clock-to-output delays rest on typical-only views.
 
@@ -424,9 +424,12 @@ feed, gate and buffer (60 ps at first) and 0.25 ps per um of feed wire. Each
 of six later passes measures the arrival that each feed gives, takes that
 SRAM's own fixed delay from it, and moves the feed where a better tap is
 estimated; the feed nearest its aim is kept, and a net takes at most four
-feeds. The upper nets of the tree are few, so the aim is met within 30 ps,
-and the SRAMs come 20 to 85 ps before the mean register arrival at the fast
-corner (integration notes, SRAM clocks). Setup into the SRAMs (50 ps of
+feeds. The passes end when no feed moves, and the stage fails if an SRAM
+clock still comes after the mean arrival at its writers. The upper nets of
+the tree are few, so on the stage's estimated wires the aim is met only
+within about 30 ps, and on the routed wires the SRAMs come 20 to 85 ps
+before the mean register arrival at the fast corner (integration notes,
+SRAM clocks). Setup into the SRAMs (50 ps of
 setup) keeps at least 79 ps at the slow corner. A gate's enable is timed
 against the gate's own clock edge, which comes before the SRAM pin's.
 
@@ -439,19 +442,21 @@ A scan input is driven straight from the previous flop's output, so every
 step of a chain from one clock leaf to a later one needs the skew between
 them as hold padding. Once the tree stands, each chain keeps its flops and
 its first flop, and visits them leaf net by leaf net, from the latest clock
-to the earliest. Leaves within 5 ps of each other are visited by distance.
-A step between leaves then goes to an earlier clock, which costs no hold
-slack. Across the eight chains the steps between leaves fall from about
-3,300 to about 430, and the scan-in hold buffers from 294 (run R24) to
-about 20.
+to the earliest. Leaves within 5 ps of each other are visited by distance,
+so a step among them may still go to a clock a few ps later. Across the
+eight chains the steps between leaves fall from about 3,300 to about 410.
+In run A12, 6 of them went to a clock more than 5 ps later (36 in R24), the
+worst by 9.1 ps, and the scan-in hold buffers fell from 294 to 21.
 
 Hold is repaired once, after routing on extracted wires, to 7.5 ps in the
 ECO stage, and only at ends that miss that margin. Release 2.1 also
 repaired it after the tree on estimated wires, to 10 ps, and both repairs
 padded ends that met the margin narrowly as well. Run R24 got 1,111 hold
 buffers at the tree stage and 729 at the ECO stage, where only 4 ends missed
-the margin (1,851 in its final netlist). Setup is repaired to 10 ps before the hold
-buffers go in, because they and their routes take up to 5 ps of it.
+the margin (1,851 in its final netlist). The ECO stage repairs setup to
+10 ps, and its hold repair keeps those 10 ps. Without that the hold buffers
+on ``cmap_ready``'s paths took the worst setup slack from 15.3 to 8.2 ps
+(run A12).
 
 Port timing
 -----------

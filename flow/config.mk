@@ -141,8 +141,8 @@ export REPAIR_DONT_USE     = CKINVDC*
 export SETUP_MARGIN        = 5
 
 # Post-route ECO on extracted wires (ps), the one place where hold is repaired. The stage's timing
-# reads within 0.7 ps of sign-off's. Setup is repaired to 10 ps, since the hold buffers and their
-# routes then take up to 5 ps of it.
+# reads within 0.7 ps of sign-off's. Hold repair keeps the setup margin, which its buffers would
+# otherwise take.
 export ECO_SETUP_MARGIN    = 10
 export ECO_HOLD_MARGIN     = 7.5
 

@@ -219,17 +219,20 @@ proc sram_aim {iterm inputs} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set points [tree_points $clock_net]
+set points [lsearch -all -inline -not -index 0 [tree_points $clock_net] $clock_net]
 
 # Feed of each gate: a buffer at the tap, which keeps the gate's clock pin and the feed wire off
 # the tap net. The tap is chosen so that the arrival at the SRAM pin, estimated from the tap's
 # arrival, a fixed delay through feed, gate and BUFx24, and the feed wire, comes nearest the aim.
 # A net takes at most CTS_MACRO_FEEDS_PER_NET feeds.
-proc choose_tap {points taken gate_x gate_y target fixed} {
+proc choose_tap {points taken gate_x gate_y target fixed {present ""}} {
   set best ""
   foreach point $points {
     lassign $point net iterm x y
     if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $::env(CTS_MACRO_FEEDS_PER_NET)} {
+      continue
+    }
+    if {$present ne "" && [list $net $x $y] eq $present} {
       continue
     }
     set reach [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
@@ -266,6 +269,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set first_aim [expr {[mean $register_arrivals] - $::env(CTS_MACRO_LEAD)}]
 set feeds {}
+set taps {}
 set taken {}
 set index 0
 foreach entry $sram_gates {
@@ -281,7 +285,9 @@ foreach entry $sram_gates {
   set feed [insert_buffer -buffer_cell $::env(CTS_MACRO_FEED) -load_pins [get_pins [$gate getName]/CLK] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
-  lappend feeds [$block findInst [get_full_name $feed]]
+  set feed [$block findInst [get_full_name $feed]]
+  lappend feeds $feed
+  dict set taps $feed [list $x $y]
   incr index
 }
 detailed_placement
@@ -311,26 +317,32 @@ for {set pass 1} {$pass <= $::env(CTS_MACRO_FEED_PASSES)} {incr pass} {
     set error [expr {abs($arrival - $target)}]
     lappend misses [format %.1f [expr {$arrival - $target}]]
     if {$best_feed eq "" || $error < [lindex $best_feed 0]} {
-      set best_feed [list $error [$feed_input getNet] $feed_x $feed_y]
+      set best_feed [list $error [$feed_input getNet] {*}[dict get $taps $feed]]
     }
     lappend new_best $best_feed
     if {$pass == $::env(CTS_MACRO_FEED_PASSES) || $error <= $::env(CTS_MACRO_FEED_TOLERANCE)} {
       continue
     }
-    set choice [choose_tap $points $taken $gate_x $gate_y $target $fixed]
+    set present_net [$feed_input getNet]
+    set choice [choose_tap $points $taken $gate_x $gate_y $target $fixed [list $present_net {*}[dict get $taps $feed]]]
     if {$choice eq ""} {
       utl::error FLW 69 "no free tree point within $::env(CTS_MACRO_FEED_REACH) um of [$gate getName]"
     }
     lassign $choice estimate_error estimate net x y
     if {$estimate_error < $error} {
+      dict incr taken [$present_net getName] -1
       dict incr taken [$net getName]
       connect_feed $feed $net $x $y
+      dict set taps $feed [list $x $y]
       incr moved
     }
   }
   set best_feeds $new_best
   utl::info FLW 68 "SRAM clock feeds, pass $pass: arrival less aim [join $misses { }] ps; $moved moved"
   detailed_placement
+  if {$moved == 0} {
+    break
+  }
 }
 
 foreach feed $feeds best_feed $best_feeds {
@@ -350,6 +362,9 @@ foreach entry $sram_gates target $targets feed $feeds buffer $macro_buffers {
     [$iterm getName] $target [early_arrival [sta_pin $iterm]] [[[$feed findITerm A] getNet] getName] \
     [ord::dbu_to_microns [expr {abs($feed_x - $gate_x) + abs($feed_y - $gate_y)}]] \
     [ord::dbu_to_microns [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]]]
+  if {[early_arrival [sta_pin $iterm]] > $target + $::env(CTS_MACRO_LEAD)} {
+    utl::error FLW 63 "the clock of [$iterm getName] arrives after the mean arrival at the registers that write it"
+  }
   foreach net [list [[$feed findITerm Y] getNet] [[$gate findITerm GCLK] getNet] [[$buffer findITerm Y] getNet]] {
     $net setSigType CLOCK
     lappend sram_clock_nets $net

@@ -82,7 +82,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_hold $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 
 # What the repair changed
 set added {}

@@ -50,7 +50,8 @@ proc find_site {name} {
   utl::error FLW 2 "no site $name"
 }
 
-# Hold repair to a margin; the layout tool's hooks may add options of the tool's own
-proc repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin
+# Hold repair to a margin, keeping a setup margin; the layout tool's hooks may add options of
+# the tool's own
+proc repair_hold {hold_margin setup_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 }

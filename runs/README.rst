@@ -87,6 +87,19 @@ P1b   586ad7b, no seed      ECO        +9.7      0.0        +9.9   0         0  
 P1c   586ad7b, tap 3        ECO        +17.2     0.0        +8.5   0         0    n/a             `<power_trials.rst>`_
 R22   586ad7b               sign-off   +18.7     0.0        +7.4   0         0    24,373 (58.3%)  `<power_trials.rst>`_
 R24   2e3b919               sign-off   +19.9     0.0        +7.3   0         0    23,842 (57.1%)  `<signoff_r24.rst>`_
+A1    40c2aa1 RTL           ECO        +5.5      0.0        +10.0  0         0    n/a             `<clock_hold_trials.rst>`_
+A2    40c2aa1 RTL           tree       n/a       n/a        n/a    n/a       n/a  n/a             `<clock_hold_trials.rst>`_
+A3    40c2aa1 RTL           ECO        -0.1      -0.1       +4.1   0         0    n/a             `<clock_hold_trials.rst>`_
+A4    40c2aa1 RTL           ECO        +4.1      0.0        +8.8   0         0    n/a             `<clock_hold_trials.rst>`_
+A5    40c2aa1 RTL           ECO        +10.5     0.0        +8.4   0         0    n/a             `<clock_hold_trials.rst>`_
+A6    40c2aa1 RTL           ECO        +14.6     0.0        +9.2   0         0    n/a             `<clock_hold_trials.rst>`_
+A7    40c2aa1 RTL           ECO        +13.2     0.0        +8.1   0         0    n/a             `<clock_hold_trials.rst>`_
+A8    40c2aa1 RTL           routing    n/a       n/a        n/a    0         0    n/a             `<clock_hold_trials.rst>`_
+A9    40c2aa1 RTL           ECO        +14.8     0.0        +7.7   0         0    n/a             `<clock_hold_trials.rst>`_
+A10   40c2aa1 RTL           ECO        +14.0     0.0        +7.6   0         0    n/a             `<clock_hold_trials.rst>`_
+A11   40c2aa1 RTL           ECO        +12.7     0.0        +7.6   0         0    n/a             `<clock_hold_trials.rst>`_
+A12   40c2aa1 RTL           ECO        +8.2      0.0        +7.7   0         0    n/a             `<clock_hold_trials.rst>`_
+A13   40c2aa1 RTL           ECO        +12.9     0.0        +7.6   0         0    n/a             `<clock_hold_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

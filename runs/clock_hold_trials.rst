@@ -53,6 +53,8 @@ A9     as A6, hold repair only at ends that miss the   +14.8   +7.7     240     
 A10    as A9, feeds may share a tap pin, four a net    +14.0   +7.6     228      14      n/a        final
 A11    the committed flow, tree built to 60 ps         +12.7   +7.6     245      15      55.1       final
 A12    as A11, tree built to 50 ps                     +8.2    +7.7     197      2       49.0       final
+A13    as A12, hold repair keeps the setup margin,     +12.9   +7.6     211      2       48.9       final
+       tap choice hardened
 =====  ==============================================  ======  =======  =======  ======  =========  ======
 
 A1 moved each SRAM gate and a BUFx24 beside its SRAM pin and fed the gate
@@ -99,22 +101,34 @@ at 49.0 ps, an SRAM clock pin in a bank channel, with 197 hold buffers.
 Setup fell from +12.7 to +8.2 ps, on ``cmap_ready`` into a coarse-map word
 register clocked 55 ps before the mean arrival at the slow corner.
 
-A12 by class (``make report-hold``):
+A design review of A12 (Helmond-DRE design review, Review of the SRAM clock
+feed) showed that the ECO stage's hold repair took setup from 15.3 to
+8.2 ps, since it kept no setup margin of its own, and that the tap choice
+could count the feed's own tap as a move, never lowered a net's count when a
+feed left it, and did not stop when nothing moved. A13 gives the hold repair
+the ECO stage's 10 ps setup margin and mends the tap choice. It ends at
++12.9 ps of setup with 211 hold buffers, and the passes stop after the
+second. Its ``cmap_ready`` class grew from 5 to 12. That input reaches the
+coarse-map word registers through logic whose setup slack at the slow corner
+is the block's worst, so with the setup margin kept the repair pads those
+register inputs one at a time instead of the shared net.
 
-====================  =====  =====
-Class                 R24    A12
-====================  =====  =====
-input ``prior``       187    129
-input ``scan_in``     36     25
-scan-in path          294    21
-register to register  360    10
-input ``cmap_ready``  5      5
-input ``rst_n``       3      3
-input ``disp_ready``  5      2
-register to SRAM pin  676    2
-input ``desc``        285    0
-all                   1,851  197
-====================  =====  =====
+A12 and A13 by class (``make report-hold``):
+
+====================  =====  =====  =====
+Class                 R24    A12    A13
+====================  =====  =====  =====
+input ``prior``       187    129    136
+input ``scan_in``     36     25     27
+scan-in path          294    21     22
+register to register  360    10     8
+input ``cmap_ready``  5      5      12
+input ``rst_n``       3      3      3
+input ``disp_ready``  5      2      1
+register to SRAM pin  676    2      2
+input ``desc``        285    0      0
+all                   1,851  197    211
+====================  =====  =====  =====
 
 The ``prior_data`` inputs go straight into port registers clocked near the
 mean arrival, from which their minimum delay of 0 counts; the 5% derates on
@@ -127,6 +141,6 @@ Not checked
 -----------
 
 These runs were judged by the ECO stage's timing, the hold classes and, for
-A3, A6, A11 and A12, the clock slew check. The sign-off command ran on none
-of them; run R25 is the sign-off of A12's settings. A2 and A8 did not reach
-a final database.
+A3, A6, A11, A12 and A13, the clock slew check. The sign-off command ran on
+none of them; run R25 is the sign-off of A13's settings. A2 and A8 did not
+reach a final database.
