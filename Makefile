@@ -23,6 +23,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/dre.v
 SYNTH_INPUTS := $(RTL_FILES) constraints/dre_synth.sdc constraints/dre_func.sdc /opt/signoff/sdc.tcl tools/synth.tcl tools/synth.mk scripts/netlist_stats.py
 
 include tools/synth.mk
+include tools/equiv.mk
 -include flow/layout.mk
 include scripts/releases.mk
 include scripts/checks.mk
@@ -49,6 +50,19 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@python3 scripts/netlist_stats.py $@ --libraries $(SYNTH_DIR)/libraries.txt --max-slvt 0.35 \
 		> $(SYNTH_DIR)/stats.txt; status=$$?; cat $(SYNTH_DIR)/stats.txt; exit $$status
 
+# Equivalence
+# The equivalence checker proves the placed netlist (in the landing checks)
+# and the final netlist (at sign-off) equal to the RTL. Only a proof passes.
+EQUIV_DIR = $(BUILD)/equiv
+
+.PHONY: eq-place eq-final
+
+eq-place: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
+	@$(call prove_equivalence,$(LAYOUT_NETLIST),$(EQUIV_DIR)/place)
+
+eq-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	@$(call prove_equivalence,$(FINAL_NETLIST),$(EQUIV_DIR)/final)
+
 clean:
 	rm -rf $(BUILD)
 
@@ -56,8 +70,8 @@ FORCE:
 
 # Landing checks: the function checks of the sign-off command, the model's
 # tests, the seed-store reuse bench with its planted mistakes, the flow through
-# placement with its own checks, the scan shift and the reset from an unknown
-# state
+# placement with its own checks, the scan shift, the placed netlist's
+# equivalence with the RTL and the reset from an unknown state
 .PHONY: ci ci-function ci-model ci-flow
 
 ci: ci-function ci-model check-seed-reuse ci-flow
@@ -69,7 +83,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 ci-flow:
-	$(MAKE) --no-print-directory place check-floorplan check-scan early
+	$(MAKE) --no-print-directory place check-floorplan check-scan early eq-place
 	$(MAKE) --no-print-directory check-reset
 
 # Sign-off: the level from this checkout to GDS and the hand-off views, the
@@ -88,6 +102,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory
 signoff: layout handoff release-2.1
 	@status=0; \
 	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(CHECK_MAKE) eq-final || status=1; \
 	$(CHECK_MAKE) check-model || status=1; \
 	$(CHECK_MAKE) check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(CHECK_MAKE) check-reset || status=1; \

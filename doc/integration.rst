@@ -529,8 +529,9 @@ What is not checked
   stock blocks break too were not judged.
 * The sign-off command's proof of the netlist against the RTL rests 86 of
   its 27,826 compare points, registers of the prior warper and of the
-  correlator, on 20,000 random cycles, and compares with ``scan_en`` at 0
-  only.
+  correlator, on 20,000 random cycles. The equivalence checker proves the
+  whole final netlist equal to the RTL, but both compare with ``scan_en``
+  at 0 only.
 * The SRAM views are typical only. Slack through the macros, the power and
   the drop are estimates, and the SRAM delays carry a 10% derate for it.
 * Three mutants survived the testbench in R24: ``u_cmap.reset_pin`` in

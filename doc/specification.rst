@@ -804,4 +804,7 @@ timing. The ``signoff`` command checks it with the limits of the
 specification in ``signoff/dre.limits.toml``. What the command does not
 measure (the scan shift, the four-state reset check, the SLVT share,
 utilization and outline, pin sides and the full-frame cycle count) is
-checked by the project's own scripts.
+checked by the project's own scripts. The equivalence checker proves the
+placed netlist equal to the RTL in the landing checks, and the final
+netlist at sign-off, where the command's own comparison rests some
+registers on random cycles.

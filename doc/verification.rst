@@ -317,8 +317,9 @@ Own checks
 
 The sign-off command does not trace scan chains, judge unknown values, run a
 full frame, judge clock slew away from the typical corner or compare the
-hand-off views with the block, so checks of our own cover them. Each was
-seen to fail on a bad input.
+hand-off views with the block, and its proof of the netlist against the RTL
+falls back on random cycles for some registers, so checks of our own cover
+them. Each was seen to fail on a bad input.
 
 =========================  ====================================================  ================================
 Target                     What it checks                                        Failed once on
@@ -363,6 +364,16 @@ Target                     What it checks                                       
 ``report-insertion``       earliest and latest clock arrival at the registers    a view with its latest clock
                            and SRAM clock pins against the Liberty views'        tree path raised by 2 ps
                            clock tree path, within 1 ps
+``eq-place``               the equivalence checker's proof that the placed       a placed netlist with a fill
+                           netlist equals the RTL, with ``scan_en`` at 0 and     cell written inside a comment
+                           the scan outputs left out; only a proof passes. It
+                           also fails on a missing input, on an unknown in the
+                           RTL other than the prior buffer's read past its end,
+                           and where the proof leaves out any instance but
+                           taps, fill and decaps
+``eq-final``               the same proof for the final netlist                  one AND2 gate made an OR2 (no
+                                                                                 proof within the budget), and
+                                                                                 the synthesis stages missing
 =========================  ====================================================  ================================
 
 Release 1.2 also had a mask report, ``report-masks``, that listed the
@@ -400,7 +411,7 @@ On the RTL at commit b39b0c0 the full frame takes 1,531,147 cycles from the
 header's transfer to the last disparity beat's, 7.2% inside the budget
 (1,530,844 on release 1.2's RTL).
 
-Four of these checks are also planted as faults in the sign-off
+Five of these checks are also planted as faults in the sign-off
 configuration, so that every release run of the sign-off command sees each of
 them fail. The command copies the project and its build and runs the check
 twice, on a clean copy, where it must pass, and on a copy with one built file
@@ -424,12 +435,18 @@ Fault                    Check                      Damage
                                                     two flops swapped in the hand-off chain file
 ``moved_pin``            ``check-floorplan-final``  the west-most signal pin moved to the east
                                                     edge of the final DEF
+``changed_gate``         ``eq-final``               the first AND2 gate of the final netlist
+                                                    outside the spare cells made an OR2
 =======================  =========================  =============================================
 
 Each script finds its target by query on the layout at hand and exits 1
 where it finds none, so the faults follow a rebuilt layout. The clock slew
 fault is kept to release runs, because its check takes about 40 s on each
-copy. The other three run whenever the faults check runs. On the
+copy, and so is the changed gate. The equivalence checker does not find
+the difference that a changed gate makes. It ends such a netlist undecided
+once its budget is spent (755 s of a 900 s budget), which fails the check,
+so that fault runs with a budget of 120 s. The faults check took 174 s for
+it. The other three run whenever the faults check runs. On the
 S6 build, with the scripts of that time, which named their targets, the
 faults check alone caught all four in 106 s, with the clock slew
 fault let into a run without ``--release`` (the command takes no ``--only``

@@ -84,6 +84,17 @@ command = "make -o build/dre/final/dre.def check-floorplan-final FLOORPLAN_FINAL
 says = "(east, want west)"
 needs = ["build/dre/final/dre.def"]
 
+# The equivalence checker ends a netlist with a changed gate undecided once its
+# budget is spent, so this fault cuts the budget to 120 s. The clean copy is
+# proved in about 30 s.
+[[fault]]
+name = "changed_gate"
+build = "python3 tests/faults/change_gate.py"
+command = "make -o build/dre/final/dre.v -o build/dre/synth/dre.v eq-final EQUIV_BUDGET_S=120"
+says = "is not proved equal to the RTL"
+needs = ["build/dre/final/dre.v", "build/dre/synth/dre.v", "build/dre/synth/libraries.txt", "build/dre/synth/stages/*"]
+release = true
+
 # The seed-store read reuse at the band-base source, where the order of reads
 # and writes can be set cycle by cycle
 [[extra_bench]]

@@ -99,9 +99,10 @@ sample of 94 of the die's 468 windows; the SRAM views are typical only, so
 power, drop and slack through the macros are estimates; the `rtl` check
 rests 86 of its 27,826 compare points (registers of the prior warper and
 the correlator) on random cycles rather than a proof (34 of 30,245 in
-release 2.0); the project runs no equivalence checker of its own, since the
-one it had ended undecided on release 2.0's netlists, and the sign-off
-command's `equiv` and `rtl` checks stand for it; three mutant survivors,
+release 2.0), although the equivalence checker proves the whole final
+netlist equal to the RTL (`make eq-final`); that checker ends a netlist
+that differs from the RTL undecided at its time budget rather than with a
+difference, so a failure does not point at its cause; three mutant survivors,
 which the verification document (Mutants) argues change no output, one of
 them the read reuse held off, which only raises the power; hold at the
 fast corner fell from +10.0 to +7.3 ps, and the
@@ -123,14 +124,16 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the model's tests, the seed-store reuse bench on the RTL and on two
 copies with a planted mistake, the synthesis, floorplan, power grid, scan
 insertion and placement, our own floorplan check, the scan shift, the early
-sign-off run and the four-state reset check.
+sign-off run, the proof that the placed netlist equals the RTL (`make
+eq-place`, about half a minute) and the four-state reset check.
 
 `make signoff` builds the level from a clean checkout to GDS and the
 hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
 clock insertion delay), rebuilds release 2.0 by `make release-2.0` for the
 frozen check, runs the sign-off command and our own checks on the final
-layout, the report on the views against release 2.0's and the power table
+layout, among them the proof that the final netlist equals the RTL (`make
+eq-final`), the report on the views against release 2.0's and the power table
 (`make power-table`). It takes about 50 minutes. Other targets: `make
 power-table`, `make release-2.0`, `make release-1.2`, `make
 pin-list`, `make report-views`, `make bench-netlist`, `make synth`, `make
@@ -139,8 +142,8 @@ frame-full`, `make check-seed-reuse`, and `python3
 tests/cases/make_cases.py`, which regenerates the cases and their expected
 streams with the model.
 
-The project needs the sign-off command `signoff`, the synthesis, layout
-and simulation tools listed in `tools/README.rst`, Verilator, OpenROAD and
+The project needs the sign-off command `signoff`, the synthesis, layout,
+simulation and equivalence tools listed in `tools/README.rst`, Verilator, OpenROAD and
 KLayout for pictures and the GDS merge, and Python 3 with NumPy and
 pytest. `.ci/run` installs the Python packages.
 
