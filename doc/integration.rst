@@ -2,52 +2,100 @@ Integration notes
 =================
 
 Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
-253.53 x 171.99 um. Release 2.1 is the 1.2 GHz speed grade at lower power.
+253.53 x 171.99 um. Release 2.2 is the 1.2 GHz speed grade at lower power.
 It runs release 1.2's function on one clock, ``clk``, with a period of
 0.833 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
-pins of releases 1.2 and 2.0. It takes descriptors at the west edge, sends disparities at the
+pins of releases 1.2, 2.0 and 2.1. It takes descriptors at the west edge, sends disparities at the
 east edge and talks to the memory fabric at the north edge. Chip
 integration needs only the views and these notes.
 
-Every figure here is from run R24, a complete sign-off build of release
-2.1 (commit 2e3b919) that ended in SIGNOFF PASS, unless another run is
-named. Release 2.0's figures are from its run R21. Figures that pass through an SRAM rest on the macros' typical-only
+Every figure here is from run R25, a complete sign-off build of release
+2.2 (commit d4c3a11) that ended in SIGNOFF PASS, unless another run is
+named. Release 2.1's figures are from its run R24. Figures that pass through an SRAM rest on the macros' typical-only
 views and are estimates. Releases 1.0 to 1.2 are the 1.0 GHz grade (see
 Release 1.2 below).
 
-Release 2.1 against release 2.0
+Release 2.2 against release 2.1
 -------------------------------
 
-Release 2.1 has release 2.0's function, ports, timing budgets and LEF: the
-LEF of R24 is byte for byte release 2.0's, and the sign-off command's frozen
-check found no change of ports, pins, pin order or outline against release
-2.0's final DEF. A top built for release 2.0 keeps its floorplan and its
-routing to the block, and takes the new Liberty, SPEF, netlist and chain
-files. What changes for the integrator:
+Release 2.2 has release 2.1's function, RTL, ports, timing budgets and LEF:
+the LEF of R25 is byte for byte release 2.1's, so its outline and pins are
+release 2.1's, and the sign-off command's frozen check found no change of
+ports, pins, pin order or outline against release 2.1's final DEF. A top
+built for release 2.1 keeps its floorplan and its routing to the block, and
+takes the new Liberty, SPEF, netlist and chain files. The layout inside is
+new from the clock tree on: each SRAM clock gate is fed from the register
+tree at a tap chosen by arrival, the scan chains are walked from later to
+earlier clock leaves, and hold is repaired once, after routing
+(Helmond-DRE specification, Clock tree). What changes for the integrator:
 
 ======================================  ==================  ==================
-Figure                                  Release 2.1 (R24)   Release 2.0 (R21)
+Figure                                  Release 2.2 (R25)   Release 2.1 (R24)
 ======================================  ==================  ==================
-Workload power, typical corner          105.0 mW            124.0 mW
-Current per rail at 0.70 V              150 mA              177 mA
-Static drop, VDD and VSS                0.93%, 1.07%        1.01%, 1.02%
-Clock tree path, slow (min, max)        213.62, 312.41 ps   211.39, 289.65 ps
-Clock tree path, fast (min, max)        139.35, 203.63 ps   139.04, 187.70 ps
-Setup at SS, hold at FF                 +19.9 ps, +7.3 ps   +19.8 ps, +10.0 ps
-Scan flops                              8,420               9,230
+Workload power, typical corner          104.3 mW            105.0 mW
+Current per rail at 0.70 V              149 mA              150 mA
+Static drop, VDD and VSS                0.92%, 1.13%        0.93%, 1.07%
+Clock tree path, slow (min, max)        152.60, 306.14 ps   213.62, 312.41 ps
+Clock tree path, fast (min, max)        102.57, 193.47 ps   139.35, 203.63 ps
+Setup at SS, hold at FF                 +17.6 ps, +5.7 ps   +19.9 ps, +7.3 ps
+Hold buffers                            211                 1,851
 ======================================  ==================  ==================
 
-The latest sink of the clock tree path is now an SRAM clock pin (row-store
-bank 2, set A), so the top sees a 23 ps longer maximum at the slow corner
-and 16 ps at the fast one. ``make report-views`` compared every Liberty
-entry with release 2.0's. Of the 6,936 entries of the slow view 6,451
-differ, 3,710 by more than 1 ps, and of the fast view 6,454, 3,591 by more
-than 1 ps. The largest changes are at ``cmap_valid``'s output transition
-(237 ps at one table point), the setup of ``desc_data[110]`` (102 ps at
-one table point) and ``scan_out[6]``'s clock-to-output, and the largest pin
-capacitance change is at ``desc_ready`` (20.3 fF). These were not traced to
-their causes. The scan chains are stitched anew, so a test program must be
-regenerated from the new chain file.
+``make report-views`` compared every Liberty entry with release 2.1's. Of
+the 6,936 entries of the slow view 5,065 differ, 3,619 by more than 1 ps,
+and of the fast view 5,066, 3,625 by more than 1 ps. We traced them by
+timing each port's worst path in both releases' routed databases, one
+corner a session, under the constraints the views were written from, and
+splitting each change into the change of the register clock at the far end
+and that of the data path:
+
+* Clock tree path. Its minimum is now an SRAM clock pin (row-store bank 3,
+  set B), which the new feed brings 61 ps earlier at the slow corner than
+  release 2.1's earliest sink, the prior band's clock pin. Its maximum is
+  now a register, 6 ps earlier than release 2.1's latest sink, the clock
+  pin of bank 2, set A. The registers themselves come 5 to 10 ps later
+  (262.2 to 306.1 ps nominal at the slow corner, against 257.3 to
+  296.7 ps), because the tree is built to 50 ps of slew with fewer, larger
+  buffers.
+* Input setup and hold arcs. They move by the change of the data path less
+  that of the capturing register's clock. The capturing registers of
+  ``desc_data``, ``scan_in``, ``rst_n`` and the ready inputs are 3 to 16 ps
+  later at the slow corner, those of ``prior_data`` 2 to 8 ps earlier. The
+  data paths lost their hold buffers where the repair no longer pads ends
+  that met the margin: the shortest paths from ``desc_data`` are 20 ps
+  shorter on average at the slow corner (up to 50 ps), those from
+  ``prior_data`` 18 ps and those from ``scan_in`` 21 ps. The hold arcs of
+  these inputs therefore fall, and their setup arcs move either way by up
+  to 39 ps with the buffers that repair added, took out or resized. ``desc_valid`` and
+  ``disp_ready`` now end their worst setup paths at a register instead of
+  a clock gate's enable.
+* Output clock-to-output arcs. They move with the launching register's
+  clock, on average 5 to 8 ps later at the slow corner (the coarse-map
+  word registers by -37 to +33 ps, since their leaves changed), and with
+  the output path.
+  The path to ``disp_valid`` is 72 ps longer at the slow corner, since
+  timing repair left inverters on it that its 92 ps of slack allows, and
+  that to ``desc_ready`` 27 ps longer in the same way.
+* Scan outputs. Four chains now end at another flop, so their scan-out
+  buffer stands elsewhere. ``scan_out[2]``'s buffer is nearer its pin: its
+  pin capacitance fell from 22.0 to 5.8 fF, and its clock-to-output and
+  output transition tables changed most of all (188 ps at one table point
+  of the slow view).
+* Pin capacitances of inputs change with the hold buffers on their nets
+  (``cmap_ready`` 0.89 to 1.54 fF, ``prior_data[28]`` 7.3 to 8.2 fF), and
+  one ``max_transition`` (``prior_data[28]``, 4.6 ps) with the cell that
+  now loads the pin.
+* The minimum period and pulse width at ``clk`` (2 to 5 ps) follow the
+  SRAM clock pins' new slews.
+
+The largest changes at single table points are larger than the changes of
+the paths themselves, because the views' table indices follow each
+release's own slews and loads. The scan chains are stitched anew, so a test
+program must be regenerated from the new chain file.
+
+Release 2.1 drew 105.0 mW against release 2.0's 124.0 mW, with clock gates
+on the SRAM clock pins and no re-read of a word that a stopped macro still
+holds (runs R24 and R21).
 
 Hand-off files
 --------------
@@ -211,19 +259,20 @@ because the SRAMs and the comparators of the centre band draw more than
 the rest.
 
 =====================================  ==================================
-Figure, R24                            Release 2.1
+Figure, R25                            Release 2.2
 =====================================  ==================================
-Workload power, typical corner         105.0 mW
-SRAM share, views and allowances       58.9 mW
-Clock tree share                       5.5 mW
-Current per rail at 0.70 V             150 mA
-Mean current per M9 strap              13.6 mA (VDD), 12.5 mA (VSS)
-Static drop inside the block           0.93% (6.53 mV) on VDD,
-                                       1.07% (7.49 mV) on VSS
+Workload power, typical corner         104.3 mW
+SRAM share, views and allowances       57.6 mW
+Clock tree share                       5.6 mW
+Current per rail at 0.70 V             149 mA
+Mean current per M9 strap              13.5 mA (VDD), 12.4 mA (VSS)
+Static drop inside the block           0.92% (6.46 mV) on VDD,
+                                       1.13% (7.94 mV) on VSS
 =====================================  ==================================
 
 The workload ran ``clk`` at 0.834 ns against the signed-off 0.833 ns.
-Release 2.0 drew 124.0 mW (177 mA) with a drop of 1.01% and 1.02%, and
+Release 2.1 drew 105.0 mW (150 mA) with a drop of 0.93% and 1.07%,
+release 2.0 124.0 mW (177 mA) with 1.01% and 1.02%, and
 release 1.2 109.9 mW (157 mA) at 1.0 GHz with 0.88% and 0.94%. Each SRAM's
 clock now runs only in cycles in which the macro is accessed, so the SRAMs'
 share of the current follows the workload more than in release 2.0.
@@ -244,10 +293,12 @@ Clock
 between the row store and the prior band, so that the block's port buffer
 stands right under the pin and the driver outside sees a short wire. Every
 pin of the tree, the SRAM clock pins and their clock gates included, stays
-within 60 ps of slew at the slow and the fast corner. In R24 the worst was
-58.3 ps at the slow corner and 51.3 ps at the fast corner, both at the clock
-input of the gate of row-store bank 3, set A. Each SRAM clock pin has a
-clock gate of its own (Helmond-DRE specification, Clock tree).
+within 60 ps of slew at the slow and the fast corner. In R25 the worst was
+48.9 ps at the slow corner and 43.1 ps at the fast corner, both at the
+clock pin of row-store bank 1, set A (58.3 and 51.3 ps in R24, at an SRAM
+gate's clock input). Each SRAM clock pin has a clock gate of its own, fed
+from the register tree at a tap chosen by arrival (Helmond-DRE
+specification, Clock tree).
 
 The block builds its own tree. The top must balance its clock to the
 ``clk`` pin against the block's insertion delay, which the Liberty model
@@ -263,21 +314,26 @@ not counted. The check fails when either end differs from the model by
 more than 1 ps.
 
 ======================================  ===============  ===============
-R24, ps from the edge at clk            Slow             Fast
+R25, ps from the edge at clk            Slow             Fast
 ======================================  ===============  ===============
-Registers, nominal                      257.3 to 296.7   163.0 to 190.8
-Registers, with 5% derates              244.5 to 311.6   154.9 to 200.4
-SRAM clock pins, nominal                213.6 to 312.4   139.4 to 203.6
-Clock gates, nominal                    144.1 to 269.8   93.2 to 171.7
-Mean register arrival, derated          278.5            174.8
-Model clock tree path                   213.62, 312.41   139.35, 203.63
+Registers, nominal                      262.2 to 306.1   168.7 to 193.5
+Registers, with 5% derates              249.1 to 321.4   160.3 to 203.1
+SRAM clock pins, nominal                152.6 to 257.0   102.6 to 167.7
+Clock gates, nominal                    83.9 to 263.0    56.5 to 167.9
+Mean register arrival, derated          284.9            182.0
+Model clock tree path                   152.60, 306.14   102.57, 193.47
 ======================================  ===============  ===============
 
 Both ends agree with the model to 0.01 ps at both corners. At both corners
-the earliest sink is the clock pin of the prior band and the latest the
-clock pin of the row-store bank ``g_bank[2].u_set_a``. The register figures
+the earliest sink is the clock pin of the row-store bank
+``g_bank[3].u_set_b`` and the latest a register of the prior warper. Every
+SRAM clock pin now comes before the registers, so that the registers that
+write an SRAM meet its 50 ps hold without padding; ``make
+report-sram-clocks`` gives each SRAM clock's arrival against the registers
+that write and read it, with the slack of its pins (run R25's record). The
+clock gates' earliest arrival is an SRAM gate. The register figures
 include the 18 spare flops (8,438 registers in all). The sign-off port
-register skew is 10.2 ps at the slow corner. The arrivals of all eleven SRAM
+register skew is 8.5 ps at the slow corner. The arrivals of all eleven SRAM
 clock pins (the seed store has two) are in ``dre_insertion.txt``. The insertion delay
 grows with the slew at ``clk``, and the model's table holds that as well.
 At a slew of 40 ps both ends were about 10 ps later at the slow corner and
@@ -321,18 +377,19 @@ Scan                 North  350 ps         2.5 ns
 ===================  =====  =============  =============
 
 =============================  ==================
-Sign-off result, R24           Release 2.1
+Sign-off result, R25           Release 2.2
 =============================  ==================
-Setup, SS, func                +19.9 ps
-Hold, FF, func                 +7.3 ps
-Hold, SS, func                 +24.7 ps
-Setup, SS, shift               +7.10 ns
-Clock skew, sign-off figure    26 ps
+Setup, SS, func                +17.6 ps
+Hold, FF, func                 +5.7 ps
+Hold, SS, func                 +19.6 ps
+Setup, SS, shift               +7.09 ns
+Clock skew, sign-off figure    27 ps
 =============================  ==================
 
-The worst setup path runs from ``prior_data[56]`` into its port register,
-and the worst hold path from ``cmap_ready`` into a coarse-map word register.
-Release 2.0 closed with +19.8 ps of setup and +10.0 ps of hold.
+The worst setup path runs from ``cmap_ready`` into the coarse-map count
+register, and the worst hold path at the fast corner from a band-base entry
+register into a row-store tag register. Release 2.1 closed with +19.9 ps of
+setup and +7.3 ps of hold, release 2.0 with +19.8 ps and +10.0 ps.
 Release 1.2 closed at 1.0 GHz with +65.2 ps of setup.
 
 Timing model
@@ -394,23 +451,23 @@ moved a port's slack by 1.5 ps at most. From run S3 on, the scan inputs
 that enter over the north banks run 53 um to their first cell, and
 ``scan_in[2]`` differed by 2.76 ps at the fast corner in R21, so we allow
 3 ps. In run R22 a timing-repair inverter straight behind ``desc_data[347]``
-made that port differ by 6.5 ps, and the check failed; R24 has no such
-inverter and differs by 2.09 ps at most. A
+made that port differ by 6.5 ps, and the check failed; R25 has no such
+inverter and differs by 1.96 ps at most. A
 difference beyond that is taken as a fault of the model. Any
 port of the netlist that is missing from the model, a port that is timed on
 one side only, a missing report and an unreadable line fail the check as
 well.
 
 =========================================  ==============================  ==============================
-R24, functional, with drivers              Slow                            Fast
+R25, functional, with drivers              Slow                            Fast
 =========================================  ==============================  ==============================
 Ports timed on both sides                  754                             754
-Reference register arrival, early, late    257.2 ps, 299.9 ps              161.2 ps, 188.4 ps
-Setup, model less flat                     -2.09 ps (``scan_in[2]``)       -1.83 ps (``scan_in[2]``)
-Hold, model less flat                      +1.81 ps (``scan_in[2]``)       +1.90 ps (``scan_in[2]``)
-Credit of the flat timing at outputs       18.4 ps (39.5 at most)          14.1 ps (14.3 at most)
-Setup, model less credited flat, worst     -38.90 ps (``scan_out[2]``)     -14.73 ps (``prior_ready``)
-Hold, model less credited flat, worst      -40.22 ps (``scan_out[2]``)     -20.44 ps (``desc_ready``)
+Reference register arrival, early, late    262.5 ps, 307.3 ps              168.0 ps, 196.0 ps
+Setup, model less flat                     -1.80 ps (``scan_in[6]``)       -1.87 ps (``scan_in[2]``)
+Hold, model less flat                      +1.86 ps (``scan_in[2]``)       +1.96 ps (``scan_in[2]``)
+Credit of the flat timing at outputs       27.3 ps (34.6 at most)          13.4 ps (22.0 at most)
+Setup, model less credited flat, worst     -34.59 ps (``scan_out[4]``)     -22.27 ps (``scan_out[3]``)
+Hold, model less credited flat, worst      -34.73 ps (``scan_out[4]``)     -22.29 ps (``scan_out[2]``)
 =========================================  ==============================  ==============================
 
 Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
@@ -432,20 +489,20 @@ odd number.
 =====  ===========  ===================  ==================
 Chain  Flops        Inverters on path    Output inverted
 =====  ===========  ===================  ==================
-0      1,052        0                    no
-1      1,053        10                   yes
-2      1,052        10                   no
-3      1,053        54                   yes
-4      1,052        4                    no
-5      1,053        0                    yes
-6      1,052        8                    no
-7      1,053        2                    yes
+0      1,052        2                    no
+1      1,053        14                   yes
+2      1,052        6                    no
+3      1,053        68                   yes
+4      1,052        6                    no
+5      1,053        4                    yes
+6      1,052        6                    no
+7      1,053        0                    yes
 =====  ===========  ===================  ==================
 
-The chains hold all 8,420 scan flops of release 2.1 (R24's chain file).
-They are stitched anew, so every chain's length and inversion differ from
-release 2.0's, and a test program written for release 2.0 must be
-regenerated from the new chain file. The spare flops (see Layout) are plain
+The chains hold all 8,420 scan flops of release 2.2 (R25's chain file).
+Each chain keeps release 2.1's length, first flop and inversion, but its flops
+are visited in a new order, so a test program written for release 2.1
+must be regenerated from the new chain file. The spare flops (see Layout) are plain
 flops outside the chains.
 
 Scan chain file
@@ -492,8 +549,8 @@ chains as the file says, checks the QN of every flop, and checks every bit
 of the unload at the scan outputs. It does so twelve times, once with all
 zeros and then once for each bit of the position number, so a flop in the
 wrong place or with the wrong inversion fails in at least one load. Both pass in
-R24 (8,420 flops loaded and unloaded twelve times, no error), as they did in
-the release runs of releases 1.0 to 2.0. The script writes no file on a dead end, a branch or loop of the
+R25 (8,420 flops loaded and unloaded twelve times, no error), as they did in
+the release runs of releases 1.0 to 2.1. The script writes no file on a dead end, a branch or loop of the
 scan path, a chain that ends at another chain's output, or a flop in two
 chains or in none.
 
@@ -517,15 +574,15 @@ dont_touch, and the flops are clocked from the tree with their inputs tied
 low. The flops are not in the scan chains, so a fix that uses one must be
 covered by a functional test. The specification (Helmond-DRE
 specification, Spare cells) gives the groups and their places. Releases 2.0
-and 2.1 are new layouts, and their use of spare cells was not counted for
-these notes. Release 2.1's 8,438 registers are the 8,420 scan flops and the
+to 2.2 are new layouts, and their use of spare cells was not counted for
+these notes. Release 2.2's 8,438 registers are the 8,420 scan flops and the
 18 spare flops.
 
 What is not checked
 -------------------
 
-* The DRC deck ran on a sample of 94 of the die's 468 windows in R24, and
-  the rest of the die is unchecked. The 69,530 markers in 14 rules that
+* The DRC deck ran on a sample of 94 of the die's 468 windows in R25, and
+  the rest of the die is unchecked. The 69,005 markers in 14 rules that
   stock blocks break too were not judged.
 * The sign-off command's proof of the netlist against the RTL rests 86 of
   its 27,826 compare points, registers of the prior warper and of the
@@ -534,7 +591,7 @@ What is not checked
   at 0 only.
 * The SRAM views are typical only. Slack through the macros, the power and
   the drop are estimates, and the SRAM delays carry a 10% derate for it.
-* Three mutants survived the testbench in R24: ``u_cmap.reset_pin`` in
+* Three mutants survived the testbench in R25: ``u_cmap.reset_pin`` in
   the logic of ``prior_valid``, ``u_argmin.rst`` in the logic of
   ``u_sequencer.step_q``, and and the row store's read tracking held in reset
   (``a_kept_valid``), which only turns the read reuse off. Two control mutants were set aside by rule without proof.
