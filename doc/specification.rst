@@ -588,6 +588,11 @@ Leakage (1.29 mW in the macros)   1.35        1.36        +0.01
 Total                             124.0       105.0       -19.0
 ================================  ==========  ==========  ==========
 
+Release 2.2 (run R25) keeps release 2.1's RTL and draws 104.27 mW. Its
+hold buffers draw 0.01 mW against 0.91 mW, timing-repair buffers 8.22 mW
+and the clock tree 5.55 mW with the SRAM feeds; the other classes moved by
+under 0.1 mW.
+
 An SRAM view charges 1.345 pJ at each clock edge, enabled or not, and in
 release 2.0 every macro ran on the free clock. Its access rates on the
 workload were:

@@ -6,11 +6,11 @@ It scores a band of 16 disparities around a seed for every pixel over three
 pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
 seeds the next frame from a coarse map of this one. The block is a flat ASAP7
 hard macro at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) with about 41,600
-cells and ten SRAM macros, and draws about 105 mW on its workload.
+cells and ten SRAM macros, and draws about 104 mW on its workload.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of run R24, release 2.1's layout (north
+The picture is the routed layout of run R25, release 2.2's layout (north
 up; row-store banks along the north and south edges, prior band at the east
 edge, comparators in the centre band).
 
@@ -18,11 +18,28 @@ Releases:
 
 | Release | Commit | Tag | Grade | What it is | Record |
 |---|---|---|---|---|---|
+| 2.2 | 599c915 | `v2.2` | 1.2 GHz | release 2.1's function, die and pins in a new layout: SRAM clocks fed ahead of their writers, 211 hold buffers, the final netlist proved equal to the RTL | `runs/release_2_2.rst` |
 | 2.1 | 40c2aa1 | `v2.1` | 1.2 GHz | release 2.0's function, die and pins at 105 mW: a clock gate on each SRAM clock pin, no re-read of a word that a stopped macro still holds | `runs/release_2_1.rst` |
 | 2.0 | 36eb30b | `v2.0` | 1.2 GHz | release 1.2's function at 0.833 ns in release 1.2's die and pins: a registered prior port, ready ports off the stall, a new layout | `runs/release_2_0.rst` |
 | 1.2 | bedb006 | `v1.2` | 1.0 GHz | release 1.1 with bit 0 of the frame-start beat as the prior flag, a metal-only ECO | `runs/release_1_2.rst` |
 | 1.1 | 31f4a8a | `v1.1` | 1.0 GHz | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
+
+Release 2.2 keeps release 2.1's function, RTL, die, pins and every limit
+of the specification, and both goals (period at most 0.833 ns, workload
+power at most 110 mW). Its layout is new from the clock tree on. Each SRAM
+clock gate is fed from the register tree at a tap chosen by arrival, so
+that every SRAM clock comes before the registers that write it; the scan
+chains are walked from later to earlier clock leaves; and hold is repaired
+once, on extracted wires, and only where it misses the margin
+(specification, Clock tree). The hold buffers fell from 1,851 to 211 and
+the worst clock pin from 58.3 to 48.9 ps (`runs/clock_hold_trials.rst`).
+The equivalence checker now proves the placed netlist equal to the RTL in
+the landing checks and the final netlist at sign-off (`tools/README.rst`),
+and a bench of its own tests the seed-store read reuse
+(verification plan, Seed-store reuse). `make release-2.1` rebuilds release
+2.1 from its commit, in `build/release-2.1`, with its hand-off views, as the
+start of release 2.2's frozen check and the reference of the views report.
 
 Release 2.1 keeps release 2.0's function, die, pins and every limit of the
 specification, and adds the workload power goal of at most 110 mW. The
@@ -50,35 +67,36 @@ where its commit is missing from the clone, as in a shallow one.
 
 ## Targets and results
 
-Release 2.1's figures are from run R24 (`runs/signoff_r24.rst`) and release
-2.0's from run R21 (`runs/signoff_r21.rst`), the recording sign-offs of the
+Release 2.2's figures are from run R25 (`runs/signoff_r25.rst`) and release
+2.1's from run R24 (`runs/signoff_r24.rst`), the recording sign-offs of the
 layouts that the release runs rebuilt. Slack, power and drop through the SRAMs
 rest on their typical-only views and are estimates.
 
-| Target | Specification | Release 2.1 | Release 2.0 | Status |
+| Target | Specification | Release 2.2 | Release 2.1 | Status |
 |---|---|---|---|---|
 | Clock, SS | 0.833 ns (2.x), 1.0 ns (1.x) | 0.833 ns, judged as a goal | 0.833 ns | met |
-| Workload power, typical corner | at most 110 mW (2.1) | 105.0 mW, judged as a goal; 17.1 mW of it at the SRAM clock pins | 124.0 mW (35.5 mW) | met, estimate |
-| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +19.9 ps | +19.8 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +7.3 ps (FF), +24.7 ps (SS) | +10.0, +26.5 ps | met |
-| Scan shift mode, 100 MHz | no violation | +7.10 ns setup | +7.09 ns | met |
-| Clock-pin slew, SS and FF | at most 60 ps | 58.3 ps (SS), 51.3 ps (FF) | 53.1, 41.8 ps | met |
+| Workload power, typical corner | at most 110 mW (2.1 on) | 104.27 mW, judged as a goal | 105.0 mW | met, estimate |
+| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +17.6 ps | +19.9 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +5.7 ps (FF), +19.6 ps (SS) | +7.3, +24.7 ps | met |
+| Scan shift mode, 100 MHz | no violation | +7.09 ns setup | +7.10 ns | met |
+| Clock-pin slew, SS and FF | at most 60 ps | 48.9 ps (SS), 43.1 ps (FF) | 58.3, 51.3 ps | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,347 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,531,147 | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
 | Bit-exact against the model | every beat | nine runs pass on the RTL and the synthesized and final netlists | same | met |
-| Interface of release 2.0 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.0's | against release 1.2 | met |
-| Cells | about 50,000 (ceiling 100,000) | 41,630 synthesized, 50,279 placed | 44,650, 52,453 | met, below plan |
-| Hold buffers | none asked | 1,851 | 1,248 | |
-| Utilization | 56% | 57.1% routed | 58.0% | met |
+| Equivalence with the RTL | proof in CI and at sign-off | placed and final netlists proved, 26 s and 25 s | none run | met |
+| Interface of release 2.1 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.1's | against release 2.0 | met |
+| Cells | about 50,000 (ceiling 100,000) | 41,630 synthesized, 48,854 placed | 41,630, 50,279 | met, below plan |
+| Hold buffers | none asked | 211 | 1,851 | |
+| Utilization | 56% | 56.7% routed | 57.1% | met |
 | Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 | same | met |
-| SLVT share | at most 35% of cells | 9.4% of the routed netlist | 8.5% | met |
+| SLVT share | at most 35% of cells | 9.8% of the routed netlist | 9.4% | met |
 | Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 0.93% VDD, 1.07% VSS | 1.01%, 1.02% | met |
+| Static IR drop | 2% per rail | 0.92% VDD, 1.13% VSS | 0.93%, 1.07% | met |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29, 19 | met |
-| Timing model against the block | within 3 ps a port | 2.09 ps at most | 2.76 ps | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | same | met |
+| Timing model against the block | within 3 ps a port | 1.96 ps at most | 2.09 ps | met |
 
 ## Status
 
@@ -130,15 +148,17 @@ eq-place`, about half a minute) and the four-state reset check.
 `make signoff` builds the level from a clean checkout to GDS and the
 hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
-clock insertion delay), rebuilds release 2.0 by `make release-2.0` for the
+clock insertion delay), rebuilds release 2.1 by `make release-2.1` for the
 frozen check, runs the sign-off command and our own checks on the final
 layout, among them the proof that the final netlist equals the RTL (`make
-eq-final`), the report on the views against release 2.0's and the power table
-(`make power-table`). It takes about 50 minutes. Other targets: `make
-power-table`, `make release-2.0`, `make release-1.2`, `make
-pin-list`, `make report-views`, `make bench-netlist`, `make synth`, `make
-place`, `make route`, `make eco`, `make handoff`, `make report-hold`, `make
-frame-full`, `make check-seed-reuse`, and `python3
+eq-final`), the hold buffers by class (`make report-hold`), each SRAM
+clock's arrival against its writers and readers (`make
+report-sram-clocks`), the report on the views against release 2.1's and the
+power table (`make power-table`). It takes about 50 minutes. Other targets:
+`make eq-place`, `make power-table`, `make release-2.1`, `make
+release-2.0`, `make release-1.2`, `make pin-list`, `make report-views`,
+`make bench-netlist`, `make synth`, `make place`, `make route`, `make eco`,
+`make handoff`, `make frame-full`, `make check-seed-reuse`, and `python3
 tests/cases/make_cases.py`, which regenerates the cases and their expected
 streams with the model.
 
