@@ -101,6 +101,7 @@ A11   40c2aa1 RTL           ECO        +12.7     0.0        +7.6   0         0  
 A12   40c2aa1 RTL           ECO        +8.2      0.0        +7.7   0         0    n/a             `<clock_hold_trials.rst>`_
 A13   40c2aa1 RTL           ECO        +12.9     0.0        +7.6   0         0    n/a             `<clock_hold_trials.rst>`_
 R25   d4c3a11               sign-off   +17.6     0.0        +5.7   0         0    23,712 (56.7%)  `<signoff_r25.rst>`_
+2.2   599c915               release    +17.6     0.0        +5.7   0         0    23,712 (56.7%)  `<release_2_2.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

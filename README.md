@@ -101,36 +101,44 @@ rest on their typical-only views and are estimates.
 ## Status
 
 Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006) at
-1.0 GHz, release 2.0 (36eb30b) at 1.2 GHz, and release 2.1 (40c2aa1) at
-1.2 GHz and 105.0 mW, each with SIGNOFF PASS under the release bars from a
-clean checkout and every own check passing. Release 2.1's run gave 31
-checks passing, `frozen` on release 2.0's ports, pins, pin order and
-outline, both goals (period at most 0.833 ns, workload power at most
-110 mW), `faults` 4 of 4 and `record` 16 of 16 against run R24
-(`runs/release_2_1.rst`). `signoff/pending` is empty.
+1.0 GHz, release 2.0 (36eb30b) at 1.2 GHz, release 2.1 (40c2aa1) at
+1.2 GHz and 105.0 mW, and release 2.2 (599c915) at 1.2 GHz and 104.3 mW,
+each with SIGNOFF PASS under the release bars from a clean checkout and
+every own check passing. Release 2.2's run gave 31 checks passing, `frozen`
+on release 2.1's ports, pins, pin order and outline, both goals (period at
+most 0.833 ns, workload power at most 110 mW), `faults` 5 of 5 and `record`
+16 of 16 against run R25, and the equivalence checker proved its final
+netlist equal to the RTL (`runs/release_2_2.rst`). `signoff/pending` is
+empty.
 
-The figures in this README come from commit 2e3b919 (run R24) for release
-2.1 and 03ce01e (run R21) for release 2.0.
+The figures in this README come from commit d4c3a11 (run R25) for release
+2.2 and 2e3b919 (run R24) for release 2.1.
 
 Still open, and not judged by the sign-off command: the DRC deck ran on a
 sample of 94 of the die's 468 windows; the SRAM views are typical only, so
 power, drop and slack through the macros are estimates; the `rtl` check
 rests 86 of its 27,826 compare points (registers of the prior warper and
-the correlator) on random cycles rather than a proof (34 of 30,245 in
-release 2.0), although the equivalence checker proves the whole final
-netlist equal to the RTL (`make eq-final`); that checker ends a netlist
-that differs from the RTL undecided at its time budget rather than with a
-difference, so a failure does not point at its cause; three mutant survivors,
-which the verification document (Mutants) argues change no output, one of
-them the read reuse held off, which only raises the power; hold at the
-fast corner fell from +10.0 to +7.3 ps, and the
-SRAM clocks now come up to 34 ps after the mean register arrival, which
-takes 154 more hold buffers into SRAM pins than release 2.0; the worst
-clock pin is 1.7 ps under its 60 ps limit; the fourth entry of the
-band-base queue cannot be reached; clearing the prior flag at reset cannot
-be seen at the ports; the changes of the Liberty views against release 2.0
-were not traced to their causes; the cell HB4xp67 comes from the
-platform's list of cells not to use.
+the correlator) on random cycles, although the equivalence checker proves
+the whole final netlist equal to the RTL; that checker ends a netlist that
+differs from the RTL undecided at its time budget rather than with a
+difference, so a failure does not point at its cause, and both proofs hold
+with `scan_en` at 0 only; three mutant survivors, which the verification
+document (Mutants) argues change no output, one of them the read reuse held
+off, which only raises the power; hold at the fast corner fell to +5.7 ps,
+since hold is no longer padded past the 7.5 ps margin of the ECO stage,
+whose timer reads 1.9 ps more than the sign-off command on that path; the
+`prior_data` inputs still take 136 hold buffers, because their 550 ps
+budget leaves no room for a delay cell, and the `cmap_ready` class grew
+from 5 to 12 (`runs/clock_hold_trials.rst`); the SRAM clock taps miss their
+aim by up to 28 ps on the clock tree stage's estimate, where no earlier tap
+lies within reach; the seed-store reuse bench drives the band-base source
+alone, so a wiring mistake between it and the top would not show there;
+the fourth entry of the band-base queue cannot be reached by the nine runs;
+clearing the prior flag at reset cannot be seen at the ports; the Liberty
+views' changes against release 2.1 are traced by class of arc, not table
+point by table point; and the cell HB4xp67 at the west inputs and the
+fillers FILLERxp5 come from the platform's list of cells not to use, for the
+reason that the specification (Port timing) gives from the Liberty.
 
 ## Running
 
