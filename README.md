@@ -130,7 +130,7 @@ whose timer reads 1.9 ps more than the sign-off command on that path; the
 `prior_data` inputs still take 136 hold buffers, because their 550 ps
 budget leaves no room for a delay cell, and the `cmap_ready` class grew
 from 5 to 12 (`runs/clock_hold_trials.rst`); the SRAM clock taps miss their
-aim by up to 28 ps on the clock tree stage's estimate, where no earlier tap
+aim by up to 27 ps on the clock tree stage's estimate, where no earlier tap
 lies within reach; the seed-store reuse bench drives the band-base source
 alone, so a wiring mistake between it and the top would not show there;
 the fourth entry of the band-base queue cannot be reached by the nine runs;
