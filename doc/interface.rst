@@ -22,7 +22,8 @@ Port              Dir   Width  Edge  Function
 ``desc_data``     in    512    W     header or descriptor beat
 ``disp_valid``    out   1      E     disparity beat offered
 ``disp_ready``    in    1      E     disparity beat taken
-``disp_data``     out   96     E     eight 8.4 results, or the frame-start beat
+``disp_data``     out   96     E     eight 8.4 results or marking codes, or
+                                     the frame-start beat
 ``prior_valid``   in    1      N     prior word offered
 ``prior_ready``   out   1      N     prior word taken
 ``prior_data``    in    64     N     four prior map entries
@@ -91,6 +92,8 @@ Word   Bits      Field       Format
 3      7:0       seed        default seed, integer disparity 0 to 255
 3      15:8      map_tag     tag written into this frame's coarse map
 3      23:16     prior_tag   tag expected on the prior map
+3      31:24     cost_limit  0 to 32: the cost limit L of the frame;
+                             0x3C: no limit (see Weak matches)
 4      23:0      axx         signed, 12 fraction bits
 5      23:0      axy         signed, 12 fraction bits
 6      23:0      ax0         signed, 12 fraction bits
@@ -101,13 +104,20 @@ Word   Bits      Field       Format
 10     31:16     offset      signed, 4 fraction bits (8.4 disparity)
 =====  ========  ==========  ===========================================
 
-A beat is a valid header when every pattern bit matches and W and H are
-legal. When prior_en is 1, prior_w and prior_h must be legal frame sizes too.
+A beat is a valid header when every pattern bit matches, W and H are legal
+and cost_limit is 0 to 32 or 0x3C. When prior_en is 1, prior_w and prior_h
+must be legal frame sizes too.
 Any other beat that arrives while the engine looks for a header is taken and
 dropped. The engine looks for a header after reset and after the last
 descriptor beat of every frame, so a header with a bad field is never
 decoded: it is dropped like data, and the engine keeps looking. The affine
 terms, gain, offset and tags have no illegal values.
+
+The value 0x3C of cost_limit is the pattern's own bits 31:24 of word 3, so a
+header written before the field existed, with those bits left at the
+pattern, is taken and sets no limit. Every other value from 33 to 255 makes
+the header invalid. For example, a cost_limit of 0x21 (33) drops the header
+as a width of 100 would.
 
 Descriptor beats
 ----------------
@@ -179,7 +189,8 @@ Disparity output
 Each frame starts on the east port with one frame-start beat, which follows
 the previous frame's last beat. Then come the level-2 pass-3 results in
 raster order, ``G_2 x H`` beats; pixel i of the group is in
-``disp_data[12i+11:12i]``.
+``disp_data[12i+11:12i]``. In a frame with a cost limit, a pixel whose
+best match is weak carries the marking code instead (see Weak matches).
 
 Bits 95:1 of the frame-start beat are all ones. Bit 0, the lowest bit of
 pixel 0's field, is the prior flag. It tells the post-filter whether the
@@ -196,8 +207,9 @@ Bit 0  The frame
 
 Every 12-bit field of the beat is therefore 0xFFE or 0xFFF. A post-filter
 recognises the beat by bits 95:1 all ones and must not look at bit 0 for
-that. No result beat can match the rule, because every result is at most
-0xFF0 (see Results), while bits 95:1 all ones need 0xFFF in pixels 1 to 7
+that. No result beat can match the rule, because every field of a result
+beat is a result of at most 0xFF0 (see Results) or the marking code 0xFF1
+(see Weak matches), while bits 95:1 all ones need 0xFFF in pixels 1 to 7
 and at least 0xFFE in pixel 0. A post-filter restarts its frame count at
 every frame-start beat, so an engine reset in mid-frame costs it only the
 rest of that frame.
@@ -205,6 +217,40 @@ rest of that frame.
 The flag says that the map was taken, not that each group was seeded from
 it. A group whose sample falls outside the map or the row window still takes
 the default seed (see Warper), and the flag is 1 even when every group does.
+
+Weak matches
+------------
+
+The post-filter fills a pixel whose best match is weak from its neighbours
+rather than take it as measured, which is what a texture-poor or occluded
+area gives. A frame whose header sets a cost limit L (cost_limit 0 to 32)
+has every result on the east port whose best cost ``C_{j*}`` (see Results)
+is above L replaced by the marking code ``0xFF1``. A result whose best cost
+is L or less leaves as its 8.4 value. With L = 0 only perfect matches pass,
+and L = 32 marks nothing, because a cost is at most 32. A frame without a
+limit (cost_limit 0x3C) sends every result as its value.
+
+Only the east port's result beats are marked. The pass medians, the seeds
+of the next pass and level, the coarse map and the frame-start beat are the
+same as those of the frame without a limit, so a limit changes no value that
+the engine computes, only what the east port shows.
+
+The code ``0xFF1`` is above every result (at most 0xFF0), so a 12-bit field
+of a result beat above 0xFF0 is a marked pixel, and any other field is a
+result. The post-filter must not read a marked pixel's bits as a disparity.
+A result beat whose eight pixels are all marked has bits 3:1 of each field
+at 0, so it is never taken for a frame-start beat (bits 95:1 all ones).
+
+For example, a group with b + j* = 20 and C = 20, 5, 22 (the example of
+Results) gives 319 in a frame with L = 5 and more, and 0xFF1 in a frame
+with L = 0 to 4.
+
+The limit belongs to its frame. The next frame's header may be taken while
+the last results of a frame are still inside the engine, and those results
+are still judged against their own frame's limit. A reset leaves no limit in
+force. A reset in mid-frame abandons the frame with its limit, its
+remaining results are never sent (see Reset), and each frame after the
+reset is marked by its own header's limit or not at all.
 
 Coarse map and prior map
 ------------------------
@@ -300,6 +346,8 @@ high. A reset must be at least four edges long (E_b >= E_a + 4).
   prior flag and the stall are cleared. A frame in progress is abandoned, and
   its remaining results are never sent. A transfer at edge E_a still counts and was taken
   or sent by the engine before the reset.
+* No cost limit is in force after a reset. The next frame takes its limit,
+  or none, from its own header (see Weak matches).
 * After reset the engine looks for a header, as after a frame. It looks for
   a flagged prior word when the next header asks for the prior. The prior
   flag of each frame after the reset follows from that frame's own search,

@@ -92,9 +92,10 @@ S3         XOR and a carry-save count of each half, 8 x BAND comparators
 S4         cost sums; argmin over each group of four band positions, decided
            from its six pair compares
 S5         last two argmin levels, with the two neighbour costs
-S6         subpixel operands N, D and 3D
+S6         subpixel operands N, D and 3D; weak-match marks
 S7         first radix-4 digit of the division
-S8         second digit, rounding, 8.4 result to the output buffers
+S8         second digit, rounding, 8.4 result and marks to the output
+           buffers
 S9, S10    lower median (pair compares, then rank and pick), seed-store write
 =========  ================================================================
 
@@ -116,6 +117,49 @@ A beat issued in cycle c has its results in the S8 register in cycle c + 9.
 The east buffer takes them at the next edge, so a beat that arrives at the
 west port at edge t leaves the east port at edge t + 11 at the earliest,
 inside the 12-cycle limit.
+
+Weak-match marks
+----------------
+
+A frame's header may set a cost limit L, and the east port then shows the
+marking code 0xFF1 in place of each result whose best cost is above L
+(interface document, Weak matches). The results themselves are not
+changed. The median, the seed store and the coarse map take the 8.4
+values as before, and only the east buffer substitutes the code as it
+takes a beat, so the limit reaches no value that a later pass uses.
+
+The header check takes cost_limit out of the pattern compare and accepts
+0 to 32 or 0x3C, so a header with any other value is dropped by the same
+registered check as a bad width. A taken header loads the field's bits
+5:0 into ``limit_q``, as it loads the map tag. For no limit (0x3C) these
+bits are 60, above every cost (at most 32), so no enable bit is needed.
+
+``limit_q`` cannot serve the results directly. The next frame's header is
+taken after the last descriptor beat of a frame, about ten cycles before
+that beat's results reach the east buffer, so those results would be marked
+by the next frame's limit. The subpixel stage therefore keeps a copy,
+``frame_limit_q``, loaded when the frame's first beat (tag bit 0) moves from
+S5 into S6. Results ahead of that beat were marked with the old copy, and
+every result behind it belongs to the new frame. The first beat of a frame
+is a level-0 pass-0 beat, which never reaches the east port as a result, so
+its own mark does not matter. ``limit_q`` still holds the frame's limit when
+that beat reaches S5, because the frame after it cannot send its header
+before all of this frame's beats (672 at the least, at 64x16) are taken.
+
+At the S6 edge each pixel's mark is set when the best cost from S5 is
+above the copy. The eight marks travel with the operands,
+the first digit and the result through S6 to S8 in the gated data
+registers, so they freeze with the stall as the results do, and the
+latency is unchanged. The east buffer puts 0xFF1 into the field of each
+marked pixel of a level-2 pass-3 beat as it takes it. The cost is 36
+flops and about 80 gates.
+
+Neither limit register is reset. Every frame's first beat loads
+``frame_limit_q`` from its own header before any of its results is
+marked, and a reset drops every beat in flight, so no result leaves the
+engine between a reset and the next frame's first beat. A reset therefore
+leaves no limit in force without clearing the registers, and a reset flop
+there could change no output.
 
 Band-base source
 ----------------
@@ -360,7 +404,8 @@ Reset
 ``rst_n`` is synchronous and active low. It is registered at the north edge
 and distributed through one more register stage. Reset clears control state
 only, the prior flag ``using_q`` included, and a frame in progress is
-abandoned. From the first cycle of the
+abandoned. The cost-limit registers are not reset, for the reason given
+under Weak-match marks. From the first cycle of the
 registered reset the four handshake outputs are forced low and no buffer
 takes a push. The minimum length is the pin register, the distribution stage
 and two cycles for the cleared state to reach the handshake outputs, four
