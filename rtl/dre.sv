@@ -74,12 +74,15 @@ module dre #(
     .header_take    (header_take)
   );
 
-  // map tag of the frame
+  // map tag and cost limit of the frame
+  // Bits 5:0 of the limit field are 60 for no limit, above every cost.
   logic [7:0] map_tag_q;
+  logic [5:0] limit_q;
 
   always_ff @(posedge clk) begin
     if (header_take) begin
       map_tag_q <= header[111:104];
+      limit_q <= header[125:120];
     end
   end
 
@@ -192,6 +195,7 @@ module dre #(
   // row store, correlator, argmin and subpixel fitter
   logic             result_valid;
   logic [95:0]      result_data;
+  logic [7:0]       result_mark;
   logic [TAG_W-1:0] result_tag;
 
   dre_pipeline #(
@@ -208,8 +212,10 @@ module dre #(
     .issue_left (header[255:0]),
     .issue_right(header[511:256]),
     .issue_tag  (issue_tag),
+    .header_limit(limit_q),
     .res_valid  (result_valid),
     .res_data   (result_data),
+    .res_mark   (result_mark),
     .res_tag    (result_tag)
   );
 
@@ -238,6 +244,7 @@ module dre #(
     .scan_en           (scan_en),
     .result_valid      (result_valid),
     .result_data       (result_data),
+    .result_mark       (result_mark),
     .result_east       (result_tag[1]),
     .result_frame_first(result_tag[0]),
     .frame_prior_used  (prior_used),

@@ -1,6 +1,6 @@
 // Disparity output: three-entry buffer at the east port.
-// It takes the level-2 pass-3 results and, when the first beat of a frame leaves
-// the pipeline, the frame-start beat. The head entry drives the port directly.
+// It takes the level-2 pass-3 results, with 0xFF1 for each pixel whose match is marked
+// weak, and, when the first beat of a frame leaves the pipeline, the frame-start beat. The head entry drives the port directly.
 // The full flag ignores this cycle's transfer, so that disp_ready reaches only the
 // buffer's own registers. The third entry takes the beat in flight while the stall acts.
 // The prior path decides whether the map seeds the frame before the frame's first
@@ -15,6 +15,7 @@ module dre_east_output (
 
   input  logic        result_valid,
   input  logic [95:0] result_data,
+  input  logic [7:0]  result_mark,
   input  logic        result_east,
   input  logic        result_frame_first,
   input  logic        frame_prior_used,
@@ -35,11 +36,17 @@ module dre_east_output (
   // push and pop
   logic        push;
   logic        pop;
+  logic [95:0] marked_data;
   logic [95:0] push_data;
 
   assign push = result_valid && !stall && (result_east || result_frame_first);
   // The frame-start beat is all ones but for bit 0, which says whether the prior map seeded the frame
-  assign push_data = result_frame_first ? {{95{1'b1}}, frame_prior_used} : result_data;
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      marked_data[12*i +: 12] = result_mark[i] ? 12'hFF1 : result_data[12*i +: 12];
+  end
+
+  assign push_data = result_frame_first ? {{95{1'b1}}, frame_prior_used} : marked_data;
   assign disp_valid = head_valid_q && !reset_pin;
   assign pop = disp_valid && disp_ready;
 

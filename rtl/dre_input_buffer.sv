@@ -41,7 +41,7 @@ module dre_input_buffer (
     160'h0,
     32'hFFFFFFFF,
     {6{32'h00FFFFFF}},
-    32'h00FFFFFF,
+    32'hFFFFFFFF,
     32'h87FF07FF,
     32'h07FF07FF,
     32'h0
@@ -119,13 +119,15 @@ module dre_input_buffer (
   logic pattern_ok;
   logic sizes_ok;
   logic prior_ok;
+  logic limit_ok;
 
   assign pattern_ok = &((head_q ^ ~PATTERN) | FIELDS);
   assign sizes_ok = legal_size(head_q[42:32], head_q[58:48]);
   assign prior_ok = !head_q[95] || legal_size(head_q[74:64], head_q[90:80]);
+  assign limit_ok = head_q[127:120] <= 8'd32 || head_q[127:120] == 8'h3C;
 
   always_ff @(posedge clk) begin
-    header_ok_q <= pattern_ok && sizes_ok && prior_ok;
+    header_ok_q <= pattern_ok && sizes_ok && prior_ok && limit_ok;
   end
 
   // frame mode

@@ -1,5 +1,5 @@
 // Datapath from issue to result: row store, window alignment, correlator, argmin and
-// subpixel fit. The depth is fixed at nine cycles from issue to the registered result, and
+// subpixel fit, with the weak-match marks beside the results. The depth is fixed at nine cycles from issue to the registered result, and
 // the stall freezes every stage, so a beat's results appear nine unstalled cycles after it.
 module dre_pipeline #(
   parameter int BAND  = 16,
@@ -16,9 +16,11 @@ module dre_pipeline #(
   input  logic [255:0]      issue_left,
   input  logic [255:0]      issue_right,
   input  logic [TAG_W-1:0]  issue_tag,
+  input  logic [5:0]        header_limit,
 
   output logic              res_valid,
   output logic [95:0]       res_data,
+  output logic [7:0]        res_mark,
   output logic [TAG_W-1:0]  res_tag
 );
 
@@ -148,8 +150,11 @@ module dre_pipeline #(
     .best_above (best_above),
     .best_base  (best_base),
     .best_tag   (best_tag),
+    .best_first (best_tag[0]),
+    .header_limit(header_limit),
     .res_valid  (res_valid),
     .res_data   (res_data),
+    .res_mark   (res_mark),
     .res_tag    (res_tag)
   );
 

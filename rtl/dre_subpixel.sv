@@ -4,7 +4,8 @@
 // each digit from the compares of 4R with D, 2D and 3D, and round the four-bit quotient by
 // its last bit and an exact-remainder flag. The stages form the operands, the first digit,
 // and the second digit with the rounding and the 8.4 result. When C(j+1) = C(j) the step
-// is exactly 8, and at either end of the band it is 0.
+// is exactly 8, and at either end of the band it is 0. Beside the results, each pixel gets a
+// weak-match mark when its best cost is above the cost limit of the beat's own frame.
 module dre_subpixel #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24
@@ -21,11 +22,40 @@ module dre_subpixel #(
   input  logic [6*8-1:0]              best_above,
   input  logic [7:0]                  best_base,
   input  logic [TAG_W-1:0]            best_tag,
+  input  logic                        best_first,
+  input  logic [5:0]                  header_limit,
 
   output logic                        res_valid,
   output logic [95:0]                 res_data,
+  output logic [7:0]                  res_mark,
   output logic [TAG_W-1:0]            res_tag
 );
+
+  // Cost limit of the frame
+  // The next frame's header is taken while this frame's last beats are still in the
+  // pipeline, so the limit is copied from the header register when the frame's first
+  // beat moves into S6, and the beats behind it are judged by the copy. The first beat
+  // itself is a level-0 beat and never leaves on the east port.
+  logic       clk_limit;
+  logic [5:0] frame_limit_q;
+
+  dre_clock_gate u_gate_limit (
+    .clk      (clk),
+    .enable   (best_valid && best_first && !stall),
+    .scan_en  (scan_en),
+    .gated_clk(clk_limit)
+  );
+
+  always_ff @(posedge clk_limit) begin
+    frame_limit_q <= header_limit;
+  end
+
+  logic [7:0] mark_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      mark_next[i] = best_cost[6*i +: 6] > frame_limit_q;
+  end
 
   // Operands
   // A cost is at most 32, the bits of a descriptor, and the minimum has
@@ -70,6 +100,7 @@ module dre_subpixel #(
   logic [6:0]       operand_divisor   [8];
   logic [7:0]       operand_triple    [8];
   logic [7:0]       operand_whole     [8];
+  logic [7:0]       operand_mark;
   logic [TAG_W-1:0] operand_tag;
 
   dre_clock_gate u_gate_operand (
@@ -87,6 +118,7 @@ module dre_subpixel #(
     operand_divisor <= divisor_next;
     operand_triple <= triple_next;
     operand_whole <= whole_next;
+    operand_mark <= mark_next;
     operand_tag <= best_tag;
   end
 
@@ -129,6 +161,7 @@ module dre_subpixel #(
   logic [6:0]       digit_divisor   [8];
   logic [7:0]       digit_triple    [8];
   logic [7:0]       digit_whole     [8];
+  logic [7:0]       digit_mark;
   logic [TAG_W-1:0] digit_tag;
 
   dre_clock_gate u_gate_digit (
@@ -147,6 +180,7 @@ module dre_subpixel #(
     digit_divisor <= operand_divisor;
     digit_triple <= operand_triple;
     digit_whole <= operand_whole;
+    digit_mark <= operand_mark;
     digit_tag <= operand_tag;
   end
 
@@ -211,6 +245,7 @@ module dre_subpixel #(
 
   always_ff @(posedge clk_result) begin
     res_data <= result;
+    res_mark <= digit_mark;
     res_tag <= digit_tag;
   end
 
