@@ -493,8 +493,11 @@ eight chains the steps between leaves fall from about 3,300 to about 410.
 In run A12, 6 of them went to a clock more than 5 ps later (36 in R24), the
 worst by 9.1 ps, and the scan-in hold buffers fell from 294 to 21.
 
-Hold is repaired once, after routing on extracted wires, to 7.5 ps in the
-ECO stage, and only at ends that miss that margin. Release 2.1 also
+Hold is repaired once, after routing on extracted wires, in the ECO stage,
+and only at ends that miss its margin. We aim for 7.5 ps at sign-off. The
+stage's timer read the worst fast-corner hold path of run R25 at +7.6 ps
+where sign-off read +5.7 ps, so the stage repairs to 9.4 ps, the aim plus
+that difference. Release 2.1 also
 repaired it after the tree on estimated wires, to 10 ps, and both repairs
 padded ends that met the margin narrowly as well. Run R24 got 1,111 hold
 buffers at the tree stage and 729 at the ECO stage, where only 4 ends missed

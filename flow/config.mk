@@ -140,11 +140,12 @@ export CTS_MACRO_SPACING   = M2:M7 *2
 export REPAIR_DONT_USE     = CKINVDC*
 export SETUP_MARGIN        = 5
 
-# Post-route ECO on extracted wires (ps), the one place where hold is repaired. The stage's timing
+# Post-route ECO on extracted wires (ps), the one place where hold is repaired. The stage's setup
 # reads within 0.7 ps of sign-off's. Hold repair keeps the setup margin, which its buffers would
-# otherwise take.
+# otherwise take. At the fast corner the stage read the worst hold path 1.9 ps better than sign-off
+# did (run R25: +7.6 against +5.7 ps), so the hold margin is the 7.5 ps aim plus that difference.
 export ECO_SETUP_MARGIN    = 10
-export ECO_HOLD_MARGIN     = 7.5
+export ECO_HOLD_MARGIN     = 9.4
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1
