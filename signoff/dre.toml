@@ -16,11 +16,11 @@ synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
 
-# Release 2.1's final layout, rebuilt from its commit by make release-2.1
+# Release 2.2's final layout, rebuilt from its commit by make release-2.2
 [frozen]
-start = "build/release-2.1/src/build/dre/final/dre.def"
+start = "build/release-2.2/src/build/dre/final/dre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "this layout is release 2.2, a new layout behind release 2.1's interface: it keeps release 2.1's ports, pin shapes, pin order and outline, so that it drops into release 2.1's place in the floorplan of the chip; cells, the clock tree and the hold repair may change"
+reason = "this layout is release 2.3, which adds the weak-match marking behind release 2.2's interface: it keeps release 2.2's ports, pin shapes, pin order and outline, so that it drops into release 2.2's place in the floorplan of the chip; the logic, cells, the clock tree and the hold repair change with the function"
 
 [[mode]]
 name = "func"
