@@ -256,3 +256,91 @@ within 0.1 ps of each other and the register file has no check between
 them; the chains are 3.4% longer than in R24 and cross the die no more
 often; the eleven feed nets carry 103 fF, under 0.1 mW by hand estimate.
 
+
+Review of the weak-match marking
+--------------------------------
+
+Release 2.3 adds a cost limit to the header and marks weak matches on the
+east port. A reader with no part in the change read the requirements and
+the changed specification and interface document (commit 695cabd), before
+the change's RTL stood, and worked the limit's path from the header to the
+east buffer, frame changes with results in flight, resets, the stall and
+the code against the frame-start rule, checking claims about the existing
+design in the RTL. Nothing was simulated. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The model rejected a header with cost_limit 5 (word 3 = 0x058FA3AC)
+       as a pattern miss, the bench's header check kept the old word-3
+       field mask, and all 31 frames of the nine cases carry no limit, so
+       a fault in the compare, the copy's load or the substitution would go
+       unseen.
+     - medium
+     - The model and the bench take the field and its rule, and three runs
+       set limits: a 192x120 frame with a limit, back-to-back frames whose
+       limits differ with an illegal header among them, and a reset with a
+       limit in force.
+     - the model's own tests, ``frame192_limit``, ``limits_b2b``,
+       ``reset_limit``, and the mutant check
+   * - 20
+     - The specification said that a frame's first beat never reaches the
+       east port. It makes the east buffer send the frame-start beat, and
+       its marks come from the frame before. Were the code put into every
+       push, a frame with no limit after one with L = 0 could start with
+       0xFF1 in a field, and the post-filter would miss its start.
+     - low
+     - The text says that the frame-start beat is built without marks, as
+       the east buffer does.
+     - ``limits_b2b``, whose frame-start beats after a limited frame are
+       checked bit for bit
+   * - 21
+     - The specification named the first beat only by "tag bit 0", which it
+       never defines.
+     - low
+     - The beat is named (level-0 row 0, pass 0, group 0).
+     - none needed
+   * - 22
+     - The next header can be taken three cycles after a frame's last beat
+       issues, six cycles before that beat reaches the east buffer, not
+       about ten.
+     - low
+     - The figure is corrected. The conclusion, that ``limit_q`` cannot
+       serve the results directly, stands.
+     - ``limits_b2b``, which fails unless each next header crosses the
+       port before the last east beat of the frame before it
+   * - 23
+     - A reset just after the next header is taken drops the last results
+       of the frame before (7 of the 8 beats of a 64x16 frame's last row),
+       and the documents read as if those results still leave.
+     - low
+     - The interface document's Reset and the specification's Reset say
+       that every result inside the engine is dropped. The behaviour is
+       release 2.2's.
+     - no run places a reset there (listed among the weaknesses)
+   * - 24
+     - The integration notes told the front end nothing of cost_limit and
+       the post-filter nothing of 0xFF1, so a post-filter built to release
+       2.2's notes would read the code as disparity 255.0625.
+     - low
+     - The notes give both.
+     - none needed
+
+Checked and found sound: every release 2.2 header (all 31 case frames)
+is still taken and sets 60, which no cost exceeds; every value from 33 to
+255 but 0x3C is illegal, including 0x40 to 0x60 and 0x7C, whose low six
+bits alone would pass; with frames of 64x16 back to back and limits 0 then
+32, the last beat of the first frame is marked at the end of c + 6 and the
+second frame's copy loads at c + 11 at the earliest; a stall while the
+first beat stands in S5 delays the copy's load and the S6 edge alike; no
+result leaves between a reset and the copy's load by the next frame; the
+code never meets a result (at most 0xFF0) or the frame-start rule; the
+medians, seeds and coarse map take the unmarked results; the latency stays
+at 11 cycles and the flop count at 36.

@@ -247,7 +247,7 @@ with L = 0 to 4.
 
 The limit belongs to its frame. The next frame's header may be taken while
 the last results of a frame are still inside the engine, and those results
-are still judged against their own frame's limit. A reset leaves no limit in
+are still judged against their own frame's limit when they leave. A reset leaves no limit in
 force. A reset in mid-frame abandons the frame with its limit, its
 remaining results are never sent (see Reset), and each frame after the
 reset is marked by its own header's limit or not at all.
@@ -344,7 +344,11 @@ high. A reset must be at least four edges long (E_b >= E_a + 4).
   happens at the edges E_a + 1 to E_b + 2.
 * By E_b + 2 every valid bit, counter, buffer pointer, the frame state, the
   prior flag and the stall are cleared. A frame in progress is abandoned, and
-  its remaining results are never sent. A transfer at edge E_a still counts and was taken
+  its remaining results are never sent. This holds for every result inside
+  the engine, so when the next header has been taken before E_a, the last
+  results of the frame before it are lost as well. For example, a reset whose
+  E_a is the edge at which a 64x16 frame's next header is taken at full rate
+  loses 7 of the 8 beats of that frame's last row. A transfer at edge E_a still counts and was taken
   or sent by the engine before the reset.
 * No cost limit is in force after a reset. The next frame takes its limit,
   or none, from its own header (see Weak matches).

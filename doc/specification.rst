@@ -134,17 +134,20 @@ registered check as a bad width. A taken header loads the field's bits
 5:0 into ``limit_q``, as it loads the map tag. For no limit (0x3C) these
 bits are 60, above every cost (at most 32), so no enable bit is needed.
 
-``limit_q`` cannot serve the results directly. The next frame's header is
-taken after the last descriptor beat of a frame, about ten cycles before
-that beat's results reach the east buffer, so those results would be marked
-by the next frame's limit. The subpixel stage therefore keeps a copy,
-``frame_limit_q``, loaded when the frame's first beat (tag bit 0) moves from
-S5 into S6. Results ahead of that beat were marked with the old copy, and
-every result behind it belongs to the new frame. The first beat of a frame
-is a level-0 pass-0 beat, which never reaches the east port as a result, so
-its own mark does not matter. ``limit_q`` still holds the frame's limit when
-that beat reaches S5, because the frame after it cannot send its header
-before all of this frame's beats (672 at the least, at 64x16) are taken.
+``limit_q`` cannot serve the results directly. The next frame's header can
+be taken three cycles after the last descriptor beat of a frame issues, six
+cycles before that beat's results reach the east buffer and three edges
+before its marks are set, so those results would be marked by the next
+frame's limit. The subpixel stage therefore keeps a copy,
+``frame_limit_q``, loaded when the frame's first issued beat (level-0 row
+0, pass 0, group 0, which carries a first-beat bit in its pipeline tag)
+moves from S5 into S6. Results ahead of that beat were marked with the old
+copy, and every result behind it belongs to the new frame. The first beat
+is a level-0 beat, and on the east port it only makes the buffer send the
+frame-start beat, which is built without marks. ``limit_q`` still holds the
+frame's limit when that beat reaches S5, because the frame after it cannot
+send its header before all of this frame's beats (672 at the least, at
+64x16) are taken.
 
 At the S6 edge each pixel's mark is set when the best cost from S5 is
 above the copy. The eight marks travel with the operands,
@@ -404,8 +407,11 @@ Reset
 ``rst_n`` is synchronous and active low. It is registered at the north edge
 and distributed through one more register stage. Reset clears control state
 only, the prior flag ``using_q`` included, and a frame in progress is
-abandoned. The cost-limit registers are not reset, for the reason given
-under Weak-match marks. From the first cycle of the
+abandoned. Every result still inside the engine is dropped with it,
+including the last results of the frame before when the next header has
+already been taken, so the post-filter then sees that frame short. The
+cost-limit registers are not reset, for the reason given under Weak-match
+marks. From the first cycle of the
 registered reset the four handshake outputs are forced low and no buffer
 takes a push. The minimum length is the pin register, the distribution stage
 and two cycles for the cleared state to reach the handshake outputs, four
