@@ -2,15 +2,10 @@
 
 EQUIV_BUDGET_S ?= 300
 
-# The reference reads the prior buffer's three entries with a two-bit index
-# (dre_prior, entry_q[read_q]), which gives x at index 3. The job takes that x
-# as don't care, so any other unknown in the reference stops the proof.
-EQUIV_ACCEPTED = --accept 'x Index in dre'
-
 # Proof of a netlist with scan against the RTL: $(call prove_equivalence,NETLIST,FOLDER).
 # scan_en is held at 0 and the scan outputs are left out of both sides.
 define prove_equivalence
 python3 tools/equiv.py --netlist $(1) --work $(2) --design $(DESIGN_FILE) \
 	--stages $(SYNTH_DIR)/stages --libraries $(SYNTH_DIR)/libraries.txt $(if $(BAND),--band $(BAND)) \
-	--hold scan_en=0 --drop-port scan_out $(EQUIV_ACCEPTED) --threads $(THREADS) --budget $(EQUIV_BUDGET_S)
+	--hold scan_en=0 --drop-port scan_out --threads $(THREADS) --budget $(EQUIV_BUDGET_S)
 endef

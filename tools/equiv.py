@@ -2,7 +2,6 @@
 """Proves a netlist of the flow equal to the RTL with eqcheck, against a reference written by gatesyn ref."""
 
 import argparse
-import collections
 import json
 import os
 import re
@@ -11,7 +10,7 @@ import subprocess
 import sys
 import time
 
-# Findings of the reference that hold an unknown value, which the job takes as don't care
+# Findings of the reference that hold an unknown value; any of them stops the proof
 UNKNOWN_KINDS = {"x", "z", "undriven", "full_case", "parallel_case"}
 
 
@@ -58,7 +57,6 @@ def main():
     parser.add_argument("--band", default="")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the proof")
     parser.add_argument("--drop-port", action="append", default=[], help="output left out of both sides")
-    parser.add_argument("--accept", action="append", default=[], help="a finding of the reference that may hold x")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=900, help="wall budget of the proof in seconds")
     args = parser.parse_args()
@@ -110,18 +108,12 @@ def main():
         fail(f"no reference was written (status {status}), see {work}/reference.log")
 
     # Unknowns of the reference
-    # The job takes an x of the reference as don't care, so only the findings
-    # listed by --accept may hold one.
-    unknown = collections.Counter()
-    for line in read_text(findings).splitlines():
-        if line.split(" ", 1)[0] in UNKNOWN_KINDS:
-            unknown[line.strip()] += 1
-    unexpected = unknown - collections.Counter(args.accept)
-    if unexpected:
-        fail("the reference holds unknowns that are not accepted: " + "; ".join(sorted(unexpected)))
-    missing = collections.Counter(args.accept) - unknown
-    if missing:
-        fail("accepted unknowns are no longer in the reference: " + "; ".join(sorted(missing)))
+    # The job leaves an x of the reference free, and the RTL is held to have
+    # none, so every finding that holds one stops the proof.
+    unknown = sorted({line.strip() for line in read_text(findings).splitlines()
+                      if line.split(" ", 1)[0] in UNKNOWN_KINDS})
+    if unknown:
+        fail("the reference holds unknowns: " + "; ".join(unknown))
 
     # Netlist without the scan outputs
     netlist = read_text(args.netlist)
@@ -142,7 +134,7 @@ def main():
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        "golden_x: dont_care",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
         "constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}",
