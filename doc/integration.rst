@@ -140,11 +140,15 @@ Neighbours
 Neighbour               Edge   What it must do
 ======================  =====  ===============================================
 Pyramid front end       West   send each frame as a header beat and the
-                               descriptor beats in the engine's order; hold a
-                               beat until it is taken; budget 350 ps
+                               descriptor beats in the engine's order, with
+                               the frame's cost limit (0 to 32) or 0x3C for
+                               none in header word 3 bits 31:24; hold a beat
+                               until it is taken; budget 350 ps
 Post-filter             East   restart its frame count at every frame-start
                                beat, found by bits 95:1 all ones, and read
-                               bit 0 as the prior flag; budget 400 ps
+                               bit 0 as the prior flag; take a result field
+                               above 0xFF0 (the code 0xFF1) as a weak match
+                               to fill, never as a disparity; budget 400 ps
 Memory fabric           North  return each pair's coarse map unchanged, word 0
                                with its flag and tag, as the next frame's
                                prior; budget 550 ps each way
@@ -153,6 +157,13 @@ Clock and reset         North  one clock at 1.2 GHz; ``rst_n`` synchronous to
 Test controller         North  ``scan_en``, eight scan inputs and outputs;
                                shift at 100 MHz
 ======================  =====  ===============================================
+
+From release 2.3 a frame whose header sets a cost limit sends 0xFF1 in
+place of each result whose best cost is above the limit (Helmond-DRE
+interface, Weak matches). A post-filter built to release 2.2's notes would
+read the code as disparity 255.0625, so a front end must leave the field at
+0x3C until the post-filter knows the code. A release 2.2 header leaves it
+there, and the output is then release 2.2's bit for bit.
 
 From release 1.2 bit 0 of the frame-start beat is 0 for a frame that ran
 without its prior map. A post-filter that compares all 96 bits with ones, as
