@@ -36,6 +36,20 @@ report_group "bank to comparator fanout" -from $window -to $comparators
 report_group "left descriptor fanout" -from $left -to $comparators
 report_group "stall to the gate enables" -from $stall -to $gate_enables
 report_group "input ports" -from [all_inputs]
+
+# Weak-match marks: the header's cost limit to its per-frame copy, the compare into the S6 marks,
+# and the marks into the east buffer, with where their registers stand
+set limit_cells [cells_like {limit_q* *frame_limit_q*}]
+set mark_cells [cells_like {*operand_mark* *digit_mark* *res_mark*}]
+report_group "cost limit to its per-frame copy" -from [cells_like {limit_q*}] -to [cells_like {*frame_limit_q*}]
+report_group "best cost and limit to the marks (S5 to S6)" -to [cells_like {*operand_mark*}]
+report_group "marks to the east buffer" -from [cells_like {*res_mark*}]
+puts "\n== weak-match registers (um)"
+foreach cell [concat $limit_cells $mark_cells] {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set box [$inst getBBox]
+  puts [format "  %-48s %7.1f %7.1f" [get_full_name $cell] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
 report_group "output ports" -to [all_outputs]
 
 # Congestion: a trial global route, then the nets through each bank channel against its vertical tracks
