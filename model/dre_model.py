@@ -26,6 +26,11 @@ PASSES = 4
 WINDOW_BELOW = 5
 WINDOW_ABOVE = 6
 
+# weak-match marking
+NO_LIMIT = 0x3C
+LARGEST_LIMIT = 32
+WEAK_CODE = 0xFF1
+
 
 class CaseError(Exception):
     pass
@@ -49,6 +54,7 @@ HEADER_FIELDS = [
     ("seed", 3, 0, 8, False),
     ("map_tag", 3, 8, 8, False),
     ("prior_tag", 3, 16, 8, False),
+    ("cost_limit", 3, 24, 8, False),
     ("axx", 4, 0, 24, True),
     ("axy", 5, 0, 24, True),
     ("ax0", 6, 0, 24, True),
@@ -80,6 +86,7 @@ class Header:
     seed: int = 0
     map_tag: int = 0
     prior_tag: int = 0
+    cost_limit: int = NO_LIMIT
     axx: int = 4096
     axy: int = 0
     ax0: int = 0
@@ -92,6 +99,15 @@ class Header:
 
 def legal_size(width, height):
     return width % 32 == 0 and 64 <= width <= 1920 and height % 4 == 0 and 16 <= height <= 1200
+
+
+def legal_limit(cost_limit):
+    return cost_limit <= LARGEST_LIMIT or cost_limit == NO_LIMIT
+
+
+def frame_limit(header):
+    """The frame's cost limit L, or None when the header sets no limit."""
+    return None if header.cost_limit == NO_LIMIT else header.cost_limit
 
 
 def build_header(header):
@@ -125,6 +141,8 @@ def decode_header(words):
         problems.append(f"frame size {header.width}x{header.height} is illegal")
     if header.prior_en and not legal_size(header.prior_w, header.prior_h):
         problems.append(f"prior size {header.prior_w}x{header.prior_h} is illegal")
+    if not legal_limit(header.cost_limit):
+        problems.append(f"cost_limit {header.cost_limit:#04x} is neither 0 to 32 nor {NO_LIMIT:#04x}")
     return header, problems
 
 
@@ -341,26 +359,28 @@ def score(left, right, base, band, stats):
     stats["base_zero"] += int(np.count_nonzero(base == 0))
     stats["base_top"] += int(np.count_nonzero(base == 256 - band))
     stats["window_left"] += int(np.count_nonzero(x[None, :] - pixel_base - (band - 1) < 0))
-    return results
+    return results, least[..., 0]
 
 
 def run_level(frame, level, base, band, stats):
-    """Four passes over every row of a level; returns pass-3 results and medians."""
+    """Four passes over every row of a level; returns pass-3 results, their best costs and medians."""
     rows = frame.height >> (2 - level)
     chunk = max(1, (1 << 22) // (frame.width * band))
     results = []
+    best_costs = []
     medians = []
     for first in range(0, rows, chunk):
         span = np.arange(first, min(rows, first + chunk))
         left, right = dre_gen.level_rows(frame, level, span)
         group_base = base[span]
         for p in range(PASSES):
-            result = score(left, right, group_base, band, stats)
+            result, best_cost = score(left, right, group_base, band, stats)
             median = np.partition(result.reshape(len(span), -1, 8), 3, axis=-1)[..., 3]
             group_base = clampb(median >> 4, band)
         results.append(result)
+        best_costs.append(best_cost)
         medians.append(median)
-    return np.concatenate(results), np.concatenate(medians)
+    return np.concatenate(results), np.concatenate(best_costs), np.concatenate(medians)
 
 
 def upsample(medians, band):
@@ -402,18 +422,39 @@ def frame_start_beat(prior_used):
 
 
 def is_frame_start(fields):
-    """Bits 95:1 all ones, which no result beat can show because every result is at most 0xFF0."""
+    """Bits 95:1 all ones, which no result beat can show: each field is a result of at most 0xFF0 or the code 0xFF1."""
     fields = np.asarray(fields)
     return bool(np.all(fields[1:] == 0xFFF) and fields[0] | 1 == 0xFFF)
 
 
-def run_frame(frame, entries, band, stats):
-    """East beats (n, 8), frame-start beat first, and coarse-map entries (H/4, W/4) of one valid frame."""
+def mark_weak(results, best_costs, limit):
+    """Results as the east port shows them: the code 0xFF1 where the best cost is above the limit."""
+    if limit is None:
+        return results
+    return np.where(best_costs > limit, WEAK_CODE, results)
+
+
+def run_frame(frame, entries, band, stats, best_costs=None):
+    """East beats (n, 8), frame-start beat first, and coarse-map entries (H/4, W/4) of one valid frame.
+
+    When best_costs is a list, it gets the best cost of every east result, shaped as the beats, with -1
+    in the frame-start beat.
+    """
     seeds = warp_seeds(frame.header, entries, stats)
-    coarse, medians = run_level(frame, 0, clampb(seeds, band), band, stats)
-    _, medians = run_level(frame, 1, upsample(medians, band), band, stats)
-    fine, _ = run_level(frame, 2, upsample(medians, band), band, stats)
-    return np.concatenate([frame_start_beat(entries is not None), fine.reshape(-1, 8)]), coarse
+    coarse, _, medians = run_level(frame, 0, clampb(seeds, band), band, stats)
+    _, _, medians = run_level(frame, 1, upsample(medians, band), band, stats)
+    fine, fine_costs, _ = run_level(frame, 2, upsample(medians, band), band, stats)
+
+    # The marks replace east results only, after every median and the coarse map are taken.
+    limit = frame_limit(frame.header)
+    shown = mark_weak(fine, fine_costs, limit)
+    if limit is not None:
+        stats["results_limited"] += shown.size
+        stats["results_marked"] += int(np.count_nonzero(shown == WEAK_CODE))
+    if best_costs is not None:
+        best_costs.append(np.concatenate([np.full((1, 8), -1, dtype=np.int64),
+                                          fine_costs.reshape(-1, 8).astype(np.int64)]))
+    return np.concatenate([frame_start_beat(entries is not None), shown.reshape(-1, 8)]), coarse
 
 
 def new_stats():
@@ -421,7 +462,7 @@ def new_stats():
         "frames", "frames_dropped", "argmin_tie", "half_positive", "half_negative",
         "base_zero", "base_top", "window_left", "warp_used", "warp_outside_map",
         "warp_outside_window", "prior_equal", "prior_older", "prior_newer", "prior_words_dropped",
-        "flag_set", "flag_clear",
+        "flag_set", "flag_clear", "results_limited", "results_marked",
     ]
     return dict.fromkeys(keys, 0)
 
@@ -436,11 +477,11 @@ def check_prior_modes(frames):
             raise CaseError(f"frame {k}: prior mode 2 needs a valid frame before it")
 
 
-def run_case(frames, band, stats=None, decisions=None):
+def run_case(frames, band, stats=None, decisions=None, best_costs=None):
     """East beats and coarse-map words of a case, one array a frame (empty for a dropped header).
 
     When decisions is a list, it gets each frame's prior outcome: dropped, disabled, newer, taken
-    or taken after older.
+    or taken after older. When best_costs is a list, it gets one array a frame as run_frame gives it.
     """
     if not 12 <= band <= 16:
         raise CaseError(f"BAND = {band} is outside 12 to 16")
@@ -470,6 +511,8 @@ def run_case(frames, band, stats=None, decisions=None):
             north.append(np.zeros(0, dtype=np.uint64))
             if decisions is not None:
                 decisions.append("dropped")
+            if best_costs is not None:
+                best_costs.append(np.zeros((0, 8), dtype=np.int64))
             continue
 
         header = frame.header
@@ -488,7 +531,7 @@ def run_case(frames, band, stats=None, decisions=None):
             decisions.append(decision)
         stats["flag_set" if entries is not None else "flag_clear"] += 1
 
-        beats, coarse = run_frame(frame, entries, band, stats)
+        beats, coarse = run_frame(frame, entries, band, stats, best_costs)
         coarse_maps[k] = dre_gen.map_words(coarse, header.map_tag)
         east.append(beats)
         north.append(coarse_maps[k])

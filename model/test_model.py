@@ -247,6 +247,7 @@ def loop_clampb(t, band):
 def loop_passes(left, right, bases, band):
     for _ in range(4):
         results = []
+        least = []
         for x in range(len(left)):
             b = bases[x // 8]
             costs = [bin(left[x] ^ (right[x - b - j] if x - b - j >= 0 else 0)).count("1") for j in range(band)]
@@ -257,9 +258,10 @@ def loop_passes(left, right, bases, band):
                                  costs[best - 1] + costs[best + 1] - 2 * costs[best])
                 step = math.ceil(exact - Fraction(1, 2))
             results.append(16 * (b + best) + step)
+            least.append(costs[best])
         medians = [sorted(results[8 * g: 8 * g + 8])[3] for g in range(len(bases))]
         bases = [loop_clampb(m >> 4, band) for m in medians]
-    return results, medians
+    return results, medians, least
 
 
 def loop_seed(header, prior, x, y):
@@ -273,7 +275,7 @@ def loop_seed(header, prior, x, y):
     return min(max(math.floor(Fraction(header.gain * p + 4096 * header.offset + 32768, 65536)), 0), 255)
 
 
-def loop_frame(frame, prior, band):
+def loop_frame(frame, prior, band, east_costs=None):
     header = frame.header
     medians = {}
     east = []
@@ -287,11 +289,13 @@ def loop_frame(frame, prior, band):
                 below = medians[(level - 1, row // 2)]
                 bases = [loop_clampb(below[g // 2] >> 3, band) for g in range(groups)]
             left, right = loop_row(frame, level, row)
-            results, medians[(level, row)] = loop_passes(left, right, bases, band)
+            results, medians[(level, row)], least = loop_passes(left, right, bases, band)
             if level == 0:
                 coarse.append(results)
             if level == 2:
                 east += [results[8 * g: 8 * g + 8] for g in range(groups)]
+                if east_costs is not None:
+                    east_costs += [least[8 * g: 8 * g + 8] for g in range(groups)]
     return east, coarse
 
 
@@ -388,3 +392,159 @@ def test_edge_counts(band):
     assert stats["base_zero"] == pixel_passes // 8
     assert stats["base_top"] == 2 * 4 + 4 * 8 + 8 * 16
     assert stats["window_left"] == 4 * (4 + 8 + 16) * (band - 1) + pixel_passes
+
+
+# weak-match marks
+
+def limited_frame(cost_limit, pattern=0, noise=0x0F0F0F0F, gen_seed=0x5EED, prior_en=0, mode=0,
+                  prior_tag=0x11, map_tag=0x12):
+    header = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=prior_en, prior_tag=prior_tag,
+                          seed=40, map_tag=map_tag, cost_limit=cost_limit)
+    return model.Frame(model.build_header(header), gen_seed=gen_seed, dbase=40, dx=2, dy=1, noise=noise,
+                       prior_mode=mode, prior_seed=0x99, prior_map_tag=0x11, pattern=pattern)
+
+
+def test_cost_limit_field():
+    assert model.HEADER_PATTERN[3] >> 24 == model.NO_LIMIT
+    plain = model.build_header(model.Header(width=64, height=16))
+    assert plain[3] >> 24 == model.NO_LIMIT
+    header, problems = model.decode_header(plain)
+    assert problems == [] and model.frame_limit(header) is None
+
+    for value in range(256):
+        words = model.build_header(model.Header(width=64, height=16, cost_limit=value))
+        assert words[3] >> 24 == value
+        header, problems = model.decode_header(words)
+        assert header.cost_limit == value
+        if value <= 32:
+            assert problems == [] and model.frame_limit(header) == value
+        elif value == model.NO_LIMIT:
+            assert problems == [] and model.frame_limit(header) is None
+        else:
+            assert len(problems) == 1 and "cost_limit" in problems[0]
+
+
+@pytest.mark.parametrize("value", [33, 0x3B, 0x3D, 0x80, 0xFF])
+def test_illegal_limit_drops_header(value):
+    frames = [limited_frame(1), limited_frame(value), limited_frame(model.NO_LIMIT)]
+    assert not frames[1].valid
+    assert model.frame_beat_count(frames[1]) == 1
+    east, north, stats = model.run_case(frames, 16)
+    assert stats["frames_dropped"] == 1
+    assert len(east[1]) == 0 and len(north[1]) == 0
+    alone = model.run_case([limited_frame(model.NO_LIMIT)], 16)[0][0]
+    assert np.array_equal(east[2], alone)
+
+
+RELEASE_2_2_CASES = ["smoke", "frame192", "workload", "latency", "reset_restart", "reset_held",
+                     "reset_min", "b2b", "edges"]
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+# The files of these cases were written before the field existed, so they are
+# the expected output of a header with cost_limit left at the pattern.
+@pytest.mark.parametrize("name", RELEASE_2_2_CASES)
+def test_release_2_2_header_unchanged(name, tmp_path):
+    source = os.path.join(CASES_DIR, name + ".case")
+    frames = model.read_case(source)
+    for frame in frames:
+        assert frame.header_words[3] >> 24 == model.NO_LIMIT
+    case = tmp_path / (name + ".case")
+    case.write_bytes(open(source, "rb").read())
+    assert model.main([str(case), "--out", str(tmp_path / name)]) == 0
+    for suffix in (".disp", ".cmap"):
+        with open(os.path.join(CASES_DIR, name + suffix), "rb") as handle:
+            assert (tmp_path / (name + suffix)).read_bytes() == handle.read(), name + suffix
+
+
+@pytest.mark.parametrize("pattern", [0, 2])
+def test_largest_limit_marks_nothing(pattern):
+    limited = model.run_case([limited_frame(32, pattern=pattern)], 16)
+    plain = model.run_case([limited_frame(model.NO_LIMIT, pattern=pattern)], 16)
+    assert np.array_equal(limited[0][0], plain[0][0])
+    assert np.array_equal(limited[1][0], plain[1][0])
+    assert limited[2]["results_limited"] == 64 * 16 and limited[2]["results_marked"] == 0
+
+
+@pytest.mark.parametrize("limit", [0, 1, 3])
+def test_marks_against_loop(limit):
+    frame = limited_frame(limit)
+    costs = []
+    expected, _ = loop_frame(frame, None, 16, costs)
+    east = model.run_case([frame], 16)[0][0][1:].tolist()
+    assert len(east) == len(expected) == len(costs)
+    kinds = set()
+    for shown, result, cost in zip(east, expected, costs):
+        for i in range(8):
+            marked = cost[i] > limit
+            kinds.add(marked)
+            assert shown[i] == (model.WEAK_CODE if marked else result[i])
+    assert kinds == {False, True}
+
+
+def test_zero_limit_keeps_only_perfect_matches():
+    frame = limited_frame(0)
+    costs = []
+    loop_frame(frame, None, 16, costs)
+    east = model.run_case([frame], 16)[0][0][1:]
+    perfect = np.array(costs) == 0
+    assert 0 < np.count_nonzero(perfect) < perfect.size
+    assert np.all((east == model.WEAK_CODE) == ~perfect)
+
+    # every cost zero, so nothing is marked
+    blank = model.run_case([limited_frame(0, pattern=1)], 16)[0][0][1:]
+    assert not np.any(blank == model.WEAK_CODE)
+
+
+def test_limit_changes_no_computed_value():
+    follower = limited_frame(model.NO_LIMIT, gen_seed=0xF00D, prior_en=1, mode=2, prior_tag=0x12, map_tag=0x13)
+    for limit in (0, 2):
+        frames = [limited_frame(limit, prior_en=1, mode=1), follower]
+        plain = [limited_frame(model.NO_LIMIT, prior_en=1, mode=1), follower]
+        decisions = []
+        east, north, _ = model.run_case(frames, 16, decisions=decisions)
+        plain_east, plain_north, _ = model.run_case(plain, 16)
+        assert decisions == ["taken", "taken"]
+
+        # frame-start beat and coarse map as without a limit
+        assert np.array_equal(east[0][0], plain_east[0][0])
+        assert np.array_equal(north[0], plain_north[0])
+
+        # every unmarked result as without a limit, so no median or seed moved
+        marked = east[0] == model.WEAK_CODE
+        assert np.any(marked) and not np.all(marked[1:])
+        assert np.array_equal(np.where(marked, plain_east[0], east[0]), plain_east[0])
+
+        # the frame that takes the limited frame's map sees no difference
+        assert np.array_equal(east[1], plain_east[1])
+        assert np.array_equal(north[1], plain_north[1])
+
+
+def test_each_frame_keeps_its_own_limit():
+    limits = [model.NO_LIMIT, 1, model.NO_LIMIT, 0, 3]
+    frames = [limited_frame(limit, gen_seed=0x5EED + k) for k, limit in enumerate(limits)]
+    east = model.run_case(frames, 16)[0]
+    for k, limit in enumerate(limits):
+        assert np.array_equal(east[k], model.run_case([frames[k]], 16)[0][0])
+        assert np.any(east[k] == model.WEAK_CODE) == (limit != model.NO_LIMIT)
+
+
+def test_worked_example_marked():
+    costs = costs_with(16, {1: 20, 2: 5, 3: 22})
+    result, best = model.refine(costs[None, :], np.array([18]))[:2]
+    best_cost = costs[best]
+    assert int(result[0]) == 319 and int(best_cost[0]) == 5
+    for limit in range(0, 33):
+        shown = int(model.mark_weak(result, best_cost, limit)[0])
+        assert shown == (319 if limit >= 5 else model.WEAK_CODE)
+    assert int(model.mark_weak(result, best_cost, None)[0]) == 319
+
+
+def test_marked_beat_is_no_frame_start():
+    assert model.WEAK_CODE > 0xFF0
+    assert model.WEAK_CODE & 0b1110 == 0
+    assert not model.is_frame_start([model.WEAK_CODE] * 8)
+    assert not model.is_frame_start([0xFFF] + [model.WEAK_CODE] * 7)
+    assert not model.is_frame_start([model.WEAK_CODE] + [0xFFF] * 7)
+    assert not model.is_frame_start([0xFFE] + [0xFFF] * 6 + [model.WEAK_CODE])
+    assert model.is_frame_start([0xFFE] + [0xFFF] * 7)
