@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+import numpy as np
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
@@ -21,7 +23,8 @@ def fixed(value, bits):
 
 def frame(width, height, gen_seed, dbase, dx=0, dy=0, noise=0, seed=None, map_tag=0,
           prior=None, prior_en=None, prior_tag=None, prior_mode=0, prior_map_tag=None,
-          prior_seed=0, pattern=0, warp=(1.0, 0.0, 0.0, 0.0, 1.0, 0.0), gain=1.0, offset=0.0):
+          prior_seed=0, pattern=0, warp=(1.0, 0.0, 0.0, 0.0, 1.0, 0.0), gain=1.0, offset=0.0,
+          cost_limit=dre_model.NO_LIMIT):
     """One frame; prior is (prior_w, prior_h) of the map the header names."""
     prior_w, prior_h = prior or (0, 0)
     if prior_en is None:
@@ -35,7 +38,7 @@ def frame(width, height, gen_seed, dbase, dx=0, dy=0, noise=0, seed=None, map_ta
         width=width, height=height, prior_w=prior_w, prior_h=prior_h, prior_en=prior_en,
         seed=dbase if seed is None else seed, map_tag=map_tag, prior_tag=prior_tag,
         axx=axx, axy=axy, ax0=ax0, ayx=ayx, ayy=ayy, ay0=ay0,
-        gain=fixed(gain, 12), offset=fixed(offset, 4),
+        gain=fixed(gain, 12), offset=fixed(offset, 4), cost_limit=cost_limit,
     )
     return Frame(
         header_words=dre_model.build_header(header), gen_seed=gen_seed, dbase=dbase, dx=dx, dy=dy,
@@ -52,10 +55,14 @@ def smoke():
     return [frame(64, 16, 0x5A0C1001, 10, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0x01)]
 
 
-def frame192():
+def frame192(cost_limit=dre_model.NO_LIMIT):
     return [frame(192, 120, 0x5A0C2002, 24, dx=3, dy=2, noise=0x00FF00FF, map_tag=0x21,
                   prior=(192, 120), prior_mode=1, prior_seed=0x2222,
-                  warp=(1.0, 0.0, 1.5, 0.0, 1.0, -0.5), offset=0.25)]
+                  warp=(1.0, 0.0, 1.5, 0.0, 1.0, -0.5), offset=0.25, cost_limit=cost_limit)]
+
+
+def frame192_limit():
+    return frame192(cost_limit=FRAME192_LIMIT)
 
 
 def workload():
@@ -130,6 +137,51 @@ def illegal(good, word, bits):
     return Frame(header_words=words, gen_seed=good.gen_seed, dbase=good.dbase)
 
 
+def with_limit(good, cost_limit):
+    """The good frame's header with another cost_limit, sent alone when that value is illegal."""
+    words = list(good.header_words)
+    words[3] = words[3] & 0x00FFFFFF | cost_limit << 24
+    return Frame(header_words=words, gen_seed=good.gen_seed, dbase=good.dbase)
+
+
+# Every header follows the frame before at full rate, so it is taken while that
+# frame's last results are still inside the engine. The frame after the one
+# with L = 0 sets no limit, so a mark on its frame-start beat would show.
+def limits_b2b():
+    first = frame(64, 32, 0x5A0C9000, 18, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0xC1)
+    second = frame(128, 16, 0x5A0C9001, 26, dx=-1, dy=2, noise=0x0F0F0F0F, map_tag=0xC2, prior=(64, 32),
+                   prior_mode=2, warp=scaled_warp(128, 16, 64, 32, 0.5, 0.25), gain=2.0, cost_limit=1)
+    third = frame(64, 16, 0x5A0C9002, 33, dx=1, noise=0x3F3F3F3F, map_tag=0xC3)
+    fourth = frame(96, 16, 0x5A0C9003, 21, dx=2, dy=-1, noise=0x3F3F3F3F, map_tag=0xC4,
+                   prior=(96, 16), prior_mode=1, prior_seed=0xC4, cost_limit=3)
+    fifth = frame(64, 16, 0x5A0C9004, 12, dx=3, noise=0x0F0F0F0F, map_tag=0xC5,
+                  cost_limit=dre_model.LARGEST_LIMIT)
+    sixth = frame(64, 16, 0x5A0C9005, 40, dy=1, noise=0x0F0F0F0F, map_tag=0xC6, cost_limit=0)
+    seventh = frame(64, 16, 0x5A0C9006, 28, dx=1, dy=1, noise=0x0F0F0F0F, map_tag=0xC7)
+    return [
+        first, second, third,
+        # one above the largest limit, one above the no-limit code, and all ones
+        with_limit(fourth, dre_model.LARGEST_LIMIT + 1),
+        fourth,
+        with_limit(fifth, dre_model.NO_LIMIT + 1),
+        fifth, sixth,
+        with_limit(seventh, 0xFF),
+        seventh,
+    ]
+
+
+# The reset falls in the first frame, after marked results have left, and the
+# frames after it set no limit and then another one.
+def reset_limit():
+    return [
+        frame(64, 64, 0x5A0CA000, 16, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0xD1, prior=(64, 64),
+              prior_mode=1, prior_seed=0xD1, cost_limit=1),
+        frame(64, 32, 0x5A0CA001, 22, dx=1, dy=2, noise=0x0F0F0F0F, map_tag=0xD2),
+        frame(128, 16, 0x5A0CA002, 30, dx=-2, noise=0x0F0F0F0F, map_tag=0xD3, prior=(64, 32),
+              prior_mode=2, warp=scaled_warp(128, 16, 64, 32), gain=2.0, cost_limit=2),
+    ]
+
+
 def edges():
     last = frame(64, 16, 0x5A0C8008, 8, dx=3, noise=0x0F0F0F0F, map_tag=0xB4)
     return [
@@ -174,7 +226,19 @@ CASES = {
     "reset_min": reset_min,
     "b2b": b2b,
     "edges": edges,
+    "frame192_limit": frame192_limit,
+    "limits_b2b": limits_b2b,
+    "reset_limit": reset_limit,
 }
+
+# The limit of frame192_limit must mark between a tenth and a half of its pixels.
+FRAME192_LIMIT = 2
+MARKED_SHARE = (0.10, 0.50)
+
+# Result beats at the end of a frame that are still inside the engine when the
+# next header is taken. Each must show a mark that the next frame's limit
+# would change, so that a wrong limit on them is seen.
+IN_FLIGHT_BEATS = 4
 
 # Edges that the directed case must reach, as the model counts them.
 EDGE_KEYS = [
@@ -192,8 +256,9 @@ FIRST_FRAME_AFTER_RESET = {"reset_restart": 1}
 
 
 def start_flags(path):
-    """Bit 0 of each frame-start beat of a .disp file, found by bits 95:1 all ones."""
+    """Bit 0 of each frame-start beat of a .disp file, found by bits 95:1 all ones, and the count of marked pixels."""
     flags = []
+    marked = 0
     with open(path) as handle:
         for line in handle:
             if line.startswith("//"):
@@ -201,9 +266,51 @@ def start_flags(path):
             fields = [int(line[21 - 3 * i: 24 - 3 * i], 16) for i in range(8)]
             if dre_model.is_frame_start(fields):
                 flags.append(fields[0] & 1)
-            elif max(fields) > 0xFF0:
-                raise ValueError(f"{path}: result beat {line.strip()} is above 0xFF0")
-    return flags
+            elif any(value > 0xFF0 and value != dre_model.WEAK_CODE for value in fields):
+                raise ValueError(f"{path}: result beat {line.strip()} has a field above 0xFF0 other than the marking code")
+            else:
+                marked += fields.count(dre_model.WEAK_CODE)
+    return flags, marked
+
+
+def marks(best_costs, limit):
+    return np.zeros(best_costs.shape, dtype=bool) if limit is None else best_costs > limit
+
+
+def check_limits(name, frames, east, best_costs):
+    """Print the marked share of each frame with a limit; return the list of problems."""
+    problems = []
+    limits = [dre_model.frame_limit(f.header) if f.valid else None for f in frames]
+    shown = []
+    for k, frame in enumerate(frames):
+        if not frame.valid or limits[k] is None:
+            continue
+        results = east[k][1:]
+        marked = int(np.count_nonzero(results == dre_model.WEAK_CODE))
+        share = marked / results.size
+        shown.append(f"frame {k} L={limits[k]} {marked} of {results.size} ({100 * share:.1f}%)")
+        if limits[k] < dre_model.LARGEST_LIMIT and not 0 < marked < results.size:
+            problems.append(f"frame {k} has a limit of {limits[k]} and {marked} of {results.size} pixels marked")
+        if name == "frame192_limit" and not MARKED_SHARE[0] <= share <= MARKED_SHARE[1]:
+            problems.append(f"frame {k} marks {100 * share:.1f}% of its pixels, outside "
+                            f"{100 * MARKED_SHARE[0]:.0f} to {100 * MARKED_SHARE[1]:.0f}%")
+    if shown:
+        print(f"  {'':14s} marked: " + ", ".join(shown), flush=True)
+
+    if name == "limits_b2b":
+        valid = [k for k, frame in enumerate(frames) if frame.valid]
+        for before, after in zip(valid, valid[1:]):
+            if limits[before] == limits[after]:
+                problems.append(f"frames {before} and {after} follow each other with the same limit")
+                continue
+            costs = best_costs[before][-IN_FLIGHT_BEATS:]
+            own = marks(costs, limits[before])
+            other = marks(costs, limits[after])
+            same = int(np.count_nonzero(np.all(own == other, axis=1)))
+            if same:
+                problems.append(f"{same} of the last {IN_FLIGHT_BEATS} beats of frame {before} would be the same "
+                                f"under frame {after}'s limit")
+    return problems
 
 
 def main():
@@ -228,18 +335,26 @@ def main():
 
         # The flags are read back from the written stream and held to the model's own decisions.
         decisions = []
-        dre_model.run_case(frames, args.band, stats=dre_model.new_stats(), decisions=decisions)
-        flags = start_flags(os.path.join(CASES_DIR, name + ".disp"))
+        best_costs = []
+        east, _, stats = dre_model.run_case(frames, args.band, decisions=decisions, best_costs=best_costs)
+        flags, marked = start_flags(os.path.join(CASES_DIR, name + ".disp"))
         expected = [int(d.startswith("taken")) for d in decisions if d != "dropped"]
         if flags != expected:
             print(f"make_cases: {name}.disp has frame-start flags {flags}, the model decided {decisions}",
                   file=sys.stderr)
             failed = True
             continue
+        if marked != stats["results_marked"]:
+            print(f"make_cases: {name}.disp has {marked} marked pixels, the model marked {stats['results_marked']}",
+                  file=sys.stderr)
+            failed = True
         shown = iter(flags)
         print(f"  {name:14s} " + "  ".join(
             "-" if d == "dropped" else f"{next(shown)} ({d})" for d in decisions), flush=True)
         outcomes.update(decisions)
+        for problem in check_limits(name, frames, east, best_costs):
+            print(f"make_cases: {name}: {problem}", file=sys.stderr)
+            failed = True
         if name in FIRST_FRAME_AFTER_RESET and set(flags[FIRST_FRAME_AFTER_RESET[name]:]) != {0, 1}:
             print(f"make_cases: the frames after the first reset of {name} do not show both flags", file=sys.stderr)
             failed = True
