@@ -61,7 +61,10 @@
       "+test=reset_held",
       "+test=reset_min +seed=5",
       "+test=b2b",
-      "+test=edges"
+      "+test=edges",
+      "+test=frame192_limit +seed=11",
+      "+test=limits_b2b",
+      "+test=reset_limit +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -109,6 +109,7 @@ module dre_tb;
   int map_count [MAX_FRAMES];
   int header_edge [MAX_FRAMES];
   int disp_done_edge [MAX_FRAMES];
+  int disp_frame_errors [MAX_FRAMES];
   int disp_total;
   int cmap_total;
 
@@ -180,6 +181,12 @@ module dre_tb;
   // frame-start flags, counted by their expected value
   int frame_starts = 0;
   int flags_checked [2] = '{0, 0};
+
+  // weak-match marks, pixels checked in each frame with a limit
+  int marks_seen [MAX_FRAMES];
+  int kept_seen [MAX_FRAMES];
+  int reset_frame = -1;
+  int reset_marks = 0;
 
   // beats offered and not yet taken
   bit disp_waiting = 1'b0;
@@ -535,9 +542,15 @@ module dre_tb;
     start = frame_start_beat(disp_expected[disp_next]);
     if (start && frame_start_beat(disp_data))
       check_start_flag(f, disp_expected[disp_next][0], disp_data[0]);
-    else if (disp_data !== disp_expected[disp_next])
+    else if (disp_data !== disp_expected[disp_next]) begin
+      disp_frame_errors[f]++;
       report_error($sformatf("east beat %0d of frame %0d (line %0d): expected %h, got %h",
                              disp_next - disp_first[f], f, disp_next, disp_expected[disp_next], disp_data));
+    end
+    else if (!start && header_limited(frame_header[f])) begin
+      marks_seen[f] += weak_marks(disp_data);
+      kept_seen[f] += 8 - weak_marks(disp_data);
+    end
     if (!start) begin
       if (departures >= arrivals)
         report_error($sformatf("east beat %0d of frame %0d left before its level-2 pass-3 beat arrived",
@@ -667,6 +680,10 @@ module dre_tb;
     $display("cycle %0d: reset %0d (kind %0d, %0d edges), frame %0d next, east %0d of %0d, north %0d of %0d, prior at %0d",
              edge_n, reset_count, reset_kind, reset_edge_b - reset_edge_a, next, disp_next, disp_total,
              cmap_next, cmap_total, prior_next);
+    if (checking && reset_frame < 0) begin
+      reset_frame = frame_of_disp(disp_next);
+      reset_marks = marks_seen[reset_frame];
+    end
     disp_next = disp_first[next];
     cmap_next = cmap_first[next];
     arrivals = 0;
@@ -811,15 +828,15 @@ module dre_tb;
   // setup
   task automatic configure_run();
     case (test_name)
-      "smoke", "workload", "latency", "edges", "b2b": ;
-      "frame192": begin
+      "smoke", "workload", "latency", "edges", "b2b", "limits_b2b": ;
+      "frame192", "frame192_limit": begin
         desc_gap = 64;
         prior_gap = 64;
         disp_gap = 64;
         cmap_gap = 64;
         prior_rest = 1'b1;
       end
-      "reset_restart", "reset_held": begin
+      "reset_restart", "reset_held", "reset_limit": begin
         desc_gap = 32;
         prior_gap = 32;
         disp_gap = 32;
@@ -884,6 +901,9 @@ module dre_tb;
       end
       header_edge[f] = -1;
       disp_done_edge[f] = -1;
+      disp_frame_errors[f] = 0;
+      marks_seen[f] = 0;
+      kept_seen[f] = 0;
     end
     disp_total = disp_first[frame_total];
     cmap_total = cmap_first[frame_total];
@@ -1048,6 +1068,86 @@ module dre_tb;
     request_reset(4, RESET_HELD);
   endtask
 
+  task automatic run_reset_limit();
+    while (!(disp_next >= disp_first[0] + (disp_first[1] - disp_first[0]) / 2))
+      @(negedge clk);
+    fill_outputs();
+    request_reset(5, RESET_RESTART);
+  endtask
+
+  // Every frame with a limit that marks anything must show both kinds of
+  // pixel, or its marks prove nothing.
+  task automatic check_marks();
+    for (int f = 0; f < frame_total; f++) begin
+      if (!frame_valid[f] || !header_limited(frame_header[f]))
+        continue;
+      if (disp_done_edge[f] < 0)
+        $display("weak-match marks of frame %0d, cost limit %0d: %0d pixels marked, %0d kept before the reset",
+                 f, header_cost_limit(frame_header[f]), marks_seen[f], kept_seen[f]);
+      else
+        $display("weak-match marks of frame %0d, cost limit %0d: %0d pixels marked, %0d kept",
+                 f, header_cost_limit(frame_header[f]), marks_seen[f], kept_seen[f]);
+      if (disp_done_edge[f] >= 0 && int'(header_cost_limit(frame_header[f])) < LARGEST_LIMIT
+          && (marks_seen[f] == 0 || kept_seen[f] == 0))
+        report_error($sformatf("frame %0d with cost limit %0d showed %0d marked and %0d kept pixels, both kinds expected",
+                               f, header_cost_limit(frame_header[f]), marks_seen[f], kept_seen[f]));
+    end
+  endtask
+
+  // Each header must cross the port before the last east beat of the valid
+  // frame before it, so that frame's last results were judged in flight.
+  task automatic check_headers_in_flight();
+    int previous;
+    int checked;
+    int illegal;
+    previous = -1;
+    checked = 0;
+    illegal = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      if (previous >= 0) begin
+        if (header_edge[f] < 0 || disp_done_edge[previous] < 0)
+          report_error($sformatf("header of frame %0d or the last east beat of frame %0d never crossed its port", f, previous));
+        else if (header_edge[f] >= disp_done_edge[previous])
+          report_error($sformatf("header of frame %0d taken at cycle %0d, not before the last east beat of frame %0d at cycle %0d",
+                                 f, header_edge[f], previous, disp_done_edge[previous]));
+        else begin
+          $display("header of frame %0d (cost limit %02h) taken %0d cycles before the last east beat of frame %0d",
+                   f, header_cost_limit(frame_header[f]), disp_done_edge[previous] - header_edge[f], previous);
+          checked++;
+        end
+      end
+      if (!frame_valid[f]) begin
+        if (!header_valid(with_cost_limit(frame_header[f], NO_LIMIT)))
+          report_error($sformatf("header of frame %0d is illegal for more than its cost limit", f));
+        else if (f + 1 >= frame_total || !frame_valid[f + 1])
+          report_error($sformatf("no valid frame follows the illegal header of frame %0d", f));
+        else if (disp_done_edge[f + 1] < 0 || disp_frame_errors[f + 1] != 0)
+          report_error($sformatf("frame %0d after the illegal header (cost limit %02h) did not end bit for bit",
+                                 f + 1, header_cost_limit(frame_header[f])));
+        else begin
+          $display("illegal header of frame %0d (cost limit %02h) dropped, frame %0d matched from its frame-start beat",
+                   f, header_cost_limit(frame_header[f]), f + 1);
+          illegal++;
+        end
+      end
+      else
+        previous = f;
+    end
+    if (checked == 0 || illegal == 0)
+      report_error($sformatf("%0d headers checked in flight and %0d illegal headers dropped, some of each expected", checked, illegal));
+  endtask
+
+  task automatic check_reset_marks();
+    if (reset_frame < 0)
+      report_error("no reset fell in a frame");
+    else if (!header_limited(frame_header[reset_frame]) || reset_marks == 0)
+      report_error($sformatf("reset fell in frame %0d (cost limit %02h) after %0d marked pixels, a limit with marks seen expected",
+                             reset_frame, header_cost_limit(frame_header[reset_frame]), reset_marks));
+    else
+      $display("reset in frame %0d (cost limit %0d) after %0d marked pixels", reset_frame,
+               header_cost_limit(frame_header[reset_frame]), reset_marks);
+  endtask
+
   task automatic finish_run();
     finishing = 1'b1;
     repeat (DRAIN_CYCLES)
@@ -1067,6 +1167,11 @@ module dre_tb;
       report_error("no transfer after a rest was checked in the first rows of a prior map");
     if (frame_starts > 0 && flags_checked[0] + flags_checked[1] == 0)
       report_error("no frame-start flag was checked");
+    check_marks();
+    if (test_name == "limits_b2b")
+      check_headers_in_flight();
+    if (test_name == "reset_limit")
+      check_reset_marks();
 
     $display("checked %0d east beats, %0d coarse-map words; %0d prior words taken; %0d resets; %0d cycles",
              disp_checked, cmap_checked, prior_taken, reset_count, edge_n);
@@ -1102,6 +1207,7 @@ module dre_tb;
       "reset_restart": run_reset_restart();
       "reset_held": run_reset_held();
       "reset_min": run_reset_min();
+      "reset_limit": run_reset_limit();
       default: ;
     endcase
     while (!(desc_phase == PHASE_DONE && disp_next == disp_total && cmap_next == cmap_total))

@@ -7,6 +7,9 @@ package dre_tb_pkg;
   localparam logic [31:0] PATTERN_STEP = 32'h9E3779B9;
   localparam logic [31:0] PATTERN_MASK = 32'h44524548;
   localparam logic [63:0] MAP_FLAG = 64'h8000;
+  localparam logic [7:0] NO_LIMIT = 8'h3C;
+  localparam int LARGEST_LIMIT = 32;
+  localparam logic [11:0] WEAK_CODE = 12'hFF1;
 
   // generator
   function automatic logic [31:0] hash32(input logic [31:0] value);
@@ -99,8 +102,27 @@ package dre_tb_pkg;
     return header[112 +: 8];
   endfunction
 
+  function automatic logic [7:0] header_cost_limit(input logic [511:0] header);
+    return header[120 +: 8];
+  endfunction
+
+  function automatic logic [511:0] with_cost_limit(input logic [511:0] header, input logic [7:0] cost_limit);
+    logic [511:0] beat;
+    beat = header;
+    beat[120 +: 8] = cost_limit;
+    return beat;
+  endfunction
+
+  function automatic bit header_limited(input logic [511:0] header);
+    return header_cost_limit(header) != NO_LIMIT;
+  endfunction
+
   function automatic bit legal_size(input int width, input int height);
     return width % 32 == 0 && width >= 64 && width <= 1920 && height % 4 == 0 && height >= 16 && height <= 1200;
+  endfunction
+
+  function automatic bit legal_limit(input logic [7:0] cost_limit);
+    return int'(cost_limit) <= LARGEST_LIMIT || cost_limit == NO_LIMIT;
   endfunction
 
   function automatic logic [511:0] header_fields();
@@ -111,7 +133,7 @@ package dre_tb_pkg;
     fields[64 +: 11] = '1;
     fields[80 +: 11] = '1;
     fields[95] = 1'b1;
-    fields[96 +: 24] = '1;
+    fields[96 +: 32] = '1;
     for (int w = 4; w < 10; w++)
       fields[32 * w +: 24] = '1;
     fields[320 +: 32] = '1;
@@ -128,13 +150,25 @@ package dre_tb_pkg;
       return 1'b0;
     if (header_prior_en(beat) && !legal_size(header_prior_w(beat), header_prior_h(beat)))
       return 1'b0;
+    if (!legal_limit(header_cost_limit(beat)))
+      return 1'b0;
     return 1'b1;
   endfunction
 
   // The frame-start beat is all ones above bit 0, which tells whether the
-  // prior map seeded the frame. No result beat matches, as a result is at most 0xFF0.
+  // prior map seeded the frame. No result beat matches, as each field is a
+  // result of at most 0xFF0 or the marking code 0xFF1.
   function automatic bit frame_start_beat(input logic [95:0] beat);
     return (&beat[95:1]) === 1'b1;
+  endfunction
+
+  function automatic int weak_marks(input logic [95:0] beat);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++)
+      if (beat[12 * i +: 12] == WEAK_CODE)
+        count++;
+    return count;
   endfunction
 
   // prior and coarse map words
