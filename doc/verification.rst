@@ -87,6 +87,11 @@ Word    Content
 A frame whose header is illegal is sent as that header beat alone. It
 gives no output, takes prior mode 0, and the frame after it takes no mode 2.
 
+The cost limit travels in the header words like every other field. The
+cases written before the field existed leave bits 31:24 of word 3 at the
+pattern (0x3C), so they set no limit, and ``make_cases.py`` still writes
+their files byte for byte. The model's tests hold the model to those files.
+
 The prior stream of a run is the concatenation, in frame order, of the maps
 of every frame whose prior mode is 1 or 2, whatever its prior_en. The
 engine takes from it by the rules of the interface, so a frame whose map
@@ -103,7 +108,7 @@ from the frame sizes.
 Runs
 ----
 
-The testbench has nine runs, listed in ``design.json``. Every run checks every
+The testbench has twelve runs, listed in ``design.json``. Every run checks every
 east beat and coarse-map word bit for bit with exact counts, then waits 100
 idle cycles and fails on any extra beat or word. It also checks that an
 offered output stays unchanged until it is taken, that no result leaves
@@ -113,7 +118,9 @@ holds ``prior_ready`` to the rule of the interface document (Helmond-DRE
 interface, Coarse map and prior map) and prints how many cycles it checked.
 A run whose prior source rests before row 7 fails if no transfer after a
 rest was checked. A run ends with BENCH PASS only when it has checked at
-least one beat on each output.
+least one beat on each output. In every frame whose limit is below 32 and
+which is not cut short by a reset, the run counts the marked (0xFF1) and
+the kept pixels that it checked, and fails unless it has seen both.
 
 =================  ==========================================================
 Run                What it does
@@ -150,6 +157,20 @@ edges              seeds 0 and 250, prior entries near 255 with gain and
                    start, warps outside the map and the row window, prior
                    disabled, a newer map left waiting, an older map dropped,
                    junk beats and headers with a bad field or pattern bit
+frame192_limit     the frame192 stimulus with a cost limit of 2, which marks
+                   32.1% of the pixels, and the handshakes of frame192 under
+                   another seed
+limits_b2b         seven frames at full rate with the limits none, 1, none,
+                   3, 32, 0 and none, and three illegal headers (cost_limit
+                   0x21, 0x3D and 0xFF) among them; fails unless every header
+                   crosses the port before the last east beat of the valid
+                   frame before it, and unless the frame after each illegal
+                   header matches from its frame-start beat on
+reset_limit        a 64x64 frame with a limit of 1, reset (5 edges) with both
+                   output buffers full once half of its east beats have left;
+                   then a frame without a limit and one with a limit of 2;
+                   fails unless marked pixels of the first frame were checked
+                   before the reset
 =================  ==========================================================
 
 ``tests/cases/make_cases.py`` prints how many pixels of the edges case reach
@@ -157,6 +178,58 @@ each edge, and fails if any count is zero. For BAND 16 these are 78,409
 argmin ties, 428 positive and 539 negative exact halves, 2,974 bases at 0 and
 2,169 at 240, 70,880 windows reaching left of the row start, 4 warps outside
 the map and 8 outside the row window, and one older and one newer map.
+
+For every frame with a limit, ``make_cases.py`` prints the share of its
+pixels that the model marks. It fails if a frame with a limit below 32 has
+no marked or no kept pixel, and if the frame of frame192_limit is outside 10
+to 50%. In limits_b2b the next header is taken while the last beats of a
+frame are in flight, so for each pair of valid frames in a row the script
+judges the last four result beats of the first frame by the second frame's
+limit as well, and fails unless each of the four beats would then change.
+A result marked by the wrong frame's limit therefore shows as a mismatch.
+For BAND 16 the shares are:
+
+==============  =====  ==========  =================
+Case            Frame  Limit       Marked
+==============  =====  ==========  =================
+frame192_limit  0      2           7,395 of 23,040
+limits_b2b      1      1           1,305 of 2,048
+limits_b2b      4      3           541 of 1,536
+limits_b2b      6      32          0 of 1,024
+limits_b2b      7      0           902 of 1,024
+reset_limit     0      1           2,564 of 4,096
+reset_limit     2      2           688 of 2,048
+==============  =====  ==========  =================
+
+Weak-match marks
+----------------
+
+The marks reach the ports only through the east results, so the three runs
+with limits are the whole check of the path from the header to the east
+buffer. The frame after the one with L = 0 in limits_b2b sets no limit, and
+its frame-start beat follows a frame whose first beat carries marks, so a
+mark on that beat would show. On release 2.3's RTL each next header crosses
+the port 9 cycles before the last east beat of the frame before it, and 6
+cycles before it where an illegal header came between.
+
+Each of these mistakes, planted in a copy of release 2.3's RTL, fails the
+runs named (simulator, each run alone):
+
+==========================================  ================================
+Mistake                                     Runs that fail
+==========================================  ================================
+marks judged by ``limit_q`` itself, not by  limits_b2b, reset_limit
+the frame's copy
+the copy loaded by every beat               limits_b2b, reset_limit
+the copy not loaded for a frame without a   limits_b2b, reset_limit
+limit
+a mark where the cost equals the limit      all three
+limit_q takes five bits of the field        limits_b2b (the frame with
+                                            L = 32)
+the limit check missing, or 33 accepted     limits_b2b
+the frame-start beat pushed as a result     all three
+beat when its marks are set
+==========================================  ================================
 
 Seed-store reuse
 ----------------
@@ -466,12 +539,20 @@ Not checked
 The runs do not check the scan chains (a script of its own does), whether a
 valid or ready output depends combinationally on the other side, the
 throughput other than in the workload, reset lengths other than 4, 5, 6 and
-8 edges, or any BAND other than 16. ``prior_ready`` is held to its rule only
+8 edges, or any BAND other than 16. Limits other than 0 to 3 and 32, and
+illegal limits other than 0x21, 0x3D, 0xFF and 0xBC (a junk beat of the
+edges run), are not sent. ``prior_ready`` is held to its rule only
 in the first seven rows of a map, because the stall and the warper's band
 reads, which the ports do not show, can hold it low in rows 7 to 11.
 
 Known weaknesses
 ----------------
+
+No run places a reset between the transfer of a frame's next header and the
+last east beat of the frame before it (Helmond-DRE design review, finding
+23). Such a reset drops that frame's last results as well. The testbench
+expects that, and would take a late beat of that frame for a mismatch with
+the next frame's, but no run exercises the case.
 
 The fourth entry of the band-base queue can never be loaded, whatever the
 inputs, so its load (two lines) is the only code that the nine runs leave
