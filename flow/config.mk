@@ -142,10 +142,11 @@ export SETUP_MARGIN        = 5
 
 # Post-route ECO on extracted wires (ps), the one place where hold is repaired. The stage's setup
 # reads within 0.7 ps of sign-off's. Hold repair keeps the setup margin, which its buffers would
-# otherwise take. At the fast corner the stage read the worst hold path 1.9 ps better than sign-off
-# did (run R25: +7.6 against +5.7 ps), so the hold margin is the 7.5 ps aim plus that difference.
+# otherwise take. At the fast corner the stage reads hold up to 3.1 ps better than sign-off does
+# (run L1, over the 1,297 ends that sign-off put below 20 ps; make report-hold-ends), so the hold
+# margin is the 7.5 ps aim plus that difference.
 export ECO_SETUP_MARGIN    = 10
-export ECO_HOLD_MARGIN     = 9.4
+export ECO_HOLD_MARGIN     = 10.6
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1

@@ -149,3 +149,17 @@ check-clock-slew: $(CLOCK_SLEW_DB) flow/check_clock_slew.tcl constraints/dre_fun
 .PHONY: report-hold
 report-hold: $(FINAL_NETLIST)
 	python3 scripts/hold_classes.py $(FINAL_NETLIST)
+
+# Hold at the fast corner, end by end, as the ECO stage's timer reads it against a sign-off run's
+# report. The largest difference gives the ECO stage's hold margin (flow/config.mk). A report with
+# no bar; it fails only when it cannot run.
+HOLD_ENDS_REPORT ?= $(SIGNOFF_OUT)/timing/func/FF/sta.tsv
+HOLD_ENDS_DIR = $(LAYOUT_DIR)/compare/hold_ends
+
+.PHONY: report-hold-ends
+report-hold-ends: $(FINAL_DB)
+	@mkdir -p $(HOLD_ENDS_DIR)
+	python3 scripts/hold_ends.py list $(HOLD_ENDS_REPORT) --below 20 --out $(HOLD_ENDS_DIR)/ends.tsv
+	HOLD_ENDS_DB=$(FINAL_DB) HOLD_ENDS_DIR=$(HOLD_ENDS_DIR) $(PNR_BATCH) flow/report_hold_ends.tcl \
+		> $(HOLD_ENDS_DIR)/stage.log 2>&1 || { tail -5 $(HOLD_ENDS_DIR)/stage.log; exit 1; }
+	python3 scripts/hold_ends.py compare $(HOLD_ENDS_DIR)/stage.tsv
