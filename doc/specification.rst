@@ -501,9 +501,11 @@ worst by 9.1 ps, and the scan-in hold buffers fell from 294 to 21.
 
 Hold is repaired once, after routing on extracted wires, in the ECO stage,
 and only at ends that miss its margin. We aim for 7.5 ps at sign-off. The
-stage's timer read the worst fast-corner hold path of run R25 at +7.6 ps
-where sign-off read +5.7 ps, so the stage repairs to 9.4 ps, the aim plus
-that difference. Release 2.1 also
+stage's timer reads hold at the fast corner better than sign-off does: by
+1.9 ps on the worst path of run R25, and by up to 3.1 ps (0.5 ps on
+average) over the 1,297 ends that sign-off put below 20 ps in run L1
+(``make report-hold-ends``). The stage therefore repairs to 10.6 ps, the
+aim plus the largest difference. Release 2.1 also
 repaired it after the tree on estimated wires, to 10 ps, and both repairs
 padded ends that met the margin narrowly as well. Run R24 got 1,111 hold
 buffers at the tree stage and 729 at the ECO stage, where only 4 ends missed
