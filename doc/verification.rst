@@ -372,6 +372,24 @@ both mistakes. With that bench added to release 2.1's RTL, the check
 same survivors, since none of the drawn mutants lies in the reuse, and
 covers all 742 lines, the fourth queue entry's load included.
 
+On release 2.3's RTL, with the twelve runs, the check catches 29 of 30
+and 18 of 20 with the same three survivors, and covers 99.7% of lines and
+100% of branches (sign-off command with lock, design, bench, coverage and
+mutants, commit bcc1d7c). Its draw holds one mutant of the new logic, a
+bit of the constant 0x3C in the limit check, which the smoke run catches.
+A second draw with ``--seed 7`` caught 28 of 30 and 17 of 20. Its
+survivors lie in logic that release 2.2 already had. They were not traced
+to a cause, and no test was written for them in this release:
+
+* ``dre_input_buffer``, the height's multiple-of-four test stuck at 1 in
+  the check of the prior map's size. No case sends a header with prior_en
+  set and a prior height that is not a multiple of 4.
+* ``dre_sram_seed``, the read gate's enable stuck at 1.
+* ``dre_band_writer``, the shift select of the prior-word repacking stuck
+  at 0.
+* ``dre_base_source``, the head valid bit stuck at 1.
+* ``dre_sequencer``, the check request of step 1 stuck at 1.
+
 An earlier draw, on the RTL before the subpixel fit took its third stage,
 also left this one:
 
