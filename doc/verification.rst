@@ -161,11 +161,15 @@ frame192_limit     the frame192 stimulus with a cost limit of 2, which marks
                    32.1% of the pixels, and the handshakes of frame192 under
                    another seed
 limits_b2b         seven frames at full rate with the limits none, 1, none,
-                   3, 32, 0 and none, and three illegal headers (cost_limit
-                   0x21, 0x3D and 0xFF) among them; fails unless every header
-                   crosses the port before the last east beat of the valid
-                   frame before it, and unless the frame after each illegal
-                   header matches from its frame-start beat on
+                   3, 32, 0 and none, and four illegal headers among them:
+                   three with cost_limit 0x21, 0x3D and 0xFF, and one with
+                   prior_en set and a prior size of 64x18; fails unless
+                   every header crosses the port before the last east beat
+                   of the valid frame before it, unless each illegal header
+                   is illegal for its cost_limit alone or its prior size
+                   alone, with both kinds dropped, and unless the frame
+                   after each illegal header matches from its frame-start
+                   beat on
 reset_limit        a 64x64 frame with a limit of 1, reset (5 edges) with both
                    output buffers full once half of its east beats have left;
                    then a frame without a limit and one with a limit of 2;
@@ -196,7 +200,7 @@ frame192_limit  0      2           7,395 of 23,040
 limits_b2b      1      1           1,305 of 2,048
 limits_b2b      4      3           541 of 1,536
 limits_b2b      6      32          0 of 1,024
-limits_b2b      7      0           902 of 1,024
+limits_b2b      8      0           902 of 1,024
 reset_limit     0      1           2,564 of 4,096
 reset_limit     2      2           688 of 2,048
 ==============  =====  ==========  =================
@@ -378,17 +382,33 @@ and 18 of 20 with the same three survivors, and covers 99.7% of lines and
 mutants, commit bcc1d7c). Its draw holds one mutant of the new logic, a
 bit of the constant 0x3C in the limit check, which the smoke run catches.
 A second draw with ``--seed 7`` caught 28 of 30 and 17 of 20. Its
-survivors lie in logic that release 2.2 already had. They were not traced
-to a cause, and no test was written for them in this release:
+survivors lie in logic that release 2.2 already had. One of them now has a
+test. The other four were not traced to a cause, and no test was written
+for them in this release:
 
-* ``dre_input_buffer``, the height's multiple-of-four test stuck at 1 in
-  the check of the prior map's size. No case sends a header with prior_en
-  set and a prior height that is not a multiple of 4.
 * ``dre_sram_seed``, the read gate's enable stuck at 1.
 * ``dre_band_writer``, the shift select of the prior-word repacking stuck
   at 0.
 * ``dre_base_source``, the head valid bit stuck at 1.
 * ``dre_sequencer``, the check request of step 1 stuck at 1.
+
+The fifth survivor is in ``dre_input_buffer``, the height's multiple-of-four
+test stuck at 1 in the check of the prior map's size. The interface drops a
+header with prior_en set and an illegal prior size like data (Helmond-DRE
+interface, Header beat), but no case sent one whose prior height was in
+range and not a multiple of 4. limits_b2b now sends one as frame 7, a copy
+of frame 8's header with prior_en set and a prior size of 64x18, and fails
+unless it is dropped and frame 8 matches from its frame-start beat on. We planted the
+mutant in a copy of the RTL, in the prior-size check only, since the frame
+size check shares the function. The engine then takes the header and waits
+for a prior map that never comes, so limits_b2b stops on its watchdog:
+
+.. code-block:: text
+
+   fail run/test=limits_b2b: BENCH FAIL: test limits_b2b, 1 errors, after: ERROR cycle 16421: watchdog: no transfer for 5000 cycles; descriptor frame 8 phase 1 row 15 pass 0 group 0, east 965 of 1223, north 120 of 152, prior at 56 of 56
+
+The other eleven runs pass on that copy, and all twelve pass on the RTL
+(sign-off command, bench check only).
 
 An earlier draw, on the RTL before the subpixel fit took its third stage,
 also left this one:

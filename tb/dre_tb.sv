@@ -1095,14 +1095,21 @@ module dre_tb;
   endtask
 
   // Each header must cross the port before the last east beat of the valid
-  // frame before it, so that frame's last results were judged in flight.
+  // frame before it, so that frame's last results were judged in flight. An
+  // illegal header must be illegal for one field alone, its cost limit or its
+  // prior size, so that it shows the engine's check of that field.
   task automatic check_headers_in_flight();
     int previous;
     int checked;
-    int illegal;
+    int limit_dropped;
+    int prior_dropped;
+    bit limit_only;
+    bit prior_only;
+    string cause;
     previous = -1;
     checked = 0;
-    illegal = 0;
+    limit_dropped = 0;
+    prior_dropped = 0;
     for (int f = 0; f < frame_total; f++) begin
       if (previous >= 0) begin
         if (header_edge[f] < 0 || disp_done_edge[previous] < 0)
@@ -1117,24 +1124,33 @@ module dre_tb;
         end
       end
       if (!frame_valid[f]) begin
-        if (!header_valid(with_cost_limit(frame_header[f], NO_LIMIT)))
-          report_error($sformatf("header of frame %0d is illegal for more than its cost limit", f));
+        limit_only = header_valid(with_cost_limit(frame_header[f], NO_LIMIT));
+        prior_only = header_valid(with_prior_en(frame_header[f], 1'b0));
+        if (prior_only)
+          cause = $sformatf("prior size %0dx%0d", header_prior_w(frame_header[f]), header_prior_h(frame_header[f]));
+        else
+          cause = $sformatf("cost limit %02h", header_cost_limit(frame_header[f]));
+        if (!limit_only && !prior_only)
+          report_error($sformatf("header of frame %0d is illegal for more than its cost limit or its prior size", f));
         else if (f + 1 >= frame_total || !frame_valid[f + 1])
           report_error($sformatf("no valid frame follows the illegal header of frame %0d", f));
         else if (disp_done_edge[f + 1] < 0 || disp_frame_errors[f + 1] != 0)
-          report_error($sformatf("frame %0d after the illegal header (cost limit %02h) did not end bit for bit",
-                                 f + 1, header_cost_limit(frame_header[f])));
+          report_error($sformatf("frame %0d after the illegal header (%s) did not end bit for bit", f + 1, cause));
         else begin
-          $display("illegal header of frame %0d (cost limit %02h) dropped, frame %0d matched from its frame-start beat",
-                   f, header_cost_limit(frame_header[f]), f + 1);
-          illegal++;
+          $display("illegal header of frame %0d (%s) dropped, frame %0d matched from its frame-start beat",
+                   f, cause, f + 1);
+          if (prior_only)
+            prior_dropped++;
+          else
+            limit_dropped++;
         end
       end
       else
         previous = f;
     end
-    if (checked == 0 || illegal == 0)
-      report_error($sformatf("%0d headers checked in flight and %0d illegal headers dropped, some of each expected", checked, illegal));
+    if (checked == 0 || limit_dropped == 0 || prior_dropped == 0)
+      report_error($sformatf("%0d headers checked in flight, %0d headers dropped for their cost limit and %0d for their prior size, some of each expected",
+                             checked, limit_dropped, prior_dropped));
   endtask
 
   task automatic check_reset_marks();

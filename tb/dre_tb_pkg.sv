@@ -113,6 +113,13 @@ package dre_tb_pkg;
     return beat;
   endfunction
 
+  function automatic logic [511:0] with_prior_en(input logic [511:0] header, input bit prior_en);
+    logic [511:0] beat;
+    beat = header;
+    beat[95] = prior_en;
+    return beat;
+  endfunction
+
   function automatic bit header_limited(input logic [511:0] header);
     return header_cost_limit(header) != NO_LIMIT;
   endfunction

@@ -144,6 +144,13 @@ def with_limit(good, cost_limit):
     return Frame(header_words=words, gen_seed=good.gen_seed, dbase=good.dbase)
 
 
+def with_prior_size(good, prior_w, prior_h):
+    """The good frame's header with prior_en set and the given prior size."""
+    words = list(good.header_words)
+    words[2] = words[2] & ~0x87FF07FF | 1 << 31 | prior_h << 16 | prior_w
+    return Frame(header_words=words, gen_seed=good.gen_seed, dbase=good.dbase)
+
+
 # Every header follows the frame before at full rate, so it is taken while that
 # frame's last results are still inside the engine. The frame after the one
 # with L = 0 sets no limit, so a mark on its frame-start beat would show.
@@ -164,7 +171,10 @@ def limits_b2b():
         with_limit(fourth, dre_model.LARGEST_LIMIT + 1),
         fourth,
         with_limit(fifth, dre_model.NO_LIMIT + 1),
-        fifth, sixth,
+        fifth,
+        # a prior height in range but no multiple of 4
+        with_prior_size(sixth, 64, 18),
+        sixth,
         with_limit(seventh, 0xFF),
         seventh,
     ]
