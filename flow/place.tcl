@@ -40,6 +40,35 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 utl::info FLW 46 "$plain_count input ports outside $::env(PORT_DELAY_INPUTS) have a plain buffer"
 
+# Each west input's delay cell keeps its port net to itself through every repair, and stands at
+# its pin. Left free, placement drew some of them toward far registers and its timing-driven
+# repair rebuffered those port nets, so the ports drove long nets that the block's timing model,
+# which sees only a pin capacitance, could not follow within 3 ps (run R26). At the pin the cell
+# drives the long net instead, and repair works behind it. The north and east inputs keep their
+# plain buffers free: their hold repair needs the port nets, as the 550 ps budget leaves no room
+# behind the buffer.
+proc input_port_buffers {} {
+  set found {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::env(PORT_INPUT_BUFFER)} {
+        lappend found [list $port $inst]
+      }
+    }
+  }
+  return $found
+}
+
+foreach pair [input_port_buffers] {
+  lassign $pair port inst
+  $inst setDoNotTouch 1
+  [$port getNet] setDoNotTouch 1
+}
+
 # Global placement
 if {$::env(TIMING_DRIVEN)} {
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -48,6 +77,15 @@ if {$::env(TIMING_DRIVEN)} {
 }
 
 source flow/scan_stitch.tcl
+
+set pinned 0
+foreach pair [input_port_buffers] {
+  lassign $pair port inst
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  incr pinned
+}
+utl::info FLW 47 "$pinned west input delay cells at their pins, kept from repair with their port nets"
 
 # Spares come after the stitching, so that no chain takes them, and before legalization
 source flow/spares.tcl
