@@ -102,6 +102,9 @@ A12   40c2aa1 RTL           ECO        +8.2      0.0        +7.7   0         0  
 A13   40c2aa1 RTL           ECO        +12.9     0.0        +7.6   0         0    n/a             `<clock_hold_trials.rst>`_
 R25   d4c3a11               sign-off   +17.6     0.0        +5.7   0         0    23,712 (56.7%)  `<signoff_r25.rst>`_
 2.2   599c915               release    +17.6     0.0        +5.7   0         0    23,712 (56.7%)  `<release_2_2.rst>`_
+M1    3525176               placement  -52.5     -236.7     n/a    0         n/a  23,585 (56.4%)  `<weak_marks_layout.rst>`_
+L1    3525176, hold 9.4     timing     +13.6     0.0        +7.3   0         0    n/a             `<weak_marks_layout.rst>`_
+L2    3525176, hold 10.6    timing     +13.8     0.0        +8.8   0         0    n/a             `<weak_marks_layout.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -143,7 +146,13 @@ rows are the 1.2 GHz grade (``grade_trials.rst``): R21 is its first
 signed-off layout, with release 1.2's pins. The P1 and R22 to R24 rows are
 the power trials of release 2.1 (``power_trials.rst``), whose ECO rows give
 the layout flow's own slack after its ECO stage; R24 is release 2.1's
-recording sign-off, and the picture below is R24's routed layout.
+recording sign-off.
+
+M1, L1 and L2 are release 2.3's RTL with the weak-match marking
+(``weak_marks_layout.rst``). L1 and L2 are whole layouts timed by the
+sign-off command's timing group alone, with the ECO stage's hold margin at
+9.4 and 10.6 ps. The picture below is the routed layout of L2, which R26
+rebuilt from a clean checkout.
 
 .. image:: route.png
    :width: 600
