@@ -105,6 +105,9 @@ R25   d4c3a11               sign-off   +17.6     0.0        +5.7   0         0  
 M1    3525176               placement  -52.5     -236.7     n/a    0         n/a  23,585 (56.4%)  `<weak_marks_layout.rst>`_
 L1    3525176, hold 9.4     timing     +13.6     0.0        +7.3   0         0    n/a             `<weak_marks_layout.rst>`_
 L2    3525176, hold 10.6    timing     +13.8     0.0        +8.8   0         0    n/a             `<weak_marks_layout.rst>`_
+R26   6327aa8               sign-off   +13.8     0.0        +8.8   0         0    n/a (57.2%)     `<signoff_r26.rst>`_
+F6    3525176, port cells   timing     +23.4     0.0        +2.7   0         0    n/a             `<weak_marks_layout.rst>`_
+R27   d8e04c9               sign-off   +23.4     0.0        +2.7   0         0    23,794 (56.9%)  `<signoff_r27.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -151,8 +154,9 @@ recording sign-off.
 M1, L1 and L2 are release 2.3's RTL with the weak-match marking
 (``weak_marks_layout.rst``). L1 and L2 are whole layouts timed by the
 sign-off command's timing group alone, with the ECO stage's hold margin at
-9.4 and 10.6 ps. The picture below is the routed layout of L2, which R26
-rebuilt from a clean checkout.
+9.4 and 10.6 ps. R26, the first recording run of release 2.3, failed on
+the timing model check; trials F1 to F6 found the fix, and R27 is release
+2.3's recording sign-off. The picture below is R27's routed layout.
 
 .. image:: route.png
    :width: 600
