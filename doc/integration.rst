@@ -2,10 +2,12 @@ Integration notes
 =================
 
 Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
-253.53 x 171.99 um. Release 2.2 is the 1.2 GHz speed grade at lower power.
-It runs release 1.2's function on one clock, ``clk``, with a period of
+253.53 x 171.99 um. Release 2.3 is the 1.2 GHz speed grade with the
+weak-match marking: a frame's header may set a cost limit, and the east
+port then marks each result whose best match is weak (Helmond-DRE
+interface, Weak matches). It runs on one clock, ``clk``, with a period of
 0.833 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
-pins of releases 1.2, 2.0 and 2.1. It takes descriptors at the west edge, sends disparities at the
+pins of releases 1.2 to 2.2. It takes descriptors at the west edge, sends disparities at the
 east edge and talks to the memory fabric at the north edge. Chip
 integration needs only the views and these notes.
 
@@ -14,6 +16,181 @@ Every figure here is from run R25, a complete sign-off build of release
 named. Release 2.1's figures are from its run R24. Figures that pass through an SRAM rest on the macros' typical-only
 views and are estimates. Releases 1.0 to 1.2 are the 1.0 GHz grade (see
 Release 1.2 below).
+
+Release 2.3 against release 2.2
+--------------------------------
+
+Release 2.3 adds the weak-match marking (Helmond-DRE interface, Weak
+matches) and keeps release 2.2's ports, timing budgets and LEF. The LEF of
+run R27 is byte for byte release 2.2's, so its outline and pins are release
+2.2's and release 2.1's. A top built for release 2.2 keeps its floorplan and
+its routing to the block, and takes the new Liberty, SPEF, netlist and chain
+files. The layout inside is new from synthesis on, and the ECO stage repairs
+hold to 10.6 ps instead of 7.5 ps (Helmond-DRE specification, Clock tree).
+What changes for the integrator:
+
+======================================  ==================  ==================
+Figure                                  Release 2.3 (R27)   Release 2.2 (R25)
+======================================  ==================  ==================
+Clock tree path, slow (min, max)        187.31, 307.95 ps   152.60, 306.14 ps
+Clock tree path, fast (min, max)        125.88, 192.56 ps   102.57, 193.47 ps
+Registers, nominal arrival at SS        266.69 to 307.95    262.23 to 306.14
+                                        ps                  ps
+Buffers in the clock tree               446                 404
+Hold buffers                            313                 211
+Scan flops                              8,456               8,420
+======================================  ==================  ==================
+
+We compared every Liberty entry of R27 with release 2.2's. An entry counts
+as changed when it moves by more than 0.005 ps (or fF) at any table point:
+
+=========  =======  =======  ==================
+View       Entries  Changed  By more than 1 ps
+=========  =======  =======  ==================
+Slow (SS)  6,936    6,462    3,736
+Fast (FF)  6,936    6,467    3,647
+=========  =======  =======  ==================
+
+We traced the changes by timing the worst setup and hold path of every port
+in both releases' routed databases, one corner at a time, under the
+constraints that the views were written from and with that corner's
+hand-off SPEF, and every input arc rebuilt from these paths agrees with its
+Liberty value at zero slew within 0.01 ps. Figures below are at the slow
+corner unless a corner is named. Liberty changes are read at zero input
+slew and, for outputs, at the smallest load of release 2.2's tables (about
+0.3 fF).
+
+* Clock tree path. The tree built on the new placement is one level deeper
+  for most registers. 5,247 of the 8,474 registers are 10 cells from the
+  clock port, 3,212 are 9 and 15 are 11, where release 2.2 had 9 cells for
+  7,691 of 8,438 and 10 for the rest. The tree has 42 more buffers, with 148
+  BUFx16f instead of 86 and 17 fewer BUFx12. The registers' window still
+  moves by only a few picoseconds. It opens 4.5 ps later and closes 1.8 ps
+  later, so the maximum rises by 1.8 ps (and falls by 0.9 ps at FF). The
+  minimum is still an SRAM clock pin, now bank 1 of set B at 187.31 ps, with
+  bank 3 of set B next at 187.48 ps. That bank was release 2.2's earliest
+  sink at 152.60 ps, so the minimum rises by 34.7 ps (23.3 ps at FF). The
+  SRAM clock pins span 187.31 to 244.41 ps against 152.60 to 247.03 ps.
+* Delay cells and input buffer registers. Every west input (``desc_valid``
+  and the 512 ``desc_data`` bits) drives exactly one delay cell (HB4xp67),
+  and nothing else loads the port net. The delay cells stand at their pins,
+  half of them within 2.7 um and all but 6 within 10 um, the farthest
+  23.9 um (``desc_data[347]``). Release 2.2 had the same delay cells on
+  ``desc_data``, 15 of them beyond 10 um and up to 30.7 um away
+  (``desc_data[511]``), and drove ``desc_valid`` through a chain of four
+  repair inverters instead. The input buffer registers of 472 bits stand in
+  the west strip at x = 22.5 to 57.8 um (21.7 to 54.9 um before). Those of
+  the other 40 bits (words 3 and 10 and one bit of word 1) stand at
+  x = 103.6 to 175.9 um, between their delay cells and the registers that
+  take header words 3 and 10. These are the new limit registers at x = 171
+  to 175 um and the gain and offset registers at x = 179 to 185 um, beside
+  the subpixel fitter, where release 2.2 had the gain and offset registers
+  at x = 53 to 59 um. Each of these 40 delay cells drives one or two repair
+  buffers or inverters, which carry its output east to the registers.
+* Input setup and hold arcs. They move by the change of the data path less
+  that of the capturing register's clock. The capturing registers of
+  ``desc_data`` are 5 to 17 ps later for setup and 8.5 ps earlier to 4.5 ps
+  later for hold, those of ``prior_data`` 4.0 to 6.5 ps and 1.5 to 4.4 ps
+  later. The largest changes are on the 40 bits above. Their data paths are
+  50 ps longer on average (up to 81 ps) for setup and 54 ps (up to 85 ps)
+  for hold, so their setup arcs grow by up to 67 ps (38 ps on average) and
+  their hold arcs fall by 25 to 94 ps (``desc_data[123]`` setup from -31.1
+  to +35.5 ps, hold from 186.4 to 92.8 ps). At FF their setup arcs grow by
+  17 to 64 ps and their hold arcs fall by 26 to 67 ps. The other 472 bits
+  move by -42 to +69 ps (setup) and -42 to +26 ps (hold). Their registers
+  stay in the west strip, and the changes come from the repair behind the
+  delay cell (172 of their setup paths have other cells) and from the delay
+  cells that moved back to their pins. ``desc_data[511]``'s cell, for
+  example, now stands at its pin instead of 31 um from it, which adds 61 ps
+  to its path. ``prior_data`` moves by -18 to +20 ps (setup) and -20 to
+  +8 ps (hold). ``desc_valid``'s worst setup path now ends at the enable of
+  the input buffer's head clock gate, which stands at x = 89 um instead of
+  33 um. That gate's clock is 125 ps earlier and the path 93 ps shorter, so
+  the setup arc grows by 35 ps. Its hold path still ends at a stall register
+  and is 55 ps longer through the delay cell, so its hold arc falls by
+  60 ps. ``disp_ready`` ends its worst setup path at the east buffer's head
+  clock gate instead of a register, 116 ps shorter with a clock 48 ps
+  earlier, so its setup arc falls by 10 ps. ``prior_valid`` (-7 ps setup,
+  +7 ps hold), ``cmap_ready`` (-8 and +8 ps) and ``rst_n`` (-0.6 and
+  -3.2 ps) change little. The scan inputs move by -8 to +4 ps (setup) and -3
+  to +7 ps (hold), and every chain starts at another flop.
+* Output clock-to-output arcs. The launching registers' clocks are 5.0 to
+  6.7 ps later for ``cmap_data`` and 3.0 ps earlier to 0.8 ps later for
+  ``disp_data``. The output paths change with the places and cells of the
+  registers. Nine of the 64 coarse-map word registers have another size or
+  threshold voltage, so ``cmap_data`` moves by -28 to +40 ps
+  (``cmap_data[0]`` +40 ps on an LVT register that was SLVT and stands 6 um
+  further south, ``cmap_data[36]`` -28 ps on an SDFHx1 SLVT register that
+  was an SDFHx3 LVT). The path to ``disp_valid`` from the reset register is
+  55 ps shorter (-54 ps in the view), because its first inverter is larger
+  and its NOR gate now drives the output buffer beside it instead of one
+  12 um away. ``desc_ready`` is 14 ps later, ``prior_ready`` 5 ps later and
+  ``cmap_valid`` 5 ps earlier.
+* Scan outputs. Every chain now ends at another flop, and the arcs move by
+  -48 to +34 ps. ``scan_out[2]``'s buffer stands 103 um from its pin instead
+  of 52 um, so its capacitance rose from 5.8 to 20.8 fF. Its output
+  transition tables changed most (119 ps at one table point of the slow
+  view). In the fast view ``scan_out[3]`` changed most (123 ps).
+* Pin capacitances and limits. With the delay cells at their pins, the
+  ``desc_data`` pins change little. 17 of the 512 pin capacitances move by
+  more than 1 fF, from -3.5 fF (``desc_data[293]``, 4.47 to 0.95 fF, its
+  cell now at the pin instead of 23 um away) to +1.9 fF (``desc_data[347]``,
+  0.98 to 2.90 fF), and none is above 3.0 fF (4.5 fF before). Their
+  ``max_transition`` moves by at most 3.7 ps. On ``prior_data``, 12 of the
+  57 connected bits meet a hold buffer first (7 before), so 22 pin
+  capacitances move by -3.9 to +4.1 fF (``prior_data[47]`` 5.8 to 9.9 fF)
+  and ``max_transition`` by -9.3 to +7.2 ps (``prior_data[45]`` 315.6 to
+  306.3 ps). ``scan_en`` has a BUFx6f instead of a BUFx12f behind its pin
+  (-2.5 fF, ``max_transition`` +5.0 ps), and ``desc_ready``'s driver now
+  stands 62 um from the pin instead of 102 um (16.1 to 8.2 fF).
+* Minimum period and pulse width at ``clk``. The minimum period is the
+  period less the worst register-to-register setup slack. It rose from
+  801.10 to 807.39 ps (506.87 to 521.34 ps at FF). The worst such path is
+  still the argmin to the subpixel fitter, ending at the same register, with
+  25.61 ps of slack instead of 31.90 ps. The SRAMs' own minimum period
+  (157 ps) sets neither. The falling pulse width fell from 164.41 to
+  146.36 ps (78.01 to 70.17 ps at FF), and we have not traced it to a clock
+  pin.
+
+The largest changes at single table points are larger than the changes of
+the paths themselves, because the views' table indices follow each
+release's own slews and loads (``desc_valid``'s hold arc, for example,
+moves by 116 ps at one table point against 60 ps at zero slew). The scan
+chains are stitched anew, so a test program must be regenerated from the
+new chain file.
+
+The weak-match marking adds no port and no arc. Its 2:1 select between the
+code 0xFF1 and the result stands before the east buffer register, and
+``disp_data`` is that register's output. In both releases every
+``disp_data`` path is the head register, one inverter and the output buffer
+(SDFHx1, INVx1 and BUFx2), so the select is on no port path. The
+``disp_data`` arcs still move by -15 to +20 ps. The launching clock is
+1 ps earlier on average, and the register and inverter stand elsewhere in
+the east strip. For example, ``disp_data[7]``'s register is 7.1 um further
+from its pin, which adds 17 ps to its path.
+
+Without the port driver, the views' constraints put the worst port hold
+check of R27 at +12.4 ps at SS, on ``cmap_ready``, and at -2.7 ps at FF,
+on ``prior_data[47]`` (R25: +19.3 ps and +1.1 ps). At FF two more ports
+are below zero, ``scan_in[3]`` (-1.7 ps) and ``cmap_ready`` (-0.4 ps).
+This reading leaves out the driver on purpose, as the views are written
+without it. With the driver of the functional constraints, every port's
+hold check passes, with at least +15.0 ps at SS and +1.2 ps at FF (R25:
++22.3 and +10.0 ps), the least on ``cmap_ready`` at both corners (the sign-off command, with
+its own extraction, reads +2.7 ps there at FF).
+``prior_data[47]`` then has +58.5 and +13.4 ps and ``scan_in[3]`` +54.9 and
++12.3 ps.
+
+No port's worst path passes through an SRAM, in either release or at either
+corner, so the port arcs rest on standard-cell views alone. The clock tree
+path's minimum ends at an SRAM clock pin, but the path to it is made of
+standard cells. Every figure that passes through a macro (its clock-to-output
+delay and its setup and hold) rests on typical-only views with 10% derates,
+and is an estimate.
+
+We did not run the sign-off command, power or IR drop for this comparison.
+We also did not split the early (conditional) output arcs, and we traced the
+minimum period at SS only.
 
 Release 2.2 against release 2.1
 -------------------------------
