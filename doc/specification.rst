@@ -649,6 +649,11 @@ hold buffers draw 0.01 mW against 0.91 mW, timing-repair buffers 8.22 mW
 and the clock tree 5.55 mW with the SRAM feeds; the other classes moved by
 under 0.1 mW.
 
+Release 2.3 (run R27) draws 105.67 mW with the weak-match marking. The
+clock tree (6.01 mW, 42 more buffers on a new placement), registers
+(16.93 mW) and repair buffers (9.59 mW) account for the 1.4 mW over release
+2.2. The copy of the cost limit is clocked once a frame.
+
 An SRAM view charges 1.345 pJ at each clock edge, enabled or not, and in
 release 2.0 every macro ran on the free clock. Its access rates on the
 workload were:

@@ -4,13 +4,15 @@ Helmond-DRE is the temporal stereo depth refinement engine of the perception
 SoC. One engine serves ten 1920x1200 camera pairs at 60 frames per second.
 It scores a band of 16 disparities around a seed for every pixel over three
 pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
-seeds the next frame from a coarse map of this one. The block is a flat ASAP7
-hard macro at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) with about 41,600
-cells and ten SRAM macros, and draws about 104 mW on its workload.
+seeds the next frame from a coarse map of this one. A frame's header may set
+a cost limit, and each result whose best match is weaker is then sent as a
+marking code for the post-filter to fill. The block is a flat ASAP7 hard
+macro at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) with about 42,600 cells and
+ten SRAM macros, and draws about 106 mW on its workload.
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of run R25, release 2.2's layout (north
+The picture is the routed layout of run R27, release 2.3's layout (north
 up; row-store banks along the north and south edges, prior band at the east
 edge, comparators in the centre band).
 
@@ -18,6 +20,7 @@ Releases:
 
 | Release | Commit | Tag | Grade | What it is | Record |
 |---|---|---|---|---|---|
+| 2.3 | 637a865 | `v2.3` | 1.2 GHz | release 2.2's die and pins with the weak-match marking: a cost limit in the header, the code 0xFF1 on the east port | `runs/release_2_3.rst` |
 | 2.2 | 599c915 | `v2.2` | 1.2 GHz | release 2.1's function, die and pins in a new layout: SRAM clocks fed ahead of their writers, 211 hold buffers, the final netlist proved equal to the RTL | `runs/release_2_2.rst` |
 | 2.1 | 40c2aa1 | `v2.1` | 1.2 GHz | release 2.0's function, die and pins at 105 mW: a clock gate on each SRAM clock pin, no re-read of a word that a stopped macro still holds | `runs/release_2_1.rst` |
 | 2.0 | 36eb30b | `v2.0` | 1.2 GHz | release 1.2's function at 0.833 ns in release 1.2's die and pins: a registered prior port, ready ports off the stall, a new layout | `runs/release_2_0.rst` |
@@ -25,120 +28,113 @@ Releases:
 | 1.1 | 31f4a8a | `v1.1` | 1.0 GHz | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
 
-Release 2.2 keeps release 2.1's function, RTL, die, pins and every limit
-of the specification, and both goals (period at most 0.833 ns, workload
-power at most 110 mW). Its layout is new from the clock tree on. Each SRAM
-clock gate is fed from the register tree at a tap chosen by arrival, so
-that every SRAM clock comes before the registers that write it; the scan
-chains are walked from later to earlier clock leaves; and hold is repaired
-once, on extracted wires, and only where it misses the margin
-(specification, Clock tree). The hold buffers fell from 1,851 to 211 and
-the worst clock pin from 58.3 to 48.9 ps (`runs/clock_hold_trials.rst`).
-The equivalence checker now proves the placed netlist equal to the RTL in
-the landing checks and the final netlist at sign-off (`tools/README.rst`),
-and a bench of its own tests the seed-store read reuse
-(verification plan, Seed-store reuse). `make release-2.1` rebuilds release
-2.1 from its commit, in `build/release-2.1`, with its hand-off views, as the
-start of release 2.2's frozen check and the reference of the views report.
+Release 2.3 adds the weak-match marking to release 2.2. Header word 3,
+bits 31:24, holds the frame's cost limit L (0 to 32), or 0x3C, the header
+pattern's own value, for none. With a limit, every result on the east port
+whose best cost is above L leaves as 0xFF1, above every result, in place of
+its 8.4 value; medians, seeds, the coarse map and the frame-start beat are
+unchanged, and a release 2.2 stream gives release 2.2's output bit for bit
+(interface document, Weak matches). The limit travels with its frame
+through the pipeline, so results still in flight when the next header is
+taken keep their own frame's limit (specification, Weak-match marks). The
+change was reviewed before its RTL (design review, findings 19 to 24), and
+three new bench runs cover it. The prior input buffer's read is now defined
+at every index, so the equivalence proofs run with no accepted unknown. The
+ECO stage repairs hold to 10.6 ps, the 7.5 ps aim plus the largest
+difference found between its timer and the sign-off command's, and
+placement keeps the west inputs' delay cells at their pins, where the block's
+timing model follows them (`runs/weak_marks_layout.rst`). The die, pins and
+LEF are release 2.2's; `make release-2.2` rebuilds release 2.2 from its
+commit, in `build/release-2.2`, as the start of the frozen check and the
+reference of the views report.
 
-Release 2.1 keeps release 2.0's function, die, pins and every limit of the
-specification, and adds the workload power goal of at most 110 mW. The
-SRAM views charge their clock-pin energy at every edge, so each SRAM clock
-pin now has a clock gate of its own that runs only in cycles with an
-access, the row store and the seed store read no word that a stopped macro
-still holds on its outputs, and the stall holding registers, which the
-gates made redundant, are gone (specification, Memories and Power;
-interface document, Memory clocks). Power fell from 124.0 to 105.0 mW at
-the same slack (`runs/power_trials.rst`).
-
-Release 2.0 keeps release 1.2's function, die, pins (name, layer, shape,
-place and edge order), macros and every limit of the specification but the
-clock. Its RTL differs in two places, each because a port could not meet its
-budget at 0.833 ns (specification, Speed grade): the north prior input goes
-straight into a port register, and the output buffers' full flags no longer
-depend on the ready ports. The prior search now looks at one word in three
-cycles, and the east buffer holds three beats (interface document, Coarse
-map and prior map). `make release-2.0` rebuilds release 2.0 from its
-commit in the history, in `build/release-2.0`, with its hand-off views, as
-the start of release 2.1's frozen check, and
-`make release-1.2` rebuilds release 1.2 (with release 1.1 as its base) in
-`build/release-1.2`, with the hand-off views of both. Each fails plainly
-where its commit is missing from the clone, as in a shallow one.
+Release 2.2 keeps release 2.1's function, RTL, die and pins in a new layout
+from the clock tree on: each SRAM clock gate is fed from the register tree
+at a tap chosen by arrival, the scan chains are walked from later to
+earlier clock leaves, and hold is repaired once, after routing
+(`runs/clock_hold_trials.rst`). Release 2.1 added the workload power goal
+of at most 110 mW, with a clock gate on each SRAM clock pin and no re-read
+of a word that a stopped macro still holds (`runs/power_trials.rst`).
+Release 2.0 ran release 1.2's function at 0.833 ns in release 1.2's die and
+pins, with a registered prior port and output full flags off the ready
+ports (specification, Speed grade). `make release-2.1`, `make release-2.0`
+and `make release-1.2` rebuild those releases; each fails plainly where its
+commit is missing from the clone, as in a shallow one.
 
 ## Targets and results
 
-Release 2.2's figures are from run R25 (`runs/signoff_r25.rst`) and release
-2.1's from run R24 (`runs/signoff_r24.rst`), the recording sign-offs of the
-layouts that the release runs rebuilt. Slack, power and drop through the SRAMs
-rest on their typical-only views and are estimates.
+Release 2.3's figures are from run R27 (`runs/signoff_r27.rst`) and release
+2.2's from run R25 (`runs/signoff_r25.rst`), the recording sign-offs of the
+layouts that the release runs rebuilt. Slack, power and drop through the
+SRAMs rest on their typical-only views and are estimates.
 
-| Target | Specification | Release 2.2 | Release 2.1 | Status |
+| Target | Specification | Release 2.3 | Release 2.2 | Status |
 |---|---|---|---|---|
 | Clock, SS | 0.833 ns (2.x), 1.0 ns (1.x) | 0.833 ns, judged as a goal | 0.833 ns | met |
-| Workload power, typical corner | at most 110 mW (2.1 on) | 104.27 mW, judged as a goal | 105.0 mW | met, estimate |
-| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +17.6 ps | +19.9 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +5.7 ps (FF), +19.6 ps (SS) | +7.3, +24.7 ps | met |
-| Scan shift mode, 100 MHz | no violation | +7.09 ns setup | +7.10 ns | met |
-| Clock-pin slew, SS and FF | at most 60 ps | 48.9 ps (SS), 43.1 ps (FF) | 58.3, 51.3 ps | met |
+| Workload power, typical corner | at most 110 mW (2.1 on) | 105.67 mW, judged as a goal | 104.27 mW | met, estimate |
+| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +23.4 ps | +17.6 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +2.7 ps (FF), +16.1 ps (SS) | +5.7, +19.6 ps | met, under the 7.5 ps aim at FF on `cmap_ready` |
+| Scan shift mode, 100 MHz | no violation | +7.05 ns setup | +7.09 ns | met |
+| Clock-pin slew, SS and FF | at most 60 ps | 48.8 ps (SS), 42.9 ps (FF) | 48.9, 43.1 ps | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,347 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,531,147 | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
-| Bit-exact against the model | every beat | nine runs pass on the RTL and the synthesized and final netlists | same | met |
-| Equivalence with the RTL | proof in CI and at sign-off | placed and final netlists proved, 26 s and 25 s | none run | met |
-| Interface of release 2.1 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.1's | against release 2.0 | met |
-| Cells | about 50,000 (ceiling 100,000) | 41,630 synthesized, 48,854 placed | 41,630, 50,279 | met, below plan |
-| Hold buffers | none asked | 211 | 1,851 | |
-| Utilization | 56% | 56.7% routed | 57.1% | met |
+| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists | nine runs | met |
+| Weak-match marking | specified, modelled, reviewed, tested | three runs with limits, release 2.2's nine cases unchanged | none | met |
+| Equivalence with the RTL | proof in CI and at sign-off | placed and final netlists proved, 24 s and 23 s, no accepted unknown | 26 and 25 s, one x taken as don't care | met |
+| Interface of release 2.2 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.2's | against release 2.1 | met |
+| Cells | about 50,000 (ceiling 100,000) | 42,621 synthesized, 49,406 final | 41,630, 48,854 | met, below plan |
+| Hold buffers | none asked | 313 | 211 | |
+| Utilization | 56% | 56.9% routed | 56.7% | met |
 | Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 | same | met |
-| SLVT share | at most 35% of cells | 9.8% of the routed netlist | 9.4% | met |
+| SLVT share | at most 35% of cells | 9.2% of the final netlist | 9.8% | met |
 | Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 0.92% VDD, 1.13% VSS | 0.93%, 1.07% | met |
+| Static IR drop | 2% per rail | 0.81% VDD, 1.10% VSS | 0.92%, 1.13% | met |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | same | met |
-| Timing model against the block | within 3 ps a port | 1.96 ps at most | 2.09 ps | met |
+| Timing model against the block | within 3 ps a port | 2.31 ps at most | 1.96 ps | met |
 
 ## Status
 
 Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006) at
 1.0 GHz, release 2.0 (36eb30b) at 1.2 GHz, release 2.1 (40c2aa1) at
-1.2 GHz and 105.0 mW, and release 2.2 (599c915) at 1.2 GHz and 104.3 mW,
-each with SIGNOFF PASS under the release bars from a clean checkout and
-every own check passing. Release 2.2's run gave 31 checks passing, `frozen`
-on release 2.1's ports, pins, pin order and outline, both goals (period at
-most 0.833 ns, workload power at most 110 mW), `faults` 5 of 5 and `record`
-16 of 16 against run R25, and the equivalence checker proved its final
-netlist equal to the RTL (`runs/release_2_2.rst`). `signoff/pending` is
-empty.
+1.2 GHz and 105.0 mW, release 2.2 (599c915) at 1.2 GHz and 104.3 mW, and
+release 2.3 (637a865) at 1.2 GHz and 105.7 mW, each with SIGNOFF PASS
+under the release bars from a clean checkout and every own check passing
+(`runs/release_2_3.rst`). `signoff/pending` is empty.
 
-The figures in this README come from commit d4c3a11 (run R25) for release
-2.2 and 2e3b919 (run R24) for release 2.1.
+The figures in this README come from commit d8e04c9 (run R27) for release
+2.3 and d4c3a11 (run R25) for release 2.2.
 
-Still open, and not judged by the sign-off command: the DRC deck ran on a
-sample of 94 of the die's 468 windows; the SRAM views are typical only, so
-power, drop and slack through the macros are estimates; the `rtl` check
-rests 86 of its 27,826 compare points (registers of the prior warper and
-the correlator) on random cycles, although the equivalence checker proves
-the whole final netlist equal to the RTL; that checker ends a netlist that
-differs from the RTL undecided at its time budget rather than with a
-difference, so a failure does not point at its cause, and both proofs hold
-with `scan_en` at 0 only; three mutant survivors, which the verification
-document (Mutants) argues change no output, one of them the read reuse held
-off, which only raises the power; hold at the fast corner fell to +5.7 ps,
-since hold is no longer padded past the 7.5 ps margin of the ECO stage,
-whose timer reads 1.9 ps more than the sign-off command on that path; the
-`prior_data` inputs still take 136 hold buffers, because their 550 ps
-budget leaves no room for a delay cell, and the `cmap_ready` class grew
-from 5 to 12 (`runs/clock_hold_trials.rst`); the SRAM clock taps miss their
-aim by up to 27 ps on the clock tree stage's estimate, where no earlier tap
-lies within reach; the seed-store reuse bench drives the band-base source
-alone, so a wiring mistake between it and the top would not show there;
-the fourth entry of the band-base queue cannot be reached by the nine runs;
-clearing the prior flag at reset cannot be seen at the ports; the Liberty
-views' changes against release 2.1 are traced by class of arc, not table
-point by table point; and the cell HB4xp67 at the west inputs and the
-fillers FILLERxp5 come from the platform's list of cells not to use, for the
-reason that the specification (Port timing) gives from the Liberty.
+Still open, and not judged by the sign-off command: hold at the fast
+corner is +2.7 ps on `cmap_ready` into the coarse-map word registers,
+under the 7.5 ps that the ECO stage aims for, because those registers are
+clocked 33 ps after the mean arrival and no hold buffer fits there without
+breaking the 10 ps setup margin (every other end keeps at least 9.1 ps);
+the DRC deck ran on a sample of 94 of the die's 468 windows; the SRAM views
+are typical only, so power, drop and slack through the macros are
+estimates; the `rtl` check rests 87 of its 27,934 compare points
+(registers of the prior warper and the correlator) on random cycles,
+although the equivalence checker proves the whole final netlist equal to
+the RTL; that checker ends a netlist that differs from the RTL undecided at
+its time budget rather than with a difference, so a failure does not point
+at its cause, and both proofs hold with `scan_en` at 0 only; three mutant
+survivors, which the verification document (Mutants) argues change no
+output, and four more survivors of a second draw with another seed, not yet
+traced; no run places a reset between a frame's next header and the last
+east beat of the frame before (design review, finding 23); the 40 input
+buffer entries of header words 3 and 10 are placed east, by the registers
+that they load, and their delay cells drive the long nets there; the SRAM
+clock taps miss their aim on the clock tree stage's estimate where no
+earlier tap lies within reach; the seed-store reuse bench drives the
+band-base source alone; the fourth entry of the band-base queue cannot be
+reached by the twelve runs; clearing the prior flag at reset cannot be seen
+at the ports; the Liberty views' changes against release 2.2 are traced by
+class of arc, not table point by table point; and the cell HB4xp67 at the
+west inputs and the fillers FILLERxp5 come from the platform's list of
+cells not to use, for the reason that the specification (Port timing) gives
+from the Liberty.
 
 ## Running
 
@@ -156,17 +152,18 @@ eq-place`, about half a minute) and the four-state reset check.
 `make signoff` builds the level from a clean checkout to GDS and the
 hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
-clock insertion delay), rebuilds release 2.1 by `make release-2.1` for the
+clock insertion delay), rebuilds release 2.2 by `make release-2.2` for the
 frozen check, runs the sign-off command and our own checks on the final
 layout, among them the proof that the final netlist equals the RTL (`make
 eq-final`), the hold buffers by class (`make report-hold`), each SRAM
 clock's arrival against its writers and readers (`make
-report-sram-clocks`), the report on the views against release 2.1's and the
+report-sram-clocks`), the report on the views against release 2.2's and the
 power table (`make power-table`). It takes about 50 minutes. Other targets:
-`make eq-place`, `make power-table`, `make release-2.1`, `make
+`make eq-place`, `make power-table`, `make release-2.2`, `make release-2.1`, `make
 release-2.0`, `make release-1.2`, `make pin-list`, `make report-views`,
 `make bench-netlist`, `make synth`, `make place`, `make route`, `make eco`,
-`make handoff`, `make frame-full`, `make check-seed-reuse`, and `python3
+`make handoff`, `make frame-full`, `make check-seed-reuse`, `make
+report-hold-ends`, and `python3
 tests/cases/make_cases.py`, which regenerates the cases and their expected
 streams with the model.
 
