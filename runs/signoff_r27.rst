@@ -66,7 +66,7 @@ Port register skew at SS                    9.9 ps                8.5 ps
 Static drop, VDD and VSS                    0.81%, 1.10%          0.92%, 1.13%
 Utilization                                 56.9%                 56.7%
 SLVT share of the final netlist             9.2%                  9.8%
-Equivalence, placed and final netlist       proved, 24 s and 23 s proved, 26 s and 24 s
+Equivalence proofs, placed and final        24 s and 23 s         26 s and 24 s
 ==========================================  ====================  ====================
 
 The worst setup path at the slow corner runs from ``cmap_ready`` to
