@@ -66,16 +66,16 @@ E5 is the S2 layout with the margins of E1. Two endpoints were under the
 10 ps margin, and the repair added 1,871 buffers and sized 304 cells. Its
 setup slack did not move.
 
-============================  ========  ========  =======  =======  =======  ====  ======
-Run                           Hold      Added     Resized  Removed  Nets     DRC   Time
+============================  ========  ========  =======  =======  ========  ====  ======
+Run                           Hold      Added     Resized  Removed  Nets      DRC   Time
                               margin                                rerouted
-============================  ========  ========  =======  =======  =======  ====  ======
-E1, F2 layout                 10 ps     1,483     474      0        3,852    0     37 s
-E2, F2 layout                 -0.1 ps   0         0        0        0        n/a   16 s
-E3, F2 layout                 5 ps      371       83       0        907      0     32 s
-E4, F2 less 39 hold buffers   10 ps     1,526     462      0        3,883    0     29 s
-E5, S2 layout (G1)            10 ps     1,871     304      0        4,220    0     37 s
-============================  ========  ========  =======  =======  =======  ====  ======
+============================  ========  ========  =======  =======  ========  ====  ======
+E1, F2 layout                 10 ps     1,483     474      0        3,852     0     37 s
+E2, F2 layout                 -0.1 ps   0         0        0        0         n/a   16 s
+E3, F2 layout                 5 ps      371       83       0        907       0     32 s
+E4, F2 less 39 hold buffers   10 ps     1,526     462      0        3,883     0     29 s
+E5, S2 layout (G1)            10 ps     1,871     304      0        4,220     0     37 s
+============================  ========  ========  =======  =======  ========  ====  ======
 
 Time is the stage's own report, from the database read to the change
 report, with other jobs sharing the machine. Loading the views and the

@@ -10,17 +10,17 @@ its loads. A buffer behind a gate whose fan-in reaches a port is counted for
 that port, since a port's minimum delay of 0 is far shorter than any
 clock-to-output.
 
-===================  =====  =====  =====  =====
-Class                S2     H3     S3     H10
-===================  =====  =====  =====  =====
-input ``desc``       2,368  1,641  2,166  323
-scan-in path         1,867  255    262    255
-register to SRAM     714    412    260    303
-register to register 290    1,074  396    363
-input ``prior``      257    99     239    7
-other inputs         38     31     36     37
-all                  5,534  3,512  3,359  1,288
-===================  =====  =====  =====  =====
+====================  =====  =====  =====  =====
+Class                 S2     H3     S3     H10
+====================  =====  =====  =====  =====
+input ``desc``        2,368  1,641  2,166  323
+scan-in path          1,867  255    262    255
+register to SRAM      714    412    260    303
+register to register  290    1,074  396    363
+input ``prior``       257    99     239    7
+other inputs          38     31     36     37
+all                   5,534  3,512  3,359  1,288
+====================  =====  =====  =====  =====
 
 Causes and fixes
 ----------------

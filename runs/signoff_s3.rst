@@ -37,8 +37,8 @@ Setup, SS, shift                    +6.95 ns                     +6.97 ns
 Clock skew                          44 ps                        26 ps
 Port register skew, SS              17.2 ps                      9.4 ps
 Clock-pin slew, TT                  35.8 ps                      36.0 ps
-Clock-pin slew, SS (own check)      75.9 ps, 7 pins over 60     57.3 ps, none over
-Clock-pin slew, FF (own check)      62.4 ps, 2 pins over 60     50.3 ps, none over
+Clock-pin slew, SS (own check)      75.9 ps, 7 pins over 60      57.3 ps, none over
+Clock-pin slew, FF (own check)      62.4 ps, 2 pins over 60      50.3 ps, none over
 Hold buffers in the netlist         5,534                        3,359
 Placed cells                        55,490                       53,580
 Utilization                         58.4%                        58.1%
@@ -58,17 +58,17 @@ flops' clock pins.
 
 Hold buffers by class (``make report-hold``):
 
-===================  =====  =====
-Class                S2     S3
-===================  =====  =====
-input ``desc``       2,368  2,166
-scan-in path         1,867  262
-register to SRAM     714    260
-register to register 290    396
-input ``prior``      257    239
-other inputs         38     36
-all                  5,534  3,359
-===================  =====  =====
+====================  =====  =====  =====  =====  =====
+Class                 S2     S3
+====================  =====  =====  =====  =====  =====
+input ``desc``        2,368  2,166
+scan-in path          1,867  262
+register to SRAM      714    260
+register to register  290    396
+input ``prior``       257    239
+other inputs          38     36
+all                   5,534  3,359
+====================  =====  =====  =====  =====  =====
 
 Report lines
 ------------

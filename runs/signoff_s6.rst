@@ -21,8 +21,8 @@ Hold, FF                            +6.6 ps                      +11.1 ps       
 Hold, SS                            +31.5 ps                     +27.4 ps                     +26.6 ps
 Setup, SS, shift                    +6.95 ns                     +6.97 ns                     +6.97 ns
 Clock skew                          44 ps                        26 ps                        26 ps
-Clock-pin slew, SS (own check)      75.9 ps, 7 pins over 60     57.3 ps                      58.4 ps
-Clock-pin slew, FF (own check)      62.4 ps, 2 pins over 60     50.3 ps                      52.6 ps
+Clock-pin slew, SS (own check)      75.9 ps, 7 pins over 60      57.3 ps                      58.4 ps
+Clock-pin slew, FF (own check)      62.4 ps, 2 pins over 60      50.3 ps                      52.6 ps
 Clock-pin slew, TT                  35.8 ps                      36.0 ps                      33.8 ps
 Hold buffers in the netlist         5,534                        3,359                        1,243
 Placed cells                        55,490                       53,580                       52,185
@@ -38,17 +38,17 @@ Timing model, largest difference    n/a                          2.21 ps        
 
 Hold buffers by class (``make report-hold``):
 
-===================  =====  =====  =====
-Class                S2     S3     S6
-===================  =====  =====  =====
-input ``desc``       2,368  2,166  191
-scan-in path         1,867  262    257
-register to SRAM     714    260    374
-register to register 290    396    368
-input ``prior``      257    239    13
-other inputs         38     36     40
-all                  5,534  3,359  1,243
-===================  =====  =====  =====
+====================  =====  =====  =====  =====  =====  =====
+Class                 S2     S3     S6
+====================  =====  =====  =====  =====  =====  =====
+input ``desc``        2,368  2,166  191
+scan-in path          1,867  262    257
+register to SRAM      714    260    374
+register to register  290    396    368
+input ``prior``       257    239    13
+other inputs          38     36     40
+all                   5,534  3,359  1,243
+====================  =====  =====  =====  =====  =====  =====
 
 The tree stage inserted 608 hold buffers, the route stage 19 with its setup
 repair and the ECO stage 616, and the
