@@ -549,8 +549,17 @@ The delay cell is on the platform's list of cells not to use, which bars
 every cell of fractional drive (``*xp*`` and ``*x1p*``). The list keeps weak
 cells off nets that placement and repair could stretch: the Liberty of
 HB4xp67 allows 23.04 fF on its output, against 92.16 fF for a BUFx2. Here
-each one drives a single register input of under 1 fF beside the pin, which
-lies in the first columns of its tables (0.36 to 1.44 fF). There it takes
+each one stands at its pin and, for 472 of the 513 west inputs, drives a
+single register input of under 1 fF beside it, which lies in the first
+columns of its tables (0.36 to 1.44 fF). Placement keeps the cell and its
+port net out of every repair, so that the port drives the cell alone: in
+run R26 the placer drew 40 cells east with their registers and rebuffered
+their port nets, and the block's timing model, which sees only a pin
+capacitance, then missed flat timing by up to 4.7 ps there. In release 2.3
+the input buffer entries of header words 3 and 10 (and one bit of word 1)
+still stand east, by the registers that they load, and their cells drive
+repaired nets toward them within the cell's limits, which the sign-off
+command's slew and capacitance checks confirm. There it takes
 35 to 42 ps at the fast corner and 69 to 85 ps at the slow one, for input
 slews of 10 to 20 ps, with an output transition of at most 50 ps at the slow
 corner. The cell is freed only while the input ports are buffered, so
