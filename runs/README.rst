@@ -108,6 +108,7 @@ L2    3525176, hold 10.6    timing     +13.8     0.0        +8.8   0         0  
 R26   6327aa8               sign-off   +13.8     0.0        +8.8   0         0    n/a (57.2%)     `<signoff_r26.rst>`_
 F6    3525176, port cells   timing     +23.4     0.0        +2.7   0         0    n/a             `<weak_marks_layout.rst>`_
 R27   d8e04c9               sign-off   +23.4     0.0        +2.7   0         0    23,794 (56.9%)  `<signoff_r27.rst>`_
+2.3   637a865               release    +23.4     0.0        +2.7   0         0    23,794 (56.9%)  `<release_2_3.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
