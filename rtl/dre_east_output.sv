@@ -1,6 +1,7 @@
 // Disparity output: three-entry buffer at the east port.
 // It takes the level-2 pass-3 results, with 0xFF1 for each pixel whose match is marked
-// weak, and, when the first beat of a frame leaves the pipeline, the frame-start beat. The head entry drives the port directly.
+// weak, and, when the first beat of a frame leaves the pipeline, the frame-start beat,
+// which carries no marks. The head entry drives the port directly.
 // The full flag ignores this cycle's transfer, so that disp_ready reaches only the
 // buffer's own registers. The third entry takes the beat in flight while the stall acts.
 // The prior path decides whether the map seeds the frame before the frame's first

@@ -1,6 +1,7 @@
 // Datapath from issue to result: row store, window alignment, correlator, argmin and
-// subpixel fit, with the weak-match marks beside the results. The depth is fixed at nine cycles from issue to the registered result, and
-// the stall freezes every stage, so a beat's results appear nine unstalled cycles after it.
+// subpixel fit, with the weak-match marks beside the results. The depth is fixed at nine
+// cycles from issue to the registered result, and the stall freezes every stage, so a beat's
+// results appear nine unstalled cycles after it.
 module dre_pipeline #(
   parameter int BAND  = 16,
   parameter int TAG_W = 24

@@ -161,7 +161,8 @@ module dre_prior #(
 
   assign port_valid = entered || held_q;
   assign head_valid = count_q != 2'd0;
-  // read_q never reaches 3; the index takes entry 2 there so that the read has a value at every index
+  // read_q never reaches 3. The select gives entry 2 there, so that the read has a value
+  // at every index and the equivalence proof needs no unknown.
   assign {head_row_end, head_entries} = read_q[1] ? entry_q[2] : entry_q[read_q[0]];
   assign move_word = {move_row_end, port_word_q[47:0]};
   assign count_kept = count_q - 2'(pop);
