@@ -16,11 +16,11 @@ synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
 
-# Release 2.2's final layout, rebuilt from its commit by make release-2.2
+# Release 2.3's final layout, rebuilt from its commit by make release-2.3
 [frozen]
-start = "build/release-2.2/src/build/dre/final/dre.def"
+start = "build/release-2.3/src/build/dre/final/dre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "this layout is release 2.3, which adds the weak-match marking behind release 2.2's interface: it keeps release 2.2's ports, pin shapes, pin order and outline, so that it drops into release 2.2's place in the floorplan of the chip; the logic, cells, the clock tree and the hold repair change with the function"
+reason = "this layout is release 2.4, release 2.3's function closed at a shorter clock: it keeps release 2.3's ports, pin shapes, pin order and outline, so that it drops into release 2.3's place in the floorplan of the chip; the logic, cells, macros, the clock tree and the hold repair may change with the timing"
 
 [[mode]]
 name = "func"
