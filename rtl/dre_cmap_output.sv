@@ -1,8 +1,9 @@
 // Coarse-map output: level-0 pass-3 beats, two north words each.
-// A two-entry beat buffer feeds an output word register, the low half of the head
-// beat first. Word 0 of a map carries the start-of-map flag and the frame's map tag.
-// The beat entries are written in place and read through a pointer, so that
-// cmap_ready, which arrives late, reaches only the word register and a few flops.
+// A two-entry beat buffer feeds the port word, the low half of the head beat first.
+// Word 0 of a map carries the start-of-map flag and the frame's map tag. The port
+// word is one of two slots: the other slot always holds the word that would come
+// next, and a transfer only flips the select, so that cmap_ready reaches six flops
+// and no data register.
 module dre_cmap_output (
   input  logic        clk,
   input  logic        rst,
@@ -29,7 +30,6 @@ module dre_cmap_output (
   logic        read_pointer_q;
   logic        high_half_q;
   logic        word_valid_q;
-  logic [63:0] word_q;
 
   // beat buffer
   logic               push;
@@ -78,30 +78,36 @@ module dre_cmap_output (
     4'h0, pixels[59:48]
   };
 
-  // word register
+  // port word
   logic transfer;
   logic word_load;
   logic pop;
-  logic word_clock;
 
   assign cmap_valid = word_valid_q && !reset_pin;
   assign transfer = cmap_valid && cmap_ready;
   assign word_load = count_q != 2'd0 && (!word_valid_q || transfer);
   assign pop = word_load && high_half_q;
 
-  // The gate opens whenever a beat waits, and the transfer decides at the flops whether the
-  // word loads. A gate is clocked about 160 ps ahead of the registers, so an enable behind
-  // cmap_ready would leave the port too little of its budget.
-  dre_clock_gate u_word_gate (
-    .clk      (clk),
-    .enable   (count_q != 2'd0),
-    .scan_en  (scan_en),
-    .gated_clk(word_clock)
-  );
+  // Each slot gate opens while a beat waits and the slot is not at the port, so the
+  // free slot keeps the next word whether or not this cycle's transfer takes it.
+  logic        select_q;
+  logic [63:0] slot_q [2];
+  logic [63:0] next_word;
 
-  always_ff @(posedge word_clock) begin
-    if (word_load) begin
-      word_q <= high_half_q ? high_word : low_word;
+  assign next_word = high_half_q ? high_word : low_word;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic slot_clock;
+
+    dre_clock_gate u_slot_gate (
+      .clk      (clk),
+      .enable   (count_q != 2'd0 && select_q != 1'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q[i] <= next_word;
     end
   end
 
@@ -112,12 +118,14 @@ module dre_cmap_output (
       read_pointer_q <= 1'b0;
       high_half_q <= 1'b0;
       word_valid_q <= 1'b0;
+      select_q <= 1'b0;
     end else begin
       count_q <= count_q + {1'b0, push} - {1'b0, pop};
       write_pointer_q <= write_pointer_q ^ push;
       read_pointer_q <= read_pointer_q ^ pop;
       high_half_q <= high_half_q ^ word_load;
       word_valid_q <= word_load || (word_valid_q && !transfer);
+      select_q <= select_q ^ word_load;
     end
   end
 
@@ -126,6 +134,6 @@ module dre_cmap_output (
   // because the port needs two cycles a beat. The stall holds pushes while the buffer
   // is full, so a push never meets a full buffer.
   assign full_next = count_q + {1'b0, push} >= 2'd2;
-  assign cmap_data = word_q;
+  assign cmap_data = slot_q[select_q];
 
 endmodule

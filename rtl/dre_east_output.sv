@@ -1,9 +1,10 @@
 // Disparity output: three-entry buffer at the east port.
 // It takes the level-2 pass-3 results, with 0xFF1 for each pixel whose match is marked
 // weak, and, when the first beat of a frame leaves the pipeline, the frame-start beat,
-// which carries no marks. The head entry drives the port directly.
-// The full flag ignores this cycle's transfer, so that disp_ready reaches only the
-// buffer's own registers. The third entry takes the beat in flight while the stall acts.
+// which carries no marks. The entries are written in place and the port reads the head
+// through a pointer, so that disp_ready reaches only the pointer and the count.
+// The full flag ignores this cycle's transfer for the same reason. The third entry
+// takes the beat in flight while the stall acts.
 // The prior path decides whether the map seeds the frame before the frame's first
 // request issues, and keeps that until the next header, which comes only after the
 // frame's last request; so the flag is settled when the frame's first beat leaves.
@@ -27,12 +28,11 @@ module dre_east_output (
   output logic        full_next
 );
 
-  logic        head_valid_q;
-  logic        middle_valid_q;
-  logic        tail_valid_q;
-  logic [95:0] head_q;
-  logic [95:0] middle_q;
-  logic [95:0] tail_q;
+  logic [1:0]  count_q;
+  logic        valid_q;
+  logic [1:0]  write_q;
+  logic [1:0]  read_q;
+  logic [95:0] entry_q [3];
 
   // push and pop
   logic        push;
@@ -48,75 +48,51 @@ module dre_east_output (
   end
 
   assign push_data = result_frame_first ? {{95{1'b1}}, frame_prior_used} : marked_data;
-  assign disp_valid = head_valid_q && !reset_pin;
+  assign disp_valid = valid_q && !reset_pin;
   assign pop = disp_valid && disp_ready;
 
-  logic [1:0] count;
-  logic [1:0] remaining;
+  // entries, each on its own gate
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic entry_clock;
+
+    dre_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (push && write_q == 2'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q[i] <= push_data;
+    end
+  end
+
+  // count and pointers
   logic [1:0] count_next;
-  logic       head_load;
-  logic       middle_load;
-  logic       tail_load;
 
-  assign count = {1'b0, head_valid_q} + {1'b0, middle_valid_q} + {1'b0, tail_valid_q};
-  assign remaining = count - {1'b0, pop};
-  assign count_next = remaining + {1'b0, push};
-  assign head_load = (pop && middle_valid_q) || (push && remaining == 2'd0);
-  assign middle_load = (pop && tail_valid_q) || (push && remaining == 2'd1);
-  assign tail_load = push && remaining == 2'd2;
-
-  logic head_clock;
-  logic middle_clock;
-  logic tail_clock;
-
-  dre_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (head_load),
-    .scan_en  (scan_en),
-    .gated_clk(head_clock)
-  );
-
-  dre_clock_gate u_middle_gate (
-    .clk      (clk),
-    .enable   (middle_load),
-    .scan_en  (scan_en),
-    .gated_clk(middle_clock)
-  );
-
-  dre_clock_gate u_tail_gate (
-    .clk      (clk),
-    .enable   (tail_load),
-    .scan_en  (scan_en),
-    .gated_clk(tail_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_q <= middle_valid_q && pop ? middle_q : push_data;
-  end
-
-  always_ff @(posedge middle_clock) begin
-    middle_q <= tail_valid_q && pop ? tail_q : push_data;
-  end
-
-  always_ff @(posedge tail_clock) begin
-    tail_q <= push_data;
-  end
+  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid_q <= 1'b0;
-      middle_valid_q <= 1'b0;
-      tail_valid_q <= 1'b0;
+      count_q <= 2'd0;
+      valid_q <= 1'b0;
+      write_q <= 2'd0;
+      read_q <= 2'd0;
     end else begin
-      head_valid_q <= count_next != 2'd0;
-      middle_valid_q <= count_next[1];
-      tail_valid_q <= count_next == 2'd3;
+      count_q <= count_next;
+      valid_q <= count_next != 2'd0;
+      if (push)
+        write_q <= write_q == 2'd2 ? 2'd0 : write_q + 2'd1;
+      if (pop)
+        read_q <= read_q == 2'd2 ? 2'd0 : read_q + 2'd1;
     end
   end
 
   // Full when the entries and this cycle's push fill all three, whether or not a
   // beat leaves. The stall then holds pushes, so a push never meets a full buffer.
-  assign full_next = tail_valid_q || (middle_valid_q && push);
-  assign disp_data = head_q;
+  // The pointer never reaches 3; the select gives entry 2 there, so that the read
+  // has a value at every index.
+  assign full_next = count_q == 2'd3 || (count_q == 2'd2 && push);
+  assign disp_data = read_q[1] ? entry_q[2] : entry_q[read_q[0]];
 
 endmodule

@@ -80,15 +80,17 @@ module dre_input_buffer (
   // skid buffer
   logic [1:0] count;
   logic [1:0] remaining;
-  logic [1:0] count_next;
   logic       head_load;
   logic       tail_load;
 
   assign count = {1'b0, head_valid_q} + {1'b0, tail_valid_q};
   assign remaining = count - {1'b0, pop};
-  assign count_next = remaining + {1'b0, push};
-  assign head_load = (pop && tail_valid_q) || (push && remaining == 2'd0);
-  assign tail_load = push && remaining == 2'd1;
+
+  // The entry gates open on desc_ready rather than on the transfer, so that desc_valid
+  // reaches no gate. Without a beat the entry takes what the pins hold, and its valid
+  // flag stays clear.
+  assign head_load = (pop && tail_valid_q) || (desc_ready && remaining == 2'd0);
+  assign tail_load = desc_ready && remaining == 2'd1;
 
   logic head_clock;
   logic tail_clock;
@@ -137,10 +139,18 @@ module dre_input_buffer (
 
   // Within a frame a beat is asked for only when a band base is waiting for it, so
   // that no accepted beat waits for its base. Between frames one beat at a time.
-  logic ready_next;
+  // Both outcomes are formed from the count without this cycle's beat, and the late
+  // desc_valid only selects between them.
+  logic [1:0] count_pushed;
+  logic       ready_kept;
+  logic       ready_pushed;
+  logic       ready_next;
 
-  assign ready_next = in_frame_next ? count_next != 2'd2 && base_count_next > {1'b0, count_next}
-                                    : count_next == 2'd0;
+  assign count_pushed = remaining + 2'd1;
+  assign ready_kept = in_frame_next ? remaining != 2'd2 && base_count_next > {1'b0, remaining}
+                                    : remaining == 2'd0;
+  assign ready_pushed = in_frame_next && count_pushed != 2'd2 && base_count_next > {1'b0, count_pushed};
+  assign ready_next = push ? ready_pushed : ready_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,8 +160,8 @@ module dre_input_buffer (
       in_frame_q <= 1'b0;
       checked_q <= 1'b0;
     end else begin
-      head_valid_q <= count_next != 2'd0;
-      tail_valid_q <= count_next == 2'd2;
+      head_valid_q <= push || remaining != 2'd0;
+      tail_valid_q <= remaining == 2'd2 || (push && remaining == 2'd1);
       ready_q <= ready_next;
       in_frame_q <= in_frame_next;
       checked_q <= !head_load && head_valid_q;
@@ -160,6 +170,6 @@ module dre_input_buffer (
 
   assign head_valid = in_frame_q && head_valid_q;
   assign head_data = head_q;
-  assign starved_next = count_next == 2'd0 && ready_q && !desc_valid;
+  assign starved_next = remaining == 2'd0 && ready_q && !desc_valid;
 
 endmodule
