@@ -93,12 +93,17 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY       = 0.62
-# The west edge's input ports are buffered by a delay cell, which the platform otherwise keeps
+# The west edge's data inputs are buffered by a delay cell, which the platform otherwise keeps
 # from use, and the other inputs by a plain buffer
 export PORT_INPUT_BUFFER   = HB4xp67_ASAP7_75t_R
-export PORT_DELAY_INPUTS   = desc_*
+export PORT_DELAY_INPUTS   = desc_data*
 export PORT_PLAIN_BUFFER   = BUFx2_ASAP7_75t_R
 export TIMING_DRIVEN       = 1
+# Registers that stand at the pins of the ports they take or drive
+export PORT_REGISTERS      = u_prior.port_word_q* u_prior.ready_q* u_prior.ready_out_q* \
+                             u_cmap.count_q* u_cmap.read_pointer_q* u_cmap.high_half_q* \
+                             u_cmap.word_valid_q* u_cmap.select_q* u_cmap.slot_q* \
+                             u_east.count_q* u_east.valid_q* u_east.read_q* u_reset.pin_q*
 
 # Placed reports: cells that mark the planned critical paths
 export REPORT_SPAN_CELLS       = *u_row_store.span_data*

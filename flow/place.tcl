@@ -11,10 +11,10 @@ set_dont_use $::env(REPAIR_DONT_USE)
 
 # Port buffers: outputs get the smallest strong buffer, inputs a delay cell where hold needs it.
 # An input's minimum delay of 0 counts from the mean clock arrival, so a register that takes a
-# port right at the edge needs about 15 ps of padding at the fast corner. The west edge's
-# registers do, and the delay cell gives it; the north and east inputs keep a plain buffer,
-# since the north budget leaves only 283 ps of the cycle and hold repair pads the few paths
-# there that need it.
+# port right at the edge needs about 15 ps of padding at the fast corner. The west edge's data
+# registers do, and the delay cell gives it; desc_valid and the north and east inputs keep a
+# plain buffer, since they reach their registers through logic that the delay cell's 100 ps
+# would not fit beside, and hold repair pads the few paths there that need it.
 buffer_ports -outputs
 unset_dont_use $::env(PORT_INPUT_BUFFER)
 buffer_ports -inputs -buffer_cell $::env(PORT_INPUT_BUFFER)
@@ -69,11 +69,57 @@ foreach pair [input_port_buffers] {
   [$port getNet] setDoNotTouch 1
 }
 
+# Port registers: a register that takes a north or east input through a few gates, or drives
+# an output, stands at its port's pin and is held there through global placement, so that the
+# gates between them are drawn to the pin too. The north budget leaves 200 ps of the cycle,
+# which a wire across the die would take alone.
+proc port_of {cell} {
+  set ports {}
+  foreach from [get_fanin -to [get_pins [get_full_name $cell]/D] -startpoints_only] {
+    if {[string first / [get_full_name $from]] < 0} {
+      lappend ports [get_full_name $from]
+    }
+  }
+  if {$ports eq ""} {
+    foreach to [get_fanout -from [get_pins [get_full_name $cell]/QN] -endpoints_only] {
+      if {[string first / [get_full_name $to]] < 0} {
+        lappend ports [get_full_name $to]
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_registers {}
+foreach pattern $::env(PORT_REGISTERS) {
+  foreach cell [get_cells -quiet -filter "ref_name =~ *DF*" $pattern] {
+    set ports [port_of $cell]
+    if {$ports eq ""} {
+      utl::error FLW 48 "port register [get_full_name $cell] reaches no port"
+    }
+    set box [[lindex [[$block findBTerm [lindex $ports 0]] getBPins] 0] getBBox]
+    set inst [$block findInst [get_full_name $cell]]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend port_registers $inst
+  }
+}
+utl::info FLW 49 "[llength $port_registers] port registers held at their pins for global placement"
+
 # Global placement
 if {$::env(TIMING_DRIVEN)} {
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
 } else {
   global_placement -density $::env(PLACE_DENSITY)
+}
+
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
 }
 
 source flow/scan_stitch.tcl
@@ -90,9 +136,11 @@ utl::info FLW 47 "$pinned west input delay cells at their pins, kept from repair
 # Spares come after the stitching, so that no chain takes them, and before legalization
 source flow/spares.tcl
 
-# Repair and legalization
+# Repair and legalization. Setup is repaired here on ideal clocks and again after the tree, so
+# that the placed timing judges the netlist and not its first sizes.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 
