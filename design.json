@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.750,
+      "target_ns": 0.750
     }
   ],
   "reset": {

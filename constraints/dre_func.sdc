@@ -1,7 +1,7 @@
-# Functional mode: 1.2 GHz (0.833 ns) at the slow corner (times in ps, loads in fF)
+# Functional mode: 1.33 GHz (0.750 ns) at the slow corner (times in ps, loads in fF)
 
 # Clock
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 750 [get_ports clk]
 # The kit's 60 ps clock-pin limit is held at every corner, because the SRAM clock-to-output
 # delays rest on typical-only views.
 set_max_transition -clock_path 60 [get_clocks clk]

@@ -1,15 +1,15 @@
 include = "signoff/dre.limits.toml"
 design = "design.json"
 
-# Release 2.0's speed grade: ten camera pairs at 60 frames a second need 990 M cycles a second
+# Release 2.4's speed grade: twelve camera pairs at 60 frames a second need 1,188 M cycles a second
 [[goal]]
 figure = "period_ns"
-max = 0.833
+max = 0.750
 
-# Release 2.1's power on the workload, at the typical corner
+# Release 2.4's power on the workload, at the typical corner
 [[goal]]
 figure = "power_mw"
-max = 110
+max = 120
 
 [files]
 synth = "build/dre/synth/dre.v"
