@@ -79,29 +79,53 @@ module dre_cmap_output (
   };
 
   // port word
-  logic transfer;
-  logic word_load;
-  logic pop;
+  // Each control register's next value is formed for both values of cmap_ready, which
+  // arrives late, and the pin only selects between them. The candidates carry keep, so
+  // that synthesis leaves the select last.
+  logic word_load_held;
+  logic word_load_taken;
 
   assign cmap_valid = word_valid_q && !reset_pin;
-  assign transfer = cmap_valid && cmap_ready;
-  assign word_load = count_q != 2'd0 && (!word_valid_q || transfer);
-  assign pop = word_load && high_half_q;
+  assign word_load_held = count_q != 2'd0 && !word_valid_q;
+  assign word_load_taken = count_q != 2'd0 && !(word_valid_q && reset_pin);
+
+  (* keep *) logic [1:0] count_held;
+  (* keep *) logic [1:0] count_taken;
+  (* keep *) logic       valid_held;
+  (* keep *) logic       valid_taken;
+  (* keep *) logic       read_held;
+  (* keep *) logic       read_taken;
+  (* keep *) logic       half_held;
+  (* keep *) logic       half_taken;
+
+  assign count_held = count_q + {1'b0, push} - {1'b0, word_load_held && high_half_q};
+  assign count_taken = count_q + {1'b0, push} - {1'b0, word_load_taken && high_half_q};
+  assign valid_held = word_load_held || word_valid_q;
+  assign valid_taken = word_load_taken || (word_valid_q && reset_pin);
+  assign read_held = read_pointer_q ^ (word_load_held && high_half_q);
+  assign read_taken = read_pointer_q ^ (word_load_taken && high_half_q);
+  assign half_held = high_half_q ^ word_load_held;
+  assign half_taken = high_half_q ^ word_load_taken;
 
   // Each slot gate opens while a beat waits and the slot is not at the port, so the
-  // free slot keeps the next word whether or not this cycle's transfer takes it.
-  logic        select_q;
+  // free slot keeps the next word whether or not this cycle's transfer takes it. The
+  // select has a copy for each quarter of the word, each at the pins it drives.
+  (* keep *) logic [3:0] select_q;
+  (* keep *) logic [3:0] select_held;
+  (* keep *) logic [3:0] select_taken;
   logic [63:0] slot_q [2];
   logic [63:0] next_word;
 
   assign next_word = high_half_q ? high_word : low_word;
+  assign select_held = select_q ^ {4{word_load_held}};
+  assign select_taken = select_q ^ {4{word_load_taken}};
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
     logic slot_clock;
 
     dre_clock_gate u_slot_gate (
       .clk      (clk),
-      .enable   (count_q != 2'd0 && select_q != 1'(i)),
+      .enable   (count_q != 2'd0 && select_q[0] != 1'(i)),
       .scan_en  (scan_en),
       .gated_clk(slot_clock)
     );
@@ -118,14 +142,14 @@ module dre_cmap_output (
       read_pointer_q <= 1'b0;
       high_half_q <= 1'b0;
       word_valid_q <= 1'b0;
-      select_q <= 1'b0;
+      select_q <= '0;
     end else begin
-      count_q <= count_q + {1'b0, push} - {1'b0, pop};
+      count_q <= cmap_ready ? count_taken : count_held;
       write_pointer_q <= write_pointer_q ^ push;
-      read_pointer_q <= read_pointer_q ^ pop;
-      high_half_q <= high_half_q ^ word_load;
-      word_valid_q <= word_load || (word_valid_q && !transfer);
-      select_q <= select_q ^ word_load;
+      read_pointer_q <= cmap_ready ? read_taken : read_held;
+      high_half_q <= cmap_ready ? half_taken : half_held;
+      word_valid_q <= cmap_ready ? valid_taken : valid_held;
+      select_q <= cmap_ready ? select_taken : select_held;
     end
   end
 
@@ -134,6 +158,8 @@ module dre_cmap_output (
   // because the port needs two cycles a beat. The stall holds pushes while the buffer
   // is full, so a push never meets a full buffer.
   assign full_next = count_q + {1'b0, push} >= 2'd2;
-  assign cmap_data = slot_q[select_q];
+  for (genvar k = 0; k < 4; k++) begin : g_quarter
+    assign cmap_data[16*k +: 16] = select_q[k] ? slot_q[1][16*k +: 16] : slot_q[0][16*k +: 16];
+  end
 
 endmodule

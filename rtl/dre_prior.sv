@@ -103,15 +103,19 @@ module dre_prior #(
   logic [1:0]  ready_kept_q;
   logic [1:0]  ready_pushed_q;
 
-  logic        push;
   logic        entered;
   logic        ready_next;
+  (* keep *) logic ready_if_valid;
+  (* keep *) logic ready_if_idle;
   logic        port_clk;
 
   assign prior_ready = ready_out_q;
-  assign push = prior_valid && ready_q;
   assign entered = ready_last_q && port_word_q[57];
-  assign ready_next = push ? ready_pushed_q[entered] : ready_kept_q[entered];
+  // Both outcomes are formed from registers, and the late prior_valid selects last. The
+  // candidates carry keep, so that synthesis leaves the select at the end.
+  assign ready_if_valid = ready_q ? ready_pushed_q[entered] : ready_kept_q[entered];
+  assign ready_if_idle = ready_kept_q[entered];
+  assign ready_next = prior_valid ? ready_if_valid : ready_if_idle;
 
   dre_clock_gate u_port_gate (
     .clk       (clk),
