@@ -140,6 +140,15 @@ export CTS_MACRO_FEED_TOLERANCE = 3
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 
+# North port registers, and the clock gate of the prior port register, each fed from the tree by
+# a buffer of its own, with the tap chosen by its arrival at the fast corner and the buffer's
+# delay there (ps)
+export PORT_CLOCK_CELLS    = u_prior.u_port_gate.u_icg u_prior.ready_q* u_prior.ready_out_q* \
+                             u_cmap.count_q* u_cmap.read_pointer_q* u_cmap.high_half_q* \
+                             u_cmap.word_valid_q* u_cmap.select_q* u_reset.pin_q*
+export PORT_CLOCK_FEED     = BUFx4_ASAP7_75t_L
+export PORT_CLOCK_FEED_DELAY = 12
+
 # Timing repair after the tree, both corners (times in ps). Clock inverters are kept for the
 # clock tree, so that data nets and the scan enable tree use plain buffers and inverters.
 export REPAIR_DONT_USE     = CKINVDC*

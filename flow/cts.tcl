@@ -376,6 +376,59 @@ foreach net $sram_clock_nets {
   assign_ndr -ndr sram_clock -net [$net getName]
 }
 
+# North port registers
+# The north inputs leave 200 ps of the cycle, and their registers stand at the pins near the
+# clock entry, where the tree reaches them over long wires. Such a branch is later than the
+# mean register arrival at the fast corner and earlier at the slow one, which costs both hold
+# and setup. Each such register, and the clock gate of the prior port register, gets a buffer
+# of its own beside it, fed from the tree point that brings its registers nearest the mean at
+# the fast corner, so that its branch holds cells in the same share as the rest of the tree.
+estimate_parasitics -placement
+set port_aim [mean $register_arrivals]
+set port_feeds {}
+foreach pattern $::env(PORT_CLOCK_CELLS) {
+  foreach cell [get_cells -quiet $pattern] {
+    set inst [$block findInst [get_full_name $cell]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clock_pin [sta_pin $clock_iterm]
+    set leaves {}
+    foreach end [get_fanout -from $clock_pin -endpoints_only -flat] {
+      if {[string match */CLK [get_full_name $end]]} {
+        lappend leaves [early_arrival $end]
+      }
+    }
+    if {[llength $leaves] == 0} {
+      set leaves [list [early_arrival $clock_pin]]
+    }
+    set offset [expr {[mean $leaves] - [early_arrival $clock_pin]}]
+    lassign [$inst getLocation] cell_x cell_y
+    set choice [choose_tap $points {} $cell_x $cell_y [expr {$port_aim - $offset}] $::env(PORT_CLOCK_FEED_DELAY)]
+    if {$choice eq ""} {
+      utl::error FLW 71 "no tree point within $::env(CTS_MACRO_FEED_REACH) um of [$inst getName]"
+    }
+    lassign $choice error estimate net
+    set index [llength $port_feeds]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    set feed [insert_buffer -buffer_cell $::env(PORT_CLOCK_FEED) -load_pins [list $clock_pin] \
+      -location [list [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y]] \
+      -buffer_name port_clock_feed_$index -net_name port_clock_feed_$index]
+    lappend port_feeds [list $inst $offset [$block findInst [get_full_name $feed]]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $port_feeds {
+  lassign $entry inst offset feed
+  set arrival [expr {[early_arrival [sta_pin [$inst findITerm CLK]]] + $offset}]
+  utl::info FLW 72 [format "%s: fed by %s, %.1f ps from the mean at the fast corner" \
+    [$inst getName] [$feed getName] [expr {$arrival - $port_aim}]]
+}
+utl::info FLW 73 "[llength $port_feeds] north port registers and gates have a clock feed of their own"
+
 # Scan chains in the order of the clock leaves
 source flow/scan_restitch.tcl
 detailed_placement
