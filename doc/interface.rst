@@ -434,3 +434,10 @@ Stall                    the engine stops taking and sending one
 Scan                     8 chains, ``scan_in[i]`` to ``scan_out[i]``;
                          the chains invert (see the specification)
 =======================  ===========================================
+
+For the 0.750 ns grade the logic behind ``desc_valid``, ``cmap_ready``,
+``prior_valid`` and ``disp_ready`` was rebuilt so that each input reaches a
+few registers beside its pin (Helmond-DRE specification, Speed grade). The
+buffers keep their depths and their full flags, and every port shows the
+same values in the same cycles as in release 2.3: the handshakes, the stall
+and the latency are unchanged, and a neighbour sees no difference.

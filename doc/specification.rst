@@ -8,10 +8,12 @@ end, scores a band of disparities around a seed for every pixel, and sends
 the refined disparity map to the post-filter, while a coarse copy goes back
 to the memory fabric to seed the same pair's next frame.
 
-The block is one flat ASAP7 hard macro clocked at 1.2 GHz (0.833 ns) at the
-slow corner (SS, 0.63 V, 100 C), with ten SRAM macros. This is the speed
-grade of release 2.0; releases 1.0 to 1.2 ran the same function at 1.0 GHz
-for eight camera pairs. What is seen at the ports
+The block is one flat ASAP7 hard macro with ten SRAM macros, timed at the
+slow corner (SS, 0.63 V, 100 C). Its constraints ask for 1.33 GHz
+(0.750 ns), the speed grade of release 2.4 for twelve camera pairs, which is
+not closed yet (Speed grade). Releases 2.0 to 2.3 run at 1.2 GHz (0.833 ns)
+for ten pairs, and releases 1.0 to 1.2 ran the same function at 1.0 GHz for
+eight. What is seen at the ports
 is specified in the interface document (Helmond-DRE interface), and the test
 data in Helmond-DRE verification. This document covers the inside: the
 pipeline, the memories, the stall, reset and clocking, and the floorplan.
@@ -427,7 +429,7 @@ asynchronous clock.
 ======  ===========  ==========  ===========================================
 Mode    ``scan_en``  Period      Use
 ======  ===========  ==========  ===========================================
-func    0            0.833 ns    refinement
+func    0            0.750 ns    refinement
 shift   1            10.0 ns     scan shift
 ======  ===========  ==========  ===========================================
 
@@ -538,12 +540,17 @@ input is clocked near the mean arrival from which the minimum delay of 0
 counts, and the 5% derates on some 200 ps of clock path on either side, the
 8 ps of uncertainty and the flop's hold time ask for about 35 to 40 ps of
 data delay at the fast corner. On the west edge the descriptor registers sit
-at the pins, and each ``desc_*`` input is buffered by an HB4xp67 delay cell
+at the pins, and each ``desc_data`` input is buffered by an HB4xp67 delay cell
 that gives that delay (55 to 64 ps at the fast corner); with plain buffers
-there, hold repair put 500 buffers behind ``desc_data`` (run Y1). The north
-and east inputs have a plain BUFx2, because the north budget leaves only
-283 ps of the 0.833 ns cycle, and their hold misses (about 130 buffers
-behind ``prior_data``) are padded by hold repair.
+there, hold repair put 500 buffers behind ``desc_data`` (run Y1). ``desc_valid`` and the north and east inputs
+have a plain BUFx2, because they reach their registers through logic that
+the delay cell's 100 ps would not fit beside (the north budget leaves
+200 ps of the 0.750 ns cycle), and their hold misses are padded by hold
+repair. The registers that take the north and east inputs or drive the
+north outputs are held at their pins through global placement (the list is
+``PORT_REGISTERS`` in the layout settings), and those of the north inputs
+each get a clock buffer of their own, fed from the tree point that brings
+them to the mean arrival at the fast corner (Speed grade).
 
 The delay cell is on the platform's list of cells not to use, which bars
 every cell of fractional drive (``*xp*`` and ``*x1p*``). The list keeps weak
@@ -574,6 +581,67 @@ B1), while the budgets count from the mean, so such a path loses some
 
 Speed grade
 -----------
+
+Release 2.4 is to run release 2.3's function at 0.750 ns in release 2.3's
+die and pins, so that twelve camera pairs at 60 frames a second (1,188 M
+cycles a second at the 1.65 M budget) keep 11% of the clock in reserve.
+Placed at the new clock with release 2.3's flow, release 2.3's RTL failed
+390 endpoints, worst -158.0 ps (run V1). The runs of the grade are recorded
+in the layout runs under Speed grade trials at 0.750 ns. Each class was
+traced to its cause:
+
+===================================  ==========================  =====================================
+Class (worst, run)                   Cause                       Fix
+===================================  ==========================  =====================================
+``desc_valid`` into the input        the 103 ps delay cell, and  RTL: entry gates open on
+buffer's gates, counts and ready,    the transfer formed the     ``desc_ready``, counts and ready take
+and ``stall_q`` (-158.0 ps, V1)      gate enables and counts     ``desc_valid`` last; flow: a plain
+                                                                 buffer on ``desc_valid``
+``cmap_ready`` and ``disp_ready``    each ready selected every   RTL: the coarse-map word in two
+into their buffers (-26.9 ps V1,     data register of its        slots behind a select, the east
+-111 ps by synthesis)                buffer                      entries read through a pointer
+North inputs into their registers    registers drawn inward,     flow: the registers of the north and
+(-69.4 ps, V2)                       through 20 fF of port wire  east ports held at their pins
+Datapath classes: window alignment   first sizes; placement      flow: setup repair at placement;
+to correlator, argmin to subpixel,   repaired only slew and      none in the RTL (-7.2 ps placed, V4)
+prior readiness, warper (-28 to      load
+-64 ps, V1)
+Every functional path after the      repair stopped on           constraints: ``scan_en``'s setup
+tree (-69.8 ps, V4)                  ``scan_en`` into the gates  paths out of the layout file
+                                     test enables, timed at
+                                     750 ps
+``prior_valid``, ``cmap_ready``      four gates from the pin,    RTL: both outcomes from registers,
+into their control, the select into  and a 64-way select         the pin selects last; four select
+``cmap_data`` (-17.4 ps, V5)                                     copies
+North inputs, hold at the fast       the tree reaches the        flow: a feed buffer for each north
+corner (-17.3 ps, V6)                registers beside the clock  register, aimed at the mean (V8)
+                                     pin over long wires, late
+                                     at the fast corner
+North inputs, setup after the feeds  the fed branches stay       open
+(-17.3 ps, V8)                       38 ps early at the slow
+                                     corner
+===================================  ==========================  =====================================
+
+The grade is not met. Every path between registers closes after repair, and
+what is left lies at the north inputs, which have 200 ps of the cycle. A
+register there must take its input within that window at the slow corner
+and hold it at the fast one, after 30 ps of setup and 8 ps of hold
+uncertainty, the 5% derates on about 310 ps (slow) and 180 ps (fast) of
+clock path on either side, and the flop's own times. That leaves about
+80 to 115 ps of data delay at the slow corner if the register is clocked at
+the mean at both corners. The mean register sits behind RVT clock gates,
+and its clock path is 1.72 times longer at the slow corner than at the fast
+one; the north registers are reached over wire, at 1.51 to 1.54, so a
+branch aimed at the mean at one corner misses it by 13 to 44 ps at the
+other. Run V6 meets setup within 3.0 ps and misses hold by 17.3 ps; run V8
+meets hold within 2.3 ps and misses setup by 17.3 ps. A branch whose cells
+match the mean's share, or a shorter tree that cuts the derated clock path,
+is the next step.
+
+Latency stays at 11 of 12 cycles and the full frame at 1,531,147 of the
+1.65 M cycles, since no stage was added. The share of SLVT cells in V8's
+final netlist is 10.3% (8.2% after synthesis), against the limit of 35%;
+repair chose them on the north ports and the datapath classes above.
 
 Release 2.0 runs release 1.2's function at 0.833 ns in release 1.2's die,
 pins and floorplan. Placed at the new clock, release 1.2's RTL failed 26
@@ -757,6 +825,13 @@ edge holds the disparity output buffer at the east pins.
 
 The bank channels are the tightest routing, so the write bus reaches the
 banks over them on M6 and M7 and leaves the channels to the read data.
+
+The 0.750 ns grade moved no macro, row, strap or pin. What failed there were
+the north inputs, whose 200 ps lie between the pin and a register beside
+it, and a datapath class that repair closed in place, so the data flow gave
+no reason to move a macro. The registers of the north and east ports are now
+held at their pins through global placement, and the gates between them
+follow.
 
 Signals route on M1 to M7. Static IR drop must stay within 2% on each rail,
 with 4 mW for each 64x256 bank, 3 mW for the prior band and 2 mW for the
