@@ -382,15 +382,68 @@ and 18 of 20 with the same three survivors, and covers 99.7% of lines and
 mutants, commit bcc1d7c). Its draw holds one mutant of the new logic, a
 bit of the constant 0x3C in the limit check, which the smoke run catches.
 A second draw with ``--seed 7`` caught 28 of 30 and 17 of 20. Its
-survivors lie in logic that release 2.2 already had. One of them now has a
-test. The other four were not traced to a cause, and no test was written
-for them in this release:
+survivors lie in logic that release 2.2 already had. One of them, in
+``dre_input_buffer``, now has a test (below). With that test the same draw
+catches 29 of 30 and 17 of 20 (sign-off command, mutants only, ``--seed 7``,
+commit 94b270a), and the command reports the other four with their lines. We
+traced each of them in the RTL, planted it in a copy of the RTL and ran the
+twelve runs in the simulator, each run alone. All twelve pass on each copy, as
+on the RTL, and two of the four can change what the ports show:
 
-* ``dre_sram_seed``, the read gate's enable stuck at 1.
-* ``dre_band_writer``, the shift select of the prior-word repacking stuck
-  at 0.
-* ``dre_base_source``, the head valid bit stuck at 1.
-* ``dre_sequencer``, the check request of step 1 stuck at 1.
+* ``dre_sram_seed`` (line 34), the read enable stuck at 1 where it reaches the
+  seed store's ``ren_in`` pin. The read clock gate keeps its own enable. The
+  macro looks at ``ren_in`` only at a rising edge of its read clock, and the
+  gate passes an edge only in a cycle in which the source issues a read, so
+  ``ren_in`` is 1 at every edge that the macro sees, with or without the
+  mutant. Only scan shift, where the gate passes every edge, tells the two
+  apart, and the seed store's data reach no output there. No output and no
+  register changes. In the twelve runs every read clock edge after the first
+  reset had ``ren_in`` high.
+* ``dre_band_writer`` (line 104), the shift select ``write_go`` stuck at 0 in
+  the multiplexer of staging entry 1. A write then leaves entry 1 in place
+  instead of moving entry 4 down, and entries 12k+7 and 12k+10 of every prior
+  row go into the band with the value of entry 12k+4. This is a gap. In the
+  twelve runs about half of the band writes change, and so do some warper
+  seeds (50 of 180 in frame192, 90 of 720 in the workload), but every pass
+  recentres the band on the descriptors' own disparity, so the pass-3 results
+  are the same. We ran the testbench on a one-frame case of our own, not kept
+  in ``tests/cases``, with the handshakes of the b2b run: 64x16, a generated
+  prior of 64x16 rising one disparity per entry (dbase 200, dx 16, no noise),
+  ``ax0`` of 3.0 so that level-0 group 0 samples entry 7, and pattern 1, whose
+  costs are all zero and therefore keep the seed's offset through pass 3. The
+  RTL passes, and the copy fails at the first coarse-map word (expected
+  ``01a011a091a081a0``, got ``0170117091708170``) and on the east beats after
+  it. A case of this kind, with a warp that reaches entries 12k+7 or 12k+10 of
+  the prior rows and descriptors that do not pull the bases back, is the test
+  to add with the next change of the bench.
+* ``dre_base_source`` (line 230), ``head_valid`` stuck at 1. Only the issue
+  condition reads the queue's valid bit, together with the input buffer's head
+  valid bit. In a frame the buffer asks for a beat only when the queue holds
+  more bases than the buffer holds beats, and each issue takes one of each, so
+  a buffered beat always has a base beside it. Between frames the buffer
+  offers the sequencer no beat, and one reset stage clears both. The mutant
+  therefore issues nothing that the RTL does not, and no output changes. In
+  the twelve runs no cycle after the first reset had a beat without a base.
+* ``dre_sequencer`` (line 148), ``step_q == 3'd1`` stuck at 1, which holds
+  ``request_check`` high. The interlock then also applies to pass 0 of level-2
+  rows 4r+1 and 4r+3 and of level-1 row 2r+1 (steps 4, 5 and 7 of the
+  processing order), and to the warper seed requests, which do not look at it.
+  Those rows read medians written a whole row earlier, so every base and
+  result stays the same, but on short rows a request now waits until fewer
+  medians are outstanding than its lag, and ``desc_ready`` falls where the
+  specification has no wait (Helmond-DRE specification, Band-base source).
+  This is a gap in timing. In the smoke run, which offers a beat in every
+  cycle, the first beat of pass 0 of those rows waits 11, 13 and 11 cycles in
+  each level-0 row, and the run takes 2,106 cycles instead of 1,966. Every run
+  but the workload takes longer (b2b 18,179 cycles instead of 17,419), and no
+  run judges these cycles. A full-rate run on a narrow frame that fails when
+  ``desc_ready`` is low as the first beat of pass 0 of those rows is offered
+  would catch it.
+
+The copies follow the command's report, and the band writer's copy changes
+only the multiplexer of entry 1, which is the one that the command mutates. We ran no proof of our own for the first and third mutants,
+and the gate-level netlists were not run with any of them. The two gaps stay
+open, because the testbench is locked for this release.
 
 The fifth survivor is in ``dre_input_buffer``, the height's multiple-of-four
 test stuck at 1 in the check of the prior map's size. The interface drops a
@@ -409,6 +462,33 @@ for a prior map that never comes, so limits_b2b stops on its watchdog:
 
 The other eleven runs pass on that copy, and all twelve pass on the RTL
 (sign-off command, bench check only).
+
+On the RTL of the 0.750 ns grade (commit 047c595, with the port changes of
+the input buffer, the coarse-map and east buffers and the prior readiness),
+the check catches 28 of 30 and 15 of 20 and passes, with 99.7% of lines and
+100% of branches (sign-off command with lock, design, bench, coverage and
+mutants, commit beef71a). The RTL's text changed, so the draw changed with
+it. Beside the three survivors above (the reset pin's mask on
+``prior_valid``, the step register's reset and the set-A read tracking),
+it left four, which we read in the RTL but did not plant:
+
+* ``dre_cmap_output``, the term ``word_valid_q && reset_pin`` stuck at 0 in
+  the coarse-map valid's candidate for a transfer. It only matters while the
+  reset pin register is set, when ``cmap_valid`` is masked, and a reset lasts
+  at least four edges, so the distributed reset clears the flag before the
+  mask lifts. No output changes.
+* ``dre_base_source``, the load test of the fourth queue entry inverted. The
+  fourth entry is never reached (see above), so its content is never read.
+  No output changes.
+* ``dre_band_writer``, the take term inverted in the selection of the next
+  staging entries. Like the band writer's survivor of the second draw, it
+  changes prior band entries, which every pass recentres away; it is a gap of
+  the same kind, with the same test to add.
+* ``dre_row_store``, bit 23 of a set-A window word stuck at 0 as it is
+  merged with set B's. It changes one descriptor bit of some windows and so
+  some costs by one, which the twelve runs did not turn into a different
+  winner. It is a gap: a case whose costs tie or differ by one at that bit
+  would show it.
 
 An earlier draw, on the RTL before the subpixel fit took its third stage,
 also left this one:
