@@ -109,6 +109,15 @@ R26   6327aa8               sign-off   +13.8     0.0        +8.8   0         0  
 F6    3525176, port cells   timing     +23.4     0.0        +2.7   0         0    n/a             `<weak_marks_layout.rst>`_
 R27   d8e04c9               sign-off   +23.4     0.0        +2.7   0         0    23,794 (56.9%)  `<signoff_r27.rst>`_
 2.3   637a865               release    +23.4     0.0        +2.7   0         0    23,794 (56.9%)  `<release_2_3.rst>`_
+V1    94b270a at 0.750 ns   placement  -158.0    -5,976     n/a    n/a       n/a  n/a             `<grade_133_trials.rst>`_
+V2    d49c5e7               placement  -79.4     -6,015     n/a    n/a       n/a  n/a             `<grade_133_trials.rst>`_
+V3    d49c5e7, port pins    placement  -59.1     -4,781     n/a    n/a       n/a  n/a             `<grade_133_trials.rst>`_
+V4    ef923ca               placement  -7.2      -9.8       n/a    n/a       n/a  23,650 (57%)    `<grade_133_trials.rst>`_
+V4    ef923ca               ECO        -50.4     -3,793     -5.3   0         0    n/a             `<grade_133_trials.rst>`_
+V5    8aa4470               tree       -17.4     -927       n/a    n/a       n/a  n/a             `<grade_133_trials.rst>`_
+V6    047c595               ECO        -3.0      -23.1      -17.3  0         0    n/a             `<grade_133_trials.rst>`_
+V7    047c595, retapped     ECO        -27.3     -547       -8.4   0         0    n/a             `<grade_133_trials.rst>`_
+V8    beef71a               ECO        -17.3     -365       -2.3   0         0    23,774 (57%)    `<grade_133_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

@@ -1,0 +1,176 @@
+Speed grade trials: release 2.3 at 0.750 ns
+===========================================
+
+These runs take release 2.3's function to the 1.33 GHz clock (0.750 ns,
+30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on the SRAMs, scan flops
+and clock gates in) in release 2.3's die, pins and floorplan. Slack is at
+the slow corner in the functional mode unless a row says otherwise. Failing
+endpoints are grouped by start and end, from a list of every failing
+endpoint made on the stage's database with its own wires (estimated at
+placement and after the tree, extracted after routing), with the
+functional constraints. Each run was made at 4 threads in a scratch
+checkout of the commits named.
+
+Placement
+---------
+
+V1 places release 2.3's RTL (94b270a) at the new clock with release 2.3's
+flow, which repairs only slew and load before the tree. It fails 390
+endpoints, worst -158.0 ps, TNS -5,976 ps:
+
+=====================================================  =========  ==========
+Start to end                                           Endpoints  Worst (ps)
+=====================================================  =========  ==========
+``desc_valid`` to ``u_input`` (``ready_q``, valid      8          -158.0
+flags, ``checked_q``) and ``u_sequencer.stall_q``
+``prior_valid`` to ``u_prior.ready_q``,                2          -93.9
+``ready_out_q``
+``u_reset.pin_q`` to ``desc_ready``                    1          -69.4
+``u_prior.take_col_q`` to ``ready_kept_q``,            4          -69.3
+``ready_pushed_q``
+window alignment to the correlator                     146        -64.3
+argmin to the subpixel fit's ``operand_triple``        11         -60.5
+``u_prior.gain_q`` to the warper's products            9          -40.3
+``u_base`` queue entries to a row-store bank           3          -34.5
+correlator to argmin                                   135        -28.3
+``cmap_ready`` to ``u_cmap``                           67         -26.9
+=====================================================  =========  ==========
+
+The ``desc_valid`` path starts with the 103 ps of the west delay cell and
+then runs through the count and ready logic of the input buffer into its
+entry gates and ready register. The ``cmap_ready`` and ``disp_ready`` paths
+fan out to every data register of their buffers (64 and 192 mux selects).
+Synthesis, timed with 60 ps more uncertainty, saw the same classes and put
+``disp_ready`` into the east buffer at -111 ps.
+
+V2 has the port RTL of d49c5e7 (the input buffer's entry gates open on
+``desc_ready`` and its counts take ``desc_valid`` last, the coarse-map word
+in two slots behind a select, the east entries written in place and read by
+a pointer) and a plain buffer on ``desc_valid``. The ``desc_valid`` class is
+gone, and the worst is -79.4 ps over 405 endpoints, most of them the datapath
+classes of V1 and port registers that placement drew inward (``prior_data``
+to ``port_word_q`` at -69.4 ps, through 20 fF of port wire). V3 holds the
+registers of ``PORT_REGISTERS`` at their pins through global placement:
+-59.1 ps over 292 endpoints. V4 also repairs setup at placement, on ideal
+clocks, after ``repair_design``: -7.2 ps over 2 endpoints (``prior_valid``
+into ``ready_q``, and one correlator register), TNS -9.8 ps.
+
+Clock tree and routing
+----------------------
+
+V4 taken on through the tree, routing and the ECO stage:
+
+=======  =========  =========  ===========  ===========
+Stage    WNS (ps)   TNS (ps)   Hold SS      Hold FF
+=======  =========  =========  ===========  ===========
+tree     -69.8      -3,968     n/a          n/a
+route    -64.5      -1,936     n/a          n/a
+ECO      -50.4      -3,793     +3.0         -5.3
+=======  =========  =========  ===========  ===========
+
+Repair after the tree started at -175 ps on the layout constraints, where
+``scan_en`` is free, and its worst ends were ``scan_en`` into the clock
+gates' test enables (-112.8 ps), through a 12-level tree on the 350 ps
+budget. Repair works from the worst end, and with those ends more than 4%
+of the period short it stopped before the functional paths: the window
+alignment into the correlator kept full adders of regular threshold voltage
+on its worst path. ``scan_en`` is a constant in the functional mode and is
+timed at 10 ns in shift mode, so V5 leaves its setup paths out of the
+layout constraints (8aa4470). Its tree stage then ends at -17.4 ps, and the
+only failing ends are the north inputs: ``prior_valid`` into the prior
+readiness (-14.4 ps), ``cmap_ready`` into the coarse-map control
+(-12.8 ps), and the coarse-map select into ``cmap_data`` (-17.2 ps), each
+through four gates or a 64-way fanout.
+
+V6 adds the RTL of 047c595, where both inputs select last between
+registered candidates and the select has four copies:
+
+=======  =========  =========  ===========  ===========
+Stage    WNS (ps)   TNS (ps)   Hold SS      Hold FF
+=======  =========  =========  ===========  ===========
+place    +5.2       0.0        n/a          n/a
+tree     -5.6       -80        n/a          n/a
+route    +11.8      0.0        n/a          n/a
+ECO      -3.0       -23        -13.9        -17.3
+=======  =========  =========  ===========  ===========
+
+Setup is closed but for 29 ends from the select copies into ``cmap_data``
+(-6.2 ps). Hold is not: 70 ends lie under the ECO stage's 7.5 ps aim at the
+fast corner, all of them north inputs (``prior_data`` into ``port_word_q``
+57, worst -17.4 ps, ``prior_valid``, ``cmap_ready`` and ``rst_n`` the rest).
+The hold repair could not pad them, because it keeps 10 ps of setup, and
+the same ends have little setup left:
+
+.. code-block:: text
+
+   prior_data[15] -> u_prior.port_word_q[48]   slow max   slack  31.1
+     clock network delay 329.2 (input reference)   283.4 (capture)
+   prior_data[15] -> u_prior.port_word_q[48]   fast min   slack -17.4
+     clock network delay 174.2 (input reference)   206.4 (capture)
+
+The north registers stand beside the clock pin, and the tree reaches them
+over long wires. Their branch is 15 ps earlier than the mean register
+arrival at the slow corner and 13 to 22 ps later at the fast one, so the
+derates, the uncertainty and the flop's own times leave no window between
+setup at the slow corner and hold at the fast one.
+
+V7 moves the 13 north registers and the prior port register's clock gate
+to tree points that bring them to the mean at the fast corner. Hold then
+misses by 8.4 ps at the fast corner and 2.9 ps at the slow one, but setup
+falls to -27.3 ps (44 ends, all north inputs), because the moved branches
+are wire as well: on ``port_word_q[48]`` the capture is now 4 ps before the
+mean at the fast corner and 44 ps before it at the slow one.
+
+V8 gives each of those 13 registers and the gate a BUFx4 of its own beside
+it, fed from the tree point that brings it to the mean at the fast corner
+(beef71a). The feeds land within 4 ps of the mean there, and hold is nearly
+met, but the branches are still early at the slow corner:
+
+=======  =========  =========  ===========  ===========
+Stage    WNS (ps)   TNS (ps)   Hold SS      Hold FF
+=======  =========  =========  ===========  ===========
+tree     -17.8      -48        n/a          n/a
+route    -10.8      -24        n/a          n/a
+ECO      -17.3      -365       +2.0         -2.3
+=======  =========  =========  ===========  ===========
+
+At the ECO stage 46 ends fail setup, all north inputs (``cmap_ready`` into
+``count_q`` -13.8 ps, ``prior_valid`` into ``ready_q`` -12.3 ps,
+``prior_data`` into ``port_word_q`` -7.5 ps on 44 ends), and 3 ends lie
+under the 7.5 ps hold aim at the fast corner (worst -3.7 ps, ``cmap_ready``
+into ``high_half_q``):
+
+.. code-block:: text
+
+   prior_data[15] -> u_prior.port_word_q[48]   slow max   slack  -2.7
+     clock network delay 327.1 (input reference)   259.8 (capture)
+   prior_data[15] -> u_prior.port_word_q[48]   fast min   slack  +5.8
+     clock network delay 172.5 (input reference)   186.3 (capture)
+
+The mean register's clock path runs through RVT clock gates and is 1.72
+times longer at the slow corner than at the fast one, while a fed north
+branch is 1.54 times longer, so a feed aimed at the mean at the fast corner
+arrives 38 ps early at the slow one. The window between setup at the slow
+corner and hold at the fast one is then a few picoseconds short on every
+north input. Closing it needs a north branch whose cells match the mean's
+share (or a shorter tree, which cuts the derated clock path), which was
+not tried in this release.
+
+.. image:: grade_133_v8.png
+   :width: 600
+
+Result
+------
+
+The grade is not met: run V6 misses setup by 3.0 ps and hold by 17.3 ps,
+and run V8 misses setup by 17.3 ps and hold by 2.3 ps, both at the ECO
+stage. Every path between registers meets after repair in both. The goal
+``period_ns`` stands in ``signoff/pending`` with V8's figures, and release
+2.3 stays the signed-off release. The sign-off run of V8's layout is in
+the section below.
+
+Changes to the prior readiness and the warper (precomputed row tests, a
+second copy of the gain, the recoding moved a stage earlier, 32 more flops)
+brought their classes from -69.3 ps to -9.9 ps at placement in a trial of
+their own. They were not taken, because those classes met after repair in
+V5 to V8 without them.
