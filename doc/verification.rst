@@ -463,32 +463,27 @@ for a prior map that never comes, so limits_b2b stops on its watchdog:
 The other eleven runs pass on that copy, and all twelve pass on the RTL
 (sign-off command, bench check only).
 
-On the RTL of the 0.750 ns grade (commit 047c595, with the port changes of
-the input buffer, the coarse-map and east buffers and the prior readiness),
-the check catches 28 of 30 and 15 of 20 and passes, with 99.7% of lines and
-100% of branches (sign-off command with lock, design, bench, coverage and
-mutants, commit beef71a). The RTL's text changed, so the draw changed with
-it. Beside the three survivors above (the reset pin's mask on
+On the RTL of the 0.750 ns grade (the port changes of the input buffer, the
+coarse-map and east buffers and the prior readiness, with the buffers'
+entries and slots as packed vectors), the check catches 29 of 30 and 17 of
+20 and passes, with 99.7% of lines and 100% of branches (sign-off command
+with lock, design, bench, coverage and mutants). The RTL's text changed, so
+the draw changed with it. Two drawn mutants, in the band-base queue's load
+test and the band writer's staging, were set aside by the command's own rule
+and redrawn. Beside the three survivors above (the reset pin's mask on
 ``prior_valid``, the step register's reset and the set-A read tracking),
-it left four, which we read in the RTL but did not plant:
+one survives, which we read in the RTL but did not plant:
 
 * ``dre_cmap_output``, the term ``word_valid_q && reset_pin`` stuck at 0 in
   the coarse-map valid's candidate for a transfer. It only matters while the
   reset pin register is set, when ``cmap_valid`` is masked, and a reset lasts
   at least four edges, so the distributed reset clears the flag before the
   mask lifts. No output changes.
-* ``dre_base_source``, the load test of the fourth queue entry inverted. The
-  fourth entry is never reached (see above), so its content is never read.
-  No output changes.
-* ``dre_band_writer``, the take term inverted in the selection of the next
-  staging entries. Like the band writer's survivor of the second draw, it
-  changes prior band entries, which every pass recentres away; it is a gap of
-  the same kind, with the same test to add.
-* ``dre_row_store``, bit 23 of a set-A window word stuck at 0 as it is
-  merged with set B's. It changes one descriptor bit of some windows and so
-  some costs by one, which the twelve runs did not turn into a different
-  winner. It is a gap: a case whose costs tie or differ by one at that bit
-  would show it.
+
+An earlier run of the check on the same function, with the east entries and
+the coarse-map slots as unpacked arrays, read them as a memory that the
+command's prover cannot model; that run caught 28 of 30 and 15 of 20, and
+its survivors are not listed here because the RTL no longer has that form.
 
 An earlier draw, on the RTL before the subpixel fit took its third stage,
 also left this one:

@@ -113,7 +113,7 @@ module dre_cmap_output (
   (* keep *) logic [3:0] select_q;
   (* keep *) logic [3:0] select_held;
   (* keep *) logic [3:0] select_taken;
-  logic [63:0] slot_q [2];
+  logic [1:0][63:0] slot_q;
   logic [63:0] next_word;
 
   assign next_word = high_half_q ? high_word : low_word;

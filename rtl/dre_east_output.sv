@@ -32,7 +32,7 @@ module dre_east_output (
   logic        valid_q;
   logic [1:0]  write_q;
   logic [1:0]  read_q;
-  logic [95:0] entry_q [3];
+  logic [2:0][95:0] entry_q;
 
   // push and pop
   logic        push;
