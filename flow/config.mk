@@ -102,7 +102,7 @@ export TIMING_DRIVEN       = 1
 # Registers that stand at the pins of the ports they take or drive
 export PORT_REGISTERS      = u_prior.port_word_q* u_prior.ready_q* u_prior.ready_out_q* \
                              u_cmap.count_q* u_cmap.read_pointer_q* u_cmap.high_half_q* \
-                             u_cmap.word_valid_q* u_cmap.select_q* u_cmap.slot_q* \
+                             u_cmap.word_valid_q* u_cmap.select_q* \
                              u_east.count_q* u_east.valid_q* u_east.read_q* u_reset.pin_q*
 
 # Placed reports: cells that mark the planned critical paths
@@ -117,23 +117,23 @@ export REPORT_STALL_CELLS      = *stall_q*
 export CTS_WIRE_LAYER      = M5
 export CTS_MAX_SLEW        = 50
 export CTS_MAX_SKEW        = 30
-export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_L
-export CTS_MACRO_BUFFER    = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS         = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER     = BUFx16f_ASAP7_75t_SL
+export CTS_MACRO_BUFFER    = BUFx24_ASAP7_75t_SL
 # Each SRAM clock pin has a clock gate of its own (the SRAM wrappers), moved beside the pin and
 # made this cell, with a BUFx24 behind it
 export CTS_MACRO_GATE_PATTERN = ICG*
-export CTS_MACRO_GATE      = ICGx3_ASAP7_75t_L
+export CTS_MACRO_GATE      = ICGx3_ASAP7_75t_SL
 export CTS_MACRO_CLOCK_PINS = 11
 # Each gate is fed from the register tree by a buffer of its own, at the tap that brings the SRAM
 # clock this far ahead of the mean arrival at the registers that write it (ps, fast corner). The
 # tap is chosen from an estimate of the delay through feed, gate and buffer and of the feed wire
 # (ps per um), within a reach in um, and checked over a number of passes.
 export CTS_MACRO_LEAD      = 30
-export CTS_MACRO_FEED      = BUFx12_ASAP7_75t_L
+export CTS_MACRO_FEED      = BUFx16f_ASAP7_75t_SL
 export CTS_MACRO_FEED_DELAY = 60
 export CTS_MACRO_FEED_WIRE = 0.25
-export CTS_MACRO_FEED_REACH = 120
+export CTS_MACRO_FEED_REACH = 160
 export CTS_MACRO_FEEDS_PER_NET = 4
 export CTS_MACRO_FEED_PASSES = 7
 export CTS_MACRO_FEED_TOLERANCE = 3
@@ -141,13 +141,18 @@ export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 
 # North port registers, and the clock gate of the prior port register, each fed from the tree by
-# a buffer of its own, with the tap chosen by its arrival at the fast corner and the buffer's
-# delay there (ps)
-export PORT_CLOCK_CELLS    = u_prior.u_port_gate.u_icg u_prior.ready_q* u_prior.ready_out_q* \
-                             u_cmap.count_q* u_cmap.read_pointer_q* u_cmap.high_half_q* \
-                             u_cmap.word_valid_q* u_cmap.select_q* u_reset.pin_q*
-export PORT_CLOCK_FEED     = BUFx4_ASAP7_75t_L
+# a buffer of its own, with the tap chosen within a reach (um) by its arrival at the fast corner
+# and the buffer's delay there (ps). Each pattern is aimed this many ps after the mean register
+# arrival: those behind the ready logic later, since their setup paths are longer, and the
+# prior port register, whose input is a buffer alone, earlier, since its setup has room and its
+# hold has not. Within the reach the aims are met only as the taps allow (runs V17 and V18).
+export PORT_CLOCK_AIMS     = u_prior.u_port_gate.u_icg -12 u_reset.pin_q* 0 \
+                             u_prior.ready_q* 8 u_prior.ready_out_q* 8 u_cmap.count_q* 8 \
+                             u_cmap.read_pointer_q* 8 u_cmap.high_half_q* 8 u_cmap.word_valid_q* 8 \
+                             u_cmap.select_q* 8
+export PORT_CLOCK_FEED     = BUFx4_ASAP7_75t_SL
 export PORT_CLOCK_FEED_DELAY = 12
+export PORT_CLOCK_FEED_REACH = 30
 
 # Timing repair after the tree, both corners (times in ps). Clock inverters are kept for the
 # clock tree, so that data nets and the scan enable tree use plain buffers and inverters.
@@ -161,6 +166,10 @@ export SETUP_MARGIN        = 5
 # margin is the 7.5 ps aim plus that difference.
 export ECO_SETUP_MARGIN    = 10
 export ECO_HOLD_MARGIN     = 10.6
+# Second hold repair, for ends where the aim does not fit: the stage's lead over sign-off at the fast
+# corner, and the stage's difference from sign-off on setup with a little to spare
+export ECO_HOLD_FLOOR      = 3.1
+export ECO_SETUP_FLOOR     = 1.5
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1

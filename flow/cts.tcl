@@ -225,7 +225,10 @@ set points [lsearch -all -inline -not -index 0 [tree_points $clock_net] $clock_n
 # the tap net. The tap is chosen so that the arrival at the SRAM pin, estimated from the tap's
 # arrival, a fixed delay through feed, gate and BUFx24, and the feed wire, comes nearest the aim.
 # A net takes at most CTS_MACRO_FEEDS_PER_NET feeds.
-proc choose_tap {points taken gate_x gate_y target fixed {present ""}} {
+proc choose_tap {points taken gate_x gate_y target fixed {present ""} {reach_limit ""}} {
+  if {$reach_limit eq ""} {
+    set reach_limit $::env(CTS_MACRO_FEED_REACH)
+  }
   set best ""
   foreach point $points {
     lassign $point net iterm x y
@@ -236,7 +239,7 @@ proc choose_tap {points taken gate_x gate_y target fixed {present ""}} {
       continue
     }
     set reach [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-    if {$reach > $::env(CTS_MACRO_FEED_REACH)} {
+    if {$reach > $reach_limit} {
       continue
     }
     set estimate [expr {[early_arrival [sta_pin $iterm]] + $fixed + $::env(CTS_MACRO_FEED_WIRE) * $reach}]
@@ -378,15 +381,16 @@ foreach net $sram_clock_nets {
 
 # North port registers
 # The north inputs leave 200 ps of the cycle, and their registers stand at the pins near the
-# clock entry, where the tree reaches them over long wires. Such a branch is later than the
-# mean register arrival at the fast corner and earlier at the slow one, which costs both hold
-# and setup. Each such register, and the clock gate of the prior port register, gets a buffer
-# of its own beside it, fed from the tree point that brings its registers nearest the mean at
-# the fast corner, so that its branch holds cells in the same share as the rest of the tree.
+# clock entry. The tree reaches them over long wires, late against the mean register arrival at
+# the fast corner and early at the slow one, which costs hold there and setup here. Each such
+# register, and the clock gate of the prior port register, gets a buffer of its own beside it,
+# fed from the tree point within PORT_CLOCK_FEED_REACH that brings its registers nearest their
+# aim at the fast corner. A nearer tap keeps the feed's input edge sharp.
 estimate_parasitics -placement
-set port_aim [mean $register_arrivals]
+set register_mean [mean $register_arrivals]
 set port_feeds {}
-foreach pattern $::env(PORT_CLOCK_CELLS) {
+foreach {pattern after} $::env(PORT_CLOCK_AIMS) {
+  set port_aim [expr {$register_mean + $after}]
   foreach cell [get_cells -quiet $pattern] {
     set inst [$block findInst [get_full_name $cell]]
     set clock_iterm [$inst findITerm CLK]
@@ -405,9 +409,10 @@ foreach pattern $::env(PORT_CLOCK_CELLS) {
     }
     set offset [expr {[mean $leaves] - [early_arrival $clock_pin]}]
     lassign [$inst getLocation] cell_x cell_y
-    set choice [choose_tap $points {} $cell_x $cell_y [expr {$port_aim - $offset}] $::env(PORT_CLOCK_FEED_DELAY)]
+    set choice [choose_tap $points {} $cell_x $cell_y [expr {$port_aim - $offset}] $::env(PORT_CLOCK_FEED_DELAY) \
+      "" $::env(PORT_CLOCK_FEED_REACH)]
     if {$choice eq ""} {
-      utl::error FLW 71 "no tree point within $::env(CTS_MACRO_FEED_REACH) um of [$inst getName]"
+      utl::error FLW 71 "no tree point within $::env(PORT_CLOCK_FEED_REACH) um of [$inst getName]"
     }
     lassign $choice error estimate net
     set index [llength $port_feeds]
@@ -424,8 +429,30 @@ estimate_parasitics -placement
 foreach entry $port_feeds {
   lassign $entry inst offset feed
   set arrival [expr {[early_arrival [sta_pin [$inst findITerm CLK]]] + $offset}]
-  utl::info FLW 72 [format "%s: fed by %s, %.1f ps from the mean at the fast corner" \
-    [$inst getName] [$feed getName] [expr {$arrival - $port_aim}]]
+  utl::info FLW 72 [format "%s: fed by %s, %.1f ps after the mean at the fast corner" \
+    [$inst getName] [$feed getName] [expr {$arrival - $register_mean}]]
+}
+
+# Tree buffers that the feeds left without a load go, down the tree and up again
+set unloaded 1
+while {$unloaded > 0} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr unloaded
+    }
+  }
+  if {$unloaded > 0} {
+    utl::info FLW 75 "$unloaded tree buffers without a load removed"
+  }
 }
 utl::info FLW 73 "[llength $port_feeds] north port registers and gates have a clock feed of their own"
 
@@ -441,6 +468,23 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Port registers in SLVT
+# A register that takes a port has its whole budget in the port's window, and the scan flop's
+# setup time at the slow corner is 30 to 34 ps in RVT against 13 to 16 ps in SLVT. They are
+# kept from repair, which otherwise takes them back to RVT where setup has room and hold has not.
+set port_flops 0
+foreach pattern $::env(PORT_REGISTERS) {
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" $pattern] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[regexp {^(SDFHx[0-9])_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr port_flops
+    }
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 74 "$port_flops port registers made SLVT"
 
 # Repair at both corners
 # Hold is repaired once, on extracted wires after routing (the ECO stage). Repaired here on

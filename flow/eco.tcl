@@ -82,7 +82,20 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# The port registers were kept from repair since the clock tree, so that they stay SLVT; hold
+# repair needs to reach their inputs.
+foreach pattern $::env(PORT_REGISTERS) {
+  foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" $pattern] {
+    [$block findInst [get_full_name $cell]] setDoNotTouch 0
+  }
+}
 repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
+
+# Where the aim does not fit within the setup margin, as on the north inputs, hold is repaired
+# again to the margin that sign-off's reading needs, with a setup margin of its own. Those ends
+# stay under the aim, and the hold report lists them.
+repair_hold $::env(ECO_HOLD_FLOOR) $::env(ECO_SETUP_FLOOR)
 
 # What the repair changed
 set added {}

@@ -40,13 +40,12 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 utl::info FLW 46 "$plain_count input ports outside $::env(PORT_DELAY_INPUTS) have a plain buffer"
 
-# Each west input's delay cell keeps its port net to itself through every repair, and stands at
-# its pin. Left free, placement drew some of them toward far registers and its timing-driven
-# repair rebuffered those port nets, so the ports drove long nets that the block's timing model,
-# which sees only a pin capacitance, could not follow within 3 ps (run R26). At the pin the cell
-# drives the long net instead, and repair works behind it. The north and east inputs keep their
-# plain buffers free: their hold repair needs the port nets, as the 550 ps budget leaves no room
-# behind the buffer.
+# Each input's buffer keeps its port net to itself through every repair, and stands at its pin.
+# Left free, placement drew some of them toward far registers and its timing-driven repair
+# rebuffered those port nets, so the ports drove long nets that the block's timing model, which
+# sees only a pin capacitance, could not follow within 3 ps (runs R26 and V17, on desc_data,
+# desc_valid and cmap_ready). At the pin the buffer drives the long net instead, and repair,
+# hold repair included, works behind it.
 proc input_port_buffers {} {
   set found {}
   foreach port [[ord::get_db_block] getBTerms] {
@@ -55,7 +54,7 @@ proc input_port_buffers {} {
     }
     foreach iterm [[$port getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::env(PORT_INPUT_BUFFER)} {
+      if {[[$inst getMaster] getName] in [list $::env(PORT_INPUT_BUFFER) $::env(PORT_PLAIN_BUFFER)]} {
         lappend found [list $port $inst]
       }
     }
@@ -131,7 +130,7 @@ foreach pair [input_port_buffers] {
   $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   incr pinned
 }
-utl::info FLW 47 "$pinned west input delay cells at their pins, kept from repair with their port nets"
+utl::info FLW 47 "$pinned input buffers at their pins, kept from repair with their port nets"
 
 # Spares come after the stitching, so that no chain takes them, and before legalization
 source flow/spares.tcl
