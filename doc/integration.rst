@@ -11,6 +11,11 @@ pins of releases 1.2 to 2.2. It takes descriptors at the west edge, sends dispar
 east edge and talks to the memory fabric at the north edge. Chip
 integration needs only the views and these notes.
 
+These notes describe release 2.3, the last release signed off. The
+1.33 GHz grade (release 2.4) is not released: its layout does not yet close
+at 0.750 ns (Helmond-DRE specification, Speed grade), and its views are not
+handed off. Release 2.3's views stay the ones to integrate.
+
 Every figure here is from run R27, a complete sign-off build of release
 2.3 (commit d8e04c9) that ended in SIGNOFF PASS, unless another run is
 named. Release 2.2's figures are from its run R25 and release 2.1's from

@@ -516,6 +516,32 @@ the margin (1,851 in its final netlist). The ECO stage repairs setup to
 on ``cmap_ready``'s paths took the worst setup slack from 15.3 to 8.2 ps
 (run A12).
 
+For the 0.750 ns grade the tree is built of SLVT buffers, which shortens the
+mean register's clock path at the slow corner from about 315 ps to 275 ps.
+The north inputs are timed against one register near the mean arrival and
+pay the 5% derates on the whole clock path of both, with no common path to
+credit, so a shorter tree widens their window between setup at the slow
+corner and hold at the fast one. The SRAM feeds are BUFx16f, so that a feed
+wire of up to 160 um still gives the gate a sharp edge.
+
+The registers that take a north input through a buffer and a gate at most,
+and the clock gate of the prior port register, are fed as the SRAM gates
+are, each by a BUFx4 of its own beside it, from a tree point within 30 um
+that brings its registers to an aim at the fast corner. The aim is given
+for each group in the layout settings (``PORT_CLOCK_AIMS``), as ps after the
+mean register arrival. A register whose setup path holds the ready logic is
+aimed 8 ps after the mean, one that takes its pin through a buffer alone at
+or before the mean, since its setup has room and its hold has not. Those
+registers are SLVT scan flops, whose setup time at the slow corner is 13 to
+16 ps against 30 to 35 ps in RVT, and they are kept from repair from the
+tree until the ECO stage's hold repair, because setup repair otherwise
+returns them to RVT where their setup has room.
+
+Where the ECO stage's hold aim does not fit within its setup margin, hold is
+repaired a second time, to 3.1 ps (the stage's lead over sign-off at the fast
+corner) with 1.5 ps of setup kept. The ends that stay under the aim are all
+north inputs, and the hold report lists them.
+
 Port timing
 -----------
 
@@ -614,34 +640,40 @@ tree (-69.8 ps, V4)                  ``scan_en`` into the gates  paths out of th
 into their control, the select into  and a 64-way select         the pin selects last; four select
 ``cmap_data`` (-17.4 ps, V5)                                     copies
 North inputs, hold at the fast       the tree reaches the        flow: a feed buffer for each north
-corner (-17.3 ps, V6)                registers beside the clock  register, aimed at the mean (V8)
+corner (-17.3 ps, V6)                registers beside the clock  register, aimed by group (V8, V17)
                                      pin over long wires, late
                                      at the fast corner
-North inputs, setup after the feeds  the fed branches stay       open
-(-17.3 ps, V8)                       38 ps early at the slow
-                                     corner
+North inputs, setup and hold         the derates on the whole    flow: SLVT tree, SLVT port
+together (-17.3 ps setup with        clock path of the           registers kept from repair, feeds
+-2.3 ps hold, V8)                    reference register and      within 30 um, input buffers at
+                                     the capturing one, and      their pins, a second hold repair
+                                     the flop's setup time       (V18: +6.0 ps setup, -2.9 ps hold)
+Timing model on ``cmap_ready``'s     the select-last candidates  open (V22, through the transfer
+hold (5.1 ps off the flat block,     of the coarse-map control   term, agrees but misses setup)
+V18)
 ===================================  ==========================  =====================================
 
 The grade is not met. Every path between registers closes after repair, and
 what is left lies at the north inputs, which have 200 ps of the cycle. A
 register there must take its input within that window at the slow corner
 and hold it at the fast one, after 30 ps of setup and 8 ps of hold
-uncertainty, the 5% derates on about 310 ps (slow) and 180 ps (fast) of
-clock path on either side, and the flop's own times. That leaves about
-80 to 115 ps of data delay at the slow corner if the register is clocked at
-the mean at both corners. The mean register sits behind RVT clock gates,
-and its clock path is 1.72 times longer at the slow corner than at the fast
-one; the north registers are reached over wire, at 1.51 to 1.54, so a
-branch aimed at the mean at one corner misses it by 13 to 44 ps at the
-other. Run V6 meets setup within 3.0 ps and misses hold by 17.3 ps; run V8
-meets hold within 2.3 ps and misses setup by 17.3 ps. A branch whose cells
-match the mean's share, or a shorter tree that cuts the derated clock path,
-is the next step.
+uncertainty, the 5% derates on the whole clock path of the reference
+register and of the capturing one (about 275 ps at the slow corner on the
+SLVT tree), and the flop's own times, with no common clock path to credit.
+That leaves the registers at the pins a few picoseconds, and the feeds that
+place their clocks in the window depend on the taps that the tree offers
+near the north pins. Run V18 meets setup with 6.0 ps left and misses hold
+at the fast corner by 2.9 ps on the prior port register, and its timing
+model reads ``cmap_ready``'s hold 5.1 ps worse than the flat block, beyond
+the 3 ps that the model check allows. A north branch of the tree built for
+these registers, with taps where their aims lie, and a coarse-map control
+whose timing model follows the flat block, are the next steps.
 
 Latency stays at 11 of 12 cycles and the full frame at 1,531,147 of the
-1.65 M cycles, since no stage was added. The share of SLVT cells in V8's
-final netlist is 10.3% (8.2% after synthesis), against the limit of 35%;
-repair chose them on the north ports and the datapath classes above.
+1.65 M cycles, since no stage was added. The share of SLVT cells in V18's
+final netlist is 25.2% (8.2% after synthesis, 10.3% in V8 with an LVT
+tree), against the limit of 35%. The SLVT tree, the port registers and
+repair on the datapath classes above spend it.
 
 Release 2.0 runs release 1.2's function at 0.833 ns in release 1.2's die,
 pins and floorplan. Placed at the new clock, release 1.2's RTL failed 26

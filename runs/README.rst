@@ -118,6 +118,23 @@ V5    8aa4470               tree       -17.4     -927       n/a    n/a       n/a
 V6    047c595               ECO        -3.0      -23.1      -17.3  0         0    n/a             `<grade_133_trials.rst>`_
 V7    047c595, retapped     ECO        -27.3     -547       -8.4   0         0    n/a             `<grade_133_trials.rst>`_
 V8    beef71a               ECO        -17.3     -365       -2.3   0         0    23,774 (57%)    `<grade_133_trials.rst>`_
+S2    beef71a               sign-off   -13.3     n/a        n/a    0         0    n/a             `<grade_133_trials.rst>`_
+V9    beef71a, SLVT tree    ECO        -14.9     -66.0      +0.4   0         0    n/a             `<grade_133_trials.rst>`_
+V10   beef71a, lead 12      ECO        -34.8     -370.5     -0.1   0         0    n/a             `<grade_133_trials.rst>`_
+V11   beef71a, no feeds     ECO        +6.1      0.0        -15.8  0         0    n/a             `<grade_133_trials.rst>`_
+V12   beef71a, 30 um feeds  ECO        -10.1     -36.7      -0.3   0         0    n/a             `<grade_133_trials.rst>`_
+V13   beef71a, aim +8       ECO        +7.0      0.0        -13.8  0         0    n/a             `<grade_133_trials.rst>`_
+V14   beef71a, aim +14      ECO        +7.7      0.0        -14.6  0         0    n/a             `<grade_133_trials.rst>`_
+V15   68fb9fb work tree     ECO        +4.9      0.0        -9.8   0         0    n/a             `<grade_133_trials.rst>`_
+V16   68fb9fb, LVT tree     ECO        -38.0     -2,156     -5.5   0         0    n/a             `<grade_133_trials.rst>`_
+V17   68fb9fb work tree     ECO        +0.9      0.0        -7.0   0         0    n/a             `<grade_133_trials.rst>`_
+V18   4ab7988               ECO        +6.0      0.0        -2.9   0         0    23,941 (57%)    `<grade_133_trials.rst>`_
+V19   4ab7988, one feed a   ECO        -12.7     -507.7     -5.5   0         0    n/a             `<grade_133_trials.rst>`_
+      group
+V20   4ab7988, gate feed    ECO        -12.9     -505.9     -2.6   0         0    n/a             `<grade_133_trials.rst>`_
+      60 um
+V21   V20, no keep          ECO        -31.2     -1,408     -18.4  0         0    n/a             `<grade_133_trials.rst>`_
+V22   V20, transfer term    ECO        -35.8     -1,003     -0.2   0         0    n/a             `<grade_133_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

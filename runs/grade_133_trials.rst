@@ -159,18 +159,137 @@ not tried in this release.
 .. image:: grade_133_v8.png
    :width: 600
 
+Threshold voltage and the feeds' aim
+------------------------------------
+
+V8's feeds reached the mean at the fast corner, yet the north registers
+were still 38 to 56 ps early at the slow one. The north inputs are timed
+against one register near the mean (the reference pin of the constraints'
+port budgets), and they pay the derates on the whole clock path of both,
+about 10% of 310 ps at the slow corner, with no common path to credit.
+The following runs cut that path and the flops' own times, and moved the
+feeds' aim:
+
+====  =============================================  =========  =========  =========
+Run   Change from V8                                 Setup      Hold SS    Hold FF
+====  =============================================  =========  =========  =========
+V9    SLVT clock buffers                             -14.9      +13.7      +0.4
+V10   feeds aimed 12 ps before the mean              -34.8      +6.3       -0.1
+V11   SLVT tree, SLVT port registers, no feeds       +6.1       -7.6       -15.8
+V12   SLVT tree, SLVT port registers, feeds within   -10.1      +18.3      -0.3
+      30 um of their register
+V13   V12, feeds aimed 8 ps after the mean           +7.0       -3.0       -13.8
+V14   V12, feeds aimed 14 ps after the mean          +7.7       -3.5       -14.6
+====  =============================================  =========  =========  =========
+
+All at the ECO stage, in ps. The SLVT tree shortens the mean register's
+clock path from about 315 ps to 275 ps at the slow corner, and the SLVT
+scan flop's setup time at the slow corner is 13 to 16 ps against 30 to
+35 ps in RVT. V9's feeds stood beside their registers up to 120 um from
+their taps, whose long wires gave their inputs a slew of 97 ps; from V12 on
+a feed's tap lies within 30 um. Aiming a feed earlier than the mean costs
+about as much setup at the slow corner as the same hold padding would
+(V10), while aiming it later gives setup that hold repair can then spend
+(V13). In V13 the setup repair after the tree returned the prior port
+registers to RVT, where their setup had room, and their hold could then not
+be padded within the setup margin.
+
+V15 repeats V13 on the RTL of 68fb9fb with the SLVT port registers kept
+from repair until the ECO stage. Setup is met (+4.9 ps) and hold at the slow
+corner too (+2.9 ps), and 52 ends miss hold at the fast corner (-9.8 ps),
+all north inputs with 24 to 39 ps of setup left: the prior port register's
+gate was fed 16.8 ps after the mean, and hold repair stopped at the setup
+margin. A second hold repair with the margins that sign-off needs (3.1 ps of
+hold, 1.5 ps of setup) added one buffer. A tree of LVT buffers on the same
+netlist (V16) missed setup by 38.0 ps.
+
+V17 aims the feeds by group (the prior port register's gate at the mean
+or before it, the registers behind the ready logic 8 ps after it) and gives
+the SRAM feeds BUFx16f with a reach of 160 um, since on V15's netlist the
+SRAM clock of bank 0 in set B could not be brought ahead of its writers
+from within 120 um. Setup is met (+0.9 ps) and 10 ends of the prior port
+register miss hold at the fast corner (-6.6 ps) with 37 to 45 ps of setup
+left. Hold repair could not pad them: ``No room was found in the rows for
+more hold cells`` (RSZ-9913), since the port registers, the coarse-map
+slots and their buffers fill the rows under the north pins. The timing
+model of V17 missed the flat block by 3.4 ps on ``desc_valid``'s setup and
+4.4 ps on ``cmap_ready``'s hold, where placement had drawn the input
+buffers away from the pins.
+
+V18 (4ab7988) keeps every input buffer at its pin with its port net, and
+no longer holds the coarse-map slots at the pins:
+
+=======  =========  =========  ===========  ===========
+Stage    WNS (ps)   TNS (ps)   Hold SS      Hold FF
+=======  =========  =========  ===========  ===========
+place    -0.1       n/a        n/a          n/a
+tree     -0.3       -0.5       n/a          n/a
+route    +7.0       0.0        n/a          n/a
+ECO      +6.0       0.0        +11.2        -2.9
+=======  =========  =========  ===========  ===========
+
+Every setup path meets, the worst a prior port register behind two hold
+buffers. Hold misses at the fast corner on 4 ends of the prior port
+register, by up to 2.9 ps, because the feed of its gate found no tap
+within 30 um earlier than 5.4 ps after the mean. The clock network's worst
+pin is 57.0 ps at the slow corner, and ``make check-clock-slew`` passes.
+The timing model now agrees with the flat block within 3 ps on every port
+but ``cmap_ready``, whose hold it reads 5.1 ps worse at the slow corner (a
+safe error, but outside the 3 ps that the check allows). V4's layout, whose
+coarse-map control took ``cmap_ready`` through the transfer term instead of
+selecting last between candidates, agrees within 2.2 ps; V11's, with the
+candidates and no feeds, misses by the same 5.1 ps, so the candidates are
+the cause.
+
+Four more runs tried the next steps and were not taken:
+
+====  =============================================  =========  =========
+Run   Change from V18                                Setup      Hold FF
+====  =============================================  =========  =========
+V19   one feed for each group of registers           -12.7      -5.5
+V20   the gate's feed within 60 um, aimed 10 ps      -12.9      -2.6
+      before the mean
+V21   V20, candidates without keep                   -31.2      -18.4
+V22   V20, coarse-map control through the transfer   -35.8      -0.2
+      term, as in V4
+====  =============================================  =========  =========
+
+With a single feed for a group, or on V21's and V22's new netlists, the
+feeds found no taps near their aims and landed 19 to 28 ps after the mean
+(V22's gate at 22 ps instead of 10 ps before it), which cost setup on the
+north inputs and on the coarse-map select into ``cmap_data``, whose copies
+also launch the output. V19's one clock for the coarse-map registers left
+the timing model's miss at 5.0 ps, so the miss does not come from their
+clocks being apart, while V22's timing model, with the transfer term,
+agrees with the flat block within 3 ps on every port.
+
+.. image:: grade_133_v18.png
+   :width: 600
+
+The picture is V18's routed layout.
+
 Result
 ------
 
-The grade is not met: run V6 misses setup by 3.0 ps and hold by 17.3 ps,
-and run V8 misses setup by 17.3 ps and hold by 2.3 ps, both at the ECO
-stage. Every path between registers meets after repair in both. The goal
-``period_ns`` stands in ``signoff/pending`` with V8's figures, and release
-2.3 stays the signed-off release. The sign-off run of V8's layout is in
-the section below.
+The grade is not met. The best layout, V18, meets setup with 6.0 ps left
+and misses hold at the fast corner by 2.9 ps on the prior port register,
+and its timing model misses the flat block by 5.1 ps on ``cmap_ready``.
+Every path between registers meets after repair. What limits the grade is
+the window of the north inputs: 200 ps of the cycle, less 30 ps of setup and
+8 ps of hold uncertainty and the 5% derates on the whole clock path of the
+reference register and of the capturing one (about 275 ps at the slow
+corner on the SLVT tree), leave the registers at the pins a few picoseconds
+between setup at the slow corner and hold at the fast one, and the feeds
+that place their clocks in that window depend on the taps that the tree
+offers near the north pins. The goal ``period_ns`` stands in
+``signoff/pending`` with V18's figures, and release 2.3 stays the
+signed-off release. The sign-off run of V18's layout is run S3 below.
 
 Changes to the prior readiness and the warper (precomputed row tests, a
 second copy of the gain, the recoding moved a stage earlier, 32 more flops)
 brought their classes from -69.3 ps to -9.9 ps at placement in a trial of
-their own. They were not taken, because those classes met after repair in
-V5 to V8 without them.
+their own, and a retiming of the window alignment, the comparators and the
+subpixel fit, which took the set select and alignment into one stage and
+gave the comparators two, brought theirs from -64.3 ps to +19.5 ps with 46
+fewer flops. Neither was taken, because those classes met after repair in
+V5 to V18 without them.

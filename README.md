@@ -7,8 +7,11 @@ pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
 seeds the next frame from a coarse map of this one. A frame's header may set
 a cost limit, and each result whose best match is weaker is then sent as a
 marking code for the post-filter to fill. The block is a flat ASAP7 hard
-macro at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) with about 42,600 cells and
-ten SRAM macros, and draws about 106 mW on its workload.
+macro with about 42,500 cells and ten SRAM macros. Release 2.3, the last
+signed off, runs at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) and draws about
+106 mW on its workload. This tree's constraints ask for 1.33 GHz (0.750 ns)
+for twelve camera pairs, the grade of release 2.4, which is not closed yet
+(see Status).
 
 ![Routed layout](runs/route.png)
 
@@ -28,6 +31,18 @@ Releases:
 | 1.1 | 31f4a8a | `v1.1` | 1.0 GHz | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
 
+Release 2.4 is to run release 2.3's function at 0.750 ns in release 2.3's
+die and pins. It is not released: the best layout (run V18, commit 4ab7988)
+meets setup at 0.750 ns with 6.0 ps left but misses hold at the fast corner
+by 2.9 ps on the prior port register, and its timing model reads
+`cmap_ready`'s hold 5.1 ps off the flat block (`runs/grade_133_trials.rst`,
+specification, Speed grade). The RTL behind the ports is rebuilt so that
+each late input reaches a few registers beside its pin, with every port
+cycle for cycle as in release 2.3, and the layout gets an SLVT clock tree and
+clock feeds for the north port registers. `make release-2.3` rebuilds
+release 2.3 from its commit, in `build/release-2.3`, as the start of the
+frozen check and the reference of the views report.
+
 Release 2.3 adds the weak-match marking to release 2.2. Header word 3,
 bits 31:24, holds the frame's cost limit L (0 to 32), or 0x3C, the header
 pattern's own value, for none. With a limit, every result on the east port
@@ -45,8 +60,7 @@ difference found between its timer and the sign-off command's, and
 placement keeps the west inputs' delay cells at their pins, where the block's
 timing model follows them (`runs/weak_marks_layout.rst`). The die, pins and
 LEF are release 2.2's; `make release-2.2` rebuilds release 2.2 from its
-commit, in `build/release-2.2`, as the start of the frozen check and the
-reference of the views report.
+commit, in `build/release-2.2`.
 
 Release 2.2 keeps release 2.1's function, RTL, die and pins in a new layout
 from the clock tree on: each SRAM clock gate is fed from the register tree
@@ -57,8 +71,8 @@ of at most 110 mW, with a clock gate on each SRAM clock pin and no re-read
 of a word that a stopped macro still holds (`runs/power_trials.rst`).
 Release 2.0 ran release 1.2's function at 0.833 ns in release 1.2's die and
 pins, with a registered prior port and output full flags off the ready
-ports (specification, Speed grade). `make release-2.1`, `make release-2.0`
-and `make release-1.2` rebuild those releases; each fails plainly where its
+ports (specification, Speed grade). `make release-2.2`, `make release-2.1`,
+`make release-2.0` and `make release-1.2` rebuild those releases; each fails plainly where its
 commit is missing from the clone, as in a shallow one.
 
 ## Targets and results
@@ -102,7 +116,12 @@ Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006) at
 1.2 GHz and 105.0 mW, release 2.2 (599c915) at 1.2 GHz and 104.3 mW, and
 release 2.3 (637a865) at 1.2 GHz and 105.7 mW, each with SIGNOFF PASS
 under the release bars from a clean checkout and every own check passing
-(`runs/release_2_3.rst`). `signoff/pending` is empty.
+(`runs/release_2_3.rst`).
+
+Open: release 2.4, the 1.33 GHz grade. This tree's constraints and goals
+are at 0.750 ns and 120 mW, and its sign-off fails on slack and on the
+checks that follow from it; `signoff/pending` lists each with the best
+figure and what limits it, and `runs/grade_133_trials.rst` has the runs.
 
 The figures in this README come from commit d8e04c9 (run R27) for release
 2.3 and d4c3a11 (run R25) for release 2.2.
@@ -121,8 +140,10 @@ the RTL; that checker ends a netlist that differs from the RTL undecided at
 its time budget rather than with a difference, so a failure does not point
 at its cause, and both proofs hold with `scan_en` at 0 only; three mutant
 survivors, which the verification document (Mutants) argues change no
-output, and four more survivors of a second draw with another seed, not yet
-traced; no run places a reset between a frame's next header and the last
+output, and two survivors of a second draw with another seed that can change
+an output (a gap in the band writer's staging that every pass recentres away,
+and a timing gap in the sequencer's interlock on short rows), which the
+locked testbench cannot yet catch; no run places a reset between a frame's next header and the last
 east beat of the frame before (design review, finding 23); the 40 input
 buffer entries of header words 3 and 10 are placed east, by the registers
 that they load, and their delay cells drive the long nets there; the SRAM
@@ -152,14 +173,14 @@ eq-place`, about half a minute) and the four-state reset check.
 `make signoff` builds the level from a clean checkout to GDS and the
 hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
-clock insertion delay), rebuilds release 2.2 by `make release-2.2` for the
+clock insertion delay), rebuilds release 2.3 by `make release-2.3` for the
 frozen check, runs the sign-off command and our own checks on the final
 layout, among them the proof that the final netlist equals the RTL (`make
 eq-final`), the hold buffers by class (`make report-hold`), each SRAM
 clock's arrival against its writers and readers (`make
-report-sram-clocks`), the report on the views against release 2.2's and the
+report-sram-clocks`), the report on the views against release 2.3's and the
 power table (`make power-table`). It takes about 50 minutes. Other targets:
-`make eq-place`, `make power-table`, `make release-2.2`, `make release-2.1`, `make
+`make eq-place`, `make power-table`, `make release-2.3`, `make release-2.2`, `make release-2.1`, `make
 release-2.0`, `make release-1.2`, `make pin-list`, `make report-views`,
 `make bench-netlist`, `make synth`, `make place`, `make route`, `make eco`,
 `make handoff`, `make frame-full`, `make check-seed-reuse`, `make
