@@ -170,6 +170,9 @@ export ECO_HOLD_MARGIN     = 10.6
 # corner, and the stage's difference from sign-off on setup with a little to spare
 export ECO_HOLD_FLOOR      = 3.1
 export ECO_SETUP_FLOOR     = 1.5
+# Last hold mends: the buffer, and the setup slack an end needs to take it (ps)
+export ECO_MEND_BUFFER     = BUFx2_ASAP7_75t_SL
+export ECO_MEND_SETUP      = 18
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1

@@ -97,6 +97,23 @@ repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 # stay under the aim, and the hold report lists them.
 repair_hold $::env(ECO_HOLD_FLOOR) $::env(ECO_SETUP_FLOOR)
 
+# Ends that hold repair still leaves under the floor, where it found no room beside the register
+# (RSZ-9913), get a small buffer at their input, which legalization then places, if their setup
+# can pay for it.
+set mended 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_FLOOR)] {
+  set end [get_property $path endpoint]
+  set setup [get_property [find_timing_paths -to $end -path_delay max] slack]
+  if {$setup < $::env(ECO_MEND_SETUP)} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(ECO_MEND_BUFFER) -load_pins [list $end] \
+    -buffer_name hold_mend_$mended -net_name hold_mend_$mended
+  incr mended
+}
+utl::info FLW 86 "$mended hold ends under the floor mended by a buffer at their input"
+
 # What the repair changed
 set added {}
 set resized {}
