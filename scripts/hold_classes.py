@@ -172,7 +172,7 @@ def classify(netlist, prefix):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--prefix", default=r"hold\d+$", help="instance names of the hold buffers")
+    parser.add_argument("--prefix", default=r"hold(_mend_)?\d+$", help="instance names of the hold buffers")
     args = parser.parse_args()
     total, counts = classify(args.netlist, args.prefix)
     if total == 0:

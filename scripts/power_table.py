@@ -28,7 +28,7 @@ UNITS = [
 PORT_UNITS = {"desc_": "Input buffer", "disp_": "East output buffer",
               "cmap_": "Coarse-map output buffer", "prior_": "Prior port and band"}
 OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "GCLK", "H", "L"}
-REPAIR = [("Timing-repair buffers", r"rebuffer\d+"), ("Hold buffers", r"hold\d+"),
+REPAIR = [("Timing-repair buffers", r"rebuffer\d+"), ("Hold buffers", r"hold(_mend_)?\d+"),
           ("Port buffers", r"(input|output)\d+"), ("Slew-repair buffers", r"load_slew\d+")]
 THRESHOLDS = [("_R", "RVT cells"), ("_L", "LVT cells"), ("_SL", "SLVT cells")]
 
