@@ -529,9 +529,11 @@ and the clock gate of the prior port register, are fed as the SRAM gates
 are, each by a BUFx4 of its own beside it, from a tree point within 30 um
 that brings its registers to an aim at the fast corner. The aim is given
 for each group in the layout settings (``PORT_CLOCK_AIMS``), as ps after the
-mean register arrival. A register whose setup path holds the ready logic is
-aimed 8 ps after the mean, one that takes its pin through a buffer alone at
-or before the mean, since its setup has room and its hold has not. Those
+mean register arrival. The registers behind the ready logic are aimed 8 ps
+after the mean, and those that take their pin through a buffer alone at or
+before it, since their setup has room and their hold has not. The taps
+within 30 um meet the aims only as the tree allows: in run S4 the prior port
+register's gate is fed 5.4 ps after the mean instead of 12 ps before it. Those
 registers are SLVT scan flops, whose setup time at the slow corner is 13 to
 16 ps against 30 to 35 ps in RVT, and they are kept from repair from the
 tree until the ECO stage's hold repair, because setup repair otherwise
@@ -539,8 +541,11 @@ returns them to RVT where their setup has room.
 
 Where the ECO stage's hold aim does not fit within its setup margin, hold is
 repaired a second time, to 3.1 ps (the stage's lead over sign-off at the fast
-corner) with 1.5 ps of setup kept. The ends that stay under the aim are all
-north inputs, and the hold report lists them.
+corner) with 1.5 ps of setup kept. Under the north pins the rows are full,
+and hold repair can find no room beside the prior port register (RSZ-9913),
+so each end still under 3.1 ps whose setup slack is at least 18 ps then gets
+a BUFx2 SLVT at its input, which legalization places (29 ends in run S4).
+The ends that stay under the aim are all north inputs (Speed grade).
 
 Port timing
 -----------
@@ -648,26 +653,34 @@ together (-17.3 ps setup with        clock path of the           registers kept 
 -2.3 ps hold, V8)                    reference register and      within 30 um, input buffers at
                                      the capturing one, and      their pins, a second hold repair
                                      the flop's setup time       (V18: +6.0 ps setup, -2.9 ps hold)
+Prior port register, hold at the     hold repair found no room   flow: a buffer at the input of
+fast corner (-2.9 ps, S3)            beside the registers        each end left under the floor
+                                                                 (S4: +2.0 ps)
 Timing model on ``cmap_ready``'s     the select-last candidates  open (V22, through the transfer
 hold (5.1 ps off the flat block,     of the coarse-map control   term, agrees but misses setup)
-V18)
+S4)
 ===================================  ==========================  =====================================
 
-The grade is not met. Every path between registers closes after repair, and
-what is left lies at the north inputs, which have 200 ps of the cycle. A
-register there must take its input within that window at the slow corner
-and hold it at the fast one, after 30 ps of setup and 8 ps of hold
-uncertainty, the 5% derates on the whole clock path of the reference
-register and of the capturing one (about 275 ps at the slow corner on the
-SLVT tree), and the flop's own times, with no common clock path to credit.
-That leaves the registers at the pins a few picoseconds, and the feeds that
-place their clocks in the window depend on the taps that the tree offers
-near the north pins. Run V18 meets setup with 6.0 ps left and misses hold
-at the fast corner by 2.9 ps on the prior port register, and its timing
-model reads ``cmap_ready``'s hold 5.1 ps worse than the flat block, beyond
-the 3 ps that the model check allows. A north branch of the tree built for
-these registers, with taps where their aims lie, and a coarse-map control
-whose timing model follows the flat block, are the next steps.
+Timing closes at 0.750 ns. In run S4 the sign-off command passes slack at
+every corner in both modes (setup +2.06 ps at the slow corner, hold
++2.02 ps at the fast one), both goals (116.66 mW) and the frozen pins and
+outline of release 2.3. The margin is thin where the window is narrow: a
+register at a north pin must take its input within 200 ps of the cycle at
+the slow corner and hold it at the fast one, after 30 ps of setup and 8 ps
+of hold uncertainty, the 5% derates on the whole clock path of the
+reference register and of the capturing one (about 275 ps at the slow
+corner on the SLVT tree) and the flop's own times, with no common clock
+path to credit. The 28 ends under the ECO stage's 7.5 ps hold aim are all
+such registers (27 bits of the prior port register, 2.0 to 7.5 ps, and the
+reset pin register, 2.5 ps).
+
+The grade is not released yet. The Liberty model of run S4 reads
+``cmap_ready``'s hold 5.1 ps worse than the flat block at the slow corner,
+beyond the 3 ps that the model check allows, and the error comes with the
+coarse-map control's select-last candidates (runs V4 and V22, through the
+transfer term, agree within 2.2 ps). A coarse-map control whose model
+follows the flat block, and whose registers the feeds can still clock in
+their window, is the next step.
 
 Latency stays at 11 of 12 cycles and the full frame at 1,531,147 of the
 1.65 M cycles, since no stage was added. The share of SLVT cells in V18's

@@ -135,6 +135,11 @@ V20   4ab7988, gate feed    ECO        -12.9     -505.9     -2.6   0         0  
       60 um
 V21   V20, no keep          ECO        -31.2     -1,408     -18.4  0         0    n/a             `<grade_133_trials.rst>`_
 V22   V20, transfer term    ECO        -35.8     -1,003     -0.2   0         0    n/a             `<grade_133_trials.rst>`_
+V23   4ab7988, transfer     ECO        -41.3     -839.9     +0.7   0         0    n/a             `<grade_133_trials.rst>`_
+      term
+S3    4ab7988               sign-off   +5.9      0.0        -2.9   0         0    n/a (57.3%)     `<grade_133_trials.rst>`_
+V24   a45215e               ECO        +1.4      0.0        +1.8   0         0    n/a             `<grade_133_trials.rst>`_
+S4    a45215e               sign-off   +2.1      0.0        +2.0   0         0    n/a (57.3%)     `<grade_133_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

@@ -241,7 +241,7 @@ selecting last between candidates, agrees within 2.2 ps; V11's, with the
 candidates and no feeds, misses by the same 5.1 ps, so the candidates are
 the cause.
 
-Four more runs tried the next steps and were not taken:
+Five more runs tried the next steps and were not taken:
 
 ====  =============================================  =========  =========
 Run   Change from V18                                Setup      Hold FF
@@ -252,9 +252,13 @@ V20   the gate's feed within 60 um, aimed 10 ps      -12.9      -2.6
 V21   V20, candidates without keep                   -31.2      -18.4
 V22   V20, coarse-map control through the transfer   -35.8      -0.2
       term, as in V4
+V23   V18, coarse-map control through the transfer   -41.3      +0.7
+      term
 ====  =============================================  =========  =========
 
-With a single feed for a group, or on V21's and V22's new netlists, the
+V23 takes V22's coarse-map control into V18's flow: setup -41.3 ps, hold
++0.7 ps at the fast corner, with every feed 22 to 28 ps after the mean.
+With a single feed for a group, or on the new netlists of V21 to V23, the
 feeds found no taps near their aims and landed 19 to 28 ps after the mean
 (V22's gate at 22 ps instead of 10 ps before it), which cost setup on the
 north inputs and on the coarse-map select into ``cmap_data``, whose copies
@@ -268,22 +272,96 @@ agrees with the flat block within 3 ps on every port.
 
 The picture is V18's routed layout.
 
+Hold mends and sign-off
+-----------------------
+
+Run S3 signed off V18's layout from a clean checkout of 4ab7988
+(``make signoff``). It agreed with the ECO stage on hold to within
+0.1 ps:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.002894 ns (at least 0), prior_data[41] to
+             u_prior.port_word_q[33]$_DFF_P_/D; 21 of 19395 endpoints miss, by 0.02052 ns in all
+   PASS  goals        5 of 5 items passed
+   ERROR faults       2 of 3 items passed
+           error dropped_arc: the command fails without the fault: ... check-model
+   FAIL  record       13 of 16 items passed
+   figures: ... power_mw=116.66 period_ns=0.75 setup_slack_ns=0.005869 hold_slack_ns=-0.002894
+   SIGNOFF FAIL dre (not signed off): 28 passed; failed: slack, faults, record
+
+Every other check passed, among them ``equiv``, ``rtl``, ``mutants``,
+``power`` (116.66 mW against the goal of 120), ``ir``, ``drc``, ``lvs`` and
+``clocks``. The 21 ends had 21 to 28 ps of setup left, and hold repair had
+found no room for a cell beside them. V24 (a45215e) gives each end that
+both repairs leave under the floor, and whose setup slack is at least
+18 ps, a BUFx2 SLVT at its input from ``insert_buffer``, which legalization
+places: 29 ends, and the ECO stage ends at +1.4 ps of setup and +18.7 and
++1.8 ps of hold at the slow and fast corners. Run S2, the sign-off of V8's
+layout, had failed ``rtl`` as well, because the east entries and the
+coarse-map slots were unpacked arrays read with a variable index (68fb9fb).
+
+Run S4 signed off V24's layout from a clean checkout of a45215e. The
+layout was V24's byte for byte, and timing closes at 0.750 ns:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+           setup/func/SS   0.00206 ns, prior_data[30] to u_prior.port_word_q[55]$_DFF_P_/D
+           hold/func/SS    0.017364 ns, rst_n to u_reset.pin_q$_DFF_P_/D
+           hold/func/FF    0.002016 ns, prior_data[58] to u_prior.port_word_q[46]$_DFF_P_/D
+           output_setup/func/SS  0.042108 ns, u_cmap.select_q[2]$_DFF_P_/QN to cmap_data[35]
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        5 of 5 items passed
+   ERROR faults       2 of 3 items passed
+           error dropped_arc: the command fails without the fault: ... check-model
+   FAIL  record       13 of 16 items passed
+   figures: ... cell_area_um2=7710.1 power_mw=116.66 period_ns=0.75 setup_slack_ns=0.00206 hold_slack_ns=0.002016
+   SIGNOFF FAIL dre (not signed off): 29 passed; failed: faults, record
+
+   FAIL hold off by -5.09 ps: cmap_ready
+   check-model: failed, see build/dre/views
+
+The first attempt at the faults ran out of disk space while copying the
+project, and the check was run again on its own (``--only faults``) once
+space was freed, with the same result as S3. Every other own check passed:
+the final netlist is proved equal to the RTL (15 s), the chains shift, the
+reset check passes from the four-state and three random starts, the
+seed-store reuse bench catches both planted mistakes, SLVT is 25.3% of the
+cells, utilization is 57.3%, every clock network pin is within 60 ps
+(57.0 ps at the slow corner and 53.0 ps at the fast one, at bank 0 of set
+B's gate), and the full frame takes 1,531,147 cycles. The power table
+stopped once on the new ``hold_mend`` buffers, which it now counts with the
+hold buffers (61377e0). The record fails because it holds release 2.3's
+figures.
+
+The 28 ends under the ECO stage's 7.5 ps aim at the fast corner are all
+north inputs whose path is the input buffer alone: 27 bits of the prior
+port register (2.0 to 7.5 ps) and ``rst_n`` into the reset pin register
+(2.5 ps). Their setup at the slow corner is what limits the padding. The
+hold buffers are 303: 138 on scan-in paths, 109 on ``prior_data``, 26 on
+``scan_in``, 18 between registers, 10 on ``desc_data`` and one each on
+``disp_ready`` and ``rst_n``.
+
 Result
 ------
 
-The grade is not met. The best layout, V18, meets setup with 6.0 ps left
-and misses hold at the fast corner by 2.9 ps on the prior port register,
-and its timing model misses the flat block by 5.1 ps on ``cmap_ready``.
-Every path between registers meets after repair. What limits the grade is
-the window of the north inputs: 200 ps of the cycle, less 30 ps of setup and
-8 ps of hold uncertainty and the 5% derates on the whole clock path of the
-reference register and of the capturing one (about 275 ps at the slow
-corner on the SLVT tree), leave the registers at the pins a few picoseconds
-between setup at the slow corner and hold at the fast one, and the feeds
-that place their clocks in that window depend on the taps that the tree
-offers near the north pins. The goal ``period_ns`` stands in
-``signoff/pending`` with V18's figures, and release 2.3 stays the
-signed-off release. The sign-off run of V18's layout is run S3 below.
+Timing closes at 0.750 ns: the sign-off command passes every check of run
+S4 but the faults, whose timing-model check fails on the clean layout, and
+the record, which is release 2.3's. The Liberty model reads ``cmap_ready``'s
+hold 5.1 ps worse than the flat block at the slow corner, beyond the 3 ps
+that the check allows. The error is on the safe side, and it comes with the
+coarse-map control's select-last candidates: V4 and V22, whose control
+takes ``cmap_ready`` through the transfer term, agree within 2.2 ps, while
+V11, V18, V19 and V24 with the candidates miss by 5.0 to 5.1 ps with or
+without feeds. V22's control in V18's flow missed setup by 41 ps (V23),
+because its feeds found no taps near their aims on the new netlist. Release
+2.4 therefore waits for a coarse-map control whose model follows the flat
+block and whose north registers can be clocked in their window; both items
+stand in ``signoff/pending`` with S4's figures, and release 2.3 stays the
+signed-off release.
 
 Changes to the prior readiness and the warper (precomputed row tests, a
 second copy of the gain, the recoding moved a stage earlier, 32 more flops)

@@ -10,7 +10,7 @@ marking code for the post-filter to fill. The block is a flat ASAP7 hard
 macro with about 42,500 cells and ten SRAM macros. Release 2.3, the last
 signed off, runs at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) and draws about
 106 mW on its workload. This tree's constraints ask for 1.33 GHz (0.750 ns)
-for twelve camera pairs, the grade of release 2.4, which is not closed yet
+for twelve camera pairs, the grade of release 2.4, which is not released yet
 (see Status).
 
 ![Routed layout](runs/route.png)
@@ -32,10 +32,11 @@ Releases:
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
 
 Release 2.4 is to run release 2.3's function at 0.750 ns in release 2.3's
-die and pins. It is not released: the best layout (run V18, commit 4ab7988)
-meets setup at 0.750 ns with 6.0 ps left but misses hold at the fast corner
-by 2.9 ps on the prior port register, and its timing model reads
-`cmap_ready`'s hold 5.1 ps off the flat block (`runs/grade_133_trials.rst`,
+die and pins. Its layout closes timing (run S4, commit a45215e: setup
++2.06 ps, hold +2.02 ps, 116.66 mW, release 2.3's pins and outline), but it
+is not released: the block's Liberty model reads `cmap_ready`'s hold 5.1 ps
+worse than the flat block, beyond the 3 ps that the model check allows, and
+the record is still release 2.3's (`runs/grade_133_trials.rst`,
 specification, Speed grade). The RTL behind the ports is rebuilt so that
 each late input reaches a few registers beside its pin, with every port
 cycle for cycle as in release 2.3, and the layout gets an SLVT clock tree and
@@ -79,35 +80,37 @@ commit is missing from the clone, as in a shallow one.
 
 Release 2.3's figures are from run R27 (`runs/signoff_r27.rst`) and release
 2.2's from run R25 (`runs/signoff_r25.rst`), the recording sign-offs of the
-layouts that the release runs rebuilt. Slack, power and drop through the
-SRAMs rest on their typical-only views and are estimates.
+layouts that the release runs rebuilt. The 0.750 ns column is run S4 of
+commit a45215e (`runs/grade_133_trials.rst`), which is not a release. Slack,
+power and drop through the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Specification | Release 2.3 | Release 2.2 | Status |
+| Target | Specification | Release 2.3 | 0.750 ns, run S4 | Status (release 2.3) |
 |---|---|---|---|---|
-| Clock, SS | 0.833 ns (2.x), 1.0 ns (1.x) | 0.833 ns, judged as a goal | 0.833 ns | met |
-| Workload power, typical corner | at most 110 mW (2.1 on) | 105.67 mW, judged as a goal | 104.27 mW | met, estimate |
-| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +23.4 ps | +17.6 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +2.7 ps (FF), +16.1 ps (SS) | +5.7, +19.6 ps | met, under the 7.5 ps aim at FF on `cmap_ready` |
-| Scan shift mode, 100 MHz | no violation | +7.05 ns setup | +7.09 ns | met |
-| Clock-pin slew, SS and FF | at most 60 ps | 48.8 ps (SS), 42.9 ps (FF) | 48.9, 43.1 ps | met |
+| Clock, SS | 0.833 ns (2.0 to 2.3), 0.750 ns (2.4) | 0.833 ns, judged as a goal | 0.750 ns, judged as a goal | met |
+| Workload power, typical corner | at most 110 mW (2.1 to 2.3), 120 mW (2.4) | 105.67 mW, judged as a goal | 116.66 mW | met, estimate |
+| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +23.4 ps | +2.06 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +2.7 ps (FF), +16.1 ps (SS) | +2.02 ps (FF), +17.4 ps (SS) | met, under the 7.5 ps aim at FF on `cmap_ready` |
+| Scan shift mode, 100 MHz | no violation | +7.05 ns setup | +7.14 ns | met |
+| Clock-pin slew, SS and FF | at most 60 ps | 48.8 ps (SS), 42.9 ps (FF) | 57.0 ps (SS), 53.0 ps (FF) | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,347 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,531,147 | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
-| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists | nine runs | met |
-| Weak-match marking | specified, modelled, reviewed, tested | three runs with limits, release 2.2's nine cases unchanged | none | met |
-| Equivalence with the RTL | proof in CI and at sign-off | placed and final netlists proved, 24 s and 23 s, no accepted unknown | 26 and 25 s, one x taken as don't care | met |
-| Interface of release 2.2 | same die and pins | `frozen`: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.2's | against release 2.1 | met |
-| Cells | about 50,000 (ceiling 100,000) | 42,621 synthesized, 49,406 final | 41,630, 48,854 | met, below plan |
-| Hold buffers | none asked | 313 | 211 | |
-| Utilization | 56% | 56.9% routed | 56.7% | met |
+| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists | the same twelve runs pass | met |
+| Weak-match marking | specified, modelled, reviewed, tested | three runs with limits, release 2.2's nine cases unchanged | unchanged | met |
+| Equivalence with the RTL | proof in CI and at sign-off | placed and final netlists proved, 24 s and 23 s, no accepted unknown | final netlist proved, 15 s, no accepted unknown | met |
+| Interface of the release before | same die and pins | `frozen` against release 2.2: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.2's | `frozen` against release 2.3, 4 of 4 | met |
+| Cells | about 50,000 (ceiling 100,000) | 42,621 synthesized, 49,406 final | 42,512, 49,069 | met, below plan |
+| Hold buffers | none asked | 313 | 303 | |
+| Utilization | 56% | 56.9% routed | 57.3% | met |
 | Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 | same | met |
-| SLVT share | at most 35% of cells | 9.2% of the final netlist | 9.8% | met |
+| SLVT share | at most 35% of cells | 9.2% of the final netlist | 25.3% | met |
 | Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 0.81% VDD, 1.10% VSS | 0.92%, 1.13% | met |
+| Static IR drop | 2% per rail | 0.81% VDD, 1.10% VSS | 1.16%, 1.51% | met |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | same | met |
-| Timing model against the block | within 3 ps a port | 2.31 ps at most | 1.96 ps | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | met |
+| Timing model against the block | within 3 ps a port | 2.31 ps at most | 5.09 ps on `cmap_ready`'s hold | met |
 
 ## Status
 
@@ -119,14 +122,22 @@ under the release bars from a clean checkout and every own check passing
 (`runs/release_2_3.rst`).
 
 Open: release 2.4, the 1.33 GHz grade. This tree's constraints and goals
-are at 0.750 ns and 120 mW, and its sign-off fails on slack and on the
-checks that follow from it; `signoff/pending` lists each with the best
-figure and what limits it, and `runs/grade_133_trials.rst` has the runs.
+are at 0.750 ns and 120 mW. Its sign-off (run S4, commit a45215e) passes
+every check of the sign-off command but two, which `signoff/pending` lists
+with their figures: `faults`, because our timing-model check (`make
+check-model`) fails on the clean layout, with the Liberty model 5.1 ps
+pessimistic on `cmap_ready`'s hold against the 3 ps allowed, and `record`,
+which holds release 2.3's figures. The hold margin of the north inputs is
+thin: 28 ends lie under the ECO stage's 7.5 ps aim at the fast corner (27
+bits of the prior port register and the reset pin register, 2.0 to 7.5 ps),
+and the worst clock pin is 57.0 ps against 60 ps. `runs/grade_133_trials.rst`
+has the runs, and the specification (Speed grade) the causes.
 
 The figures in this README come from commit d8e04c9 (run R27) for release
-2.3 and d4c3a11 (run R25) for release 2.2.
+2.3, d4c3a11 (run R25) for release 2.2 and a45215e (run S4) for the
+0.750 ns layout.
 
-Still open, and not judged by the sign-off command: hold at the fast
+Still open in release 2.3, and not judged by the sign-off command: hold at the fast
 corner is +2.7 ps on `cmap_ready` into the coarse-map word registers,
 under the 7.5 ps that the ECO stage aims for, because those registers are
 clocked 33 ps after the mean arrival and no hold buffer fits there without
