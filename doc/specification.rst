@@ -542,8 +542,8 @@ returns them to RVT where their setup has room.
 Where the ECO stage's hold aim does not fit within its setup margin, hold is
 repaired a second time, to 3.1 ps (the stage's lead over sign-off at the fast
 corner) with 1.5 ps of setup kept. Under the north pins the rows are full,
-and hold repair can find no room beside the prior port register (RSZ-9913),
-so each end still under 3.1 ps whose setup slack is at least 18 ps then gets
+and hold repair can find no room beside the prior port register, so each
+end still under 3.1 ps whose setup slack is at least 18 ps then gets
 a BUFx2 SLVT at its input, which legalization places (29 ends in run S4).
 The ends that stay under the aim are all north inputs (Speed grade).
 

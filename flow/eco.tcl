@@ -97,9 +97,8 @@ repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 # stay under the aim, and the hold report lists them.
 repair_hold $::env(ECO_HOLD_FLOOR) $::env(ECO_SETUP_FLOOR)
 
-# Ends that hold repair still leaves under the floor, where it found no room beside the register
-# (RSZ-9913), get a small buffer at their input, which legalization then places, if their setup
-# can pay for it.
+# Ends that hold repair still leaves under the floor, where it found no room beside the register,
+# get a small buffer at their input, which legalization then places, if their setup can pay for it.
 set mended 0
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_HOLD_FLOOR)] {

@@ -209,8 +209,8 @@ the SRAM feeds BUFx16f with a reach of 160 um, since on V15's netlist the
 SRAM clock of bank 0 in set B could not be brought ahead of its writers
 from within 120 um. Setup is met (+0.9 ps) and 10 ends of the prior port
 register miss hold at the fast corner (-6.6 ps) with 37 to 45 ps of setup
-left. Hold repair could not pad them: ``No room was found in the rows for
-more hold cells`` (RSZ-9913), since the port registers, the coarse-map
+left. Hold repair could not pad them: it reported that it found no room in
+the rows for more hold cells, since the port registers, the coarse-map
 slots and their buffers fill the rows under the north pins. The timing
 model of V17 missed the flat block by 3.4 ps on ``desc_valid``'s setup and
 4.4 ps on ``cmap_ready``'s hold, where placement had drawn the input
