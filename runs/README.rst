@@ -140,6 +140,8 @@ V23   4ab7988, transfer     ECO        -41.3     -839.9     +0.7   0         0  
 S3    4ab7988               sign-off   +5.9      0.0        -2.9   0         0    n/a (57.3%)     `<grade_133_trials.rst>`_
 V24   a45215e               ECO        +1.4      0.0        +1.8   0         0    n/a             `<grade_133_trials.rst>`_
 S4    a45215e               sign-off   +2.1      0.0        +2.0   0         0    n/a (57.3%)     `<grade_133_trials.rst>`_
+V25   7b39ea3, transfer     ECO        -15.0     -1,041     -24.7  0         0    n/a             `<grade_133_trials.rst>`_
+      term, 60 um feeds
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
