@@ -260,7 +260,7 @@ V25   V23, feeds within 60 um                        -15.0      -24.7
 V23 takes V22's coarse-map control into V18's flow: setup -41.3 ps, hold
 +0.7 ps at the fast corner, with every feed 22 to 28 ps after the mean.
 V25, run after S4 on 7b39ea3 with that control and a reach of 60 um, put
-the feeds 26 to 57 ps after the mean (setup -15.0 ps, hold -24.7 ps at the
+the feeds up to 57 ps after the mean (setup -15.0 ps, hold -24.7 ps at the
 fast corner), while its timing model agreed with the flat block.
 With a single feed for a group, or on the new netlists of V21 to V23, the
 feeds found no taps near their aims and landed 19 to 28 ps after the mean
