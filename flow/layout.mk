@@ -134,6 +134,16 @@ $(FINAL_GDS): $(FINAL_DIR)/views
 # in a session of its own, the SDC of each mode, the scan chains in shift order and the clock
 # insertion delay. The timing models come from the functional constraints without
 # set_driving_cell, which would add the slow port driver to every arc.
+#
+# They are also written with scan_en's case analysis replaced by a false path from scan_en.
+# With scan_en held at 0, the model writer read cmap_ready's hold 5.1 ps worse than the
+# flat block at the slow corner and 2.9 ps at the fast one (run S4); the 5.1 ps came and
+# went with the case value on the scan-enable pin of one register that lies on no path
+# from cmap_ready (the reset stage's third copy), so it is the model writer's, not the
+# block's. Written this way, the model differs from the one with the case analysis only at
+# cmap_ready, by 5.11 ps of hold, and agrees with the flat functional timing there within
+# 0.1 ps; scan_en still gets no arc, as before. make check-model compares the models with
+# the flat block under the functional constraints as they are.
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
 HANDOFF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
@@ -146,7 +156,13 @@ $(HANDOFF_DIR)/inputs.sha: $(FINAL_GDS) FORCE
 $(HANDOFF_DIR)/views.sdc: $(HANDOFF_DIR)/inputs.sha
 	grep -v '^set_driving_cell' $(REPORT_SDC_FILE) > $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/views.sdc
+SCAN_EN_CASE = set_case_analysis 0 [get_ports scan_en]
+
+$(HANDOFF_DIR)/model.sdc: $(HANDOFF_DIR)/views.sdc
+	@grep -q -x -F '$(SCAN_EN_CASE)' $< || { echo "model.sdc: $< has no line '$(SCAN_EN_CASE)'"; exit 1; }
+	{ grep -v -x -F '$(SCAN_EN_CASE)' $<; echo 'set_false_path -from [get_ports scan_en]'; } > $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/model.sdc
 	VIEW_CORNER=$* VIEW_SDC=$< $(PNR_BATCH) flow/handoff_timing.tcl > $(LAYOUT_LOGS)/handoff_$*.log 2>&1 \
 		|| { tail -20 $(LAYOUT_LOGS)/handoff_$*.log; exit 1; }
 
