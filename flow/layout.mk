@@ -135,15 +135,11 @@ $(FINAL_GDS): $(FINAL_DIR)/views
 # insertion delay. The timing models come from the functional constraints without
 # set_driving_cell, which would add the slow port driver to every arc.
 #
-# They are also written with scan_en's case analysis replaced by a false path from scan_en.
-# With scan_en held at 0, the model writer read cmap_ready's hold 5.1 ps worse than the
-# flat block at the slow corner and 2.9 ps at the fast one (run S4); the 5.1 ps came and
-# went with the case value on the scan-enable pin of one register that lies on no path
-# from cmap_ready (the reset stage's third copy), so it is the model writer's, not the
-# block's. Written this way, the model differs from the one with the case analysis only at
-# cmap_ready, by 5.11 ps of hold, and agrees with the flat functional timing there within
-# 0.1 ps; scan_en still gets no arc, as before. make check-model compares the models with
-# the flat block under the functional constraints as they are.
+# The models are written with a false path from scan_en in place of its case analysis.
+# With scan_en held at 0, the model writer put cmap_ready's hold 5.1 ps beyond the flat
+# block's (run S4), following the case value on the scan enable of the coarse-map reset
+# register, which is on no path from cmap_ready. check-model still compares the models
+# with the flat block under the functional constraints.
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
 HANDOFF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
