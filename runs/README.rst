@@ -142,6 +142,7 @@ V24   a45215e               ECO        +1.4      0.0        +1.8   0         0  
 S4    a45215e               sign-off   +2.1      0.0        +2.0   0         0    n/a (57.3%)     `<grade_133_trials.rst>`_
 V25   7b39ea3, transfer     ECO        -15.0     -1,041     -24.7  0         0    n/a             `<grade_133_trials.rst>`_
       term, 60 um feeds
+R28   cd1c383               sign-off   +2.1      0.0        +2.0   0         0    23,943 (57.3%)  `<signoff_r28.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -193,6 +194,13 @@ the timing model check; trials F1 to F6 found the fix, and R27 is release
 2.3's recording sign-off. The picture below is R27's routed layout.
 
 .. image:: route.png
+   :width: 600
+
+The V and S rows from V1 on are the 1.33 GHz grade (``grade_133_trials.rst``).
+R28 is its recording sign-off, S4's layout with the timing models written
+with a false path from ``scan_en``; its routed layout is below.
+
+.. image:: route_r28.png
    :width: 600
 
 The SRAM views are typical only, so every figure that passes through a

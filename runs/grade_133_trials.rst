@@ -349,23 +349,71 @@ hold buffers are 303: 138 on scan-in paths, 109 on ``prior_data``, 26 on
 ``scan_in``, 18 between registers, 10 on ``desc_data`` and one each on
 ``disp_ready`` and ``rst_n``.
 
+The timing model on ``cmap_ready``
+----------------------------------
+
+We looked for the source of the model's 5.1 ps on S4's routed database,
+writing the slow model again in sessions of its own with the hand-off
+constraints and timing the flat block beside it. The error is a constant:
+at every clock and input slew of the model's table (0, 20 and 40 ps on
+``clk``, 0, 10 and 20 ps on ``cmap_ready``) the model's hold constraint is
+5.09 to 5.11 ps above the flat block's, for rising and falling inputs
+alike, while ``prior_valid`` and ``rst_n`` agree within 0.06 ps. Disabling
+the last gate of every path from ``cmap_ready`` but the one to
+``read_pointer_q`` left the
+model at 208.89 ps at zero slews, where the flat path gives 203.80 ps
+(262.66 ps of late clock and 6.66 ps of hold time, less 65.52 ps of data
+path). So the model's figure matches no path of the block.
+
+It follows the constraints instead. With ``scan_en`` left free, the model
+reads 203.79 ps, and with the case analysis on the clock gates' test
+enables alone it reads the same. Holding the flops' scan enables at 0
+brings the 5.1 ps back, and a bisection over the 8,528 flops found one whose
+scan enable does it alone: ``u_reset.rst_q[2]``, the coarse-map output's
+reset register. It lies on no path from ``cmap_ready``, although it
+launches into three of the same control registers. Holding those
+registers' own scan enables at 1 changed nothing. The 5.1 ps is the
+model writer's, not the block's.
+
+The hand-off now writes the models with a false path from ``scan_en`` in
+place of its case analysis (cd1c383). On S4's layout that model differs
+from the earlier one only at ``cmap_ready`` (hold 5.11 ps at the slow
+corner and 2.81 ps at the fast one, setup 0.19 and 0.15 ps), and every
+other port's arcs stay within 0.01 ps. ``make check-model``, which still
+times the flat block and the model under the functional constraints,
+passes at both corners:
+
+.. code-block:: text
+
+   cmap_ready  input  7.64  0.00  7.56  -0.08   19.48  0.00  19.50  +0.02   (slow)
+   cmap_ready  input 72.57  0.00 72.59  +0.02    9.94  0.00   9.87  -0.07   (fast)
+   ports compared 754, untimed on both sides 8, 0 failed
+
+Run R28 (Sign-off R28) then recorded the layout with these models.
+The sign-off command failed only the two pending rows, under which nothing
+failed any more, and every own check passed.
+
+Leaving ``scan_en`` free without the false path gave the same agreement,
+but added setup and hold arcs on ``scan_en`` to its 8,500 scan enables,
+which no mode times (the functional constraints hold it at 0 and the shift
+constraints at 1). The planted fault that drops the largest setup arc
+would then have dropped that one, which the check can't see, so we kept
+``scan_en`` without arcs as before.
+
 Result
 ------
 
-Timing closes at 0.750 ns: the sign-off command passes every check of run
-S4 but the faults, whose timing-model check fails on the clean layout, and
-the record, which is release 2.3's. The Liberty model reads ``cmap_ready``'s
-hold 5.1 ps worse than the flat block at the slow corner, beyond the 3 ps
-that the check allows. The error is on the safe side, and it comes with the
-coarse-map control's select-last candidates: V4 and V22, whose control
-takes ``cmap_ready`` through the transfer term, agree within 2.2 ps, while
-V11, V18, V19 and V24 with the candidates miss by 5.0 to 5.1 ps with or
-without feeds. V22's control in V18's flow missed setup by 41 ps (V23),
-because its feeds found no taps near their aims on the new netlist. Release
-2.4 therefore waits for a coarse-map control whose model follows the flat
-block and whose north registers can be clocked in their window; both items
-stand in ``signoff/pending`` with S4's figures, and release 2.3 stays the
-signed-off release.
+Timing closes at 0.750 ns, and with the timing model written as above the
+layout of S4 signs off: run R28 records it with every check of the sign-off
+command and every own check passing once the pending rows are gone. The
+model's 5.1 ps on ``cmap_ready`` was first read as a property of the
+coarse-map control's select-last candidates, since V4 and V22, whose
+control takes ``cmap_ready`` through the transfer term, agreed within
+2.2 ps, and V11, V18, V19 and V24 with the candidates missed by 5.0 to
+5.1 ps with or without feeds. V23 and V25 tried that control in V18's flow
+and lost setup (41 ps, then 15 ps with wider feed reach), because the feeds
+found no taps near their aims on the new netlist. The probe above showed
+that the block was not at fault, so the candidates stay.
 
 Changes to the prior readiness and the warper (precomputed row tests, a
 second copy of the gain, the recoding moved a stage earlier, 32 more flops)
