@@ -656,9 +656,9 @@ together (-17.3 ps setup with        clock path of the           registers kept 
 Prior port register, hold at the     hold repair found no room   flow: a buffer at the input of
 fast corner (-2.9 ps, S3)            beside the registers        each end left under the floor
                                                                  (S4: +2.0 ps)
-Timing model on ``cmap_ready``'s     the select-last candidates  open (V22, through the transfer
-hold (5.1 ps off the flat block,     of the coarse-map control   term, agrees but misses setup)
-S4)
+Timing model on ``cmap_ready``'s     the model writer, with      hand-off: the models written with a
+hold (5.1 ps off the flat block,     ``scan_en`` held at 0       false path from ``scan_en`` in place
+S4)                                                              of its case analysis (R28: 0.1 ps)
 ===================================  ==========================  =====================================
 
 Timing closes at 0.750 ns. In run S4 the sign-off command passes slack at
@@ -674,13 +674,15 @@ path to credit. The 28 ends under the ECO stage's 7.5 ps hold aim are all
 such registers (27 bits of the prior port register, 2.0 to 7.5 ps, and the
 reset pin register, 2.5 ps).
 
-The grade is not released yet. The Liberty model of run S4 reads
-``cmap_ready``'s hold 5.1 ps worse than the flat block at the slow corner,
-beyond the 3 ps that the model check allows, and the error comes with the
-coarse-map control's select-last candidates (runs V4 and V22, through the
-transfer term, agree within 2.2 ps). A coarse-map control whose model
-follows the flat block, and whose registers the feeds can still clock in
-their window, is the next step.
+The Liberty model of S4 read ``cmap_ready``'s hold 5.1 ps worse than the
+flat block at the slow corner, beyond the 3 ps that the model check
+allows. The error followed no path of the block but the case analysis on
+``scan_en``: it came and went with the case value on the scan enable of the
+coarse-map reset register, which is on no path from ``cmap_ready``
+(layout runs, Speed grade trials at 0.750 ns). The models are now written
+with a false path from ``scan_en`` instead, which changes no other port's
+arcs by more than 0.01 ps, and run R28 recorded the layout of S4 with every
+check passing.
 
 Latency stays at 11 of 12 cycles and the full frame at 1,531,147 of the
 1.65 M cycles, since no stage was added. The share of SLVT cells in V18's
