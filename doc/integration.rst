@@ -2,26 +2,248 @@ Integration notes
 =================
 
 Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
-253.53 x 171.99 um. Release 2.3 is the 1.2 GHz speed grade with the
-weak-match marking: a frame's header may set a cost limit, and the east
-port then marks each result whose best match is weak (Helmond-DRE
-interface, Weak matches). It runs on one clock, ``clk``, with a period of
-0.833 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
-pins of releases 1.2 to 2.2. It takes descriptors at the west edge, sends disparities at the
-east edge and talks to the memory fabric at the north edge. Chip
-integration needs only the views and these notes.
+253.53 x 171.99 um. Release 2.4 is the 1.33 GHz speed grade. It has the
+function of release 2.3, weak-match marking included (Helmond-DRE
+interface, Weak matches), and runs on one clock, ``clk``, with a period of
+0.750 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
+pins of releases 1.2 to 2.3. It takes descriptors at the west edge, sends
+disparities at the east edge and talks to the memory fabric at the north
+edge. Chip integration needs only the views and these notes.
 
-These notes describe release 2.3, the last release signed off. The
-1.33 GHz grade (release 2.4) is not released: its layout does not yet close
-at 0.750 ns (Helmond-DRE specification, Speed grade), and its views are not
-handed off. Release 2.3's views stay the ones to integrate.
+These notes describe release 2.4. Every figure here is from run R28 unless
+another run is named. R28 ran ``make signoff`` on commit cd1c383 and
+rebuilt the layout of run S4 (commit a45215e) from the floorplan on, byte
+for byte. It passed every check of the sign-off command except two rows of
+``signoff/pending`` under which nothing failed any more and which the
+command asked to remove, and every one of the project's own checks.
+Release 2.3's figures are from its run R27, release 2.2's from R25 and
+release 2.1's from R24. Figures that pass through an SRAM rest on the
+macros' typical-only views and are estimates. Releases 1.0 to 1.2 are the
+1.0 GHz grade (see Release 1.2 below) and releases 2.0 to 2.3 the 1.2 GHz
+grade.
 
-Every figure here is from run R27, a complete sign-off build of release
-2.3 (commit d8e04c9) that ended in SIGNOFF PASS, unless another run is
-named. Release 2.2's figures are from its run R25 and release 2.1's from
-its run R24. Figures that pass through an SRAM rest on the macros'
-typical-only views and are estimates. Releases 1.0 to 1.2 are the 1.0 GHz
-grade (see Release 1.2 below).
+Release 2.4 against release 2.3
+-------------------------------
+
+Release 2.4 runs release 2.3's function at 0.750 ns (1.33 GHz) in release
+2.3's die and pins (Helmond-DRE specification, Speed grade). The LEF of R28
+is byte for byte release 2.3's, so a top built for release 2.3 keeps its
+floorplan and its routing to the block, and takes the new Liberty, SPEF,
+netlist and chain files. The inside is new from the RTL on. The north port
+registers stand at their pins, each with a clock feed buffer of its own.
+The coarse-map word is held in two slots behind four select copies, and
+the east buffer is a ring of three entries read through a pointer.
+``desc_valid`` and ``prior_valid`` are selected last, and the clock tree is
+built of SLVT buffers. What changes for the integrator:
+
+======================================  ==================  ==================
+Figure                                  Release 2.4 (R28)   Release 2.3 (R27)
+======================================  ==================  ==================
+Clock period                            750 ps              833 ps
+Clock tree path, slow (min, max)        141.43, 265.53 ps   187.31, 307.95 ps
+Clock tree path, fast (min, max)        105.65, 183.99 ps   125.88, 192.56 ps
+Registers, nominal arrival at SS        231.64 to 265.53    266.69 to 307.95
+                                        ps                  ps
+Buffers in the clock tree               463 (all SLVT)      446 (all LVT)
+Hold buffers                            303                 313
+Scan flops                              8,528               8,456
+Registers                               8,546               8,474
+Cells (without SRAMs, fill and taps)    49,069              49,406
+SLVT share of the cells                 25.3%               9.2%
+Scan chain outputs inverted             none                all eight
+======================================  ==================  ==================
+
+``make report-views`` in R28 compared every Liberty entry with release
+2.3's. An entry counts as changed when it moves by more than 0.005 ps (or
+fF) at any table point:
+
+=========  =======  =======  ==================
+View       Entries  Changed  By more than 1 ps
+=========  =======  =======  ==================
+Slow (SS)  6,936    6,241    4,305
+Fast (FF)  6,936    6,244    4,314
+=========  =======  =======  ==================
+
+The views of R28 are written with a false path from ``scan_en`` in place of
+its case analysis (see Timing model), and the top must still hold
+``scan_en`` at 0 in function. We traced the changes by timing the worst
+setup and hold path of every port in both routed databases, one corner a
+session, each with its own hand-off SPEF and under the constraints that its
+views were written from. Every input arc rebuilt from these paths agrees
+with its Liberty value at zero slew within 0.01 ps at both corners. Figures
+below are at the slow corner unless a corner is named. Liberty changes are
+read at zero input slew and, for outputs, at the smallest load of release
+2.3's tables.
+
+* Clock tree path. The tree is built of SLVT buffers and comes earlier
+  everywhere. The registers' window opens 35.1 ps earlier and closes
+  42.4 ps earlier, and it is 33.9 ps wide instead of 41.3 ps. At FF the
+  maximum falls by 8.6 ps (183.99 against 192.56 ps). The tree has 463
+  buffers against 446, with the 13 new clock feeds of the north port
+  registers, 112 BUFx4 instead of 45 and 86 BUFx16f instead of 148. It is
+  one level shallower for most registers. 7,168 of the 8,546 registers are
+  9 cells from the clock port, 512 are 8, 739 are 10 and 127 are 11, where
+  release 2.3 had 10 cells for 5,247 of 8,474, 9 for 3,212 and 11 for 15.
+  The minimum is still an SRAM clock pin, now bank 0 of set A at 141.43 ps
+  (105.65 ps at FF), 45.9 ps earlier than release 2.3's earliest sink
+  (bank 1 of set B). The SRAM clock pins span 141.43 to 211.20 ps against
+  187.31 to 244.41 ps. The maximum is a row-store register
+  (``span_data[219]``) at both corners.
+* Input setup and hold arcs. They move by the change of the data path less
+  that of the capturing register's clock. Where the worst path ends at the
+  same kind of register as before, the capturing clock is 28 to 51 ps
+  earlier at SS (3 to 23 ps at FF), which alone raises the setup arc and
+  lowers the hold arc by that much. ``desc_data`` setup arcs move by
+  +2.6 ps on average (-95.9 to +57.4 ps) and hold arcs by -29.8 ps (-70.3
+  to +64.6 ps). The largest falls are on the bits whose input registers
+  release 2.3 placed far east. 40 bits had registers beyond x = 60 um in
+  R27, 14 in R28. ``desc_data[340]``'s head register, for example, stands
+  at x = 2.6 um instead of 167.9 um, so its setup path is 126 ps shorter,
+  its setup arc falls from +45.4 to -50.5 ps and its hold arc rises by
+  52 ps. The largest setup rises (up to +57 ps) come from the earlier clock
+  together with data paths up to 27 ps longer. At FF ``desc_data`` moves by
+  -87.2 to +22.3 ps (setup) and -31.6 to +55.2 ps (hold).
+* ``desc_valid`` now drives a plain BUFx2 instead of the HB4xp67 delay
+  cell. Its worst setup path ends at the input buffer's ready register
+  instead of the head clock gate's enable, whose clock came 99 ps earlier,
+  so its setup arc falls by 121.7 ps (+88.9 to -44.5 ps at the rising
+  table's origin). Its hold path is 78 ps shorter without the delay cell,
+  so its hold arc rises by 46.9 ps. ``disp_ready`` likewise ends at the
+  ring's read pointer (``u_east.read_q[0]``) instead of the east head clock
+  gate, whose setup time was 64 ps larger, so its setup arc falls by
+  37.7 ps and its hold arc by 33.1 ps. ``cmap_ready`` ends at a select
+  register instead of the count register, on a path 65 ps shorter, so its
+  setup arc falls by 27.6 ps and its hold arc by 38.2 ps. ``prior_valid``
+  (-19.3 and -28.4 ps) and ``rst_n`` (-7.2 and +4.2 ps) follow their
+  earlier clocks.
+* ``prior_data`` meets an input buffer (BUFx2) on every one of the 57
+  connected bits, where in R27 12 bits met a hold buffer first, up to 55 um
+  from the pin (``prior_data[47]``). The port registers stand at their pins
+  (x = 195 to 213 um, y = 164 to 170 um). Setup arcs move by -3.9 ps on
+  average (-22.4 to +31.3 ps) and hold arcs by -10.5 ps (-40.0 to
+  +6.0 ps).
+* Scan inputs. Every chain starts at another flop. The setup arcs rise by
+  8.4 to 53.1 ps and the hold arcs fall by 23.4 to 56.1 ps, mostly with
+  the earlier clock.
+* Output clock-to-output arcs. The launching registers' clocks are 26 to
+  48 ps earlier. The coarse-map word now leaves from the slot registers
+  through a select (OAI21 or OAI22) and a BUFx6f SLVT output buffer, where
+  R27 had a word register and a BUFx2 LVT. ``cmap_data`` therefore moves by
+  -57.2 to -13.1 ps (-21.2 to +1.2 ps at FF). ``disp_data`` moves by -12.0
+  to +41.6 ps (+20.6 to +46.5 ps at FF), because the ring's read select
+  adds about 38 ps to each path behind its register. Its output buffers are
+  BUFx6f on 24 bits, BUFx3 on 24 and BUFx2 on 48, against BUFx2 on all 96.
+  ``desc_ready`` (-73.3 ps), ``prior_ready`` (-77.3 ps), ``cmap_valid``
+  (-49.7 ps) and ``disp_valid`` (-47.9 ps) come earlier with their clocks
+  and, except ``disp_valid``, with larger output buffers.
+* Scan outputs. Seven of the eight chains end at another flop, and the arcs
+  move by -73.8 to +6.1 ps. The largest single table changes of the slow
+  view are on ``disp_data[84]``'s output transition (1,065 ps) and
+  ``disp_data[85]``'s clock-to-output (534 ps), at the largest load of
+  release 2.3's tables, where a BUFx2 is now a BUFx6f.
+* Pin capacitances and limits. The outputs with a BUFx6f (the 64
+  ``cmap_data`` bits, 24 ``disp_data`` bits and ``prior_ready``) have a
+  ``max_capacitance`` of 184.32 fF instead of 92.16 fF. On ``desc_data``,
+  72 pin capacitances move by more than 1 fF. 67 of them rise, by up to
+  6.0 fF (``desc_data[64]``, 1.02 to 6.98 fF), and 29 pins are above
+  3.0 fF (none before). The delay cells stand farther from their pins. 70
+  of them are more than 10 um away (6 in R27), the farthest
+  ``desc_data[374]``'s at about 32 um (2.3 um in R27). ``max_transition``
+  moves by at most 5.6 ps. ``desc_valid`` rises from 1.41 to 3.35 fF, its
+  buffer 28 um from the pin. On ``prior_data``, 42 pin capacitances fall by
+  more than 1 fF, by up to 7.3 fF (``prior_data[47]``, 9.90 to 2.58 fF),
+  and ``max_transition`` rises by up to 12.0 ps (``prior_data[47]``, 306.7
+  to 318.7 ps). ``scan_en`` has a BUFx2 RVT instead of a BUFx6f SLVT behind
+  its pin (-0.5 fF, ``max_transition`` -2.6 ps), and ``desc_ready``'s pin
+  fell from 8.23 to 3.44 fF.
+* Minimum period and pulse width at ``clk``. The minimum period is the
+  period less the worst register-to-register setup slack, and so falls with
+  the period. It is 721.08 ps against 807.39 ps (513.49 against 521.34 ps
+  at FF). The worst such path at SS now runs from the sequencer's step
+  register to the enable of the seed store's read clock gate
+  (``u_base.u_store.u_read_gate``), with 28.92 ps of slack. The worst path
+  to a register is from the correlator to the argmin (33.82 ps). The SRAMs'
+  own minimum period (157 ps) sets neither. The falling pulse width fell
+  from 146.36 to 138.14 ps and the rising one rose from 122.41 to
+  124.43 ps (70.17 to 73.76 and 64.45 to 65.04 ps at FF). We have not
+  traced them to a clock pin.
+
+The largest changes at single table points are larger than the changes of
+the paths themselves, because the views' table indices follow each
+release's own slews and loads. The scan chains are stitched anew, with 72
+more flops, and no chain's output is inverted any more, so a test program
+must be regenerated from the new chain file.
+
+The LEF of R28 and that of R27 (hand-off and final) have the same SHA-256,
+and the final DEFs have the same die area (253.53 x 171.99 um) and the same
+PINS section, supply pins included. ``scripts/pin_table.py`` gives the same
+output on both, and the sign-off command's frozen check in R28 found no
+change of ports, pins, pin order or outline against release 2.3's final
+DEF.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets stay at 350, 400 and 550 ps, counted from the mean clock
+arrival, so the whole 83 ps of the shorter period comes out of the block's
+part of each cycle. At the north edge the block keeps 200 ps of the cycle
+instead of 283 ps, at the west edge 400 ps instead of 483 ps and at the
+east edge 350 ps instead of 433 ps. An integrator who times the block under
+the views sets an input delay of B plus the late arrival of the reference
+register and an output delay of B less its early arrival (see Timing
+model). That arrival is earlier too. Under the views' constraints at SS it
+is 229.1 ps early and 270.2 ps late in R28, against 265.8 and 309.9 ps in
+R27 (``dre_insertion.txt`` of each release). At SS an input's setup arc
+therefore has 43 ps less room than in release 2.3, and an output's
+clock-to-output arc 120 ps less.
+
+The worst setup slack of each interface under the views' constraints, read
+on the flat block in our sessions with the hand-off SPEF, is given below.
+The model reads the inputs within 0.01 ps of these figures and the outputs
+lower by the credit of the common clock path.
+
+======================  ================================  ================================
+Interface, SS           R28                               R27
+======================  ================================  ================================
+Descriptor input        +52.7 ps (``desc_data[328]``)     +51.8 ps (``desc_valid``)
+``desc_ready``          +46.8 ps                          +75.7 ps
+``disp_ready``          +51.8 ps                          +60.3 ps
+Disparity output        +41.7 ps (``disp_data[68]``)      +137.5 ps (``disp_valid``)
+Prior input             +18.9 ps (``prior_data[43]``)     +50.7 ps (``prior_data[32]``)
+``prior_ready``         +26.6 ps                          +56.3 ps
+``cmap_ready``          +18.8 ps                          +37.3 ps
+Coarse-map output       +9.3 ps (``cmap_data[35]``)       +56.5 ps (``cmap_data[0]``)
+``rst_n``               +27.1 ps                          +66.0 ps
+======================  ================================  ================================
+
+With the BUFx2 drivers of the functional constraints, the sign-off command
+reads the least setup slack of R28 at +2.06 ps, on ``prior_data[30]``,
+where R27 had +23.4 ps on ``cmap_ready``. ``make check-model`` reads
++1.84 ps on the same port.
+
+Without the port driver, the views' constraints put the worst port hold
+check of R28 at +9.7 ps at SS, on ``prior_valid``, and at +2.6 ps at FF, on
+``prior_data[28]``, in our sessions (R27: +12.4 ps on ``cmap_ready`` and
+-2.7 ps on ``prior_data[47]``). No port is below zero at either corner.
+With the driver of the functional constraints, every port's hold check
+passes. ``make check-model`` reads at least +19.32 ps at SS, on ``rst_n``,
+and +2.72 ps at FF, on ``prior_data[58]``, and the sign-off command reads
++17.4 ps and +2.02 ps on the same ports. In R27 the least was on
+``cmap_ready`` at both corners.
+
+No port's worst path passes through an SRAM, in either release or at
+either corner, so the port arcs rest on standard-cell views alone. The
+clock tree path's minimum ends at an SRAM clock pin, but the path to it is
+made of standard cells. Every figure that passes through a macro rests on
+typical-only views with 10% derates, and is an estimate.
+
+R28 ran the sign-off command, the model check, power and IR drop, and their
+figures stand in the sections below. ``make check-model`` passed at both
+corners. The model differs from the flat block by 2.11 ps at most
+(``scan_in[3]``, setup at the fast corner), and every ``desc_data`` port by
+1.24 ps at most, although the delay cells stand up to 32 um from their
+pins. We did not split the early (conditional) output arcs, traced the
+minimum period at SS only and did not trace the pulse widths.
 
 Release 2.3 against release 2.2
 --------------------------------
@@ -303,7 +525,7 @@ File                   Contents                                             Corn
 ``dre_slow.spef``      extracted parasitics of the routed block             slow
 ``dre_fast.spef``      extracted parasitics of the routed block (one set    fast
                        of extraction rules serves both corners)
-``dre_func.sdc``       the block's own constraints, budgets counted from    func, 0.833 ns
+``dre_func.sdc``       the block's own constraints, budgets counted from    func, 0.750 ns
                        a reference register near the mean clock arrival
 ``dre_shift.sdc``      the same for scan shift                              shift, 10.0 ns
 ``dre_scan.chains``    the eight scan chains in shift order, with the       shift
@@ -314,7 +536,9 @@ File                   Contents                                             Corn
 
 The two SDC files refer to a register inside the block, so they serve flat
 timing of the netlist with its SPEF. The top times the block through the
-Liberty model, as described under Timing model.
+Liberty model, as described under Timing model. The constraints from which
+the Liberty views were written stay beside them in ``build/dre/handoff``
+as ``model.sdc``.
 
 Neighbours
 ----------
@@ -335,7 +559,7 @@ Post-filter             East   restart its frame count at every frame-start
 Memory fabric           North  return each pair's coarse map unchanged, word 0
                                with its flag and tag, as the next frame's
                                prior; budget 550 ps each way
-Clock and reset         North  one clock at 1.2 GHz; ``rst_n`` synchronous to
+Clock and reset         North  one clock at 1.33 GHz; ``rst_n`` synchronous to
                                it, at least four cycles low
 Test controller         North  ``scan_en``, eight scan inputs and outputs;
                                shift at 100 MHz
@@ -393,13 +617,13 @@ Pins
 
 Every signal pin lies on the west, north or east edge, on M4 at the west
 and east edges and on M5 at the north edge. The south edge has none. The
-outline and every pin are release 1.2's. The LEF of R27 is byte for byte
-release 2.2's, which is that of releases 2.1 and 2.0, and the sign-off
-command's frozen check found no change of ports, pins, pin order or
-outline against release 2.2's final DEF. The table is generated by
+outline and every pin are release 1.2's. The LEF of R28 is byte for byte
+release 2.3's, which is that of releases 2.2 to 2.0, and the sign-off
+command's frozen check in R28 found no change of ports, pins, pin order or
+outline against release 2.3's final DEF. The table is generated by
 ``scripts/pin_table.py`` from the final DEF
-(``python3 scripts/pin_table.py build/dre/final/dre.def``), and R27's DEF
-gives the same output as release 2.2's.
+(``python3 scripts/pin_table.py build/dre/final/dre.def``), and R28's DEF
+gives the same output as release 2.3's.
 Positions are pin centres in um from the die's south-west corner, along y
 at the west and east edges and along x at the north edge.
 
@@ -418,7 +642,7 @@ East   Disparity output   ``disp_data[95:0]``, ``disp_ready``, ``disp_valid``   
 Each pin is a 24 x 84 nm rectangle at the edge. The layout tool places the
 pins within the ranges that the layout script gives each interface, so a
 pin's exact place may change from run to run, and the top should take it
-from the LEF of the release. Releases 2.0 to 2.3 hold every pin where
+from the LEF of the release. Releases 2.0 to 2.4 hold every pin where
 release 1.2 placed it.
 
 Supply
@@ -453,19 +677,21 @@ takes the same current back. The straps share it evenly only in the mean,
 because the SRAMs and the comparators of the centre band draw more than
 the rest.
 
-=====================================  ==================================
-Figure, R27                            Release 2.3
-=====================================  ==================================
-Workload power, typical corner         105.7 mW
-SRAM share, views and allowances       57.7 mW
-Clock tree share                       6.0 mW
-Current per rail at 0.70 V             151 mA
-Mean current per M9 strap              13.7 mA (VDD), 12.6 mA (VSS)
-Static drop inside the block           0.81% (5.63 mV) on VDD,
-                                       1.10% (7.73 mV) on VSS
-=====================================  ==================================
+=====================================  ==================================  ==================================
+Figure                                 Release 2.4 (R28)                   Release 2.3 (R27)
+=====================================  ==================================  ==================================
+Workload power, typical corner         116.7 mW                            105.7 mW
+SRAM share, views and allowances       60.0 mW                             57.7 mW
+Clock tree share                       6.9 mW                              6.0 mW
+Current per rail at 0.70 V             167 mA                              151 mA
+Mean current per M9 strap              15.2 mA (VDD), 13.9 mA (VSS)        13.7 mA (VDD), 12.6 mA (VSS)
+Static drop inside the block           1.16% (8.15 mV) on VDD,             0.81% (5.63 mV) on VDD,
+                                       1.51% (10.60 mV) on VSS             1.10% (7.73 mV) on VSS
+=====================================  ==================================  ==================================
 
-The workload ran ``clk`` at 0.834 ns against the signed-off 0.833 ns.
+In R28 the workload ran ``clk`` at the signed-off 0.750 ns, and in R27 at
+0.834 ns against the signed-off 0.833 ns. The largest drop is on
+repair buffers at about x = 89 to 91 um, y = 120 um on both rails.
 Release 2.2 drew 104.3 mW (149 mA) with a drop of 0.92% and 1.13%,
 release 2.1 105.0 mW (150 mA) with 0.93% and 1.07%, release 2.0 124.0 mW
 (177 mA) with 1.01% and 1.02%, and release 1.2 109.9 mW (157 mA) at
@@ -489,10 +715,11 @@ Clock
 between the row store and the prior band, so that the block's port buffer
 stands right under the pin and the driver outside sees a short wire. Every
 pin of the tree, the SRAM clock pins and their clock gates included, stays
-within 60 ps of slew at the slow and the fast corner. In R27 the worst was
-48.8 ps at the slow corner and 42.9 ps at the fast corner, both at the
-clock pin of row-store bank 1, set B (48.9 and 43.1 ps in release 2.2, at
-bank 1, set A). Each SRAM clock pin has a clock gate of its own, fed
+within 60 ps of slew at the slow and the fast corner. In R28 the worst was
+57.0 ps at the slow corner and 53.0 ps at the fast corner, both at the
+clock pin of the clock gate of row-store bank 0, set B, and the worst SRAM
+clock pin had 48.1 and 43.6 ps (bank 1, set A). In R27 the worst was
+48.8 and 42.9 ps, both at the clock pin of bank 1, set B. Each SRAM clock pin has a clock gate of its own, fed
 from the register tree at a tap chosen by arrival (Helmond-DRE
 specification, Clock tree).
 
@@ -510,35 +737,39 @@ not counted. The check fails when either end differs from the model by
 more than 1 ps.
 
 ======================================  ===============  ===============
-R27, ps from the edge at clk            Slow             Fast
+R28, ps from the edge at clk            Slow             Fast
 ======================================  ===============  ===============
-Registers, nominal                      266.7 to 308.0   169.2 to 192.6
-Registers, with 5% derates              253.4 to 323.4   160.7 to 202.2
-SRAM clock pins, nominal                187.3 to 255.2   125.9 to 160.8
-Clock gates, nominal                    116.6 to 273.6   78.6 to 171.2
-Mean register arrival, derated          287.9            181.6
-Model clock tree path                   187.31, 307.95   125.88, 192.56
+Registers, nominal                      231.6 to 265.5   157.3 to 184.0
+Registers, with 5% derates              220.1 to 278.8   149.4 to 193.2
+SRAM clock pins, nominal                141.4 to 220.3   105.7 to 151.3
+Clock gates, nominal                    79.8 to 235.3    60.9 to 166.0
+Mean register arrival, derated          249.7            172.3
+Model clock tree path                   141.43, 265.53   105.65, 183.99
 ======================================  ===============  ===============
 
 Both ends agree with the model to 0.01 ps at both corners. At both corners
 the earliest sink is the clock pin of the row-store bank
-``g_bank[1].u_set_b``. The latest is a correlator register at the slow
-corner and a row-store register at the fast corner. Every
-SRAM clock pin now comes before the registers, so that the registers that
-write an SRAM meet its 50 ps hold without padding; ``make
-report-sram-clocks`` gives each SRAM clock's arrival against the registers
-that write and read it, with the slack of its pins (run R27's record). The
-clock gates' earliest arrival is the SRAM gate of bank 1, set B. The
-register figures include the 18 spare flops (8,474 registers in all). The
-sign-off port register skew is 9.9 ps at the slow corner. The arrivals of
+``g_bank[0].u_set_a`` and the latest is the row-store register
+``span_data[219]``. Every SRAM clock pin comes before the registers, so
+that the registers that write an SRAM meet its 50 ps hold without padding.
+``make report-sram-clocks`` gives each SRAM clock's arrival against the
+registers that write and read it, with the slack of its pins. In R28 the
+SRAM clock pins arrive 39 to 116 ps before the mean register arrival at
+the slow corner (27 to 71 ps at the fast corner), and the least hold slack
+at an SRAM input is 73.7 ps at the slow corner and 11.7 ps at the fast
+corner, both at the prior band. These figures rest on the SRAMs'
+typical-only views and are estimates. The register figures include the 18
+spare flops (8,546 registers in all). The sign-off port register skew is
+9.1 ps at the slow corner (9.9 ps in R27). The arrivals of
 all eleven SRAM clock pins (the seed store has two) are in
 ``dre_insertion.txt``. The insertion delay
 grows with the slew at ``clk``, and the model's table holds that as well.
 At a slew of 40 ps both ends were about 10 ps later at the slow corner and
 about 6 ps later at the fast corner than at 0 (measured on S2, and not
 measured since). The port register skew is the sign-off's
-figure, the largest distance of the clock arrival at one of the 1,366
-registers at the ports from their mean, against a limit of 41.65 ps.
+figure, the largest distance of the clock arrival at one of the 1,531
+registers at the ports from their mean, against a limit of 37.5 ps (5% of
+the period).
 
 Reset
 -----
@@ -574,19 +805,28 @@ Reset                North  550 ps         2.5 ns
 Scan                 North  350 ps         2.5 ns
 ===================  =====  =============  =============
 
-=============================  ==================
-Sign-off result, R27           Release 2.3
-=============================  ==================
-Setup, SS, func                +23.4 ps
-Hold, FF, func                 +2.7 ps
-Hold, SS, func                 +16.1 ps
-Setup, SS, shift               +7.05 ns
-Clock skew, sign-off figure    23 ps
-=============================  ==================
+=============================  ==================  ==================
+Sign-off result                Release 2.4 (R28)   Release 2.3 (R27)
+=============================  ==================  ==================
+Setup, SS, func                +2.06 ps            +23.4 ps
+Hold, FF, func                 +2.02 ps            +2.7 ps
+Hold, SS, func                 +17.4 ps            +16.1 ps
+Setup, SS, shift               +7.14 ns            +7.05 ns
+Clock skew, sign-off figure    20 ps               23 ps
+=============================  ==================  ==================
 
-The worst setup path runs from ``cmap_ready`` into the coarse-map count
-register, and the worst hold path at the fast corner from ``cmap_ready``
-into a coarse-map word register. Release 2.2 closed with +17.6 ps of setup
+In R28 the worst setup path runs from ``prior_data[30]`` into the prior
+port register (``u_prior.port_word_q[55]``), and the worst hold path at the
+fast corner from ``prior_data[58]`` into the same register
+(``u_prior.port_word_q[46]``). At the slow corner the worst hold path runs
+from ``rst_n`` into the reset pin register. The worst output paths are
+``cmap_data[35]`` for setup (+42.1 ps) and ``cmap_data[32]`` for hold
+(+31.5 ps at the fast corner). The margins are thin at the north inputs,
+whose registers must take their input within 200 ps of the cycle
+(Helmond-DRE specification, Speed grade). In R27 the worst setup path ran
+from ``cmap_ready`` into the coarse-map count register, and the worst hold
+path at the fast corner from ``cmap_ready`` into a coarse-map word register.
+Release 2.2 closed with +17.6 ps of setup
 and +5.7 ps of hold, release 2.1 with +19.9 ps and +7.3 ps, release 2.0
 with +19.8 ps and +10.0 ps.
 Release 1.2 closed at 1.0 GHz with +65.2 ps of setup.
@@ -598,8 +838,14 @@ Timing model
 setup and hold arcs from ``clk`` to every input, clock-to-output arcs to
 every output, and the clock tree path. The arcs count from the ``clk`` pin,
 so they include the block's clock insertion delay. The views were written
-with the functional constraints without port drivers, and two of their
-properties matter at the top:
+from the functional constraints without port drivers, and with a false path
+from ``scan_en`` in place of the case analysis that holds it at 0
+(``model.sdc`` in the hand-off folder). With the case value, the model
+writer read ``cmap_ready``'s hold 5.1 ps worse than the flat block (run
+S4), following the value onto the scan enable of the coarse-map reset
+register, which is on no path from ``cmap_ready``. The views therefore hold
+no arc from ``scan_en``, and the top must still hold ``scan_en`` at 0 in
+function. Two further properties of the views matter at the top:
 
 * The clock-to-output arcs and the clock tree path are nominal. The setup
   and hold arcs already include the 5% on-chip variation of the block's
@@ -650,30 +896,41 @@ moved a port's slack by 1.5 ps at most. From run S3 on, the scan inputs
 that enter over the north banks run 53 um to their first cell, and
 ``scan_in[2]`` differed by 2.76 ps at the fast corner in R21, so we allow
 3 ps. In run R22 a timing-repair inverter straight behind ``desc_data[347]``
-made that port differ by 6.5 ps, and the check failed. R27 has no such
-inverter and differs by 2.31 ps at most (``prior_data[47]``, hold at the
-fast corner). Run R26, the first build of release 2.3, failed the check by
+made that port differ by 6.5 ps, and the check failed. R28 differs by
+2.11 ps at most (``scan_in[3]``, setup at the fast corner), and R27 by
+2.31 ps (``prior_data[47]``, hold at the fast corner). Run R26, the first build of release 2.3, failed the check by
 up to 4.7 ps on three ``desc_data`` ports, whose delay cells the placer had
 drawn east and whose port nets its repair had rebuffered, so each port
 drove a long net that the model's lumped pin capacitance does not follow.
-The flow now keeps every west input's delay cell at its pin, out of every
-repair (``runs/signoff_r26.rst``). A
+The flow now places every input's buffer at its pin and keeps it out of
+every repair (``runs/signoff_r26.rst``). In R28 legalization left 70
+``desc_data`` delay cells more than 10 um from their pins, and those ports
+still differ by 1.24 ps at most. Run S4 failed the check on
+``cmap_ready``'s hold at the slow corner, as described above, and R28 reads
+it within 0.02 ps. A
 difference beyond that is taken as a fault of the model. Any
 port of the netlist that is missing from the model, a port that is timed on
 one side only, a missing report and an unreadable line fail the check as
 well.
 
 =========================================  ==============================  ==============================
-R27, functional, with drivers              Slow                            Fast
+R28, functional, with drivers              Slow                            Fast
 =========================================  ==============================  ==============================
 Ports timed on both sides                  754                             754
-Reference register arrival, early, late    278.1 ps, 327.0 ps              174.0 ps, 203.1 ps
-Setup, model less flat                     -2.08 ps (``scan_in[2]``)       -2.10 ps (``scan_in[2]``)
-Hold, model less flat                      +2.01 ps (``prior_data[47]``)   +2.31 ps (``prior_data[47]``)
-Credit of the flat timing at outputs       24.9 ps (25.1 at most)          11.7 ps (16.1 at most)
-Setup, model less credited flat, worst     -25.66 ps (``disp_data[17]``)   -16.45 ps (``scan_out[1]``)
-Hold, model less credited flat, worst      -25.40 ps (``disp_data[32]``)   -16.41 ps (``scan_out[2]``)
+Reference register arrival, early, late    240.8 ps, 286.2 ps              164.9 ps, 192.9 ps
+Setup, model less flat                     -2.01 ps (``scan_in[3]``)       -2.11 ps (``scan_in[3]``)
+Hold, model less flat                      +1.73 ps (``scan_in[3]``)       +1.82 ps (``scan_in[3]``)
+Credit of the flat timing at outputs       13.75 ps (38.6 at most)         8.64 ps (17.74 at most)
+Setup, model less credited flat, worst     -38.46 ps (``scan_out[2]``)     -18.02 ps (``scan_out[1]``)
+Hold, model less credited flat, worst      -38.72 ps (``scan_out[2]``)     -17.87 ps (``scan_out[0]``)
+Result                                     pass                            pass
 =========================================  ==============================  ==============================
+
+In R27 the model differed from the flat block by -2.08 ps for setup
+(``scan_in[2]``, slow corner) and +2.31 ps for hold (``prior_data[47]``,
+fast corner), and the credit was 24.9 ps at the slow corner and 11.7 ps at
+the fast corner. The largest credit of R28, 38.6 ps, is that of
+``scan_out[2]``.
 
 Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
 function, and ``prior_data`` bits 12 to 14 and 60 to 63, which no register
@@ -694,21 +951,22 @@ odd number.
 =====  ===========  ===================  ==================
 Chain  Flops        Inverters on path    Output inverted
 =====  ===========  ===================  ==================
-0      1,057        0                    yes
-1      1,057        46                   yes
-2      1,057        58                   yes
-3      1,057        34                   yes
-4      1,057        2                    yes
-5      1,057        12                   yes
-6      1,057        4                    yes
-7      1,057        2                    yes
+0      1,066        6                    no
+1      1,066        18                   no
+2      1,066        30                   no
+3      1,066        72                   no
+4      1,066        30                   no
+5      1,066        12                   no
+6      1,066        6                    no
+7      1,066        4                    no
 =====  ===========  ===================  ==================
 
-The chains hold all 8,456 scan flops of release 2.3 (R27's chain file).
-Release 2.2's chains held 1,052 or 1,053 flops and half of them were not
-inverted. In release 2.3 every chain starts and ends at another flop and
-visits its flops in a new order, so a test program written for release 2.2
-must be regenerated from the new chain file. The spare flops (see Layout) are plain
+The chains hold all 8,528 scan flops of release 2.4 (R28's chain file).
+Release 2.3's chains held 1,057 flops each, and every one of them was
+inverted. In release 2.4 no chain is inverted, every chain starts at
+another flop, seven of the eight end at another flop, and the chains visit
+their flops in a new order. A test program written for release 2.3 must
+therefore be regenerated from the new chain file. The spare flops (see Layout) are plain
 flops outside the chains.
 
 Scan chain file
@@ -755,8 +1013,8 @@ chains as the file says, checks the QN of every flop, and checks every bit
 of the unload at the scan outputs. It does so twelve times, once with all
 zeros and then once for each bit of the position number, so a flop in the
 wrong place or with the wrong inversion fails in at least one load. Both pass in
-R27 (8,456 flops loaded and unloaded twelve times, no error), as they did in
-the release runs of releases 1.0 to 2.2. The script writes no file on a dead end, a branch or loop of the
+R28 (8,528 flops loaded and unloaded twelve times, no error), as they did in
+the release runs of releases 1.0 to 2.3. The script writes no file on a dead end, a branch or loop of the
 scan path, a chain that ends at another chain's output, or a flop in two
 chains or in none.
 
@@ -780,31 +1038,38 @@ dont_touch, and the flops are clocked from the tree with their inputs tied
 low. The flops are not in the scan chains, so a fix that uses one must be
 covered by a functional test. The specification (Helmond-DRE
 specification, Spare cells) gives the groups and their places. Releases 2.0
-to 2.3 are new layouts, and their use of spare cells was not counted for
-these notes. Release 2.3's 8,474 registers are the 8,456 scan flops and the
+to 2.4 are new layouts, and their use of spare cells was not counted for
+these notes. Release 2.4's 8,546 registers are the 8,528 scan flops and the
 18 spare flops.
 
 What is not checked
 -------------------
 
-* The DRC deck ran on a sample of 94 of the die's 468 windows in R27, and
-  the rest of the die is unchecked. The 71,076 markers in 14 rules that
+* The DRC deck ran on a sample of 94 of the die's 468 windows in R28, and
+  the rest of the die is unchecked. The 69,899 markers in 14 rules that
   stock blocks break too were not judged.
-* The sign-off command's proof of the netlist against the RTL rests 87 of
-  its 27,934 compare points, registers of the prior warper, the subpixel
-  fitter and the correlator, on 20,000 random cycles. The equivalence
+* The sign-off command's proof of the netlist against the RTL rests 33 of
+  its 28,150 compare points, all of them registers of the prior warper
+  (``high5_q`` and ``low5_q``), on 20,000 random cycles. The equivalence
   checker proves the whole final netlist equal to the RTL, but both compare
   with ``scan_en`` at 0 only.
 * The SRAM views are typical only. Slack through the macros, the power and
   the drop are estimates, and the SRAM delays carry a 10% derate for it.
-* Three mutants survived the testbench in R27: ``u_cmap.reset_pin`` in
+* Four mutants survived the testbench in R28: ``u_cmap.reset_pin`` in
   the logic of ``prior_valid``, ``u_argmin.rst`` in the logic of
-  ``u_sequencer.step_q``, and the row store's read tracking held in reset
-  (``a_kept_valid``), which only turns the read reuse off. Two control mutants were set aside by rule without proof.
+  ``u_sequencer.step_q``, the row store's read tracking held in reset
+  (``a_kept_valid``), which only turns the read reuse off, and, new in
+  release 2.4, the term ``word_valid_q && reset_pin`` held at 0 in the
+  coarse-map output's ``valid_taken``. Two control mutants were set aside
+  by rule without proof. R27 had the first three survivors.
 * The kit has no antenna rules and no current-density limits, so neither
   was judged, on the M9 straps or elsewhere.
 * The timing model was compared with the flat block in the functional mode
-  only.
+  only, and it holds no arc from ``scan_en``.
+* The sign-off command ended R28 with SIGNOFF FAIL on two rows of
+  ``signoff/pending`` (``dre:faults:dropped_arc`` and ``dre:record``),
+  under which nothing failed any more and which it asked to remove. Every
+  other check passed.
 
 Release 1.2
 -----------
