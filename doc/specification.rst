@@ -600,7 +600,10 @@ repaired nets toward them within the cell's limits, which the sign-off
 command's slew and capacitance checks confirm. There it takes
 35 to 42 ps at the fast corner and 69 to 85 ps at the slow one, for input
 slews of 10 to 20 ps, with an output transition of at most 50 ps at the slow
-corner. The cell is freed only while the input ports are buffered, so
+corner. In release 2.4 (run R28) 14 such entries stand east of
+x = 60 um, and 70 of the 513 west delay cells stand more than 10 um from
+their pins, up to 32 um (``desc_data[374]``), which we have not traced to
+its cause. The timing model still follows those ports within 1.3 ps. The cell is freed only while the input ports are buffered, so
 placement and repair never choose it. The only other cells from the list in
 the layout are the fillers FILLERxp5, which hold no transistor and fill
 gaps of half a site.
