@@ -10,8 +10,10 @@ pins of releases 1.2 to 2.3. It takes descriptors at the west edge, sends
 disparities at the east edge and talks to the memory fabric at the north
 edge. Chip integration needs only the views and these notes.
 
-These notes describe release 2.4. Every figure here is from run R28 unless
-another run is named. R28 ran ``make signoff`` on commit cd1c383 and
+These notes describe release 2.4, commit b3f2bef, whose release run
+rebuilt run R28's netlists, DEF and views byte for byte from a clean
+checkout and gave SIGNOFF PASS under the release bars. Every figure here
+is from run R28 unless another run is named. R28 ran ``make signoff`` on commit cd1c383 and
 rebuilt the layout of run S4 (commit a45215e) from the floorplan on, byte
 for byte. It passed every check of the sign-off command except two rows of
 ``signoff/pending`` under which nothing failed any more and which the

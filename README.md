@@ -7,15 +7,14 @@ pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
 seeds the next frame from a coarse map of this one. A frame's header may set
 a cost limit, and each result whose best match is weaker is then sent as a
 marking code for the post-filter to fill. The block is a flat ASAP7 hard
-macro with about 42,500 cells and ten SRAM macros. Release 2.3, the last
-signed off, runs at 1.2 GHz (0.833 ns at SS, 0.63 V, 100 C) and draws about
-106 mW on its workload. This tree's constraints ask for 1.33 GHz (0.750 ns)
-for twelve camera pairs, the grade of release 2.4, which is not released yet
-(see Status).
+macro with about 42,500 cells and ten SRAM macros. Release 2.4, the last
+signed off, runs at 1.33 GHz (0.750 ns at SS, 0.63 V, 100 C), enough for
+twelve camera pairs, and draws about 117 mW on its workload. Release 2.3
+is the same function at 1.2 GHz in the same die and pins.
 
-![Routed layout](runs/route.png)
+![Routed layout](runs/route_r28.png)
 
-The picture is the routed layout of run R27, release 2.3's layout (north
+The picture is the routed layout of run R28, release 2.4's layout (north
 up; row-store banks along the north and south edges, prior band at the east
 edge, comparators in the centre band).
 
@@ -23,6 +22,7 @@ Releases:
 
 | Release | Commit | Tag | Grade | What it is | Record |
 |---|---|---|---|---|---|
+| 2.4 | b3f2bef | `v2.4` | 1.33 GHz | release 2.3's function, die and pins at 0.750 ns: registers at the north pins with clock feeds of their own, an SLVT clock tree | `runs/release_2_4.rst` |
 | 2.3 | 637a865 | `v2.3` | 1.2 GHz | release 2.2's die and pins with the weak-match marking: a cost limit in the header, the code 0xFF1 on the east port | `runs/release_2_3.rst` |
 | 2.2 | 599c915 | `v2.2` | 1.2 GHz | release 2.1's function, die and pins in a new layout: SRAM clocks fed ahead of their writers, 211 hold buffers, the final netlist proved equal to the RTL | `runs/release_2_2.rst` |
 | 2.1 | 40c2aa1 | `v2.1` | 1.2 GHz | release 2.0's function, die and pins at 105 mW: a clock gate on each SRAM clock pin, no re-read of a word that a stopped macro still holds | `runs/release_2_1.rst` |
@@ -31,16 +31,19 @@ Releases:
 | 1.1 | 31f4a8a | `v1.1` | 1.0 GHz | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
 
-Release 2.4 is to run release 2.3's function at 0.750 ns in release 2.3's
-die and pins. Its layout closes timing (run S4, commit a45215e: setup
-+2.06 ps, hold +2.02 ps, 116.66 mW, release 2.3's pins and outline), but it
-is not released: the block's Liberty model reads `cmap_ready`'s hold 5.1 ps
-worse than the flat block, beyond the 3 ps that the model check allows, and
-the record is still release 2.3's (`runs/grade_133_trials.rst`,
-specification, Speed grade). The RTL behind the ports is rebuilt so that
-each late input reaches a few registers beside its pin, with every port
-cycle for cycle as in release 2.3, and the layout gets an SLVT clock tree and
-clock feeds for the north port registers. `make release-2.3` rebuilds
+Release 2.4 runs release 2.3's function at 0.750 ns in release 2.3's die
+and pins, as a drop-in for release 2.3: the LEF is byte for byte release
+2.3's, and every port behaves cycle for cycle as before (interface
+document). The RTL behind the ports is rebuilt so that each late input
+reaches a few registers beside its pin: `desc_valid` and `prior_valid`
+select last, the coarse-map word sits in two slots behind four select
+copies, and the east buffer is a ring of three entries read through a
+pointer. The layout holds the port registers at their pins, gives the
+north ones a clock feed buffer each, and builds the clock tree from SLVT
+buffers (specification, Speed grade; `runs/grade_133_trials.rst`). The
+Liberty models are written with a false path from `scan_en` in place of its
+case analysis, because with the case analysis the model writer read
+`cmap_ready`'s hold 5.1 ps off the block. `make release-2.3` rebuilds
 release 2.3 from its commit, in `build/release-2.3`, as the start of the
 frozen check and the reference of the views report.
 
@@ -78,95 +81,101 @@ commit is missing from the clone, as in a shallow one.
 
 ## Targets and results
 
-Release 2.3's figures are from run R27 (`runs/signoff_r27.rst`) and release
-2.2's from run R25 (`runs/signoff_r25.rst`), the recording sign-offs of the
-layouts that the release runs rebuilt. The 0.750 ns column is run S4 of
-commit a45215e (`runs/grade_133_trials.rst`), which is not a release. Slack,
-power and drop through the SRAMs rest on their typical-only views and are
-estimates.
+Release 2.4's figures are from run R28 of commit cd1c383
+(`runs/signoff_r28.rst`) and release 2.3's from run R27 of commit d8e04c9
+(`runs/signoff_r27.rst`), the recording sign-offs of the layouts that the
+release runs rebuilt. Slack, power and drop through the SRAMs rest on their
+typical-only views and are estimates.
 
-| Target | Specification | Release 2.3 | 0.750 ns, run S4 | Status (release 2.3) |
+| Target | Specification | Release 2.4 (R28) | Release 2.3 (R27) | Status (release 2.4) |
 |---|---|---|---|---|
-| Clock, SS | 0.833 ns (2.0 to 2.3), 0.750 ns (2.4) | 0.833 ns, judged as a goal | 0.750 ns, judged as a goal | met |
-| Workload power, typical corner | at most 110 mW (2.1 to 2.3), 120 mW (2.4) | 105.67 mW, judged as a goal | 116.66 mW | met, estimate |
-| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +23.4 ps | +2.06 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +2.7 ps (FF), +16.1 ps (SS) | +2.02 ps (FF), +17.4 ps (SS) | met, under the 7.5 ps aim at FF on `cmap_ready` |
-| Scan shift mode, 100 MHz | no violation | +7.05 ns setup | +7.14 ns | met |
-| Clock-pin slew, SS and FF | at most 60 ps | 48.8 ps (SS), 42.9 ps (FF) | 57.0 ps (SS), 53.0 ps (FF) | met |
+| Clock, SS | 0.750 ns (2.4), 0.833 ns (2.0 to 2.3) | 0.750 ns, judged as a goal | 0.833 ns, judged as a goal | met |
+| Workload power, typical corner | at most 120 mW (2.4), 110 mW (2.1 to 2.3) | 116.66 mW, judged as a goal | 105.67 mW | met, estimate |
+| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +2.06 ps | +23.4 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +2.02 ps (FF), +17.4 ps (SS) | +2.7 ps (FF), +16.1 ps (SS) | met, 28 north input ends under the 7.5 ps aim at FF |
+| Scan shift mode, 100 MHz | no violation | +7.14 ns setup | +7.05 ns | met |
+| Clock-pin slew, SS and FF | at most 60 ps | 57.0 ps (SS), 53.0 ps (FF) | 48.8 ps (SS), 42.9 ps (FF) | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,347 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,531,147 | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
-| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists | the same twelve runs pass | met |
-| Weak-match marking | specified, modelled, reviewed, tested | three runs with limits, release 2.2's nine cases unchanged | unchanged | met |
-| Equivalence with the RTL | proof in CI and at sign-off | placed and final netlists proved, 24 s and 23 s, no accepted unknown | final netlist proved, 15 s, no accepted unknown | met |
-| Interface of the release before | same die and pins | `frozen` against release 2.2: ports, pins, pin order, outline unchanged; LEF byte for byte release 2.2's | `frozen` against release 2.3, 4 of 4 | met |
-| Cells | about 50,000 (ceiling 100,000) | 42,621 synthesized, 49,406 final | 42,512, 49,069 | met, below plan |
-| Hold buffers | none asked | 313 | 303 | |
-| Utilization | 56% | 56.9% routed | 57.3% | met |
+| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists | the same | met |
+| Weak-match marking | specified, modelled, reviewed, tested | unchanged from release 2.3 | three runs with limits, release 2.2's nine cases unchanged | met |
+| Equivalence with the RTL | proof in CI and at sign-off | final netlist proved, 15 s, no accepted unknown; placed netlist in CI | placed and final netlists proved, 24 s and 23 s | met |
+| Interface of the release before | same die and pins | `frozen` against release 2.3, 4 of 4; LEF byte for byte release 2.3's | `frozen` against release 2.2, 4 of 4 | met |
+| Cells | about 50,000 (ceiling 100,000) | 42,512 synthesized, 49,069 final | 42,621, 49,406 | met, below plan |
+| Hold buffers | none asked | 303 | 313 | |
+| Utilization | 56% | 57.3% routed | 56.9% | met |
 | Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 | same | met |
-| SLVT share | at most 35% of cells | 9.2% of the final netlist | 25.3% | met |
+| SLVT share | at most 35% of cells | 25.3% of the final netlist | 9.2% | met |
 | Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 0.81% VDD, 1.10% VSS | 1.16%, 1.51% | met |
+| Static IR drop | 2% per rail | 1.16% VDD, 1.51% VSS | 0.81%, 1.10% | met |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
 | Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | met |
-| Timing model against the block | within 3 ps a port | 2.31 ps at most | 5.09 ps on `cmap_ready`'s hold | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | met |
+| Timing model against the block | within 3 ps a port | 2.11 ps at most | 2.31 ps at most | met |
 
 ## Status
 
 Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006) at
 1.0 GHz, release 2.0 (36eb30b) at 1.2 GHz, release 2.1 (40c2aa1) at
-1.2 GHz and 105.0 mW, release 2.2 (599c915) at 1.2 GHz and 104.3 mW, and
-release 2.3 (637a865) at 1.2 GHz and 105.7 mW, each with SIGNOFF PASS
-under the release bars from a clean checkout and every own check passing
-(`runs/release_2_3.rst`).
+1.2 GHz and 105.0 mW, release 2.2 (599c915) at 1.2 GHz and 104.3 mW,
+release 2.3 (637a865) at 1.2 GHz and 105.7 mW, and release 2.4 (b3f2bef)
+at 1.33 GHz and 116.7 mW, each with SIGNOFF PASS under the release bars
+from a clean checkout and every own check passing (`runs/release_2_4.rst`).
+Nothing is pending.
 
-Open: release 2.4, the 1.33 GHz grade. This tree's constraints and goals
-are at 0.750 ns and 120 mW. Its sign-off (run S4, commit a45215e) passes
-every check of the sign-off command but two, which `signoff/pending` lists
-with their figures: `faults`, because our timing-model check (`make
-check-model`) fails on the clean layout, with the Liberty model 5.1 ps
-pessimistic on `cmap_ready`'s hold against the 3 ps allowed, and `record`,
-which holds release 2.3's figures. The hold margin of the north inputs is
-thin: 28 ends lie under the ECO stage's 7.5 ps aim at the fast corner (27
-bits of the prior port register and the reset pin register, 2.0 to 7.5 ps),
-and the worst clock pin is 57.0 ps against 60 ps. `runs/grade_133_trials.rst`
-has the runs, and the specification (Speed grade) the causes.
+The figures in this README come from commit cd1c383 (run R28) for release
+2.4 and d8e04c9 (run R27) for release 2.3.
 
-The figures in this README come from commit d8e04c9 (run R27) for release
-2.3, d4c3a11 (run R25) for release 2.2 and a45215e (run S4) for the
-0.750 ns layout.
+Still open in release 2.4, and not judged by the sign-off command:
 
-Still open in release 2.3, and not judged by the sign-off command: hold at the fast
-corner is +2.7 ps on `cmap_ready` into the coarse-map word registers,
-under the 7.5 ps that the ECO stage aims for, because those registers are
-clocked 33 ps after the mean arrival and no hold buffer fits there without
-breaking the 10 ps setup margin (every other end keeps at least 9.1 ps);
-the DRC deck ran on a sample of 94 of the die's 468 windows; the SRAM views
-are typical only, so power, drop and slack through the macros are
-estimates; the `rtl` check rests 87 of its 27,934 compare points
-(registers of the prior warper and the correlator) on random cycles,
-although the equivalence checker proves the whole final netlist equal to
-the RTL; that checker ends a netlist that differs from the RTL undecided at
-its time budget rather than with a difference, so a failure does not point
-at its cause, and both proofs hold with `scan_en` at 0 only; three mutant
-survivors, which the verification document (Mutants) argues change no
-output, and two survivors of a second draw with another seed that can change
-an output (a gap in the band writer's staging that every pass recentres away,
-and a timing gap in the sequencer's interlock on short rows), which the
-locked testbench cannot yet catch; no run places a reset between a frame's next header and the last
-east beat of the frame before (design review, finding 23); the 40 input
-buffer entries of header words 3 and 10 are placed east, by the registers
-that they load, and their delay cells drive the long nets there; the SRAM
-clock taps miss their aim on the clock tree stage's estimate where no
-earlier tap lies within reach; the seed-store reuse bench drives the
-band-base source alone; the fourth entry of the band-base queue cannot be
-reached by the twelve runs; clearing the prior flag at reset cannot be seen
-at the ports; the Liberty views' changes against release 2.2 are traced by
-class of arc, not table point by table point; and the cell HB4xp67 at the
-west inputs and the fillers FILLERxp5 come from the platform's list of
-cells not to use, for the reason that the specification (Port timing) gives
-from the Liberty.
+- The north inputs have thin margins. Setup is +2.06 ps, and 28 ends lie
+  under the ECO stage's 7.5 ps hold aim at the fast corner (27 bits of the
+  prior port register, 2.0 to 7.5 ps, and `rst_n` into the reset pin
+  register, 2.5 ps), because a register at a north pin has 200 ps of the
+  cycle and pays the derates on the whole clock path of the reference and
+  the capturing register. The worst clock pin is 57.0 ps against 60 ps.
+- The north registers' clock feeds take their taps from the tree that
+  placement happens to give, and a netlist change moved them off their aim
+  by up to 57 ps (runs V23 and V25).
+- The Liberty models are written with a false path from `scan_en` instead
+  of its case analysis. With the case analysis, the model writer put
+  `cmap_ready`'s hold 5.1 ps off the block, following the scan enable of a
+  register on no path from that port; we found that by bisection and did
+  not trace it further inside the tool.
+- 70 of the 513 west input delay cells stand more than 10 um from their
+  pins, up to 32 um (`desc_data[374]`), although placement puts each at its
+  pin before global placement; the timing model still follows the block
+  within 1.3 ps on those ports. 14 input buffer entries stand east of
+  x = 60 um, by the registers that they load.
+- The DRC deck ran on a sample of 94 of the die's 468 windows, and the SRAM
+  views are typical only, so power, drop and slack through the macros are
+  estimates.
+- The `rtl` check rests 33 of its 28,150 compare points (prior warper
+  registers) on random cycles, although the equivalence checker proves the
+  whole final netlist equal to the RTL. That checker ends a netlist that
+  differs from the RTL undecided at its time budget rather than with a
+  difference, and both proofs hold with `scan_en` at 0 only.
+- Four mutant survivors (one of 30, three of 20), which the verification
+  document (Mutants) argues change no output, and two survivors of a
+  second draw with another seed that can change an output (a gap in the
+  band writer's staging that every pass recentres away, and a timing gap in
+  the sequencer's interlock on short rows), which the locked testbench
+  cannot yet catch.
+- No run places a reset between a frame's next header and the last east
+  beat of the frame before (design review, finding 23). The seed-store
+  reuse bench drives the band-base source alone, the fourth entry of the
+  band-base queue cannot be reached by the twelve runs, and clearing the
+  prior flag at reset cannot be seen at the ports.
+- The SRAM clock taps miss their aim on the clock tree stage's estimate
+  where no earlier tap lies within reach.
+- The Liberty views' changes against release 2.3 are traced by class of
+  arc, not table point by table point (integration notes).
+- The cell HB4xp67 at the west inputs and the fillers FILLERxp5 come from
+  the platform's list of cells not to use, for the reason that the
+  specification (Port timing) gives from the Liberty.
+- The commit messages of 4ab7988 and a45215e name a message code of the
+  layout tool.
 
 ## Running
 
@@ -190,7 +199,7 @@ layout, among them the proof that the final netlist equals the RTL (`make
 eq-final`), the hold buffers by class (`make report-hold`), each SRAM
 clock's arrival against its writers and readers (`make
 report-sram-clocks`), the report on the views against release 2.3's and the
-power table (`make power-table`). It takes about 50 minutes. Other targets:
+power table (`make power-table`). It takes about 40 minutes. Other targets:
 `make eq-place`, `make power-table`, `make release-2.3`, `make release-2.2`, `make release-2.1`, `make
 release-2.0`, `make release-1.2`, `make pin-list`, `make report-views`,
 `make bench-netlist`, `make synth`, `make place`, `make route`, `make eco`,
