@@ -685,7 +685,8 @@ coarse-map reset register, which is on no path from ``cmap_ready``
 (layout runs, Speed grade trials at 0.750 ns). The models are now written
 with a false path from ``scan_en`` instead, which changes no other port's
 arcs by more than 0.01 ps, and run R28 recorded the layout of S4 with every
-check passing.
+check passing. Release 2.4 is that layout, and its release run gave SIGNOFF
+PASS under the release bars from a clean checkout of b3f2bef.
 
 Latency stays at 11 of 12 cycles and the full frame at 1,531,147 of the
 1.65 M cycles, since no stage was added. The share of SLVT cells in V18's
