@@ -1,12 +1,12 @@
 include = "signoff/dre.limits.toml"
 design = "design.json"
 
-# Release 2.4's speed grade: twelve camera pairs at 60 frames a second need 1,188 M cycles a second
+# The speed grade of releases 2.4 and 2.5: twelve camera pairs at 60 frames a second need 1,188 M cycles a second
 [[goal]]
 figure = "period_ns"
 max = 0.750
 
-# Release 2.4's power on the workload, at the typical corner
+# Power on the workload at the typical corner, the bound of releases 2.4 and 2.5
 [[goal]]
 figure = "power_mw"
 max = 120
@@ -16,11 +16,11 @@ synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
 
-# Release 2.3's final layout, rebuilt from its commit by make release-2.3
+# Release 2.4's final layout, rebuilt from its commit by make release-2.4
 [frozen]
-start = "build/release-2.3/src/build/dre/final/dre.def"
+start = "build/release-2.4/src/build/dre/final/dre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "this layout is release 2.4, release 2.3's function closed at a shorter clock: it keeps release 2.3's ports, pin shapes, pin order and outline, so that it drops into release 2.3's place in the floorplan of the chip; the logic, cells, macros, the clock tree and the hold repair may change with the timing"
+reason = "this layout is release 2.5, release 2.4's function and speed grade with its open items closed: it keeps release 2.4's ports, pin shapes, pin order and outline, which are release 2.3's, so that it drops into the same place in the floorplan of the chip; the logic, cells, macros, the clock tree and the hold repair may change"
 
 [[mode]]
 name = "func"
