@@ -50,7 +50,7 @@ module dre #(
   logic [511:0] header;
   logic         issue;
   logic         issue_last;
-  logic [2:0]   base_count_next;
+  logic [1:0]   base_count_next;
   logic         starved_next;
   logic         prior_idle;
   logic         header_take;

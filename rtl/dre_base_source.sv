@@ -3,7 +3,7 @@
 // warper seed, every other group reads its median lane from the seed store. A read
 // goes out only when the median it needs was written in an earlier cycle and no
 // write hits the same word in this cycle. The base follows a cycle later and
-// enters a four-entry queue that the sequencer issues from.
+// enters a three-entry queue that the sequencer issues from.
 module dre_base_source #(
   parameter int BAND = 16,
   parameter int TAG_W = 14
@@ -41,11 +41,12 @@ module dre_base_source #(
   output logic [7:0]       head_group,
   output logic [TAG_W-1:0] head_tag,
   output logic             head_last,
-  output logic [2:0]       count_next
+  output logic [1:0]       count_next
 );
 
   localparam int HALF = BAND / 2;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
+  localparam int LIMIT = 4;
   localparam int ENTRY_W = 8 + 8 + TAG_W + 1;
 
   // seed-store write, one lane under mask
@@ -64,13 +65,18 @@ module dre_base_source #(
   logic       source_ok;
   logic       room;
   logic       r1_valid_q;
-  logic [2:0] count_q;
+  logic [1:0] count_q;
 
   assign median_done = median_valid && !stall;
   assign lag_ok = !request_check || outstanding_q < request_lag;
   assign collision = write_enable && median_word == request_word;
   assign source_ok = request_seed ? seed_valid : lag_ok && !collision;
-  assign room = {1'b0, count_q} + {3'b000, r1_valid_q} < 4'(DEPTH);
+
+  // The queue and R1 may count four bases between them, one more than the queue
+  // holds. The queue still never fills past three, because a request is taken only
+  // in an unstalled cycle, and the input buffer then holds a beat for the head
+  // whenever two bases are queued, so a base is popped.
+  assign room = {1'b0, count_q} + {2'b00, r1_valid_q} < 3'(LIMIT);
   assign request_accept = request_valid && !stall && room && source_ok;
   assign seed_pop = request_accept && request_seed;
 
@@ -183,11 +189,11 @@ module dre_base_source #(
   // Base queue. Entries shift toward entry 0 on a pop, so the head that feeds the
   // row-store addresses comes straight from registers.
   logic [DEPTH-1:0][ENTRY_W-1:0] entries;
-  logic [2:0]                    remaining;
+  logic [1:0]                    remaining;
   logic                          push;
 
   assign push = r1_valid_q;
-  assign remaining = count_q - {2'b00, pop};
+  assign remaining = count_q - {1'b0, pop};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic               entry_clock;
@@ -195,8 +201,7 @@ module dre_base_source #(
     logic               entry_new;
     logic [ENTRY_W-1:0] entry_q;
 
-    assign entry_new = push && remaining == 3'(i);
-    assign entry_load = entry_new || (pop && 3'(i) < remaining);
+    assign entry_new = push && remaining == 2'(i);
 
     dre_clock_gate u_entry_gate (
       .clk      (clk),
@@ -206,10 +211,14 @@ module dre_base_source #(
     );
 
     if (i == DEPTH - 1) begin : g_last
+      assign entry_load = entry_new;
+
       always_ff @(posedge entry_clock) begin
         entry_q <= {r1_last_q, r1_tag_q, r1_group_q, base};
       end
     end else begin : g_inner
+      assign entry_load = entry_new || (pop && 2'(i) < remaining);
+
       always_ff @(posedge entry_clock) begin
         entry_q <= entry_new ? {r1_last_q, r1_tag_q, r1_group_q, base} : entries[i + 1];
       end
@@ -220,14 +229,27 @@ module dre_base_source #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_q <= 3'd0;
+      count_q <= 2'd0;
     end else begin
       count_q <= count_next;
     end
   end
 
-  assign count_next = remaining + {2'b00, push};
-  assign head_valid = count_q != 3'd0;
+  assign count_next = remaining + {1'b0, push};
+  assign head_valid = count_q != 2'd0;
   assign {head_last, head_tag, head_group, head_base} = entries[0];
+
+  // No push onto a full queue. A random power-up state can hold any count, so the
+  // check starts at the first reset. The flag feeds nothing else and is left out
+  // by synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && push && !pop) begin
+      queue_overflow: assert (count_q != 2'(DEPTH));
+    end
+  end
 
 endmodule

@@ -18,7 +18,7 @@ module dre_input_buffer (
   output logic [511:0] head_data,
   input  logic         issue,
   input  logic         issue_last,
-  input  logic [2:0]   base_count_next,
+  input  logic [1:0]   base_count_next,
   output logic         starved_next,
 
   input  logic         prior_idle,
@@ -147,9 +147,9 @@ module dre_input_buffer (
   logic       ready_next;
 
   assign count_pushed = remaining + 2'd1;
-  assign ready_kept = in_frame_next ? remaining != 2'd2 && base_count_next > {1'b0, remaining}
+  assign ready_kept = in_frame_next ? remaining != 2'd2 && base_count_next > remaining
                                     : remaining == 2'd0;
-  assign ready_pushed = in_frame_next && count_pushed != 2'd2 && base_count_next > {1'b0, count_pushed};
+  assign ready_pushed = in_frame_next && count_pushed != 2'd2 && base_count_next > count_pushed;
   assign ready_next = push ? ready_pushed : ready_kept;
 
   always_ff @(posedge clk) begin

@@ -38,7 +38,7 @@ module dre_sequencer #(
   output logic [7:0]              issue_base,
   output logic [TAG_W-1:0]        issue_tag,
 
-  input  logic [2:0]              base_count_next,
+  input  logic [1:0]              base_count_next,
   input  logic                    starved_next,
   input  logic                    east_full_next,
   input  logic                    north_full_next,
@@ -190,7 +190,7 @@ module dre_sequencer #(
   // The buffers' flags come from registers and the push alone, never from a ready port.
   logic stall_next;
 
-  assign stall_next = (base_count_next != 3'd0 && starved_next) || east_full_next || north_full_next;
+  assign stall_next = (base_count_next != 2'd0 && starved_next) || east_full_next || north_full_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
