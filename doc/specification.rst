@@ -191,6 +191,29 @@ or will be by the time it issues. ``desc_ready`` therefore falls ahead of a
 known wait, no accepted beat waits in the input buffer, and the latency
 limit holds at every legal width.
 
+The bases wait for their beats in a queue of three entries. The source
+takes a request while the queue and its read stage (R1) hold at most three
+bases between them. With that request in R1 they can hold four, but the
+queue alone does not go past three. For the queue to reach four, it would
+hold three bases with a fourth in R1 and see no pop, so the cycle before
+must have taken a request with two or three bases queued and popped none. A
+request is taken only in a cycle without the stall, and in such a cycle a
+base is popped whenever the input buffer holds a beat. The input buffer
+would therefore have to be empty in an unstalled cycle with at least two
+bases queued, which its request rule excludes:
+
+* The buffer asks for a beat whenever it is not full and the queue holds
+  more bases than the buffer holds beats. If it asked in the cycle before
+  and no beat came, the input ran dry with bases waiting, and the stall is
+  raised in this cycle.
+* If it did not ask, the queue held no more bases than the buffer held
+  beats. The buffer is empty now, so it held at most one beat, which left
+  with one of those bases. With the one base that R1 can add, the queue
+  holds at most one.
+
+The RTL asserts, from the first reset on, that no base is pushed onto a
+full queue.
+
 Warper and prior band
 ---------------------
 
