@@ -8,9 +8,9 @@ module dre_seed_reuse_tb;
 
   localparam int BAND = 16;
   localparam int TAG_W = 14;
-  localparam int DEPTH = 4;
   localparam int WORDS = 128;
   localparam int RESET_CYCLES = 3;
+  localparam int HEADER_CYCLES = 4;
   localparam int RANDOM_CYCLES = 4000;
   localparam int WAIT_LIMIT = 200;
   localparam int MAX_ERRORS = 20;
@@ -24,7 +24,8 @@ module dre_seed_reuse_tb;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;
-  logic             stall = 1'b0;
+  logic             reset_pin = 1'b0;
+  logic             stall;
   logic             request_valid = 1'b0;
   logic             request_seed = 1'b0;
   logic [6:0]       request_word = '0;
@@ -42,7 +43,7 @@ module dre_seed_reuse_tb;
   logic             median_store = 1'b0;
   logic [6:0]       median_word = '0;
   logic [1:0]       median_lane = '0;
-  logic             pop = 1'b0;
+  logic             pop;
   logic             head_valid;
   logic [7:0]       head_base;
   logic [7:0]       head_group;
@@ -85,6 +86,50 @@ module dre_seed_reuse_tb;
     .count_next
   );
 
+  // Input buffer and stall as the engine has them. The sequencer pops in every
+  // cycle without a stall in which a beat waits beside a base, and the input
+  // buffer asks for a beat only while the queue holds more bases than it holds
+  // beats. The bench picks only the beats offered (desc_valid) and a full
+  // output buffer (hold), which stalls the next cycle. The reset pin register
+  // is set a cycle ahead of the distributed reset and masks desc_ready.
+  logic desc_valid = 1'b1;
+  logic hold = 1'b0;
+  int   beats_q = 0;
+  logic ready_q = 1'b0;
+  logic stall_q = 1'b0;
+  int   starved_stalls = 0;
+  int   withheld = 0;
+
+  assign stall = stall_q;
+  assign pop = beats_q != 0 && head_valid === 1'b1 && !stall_q;
+
+  always @(posedge clk) begin
+    int remaining;
+    int queued;
+    bit push;
+    bit starved;
+    remaining = beats_q - int'(pop);
+    queued = int'(count_next);
+    push = desc_valid && ready_q && !reset_pin;
+    starved = remaining == 0 && ready_q && !desc_valid;
+    if (rst) begin
+      beats_q <= 0;
+      ready_q <= 1'b0;
+      stall_q <= 1'b0;
+    end else begin
+      if (starved && queued != 0)
+        starved_stalls++;
+      if (ready_q && !desc_valid)
+        withheld++;
+      beats_q <= remaining + int'(push);
+      if (push)
+        ready_q <= remaining + 1 != 2 && queued > remaining + 1;
+      else
+        ready_q <= remaining != 2 && queued > remaining;
+      stall_q <= (queued != 0 && starved) || hold;
+    end
+  end
+
   // run settings
   int unsigned seed = 1;
   real period_ns = 1.0;
@@ -110,9 +155,21 @@ module dre_seed_reuse_tb;
   string              expected_source [$];
   string              source;
 
-  // an accept that the directed part plans for this cycle
+  // an accept or a stall that the directed part plans for this cycle
   bit must_accept = 1'b0;
+  bit must_stall = 1'b0;
   string planned = "";
+
+  // The directed part takes every request in its cycle, but for one held by
+  // a stall or by a write to its word, as the sequencer would hold it.
+  bit directed = 1'b0;
+  bit may_wait = 1'b0;
+
+  // Whether a request is taken with three bases queued or in the read stage:
+  // a four-entry queue takes it, a three-entry one may refuse it. The first
+  // such request sets the rule for the rest of the run.
+  int three_rule = -1;
+  int three_requests = 0;
 
   // counts
   int edge_n = 0;
@@ -130,6 +187,9 @@ module dre_seed_reuse_tb;
   int rereads_other [4] = '{0, 0, 0, 0};
   int rereads_reset = 0;
   int resets = 0;
+  int queue_three = 0;
+  int stalls = 0;
+  bit started = 1'b0;
 
   // reporting
   task automatic report_error(input string text);
@@ -171,6 +231,7 @@ module dre_seed_reuse_tb;
   // every rising edge
   always @(posedge clk) begin
     bit accept_expected;
+    bit accept_open;
     bit write;
     int in_flight;
     logic [11:0] value;
@@ -198,12 +259,36 @@ module dre_seed_reuse_tb;
       end
     end
 
-    // A request goes out unless stalled, the queue and the read stage are full,
-    // its warper seed is missing or a write hits its word in the same cycle.
-    accept_expected = request_valid && !stall && in_flight < DEPTH
-                      && (request_seed ? seed_valid : !(write && median_word == request_word));
+    // The queue never holds a fourth base, because the sequencer pops whenever
+    // the input buffer holds a beat and the buffer asks for beats only for bases.
+    if (started) begin
+      queue_depth: assert (count_next <= 3'd3)
+        else report_error($sformatf("%0d bases in the queue after this edge", count_next));
+      if (count_next == 3'd3)
+        queue_three++;
+      if (beats_q != 0 && head_valid !== 1'b1)
+        report_error("a beat waits in the input buffer without a base beside it");
+    end
+    if (must_stall && stall !== 1'b1)
+      report_error($sformatf("directed run: no stall in the cycle of the %s", planned));
+    if (stall === 1'b1)
+      stalls++;
+
+    // A request goes out unless stalled, its warper seed is missing, a write
+    // hits its word in the same cycle, or the queue and the read stage hold
+    // three bases and the queue has no room for a fourth.
+    accept_open = request_valid && !stall && (request_seed ? seed_valid : !(write && median_word == request_word));
+    if (accept_open && in_flight == 3) begin
+      three_requests++;
+      if (three_rule < 0 && !$isunknown(request_accept))
+        three_rule = int'(request_accept);
+    end
+    accept_expected = accept_open && (in_flight < 3 || (in_flight == 3 && three_rule == 1));
     if (must_accept && !accept_expected)
       report_error($sformatf("directed run: %s cannot be accepted in its cycle", planned));
+    if (directed && request_valid && !accept_expected && !may_wait && !must_accept)
+      report_error($sformatf("directed run: request for word %0d lane %0d cannot be accepted in its cycle", request_word,
+                             request_lane));
     if (request_accept !== accept_expected)
       report_error($sformatf("request for word %0d lane %0d: accept %b, expected %b", request_word, request_lane,
                              request_accept, accept_expected));
@@ -362,18 +447,20 @@ module dre_seed_reuse_tb;
     planned = what;
   endtask
 
-  // One cycle. The queue head is taken whenever it is there and the cycle is
-  // not stalled or in reset, as the sequencer issues.
+  // One cycle. Beats are offered in every cycle unless the caller withholds
+  // them, and no output buffer is full unless the caller holds one.
   task automatic step();
-    pop = head_valid === 1'b1 && !stall && !rst;
     @(negedge clk);
     must_accept = 1'b0;
+    must_stall = 1'b0;
+    may_wait = 1'b0;
     request_valid = 1'b0;
     request_seed = 1'b0;
     seed_valid = 1'b0;
     median_valid = 1'b0;
     median_store = 1'b0;
-    stall = 1'b0;
+    desc_valid = 1'b1;
+    hold = 1'b0;
   endtask
 
   task automatic drain();
@@ -383,12 +470,39 @@ module dre_seed_reuse_tb;
       report_error($sformatf("%0d bases left in the queue", expected.size()));
   endtask
 
-  task automatic reset_cycles(input int count);
+  // The pin register is set a cycle before the distributed reset and clears a
+  // cycle before it, so the caller's stimulus for the cycle of reset_start
+  // still meets a running source.
+  task automatic reset_start();
+    reset_pin = 1'b1;
+    step();
     rst = 1'b1;
-    repeat (count)
+  endtask
+
+  // The sequencer makes no request until the input buffer has taken and
+  // checked a header after the reset.
+  task automatic reset_rest(input int count);
+    repeat (count - 1)
       step();
+    reset_pin = 1'b0;
+    step();
     rst = 1'b0;
     resets++;
+    repeat (HEADER_CYCLES)
+      step();
+  endtask
+
+  task automatic reset_cycles(input int count);
+    reset_start();
+    reset_rest(count);
+  endtask
+
+  // A cycle without a request. The directed part keeps at most two bases in
+  // the queue and the read stage at each of its requests, because a
+  // three-entry queue may refuse a request with three.
+  task automatic gap(input logic [6:0] word);
+    idle(word);
+    step();
   endtask
 
   // Directed part for kept word K and lane L. Each case reads K, writes lane L
@@ -398,6 +512,7 @@ module dre_seed_reuse_tb;
     other = lane + 2'd1;
 
     // read, reuse, write, request in the next cycle
+    gap(kept);
     ask(kept, other);
     step();
     ask(kept, lane);
@@ -410,6 +525,7 @@ module dre_seed_reuse_tb;
     step();
 
     // request in the cycle after next, with an idle cycle between
+    gap(kept);
     ask(kept, other);
     step();
     idle(kept - 7'd1);
@@ -422,13 +538,18 @@ module dre_seed_reuse_tb;
     step();
 
     // a stall between the write and the request, which holds a request for
-    // the kept word and a median for the word beside it
+    // the kept word and a median for the word beside it; a full output buffer
+    // in the write's cycle stalls the cycle after
+    gap(kept);
     ask(kept, lane);
     step();
     idle(kept + 7'd1);
     write(kept, lane);
+    hold = 1'b1;
     step();
-    stall = 1'b1;
+    must_stall = 1'b1;
+    may_wait = 1'b1;
+    planned = "request held by a stall";
     ask(kept, lane);
     write(kept + 7'd1, lane);
     step();
@@ -438,6 +559,7 @@ module dre_seed_reuse_tb;
     step();
 
     // a warper seed taken in the write's cycle
+    gap(kept);
     ask(kept, other);
     step();
     ask_seed(kept + 7'd1);
@@ -449,16 +571,19 @@ module dre_seed_reuse_tb;
     step();
 
     // a request for the kept word in the write's cycle waits a cycle
+    gap(kept);
     ask(kept, other);
     step();
     ask(kept, lane);
     write(kept, lane);
+    may_wait = 1'b1;
     step();
     request_valid = 1'b1;
     expect_accept("request held by the write to its word");
     step();
 
     // writes to the words beside it leave the kept data in use
+    gap(kept);
     ask(kept, other);
     step();
     idle(kept);
@@ -472,6 +597,7 @@ module dre_seed_reuse_tb;
     step();
     ask(kept + 7'd1, lane);
     step();
+    gap(kept);
     ask(kept - 7'd1, lane);
     step();
   endtask
@@ -480,6 +606,7 @@ module dre_seed_reuse_tb;
   // the kept word, which must then be read again
   task automatic address_bit_cases(input logic [6:0] kept);
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      gap(kept);
       ask(kept, 2'(bit_index));
       step();
       ask(kept ^ (7'd1 << bit_index), 2'(bit_index + 1));
@@ -495,10 +622,11 @@ module dre_seed_reuse_tb;
     ask(kept, lane + 2'd1);
     step();
     ask(kept, lane + 2'd2);
-    step();
+    reset_start();
     ask(kept, lane + 2'd3);
     write(kept, lane);
-    reset_cycles(RESET_CYCLES);
+    may_wait = 1'b1;
+    reset_rest(RESET_CYCLES);
     if (head_valid !== 1'b0)
       report_error("a base is at the queue head after the reset");
     ask(kept, lane);
@@ -530,6 +658,8 @@ module dre_seed_reuse_tb;
 
   // Random part around a few words and their neighbours. A request stays until
   // it is taken, as the sequencer holds it, and a median stays through a stall.
+  // Stalls come from full output buffers and from beats withheld while bases
+  // wait.
   function automatic logic [31:0] random_next();
     random_state = xorshift(random_state);
     return random_state;
@@ -598,16 +728,19 @@ module dre_seed_reuse_tb;
 
       if (stall_left == 0 && roll[2:0] == 3'd0)
         stall_left = 1 + int'(roll[4:3] % 3);
-      stall = stall_left > 0;
+      hold = stall_left > 0;
       if (stall_left > 0)
         stall_left--;
-      pop = head_valid === 1'b1 && !stall && roll[25:24] != 2'd0;
+
+      // a quarter of the beats withheld
+      desc_valid = roll[25:24] != 2'd0;
       @(negedge clk);
     end
     request_valid = 1'b0;
     seed_valid = 1'b0;
     median_valid = 1'b0;
-    stall = 1'b0;
+    hold = 1'b0;
+    desc_valid = 1'b1;
     drain();
   endtask
 
@@ -650,8 +783,11 @@ module dre_seed_reuse_tb;
   initial begin
     @(negedge clk);
     reset_cycles(RESET_CYCLES);
+    started = 1'b1;
 
+    directed = 1'b1;
     directed_part();
+    directed = 1'b0;
     for (int lane = 0; lane < 4; lane++)
       if (rereads_next[lane] == 0 || rereads_after[lane] == 0 || rereads_stall[lane] == 0
           || rereads_other[lane] == 0)
@@ -667,6 +803,17 @@ module dre_seed_reuse_tb;
     $display("%0d requests, %0d reads, %0d reuses, %0d bases checked, %0d resets, %0d cycles; seed %0d", accepted,
              reads, reuses, popped, resets, edge_n, seed);
     print_rereads("whole run");
+
+    // The queue must have stood at its bound, and the starved input must have
+    // stalled the source, or the depth check has judged nothing.
+    $display("queue at three bases in %0d cycles, %0d stalls (%0d for beats withheld with bases waiting), %0d beats withheld",
+             queue_three, stalls, starved_stalls, withheld);
+    if (three_rule == 1)
+      $display("requests with three bases queued or in the read stage: %0d, each taken", three_requests);
+    else if (three_rule == 0)
+      $display("requests with three bases queued or in the read stage: %0d, each refused", three_requests);
+    if (queue_three == 0 || starved_stalls == 0)
+      report_error("the queue never held three bases, or no withheld beat stalled the source");
 
     if (error_count > 0) begin
       $display("BENCH FAIL: %0d errors", error_count);
