@@ -65,8 +65,9 @@ A frame's pattern number replaces the descriptors above:
 Case files
 ----------
 
-``tests/cases/NAME.case`` is written by ``tests/cases/make_cases.py`` and read by
-the testbench with ``$readmemh``. It holds 32-bit hex words, one a line
+``tests/cases/NAME.case`` is written by ``tests/cases/make_cases.py``
+(band_stage by ``tests/cases/make_band_case.py``) and read by the testbench
+with ``$readmemh``. It holds 32-bit hex words, one a line
 (``//`` comments allowed). Word 0 is the number of frames F; then each frame
 takes 24 words:
 
@@ -108,7 +109,10 @@ from the frame sizes.
 Runs
 ----
 
-The testbench has twelve runs, listed in ``design.json``. Every run checks every
+The testbench has twelve runs, listed in ``design.json``, and a thirteenth,
+band_stage, which the sign-off configuration runs as an extra bench of the
+same top, because the command takes at most twelve runs from
+``design.json``. Every run checks every
 east beat and coarse-map word bit for bit with exact counts, then waits 100
 idle cycles and fails on any extra beat or word. It also checks that an
 offered output stays unchanged until it is taken, that no result leaves
@@ -175,6 +179,10 @@ reset_limit        a 64x64 frame with a limit of 1, reset (5 edges) with both
                    then a frame without a limit and one with a limit of 2;
                    fails unless marked pixels of the first frame were checked
                    before the reset
+band_stage         one 64x16 frame with a generated prior and pattern 1, at
+                   full rate as in b2b, whose seeds come from entries that
+                   the band writer moves through its staging entry 1
+                   (section Band-writer staging)
 =================  ==========================================================
 
 ``tests/cases/make_cases.py`` prints how many pixels of the edges case reach
@@ -235,6 +243,65 @@ the frame-start beat pushed as a result     all three
 beat when its marks are set
 ==========================================  ================================
 
+Band-writer staging
+-------------------
+
+The band writer repacks each prior row from four entries a word into band
+words of three, through six staging entries. A write sends entries 0 to 2
+and moves entries 3 to 5 down, and a taken map word fills the entries after
+those still held. Within every twelve entries of a row, entries 7 and 10
+reach the band through staging entry 1 after a move from entry 4. In most
+cases a wrong band entry changes only the pass-0 seed of a level-0 group,
+and the later passes recentre the band on the descriptors' own disparity,
+so the results are the same. band_stage is built so that the seed shows.
+
+It is one 64x16 frame with a generated 64x16 prior whose ramp rises one
+disparity per entry (dbase 200, dx 16, no noise), so every entry gives
+another seed. The warp has an x offset of 3.0, so level-0 group 0 samples
+entry 7 of its prior row and group 1 samples entry 15. The descriptors follow
+pattern 1, in which every cost is zero. Every argmin is then j = 0, each pass
+lowers the base by BAND/2, and the seed's offset reaches the coarse map and,
+through the upsampled medians, the east beats.
+
+``tests/cases/make_band_case.py`` writes the case and has the model write
+its ``.disp`` and ``.cmap`` files. It then runs the frame on the band that a
+writer leaves whose staging entry 1 never moves on a write, with entries
+12k+7 and 12k+10 of every row holding entry 12k+4. It fails unless that
+band changes warper seeds, coarse-map words and east beats, and for BAND 16
+it prints:
+
+.. code-block:: text
+
+   band_stage: what a band with entries 12k+7 and 12k+10 of entry 12k+4 would change
+     band entries      8 of 64
+     warper seeds      4 of 8
+     coarse-map words  8 of 16
+     east beats        64 of 129
+     first coarse-map word 0: 01901190e1908190, would be 01701170e1708170
+
+With an x offset of 0.0 the warper samples only entries 4 and 12, and the
+script fails with ``the staging fault changes no warper seeds, coarse-map
+words, east beats``.
+
+The run takes 1,995 cycles. It passes on the RTL in the simulator and in
+the sign-off simulator, the latter both alone and in the command's coverage
+check with the run as an extra bench. In a copy of the RTL outside the
+repository we held ``write_go`` at 0 in the multiplexer of staging entry 1
+only, which is the mutant that the command draws with ``--seed 7``. The run
+then fails in both simulators at the first coarse-map word, with the value
+that the script gives, and on the east beats after it:
+
+.. code-block:: text
+
+   ERROR cycle 113: coarse-map word 0 of frame 0 (line 0): expected 01901190e1908190, got 01701170e1708170
+   ERROR cycle 114: coarse-map word 1 of frame 0 (line 1): expected 0190019001900190, got 0170017001700170
+   ERROR cycle 256: east beat 1 of frame 0 (line 1): expected 040040040040040040040040, got 000000000000000000000000
+
+The run stops after 20 errors. The coarse-map words that it compared before
+then (0, 1, 4 and 5) are those that the script predicts. These runs were
+made on commit 9f10a44 with the testbench's test list extended by
+band_stage.
+
 Seed-store reuse
 ----------------
 
@@ -259,10 +326,30 @@ store written from the specification. Each lane holds the last median
 written to it, and the base is clamp(s - BAND/2, 0, 256 - BAND) with s the
 warper seed, m >> 3 in pass 0 of levels 1 and 2, or m >> 4 in the other
 passes. The bench also checks that each request is taken in the first cycle
-that allows it, which is not in a stall, not with four bases queued or in
-the read stage, not without a warper seed and not with a write to the same
-word. Each median differs in its integer part from the hundred written
-before it, so a stale base differs from the right one.
+that allows it, which is not in a stall, not without a warper seed and not
+with a write to the same word. With three bases queued or in the read stage,
+a four-entry queue takes a request and a three-entry queue may refuse it, so
+the first such request sets the rule for the rest of the run, and the bench
+prints which rule it saw. Each median differs in its integer part from the
+hundred written before it, so a stale base differs from the right one.
+
+The bench pops and stalls the source as the engine does. The sequencer pops
+the queue in every cycle without a stall in which the input buffer holds a
+beat, and the input buffer asks for a beat (``desc_ready``) only while the
+queue, as ``count_next`` gives it, will hold more bases than the buffer
+holds beats. The stall is a register. It rises after a cycle in which the
+buffer was empty, asked for a beat and got none while bases were queued, or
+after a cycle with an output buffer full. The bench keeps the buffer's beat
+count, its ready register and the stall register by these rules, and picks
+only which beats are offered and when an output buffer is full. The reset
+pin register masks ``desc_ready`` from a cycle before the distributed reset,
+and after a reset the sequencer asks for nothing for four cycles, while the
+input buffer takes and checks a header. By the reasoning in Known
+weaknesses the queue then never holds a fourth base, and in every cycle
+after the first reset the bench asserts that ``count_next`` is at most
+three. It fails if the queue never held three bases, if no withheld beat
+stalled the source, or if a beat waits in the buffer without a base at the
+queue head.
 
 After every lane of every word has been written once, the directed part
 takes the kept words 0, 37, 59, 64, 109 and 127 in turn. For each kept
@@ -276,9 +363,10 @@ next cycle            K is read and then taken from the port; lane L of K is
                       L of K is asked for in the next cycle
 cycle after next      K is read, lane L of K is written, an idle cycle
                       follows, and lane L of K is asked for
-stall between         lane L of K is written, a stall holds a request for K
-                      and a median for K + 1, and the request is taken in
-                      the cycle after the stall
+stall between         lane L of K is written with an output buffer full, the
+                      stall in the next cycle holds a request for K and a
+                      median for K + 1, and the request is taken in the
+                      cycle after the stall
 warper seed           a warper seed is taken in the write's cycle, with the
                       word field on K + 1, then lane L of K is asked for
 same word             a request for K in the write's cycle waits a cycle
@@ -286,15 +374,19 @@ words beside          K - 1 and K + 1 are written while K is kept, K is
                       taken from the port, then K + 1 and K - 1 are read
 ====================  ======================================================
 
-Each kept word is then left for every word one address bit away and asked
-for again. After word 59 the reset comes in the middle of the run, once for
-each lane. K is kept, lane L is written in the first of three reset cycles,
-which also drop a queued base and one in the read stage, and lane L of K is
-asked for in the first cycle after the reset. A random part of 4,000 cycles
-follows, around a few words and their neighbours, with stalls, held pops
-(which fill the queue to four, as the engine never does), warper seeds,
-medians without a store and resets. The bench has two runs, seeds 1 and 2,
-of about 5,300 cycles each.
+Each case begins with a cycle without a request, so that no request of the
+directed part meets three bases in flight, and every request of the
+directed part must be taken in its cycle, but for those held by the stall or
+by the write to their word. Each kept word is then left for every word one
+address bit away and asked for again. After word 59 the reset comes in the
+middle of the run, once for each lane. K is kept, lane L is written in the
+first of three reset cycles, which also drop a queued base and one in the
+read stage, and lane L of K is asked for in the first cycle in which the
+sequencer can ask again, the fifth after the reset. A random part of 4,000
+cycles follows, around a few words and their neighbours, with full output
+buffers, a quarter of the beats withheld, warper seeds, medians without a
+store and resets. The bench has two runs, seeds 1 and 2, of 5,614 cycles
+each.
 
 The bench counts every read after a write to the kept word where the kept
 data would have given another base, and fails if the directed part leaves a
@@ -312,6 +404,19 @@ one. Seed 1 prints:
      after a reset                     4
      reuses after a write beside it   72
 
+and at its end, on the four-entry queue of the RTL:
+
+.. code-block:: text
+
+   queue at three bases in 460 cycles, 1329 stalls (558 for beats withheld with bases waiting), 630 beats withheld
+   requests with three bases queued or in the read stage: 547, each taken
+
+Seed 2 gives 444 cycles at three bases and 573 requests with three in
+flight. The depth assertion was seen to fail on a copy of the bench that
+holds a quarter of the pops in the random part, as the bench did before
+it followed the sequencer (``ERROR cycle 1574: 4 bases in the queue after
+this edge``).
+
 The bench is an extra bench of the sign-off configuration, so the coverage
 and mutant checks run it outside a release. ``make check-seed-reuse``, part
 of ``make ci``, runs it in the simulator on the RTL and then on a copy of the
@@ -321,13 +426,20 @@ fail with a wrong base at the queue head, and does:
 
 .. code-block:: text
 
-   check-seed-reuse: seed_reuse_requested_word caught: ERROR cycle 522: queue head, word 0 lane 0, read again in the cycle after a write to this lane of the kept word: expected base 69 group 2 tag 29dd last 0, got base 12 group 2 tag 29dd last 0
-   check-seed-reuse: seed_reuse_lane0 caught: ERROR cycle 546: queue head, word 0 lane 1, read again in the cycle after a write to this lane of the kept word: expected base 62 group 19 tag 01ec last 0, got base 49 group 19 tag 01ec last 0
+   check-seed-reuse: seed_reuse_requested_word caught: ERROR cycle 529: queue head, word 0 lane 0, read again in the cycle after a write to this lane of the kept word: expected base 69 group 2 tag 29dd last 0, got base 12 group 2 tag 29dd last 0
+   check-seed-reuse: seed_reuse_lane0 caught: ERROR cycle 560: queue head, word 0 lane 1, read again in the cycle after a write to this lane of the kept word: expected base 62 group 19 tag 01ec last 0, got base 49 group 19 tag 01ec last 0
+
+These lines and the figures above are from ``make check-seed-reuse`` on
+commit 4506d7e.
 
 The nine runs pass on both copies (sign-off command, bench check only). The
 bench holds the interlock open (``request_check`` low), because its medians
 are not tied to its requests, and never raises ``scan_en``; the nine runs
-cover both.
+cover both. Only the pops, the stall and the beat requests follow the
+engine. The request port still idles in the middle of a run, the words
+asked for do not follow the processing order, and medians come without
+beats, because the mistakes above show only in orders of reads and writes
+that the engine does not make.
 
 Mutants
 -------
@@ -402,20 +514,13 @@ on the RTL, and two of the four can change what the ports show:
 * ``dre_band_writer`` (line 104), the shift select ``write_go`` stuck at 0 in
   the multiplexer of staging entry 1. A write then leaves entry 1 in place
   instead of moving entry 4 down, and entries 12k+7 and 12k+10 of every prior
-  row go into the band with the value of entry 12k+4. This is a gap. In the
-  twelve runs about half of the band writes change, and so do some warper
-  seeds (50 of 180 in frame192, 90 of 720 in the workload), but every pass
+  row go into the band with the value of entry 12k+4. The twelve runs miss
+  it. About half of their band writes change, and so do some warper seeds
+  (50 of 180 in frame192, 90 of 720 in the workload), but every pass
   recentres the band on the descriptors' own disparity, so the pass-3 results
-  are the same. We ran the testbench on a one-frame case of our own, not kept
-  in ``tests/cases``, with the handshakes of the b2b run: 64x16, a generated
-  prior of 64x16 rising one disparity per entry (dbase 200, dx 16, no noise),
-  ``ax0`` of 3.0 so that level-0 group 0 samples entry 7, and pattern 1, whose
-  costs are all zero and therefore keep the seed's offset through pass 3. The
-  RTL passes, and the copy fails at the first coarse-map word (expected
-  ``01a011a091a081a0``, got ``0170117091708170``) and on the east beats after
-  it. A case of this kind, with a warp that reaches entries 12k+7 or 12k+10 of
-  the prior rows and descriptors that do not pull the bases back, is the test
-  to add with the next change of the bench.
+  are the same. The run band_stage now catches it (section Band-writer
+  staging). The RTL passes, and the copy fails at the first coarse-map word
+  and on the east beats after it.
 * ``dre_base_source`` (line 230), ``head_valid`` stuck at 1. Only the issue
   condition reads the queue's valid bit, together with the input buffer's head
   valid bit. In a frame the buffer asks for a beat only when the queue holds
@@ -442,8 +547,8 @@ on the RTL, and two of the four can change what the ports show:
 
 The copies follow the command's report, and the band writer's copy changes
 only the multiplexer of entry 1, which is the one that the command mutates. We ran no proof of our own for the first and third mutants,
-and the gate-level netlists were not run with any of them. The two gaps stay
-open, because the testbench is locked for this release.
+and the gate-level netlists were not run with any of them. The gap in the
+sequencer's timing stays open.
 
 The fifth survivor is in ``dre_input_buffer``, the height's multiple-of-four
 test stuck at 1 in the check of the prior map's size. The interface drops a
@@ -668,13 +773,17 @@ expects that, and would take a late beat of that frame for a mismatch with
 the next frame's, but no run exercises the case.
 
 The fourth entry of the band-base queue can never be loaded, whatever the
-inputs, so its load (two lines) is the only code that the nine runs leave
-unreached. The seed-store reuse bench loads it, because it holds the
-source's pops where the sequencer would not. The entry costs 31 flip-flops
-and a clock gate, and it stays because the RTL is frozen. Withheld beats,
-backpressure on either output, gaps in the prior stream and the frame size
-only change how often the queue reaches three bases. The reasoning, from the
-RTL:
+inputs, so its load (two lines) is the only code that the runs leave
+unreached. The seed-store reuse bench no longer loads it either, since it
+pops as the sequencer does, and it asserts that the queue holds at most three
+bases. With both benches and band_stage as an extra bench, the coverage
+check covers 761 of 763 lines (99.7%) and 283 of 283 branches, and leaves
+out only those two lines (sign-off command, coverage only, commit 4506d7e
+with the testbench's test list extended by band_stage). The entry costs 31
+flip-flops and a clock gate, and it stays because the RTL is frozen.
+Withheld beats, backpressure on either output, gaps in the prior stream and
+the frame size only change how often the queue reaches three bases. The
+reasoning, from the RTL:
 
 * The source accepts a request only while the queued bases and the one in
   its read stage (R1) number at most three. The queue reaches four only if
