@@ -49,7 +49,7 @@ module dre_seed_reuse_tb;
   logic [7:0]       head_group;
   logic [TAG_W-1:0] head_tag;
   logic             head_last;
-  logic [2:0]       count_next;
+  logic [1:0]       count_next;
 
   // The interlock is held open: medians here are not tied to requests, and
   // the top-level bench covers the interlock.
@@ -261,10 +261,14 @@ module dre_seed_reuse_tb;
 
     // The queue never holds a fourth base, because the sequencer pops whenever
     // the input buffer holds a beat and the buffer asks for beats only for bases.
+    // After this edge it holds every base accepted before this cycle and not
+    // popped, and the source's count must say the same.
     if (started) begin
-      queue_depth: assert (count_next <= 3'd3)
-        else report_error($sformatf("%0d bases in the queue after this edge", count_next));
-      if (count_next == 3'd3)
+      queue_depth: assert (in_flight - int'(pop) <= 3)
+        else report_error($sformatf("%0d bases in the queue after this edge", in_flight - int'(pop)));
+      if (int'(count_next) != in_flight - int'(pop))
+        report_error($sformatf("queue count %0d after this edge, expected %0d", count_next, in_flight - int'(pop)));
+      if (in_flight - int'(pop) == 3)
         queue_three++;
       if (beats_q != 0 && head_valid !== 1'b1)
         report_error("a beat waits in the input buffer without a base beside it");
