@@ -14,3 +14,6 @@ SIM_GATE_OPTIONS = -nospecify
 
 # Registers of the design start at random two-state values instead of unknown
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module dre
+
+# Registers of the design start at all ones
+SIM_ONES_START = --two-state=1 --two-state-module dre
