@@ -345,11 +345,13 @@ high. A reset must be at least four edges long (E_b >= E_a + 4).
 * By E_b + 2 every valid bit, counter, buffer pointer, the frame state, the
   prior flag and the stall are cleared. A frame in progress is abandoned, and
   its remaining results are never sent. This holds for every result inside
-  the engine, so when the next header has been taken before E_a, the last
-  results of the frame before it are lost as well. For example, a reset whose
-  E_a is the edge at which a 64x16 frame's next header is taken at full rate
-  loses 7 of the 8 beats of that frame's last row. A transfer at edge E_a still counts and was taken
-  or sent by the engine before the reset.
+  the engine, so when the next header has been taken at E_a or before, the
+  last results of the frame before it are lost as well. For example, at full
+  rate the first beat of a 64x16 frame's last row leaves two edges after the
+  next header crosses the port. A reset whose E_a is the header's edge or the
+  edge after it loses all 8 beats of that row, and one whose E_a is two edges
+  later loses 7. A transfer at edge E_a still counts and was taken or sent by
+  the engine before the reset.
 * No cost limit is in force after a reset. The next frame takes its limit,
   or none, from its own header (see Weak matches).
 * After reset the engine looks for a header, as after a frame. It looks for
@@ -424,7 +426,7 @@ Latency                  a beat's results leave within 12 cycles of
                          its arrival when nothing stalls (level-2
                          pass-3 beats; arrival and departure edges)
 Throughput               one descriptor beat a cycle, except at the
-                         waits in the specification
+                         waits under Descriptor rate
 Stall                    the engine stops taking and sending one
                          cycle after the input runs dry or an output
                          backs up. An output counts as backed up
@@ -441,3 +443,40 @@ few registers beside its pin (Helmond-DRE specification, Speed grade). The
 buffers keep their depths and their full flags, and every port shows the
 same values in the same cycles as in release 2.3: the handshakes, the stall
 and the latency are unchanged, and a neighbour sees no difference.
+
+Descriptor rate
+---------------
+
+The engine takes a descriptor beat only when the band base for it is ready,
+or will be by the time the beat issues (Helmond-DRE specification, Band-base
+source). ``desc_ready`` therefore falls before a beat whose base must wait.
+
+At full rate, with a beat offered in every cycle and ``disp_ready`` and
+``cmap_ready`` high in every cycle, every beat of pass 0 of level-2 rows
+4r+1 and 4r+3 and of level-1 row 2r+1 finds ``desc_ready`` high, at every
+width. These rows read pass-3 medians of a row finished a whole row
+earlier, and no output backs up while they are sent, so they never wait.
+Any other beat can find ``desc_ready`` low at full rate. The waits come
+from these causes:
+
+==========================================  ==========================================
+Beats                                       What they wait for
+==========================================  ==========================================
+the first beat of pass 1, 2 or 3 of a row   the medians of the pass before (short rows)
+the first beat of pass 0 of level-1 row 2r  the pass-3 medians of the row that it
+and of level-2 rows 4r and 4r+2             upsamples, which was sent just before it
+                                            (short rows)
+level-0 pass 0                              the warper's seeds, at the frame's start
+                                            and while prior rows arrive
+level-0 pass 3 and level-1 row 2r           the stall of the coarse-map output, which
+                                            sends two words a beat, and the medians
+                                            that the stall delays (wide rows)
+==========================================  ==========================================
+
+Between frames the next header can find ``desc_ready`` low until the last
+beat of the frame has issued.
+
+For example, at 64x16 the first beat of passes 1 to 3 of each level-2 row
+finds ``desc_ready`` low for 10 cycles, and the first beat of pass 0 of
+level-2 row 4r+1 finds it high. Applying the median interlock to that beat
+as well would hold it for 11 cycles, with the same results.
