@@ -4,7 +4,7 @@ module dre_tb;
 
   import dre_tb_pkg::*;
 
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 20;
   localparam int CASE_WORDS = 1 + 24 * MAX_FRAMES;
   localparam int MAX_DISP = 16384;
   localparam int MAX_CMAP = 8192;
@@ -208,6 +208,20 @@ module dre_tb;
   int reset_edge_a = -1;
   int reset_edge_b = -1;
   int reset_count = 0;
+
+  // desc_ready at full rate, by step, pass and first or later beat of the pass
+  bit rate_check = 1'b0;
+  bit rate_reported = 1'b0;
+  int rate_low [7][4][2];
+  int rate_judged = 0;
+
+  // resets between a header and the last east beat of the frame before it
+  bit window_run = 1'b0;
+  int window_resets = 0;
+  int window_offset [MAX_FRAMES];
+  int window_left [MAX_FRAMES];
+  int window_offers = 0;
+  int window_accesses = 0;
 
   // reporting
   task automatic fail_now(input string text);
@@ -637,6 +651,41 @@ module dre_tb;
     prior_moved_before[0] = active && moved;
   endtask
 
+  // At full rate no beat of pass 0 of level-2 rows 4r+1 and 4r+3 and level-1
+  // row 2r+1 may find desc_ready low, as these rows read medians of a row
+  // finished a whole row earlier (Helmond-DRE interface, Descriptor rate).
+  // Every other cycle with desc_ready low is counted for the record. A beat
+  // that waits is reported once.
+  task automatic check_desc_rate(input bit ready);
+    bit later;
+    later = desc_group != 0;
+    if (desc_pass == 0 && (desc_step == 3 || desc_step == 4 || desc_step == 6)) begin
+      rate_judged++;
+      if (!ready && !rate_reported)
+        report_error($sformatf("desc_ready low as beat %0d of pass 0 of level-%0d row %0d of frame %0d is offered at full rate, where no wait is allowed",
+                               desc_group, desc_level, desc_row, desc_frame));
+    end
+    if (!ready)
+      rate_low[desc_step][desc_pass][later]++;
+    rate_reported = !ready;
+  endtask
+
+  task automatic report_desc_rate();
+    int low;
+    low = 0;
+    for (int step = 0; step < 7; step++)
+      for (int pass = 0; pass < 4; pass++)
+        if (rate_low[step][pass][0] + rate_low[step][pass][1] > 0) begin
+          $display("desc_ready low at full rate, step %0d (level %0d) pass %0d: %0d cycles at the first beat, %0d at later beats",
+                   step + 1, STEP_LEVEL[step], pass, rate_low[step][pass][0], rate_low[step][pass][1]);
+          low += rate_low[step][pass][0] + rate_low[step][pass][1];
+        end
+    $display("desc_ready judged high at %0d beats of pass 0 of steps 4, 5 and 7; low in %0d cycles with a beat offered",
+             rate_judged, low);
+    if (rate_judged == 0)
+      report_error("no beat of pass 0 of steps 4, 5 and 7 was judged at full rate");
+  endtask
+
   // reset
   function automatic bit in_reset_window();
     return reset_busy && edge_n >= reset_edge_a + 1 && edge_n <= reset_edge_b + 2;
@@ -665,10 +714,58 @@ module dre_tb;
                              desc_ready, prior_ready, disp_valid, cmap_valid));
   endtask
 
+  // A reset of the reset_header run must fall after the next header's
+  // transfer, at E_a or before, and before the last east beat of the frame
+  // before it. The bench then knows exactly which east beats and coarse-map
+  // words of both frames have left, and expects none of the rest.
+  task automatic note_window_reset();
+    int taken;
+    int previous;
+    int sent;
+    int total;
+    taken = desc_frame;
+    previous = taken - 1;
+    if (desc_phase != PHASE_BODY || previous < 0) begin
+      report_error($sformatf("reset %0d fell before the header of frame %0d was taken", reset_count + 1, desc_frame));
+      return;
+    end
+    sent = disp_next - disp_first[previous];
+    total = disp_first[taken] - disp_first[previous];
+    window_offset[window_resets] = edge_n - header_edge[taken];
+    window_left[window_resets] = total - sent;
+    if (sent >= total)
+      report_error($sformatf("reset %0d fell after the last east beat of frame %0d", reset_count + 1, previous));
+    if (cmap_next < cmap_first[taken])
+      report_error($sformatf("reset %0d fell before the coarse map of frame %0d had left", reset_count + 1, previous));
+    $display("reset %0d at E_a = header of frame %0d + %0d edges: frame %0d sent %0d of %0d east beats, the last %0d dropped; frame %0d sent %0d of %0d coarse-map words, the rest dropped",
+             reset_count + 1, taken, window_offset[window_resets], previous, sent, total, total - sent,
+             taken, cmap_next - cmap_first[taken], cmap_first[taken + 1] - cmap_first[taken]);
+    window_resets++;
+  endtask
+
+  // Every port is offered a transfer in each cycle of the reset and in the
+  // first cycle after it in which a transfer may happen (starting at E_b + 2).
+  task automatic check_window_offer(input bit desc_moved);
+    if (desc_valid !== 1'b1 || prior_valid !== 1'b1 || disp_ready !== 1'b1 || cmap_ready !== 1'b1)
+      report_error($sformatf("reset %0d, edge E_a+%0d: desc_valid %b prior_valid %b disp_ready %b cmap_ready %b, a transfer must be offered on every port",
+                             reset_count, edge_n - reset_edge_a, desc_valid, prior_valid, disp_ready, cmap_ready));
+    if (edge_n == reset_edge_b + 3) begin
+      window_accesses++;
+      if (desc_moved)
+        $display("reset %0d: header of frame %0d taken at E_b+3, the first edge that may take it", reset_count, desc_frame);
+      else
+        $display("reset %0d: header of frame %0d offered and not taken at E_b+3", reset_count, desc_frame);
+    end
+    else
+      window_offers++;
+  endtask
+
   // The transfers at E_a have been counted. From here on the frame in
   // progress is abandoned, and both output streams restart at the next frame.
   task automatic enter_reset();
     int next;
+    if (window_run && checking)
+      note_window_reset();
     reset_count++;
     next = desc_phase == PHASE_BODY ? desc_frame + 1 : desc_frame;
     if (checking && disp_next > disp_first[next])
@@ -787,6 +884,11 @@ module dre_tb;
     if (prior_resting() && prior_valid === 1'b0 && prior_ready === 1'b1)
       prior_rested = 1'b1;
 
+    if (rate_check && checking && !in_reset_window() && desc_phase == PHASE_BODY && desc_valid === 1'b1)
+      check_desc_rate(desc_ready === 1'b1);
+    if (window_run && window_resets > 0 && (in_reset_window() || edge_n == reset_edge_b + 3))
+      check_window_offer(desc_moved);
+
     if (desc_moved)
       take_descriptor();
     if (prior_moved)
@@ -828,7 +930,9 @@ module dre_tb;
   // setup
   task automatic configure_run();
     case (test_name)
-      "smoke", "workload", "latency", "edges", "b2b", "limits_b2b": ;
+      "smoke", "workload", "latency", "edges", "b2b", "limits_b2b", "band_stage": ;
+      "narrow_rate": rate_check = 1'b1;
+      "reset_header": window_run = 1'b1;
       "frame192", "frame192_limit": begin
         desc_gap = 64;
         prior_gap = 64;
@@ -1068,6 +1172,62 @@ module dre_tb;
     request_reset(4, RESET_HELD);
   endtask
 
+  // E_a falls at the next rising edge
+  task automatic reset_at_next_edge(input int length, input int kind);
+    reset_length = length;
+    reset_kind = kind;
+    reset_busy = 1'b1;
+    reset_edge_a = edge_n + 1;
+    reset_edge_b = reset_edge_a + length;
+    rst_n <= 1'b0;
+    @(negedge clk);
+    while (reset_busy)
+      @(negedge clk);
+  endtask
+
+  // True when the header of frame f is taken at the next edge or was taken before
+  function automatic bit header_by_next_edge(input int f);
+    if (header_edge[f] >= 0)
+      return 1'b1;
+    return desc_frame == f && desc_phase == PHASE_HEADER && desc_valid === 1'b1 && desc_ready === 1'b1;
+  endfunction
+
+  // East beats of frame f still to leave after the next edge
+  function automatic int east_left_after_next_edge(input int f);
+    return disp_first[f + 1] - disp_next - int'(disp_valid === 1'b1 && disp_ready === 1'b1);
+  endfunction
+
+  // Reset i of n falls i edges after the header of frame 2i + 1 is taken,
+  // and the last one when a single east beat of the frame before is left.
+  function automatic bit window_point_next(input int i, input int n);
+    int previous;
+    previous = 2 * i;
+    if (i == n - 1)
+      return header_by_next_edge(previous + 1) && east_left_after_next_edge(previous) == 1;
+    if (i == 0)
+      return header_edge[previous + 1] < 0 && header_by_next_edge(previous + 1);
+    return header_edge[previous + 1] >= 0 && edge_n + 1 == header_edge[previous + 1] + i;
+  endfunction
+
+  // Each is a minimum reset with every port offered a transfer, and the
+  // streams restart at frame 2i + 2.
+  task automatic run_reset_header();
+    int resets;
+    resets = (frame_total - 1) / 2;
+    for (int i = 0; i < resets; i++) begin
+      while (!window_point_next(i, resets)) begin
+        if (disp_next >= disp_first[2 * i + 1]) begin
+          report_error($sformatf("reset %0d found no edge in its window: the last east beat of frame %0d left first",
+                                 i + 1, 2 * i));
+          break;
+        end
+        @(negedge clk);
+      end
+      if (window_point_next(i, resets))
+        reset_at_next_edge(4, RESET_OFFER);
+    end
+  endtask
+
   task automatic run_reset_limit();
     while (!(disp_next >= disp_first[0] + (disp_first[1] - disp_first[0]) / 2))
       @(negedge clk);
@@ -1164,6 +1324,30 @@ module dre_tb;
                header_cost_limit(frame_header[reset_frame]), reset_marks);
   endtask
 
+  // The first reset falls at the header's own edge, where the interface's
+  // example loses all 8 beats of a 64x16 frame's last row at full rate, the
+  // second one edge later and the last with one beat left to leave.
+  task automatic check_window_resets();
+    int resets;
+    resets = (frame_total - 1) / 2;
+    if (window_resets != resets || resets < 3)
+      report_error($sformatf("%0d resets fell between a header and the last east beat of the frame before, %0d expected and at least 3",
+                             window_resets, resets));
+    else begin
+      if (window_offset[0] != 0 || window_left[0] != 8)
+        report_error($sformatf("reset at the header's edge + %0d dropped %0d east beats, the header's own edge and 8 expected",
+                               window_offset[0], window_left[0]));
+      if (window_offset[1] != 1)
+        report_error($sformatf("second reset fell at the header's edge + %0d, 1 expected", window_offset[1]));
+      if (window_left[resets - 1] != 1)
+        report_error($sformatf("last reset left %0d east beats to drop, 1 expected", window_left[resets - 1]));
+    end
+    if (window_accesses != window_resets)
+      report_error($sformatf("%0d accesses checked in the first cycle after %0d resets", window_accesses, window_resets));
+    $display("%0d resets between a header and the last east beat of the frame before, %0d reset cycles with every port offered a transfer",
+             window_resets, window_offers);
+  endtask
+
   task automatic finish_run();
     finishing = 1'b1;
     repeat (DRAIN_CYCLES)
@@ -1188,6 +1372,10 @@ module dre_tb;
       check_headers_in_flight();
     if (test_name == "reset_limit")
       check_reset_marks();
+    if (rate_check)
+      report_desc_rate();
+    if (window_run)
+      check_window_resets();
 
     $display("checked %0d east beats, %0d coarse-map words; %0d prior words taken; %0d resets; %0d cycles",
              disp_checked, cmap_checked, prior_taken, reset_count, edge_n);
@@ -1224,6 +1412,7 @@ module dre_tb;
       "reset_held": run_reset_held();
       "reset_min": run_reset_min();
       "reset_limit": run_reset_limit();
+      "reset_header": run_reset_header();
       default: ;
     endcase
     while (!(desc_phase == PHASE_DONE && disp_next == disp_total && cmap_next == cmap_total))
