@@ -324,7 +324,8 @@ design in the RTL. Nothing was simulated. The findings:
      - The interface document's Reset and the specification's Reset say
        that every result inside the engine is dropped. The behaviour is
        release 2.2's.
-     - no run places a reset there (listed among the weaknesses)
+     - ``reset_header``, a minimum reset at each edge from the header's
+       transfer until one east beat of the frame before is left to leave
    * - 24
      - The integration notes told the front end nothing of cost_limit and
        the post-filter nothing of 0xFF1, so a post-filter built to release

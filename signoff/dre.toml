@@ -102,3 +102,13 @@ top = "dre_seed_reuse_tb"
 files = ["tb/dre_tb_pkg.sv", "tb/macros/fakeregfile_128x64.sv", "tests/dre_seed_reuse_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
+
+# Runs of the testbench beyond the twelve of design.json: resets between a
+# header and the last east beat of the frame before, desc_ready at full rate
+# on narrow rows, and a warp that reads the band writer's staged entries
+[[extra_bench]]
+top = "dre_tb"
+files = ["tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram7_2048x39.sv", "tb/macros/fakeregfile_128x64.sv",
+         "tb/dre_tb_pkg.sv", "tb/dre_tb.sv"]
+plusargs = ["+test=reset_header", "+test=narrow_rate", "+test=band_stage"]
+timescale = "1ns/1ps"
