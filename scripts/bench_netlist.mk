@@ -26,3 +26,48 @@ bench-netlist: $(BENCH_NETLIST) $(BENCH_NETLIST_FILES)
 			echo "bench-netlist: $$run failed, see $$log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# The testbench's runs of its extra bench in signoff/dre.toml, at gate level
+# as the sign-off command runs the twelve of design.json: on the synthesized
+# and on the final netlist, each from three random starts and from all ones.
+# Every run must end with BENCH PASS.
+BENCH_EXTRA_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
+BENCH_EXTRA_DIR ?= $(CHECKS_DIR)/bench_netlist_extra
+BENCH_EXTRA_STARTS ?= random:1 random:2 random:3 ones
+BENCH_EXTRA_PLUSARGS = python3 -c 'import tomllib; config = tomllib.load(open("signoff/dre.toml", "rb")); \
+	print("\n".join(p for b in config.get("extra_bench", []) if b["top"] == "dre_tb" for p in b["plusargs"]))'
+
+.PHONY: bench-netlist-extra
+
+bench-netlist-extra: $(BENCH_EXTRA_NETLISTS) $(BENCH_NETLIST_FILES) signoff/dre.toml
+	@rm -rf $(BENCH_EXTRA_DIR)
+	@mapfile -t runs < <($(BENCH_EXTRA_PLUSARGS)); \
+	test $${#runs[@]} -gt 0 || { echo "bench-netlist-extra: signoff/dre.toml has no extra bench of dre_tb"; exit 1; }; \
+	status=0; \
+	for netlist in $(BENCH_EXTRA_NETLISTS); do \
+		work=$(BENCH_EXTRA_DIR)/$$(basename $$(dirname $$netlist)); \
+		mkdir -p $$work; \
+		masters=$$(grep -oE '^\s*\w+_ASAP7_75t_(R|L|SL)\s' $$netlist | sort -u); \
+		test -n "$$masters" || { echo "bench-netlist-extra: no cells in $$netlist"; exit 1; }; \
+		python3 scripts/cell_models.py $$masters --models $(KIT_MODELS) --out $$work/cells.v || exit 1; \
+		printf '%s\n' $$work/cells.v $$netlist $(BENCH_NETLIST_FILES) > $$work/run.f; \
+		for start in $(BENCH_EXTRA_STARTS); do \
+			case $$start in \
+				ones) options="$(SIM_ONES_START)";; \
+				random:*) options="$(call SIM_RANDOM_START,$${start#random:})";; \
+				*) echo "bench-netlist-extra: unknown start $$start"; exit 1;; \
+			esac; \
+			for plusargs in "$${runs[@]}"; do \
+				name=$$(echo $$plusargs | tr -d + | tr ' =' ',_'); \
+				log=$$work/$${start/:/_}_$$name.log; \
+				$(call simulate,$$work/run.f,dre_tb,$$log,$(SIM_GATE_OPTIONS) $$options $$plusargs); result=$$?; \
+				if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+					echo "bench-netlist-extra: $$netlist, $$start, $$plusargs: pass ($$(grep -oE '[0-9]+ cycles$$' $$log | tail -n 1))"; \
+				else \
+					grep -E '^(ERROR|BENCH)' $$log | head -5; \
+					echo "bench-netlist-extra: $$netlist, $$start, $$plusargs: FAIL, see $$log"; status=1; \
+				fi; \
+			done; \
+		done; \
+	done; \
+	exit $$status
