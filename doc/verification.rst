@@ -66,7 +66,8 @@ Case files
 ----------
 
 ``tests/cases/NAME.case`` is written by ``tests/cases/make_cases.py``
-(band_stage by ``tests/cases/make_band_case.py``) and read by the testbench
+(reset_header and narrow_rate by ``tests/cases/make_port_cases.py``,
+band_stage by ``tests/cases/make_band_case.py``) and read by the testbench
 with ``$readmemh``. It holds 32-bit hex words, one a line
 (``//`` comments allowed). Word 0 is the number of frames F; then each frame
 takes 24 words:
@@ -109,10 +110,11 @@ from the frame sizes.
 Runs
 ----
 
-The testbench has twelve runs, listed in ``design.json``, and a thirteenth,
-band_stage, which the sign-off configuration runs as an extra bench of the
-same top, because the command takes at most twelve runs from
-``design.json``. Every run checks every
+The testbench has fifteen runs. The sign-off command takes at most twelve
+from ``design.json``, so the other three (reset_header, narrow_rate and
+band_stage) stand in an extra bench of the same top in the sign-off
+configuration. The command's bench check runs the twelve only, and its
+coverage and mutant checks run all fifteen. Every run checks every
 east beat and coarse-map word bit for bit with exact counts, then waits 100
 idle cycles and fails on any extra beat or word. It also checks that an
 offered output stays unchanged until it is taken, that no result leaves
@@ -179,11 +181,28 @@ reset_limit        a 64x64 frame with a limit of 1, reset (5 edges) with both
                    then a frame without a limit and one with a limit of 2;
                    fails unless marked pixels of the first frame were checked
                    before the reset
+reset_header       nine minimum resets (4 edges), each between the transfer
+                   of a header and the last east beat of the frame before
+                   it, at the header's own edge, one edge later and so on
+                   up to the edge that leaves one east beat of that frame;
+                   every port is offered a transfer in each reset cycle and
+                   in the first cycle after; fails unless the reset at the
+                   header's edge drops 8 beats and the last one drops 1
+narrow_rate        64x16, 96x16 with its prior and 128x16 at full rate;
+                   fails when a beat of pass 0 of level-2 rows 4r+1 and
+                   4r+3 or level-1 row 2r+1 finds ``desc_ready`` low, and
+                   prints how long every other pass waited
 band_stage         one 64x16 frame with a generated prior and pattern 1, at
                    full rate as in b2b, whose seeds come from entries that
                    the band writer moves through its staging entry 1
                    (section Band-writer staging)
 =================  ==========================================================
+
+``tests/cases/make_port_cases.py`` has the model write the ``.disp`` and
+``.cmap`` files of its two cases, and fails unless every frame with a prior
+map takes it, so that each restart in reset_header shows the frame-start
+flag set. On commit 5902358 both generators write their cases, ``.disp``
+and ``.cmap`` files byte for byte as committed.
 
 ``tests/cases/make_cases.py`` prints how many pixels of the edges case reach
 each edge, and fails if any count is zero. For BAND 16 these are 78,409
@@ -300,22 +319,121 @@ that the script gives, and on the east beats after it:
 The run stops after 20 errors. The coarse-map words that it compared before
 then (0, 1, 4 and 5) are those that the script predicts. These runs were
 made on commit 9f10a44 with the testbench's test list extended by
-band_stage.
+band_stage. On commit 5902358, where band_stage stands in the extra bench,
+it passes again in both simulators with the same 1,995 cycles, and the
+sign-off command's draw with ``--seed 7`` catches the staging mutant with it
+(section Mutants).
+
+Reset after the next header
+---------------------------
+
+A reset that falls after the next header has crossed the port, but before the
+last east beat of the frame before it has left, drops the rest of that frame
+(Helmond-DRE interface, Reset). At full rate the first beat of a 64x16
+frame's last row leaves two edges after the next header is taken, so a reset
+whose E_a is the header's edge or the edge after it drops all 8 beats of that
+row, and each later edge drops one beat less.
+
+The reset_header run walks through that window. Its case has nine pairs of
+64x16 frames and a last frame. Each even frame carries its own generated
+prior map and runs whole, and reset i falls i - 1 edges after the header of
+the odd frame after it is taken, up to the edge that leaves a single east
+beat of the even frame. Every reset is a minimum one of four edges, every
+port is offered a transfer in each reset cycle and in the first cycle after
+it, and the streams restart at the next even frame, whose header is taken
+at E_b + 3. The bench knows which beats and words have left at E_a and
+expects none of the rest. It fails unless the reset at the header's own edge
+drops 8 beats, the second falls one edge later and the last drops 1. The
+run prints one line a reset:
+
+.. code-block:: text
+
+   reset 2 at E_a = header of frame 1 + 0 edges: frame 0 sent 121 of 129 east beats, the last 8 dropped; frame 1 sent 0 of 16 coarse-map words, the rest dropped
+   reset 3 at E_a = header of frame 3 + 1 edges: frame 2 sent 121 of 129 east beats, the last 8 dropped; frame 3 sent 0 of 16 coarse-map words, the rest dropped
+   reset 4 at E_a = header of frame 5 + 2 edges: frame 4 sent 122 of 129 east beats, the last 7 dropped; frame 5 sent 0 of 16 coarse-map words, the rest dropped
+   ...
+   reset 10 at E_a = header of frame 17 + 8 edges: frame 16 sent 128 of 129 east beats, the last 1 dropped; frame 17 sent 0 of 16 coarse-map words, the rest dropped
+   9 resets between a header and the last east beat of the frame before, 54 reset cycles with every port offered a transfer
+   checked 1246 east beats, 160 coarse-map words; 160 prior words taken; 10 resets; 18960 cycles
+
+On commit 5902358 the run passes in the simulator and in the sign-off
+simulator (0.17 s). It fails on copies of the RTL in which the east valid
+bit, the east buffer's count and pointers or the pipeline's valid bits are
+not reset. On the first two the first failing lines are (sign-off simulator):
+
+.. code-block:: text
+
+   ERROR cycle 1891: reset 2, edge E_a+5: desc_ready 0 prior_ready 0 disp_valid 1 cmap_valid 0, all must be low
+   ERROR cycle 1893: east beat 0 of frame 2 (line 258): expected ffffffffffffffffffffffff, got 088078068058048038028018
+
+These copies show that the run checks the ports in its resets, not that it
+finds a fault which the twelve runs miss. Both also fail reset_restart,
+reset_held and reset_min in the sign-off simulator, and in the simulator,
+which starts every register unknown, every run fails on the first at the
+first reset with ``disp_valid`` unknown. The copy with the pipeline's valid
+bits was not run against the twelve runs.
+
+Descriptor rate at full rate
+----------------------------
+
+At full rate every beat of pass 0 of level-2 rows 4r+1 and 4r+3 and of
+level-1 row 2r+1 (steps 4, 5 and 7 of the processing order) must find
+``desc_ready`` high, at every width (Helmond-DRE interface, Descriptor
+rate). Any other beat may wait. The narrow_rate run offers a beat in every
+cycle with both outputs ready, on 64x16, 96x16 with its prior and 128x16,
+where the passes wait longest for each other. It fails at the first beat of
+those passes that finds ``desc_ready`` low, and prints the cycles that every
+other pass waited, split into its first and its later beats. On commit
+5902358 it judges 360 beats and passes in 5,945 cycles in both simulators.
+Every wait falls at the first beat of a pass:
+
+.. code-block:: text
+
+   desc_ready low at full rate, step 1 (level 0) pass 0: 70 cycles at the first beat, 0 at later beats
+   desc_ready low at full rate, step 3 (level 2) pass 1: 72 cycles at the first beat, 0 at later beats
+   desc_ready low at full rate, step 4 (level 2) pass 1: 72 cycles at the first beat, 0 at later beats
+   desc_ready judged high at 360 beats of pass 0 of steps 4, 5 and 7; low in 2794 cycles with a beat offered
+
+The run is the only one that fails on the sequencer mutant of the
+``--seed 7`` draw, ``step_q == 3'd1`` stuck at 1, which applies the median
+interlock to those passes as well (section Mutants):
+
+.. code-block:: text
+
+   ERROR cycle 224: desc_ready low as beat 0 of pass 0 of level-2 row 1 of frame 0 is offered at full rate, where no wait is allowed
+
+Extra runs on the netlists
+--------------------------
+
+The sign-off command runs the twelve runs of ``design.json`` on the netlists
+but not those of the extra bench. ``make bench-netlist-extra`` runs the three
+on the synthesized and the final netlist, each from three random starts and
+from a start with every register at one, and fails unless every run ends
+with BENCH PASS. It is not part of ``make signoff``. It passed on the
+synthesized and final netlists of release 2.4 (four-entry queue), 24 runs
+in 48 minutes, and failed on a synthesized copy of that RTL with the
+sequencer mutant above, at the same line in narrow_rate. reset_header and
+band_stage passed on that copy, in 20,360 and 2,135 cycles instead of
+18,960 and 1,995, because neither judges the cycles that a beat waits.
+On commit 5902358 ``make bench-netlist-extra
+BENCH_EXTRA_NETLISTS=build/dre/synth/dre.v`` passes all 12 runs on the
+synthesized netlist of the three-entry RTL in 17 minutes, with the same
+cycle counts as on the RTL. That RTL's final netlist has not been run.
 
 Seed-store reuse
 ----------------
 
 The band-base source takes a seed-store word that its read port still holds
 instead of reading it again, and a write to that word drops it (Helmond-DRE
-interface, Memory clocks). The nine runs see this only thinly. The interlock
-lets a pass read a word only once the medians it needs are written, and the
-medians of one word are written in consecutive cycles. Counted in a copy of
-the RTL over the nine runs in the simulator, the writes that hit the kept
-word (431 of them) therefore all fall on lane 0, and in all but one the
-request in the write's cycle is for the kept word itself. An invalidation
-that compares the write's word with the requested word, or acts on lane 0
-only, then never takes a stale word, and every run passes with either
-mistake.
+interface, Memory clocks). The testbench's runs see this only thinly. The
+interlock lets a pass read a word only once the medians it needs are
+written, and the medians of one word are written in consecutive cycles.
+Counted in a copy of the RTL over the nine runs of that time in the
+simulator, the writes that hit the kept word (431 of them) therefore all
+fall on lane 0, and in all but one the request in the write's cycle is for
+the kept word itself. An invalidation that compares the write's word with
+the requested word, or acts on lane 0 only, then never takes a stale word,
+and every run passes with either mistake.
 
 We cover the reuse with a bench of the band-base source alone
 (``tests/dre_seed_reuse_tb.sv``), with its seed store and clock gates,
@@ -330,8 +448,10 @@ that allows it, which is not in a stall, not without a warper seed and not
 with a write to the same word. With three bases queued or in the read stage,
 a four-entry queue takes a request and a three-entry queue may refuse it, so
 the first such request sets the rule for the rest of the run, and the bench
-prints which rule it saw. Each median differs in its integer part from the
-hundred written before it, so a stale base differs from the right one.
+prints which rule it saw. The three-entry queue of the RTL keeps the
+source's admission limit of four counted bases, so it takes them. Each
+median differs in its integer part from the hundred written before it, so a
+stale base differs from the right one.
 
 The bench pops and stalls the source as the engine does. The sequencer pops
 the queue in every cycle without a stall in which the input buffer holds a
@@ -344,12 +464,15 @@ count, its ready register and the stall register by these rules, and picks
 only which beats are offered and when an output buffer is full. The reset
 pin register masks ``desc_ready`` from a cycle before the distributed reset,
 and after a reset the sequencer asks for nothing for four cycles, while the
-input buffer takes and checks a header. By the reasoning in Known
-weaknesses the queue then never holds a fourth base, and in every cycle
-after the first reset the bench asserts that ``count_next`` is at most
-three. It fails if the queue never held three bases, if no withheld beat
-stalled the source, or if a beat waits in the buffer without a base at the
-queue head.
+input buffer takes and checks a header. By the reasoning in the
+specification (Helmond-DRE specification, Band-base source) the queue then
+never holds a fourth base. The source's count is two bits wide and cannot
+show one, so the bench counts the queue itself. After every edge from the
+first reset on, the queue holds each base accepted before that cycle and not
+popped, and the bench asserts that these are at most three and that
+``count_next`` gives the same number. It fails if the queue never held three
+bases, if no withheld beat stalled the source, or if a beat waits in the
+buffer without a base at the queue head.
 
 After every lane of every word has been written once, the directed part
 takes the kept words 0, 37, 59, 64, 109 and 127 in turn. For each kept
@@ -404,7 +527,7 @@ one. Seed 1 prints:
      after a reset                     4
      reuses after a write beside it   72
 
-and at its end, on the four-entry queue of the RTL:
+and at its end, on the three-entry queue of the RTL:
 
 .. code-block:: text
 
@@ -412,10 +535,13 @@ and at its end, on the four-entry queue of the RTL:
    requests with three bases queued or in the read stage: 547, each taken
 
 Seed 2 gives 444 cycles at three bases and 573 requests with three in
-flight. The depth assertion was seen to fail on a copy of the bench that
-holds a quarter of the pops in the random part, as the bench did before
-it followed the sequencer (``ERROR cycle 1574: 4 bases in the queue after
-this edge``).
+flight. Seeds 1 and 2 take 2,487 and 2,509 requests in 5,614 cycles each.
+The depth assertion was seen to fail on release 2.4's four-entry RTL with a
+scratch copy of the bench that holds a quarter of the pops after cycle
+3000 (``ERROR cycle 3258: 4 bases in the queue after this edge``). On the
+three-entry RTL such a copy would push a base onto a full queue, which the
+RTL's own assertion (``queue_overflow``) reports from the first reset on.
+That copy was not run on the three-entry RTL.
 
 The bench is an extra bench of the sign-off configuration, so the coverage
 and mutant checks run it outside a release. ``make check-seed-reuse``, part
@@ -430,7 +556,7 @@ fail with a wrong base at the queue head, and does:
    check-seed-reuse: seed_reuse_lane0 caught: ERROR cycle 560: queue head, word 0 lane 1, read again in the cycle after a write to this lane of the kept word: expected base 62 group 19 tag 01ec last 0, got base 49 group 19 tag 01ec last 0
 
 These lines and the figures above are from ``make check-seed-reuse`` on
-commit 4506d7e.
+commit 5902358.
 
 The nine runs pass on both copies (sign-off command, bench check only). The
 bench holds the interlock open (``request_check`` low), because its medians
@@ -443,6 +569,73 @@ that the engine does not make.
 
 Mutants
 -------
+
+On commit 5902358, with the three-entry band-base queue and the fifteen
+runs, ``signoff run signoff/dre.toml --only
+lock,design,bench,coverage,mutants`` passes every check it was given: lock,
+design, bench (its 15 items, the twelve runs and three checks of the bench
+as a whole), coverage and mutants. Coverage is 100% of 769 lines and 100% of
+286 branches with both extra benches, and the design's own bench alone also
+reaches 100% of both. The mutant check passes with the command's default
+draw, and ``signoff run signoff/dre.toml --only mutants --seed 7`` passes
+with a second one:
+
+==========  ===========================  ===========================  ==================================
+Draw        All logic                    Control logic                Survivors
+==========  ===========================  ===========================  ==================================
+default     29 of 30 (96.7%), one more   17 of 20 (85%), one more     ``dre.sv`` line 303,
+            proved equivalent            set aside by the command's   ``dre_sequencer.sv`` line 90,
+                                         rule and redrawn             ``dre_row_store.sv`` line 164,
+                                                                      ``dre_cmap_output.sv`` line 104
+seed 7      29 of 30 (96.7%), one more   19 of 20 (95%), 17 of 20     ``dre_sram_seed.sv`` line 32,
+            proved equivalent            (85%) by the design's own    ``dre_band_writer.sv`` line 60
+                                         bench alone
+==========  ===========================  ===========================  ==================================
+
+A release is judged by the design's own bench alone, which gives 96.7% and
+85% in both draws. The mutants that the command proved equivalent are a bit
+of the set-B read's OR in ``dre_row_store`` (line 213, default draw) and a
+bit of a constant in the band writer's staging index (line 110, seed 7).
+The one set aside, by the command's rule for a RAM's idle pins, unused
+reads, order of words or scan mode, is ``word_take`` inverted at the same
+line of the band writer.
+
+The four survivors of the default draw are those of release 2.4, and the
+survivor in ``dre_sram_seed`` is the one of release 2.3's seed-7 draw at
+line 34. Each is argued below. The two control mutants of the seed-7 draw
+that release 2.4's runs left are now caught by the extra runs: the band
+writer's ``write_go`` stuck at 0 in the multiplexer of staging entry 1 (line
+104) by band_stage, and ``step_q == 3'd1`` stuck at 1 in the sequencer (line
+148) by narrow_rate. The one new survivor changes no output:
+
+* ``dre_band_writer`` (line 60), bit 8 of ``address_q``'s reset value
+  inverted, so that a reset leaves the band's write address at 256 instead
+  of 0. The address is loaded with 0 at every frame start (a header's load
+  without a stall), and the band is not written between a reset and that
+  start. The writer takes a prior word only while the prior path uses a map
+  (``using_q``), which is set only once the search that a frame start begins
+  has found word 0. Until then the writer holds no entries and no row end,
+  so it asks for no write, and ``address_q`` keeps its reset value without
+  reaching the band. The band's address takes the write address only in a
+  cycle without a warper read, and in such a cycle without a write the band
+  is disabled and its clock is gated. From the first frame start after a
+  reset the mutant and the RTL hold the same state. Only a scan unload after
+  a reset, before any header, would show the bit.
+
+We planted this mutant in a copy of the RTL outside the repository
+(``11'd0`` becomes ``11'd256`` in the reset branch). The twelve runs pass on
+it (sign-off command, bench check only), and so do reset_header, narrow_rate
+and band_stage in both simulators, in 18,960, 5,945 and 1,995 cycles as on
+the RTL. A k-induction proof (SymbiYosys, z3) of the prior path with its band
+writer, in which the warper, the band and the clock gates are replaced by
+outputs free in every cycle, shows that from the first reset on, and until
+the next frame start, there is no band write, no word taken, no search and
+no map in use, and the writer holds nothing. It passes on the RTL and on the
+copy, and fails at step 1 when the writer's word valid is tied to the
+``prior_valid`` pin. The proof's files are not kept in the repository.
+
+Earlier draws
+~~~~~~~~~~~~~
 
 The sign-off mutant check caught 28 of 30 drawn mutants and 19 of 20 in
 control logic on the frozen RTL at run S2. With the testbench of commit
@@ -537,18 +730,16 @@ on the RTL, and two of the four can change what the ports show:
   result stays the same, but on short rows a request now waits until fewer
   medians are outstanding than its lag, and ``desc_ready`` falls where the
   specification has no wait (Helmond-DRE specification, Band-base source).
-  This is a gap in timing. In the smoke run, which offers a beat in every
-  cycle, the first beat of pass 0 of those rows waits 11, 13 and 11 cycles in
-  each level-0 row, and the run takes 2,106 cycles instead of 1,966. Every run
-  but the workload takes longer (b2b 18,179 cycles instead of 17,419), and no
-  run judges these cycles. A full-rate run on a narrow frame that fails when
-  ``desc_ready`` is low as the first beat of pass 0 of those rows is offered
-  would catch it.
+  This is a change in timing only. In the smoke run, which offers a beat in
+  every cycle, the first beat of pass 0 of those rows waits 11, 13 and 11
+  cycles in each level-0 row, and the run takes 2,106 cycles instead of
+  1,966. Every run but the workload takes longer (b2b 18,179 cycles instead
+  of 17,419). None of the twelve runs judges these cycles, and narrow_rate
+  now catches it (section Descriptor rate at full rate).
 
 The copies follow the command's report, and the band writer's copy changes
 only the multiplexer of entry 1, which is the one that the command mutates. We ran no proof of our own for the first and third mutants,
-and the gate-level netlists were not run with any of them. The gap in the
-sequencer's timing stays open.
+and the gate-level netlists were not run with any of them.
 
 The fifth survivor is in ``dre_input_buffer``, the height's multiple-of-four
 test stuck at 1 in the check of the prior map's size. The interface drops a
@@ -607,10 +798,11 @@ Own checks
 ----------
 
 The sign-off command does not trace scan chains, judge unknown values, run a
-full frame, judge clock slew away from the typical corner or compare the
-hand-off views with the block, and its proof of the netlist against the RTL
-falls back on random cycles for some registers, so checks of our own cover
-them. Each was seen to fail on a bad input.
+full frame, run an extra bench on the netlists, judge clock slew away from
+the typical corner or compare the hand-off views with the block, and its
+proof of the netlist against the RTL falls back on random cycles for some
+registers, so checks of our own cover them. Each was seen to fail on a bad
+input.
 
 =========================  ====================================================  ================================
 Target                     What it checks                                        Failed once on
@@ -631,6 +823,10 @@ Target                     What it checks                                       
                            2, then on a copy of the RTL for each planted         planted, and a planted patch
                            mistake, which must fail with a wrong base at the     that changes a comment only
                            queue head
+``bench-netlist-extra``    reset_header, narrow_rate and band_stage on the       a synthesized netlist with the
+                           synthesized and the final netlist, from three random  sequencer's ``step_q == 3'd1``
+                           starts and from all ones; each must end with BENCH    stuck at 1 (narrow_rate)
+                           PASS
 ``check-slvt``             SLVT share of the netlist's cells at most 35%         a netlist with 36.4% SLVT
 ``check-floorplan-final``  outline, utilization, macros, keep-outs, pin sides    ``desc_valid`` moved from the
                            and layers, and the chains of the final DEF, as       west edge to the east edge
@@ -756,52 +952,37 @@ Not checked
 
 The runs do not check the scan chains (a script of its own does), whether a
 valid or ready output depends combinationally on the other side, the
-throughput other than in the workload, reset lengths other than 4, 5, 6 and
-8 edges, or any BAND other than 16. Limits other than 0 to 3 and 32, and
-illegal limits other than 0x21, 0x3D, 0xFF and 0xBC (a junk beat of the
-edges run), are not sent. ``prior_ready`` is held to its rule only
-in the first seven rows of a map, because the stall and the warper's band
-reads, which the ports do not show, can hold it low in rows 7 to 11.
+throughput other than in the workload and in narrow_rate, reset lengths
+other than 4, 5, 6 and 8 edges, or any BAND other than 16. Limits other than
+0 to 3 and 32, and illegal limits other than 0x21, 0x3D, 0xFF and 0xBC (a
+junk beat of the edges run), are not sent. ``prior_ready`` is held to its
+rule only in the first seven rows of a map, because the stall and the
+warper's band reads, which the ports do not show, can hold it low in rows 7
+to 11.
 
 Known weaknesses
 ----------------
 
-No run places a reset between the transfer of a frame's next header and the
-last east beat of the frame before it (Helmond-DRE design review, finding
-23). Such a reset drops that frame's last results as well. The testbench
-expects that, and would take a late beat of that frame for a mismatch with
-the next frame's, but no run exercises the case.
+reset_header places its resets only at full rate and only on 64x16 frames.
+In each of them no coarse-map word of the abandoned frame had left and the
+north buffer was empty, so no run resets the engine after the next header
+while a coarse map is partly sent. The two copies of the RTL that it fails
+on and that were also run against the twelve runs fail older reset runs
+too, so it has not yet been seen to find a fault that the twelve runs miss.
 
-The fourth entry of the band-base queue can never be loaded, whatever the
-inputs, so its load (two lines) is the only code that the runs leave
-unreached. The seed-store reuse bench no longer loads it either, since it
-pops as the sequencer does, and it asserts that the queue holds at most three
-bases. With both benches and band_stage as an extra bench, the coverage
-check covers 761 of 763 lines (99.7%) and 283 of 283 branches, and leaves
-out only those two lines (sign-off command, coverage only, commit 4506d7e
-with the testbench's test list extended by band_stage). The entry costs 31
-flip-flops and a clock gate, and it stays because the RTL is frozen.
-Withheld beats, backpressure on either output, gaps in the prior stream and
-the frame size only change how often the queue reaches three bases. The
-reasoning, from the RTL:
+The rule that pass 0 of level-2 rows 4r+1 and 4r+3 and of level-1 row 2r+1
+never waits at full rate rests on a reading of the RTL and on a sweep of
+widths from 64 to 1920 that is not kept. narrow_rate holds it at three
+widths only.
 
-* The source accepts a request only while the queued bases and the one in
-  its read stage (R1) number at most three. The queue reaches four only if
-  it holds three, the read stage holds one, and nothing is popped. So the
-  cycle before must have accepted a request with three counted and popped
-  nothing.
-* Accepting needs a cycle without the stall, and in such a cycle a base is
-  popped whenever the input buffer holds a beat. The input buffer must
-  therefore be empty while at least two bases are queued.
-* The input buffer asks for a beat (``desc_ready`` high) whenever it is not
-  full and the queue holds more bases than it holds beats. If it asked in
-  the cycle before and no beat came, the input ran dry with bases waiting,
-  and the stall is high in this cycle. If it did not ask, the queue held no
-  more bases than the buffer held beats, and that is at most one, because
-  the buffer is empty a cycle later. A beat that it held was issued with one
-  of those bases, so with the one base that the read stage can add, the
-  queue holds at most one now.
-* Either way an unstalled cycle with an empty input buffer has at most one
-  queued base, the queue and its read stage never count more than three,
-  and the fourth entry is never written.
+band_stage samples entry 7 of each prior row, not entry 10, although both
+reach the band through staging entry 1.
 
+The extra runs at gate level start from random values in the simulator's
+two-state mode and from all ones, not from unknown values. The only final
+netlist that they ran on is release 2.4's, with the four-entry queue.
+
+Six mutants survive the two draws and are argued from the RTL rather than
+caught. The set-A read tracking stuck at 1 in ``dre_row_store`` raises only
+the power, which no run measures, and the band writer's address reset shows
+only in a scan unload after a reset, which no run makes.
