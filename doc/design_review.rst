@@ -318,8 +318,10 @@ design in the RTL. Nothing was simulated. The findings:
        port before the last east beat of the frame before it
    * - 23
      - A reset just after the next header is taken drops the last results
-       of the frame before (7 of the 8 beats of a 64x16 frame's last row),
-       and the documents read as if those results still leave.
+       of the frame before, and the documents read as if those results still
+       leave. At full rate a reset whose first edge is the header's transfer
+       edge or the edge after it drops all 8 beats of a 64x16 frame's last
+       row, and one two edges later drops 7.
      - low
      - The interface document's Reset and the specification's Reset say
        that every result inside the engine is dropped. The behaviour is
