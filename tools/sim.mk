@@ -3,10 +3,10 @@
 SIM_THREADS ?= 4
 
 # Four-state run of an argument file (sources and plusargs) from the project's
-# root: $(call simulate,ARGUMENTS,TOP,LOG,OPTIONS). The status is poppy's, which
-# is 1 on $fatal, $error or a failed assertion.
+# root: $(call simulate,ARGUMENTS,TOP,LOG,OPTIONS[,THREADS]). The status is
+# poppy's, which is 1 on $fatal, $error or a failed assertion.
 define simulate
-poppy sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1
+poppy sim -f $(1) --top $(2) --seed 1 --threads $(or $(5),$(SIM_THREADS)) --build-threads $(or $(5),$(SIM_THREADS)) $(4) > $(3) 2>&1
 endef
 
 # Gate netlists run with the kit's cell models but without their timing
