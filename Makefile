@@ -87,8 +87,9 @@ ci-flow:
 	$(MAKE) --no-print-directory check-reset
 
 # Sign-off: the level from this checkout to GDS and the hand-off views, the
-# sign-off command, and our own checks on the final layout. Every step runs
-# even when one before it fails, and the target fails if any did.
+# sign-off command, and our own checks on the final layout, the extra bench's
+# runs on the gate netlists among them. Every step runs even when one before it
+# fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/dre
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -107,6 +108,7 @@ signoff: layout handoff release-2.4
 	$(CHECK_MAKE) check-scan SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(CHECK_MAKE) check-reset || status=1; \
 	$(CHECK_MAKE) check-seed-reuse || status=1; \
+	$(CHECK_MAKE) bench-netlist-extra || status=1; \
 	$(CHECK_MAKE) check-slvt || status=1; \
 	$(CHECK_MAKE) check-floorplan-final || status=1; \
 	$(CHECK_MAKE) check-clock-slew || status=1; \

@@ -39,11 +39,15 @@ BENCH_EXTRA_PLUSARGS = python3 -c 'import tomllib; config = tomllib.load(open("s
 
 .PHONY: bench-netlist-extra
 
+# Each netlist and start runs its plusargs in turn, BENCH_EXTRA_JOBS of them side by side, each
+# simulation at BENCH_EXTRA_THREADS threads
+BENCH_EXTRA_JOBS ?= 4
+BENCH_EXTRA_THREADS ?= 2
+
 bench-netlist-extra: $(BENCH_EXTRA_NETLISTS) $(BENCH_NETLIST_FILES) signoff/dre.toml
 	@rm -rf $(BENCH_EXTRA_DIR)
 	@mapfile -t runs < <($(BENCH_EXTRA_PLUSARGS)); \
 	test $${#runs[@]} -gt 0 || { echo "bench-netlist-extra: signoff/dre.toml has no extra bench of dre_tb"; exit 1; }; \
-	status=0; \
 	for netlist in $(BENCH_EXTRA_NETLISTS); do \
 		work=$(BENCH_EXTRA_DIR)/$$(basename $$(dirname $$netlist)); \
 		mkdir -p $$work; \
@@ -51,23 +55,35 @@ bench-netlist-extra: $(BENCH_EXTRA_NETLISTS) $(BENCH_NETLIST_FILES) signoff/dre.
 		test -n "$$masters" || { echo "bench-netlist-extra: no cells in $$netlist"; exit 1; }; \
 		python3 scripts/cell_models.py $$masters --models $(KIT_MODELS) --out $$work/cells.v || exit 1; \
 		printf '%s\n' $$work/cells.v $$netlist $(BENCH_NETLIST_FILES) > $$work/run.f; \
+	done; \
+	group() { \
+		netlist=$$1; start=$$2; work=$(BENCH_EXTRA_DIR)/$$(basename $$(dirname $$netlist)); \
+		case $$start in \
+			ones) options="$(SIM_ONES_START)";; \
+			random:*) options="$(call SIM_RANDOM_START,$${start#random:})";; \
+			*) echo "bench-netlist-extra: unknown start $$start"; return 1;; \
+		esac; \
+		status=0; \
+		for plusargs in "$${runs[@]}"; do \
+			name=$$(echo $$plusargs | tr -d + | tr ' =' ',_'); \
+			log=$$work/$${start/:/_}_$$name.log; \
+			$(call simulate,$$work/run.f,dre_tb,$$log,$(SIM_GATE_OPTIONS) $$options $$plusargs,$(BENCH_EXTRA_THREADS)); result=$$?; \
+			if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+				echo "bench-netlist-extra: $$netlist, $$start, $$plusargs: pass ($$(grep -oE '[0-9]+ cycles$$' $$log | tail -n 1))"; \
+			else \
+				grep -E '^(ERROR|BENCH)' $$log | head -5; \
+				echo "bench-netlist-extra: $$netlist, $$start, $$plusargs: FAIL, see $$log"; status=1; \
+			fi; \
+		done; \
+		return $$status; \
+	}; \
+	pids=(); \
+	for netlist in $(BENCH_EXTRA_NETLISTS); do \
 		for start in $(BENCH_EXTRA_STARTS); do \
-			case $$start in \
-				ones) options="$(SIM_ONES_START)";; \
-				random:*) options="$(call SIM_RANDOM_START,$${start#random:})";; \
-				*) echo "bench-netlist-extra: unknown start $$start"; exit 1;; \
-			esac; \
-			for plusargs in "$${runs[@]}"; do \
-				name=$$(echo $$plusargs | tr -d + | tr ' =' ',_'); \
-				log=$$work/$${start/:/_}_$$name.log; \
-				$(call simulate,$$work/run.f,dre_tb,$$log,$(SIM_GATE_OPTIONS) $$options $$plusargs); result=$$?; \
-				if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-					echo "bench-netlist-extra: $$netlist, $$start, $$plusargs: pass ($$(grep -oE '[0-9]+ cycles$$' $$log | tail -n 1))"; \
-				else \
-					grep -E '^(ERROR|BENCH)' $$log | head -5; \
-					echo "bench-netlist-extra: $$netlist, $$start, $$plusargs: FAIL, see $$log"; status=1; \
-				fi; \
-			done; \
+			while [ $$(jobs -rp | wc -l) -ge $(BENCH_EXTRA_JOBS) ]; do wait -n; done; \
+			group $$netlist $$start & pids+=($$!); \
 		done; \
 	done; \
+	status=0; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	exit $$status
