@@ -143,6 +143,17 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 
+# Delay cells fixed beside their pins
+# The setup repair after the clock tree moves cells, dont_touch ones too, even on paths that
+# meet. In run R28 it took 70 of the west delay cells 10 to 32 um east to the registers that
+# they feed, on paths with 47 ps of slack or more, so those ports drove the long wires instead.
+foreach pair [input_port_buffers] {
+  lassign $pair port inst
+  if {[[$inst getMaster] getName] eq $::env(PORT_INPUT_BUFFER)} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Supplies of the cells that placement added, and gaps in the constraints
 global_connect
 set open_supplies 0

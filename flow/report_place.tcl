@@ -37,6 +37,38 @@ report_group "left descriptor fanout" -from $left -to $comparators
 report_group "stall to the gate enables" -from $stall -to $gate_enables
 report_group "input ports" -from [all_inputs]
 
+# Input buffers by cell: how many are fixed, how many stand more than 10 um from their pin, and
+# the farthest, measured between the centres of pin and cell
+set buffer_stats {}
+foreach pair [input_port_buffers] {
+  lassign $pair port inst
+  set master [[$inst getMaster] getName]
+  if {![dict exists $buffer_stats $master]} {
+    dict set buffer_stats $master {0 0 0 0 ""}
+  }
+  lassign [dict get $buffer_stats $master] count fixed far farthest farthest_port
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set cell [$inst getBBox]
+  set distance [ord::dbu_to_microns [expr {(abs([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) \
+    + abs([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax])) / 2}]]
+  incr count
+  if {[$inst isFixed]} {
+    incr fixed
+  }
+  if {$distance > 10} {
+    incr far
+  }
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_port [$port getName]
+  }
+  dict set buffer_stats $master [list $count $fixed $far $farthest $farthest_port]
+}
+puts "\n== input buffers (distance to the pin, um)"
+dict for {master stats} $buffer_stats {
+  puts [format "  %-22s %4d cells, %4d fixed, %3d beyond 10 um, farthest %5.1f (%s)" $master {*}$stats]
+}
+
 # Weak-match marks: the header's cost limit to its per-frame copy, the compare into the S6 marks,
 # and the marks into the east buffer, with where their registers stand
 set limit_cells [cells_like {limit_q* *frame_limit_q*}]
