@@ -127,11 +127,11 @@ export CTS_MACRO_GATE      = ICGx3_ASAP7_75t_SL
 export CTS_MACRO_CLOCK_PINS = 11
 # Each gate is fed from the register tree by a buffer of its own, at the tap that brings the SRAM
 # clock this far ahead of the mean arrival at the registers that write it (ps, fast corner). The
-# tap is chosen from an estimate of the delay through feed, gate and buffer and of the feed wire
-# (ps per um), within a reach in um, and checked over a number of passes.
+# tap is chosen from an estimate of the delay through feed, a repeater halfway, gate and buffer and
+# of the feed wire (ps per um), within a reach in um, and checked over a number of passes.
 export CTS_MACRO_LEAD      = 30
 export CTS_MACRO_FEED      = BUFx16f_ASAP7_75t_SL
-export CTS_MACRO_FEED_DELAY = 60
+export CTS_MACRO_FEED_DELAY = 75
 export CTS_MACRO_FEED_WIRE = 0.25
 export CTS_MACRO_FEED_REACH = 160
 export CTS_MACRO_FEEDS_PER_NET = 4
@@ -140,19 +140,37 @@ export CTS_MACRO_FEED_TOLERANCE = 3
 export CTS_MACRO_WIDTH     = M2:M7 *2
 export CTS_MACRO_SPACING   = M2:M7 *2
 
-# North port registers, and the clock gate of the prior port register, each fed from the tree by
-# a buffer of its own, with the tap chosen within a reach (um) by its arrival at the fast corner
-# and the buffer's delay there (ps). Each pattern is aimed this many ps after the mean register
-# arrival: those behind the ready logic later, since their setup paths are longer, and the
-# prior port register, whose input is a buffer alone, earlier, since its setup has room and its
-# hold has not. Within the reach the aims are met only as the taps allow (runs V17 and V18).
-export PORT_CLOCK_AIMS     = u_prior.u_port_gate.u_icg -12 u_reset.pin_q* 0 \
-                             u_prior.ready_q* 8 u_prior.ready_out_q* 8 u_cmap.count_q* 8 \
-                             u_cmap.read_pointer_q* 8 u_cmap.high_half_q* 8 u_cmap.word_valid_q* 8 \
-                             u_cmap.select_q* 8
-export PORT_CLOCK_FEED     = BUFx4_ASAP7_75t_SL
-export PORT_CLOCK_FEED_DELAY = 12
-export PORT_CLOCK_FEED_REACH = 30
+# North port registers, and the clock gate of the prior port register, each fed by a buffer of its
+# own from a branch of the clock entry: a chain of at most NORTH_BRANCH_STAGES of the tree's root
+# buffer, zigzagging as far from stage to stage as a register tree stage's nets reach on average.
+# Each feed takes the stage that brings its register nearest its aim at the fast corner, and then
+# the master among PORT_CLOCK_FEEDS that brings it nearest its aims at the worse corner. Each
+# pattern is aimed this many ps after the mean register arrival at the fast and at the slow
+# corner: in general the positions at which release 2.4 signed off (run R28, nominal arrivals on
+# extracted wires), with the prior port register's gate 3.5 ps earlier at the fast corner, where
+# its hold is short, and the two ready registers 3 ps later, since the setup from prior_valid
+# into them has the least room (-11 ps at release 2.4's positions in run N22). The branch keeps
+# a register's offset from the mean about the same at both corners, so an aim that asks for two
+# offsets far apart is met at neither (run N30). The hand-off's insertion report fails where a
+# register misses an aim by more than the tolerance.
+export PORT_CLOCK_AIMS     = u_prior.u_port_gate.u_icg -12 -2 u_reset.pin_q* -8 -6 \
+                             u_prior.ready_q* -5 -3 u_prior.ready_out_q* -5 -3 u_cmap.count_q* -8 -6 \
+                             u_cmap.read_pointer_q* -8 -6 u_cmap.high_half_q* -8 -6 \
+                             u_cmap.word_valid_q* -8 -6 u_cmap.select_q* -8 -6
+export PORT_CLOCK_FEED     = BUFx3_ASAP7_75t_L
+export PORT_CLOCK_FEEDS    = $(foreach vt,SL L R,$(foreach size,2 3 4 5,BUFx$(size)_ASAP7_75t_$(vt)))
+export PORT_CLOCK_FEED_DELAY = 25
+export NORTH_BRANCH_BUFFER = $(CTS_ROOT_BUFFER)
+export NORTH_BRANCH_STAGES = 24
+# The tolerance (ps): the stages stand some 18 ps apart at the fast corner, and the ECO stage
+# judges a move to another stage from the stages' arrivals, which missed by up to 11 ps (runs N24
+# and N28)
+export NORTH_BRANCH_TOLERANCE = 12
+# How much later the branch reads against the mean register arrival at the fast corner on
+# estimated wires than on extracted ones (ps; runs N3 and N4)
+export NORTH_BRANCH_ESTIMATE_LEAD = 10
+# How much nearer its aims another stage must bring a register before the ECO stage moves its feed
+export NORTH_BRANCH_MOVE_MARGIN = 3
 
 # Timing repair after the tree, both corners (times in ps). Clock inverters are kept for the
 # clock tree, so that data nets and the scan enable tree use plain buffers and inverters.
@@ -173,6 +191,8 @@ export ECO_SETUP_FLOOR     = 1.5
 # Last hold mends: the buffer, and the setup slack an end needs to take it (ps)
 export ECO_MEND_BUFFER     = BUFx2_ASAP7_75t_SL
 export ECO_MEND_SETUP      = 18
+# Port input tuning: the masters that a buffer between a port and its register may take
+export ECO_TUNE_CELLS      = $(foreach vt,R L SL,$(foreach size,2 3 4 5,BUFx$(size)_ASAP7_75t_$(vt)))
 
 # Global route
 export GRT_ADJUSTMENT      = 0.1

@@ -2,6 +2,7 @@
 
 set ::stage_corners {slow fast}
 source flow/setup.tcl
+source flow/north_clock.tcl
 read_db $::env(LAYOUT_DIR)/place/$::env(DESIGN_NAME).odb
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -99,19 +100,6 @@ proc tree_points {net} {
     set frontier $next
   }
   return $points
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# The fast corner's early arrival: with both corners loaded, the least arrival at the pin
-proc early_arrival {pin} {
-  return [get_property $pin arrival_min_rise]
-}
-
-proc sta_pin {iterm} {
-  return [get_pins -quiet [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
 }
 
 # Each SRAM gate, and a BUFx24 behind it for the pin's 25 fF, at the nearest place to the SRAM
@@ -259,6 +247,28 @@ proc connect_feed {feed net x y} {
   }
   $feed setLocation $x $y
   $feed setPlacementStatus PLACED
+  place_repeater $feed
+}
+
+# A repeater halfway between each feed and its gate, so that no feed wire is longer than half the
+# reach. Over the whole reach a BUFx16f edge reached 57 ps at the gate's clock pin.
+proc place_repeater {feed} {
+  set repeater ""
+  foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set repeater [$iterm getInst]
+    }
+  }
+  set gate_pin ""
+  foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set gate_pin $iterm
+    }
+  }
+  lassign [$feed getLocation] feed_x feed_y
+  lassign [[$gate_pin getInst] getLocation] gate_x gate_y
+  $repeater setLocation [expr {($feed_x + $gate_x) / 2}] [expr {($feed_y + $gate_y) / 2}]
+  $repeater setPlacementStatus PLACED
 }
 
 # The first feeds aim at CTS_MACRO_LEAD before the mean register arrival, with
@@ -289,6 +299,10 @@ foreach entry $sram_gates {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
   set feed [$block findInst [get_full_name $feed]]
+  insert_buffer -buffer_cell $::env(CTS_MACRO_FEED) -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock_repeater_$index -net_name sram_clock_repeater_$index
+  place_repeater $feed
   lappend feeds $feed
   dict set taps $feed [list $x $y]
   incr index
@@ -368,7 +382,8 @@ foreach entry $sram_gates target $targets feed $feeds buffer $macro_buffers {
   if {[early_arrival [sta_pin $iterm]] > $target + $::env(CTS_MACRO_LEAD)} {
     utl::error FLW 63 "the clock of [$iterm getName] arrives after the mean arrival at the registers that write it"
   }
-  foreach net [list [[$feed findITerm Y] getNet] [[$gate findITerm GCLK] getNet] [[$buffer findITerm Y] getNet]] {
+  set repeater_net [[$gate findITerm CLK] getNet]
+  foreach net [list [[$feed findITerm Y] getNet] $repeater_net [[$gate findITerm GCLK] getNet] [[$buffer findITerm Y] getNet]] {
     $net setSigType CLOCK
     lappend sram_clock_nets $net
   }
@@ -380,58 +395,193 @@ foreach net $sram_clock_nets {
 }
 
 # North port registers
-# The north inputs leave 200 ps of the cycle, and their registers stand at the pins near the
-# clock entry. The tree reaches them over long wires, late against the mean register arrival at
-# the fast corner and early at the slow one, which costs hold there and setup here. Each such
-# register, and the clock gate of the prior port register, gets a buffer of its own beside it,
-# fed from the tree point within PORT_CLOCK_FEED_REACH that brings its registers nearest their
-# aim at the fast corner. A nearer tap keeps the feed's input edge sharp.
+# The north inputs leave 200 ps of the cycle, and their registers stand at the pins beside the
+# clock entry. They take their clock from a branch of the entry: a chain of the tree's root
+# buffer, placed by the registers in a zigzag whose steps give each stage as much wire as a
+# stage of the register tree has on average. Its arrival is set by its stage count, cells and
+# wire, not by the taps that the tree's draw offers, and so it follows the mean register arrival
+# at both corners. Each register, and the clock gate of the prior port register, has a feed
+# buffer of its own beside it, on the stage that brings it nearest its aims (PORT_CLOCK_AIMS).
 estimate_parasitics -placement
-set register_mean [mean $register_arrivals]
-set port_feeds {}
-foreach {pattern after} $::env(PORT_CLOCK_AIMS) {
-  set port_aim [expr {$register_mean + $after}]
-  foreach cell [get_cells -quiet $pattern] {
-    set inst [$block findInst [get_full_name $cell]]
-    set clock_iterm [$inst findITerm CLK]
-    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      continue
+set port_registers [north_registers]
+
+# Wire of a register tree stage: the mean half perimeter of the nets on the register clock paths
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
     }
-    set clock_pin [sta_pin $clock_iterm]
-    set leaves {}
-    foreach end [get_fanout -from $clock_pin -endpoints_only -flat] {
-      if {[string match */CLK [get_full_name $end]]} {
-        lappend leaves [early_arrival $end]
-      }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set path_stages 0
+set path_wire 0
+array set net_wire {}
+set path_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  incr path_count
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    if {![info exists net_wire([$net getName])]} {
+      set net_wire([$net getName]) [half_perimeter $net]
     }
-    if {[llength $leaves] == 0} {
-      set leaves [list [early_arrival $clock_pin]]
+    incr path_wire $net_wire([$net getName])
+    incr path_stages
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
     }
-    set offset [expr {[mean $leaves] - [early_arrival $clock_pin]}]
-    lassign [$inst getLocation] cell_x cell_y
-    set choice [choose_tap $points {} $cell_x $cell_y [expr {$port_aim - $offset}] $::env(PORT_CLOCK_FEED_DELAY) \
-      "" $::env(PORT_CLOCK_FEED_REACH)]
-    if {$choice eq ""} {
-      utl::error FLW 71 "no tree point within $::env(PORT_CLOCK_FEED_REACH) um of [$inst getName]"
+    if {$input eq "NULL"} {
+      break
     }
-    lassign $choice error estimate net
-    set index [llength $port_feeds]
-    $clock_iterm disconnect
-    $clock_iterm connect $net
-    set feed [insert_buffer -buffer_cell $::env(PORT_CLOCK_FEED) -load_pins [list $clock_pin] \
-      -location [list [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y]] \
-      -buffer_name port_clock_feed_$index -net_name port_clock_feed_$index]
-    lappend port_feeds [list $inst $offset [$block findInst [get_full_name $feed]]]
+    set net [$input getNet]
   }
 }
-detailed_placement
-estimate_parasitics -placement
-foreach entry $port_feeds {
-  lassign $entry inst offset feed
-  set arrival [expr {[early_arrival [sta_pin [$inst findITerm CLK]]] + $offset}]
-  utl::info FLW 72 [format "%s: fed by %s, %.1f ps after the mean at the fast corner" \
-    [$inst getName] [$feed getName] [expr {$arrival - $register_mean}]]
+set step [expr {$path_wire / $path_stages}]
+utl::info FLW 151 [format "register clock paths: %.2f stages on average, %.1f um of net half perimeter a stage" \
+  [expr {double($path_stages) / $path_count}] [ord::dbu_to_microns $step]]
+
+# Chain from the clock entry buffer's output
+set entry_buffer ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set entry_buffer [$iterm getInst]
+  }
 }
+if {$entry_buffer eq ""} {
+  utl::error FLW 76 "no buffer on $::env(CLOCK_PORT) at the clock entry"
+}
+set entry_net [[$entry_buffer findITerm Y] getNet]
+
+# The zigzag is centred on the registers and stands a few rows south of them, so that every
+# stage is as far from them as the next and a feed's wire does not depend on its stage
+set register_x {}
+set register_y {}
+foreach entry $port_registers {
+  lassign [[lindex $entry 0] getLocation] x y
+  lappend register_x $x
+  lappend register_y $y
+}
+set centre_x [expr {round([mean $register_x])}]
+set centre_y [expr {[tcl::mathfunc::min {*}$register_y] - [ord::microns_to_dbu 3.24]}]
+set branch_master [[ord::get_db] findMaster $::env(NORTH_BRANCH_BUFFER)]
+set core [$block getCoreArea]
+set branch {}
+set input_net $entry_net
+for {set stage 0} {$stage < $::env(NORTH_BRANCH_STAGES)} {incr stage} {
+  set inst [odb::dbInst_create $block $branch_master north_branch_$stage]
+  set net [odb::dbNet_create $block north_clock_$stage]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  set x [expr {$centre_x + ($stage % 2 == 0 ? -$step / 2 : $step / 2)}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$branch_master getWidth], $x))}]
+  $inst setLocation $x $centre_y
+  $inst setPlacementStatus PLACED
+  lappend branch $inst
+  set input_net $net
+}
+
+# Feeds beside the registers, still on the tree
+set port_feeds {}
+foreach entry $port_registers {
+  set inst [lindex $entry 0]
+  lassign [$inst getLocation] cell_x cell_y
+  set index [llength $port_feeds]
+  set feed [insert_buffer -buffer_cell $::env(PORT_CLOCK_FEED) -load_pins [list [sta_pin [$inst findITerm CLK]]] \
+    -location [list [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y]] \
+    -buffer_name port_clock_feed_$index -net_name port_clock_feed_$index]
+  lappend port_feeds [$block findInst [get_full_name $feed]]
+}
+detailed_placement
+
+# Each feed goes to the stage that brings its register nearest the aim at the fast corner, by the
+# stage arrivals and the measured delay from the stage's output through the feed. Against the register tree's mean arrival, the
+# branch reads NORTH_BRANCH_ESTIMATE_LEAD later on estimated wires than on extracted ones, so the
+# estimate is corrected by as much. The ECO stage gives each feed its master, and may move it to a
+# stage next to this one, on extracted wires.
+set lead $::env(NORTH_BRANCH_ESTIMATE_LEAD)
+set feed_delays [lrepeat [llength $port_feeds] $::env(PORT_CLOCK_FEED_DELAY)]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  lassign [mean_arrivals] early_mean late_mean
+  set arrivals {}
+  foreach stage_inst $branch {
+    set pin [sta_pin [$stage_inst findITerm Y]]
+    lappend arrivals [format %.0f/%.0f [early_arrival $pin] [late_arrival $pin]]
+  }
+  utl::info FLW 156 [format "north branch, pass %d: mean register arrival %.1f/%.1f ps, stage arrivals %s" \
+    $pass $early_mean $late_mean [join $arrivals " "]]
+  set moved 0
+  foreach entry $port_registers feed $port_feeds delay $feed_delays {
+    lassign $entry inst early_aim late_aim early_offset
+    set best ""
+    foreach stage_inst $branch {
+      set pin [sta_pin [$stage_inst findITerm Y]]
+      set miss [expr {abs([early_arrival $pin] + $delay + $early_offset - $early_mean - $lead - $early_aim)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $stage_inst]
+      }
+    }
+    set net [[[lindex $best 1] findITerm Y] getNet]
+    utl::info FLW 157 [format "north branch, pass %d: %s to %s, feed delay %.1f ps, estimated miss %.1f ps" \
+      $pass [$inst getName] [$net getName] $delay [lindex $best 0]]
+    set feed_input [$feed findITerm A]
+    if {[$feed_input getNet] ne $net} {
+      $feed_input disconnect
+      $feed_input connect $net
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  set feed_delays {}
+  foreach entry $port_registers feed $port_feeds {
+    set clock_pin [sta_pin [[lindex $entry 0] findITerm CLK]]
+    set stage_pin [sta_pin [[[$feed findITerm A] getNet] getFirstOutput]]
+    lappend feed_delays [expr {[early_arrival $clock_pin] - [early_arrival $stage_pin]}]
+  }
+  utl::info FLW 77 "north branch, pass $pass: $moved feeds moved to another stage"
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Stages after the last one in use go, save one that the ECO stage may take
+set used 0
+foreach feed $port_feeds {
+  set stage [lsearch $branch [[[[$feed findITerm A] getNet] getFirstOutput] getInst]]
+  set used [expr {min([llength $branch], max($used, $stage + 2))}]
+}
+foreach stage_inst [lrange $branch $used end] {
+  set net [[$stage_inst findITerm Y] getNet]
+  odb::dbInst_destroy $stage_inst
+  odb::dbNet_destroy $net
+}
+set branch [lrange $branch 0 [expr {$used - 1}]]
+detailed_placement
+
+# Each register against its aims on estimated wires: the ECO stage tunes the feeds again on
+# extracted ones, and the hand-off's insertion report judges them
+estimate_parasitics -placement
+lassign [mean_arrivals] early_mean late_mean
+set worst [report_north_registers $port_registers $early_mean $late_mean]
+set last_pin [sta_pin [[lindex $branch end] findITerm Y]]
+utl::info FLW 150 [format "mean register arrival %.1f ps at the fast corner and %.1f ps at the slow; branch of %d stages, its end at %.1f and %.1f ps; worst miss %.1f ps" \
+  $early_mean $late_mean [llength $branch] [early_arrival $last_pin] [late_arrival $last_pin] $worst]
 
 # Tree buffers that the feeds left without a load go, down the tree and up again
 set unloaded 1
@@ -454,7 +604,6 @@ while {$unloaded > 0} {
     utl::info FLW 75 "$unloaded tree buffers without a load removed"
   }
 }
-utl::info FLW 73 "[llength $port_feeds] north port registers and gates have a clock feed of their own"
 
 # Scan chains in the order of the clock leaves
 source flow/scan_restitch.tcl

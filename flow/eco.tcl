@@ -2,6 +2,7 @@
 
 set ::stage_corners {slow fast}
 source flow/setup.tcl
+source flow/north_clock.tcl
 read_db $::env(LAYOUT_DIR)/route/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 read_constraints
@@ -80,8 +81,32 @@ foreach net [$block getNets] {
 
 # Repair at both corners, with the global router following the edits
 global_route -start_incremental
+
+# North port feeds, before the repairs so that they see the clocks as they will stay: the clock
+# tree stage chose their stages on estimated wires, and each feed now takes its master and stage on
+# extracted ones (tune_north_feeds). Stages after the last one in use then go.
+set branch_nets {}
+for {set stage 0} {[$block findNet north_clock_$stage] ne "NULL"} {incr stage} {
+  lappend branch_nets north_clock_$stage
+}
+set north_registers [north_registers]
+lassign [mean_arrivals] early_mean late_mean
+report_north_registers $north_registers $early_mean $late_mean
+set swapped [tune_north_feeds $north_registers $early_mean $late_mean $branch_nets]
+set last_used -1
+foreach entry $north_registers {
+  set last_used [expr {max($last_used, [lsearch $branch_nets [[[[north_feed $entry] findITerm A] getNet] getName]])}]
+}
+foreach name [lrange $branch_nets [expr {$last_used + 1}] end] {
+  set net [$block findNet $name]
+  odb::dbInst_destroy [[$net getFirstOutput] getInst]
+  odb::dbNet_destroy $net
+}
+utl::info FLW 155 "$swapped north port feeds changed master or stage"
+
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
 
 # The port registers were kept from repair since the clock tree, so that they stay SLVT; hold
 # repair needs to reach their inputs.
@@ -97,21 +122,139 @@ repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)
 # stay under the aim, and the hold report lists them.
 repair_hold $::env(ECO_HOLD_FLOOR) $::env(ECO_SETUP_FLOOR)
 
-# Ends that hold repair still leaves under the floor, where it found no room beside the register,
+# Ends that hold repair still leaves under the margin, where it found no room beside the register,
 # get a small buffer at their input, which legalization then places, if their setup can pay for it.
+# Output ports are left to the port tuning below: a small buffer there drives the port's load.
 set mended 0
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_HOLD_FLOOR)] {
+    -slack_max $::env(ECO_HOLD_MARGIN)] {
   set end [get_property $path endpoint]
   set setup [get_property [find_timing_paths -to $end -path_delay max] slack]
-  if {$setup < $::env(ECO_MEND_SETUP)} {
+  if {$setup < $::env(ECO_MEND_SETUP) || [string first / [get_full_name $end]] < 0} {
     continue
   }
   insert_buffer -buffer_cell $::env(ECO_MEND_BUFFER) -load_pins [list $end] \
     -buffer_name hold_mend_$mended -net_name hold_mend_$mended
   incr mended
 }
-utl::info FLW 86 "$mended hold ends under the floor mended by a buffer at their input"
+utl::info FLW 86 "$mended hold ends under the margin mended by a buffer at their input"
+
+
+# Port paths under the hold margin or the setup floor: each buffer between the port and its
+# register takes the master, among plain buffers of a few sizes and threshold voltages, judged at
+# every end that the buffer reaches. Setup must keep its floor and hold the hold floor, and within
+# those the master that leaves the larger shortfall smallest (hold against the margin, setup
+# against the floor) is taken. A port's window is too narrow for the repair's whole buffers,
+# whose delay at the slow corner is half as much again as at the fast one.
+proc end_slack {end side} {
+  return [get_property [find_timing_paths -to $end -path_delay $side] slack]
+}
+
+proc ends_slack {ends side} {
+  return [tcl::mathfunc::min {*}[lmap end $ends {end_slack $end $side}]]
+}
+
+proc tune_score {ends} {
+  set hold [ends_slack $ends min]
+  set setup [ends_slack $ends max]
+  if {$setup < $::env(ECO_SETUP_FLOOR) || $hold < $::env(ECO_HOLD_FLOOR)} {
+    return [expr {min($setup - $::env(ECO_SETUP_FLOOR), $hold - $::env(ECO_HOLD_FLOOR))}]
+  }
+  return [expr {1000 + min($hold - $::env(ECO_HOLD_MARGIN), $setup - $::env(ECO_SETUP_FLOOR))}]
+}
+
+set port_ends {}
+foreach {side limit} [list min $::env(ECO_HOLD_MARGIN) max $::env(ECO_SETUP_FLOOR)] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit] {
+    if {[string first / [get_full_name [get_property $path startpoint]]] < 0 ||
+        [string first / [get_full_name [get_property $path endpoint]]] < 0} {
+      dict set port_ends [get_full_name [get_property $path endpoint]] $path
+    }
+  }
+}
+
+set tuned 0
+dict for {end_name path} $port_ends {
+  set end [get_property $path endpoint]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst ne "NULL" && [regexp {^BUF} [[$inst getMaster] getName]] && [lsearch $buffers $inst] < 0} {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    # A port's own buffer stays where it is: only its master changes, to one of the same width
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set original [$inst getMaster]
+    set ends [get_fanout -from [get_pins [$inst getName]/Y] -endpoints_only -flat]
+    set best [list [tune_score $ends] $original]
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+        set at_port 1
+      }
+    }
+    foreach name $::env(ECO_TUNE_CELLS) {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        utl::error FLW 154 "no cell $name for the port input tuning"
+      }
+      if {$master eq $original || ($at_port && [$master getWidth] != [$original getWidth])} {
+        continue
+      }
+      $inst swapMaster $master
+      set score [tune_score $ends]
+      if {$score > [lindex $best 0]} {
+        set best [list $score $master]
+      }
+    }
+    $inst swapMaster [lindex $best 1]
+    $inst setDoNotTouch $kept
+    if {[lindex $best 1] ne $original} {
+      incr tuned
+    }
+  }
+  utl::info FLW 152 [format "%s: hold %.1f ps, setup %.1f ps after tuning" $end_name \
+    [end_slack $end min] [end_slack $end max]]
+}
+utl::info FLW 153 "$tuned buffers on port inputs tuned"
+
+# Fill, detailed route of the nets without wires around those that stay, and the database
+# written; returns the router's DRC markers and the wiring faults
+proc fill_and_route {} {
+  # Fill goes in before detailed routing, as in the route stage
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # Detailed route of the changed nets around the wires that stay
+  set drc_report [stage_output eco drc.rpt]
+  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    while {[gets $report line] >= 0} {
+      if {[string match "*violation type*" $line]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  set wiring_faults [check_wiring]
+  utl::info FLW 85 "router DRC markers: $markers, wiring faults: $wiring_faults"
+  global_connect
+  write_db [stage_output eco $::env(DESIGN_NAME).odb]
+  write_def [stage_output eco $::env(DESIGN_NAME).def]
+  return [list $markers $wiring_faults]
+}
 
 # What the repair changed
 set added {}
@@ -224,31 +367,7 @@ if {$change_count == 0} {
     utl::error FLW 84 "$antenna_nets antenna violations on the new global routes and no diode cell to repair them"
   }
 
-  # Fill goes in before detailed routing, as in the route stage
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  # Detailed route of the changed nets around the wires that stay
-  set drc_report [stage_output eco drc.rpt]
-  detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  set markers 0
-  if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    while {[gets $report line] >= 0} {
-      if {[string match "*violation type*" $line]} {
-        incr markers
-      }
-    }
-    close $report
-  }
-  set wiring_faults [check_wiring]
-  utl::info FLW 85 "router DRC markers: $markers, wiring faults: $wiring_faults"
-
-  global_connect
-  write_db [stage_output eco $::env(DESIGN_NAME).odb]
-  write_def [stage_output eco $::env(DESIGN_NAME).def]
+  lassign [fill_and_route] markers wiring_faults
 
   # Extraction stops on a faulty route, which the error below reports instead
   if {$markers == 0 && $wiring_faults == 0} {

@@ -140,6 +140,86 @@ foreach label {"earliest sink, min" "latest sink, max"} model [list $model_min $
   puts $stream "$label [format %.2f $flat] ps, model [format %+.2f $difference] ps, $verdict within $tolerance ps"
   incr failures [expr {$verdict eq "FAIL"}]
 }
+
+# What the register clock paths are made of, nominal: stages, delay in cells and in wires, and the
+# part of it in the clock gates
+set stage_total 0
+set cell_total 0.0
+set wire_total 0.0
+set gate_total 0.0
+foreach pin $registers {
+  set sink $pin
+  while {1} {
+    set net [get_nets -quiet -of_objects $sink]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      set wire_total [expr {$wire_total + [get_property $sink arrival_max_rise] - [get_property $port arrival_max_rise]}]
+      break
+    }
+    set wire_total [expr {$wire_total + [get_property $sink arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+    set instance [get_cells -of_objects $driver]
+    set input [get_pins -of_objects $instance -filter "direction == input && is_clock == 1"]
+    if {$input eq ""} {
+      set input [get_pins -of_objects $instance -filter "direction == input && name == A"]
+    }
+    if {[llength $input] != 1} {
+      error "no clock input on [get_full_name $instance]"
+    }
+    set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set cell_total [expr {$cell_total + $delay}]
+    if {[string match ICG* [get_property $instance ref_name]]} {
+      set gate_total [expr {$gate_total + $delay}]
+    }
+    incr stage_total
+    set sink $input
+  }
+}
+set count [llength $registers]
+puts $stream "Register clock paths, nominal means: [format %.2f [expr {double($stage_total) / $count}]] stages,\
+  [format %.2f [expr {$cell_total / $count}]] ps in cells ([format %.2f [expr {$gate_total / $count}]] ps of it in\
+  clock gates), [format %.2f [expr {$wire_total / $count}]] ps in wires"
+
+# North port registers against their aims after the mean register arrival, nominal. A clock gate
+# is judged by the mean arrival at the registers behind it.
+set register_sum 0.0
+foreach pin $registers {
+  set register_sum [expr {$register_sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+set register_mean [expr {$register_sum / $count}]
+puts $stream "North port registers against their aims (PORT_CLOCK_AIMS), nominal mean register arrival\
+  [format %.2f $register_mean] ps, tolerance $::env(NORTH_BRANCH_TOLERANCE) ps:"
+set north_count 0
+foreach {pattern fast_aim slow_aim} $::env(PORT_CLOCK_AIMS) {
+  set after [expr {$corner eq "fast" ? $fast_aim : $slow_aim}]
+  foreach instance [get_cells -quiet $pattern] {
+    set clock_pin [get_pins -of_objects $instance -filter "name == CLK"]
+    set leaves {}
+    foreach end [get_fanout -from $clock_pin -endpoints_only -flat] {
+      if {[string match */CLK [get_full_name $end]]} {
+        lappend leaves $end
+      }
+    }
+    if {![llength $leaves]} {
+      set leaves [list $clock_pin]
+    }
+    set sum 0.0
+    foreach leaf $leaves {
+      set sum [expr {$sum + ([get_property $leaf arrival_min_rise] + [get_property $leaf arrival_max_rise]) / 2}]
+    }
+    set arrival [expr {$sum / [llength $leaves]}]
+    set miss [expr {$arrival - $register_mean - $after}]
+    set verdict [expr {abs($miss) <= $::env(NORTH_BRANCH_TOLERANCE) ? "within" : "FAIL"}]
+    puts $stream [format "  %-40s %4d regs  arrival %7.2f ps  aim %+5.1f  miss %+6.2f ps  %s" \
+      [get_full_name $instance] [llength $leaves] $arrival $after $miss $verdict]
+    incr failures [expr {$verdict eq "FAIL"}]
+    incr north_count
+  }
+}
+if {$north_count == 0} {
+  puts $stream "FAIL  no north port register matches PORT_CLOCK_AIMS"
+  incr failures
+}
 puts $stream ""
 close $stream
 file rename $report.part $report
