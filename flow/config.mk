@@ -130,7 +130,8 @@ export CTS_MACRO_CLOCK_PINS = 11
 # tap is chosen from an estimate of the delay through feed, a repeater halfway, gate and buffer and
 # of the feed wire (ps per um), within a reach in um, and checked over a number of passes.
 export CTS_MACRO_LEAD      = 30
-export CTS_MACRO_FEED      = BUFx16f_ASAP7_75t_SL
+export CTS_MACRO_FEED      = BUFx8_ASAP7_75t_SL
+export CTS_MACRO_REPEATER  = BUFx16f_ASAP7_75t_SL
 export CTS_MACRO_FEED_DELAY = 75
 export CTS_MACRO_FEED_WIRE = 0.25
 export CTS_MACRO_FEED_REACH = 160

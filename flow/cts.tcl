@@ -299,7 +299,7 @@ foreach entry $sram_gates {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
   set feed [$block findInst [get_full_name $feed]]
-  insert_buffer -buffer_cell $::env(CTS_MACRO_FEED) -load_pins [get_pins [$gate getName]/CLK] \
+  insert_buffer -buffer_cell $::env(CTS_MACRO_REPEATER) -load_pins [get_pins [$gate getName]/CLK] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_repeater_$index -net_name sram_clock_repeater_$index
   place_repeater $feed
@@ -362,8 +362,25 @@ for {set pass 1} {$pass <= $::env(CTS_MACRO_FEED_PASSES)} {incr pass} {
   }
 }
 
+# The best feed of each gate comes back, unless its tap net already carries
+# CTS_MACRO_FEEDS_PER_NET feeds, since every feed loads its tap net: with six BUFx16f feeds on one
+# net, its slew reached 73 ps at the slow corner (run N32). A feed is therefore a BUFx8, a third of
+# the load, and the repeater halfway drives the rest of the wire.
+set taken {}
+foreach feed $feeds {
+  dict incr taken [[[$feed findITerm A] getNet] getName]
+}
 foreach feed $feeds best_feed $best_feeds {
   lassign $best_feed error net x y
+  set present [[$feed findITerm A] getNet]
+  if {$net eq $present} {
+    continue
+  }
+  if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $::env(CTS_MACRO_FEEDS_PER_NET)} {
+    continue
+  }
+  dict incr taken [$present getName] -1
+  dict incr taken [$net getName]
   connect_feed $feed $net $x $y
 }
 detailed_placement
