@@ -143,6 +143,12 @@ S4    a45215e               sign-off   +2.1      0.0        +2.0   0         0  
 V25   7b39ea3, transfer     ECO        -15.0     -1,041     -24.7  0         0    n/a             `<grade_133_trials.rst>`_
       term, 60 um feeds
 R28   cd1c383               sign-off   +2.1      0.0        +2.0   0         0    23,943 (57.3%)  `<signoff_r28.rst>`_
+N2    b3f2bef RTL           ECO        -24.8     -750.7     -6.5   5         0    23,802 (57.0%)  `<north_clock_trials.rst>`_
+N22   ba4581c RTL           ECO        -10.0     n/a        n/a    n/a       n/a  n/a             `<north_clock_trials.rst>`_
+N30   ba4581c RTL           ECO        n/a       n/a        n/a    n/a       n/a  n/a             `<north_clock_trials.rst>`_
+N32   ba4581c RTL, 57b29ed  ECO        -0.0      -0.0       +2.4   6         0    23,855 (57.1%)  `<north_clock_trials.rst>`_
+N33   b3f2bef RTL, 2 feeds  ECO        -1.6      -2.7       +2.1   3         0    23,788 (56.9%)  `<north_clock_trials.rst>`_
+N34   ba4581c RTL, 2 feeds  tree       n/a       n/a        n/a    n/a       n/a  n/a             `<north_clock_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -202,6 +208,15 @@ with a false path from ``scan_en``; its routed layout is below.
 
 .. image:: route_r28.png
    :width: 600
+
+The N rows are the north clock trials (``north_clock_trials.rst``), each
+taken from the clock tree stage to the hand-off views. WNS, TNS and Hold are
+the ECO stage's own on extracted wires, Overflow is the route stage's last
+global route in tracks, and DRC counts the ECO route's markers. N2 ran in
+the main build on release 2.4's RTL, and N22 to N34 on this release's RTL
+(ba4581c) or on release 2.4's (b3f2bef). N32 is the flow of 57b29ed, and
+N33 and N34 limit the SRAM feeds to two a tap net. Of N22 only the setup
+figure was kept, and of N30 none. N34 stopped at the clock tree stage.
 
 The SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
