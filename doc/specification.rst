@@ -484,24 +484,30 @@ taken off ``clk`` for the tree. Once the tree stands, each gate and a BUFx24
 behind it are placed at the nearest place to the SRAM pin that takes cells.
 A row-store clock pin lies at the far end of its bank channel, which has no
 rows, so its gate stands at the channel's mouth and the BUFx24 drives the
-47 um into the channel. Every gate is fed from the register tree by a BUFx12
-of its own that stands at the tap, so that neither the gate's clock pin nor
-the feed wire loads the tap net. In release 2.1 the gates hung on tap nets
-that the tree builder had sized for its own loads, and the worst clock pin
-of the block (58.3 ps at the slow corner, run R24) was a gate's clock input
-on a net that carried five of them.
+47 um into the channel. Every gate is fed from the register tree by a
+BUFx16f of its own that stands at the tap, so that neither the gate's clock
+pin nor the feed wire loads the tap net, and a second BUFx16f stands
+halfway between the feed and the gate. In release 2.1 the gates hung on tap
+nets that the tree builder had sized for its own loads, and the worst clock
+pin of the block (58.3 ps at the slow corner, run R24) was a gate's clock
+input on a net that carried five of them. In release 2.4 the worst was bank
+0 set B's gate at the end of a 125 um feed without a repeater (57.0 ps,
+run R28).
 
 The tap is chosen by arrival. An SRAM input has 50 ps of hold, so the SRAM
 clock should come well before the registers that write the SRAM, and we aim
 it 30 ps before their mean arrival at the fast corner, where hold binds. Any
-pin of the ungated tree within 120 um of the gate can be the tap. The choice
+pin of the ungated tree within 160 um of the gate can be the tap. The choice
 estimates the SRAM's arrival as the tap's arrival plus a fixed delay through
-feed, gate and buffer (60 ps at first) and 0.25 ps per um of feed wire. Each
-of six later passes measures the arrival that each feed gives, takes that
-SRAM's own fixed delay from it, and moves the feed where a better tap is
-estimated; the feed nearest its aim is kept, and a net takes at most four
-feeds. The passes end when no feed moves, and the stage fails if an SRAM
-clock still comes after the mean arrival at its writers. The upper nets of
+feed, repeater, gate and buffer (75 ps at first) and 0.25 ps per um of feed
+wire. Each of seven later passes measures the arrival that each feed gives,
+takes that SRAM's own fixed delay from it, and moves the feed where a better
+tap is estimated. The passes end when no feed moves, and each feed then
+goes back to the tap that came nearest its aim. A tap net takes at most two
+feeds, in the passes and in that last step, because every feed loads its
+tap net: six BUFx16f feeds on one net took its slew to 73 ps at the slow
+corner (run N32). The stage fails if an SRAM clock still comes after the
+mean arrival at its writers. The upper nets of
 the tree are few, so on the stage's estimated wires the aim is met only
 within about 30 ps, and on the routed wires the SRAMs come 20 to 85 ps
 before the mean register arrival at the fast corner (integration notes,
@@ -543,32 +549,90 @@ For the 0.750 ns grade the tree is built of SLVT buffers, which shortens the
 mean register's clock path at the slow corner from about 315 ps to 275 ps.
 The north inputs are timed against one register near the mean arrival and
 pay the 5% derates on the whole clock path of both, with no common path to
-credit, so a shorter tree widens their window between setup at the slow
-corner and hold at the fast one. The SRAM feeds are BUFx16f, so that a feed
-wire of up to 160 um still gives the gate a sharp edge.
+credit, so the derates take about 10% of the insertion delay from their
+window at each corner (about 25 ps at the slow corner and 17 ps at the fast
+one in run N33). A tree 10 ps shorter would give the window about 1 ps.
+The tree is not made shorter, because the clock enters at x = 212 um on the
+north edge, with the pins frozen, and the farthest registers are some
+380 um away. The tree needs about nine stages, the clock gates included, to
+reach them within its slew target.
 
 The registers that take a north input through a buffer and a gate at most,
-and the clock gate of the prior port register, are fed as the SRAM gates
-are, each by a BUFx4 of its own beside it, from a tree point within 30 um
-that brings its registers to an aim at the fast corner. The aim is given
-for each group in the layout settings (``PORT_CLOCK_AIMS``), as ps after the
-mean register arrival. The registers behind the ready logic are aimed 8 ps
-after the mean, and those that take their pin through a buffer alone at or
-before it, since their setup has room and their hold has not. The taps
-within 30 um meet the aims only as the tree allows: in run S4 the prior port
-register's gate is fed 5.4 ps after the mean instead of 12 ps before it. Those
-registers are SLVT scan flops, whose setup time at the slow corner is 13 to
-16 ps against 30 to 35 ps in RVT, and they are kept from repair from the
-tree until the ECO stage's hold repair, because setup repair otherwise
-returns them to RVT where their setup has room.
+and the clock gate of the prior port register, take their clock from a
+branch of the clock entry instead of the register tree. The branch is a
+chain of BUFx16f, the tree's root buffer, driven from the clock port buffer
+and placed in a zigzag 3.24 um south of the lowest of those registers and
+centred on them. Each step of the zigzag is the mean net half perimeter of
+a stage of the register clock paths (58.4 um over 9.06 stages in run N2),
+so that a branch stage has about the wire and the buffer of a tree stage,
+and its delay follows the tree's mean at both corners. Each register, and the gate,
+has a feed buffer of its own beside it on the stage net that brings it
+nearest its aims. The taps within 30 um that release 2.4 used could meet an
+aim only as the tree happened to be drawn: in run R28 the ready and
+coarse-map registers came 9 ps before the mean at the fast corner against
+an aim of 8 ps after it.
 
-Where the ECO stage's hold aim does not fit within its setup margin, hold is
-repaired a second time, to 3.1 ps (the stage's lead over sign-off at the fast
-corner) with 1.5 ps of setup kept. Under the north pins the rows are full,
-and hold repair can find no room beside the prior port register, so each
-end still under 3.1 ps whose setup slack is at least 18 ps then gets
-a BUFx2 SLVT at its input, which legalization places (29 ends in run S4).
-The ends that stay under the aim are all north inputs (Speed grade).
+Each group is aimed at an offset from the mean register arrival at each
+corner, in ps (``PORT_CLOCK_AIMS``):
+
+=======================================================  ====  ====
+Registers                                                Fast  Slow
+=======================================================  ====  ====
+``u_prior.u_port_gate.u_icg`` (prior port register)      -12   -2
+``u_reset.pin_q``                                        -8    -6
+``u_prior.ready_q``, ``u_prior.ready_out_q``             -5    -3
+``u_cmap`` port registers (``count_q``,                  -8    -6
+``read_pointer_q``, ``high_half_q``, ``word_valid_q``,
+``select_q``)
+=======================================================  ====  ====
+
+These are in general the positions at which release 2.4 signed off. The gate
+is 3.5 ps earlier at the fast corner, where its hold is short, and the
+ready registers 3 ps later, since the setup from ``prior_valid`` into them
+has the least room. The branch keeps a register's offset about the same at
+both corners, so the two aims of a group must lie close: aims of -9 and
++1 ps for the ready registers were met at neither corner (run N30).
+
+The clock tree stage chooses each feed's stage at the fast corner only, in
+up to three passes, from the stage's output arrival and the measured delay
+from there through the feed. It cannot judge the slow corner on estimated
+wires, where it read the mean register arrival at 318.0 ps against 278.1 ps
+extracted (run N2). At the fast corner the branch reads 10 ps later against
+the mean on estimated wires than on extracted ones (runs N3 and N4), and the
+choice is corrected by as much. The stages after the last one in use go,
+save one. The ECO stage, before its repairs so that they see the final
+clocks, gives each feed the master among BUFx2 to BUFx5 in SLVT, LVT and
+RVT, and the stage among its own and the two next to it, that brings its
+register nearest its aims at the worse corner on extracted wires. Another
+stage is judged by the difference of the two stages' output arrivals and
+taken only when it comes 3 ps nearer, because that reading missed by up to
+11 ps (runs N24 and N28). The hand-off's insertion report gives each
+register's nominal arrival against its aims and fails where one misses by
+more than 12 ps, about two thirds of the 18 ps between stages at the fast
+corner. Release 2.4's netlist meets every aim within 7.7 ps (run N33) and
+this release's within 9.4 ps (run N32). These registers are SLVT scan
+flops, whose setup time at the slow corner is 13 to 16 ps against 30 to
+35 ps in RVT, and they are kept from repair from the tree until the ECO
+stage's hold repair, because setup repair otherwise returns them to RVT
+where their setup has room.
+
+Where the ECO stage's hold margin does not fit within its setup margin, as
+on the north inputs, hold is repaired a second time, to 3.1 ps (the stage's lead
+over sign-off at the fast corner) with 1.5 ps of setup kept. Under the
+north pins the rows are full, and hold repair can find no room beside the
+registers, so each end still under the hold margin whose setup slack is
+at least 18 ps then gets a BUFx2 SLVT at its input, which legalization
+places. Output ports get none, because the buffer would drive the port's
+load (40 ps on ``cmap_data[27]`` in run N25). Last, the buffers between a
+port and its register on every path still under the hold margin or the
+1.5 ps setup floor are tuned. Each takes the master among BUFx2 to BUFx5 in
+SLVT, LVT and RVT that keeps setup at 1.5 ps and hold at 3.1 ps at every
+end that it reaches and leaves the larger shortfall smallest (hold against
+the margin, setup against the floor). A port's own buffer keeps its width, so
+that it keeps its place. The repair's whole buffers do not fit these
+windows, since their delay at the slow corner is half as much again as at
+the fast one. The ends that stay under the aim are all at north ports (Speed
+grade).
 
 Port timing
 -----------
