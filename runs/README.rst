@@ -149,6 +149,10 @@ N30   ba4581c RTL           ECO        n/a       n/a        n/a    n/a       n/a
 N32   ba4581c RTL, 57b29ed  ECO        -0.0      -0.0       +2.4   6         0    23,855 (57.1%)  `<north_clock_trials.rst>`_
 N33   b3f2bef RTL, 2 feeds  ECO        -1.6      -2.7       +2.1   3         0    23,788 (56.9%)  `<north_clock_trials.rst>`_
 N34   ba4581c RTL, 2 feeds  tree       n/a       n/a        n/a    n/a       n/a  n/a             `<north_clock_trials.rst>`_
+N35   b3f2bef RTL, 3 feeds  tree       n/a       n/a        n/a    n/a       n/a  n/a             `<north_clock_trials.rst>`_
+N36   ba4581c RTL, 3 feeds  ECO        -11.7     -192.8     -4.2   n/a       0    n/a             `<north_clock_trials.rst>`_
+N37   b3f2bef RTL, ce06fde  ECO        -3.2      -6.3       +1.1   3         0    23,879 (57.1%)  `<north_clock_trials.rst>`_
+N38   ba4581c RTL, ce06fde  ECO        -1.0      -1.0       +4.1   5         0    23,887 (57.2%)  `<north_clock_trials.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the

@@ -1,25 +1,25 @@
-N1 to N34: the north port registers on a branch of the clock entry
+N1 to N38: the north port registers on a branch of the clock entry
 ==================================================================
 
 The registers at the north pins (the prior port register's clock gate,
 ``u_reset.pin_q``, the two prior ready registers and the coarse-map port
 registers) now take their clock from a branch of the clock entry instead of
-a tap of the register tree. These runs built that branch and the ECO
-stage's tuning around it. N1 and N2 took release 2.4's netlist in the main
-build. From N3 on the runs went in pairs, the odd one on release 2.4's
-netlist (RTL b3f2bef, 8,546 registers) and the even one on this release's
-(RTL ba4581c, 8,514 registers), each from the clock tree stage to the
-hand-off views at four threads. From N5 on, placement was rerun once with
-the west delay cells fixed (last section). In the tables, 2.4 marks release
-2.4's netlist and new marks this release's.
+a tap of the register tree. These runs built that branch, the ECO stage's
+tuning around it and the SRAM clock feeds of the same flow. N1 and N2 took
+release 2.4's netlist in the main build. From N3 on the runs went in pairs,
+the odd one on release 2.4's netlist (RTL b3f2bef, 8,546 registers) and the
+even one on this release's (RTL ba4581c, 8,514 registers), each from the
+clock tree stage to the hand-off views at four threads. From N5 on, placement
+was rerun once with the west delay cells fixed (last section). N37 and N38
+ran the layout scripts that ce06fde commits, which are the final flow. In
+the tables, 2.4 marks release 2.4's netlist and new marks this release's.
 
 Slack and hold are the ECO stage's own on extracted wires (``after`` lines
 of ``changes.rpt``, functional mode), setup at the slow corner and hold at
 the fast one. A register's position is its nominal arrival less the
-nominal mean register arrival, on extracted wires. For N32 and N33 it
-comes from the hand-off's insertion report. The earlier figures are those
-that each run's stage logs gave at the time. SRAM figures rest on
-typical-only views and are estimates.
+nominal mean register arrival, on extracted wires. From N32 on it comes from
+the hand-off's insertion report, and before that from each run's stage logs.
+SRAM figures rest on typical-only views and are estimates.
 
 The problem
 -----------
@@ -67,9 +67,9 @@ the fast and slow corners, while extraction put the slow corner's mean at
     [INFO FLW-0150] mean register arrival 189.7 ps at the fast corner and 318.0 ps at the slow; branch of 10 stages, its end at 184.9 and 300.9 ps; worst miss 17.3 ps
 
 An error of 40 ps on the mean, with no measure of the branch's own error at
-that corner, cannot place a register within a few ps. The clock tree stage therefore chooses
-each stage at the fast corner only, with a correction for the estimate, and
-the ECO stage judges both corners on extracted wires.
+that corner, cannot place a register within a few ps. The clock tree stage
+therefore chooses each stage at the fast corner only, with a correction for
+the estimate, and the ECO stage judges both corners on extracted wires.
 
 Trials
 ------
@@ -112,98 +112,86 @@ N32   new    tuning before the repairs, ready aims -5 and     -0.0    +2.4    wi
              -3, tolerance 12 ps
 N33   2.4    at most two SRAM feeds a tap net                 -1.6    +2.1    within 7.66
 N34   new    as N33                                           n/a     n/a     failed at the clock tree stage
+N35   2.4    at most three SRAM feeds a tap net               n/a     n/a     failed at the clock tree stage
+N36   new    as N35                                           -11.7   -4.2    within 6.70
+N37   2.4    BUFx8 feed, BUFx16f repeater, four feeds a net   -3.2    +1.1    within 7.58
+N38   new    as N37                                           -1.0    +4.1    within 7.42
 ====  =====  ===============================================  ======  ======  ===================================
 
 N1 placed the branch in 20 um steps and chose each stage on both corners'
-estimates. Its north registers came at 317 ps at the slow corner against
-244 ps for the reference register, and the ECO stage ended at -29.2 ps on a
-``cmap_data`` output. N2 took the step from the tree and still missed by
-+11.6 ps at the slow corner, which is where the estimate above was found.
-
-N3 to N8 chose the stage at the fast corner alone. On release 2.4's netlist
-(N3) every register met its fast aim, but ``pin_q`` and ``ready_q`` came
-11.6 ps late at the slow corner. On this release's (N4) all came 11 ps late,
-and the ECO stage moved nothing. The tree stage had read ``count_q[0]`` at
-+19.6 ps where extraction gave +11.1 ps, so the stage choice now adds a
-lead of 10 ps (``NORTH_BRANCH_ESTIMATE_LEAD``). N5 and N6 still missed by
-+20 and +12 ps, because the feed delay was measured from the feed's input
-and left out some 14 ps of wire from the stage to the feed. N7 and N8
-centred the zigzag on the registers and measured the feed delay from the
-stage's output. The registers of N7 came within 1 ps, but its gate missed
-by 17.6 ps, and N8 missed by 11 to 12 ps. The stages stand about 19 ps apart
-at the fast corner and the estimate errs by about 10 ps, so a choice on
-estimated wires alone cannot meet a tolerance of 10 ps.
+estimates, and its registers came 73 ps after the reference register at the
+slow corner. N2 took the step from the tree and still missed by +11.6 ps
+there, which is where the estimate error above was found. N3 to N8 chose the
+stage at the fast corner alone. The tree stage had read ``count_q[0]`` at
++19.6 ps where extraction gave +11.1 ps (N4), so the choice now adds a lead
+of 10 ps (``NORTH_BRANCH_ESTIMATE_LEAD``), and N7 and N8 measured the feed
+delay from the stage's output rather than the feed's input, which had left
+out some 14 ps of wire. The stages stand about 19 ps apart at the fast
+corner and the estimate errs by about 10 ps, so a choice on estimated wires
+alone cannot meet a tolerance of 10 ps.
 
 From N9 on, the ECO stage may move a feed to the stage before or after its
 own on extracted wires, and the tree stage keeps a spare stage for that.
-N9 met every aim within 2.8 ps, and N10 left the ready registers at -8.6 ps
-at the slow corner against a predicted -4.7 ps. Both ended at -17.8 ps,
-because the port tuning had changed the buffer on ``prior_valid``, which
-also feeds the ready registers, judged at one end only. N11 onward judge a
-buffer at every end that it reaches. The remaining failures moved between
-the north clocks and the port tuning: a second master round after
-extraction (N15, N16) slowed an output buffer that legalization put 6.5 um
-away (``output14``, -14.6 ps) and a hold buffer on ``prior_ready`` took
-44 ps (-15.8 ps), and with hard floors (N17, N18) the second round moved
-clocks after the port paths had been tuned. N19 dropped the second round.
-
-N21 and N22 tuned the north feeds after setup repair and before hold
-repair, judged on setup at both sides of each register. Release 2.4's
-netlist met every aim with +0.9 ps of setup. On this release's the worst
-path was ``prior_valid`` into ``ready_out_q`` (-10.0 ps), whose clock came
-11.8 ps before the mean at the slow corner. The later pairs shifted the
-ready registers' aims (N23 to N28) and made the tuning follow the aims alone,
-moving a feed to another stage only when that comes 3 ps nearer
-(``NORTH_BRANCH_MOVE_MARGIN``). The stage-move prediction missed by 6 ps in
-N24 and by up to 11 ps in N28, where the ECO stage moved the ready
-registers to stage 8 with a BUFx5 RVT, predicted +8.2 and -7.7 ps and got
--2.7 and -11.8 ps. The tolerance is now 12 ps, about two thirds of a stage.
-In N25 a mend buffer (BUFx2 SLVT) at the output port ``cmap_data[27]``
-drove its 11.8 fF and took 40 ps, so output ports get no mends.
+N9 to N28 then traded the north clocks against the port tuning. The port
+tuning had changed the buffer on ``prior_valid`` judged at one of its ends
+(N9, N10), a second master round after extraction slowed an output buffer
+6.5 um from its port (N15) and hard floors let it move clocks after the
+port paths were tuned (N17, N18). N21 and N22 tuned the north feeds after
+setup repair, judged on setup, and release 2.4's netlist met every aim with
++0.9 ps of setup. On this release's the worst path was ``prior_valid`` into
+``ready_out_q`` (-10.0 ps), whose clock came 11.8 ps before the mean at the
+slow corner. From N25 the tuning follows the aims alone, and moves a feed to
+another stage only when that comes 3 ps nearer (``NORTH_BRANCH_MOVE_MARGIN``),
+because the stage-move prediction missed by up to 11 ps (N28). A mend buffer
+at the output port ``cmap_data[27]`` drove its 11.8 fF and took 40 ps (N25),
+so output ports get no mends.
 
 N29 and N30 moved the north tuning ahead of the ECO stage's repairs, so
-that the repairs see the clocks as they stay. N30 showed that an aim pair
-far apart, such as -9 and +1 ps for the ready registers, is met at neither
-corner, because the branch keeps an offset about the same at both. The
-ready registers are now aimed at -5 and -3 ps, 3 ps after the other
-registers, since setup from ``prior_valid`` into them has the least room
-(-11 ps at release 2.4's positions in N22). N32 is the committed flow
-(57b29ed) on this release's netlist, and N33 and N34 add the limit of two
-SRAM feeds a tap net (SRAM feeds, below).
+that the repairs see the clocks as they stay, and the tolerance became
+12 ps, about two thirds of a stage. N30 showed that an aim pair far apart,
+such as -9 and +1 ps for the ready registers, is met at neither corner,
+because the branch keeps an offset about the same at both. The ready
+registers are now aimed at -5 and -3 ps. N32 (flow of 57b29ed, this
+release's netlist) met every aim but failed the clock slew check, and N33 to
+N38 changed only the SRAM feeds (SRAM feeds, below).
 
 Two netlists
 ------------
 
 Each north register's nominal position less its aim, from the insertion
-reports of N33 (release 2.4's netlist) and N32 (this release's), on
-extracted wires. The gate is judged by the mean arrival at its 58
-registers. Both reports pass, with a tolerance of 12 ps.
+reports of N37 (release 2.4's netlist) and N38 (this release's). The gate is
+judged by the mean arrival at its 58 registers. The nominal mean register
+arrival is 167.77 ps at the fast corner and 244.76 ps at the slow one in N37,
+and 174.26 and 252.47 ps in N38. Both reports pass, with a tolerance of
+12 ps.
 
 ===============================  ====  ====  ========  ========  ========  ========
-Register                         Aim   Aim   N33 fast  N33 slow  N32 fast  N32 slow
+Register                         Aim   Aim   N37 fast  N37 slow  N38 fast  N38 slow
                                  fast  slow
 ===============================  ====  ====  ========  ========  ========  ========
-``u_prior.u_port_gate.u_icg``    -12   -2    +5.00     -3.38     +0.65     +2.22
-``u_reset.pin_q``                -8    -6    +0.03     -7.66     -6.73     -9.07
-``u_prior.ready_q``              -5    -3    -0.85     -5.14     -8.28     -9.41
-``u_prior.ready_out_q``          -5    -3    -0.99     -5.44     -7.94     -9.24
-``u_cmap.count_q[0]``            -8    -6    +1.19     -4.24     -4.66     -5.79
-``u_cmap.count_q[1]``            -8    -6    +0.83     -4.49     -4.77     -5.46
-``u_cmap.read_pointer_q``        -8    -6    +0.86     -4.46     -3.54     -4.04
-``u_cmap.high_half_q``           -8    -6    +0.21     -7.27     -2.25     -1.86
-``u_cmap.word_valid_q``          -8    -6    +1.28     -4.07     -2.13     -1.63
-``u_cmap.select_q[0]``           -8    -6    +0.25     -7.29     -2.26     -1.37
-``u_cmap.select_q[1]``           -8    -6    +1.29     -3.91     -1.67     -0.70
-``u_cmap.select_q[2]``           -8    -6    +0.26     -7.10     -1.94     -1.30
-``u_cmap.select_q[3]``           -8    -6    +0.48     -6.84     -2.14     -1.65
+``u_prior.u_port_gate.u_icg``    -12   -2    +7.58     +6.15     +4.96     -0.79
+``u_reset.pin_q``                -8    -6    +2.21     -5.20     +0.39     -4.84
+``u_prior.ready_q``              -5    -3    +1.85     -4.43     +0.39     -2.15
+``u_prior.ready_out_q``          -5    -3    +1.92     -4.28     -1.60     -5.54
+``u_cmap.count_q[0]``            -8    -6    +4.73     -1.53     +0.26     -5.26
+``u_cmap.count_q[1]``            -8    -6    +4.74     -1.53     -0.24     -7.41
+``u_cmap.read_pointer_q``        -8    -6    +2.26     -4.93     +0.16     -5.35
+``u_cmap.high_half_q``           -8    -6    +4.63     -1.66     +0.27     -5.25
+``u_cmap.word_valid_q``          -8    -6    +4.72     -1.47     +0.26     -5.26
+``u_cmap.select_q[0]``           -8    -6    +4.97     -1.12     +0.20     -5.15
+``u_cmap.select_q[1]``           -8    -6    +4.92     -1.22     +0.06     -6.90
+``u_cmap.select_q[2]``           -8    -6    +4.21     -1.07     +0.47     -4.93
+``u_cmap.select_q[3]``           -8    -6    +4.73     -1.45     -0.17     -7.42
 ===============================  ====  ====  ========  ========  ========  ========
 
-N34, the same flow as N33 on this release's netlist, stopped at the clock
-tree stage (SRAM feeds, below), so N32 stands for this release here. Its
-flow differs from N33's only in the SRAM feed limit. At the slow corner
-every register of N33 stands 3.4 to 7.7 ps early. In N32 every register but
-the gate stands early at both corners, ``pin_q`` and the ready registers
-the most (6.7 to 9.4 ps).
+In N37 every register but the gate stands 1.9 to 5.0 ps late at the fast
+corner and 1.1 to 5.2 ps early at the slow one. Against the mean the
+registers stand 3 to 5 ps later at the fast corner than at the slow one,
+while their aims differ by 2 ps. The gate is the farthest off (+7.58 ps
+fast, +6.15 ps slow), on a BUFx2 RVT feed from ``north_clock_5`` that the
+ECO stage chose. In N38 the registers meet their fast aims within 1.6 ps and
+stand 2.2 to 7.4 ps early at the slow corner, ``count_q[1]`` and
+``select_q[3]`` the most. The gate stands at +4.96 and -0.79 ps.
 
 Insertion delay
 ---------------
@@ -216,57 +204,59 @@ R28's final database and hand-off views (``make report-insertion`` with
 own).
 
 ==========================================  =========  =========  =========
-Figure                                      R28        N33        N32
+Figure                                      R28        N37        N38
 ==========================================  =========  =========  =========
 Netlist                                     2.4        2.4        new
 Registers                                   8,546      8,546      8,514
-Mean register arrival, slow (derated, ps)   249.65     250.56     264.59
-Mean register arrival, fast (derated, ps)   172.29     172.67     186.62
+Mean register arrival, slow (derated, ps)   249.65     245.03     252.75
+Mean register arrival, fast (derated, ps)   172.29     167.94     174.44
 Stages                                      9.06       9.06       9.02
-Cells, slow (ps, of it clock gates)         214.34     215.77     219.16
-                                            (19.69)    (19.64)    (19.44)
-Wires, slow (ps)                            42.88      42.37      54.12
-Cells, fast (ps, of it clock gates)         131.97     132.95     134.93
-                                            (11.54)    (11.53)    (11.65)
-Wires, fast (ps)                            45.17      44.58      57.62
+Cells, slow (ps, of it clock gates)         214.34     212.34     214.84
+                                            (19.69)    (19.66)    (19.38)
+Wires, slow (ps)                            42.88      39.48      44.79
+Cells, fast (ps, of it clock gates)         131.97     131.03     132.27
+                                            (11.54)    (11.53)    (11.61)
+Wires, fast (ps)                            45.17      41.20      46.58
 ==========================================  =========  =========  =========
 
-On release 2.4's netlist the new flow leaves the tree as it was (N33
-against R28, +0.9 ps at the slow corner). On this release's netlist the
-mean grew by 14.9 ps at the slow corner and 14.3 ps at the fast one, with
-the same nine stages and the same gate delay. Of the growth, 11.2 ps at the
-slow corner is wire and 4.8 ps is cells. The reports show two causes
-without separating them. The new netlist's tree has more wire on its
-paths, and in N32 six SRAM feeds hung on one upper net of the tree
-(``clknet_1_0__f_clk``) beside the tree buffer ``clkbuf_leaf_0_clk``, whose
-input edge reached 71.7 ps. N34 would have shown the tree with the feeds
-spread, but it did not get that far.
+On release 2.4's netlist the final flow shortens the mean by 4.6 ps at the
+slow corner against R28 (4.4 ps at the fast one), 3.4 ps of it in wires.
+This release's netlist adds 7.7 ps at the slow corner against N37 (6.5 ps at
+the fast one), 5.3 ps of it in wires, and ends 3.1 ps above R28. The tree
+builder made a register tree of 436 buffers in N32, N36 and N38, from the
+same placement and before the SRAM feeds are added, and the flow differs
+between N36 and N38 only in the SRAM feeds. Between them the mean fell from
+264.36 to 252.75 ps at the slow corner, 7.6 ps of it in wires (52.42 against
+44.79 ps), once the feeds were BUFx8. Most of the growth that N32 showed
+(264.59 ps) was therefore the load of the BUFx16f feeds on the upper nets of
+the tree, not the netlist.
 
 A north input is timed against one reference register near the mean
 arrival, with the 5% derates on the whole clock path of the reference
 register and of the capturing one and no common path to credit. The
 derates thus take about 10% of the insertion delay from the north window
-at each corner, some 25 ps at the slow corner and 17 ps at the fast one in
-N33. In N33's worst setup path the reference clock comes at 287.5 ps and
-the capturing one at 237.2 ps. A tree 10 ps shorter would give the window
-about 1 ps at that corner.
+at each corner, about 26 ps at the slow corner and 18 ps at the fast one in
+N38. In N38's worst setup path at sign-off the reference clock comes at
+288.4 ps and the capturing one at 237.5 ps. A tree 10 ps shorter would give
+the window about 1 ps at that corner.
 
 We did not shorten it. The clock enters at x = 211.9 um on the north edge
 of the 253.5 x 172.0 um die, a pin frozen with release 1.2's pin list, so
 the farthest registers are some 380 um away. The tree reaches them in about
 nine stages within the 50 ps slew target, and the clock gates (64 in
 release 2.4's netlist) sit inside it with their subtrees below them
-(19.6 ps of the cell delay at the slow corner). With the entry fixed there,
-a shorter tree needs fewer and longer stages than the slow corner's slew
-target allows, and we did not try one.
+(19.4 to 19.7 ps of the cell delay at the slow corner). With the entry fixed
+there, a shorter tree needs fewer and longer stages than the slow corner's
+slew target allows, and we did not try one.
 
 SRAM feeds
 ----------
 
-In R28 the worst clock-network pin of the block was bank 0 set B's gate,
-at 57.0 ps at the slow corner, fed by a BUFx16f over 125.5 um. Each feed
-now has a repeater halfway to its gate. In N32 the feeds' own inputs became
-the worst pins, because six feeds stood on one tap net, and the slew check
+In R28 the worst clock-network pin of the block was bank 0 set B's gate, at
+57.0 ps at the slow corner, fed by a BUFx16f over 125.5 um. From N1 on each
+feed has a repeater halfway to its gate. In N32 the feeds' own inputs became
+the worst pins, because six BUFx16f feeds stood on one tap net
+(``clknet_1_0__f_clk``), and the clock slew check (``make check-clock-slew``)
 failed at every corner and mode:
 
 .. code-block:: text
@@ -276,63 +266,232 @@ failed at every corner and mode:
     [ERROR FLW-0126] 7 clock network pins over 60 ps at slow/func
 
 The tap choice already kept four feeds a net at most, but the last step,
-which brings back each feed's best tap over all passes, did not count them.
-N33 and N34 allow two feeds a net, also in that last step.
-
-=====  ==============  ==============  ===============  =====================================
-Run    Worst pin,      Worst pin,      Pins over 60 ps  Worst pin at the slow corner
-       slow (ps)       fast (ps)
-=====  ==============  ==============  ===============  =====================================
-R28    57.0            53.0            0                bank 0 set B's gate, end of a 125 um
-                                                        feed
-N32    73.1            76.1            7                a feed's input, six feeds on one net
-N33    46.8            45.9            0                bank 1 set B's clock pin
-N34    n/a             n/a             n/a              not reached
-=====  ==============  ==============  ===============  =====================================
-
-With two feeds a net the taps are fewer. In N33 the SRAM clocks land from
-38.7 ps before to 28.8 ps after their aims at the fast corner on estimated
-wires, with bank 3 set B fed from the clock port's own net. In N34 no
-free tap within reach brought bank 3 set A nearer than 40.1 ps after its
-aim, beyond the 30 ps at which the stage stops:
+which brings back each gate's best feed over all passes, did not count
+them. N33 to N36 kept the limit in that step as well, at two and then three
+feeds a net, still with BUFx16f feeds. With two, the free taps were too few.
+N33 (release 2.4's netlist) hung bank 3 set B on the clock port's own net,
+and N34 (this release's) found no tap early enough for bank 3 set A:
 
 .. code-block:: text
 
     [INFO FLW-0062] u_pipeline.u_row_store.g_bank\[3\].u_set_a.u_macro/clk: aim 157.6 ps, arrival 197.7 ps at the fast corner; fed from clknet_leaf_7_clk 33.3 um away, gate 13.2 um from the pin
     [ERROR FLW-0063] the clock of u_pipeline.u_row_store.g_bank\[3\].u_set_a.u_macro/clk arrives after the mean arrival at the registers that write it
 
-The limit of two feeds a net therefore fails on this release's netlist, and
-this is the next work.
+With three, N35 (release 2.4's netlist) stopped the same way on bank 3 set B
+(189.9 ps against an aim of 154.8 ps, fed from ``clknet_2_0__f_clk``). N36
+(this release's) passed the tree stage, but the three BUFx16f feeds on
+``clknet_leaf_0_clk`` (the seed store's write clock, bank 3 set A and the
+prior band) took their inputs to 54.2 ps at the slow corner, and the ECO
+stage ended at -11.7 ps of setup and -4.2 ps of hold.
 
-ECO port tuning and mends
--------------------------
+The final flow (ce06fde) makes each feed a BUFx8, whose input is 0.85 fF
+against 2.34 fF for a BUFx16f in the slow corner's Liberty, and the BUFx16f
+repeater halfway (``CTS_MACRO_REPEATER``) drives the rest of the wire. A
+tap net takes four feeds at most (``CTS_MACRO_FEEDS_PER_NET``), also when
+each gate's best feed comes back. In N38, ``clknet_0_clk`` and
+``clknet_1_0__f_clk`` carry four feeds each and ``clknet_leaf_0_clk`` three.
+In N37 two nets carry four, and bank 3 set B hangs on the clock port's own
+net again, 30.2 ps before its aim on estimated wires. On those wires the
+SRAM clocks land within 30.2 ps of their aims in N37 and within 21.8 ps in
+N38.
 
-The ECO stage first tunes the north feeds (master among BUFx2 to BUFx5 in
-SLVT, LVT and RVT, and the stage next to its own). It then repairs setup
-and hold, and mends each end still under the 10.6 ps hold margin whose
-setup slack is at least 18 ps with a BUFx2 SLVT at its input, output ports
-aside. Last, each buffer between a port and its register on a path under
-the hold margin or the 1.5 ps setup floor takes the master that keeps both
-floors at every end that it reaches and leaves the larger shortfall
-smallest. A port's own buffer keeps its width, so that it keeps its place.
+=====  =======================  ==========  ==========  ========  =====================================
+Run    Feeds                    Worst pin,  Worst pin,  Pins      Worst pin at the slow corner
+                                slow (ps)   fast (ps)   over 60
+=====  =======================  ==========  ==========  ========  =====================================
+R28    BUFx16f, no repeater     57.0        53.0        0         bank 0 set B's gate, end of a 125 um
+                                                                  feed
+N32    BUFx16f, limit not kept  73.1        76.1        7         a feed's input, six feeds on one net
+       in the last step
+N33    BUFx16f, two a net       46.8        45.9        0         bank 1 set B's clock pin
+N34    BUFx16f, two a net       n/a         n/a         n/a       not reached
+N35    BUFx16f, three a net     n/a         n/a         n/a       not reached
+N36    BUFx16f, three a net     54.2        50.3        0         a feed's input, three feeds on one net
+N37    BUFx8, four a net        49.1        41.9        0         the prior port register's gate
+N38    BUFx8, four a net        47.0        42.3        0         bank 0 set A's clock pin
+=====  =======================  ==========  ==========  ========  =====================================
 
-==============================  =====  =====
-Figure                          N32    N33
-==============================  =====  =====
-North feeds changed             13     13
-Hold ends mended                52     8
-Port path buffers tuned         38     43
-Setup after the ECO, slow (ps)  -0.0   -1.6
-Hold after the ECO, fast (ps)   +2.4   +2.1
-==============================  =====  =====
+The worst pins of the final flow, from the clock slew check's logs with the
+run and corner put in front (both modes alike):
 
-N33 ends 1.6 ps short of setup at the slow corner on ``prior_valid`` into
-``u_prior.ready_out_q``, whose clock came 5.4 ps before its slow aim. The
-ECO stage had read it at 3.6 ps before the aim when it chose the feed, and
-setup repair could not close the rest. The sign-off command's slack group
-ran on N32's layout only and passed, with +1.31 ps of setup at the slow
-corner (``prior_valid`` to ``u_prior.ready_q``) and +2.44 ps of hold at the
-fast one (``prior_data[34]`` to ``u_prior.port_word_q[26]``).
+.. code-block:: text
+
+    N37 slow  worst   49.1 ps  u_prior.u_port_gate.u_icg/CLK (ICGx5p33DC_ASAP7_75t_SL)
+    N37 slow  worst   46.6 ps  u_pipeline.u_row_store.g_bank[0].u_set_a.u_macro/clk (fakeram7_64x256)
+    N37 fast  worst   41.9 ps  u_pipeline.u_row_store.g_bank[0].u_set_a.u_macro/clk (fakeram7_64x256)
+    N38 slow  worst   47.0 ps  u_pipeline.u_row_store.g_bank[0].u_set_a.u_macro/clk (fakeram7_64x256)
+    N38 slow  worst   42.6 ps  sram_clock_feed_37948/A (BUFx8_ASAP7_75t_SL)
+    N38 fast  worst   42.3 ps  u_pipeline.u_row_store.g_bank[0].u_set_a.u_macro/clk (fakeram7_64x256)
+
+In N37 the worst pin is not an SRAM's. The ECO stage fed the prior port
+register's gate from ``north_clock_5`` through a BUFx2 RVT
+(``port_clock_feed_06813``), whose output reaches the gate's clock pin at
+49.1 ps. The worst SRAM pin there is bank 0 set A's, at 46.6 ps. In N38 the
+worst pin at both corners is bank 0 set A's clock pin, 49 um from its gate
+down the bank channel, and the worst feed input stands at 42.6 ps. Every pin
+of both runs is within the 60 ps limit at both corners in both modes, and
+within the tree's 50 ps target.
+
+Final timing
+------------
+
+================================  =======  =======
+Figure                            N37      N38
+================================  =======  =======
+North feeds changed               13       12
+Hold ends mended                  8        9
+Port path buffers tuned           23       21
+ECO setup, slow (ps)              -3.2     -1.0
+ECO setup TNS, slow (ps)          -6.3     -1.0
+ECO hold, fast (ps)               +1.1     +4.1
+Hand-off setup, slow (ps)         +7.53    +4.47
+Hand-off hold, fast (ps)          -1.92    +1.60
+Sign-off setup, slow (ps)         n/a      +1.58
+Sign-off hold, fast (ps)          n/a      +0.94
+================================  =======  =======
+
+N37 ends 3.2 ps short of setup in the ECO stage on ``prior_valid`` into
+``u_prior.ready_q``, whose clock comes at 233.0 ps at the slow corner
+against a reference at 280.7 ps. Its worst hold there is ``prior_data[38]``
+into ``u_prior.port_word_q[30]``. The hand-off's timing session at the fast
+corner (one session a corner, with the timing models' constraints) reads
+-1.92 ps of hold on it, so N37's layout is not expected to pass sign-off. We
+did not run the sign-off command on N37.
+
+N38 ends 1.0 ps short of setup in the ECO stage on ``cmap_ready`` into
+``u_cmap.select_q[3]``, and its worst hold there is ``cmap_ready`` into
+``u_cmap.high_half_q`` (+4.1 ps). The sign-off command's slack group
+(``signoff run signoff/dre.toml --only slack`` on N38's final DEF and
+synthesized netlist) passes at every corner in both modes:
+
+.. code-block:: text
+
+    setup/func/SS pass 0.001575 ns (at least 0), cmap_ready to u_cmap.select_q[3]$_DFF_P_/D
+    hold/func/FF  pass 0.00094 ns (at least 0), cmap_ready to u_cmap.count_q[0]$_DFF_P_/D
+
+Sign-off reads the capturing clock of ``select_q[3]`` 2.8 ps later than the
+ECO stage (237.5 against 234.7 ps), which makes up most of the step from the
+stage's -1.0 ps to +1.58 ps. At the typical corner sign-off reads +45.2 ps
+of setup and +3.9 ps of hold. Setup into the SRAMs keeps at least 48.7 ps at
+the slow corner (bank 0 set A's ``ce_in``), an estimate on the typical-only
+views. Only the slack group ran, so the verdict is SIGNOFF PARTIAL.
+
+North ends under the hold aim
+-----------------------------
+
+At sign-off in N38, 57 of the 70 ends fed from ``prior_*``, ``cmap_ready``
+and ``rst_n`` stay under the 7.5 ps hold aim at the fast corner, and no
+other end of the block does. Hold is the fast corner's slack of each end and
+setup the slow corner's, both from the sign-off slack group above (functional
+mode). The last column is the ECO stage's reading of the same end after its
+port tuning (``FLW-0152`` lines of the ECO log), before the stage routed
+its changes again.
+
+===========================  ==================  ====  =====  ===========  =====
+End                          Start               Hold  Setup  ECO stage    Cause
+                                                 (ps)  (ps)   hold, setup
+===========================  ==================  ====  =====  ===========  =====
+``u_cmap.count_q[0]``        ``cmap_ready``      0.94  19.04  5.3, 15.7    A
+``u_cmap.select_q[2]``       ``cmap_ready``      1.04  19.63  5.4, 16.6    A
+``u_cmap.read_pointer_q``    ``cmap_ready``      1.27  18.82  5.8, 15.2    A
+``u_cmap.word_valid_q``      ``cmap_ready``      1.46  17.92  5.9, 14.3    A
+``u_prior.port_word_q[19]``  ``prior_data[23]``  1.72  16.93  4.3, 16.5    C
+``u_prior.ready_q``          ``prior_valid``     1.72  15.69  7.5, 8.9     B
+``u_prior.port_word_q[3]``   ``prior_data[3]``   1.73  17.13  4.6, 16.0    C
+``u_cmap.select_q[0]``       ``cmap_ready``      1.82  18.60  6.4, 15.2    A
+``u_prior.port_word_q[8]``   ``prior_data[8]``   2.19  15.87  4.8, 15.2    C
+``u_prior.port_word_q[2]``   ``prior_data[2]``   2.19  16.38  4.7, 16.0    C
+``u_cmap.count_q[1]``        ``cmap_ready``      2.36  15.03  6.6, 11.8    A
+``u_prior.port_word_q[32]``  ``prior_data[40]``  2.58  16.07  5.6, 14.7    C
+``u_cmap.select_q[1]``       ``cmap_ready``      2.63  14.94  7.1, 11.5    A
+``u_prior.port_word_q[14]``  ``prior_data[18]``  2.85  15.08  5.3, 14.9    C
+``u_prior.port_word_q[31]``  ``prior_data[39]``  2.90  14.36  5.3, 14.1    C
+``u_prior.port_word_q[5]``   ``prior_data[5]``   3.10  14.54  7.1, 10.9    C
+``u_prior.port_word_q[30]``  ``prior_data[38]``  3.14  14.21  6.4, 12.4    C
+``u_prior.port_word_q[6]``   ``prior_data[6]``   3.22  14.29  6.2, 12.9    C
+``u_prior.port_word_q[40]``  ``prior_data[52]``  3.23  14.52  6.4, 12.8    C
+``u_prior.port_word_q[36]``  ``prior_data[48]``  3.36  13.30  7.4, 9.4     C
+``u_prior.port_word_q[0]``   ``prior_data[0]``   3.37  13.75  6.7, 11.8    C
+``u_prior.port_word_q[43]``  ``prior_data[55]``  3.40  13.75  6.2, 12.7    C
+``u_prior.port_word_q[9]``   ``prior_data[9]``   3.57  14.05  7.1, 11.6    C
+``u_prior.port_word_q[11]``  ``prior_data[11]``  3.65  13.03  6.9, 11.1    C
+``u_prior.port_word_q[12]``  ``prior_data[16]``  3.70  13.67  7.0, 11.5    C
+``u_prior.port_word_q[21]``  ``prior_data[25]``  3.70  13.66  7.5, 10.5    C
+``u_prior.port_word_q[17]``  ``prior_data[21]``  3.70  13.71  7.1, 11.5    C
+``u_prior.port_word_q[7]``   ``prior_data[7]``   3.73  13.63  7.1, 11.5    C
+``u_prior.port_word_q[44]``  ``prior_data[56]``  3.76  13.62  7.1, 11.5    C
+``u_prior.port_word_q[18]``  ``prior_data[22]``  3.80  13.08  7.0, 11.3    C
+``u_prior.port_word_q[50]``  ``prior_data[45]``  3.89  12.82  6.5, 12.2    C
+``u_prior.port_word_q[41]``  ``prior_data[53]``  3.94  12.98  7.1, 11.3    C
+``u_prior.port_word_q[25]``  ``prior_data[33]``  3.97  12.44  6.7, 11.7    C
+``u_cmap.high_half_q``       ``cmap_ready``      4.09  12.24  4.2, 9.0     A
+``u_prior.port_word_q[27]``  ``prior_data[35]``  4.20  12.13  6.9, 11.3    C
+``u_reset.pin_q``            ``rst_n``           4.26  11.22  9.2, 6.3     C
+``u_prior.port_word_q[45]``  ``prior_data[57]``  4.28  12.67  7.5, 10.6    C
+``u_prior.port_word_q[37]``  ``prior_data[49]``  4.44  14.35  7.6, 12.6    C
+``u_prior.port_word_q[35]``  ``prior_data[43]``  4.52  11.02  6.9, 11.0    C
+``u_prior.port_word_q[20]``  ``prior_data[24]``  4.58  11.70  7.6, 10.4    C
+``u_prior.port_word_q[38]``  ``prior_data[50]``  4.83  11.28  8.0, 9.4     C
+``u_prior.port_word_q[1]``   ``prior_data[1]``   4.94  11.24  7.9, 10.0    C
+``u_prior.port_word_q[53]``  ``prior_data[28]``  5.05  10.48  7.4, 10.4    C
+``u_prior.port_word_q[22]``  ``prior_data[26]``  5.18  12.67  8.7, 10.1    C
+``u_prior.ready_out_q``      ``prior_valid``     5.25  11.42  10.5, 4.9    B
+``u_prior.port_word_q[10]``  ``prior_data[10]``  5.60  11.82  8.7, 10.0    C
+``u_prior.port_word_q[46]``  ``prior_data[58]``  5.66  11.84  8.9, 9.8     C
+``u_prior.port_word_q[16]``  ``prior_data[20]``  6.40  9.50   9.3, 8.1     D
+``u_prior.port_word_q[57]``  ``prior_valid``     6.74  14.25  10.9, 9.4    B
+``u_prior.port_word_q[4]``   ``prior_data[4]``   6.81  8.58   10.0, 6.8    D
+``u_prior.port_word_q[29]``  ``prior_data[37]``  6.82  8.78   10.3, 6.2    D
+``u_prior.port_word_q[33]``  ``prior_data[41]``  6.90  8.55   11.2, 4.2    D
+``u_prior.port_word_q[39]``  ``prior_data[51]``  6.94  8.97   10.4, 6.6    D
+``u_prior.port_word_q[42]``  ``prior_data[54]``  7.03  7.94   9.8, 7.0     D
+``u_prior.port_word_q[23]``  ``prior_data[27]``  7.11  8.51   10.8, 5.6    D
+``u_prior.port_word_q[13]``  ``prior_data[17]``  7.24  7.87   11.4, 4.0    D
+``u_cmap.select_q[3]``       ``cmap_ready``      7.47  1.57   11.1, -1.3   A
+===========================  ==================  ====  =====  ===========  =====
+
+The ECO stage tuned every one of these ends, and after the tuning it read
+each at 4.2 to 11.4 ps of hold and at 16.6 ps of setup or less. Its second
+hold repair works only up to 3.1 ps and a mend needs 18 ps of setup, so by
+its own rules nothing more was due on them. Sign-off reads their hold 0.1 to
+5.8 ps lower than that reading. On 37 of the 57 the difference is more than
+the 3.1 ps lead that the floor allows for. The stage's final reading gives
+its worst end only (+4.1 ps on ``high_half_q``, where sign-off agrees within
+0.01 ps), so the reports do not show how much of the difference arose in the
+stage's final route. Beyond that, the reports show four causes:
+
+A. The nine coarse-map ends share the buffer of ``cmap_ready``
+   (``input165``) and the gates behind it. ``select_q[3]`` still stood at
+   -1.3 ps of setup on the stage's reading after the tuning, which had made
+   ``input165`` a BUFx2 SLVT instead of RVT and the hold buffer on
+   ``select_q[3]``'s own path a BUFx3 SLVT. The faster ``input165`` took
+   hold from all nine.
+
+B. The three ends of ``prior_valid`` share its buffer (``input737``), which
+   the tuning made LVT instead of RVT, so that it is faster for all three.
+   After the tuning the stage read 4.9 ps of setup on ``ready_out_q``.
+   ``ready_q`` shows the largest difference between the two readings,
+   5.8 ps.
+
+C. The port buffer is unchanged (BUFx2 RVT, the slowest master that the
+   tuning may choose at the width that a port buffer keeps). On
+   ``port_word_q[19]``, the one path of this group in the sign-off report,
+   both hold buffers behind it are BUFx2 RVT as well, so only another whole
+   buffer could add delay, and the second hold repair stops at 3.1 ps on
+   the stage's reading. ``u_reset.pin_q`` stood under the 10.6 ps margin
+   with 6.3 ps of setup on that reading.
+
+D. The tuning made the port buffer LVT instead of RVT, which is faster.
+   After the tuning the stage read 4.0 to 8.1 ps of setup and 9.3 to
+   11.4 ps of hold on these ends. Sign-off puts them 0.3 to 1.1 ps under
+   the aim, with 7.9 to 9.5 ps of setup.
+
+By sign-off's own figures every end has the setup at the slow corner to pay
+for the hold that it lacks at the fast one, if the added delay is half as
+much again at the slow corner as at the fast one. ``select_q[3]`` has it
+only just (1.57 ps of setup for 0.03 ps of hold). The coarse-map and ready
+ends are the ones where the shared buffer ties their hold to another end's
+setup.
 
 West delay cells
 ----------------
@@ -347,25 +506,32 @@ or more. The ports then drove the long wires (up to 6.98 fF at a pin), and
 the timing model followed them within 1.24 ps against its 3 ps limit.
 Placement now fixes the cells after legalization. In a trial on R28's
 placement (trial B) no cell stood beyond 4.0 um, no pin saw more than
-1.15 fF and the model agreed within 0.10 ps. The placement of release 2.4's
-netlist that N5 to N33 used reports all 512 cells fixed, the farthest
-4.0 um from its pin (``desc_data[468]``). Counted on the final DEFs of N32
-and N33 (cell origin to pin centre), every delay cell stands within 4.1 um
+1.15 fF and the model agreed within 0.10 ps. N5 to N38 used placements made
+with the cells fixed. Counted on the final DEFs of N37 and N38 (cell origin
+to pin centre), all 512 cells are fixed and every one stands within 3.4 um
 of its pin.
 
 What failed or went unchecked
 -----------------------------
 
-- N34 failed at the clock tree stage, so this release's netlist has no
-  layout with the present flow. The flow at 57b29ed (N32) fails the clock
-  slew check on it.
-- N33 ends at -1.6 ps of setup in the ECO stage, and the sign-off command
-  was not run on it.
-- Hold at the fast corner stays under the 7.5 ps aim on the prior port
-  register (+2.1 ps in N33, +2.44 ps at sign-off in N32), as in R28.
-- The ECO stage's reading of a register against its aims differs from the
-  insertion report's after the repairs: for N33's cmap registers by about
-  5 ps at the fast corner, for N32's ready registers by 12.5 ps (+4.2
-  against -8.28 ps). We have not traced the cause.
+- N37 ends at -3.2 ps of setup in the ECO stage and at -1.92 ps of hold in
+  the hand-off's fast session, so release 2.4's netlist has no layout with
+  the final flow that we expect to pass. The sign-off command was not run
+  on it.
+- On N38 only the sign-off command's slack group ran (SIGNOFF PARTIAL). Its
+  other groups, and the project's own checks other than the clock slew
+  check and the insertion report, were not run on N38 in these trials.
+- 57 ends of the north inputs stay under the 7.5 ps hold aim at the fast
+  corner in N38, the worst at +0.94 ps (``u_cmap.count_q[0]``).
+- The ECO stage reads the hold of north ends up to 5.8 ps better than
+  sign-off, against the 3.1 ps that its floor allows for. The 3.1 ps came
+  from older runs (Helmond-DRE specification, Clock tree) and does not
+  cover these ends.
+- The ECO stage's reading of a register against its aims still differs
+  from the insertion report's. In N38 it read ``count_q[0]`` at +5.7 ps
+  (fast) and -2.5 ps (slow) from its aims, and the insertion report gives
+  +0.26 and -5.26 ps. We have not traced the cause.
+- N34 and N35 stopped at the clock tree stage. Of N36 the route stage's
+  overflow and the final area were not kept.
 - The figures of N13, N14, N23, N24, N29 and N30 were not kept beyond
   what is written above, and N31 is not recorded.
