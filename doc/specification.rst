@@ -485,14 +485,20 @@ behind it are placed at the nearest place to the SRAM pin that takes cells.
 A row-store clock pin lies at the far end of its bank channel, which has no
 rows, so its gate stands at the channel's mouth and the BUFx24 drives the
 47 um into the channel. Every gate is fed from the register tree by a
-BUFx16f of its own that stands at the tap, so that neither the gate's clock
-pin nor the feed wire loads the tap net, and a second BUFx16f stands
-halfway between the feed and the gate. In release 2.1 the gates hung on tap
+BUFx8 of its own that stands at the tap, so that neither the gate's clock
+pin nor the feed wire loads the tap net, and a BUFx16f repeater stands
+halfway between the feed and the gate and drives the rest of the wire. The
+BUFx8 puts about a third of a BUFx16f's input load on the tap net (0.85
+against 2.34 fF at the slow corner). In release 2.1 the gates hung on tap
 nets that the tree builder had sized for its own loads, and the worst clock
 pin of the block (58.3 ps at the slow corner, run R24) was a gate's clock
 input on a net that carried five of them. In release 2.4 the worst was bank
 0 set B's gate at the end of a 125 um feed without a repeater (57.0 ps,
-run R28).
+run R28). With the present feeds the worst pin is bank 0 set A's clock pin,
+at 47.0 ps at the slow corner and 42.3 ps at the fast one (run N38). On
+release 2.4's netlist the worst are the prior port register's gate at the
+slow corner (49.1 ps) and bank 0 set A's clock pin at the fast one
+(41.9 ps, run N37).
 
 The tap is chosen by arrival. An SRAM input has 50 ps of hold, so the SRAM
 clock should come well before the registers that write the SRAM, and we aim
@@ -503,17 +509,19 @@ feed, repeater, gate and buffer (75 ps at first) and 0.25 ps per um of feed
 wire. Each of seven later passes measures the arrival that each feed gives,
 takes that SRAM's own fixed delay from it, and moves the feed where a better
 tap is estimated. The passes end when no feed moves, and each feed then
-goes back to the tap that came nearest its aim. A tap net takes at most two
-feeds, in the passes and in that last step, because every feed loads its
-tap net: six BUFx16f feeds on one net took its slew to 73 ps at the slow
-corner (run N32). The stage fails if an SRAM clock still comes after the
-mean arrival at its writers. The upper nets of
-the tree are few, so on the stage's estimated wires the aim is met only
-within about 30 ps, and on the routed wires the SRAMs come 20 to 85 ps
-before the mean register arrival at the fast corner (integration notes,
-SRAM clocks). Setup into the SRAMs (50 ps of
-setup) keeps at least 79 ps at the slow corner. A gate's enable is timed
-against the gate's own clock edge, which comes before the SRAM pin's.
+goes back to the tap that came nearest its aim. A tap net takes at most
+four feeds, in the passes and in that last step, because every feed loads
+its tap net. Six BUFx16f feeds on one net took its slew to 73 ps at the slow
+corner (run N32), and three still took it to 54.2 ps (run N36). With two or
+three feeds a net the free taps were too few, and a row-store bank found no
+tap early enough (runs N34 and N35). The stage fails if an SRAM clock still
+comes after the mean arrival at its writers. The upper nets of the tree are
+few, so on the stage's estimated wires the aim is met only within about
+30 ps, and on the routed wires of run N38 the SRAM clocks come 16 to 63 ps
+before the mean register arrival at the fast corner. Setup into the SRAMs
+(50 ps of setup) keeps at least 48.7 ps at the slow corner in run N38. A
+gate's enable is timed against the gate's own clock edge, which comes before
+the SRAM pin's.
 
 The register tree is built to 50 ps of slew, 10 ps under the limit, because
 setup repair later upsizes flops on the leaves. Built to 60 ps, a leaf of
@@ -550,8 +558,8 @@ mean register's clock path at the slow corner from about 315 ps to 275 ps.
 The north inputs are timed against one register near the mean arrival and
 pay the 5% derates on the whole clock path of both, with no common path to
 credit, so the derates take about 10% of the insertion delay from their
-window at each corner (about 25 ps at the slow corner and 17 ps at the fast
-one in run N33). A tree 10 ps shorter would give the window about 1 ps.
+window at each corner (about 26 ps at the slow corner and 18 ps at the fast
+one in run N38). A tree 10 ps shorter would give the window about 1 ps.
 The tree is not made shorter, because the clock enters at x = 212 um on the
 north edge, with the pins frozen, and the farthest registers are some
 380 um away. The tree needs about nine stages, the clock gates included, to
@@ -609,8 +617,8 @@ taken only when it comes 3 ps nearer, because that reading missed by up to
 11 ps (runs N24 and N28). The hand-off's insertion report gives each
 register's nominal arrival against its aims and fails where one misses by
 more than 12 ps, about two thirds of the 18 ps between stages at the fast
-corner. Release 2.4's netlist meets every aim within 7.7 ps (run N33) and
-this release's within 9.4 ps (run N32). These registers are SLVT scan
+corner. Release 2.4's netlist meets every aim within 7.6 ps (run N37) and
+this release's within 7.4 ps (run N38). These registers are SLVT scan
 flops, whose setup time at the slow corner is 13 to 16 ps against 30 to
 35 ps in RVT, and they are kept from repair from the tree until the ECO
 stage's hold repair, because setup repair otherwise returns them to RVT
@@ -631,8 +639,13 @@ end that it reaches and leaves the larger shortfall smallest (hold against
 the margin, setup against the floor). A port's own buffer keeps its width, so
 that it keeps its place. The repair's whole buffers do not fit these
 windows, since their delay at the slow corner is half as much again as at
-the fast one. The ends that stay under the aim are all at north ports (Speed
-grade).
+the fast one. The ends that stay under the aim are all at north ports. In
+run N38, 57 of the 70 ends fed from ``prior_*``, ``cmap_ready`` and
+``rst_n`` stay under it at sign-off, from 0.94 to 7.47 ps. After its port
+tuning the stage had read each of them at 4.2 ps or more, so on these ends
+its lead over
+sign-off reaches 5.8 ps (``u_prior.ready_q``), more than the 3.1 ps that the
+floor allows for.
 
 Port timing
 -----------
@@ -666,9 +679,10 @@ the delay cell's 100 ps would not fit beside (the north budget leaves
 200 ps of the 0.750 ns cycle), and their hold misses are padded by hold
 repair. The registers that take the north and east inputs or drive the
 north outputs are held at their pins through global placement (the list is
-``PORT_REGISTERS`` in the layout settings), and those of the north inputs
-each get a clock buffer of their own, fed from the tree point that brings
-them to the mean arrival at the fast corner (Speed grade).
+``PORT_REGISTERS`` in the layout settings), and those at the north pins
+take their clock from a branch of the clock entry, each through a buffer of
+its own aimed at an offset from the mean arrival at each corner (Clock
+tree).
 
 The delay cell is on the platform's list of cells not to use, which bars
 every cell of fractional drive (``*xp*`` and ``*x1p*``). The list keeps weak
@@ -677,23 +691,30 @@ HB4xp67 allows 23.04 fF on its output, against 92.16 fF for a BUFx2. Here
 each one stands at its pin and, for 472 of the 513 west inputs, drives a
 single register input of under 1 fF beside it, which lies in the first
 columns of its tables (0.36 to 1.44 fF). Placement keeps the cell and its
-port net out of every repair, so that the port drives the cell alone: in
-run R26 the placer drew 40 cells east with their registers and rebuffered
-their port nets, and the block's timing model, which sees only a pin
-capacitance, then missed flat timing by up to 4.7 ps there. In release 2.3
-the input buffer entries of header words 3 and 10 (and one bit of word 1)
-still stand east, by the registers that they load, and their cells drive
-repaired nets toward them within the cell's limits, which the sign-off
-command's slew and capacitance checks confirm. There it takes
+port net out of every repair's buffering and sizing, so that the port drives
+the cell alone. In run R26 the placer drew 40 cells east with their
+registers and rebuffered their port nets, and the block's timing model,
+which sees only a pin capacitance, then missed flat timing by up to 4.7 ps
+there. In release 2.3 the input buffer entries of header words 3 and 10 (and
+one bit of word 1) still stand east, by the registers that they load, and
+their cells drive repaired nets toward them within the cell's limits, which
+the sign-off command's slew and capacitance checks confirm. There it takes
 35 to 42 ps at the fast corner and 69 to 85 ps at the slow one, for input
 slews of 10 to 20 ps, with an output transition of at most 50 ps at the slow
-corner. In release 2.4 (run R28) 14 such entries stand east of
-x = 60 um, and 70 of the 513 west delay cells stand more than 10 um from
-their pins, up to 32 um (``desc_data[374]``), which we have not traced to
-its cause. The timing model still follows those ports within 1.3 ps. The cell is freed only while the input ports are buffered, so
-placement and repair never choose it. The only other cells from the list in
-the layout are the fillers FILLERxp5, which hold no transistor and fill
-gaps of half a site.
+corner. In release 2.4 (run R28) 14 such entries stand east of x = 60 um.
+There 70 of the 512 delay cells also stood 10 to 32.6 um from their pins
+(``desc_data[374]`` the farthest), although placement had left every one
+within 4.0 um. The setup repair after the clock tree moves cells, dont_touch
+ones too, and it took them over to the registers and muxes that they feed,
+on paths with 47 ps of slack or more. The ports then drove the long wires
+(up to 6.98 fF at a pin), and the timing model followed them within 1.24 ps.
+Placement therefore fixes every delay cell beside its pin after
+legalization. In a trial on R28's placement no cell then stood beyond 4.0 um
+and the model agreed within 0.10 ps, and in runs N37 and N38 every cell
+stands within 3.4 um of its pin. The cell is freed only while the input
+ports are buffered, so placement and repair never choose it. The only other
+cells from the list in the layout are the fillers FILLERxp5, which hold no
+transistor and fill gaps of half a site.
 
 No port may reach a clock gate's enable through logic. A gate is clocked
 ahead of the registers it feeds (175 ps against a mean of 331 ps in run
