@@ -214,6 +214,15 @@ bases queued, which its request rule excludes:
 The RTL asserts, from the first reset on, that no base is pushed onto a
 full queue.
 
+Release 2.4's queue had a fourth entry that no input could load. Its removal
+frees 32 flip-flops and a clock gate, 9.6 um2 of the queue's cells.
+Synthesis maps the rest of the same RTL a little differently, so the
+synthesized netlist of release 2.5 has 214 cells fewer than release 2.4's
+(42,298 against 42,512) but 63 um2 more cell area (6,389.8 against
+6,326.7 um2; runs R29 and R28). Every port shows the same values in the
+same cycles in all twelve runs of the testbench, and the full frame still
+takes 1,531,147 cycles.
+
 Warper and prior band
 ---------------------
 
