@@ -153,6 +153,8 @@ N35   b3f2bef RTL, 3 feeds  tree       n/a       n/a        n/a    n/a       n/a
 N36   ba4581c RTL, 3 feeds  ECO        -11.7     -192.8     -4.2   n/a       0    n/a             `<north_clock_trials.rst>`_
 N37   b3f2bef RTL, ce06fde  ECO        -3.2      -6.3       +1.1   3         0    23,879 (57.1%)  `<north_clock_trials.rst>`_
 N38   ba4581c RTL, ce06fde  ECO        -1.0      -1.0       +4.1   5         0    23,887 (57.2%)  `<north_clock_trials.rst>`_
+S7    ce06fde               sign-off   +1.6      0.0        +0.9   5         0    23,887 (57.2%)  `<signoff_r29.rst>`_
+R29   ce06fde               sign-off   +1.6      0.0        +0.9   5         0    23,887 (57.2%)  `<signoff_r29.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
