@@ -733,6 +733,17 @@ B1), while the budgets count from the mean, so such a path loses some
 Speed grade
 -----------
 
+Release 2.5 keeps release 2.4's grade of 0.750 ns at the slow corner in
+release 2.4's die and pins, which are release 2.3's. Its RTL cuts the
+band-base queue to three entries (Band-base source). Its layout gives the
+north port registers their clock from a branch of the clock entry, feeds
+each SRAM clock gate through a BUFx8 at the tap and a BUFx16f repeater
+halfway, and lets the ECO stage tune the north feeds and the port paths
+(Clock tree). Placement fixes the west delay cells beside their pins. Run
+R29 signed it off with +1.57 ps of setup at the slow corner, +0.94 ps of
+hold at the fast corner and 114.26 mW, and the frozen check found release
+2.4's ports, pins, pin order and outline unchanged.
+
 Release 2.4 is to run release 2.3's function at 0.750 ns in release 2.3's
 die and pins, so that twelve camera pairs at 60 frames a second (1,188 M
 cycles a second at the 1.65 M budget) keep 11% of the clock in reserve.
@@ -864,64 +875,51 @@ Power
 
 The workload's power is judged at the typical corner on the final netlist
 with extracted parasitics, with the activity of the testbench's workload
-(one 1920x48 frame) simulated on that netlist, plus the fixed allowances of
-4 mW for each row-store bank, 3 mW for the prior band and 2 mW for the seed
-store (37 mW). The goal is at most 110 mW. The SRAM views are typical only,
-so every figure here is an estimate. ``make power-table`` gives the power by
-class, unit and threshold voltage and the access rates of a sign-off run,
-and ``make signoff`` runs it. Grouped, release 2.0 (run R21) and release 2.1
-(run R24) compare as follows:
+(one 1920x48 frame) simulated on that netlist at the signed-off clock, plus
+the fixed allowances of 4 mW for each row-store bank, 3 mW for the prior
+band and 2 mW for the seed store (37 mW). The goal is at most 120 mW for
+the 0.750 ns grade (releases 2.4 and 2.5). Releases 2.1 to 2.3 had 110 mW
+at 0.833 ns. The SRAM views are typical only, so every figure here is an
+estimate. ``make power-table`` gives the power by class, unit and
+threshold voltage and the access rates of a sign-off run, and ``make
+signoff`` runs it. Grouped, release 2.5 (run R29) and release 2.4 (run
+R28) compare as follows:
 
-================================  ==========  ==========  ==========
-Class                             R21 (mW)    R24 (mW)    Change
-================================  ==========  ==========  ==========
-SRAM clock pins                   35.52       17.11       -18.41
-SRAM other pins                   3.49        3.48        -0.01
-SRAM allowances                   37.00       37.00       0
-Clock tree buffers                5.34        5.25        -0.09
-Clock gates                       0.24        0.23        -0.01
-Registers                         16.87       16.63       -0.24
-Logic                             14.02       13.88       -0.14
-Timing-repair buffers             8.41        8.12        -0.29
-Hold buffers                      0.67        0.91        +0.24
-Port and slew-repair buffers      1.10        1.00        -0.10
-Leakage (1.29 mW in the macros)   1.35        1.36        +0.01
-Total                             124.0       105.0       -19.0
-================================  ==========  ==========  ==========
+=====================  ========  =====  ========  =====
+Group                  R29 (mW)  Share  R28 (mW)  Share
+=====================  ========  =====  ========  =====
+SRAMs, by their views  23.05     20.2%  23.04     19.7%
+SRAM allowances        37.00     32.4%  37.00     31.7%
+Clock tree             7.23      6.3%   6.94      5.9%
+Registers              18.75     16.4%  19.95     17.1%
+Logic                  16.03     14.0%  17.65     15.1%
+Repair and ports       10.83     9.5%   10.61     9.1%
+Other                  0.03      0.0%   0.03      0.0%
+Leakage                1.39      1.2%   1.46      1.3%
+Total                  114.26           116.66
+=====================  ========  =====  ========  =====
 
-Release 2.2 (run R25) keeps release 2.1's RTL and draws 104.27 mW. Its
-hold buffers draw 0.01 mW against 0.91 mW, timing-repair buffers 8.22 mW
-and the clock tree 5.55 mW with the SRAM feeds; the other classes moved by
-under 0.1 mW.
+The clock tree is 492 SLVT buffers (6.97 mW) and 63 clock gates (0.26 mW)
+in release 2.5, and 463 buffers (6.70 mW) and 64 gates (0.24 mW) in
+release 2.4. The 29 more buffers are the nine stages of the north branch,
+the eleven SRAM feed repeaters and nine of the register tree (Clock tree).
+Release 2.5 draws 2.40 mW less than release 2.4. Its window alignment flops
+are no longer upsized by setup repair, which takes 1.17 mW from the
+registers, and its correlator logic draws 1.06 mW less. Its queue of three
+entries saves no power that the table shows, because the base source's
+registers draw 0.24 mW with either queue.
 
-Release 2.3 (run R27) draws 105.67 mW with the weak-match marking. The
-clock tree (6.01 mW, 42 more buffers on a new placement), registers
-(16.93 mW) and repair buffers (9.59 mW) account for the 1.4 mW over release
-2.2. The copy of the cost limit is clocked once a frame.
-
-An SRAM view charges 1.345 pJ at each clock edge, enabled or not, and in
-release 2.0 every macro ran on the free clock. Its access rates on the
-workload were:
-
-======================  =================  =================
-Macro                   R21: read, write   R24: read, write
-======================  =================  =================
-Row store, set A        70-73%, 24.2%      34-35%, 24.2%
-Row store, set B        23.4%, 24.2%       23.4%, 24.2%
-Prior band              1.1%, 3.1%         1.1%, 3.1%
-Seed store              95.7%, 78.4%       21.0%, 78.4%
-======================  =================  =================
-
-The table called for three fixes, each taken where the power arises (run
-records: ``runs/power_trials.rst``):
+Release 2.0 ran every SRAM on the free clock and drew 124.0 mW (run R21),
+35.5 mW of it at the SRAM clock pins, each of which a view charges
+1.345 pJ at every edge, enabled or not. Release 2.1 took three fixes where
+that power arose (run records, power trials), and drew 105.0 mW (run R24):
 
 =================================  ===========  ================================
 Fix                                Saving       Cost
 =================================  ===========  ================================
-A clock gate for each SRAM clock   8.5 mW       11 gates and 11 BUFx24, and the
+A clock gate for each SRAM clock   8.5 mW       11 gates and 11 buffers, and the
 pin, enabled with the macro        (P1e)        gate's delay in the SRAM clock
-                                                path; hold buffers into SRAM
-                                                pins 522 to 676
+                                                path
 Set-A read reuse: no read of a     5.7 mW       four 7-bit tracking registers
 word still on a bank's outputs     (P1b)        and comparators on the bank
                                                 enables; no cycle
@@ -930,17 +928,21 @@ Seed-store read reuse              4.8 mW       one 8-bit tracking register;
 =================================  ===========  ================================
 
 With the gates in, the stall holding registers (844 bits) held nothing and
-were removed (Memories). Setup slack stayed at +19.9 ps and hold at the fast
-corner fell from +10.0 to +7.3 ps, latency and frame cycles are unchanged,
-and the design has 810 fewer registers (8,420 against 9,230).
+were removed (Memories). Releases 2.2 and 2.3 drew 104.27 and 105.67 mW at
+0.833 ns, and release 2.4 116.66 mW at 0.750 ns, where everything but the
+allowances and leakage rises with the clock. The access rates of R29 are
+those of R24. On the workload a set-A bank reads in 34 to 35%
+of cycles, a set-B bank in 23.4%, and every bank writes in 24.2%. The prior
+band reads in 1.1% and writes in 3.1%, and the seed store reads in 21.0%
+and writes in 78.4%.
 
-The table did not call for the other usual fixes. The pipeline's clock
-gates are open in 96.8% of cycles, because the pipeline takes a beat in
-nearly every cycle of the workload, so gating the registers further or
-holding idle comparators still would save at most about 3% of the 30.5 mW of
-registers and logic. Hold buffers draw under 1 mW, and leakage outside the
-macros is 0.07 mW at the typical corner, so neither threshold voltage nor
-hold repair repays a change at this corner.
+Other usual fixes would not repay their cost. The pipeline's clock gates
+are open in 96.8% of cycles, because the pipeline takes a beat in nearly
+every cycle of the workload, so gating the registers further or holding
+idle comparators still would save at most about 3% of the 34.8 mW of
+registers and logic in run R29. Hold buffers draw 0.04 mW, and leakage
+outside the macros is 0.10 mW at the typical corner, so neither threshold
+voltage nor hold repair repays a change at this corner.
 
 Floorplan
 ---------
