@@ -2,27 +2,211 @@ Integration notes
 =================
 
 Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
-253.53 x 171.99 um. Release 2.4 is the 1.33 GHz speed grade. It has the
-function of release 2.3, weak-match marking included (Helmond-DRE
+253.53 x 171.99 um. Release 2.5 is the 1.33 GHz speed grade. It has the
+function of releases 2.3 and 2.4, weak-match marking included (Helmond-DRE
 interface, Weak matches), and runs on one clock, ``clk``, with a period of
 0.750 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
-pins of releases 1.2 to 2.3. It takes descriptors at the west edge, sends
+pins of releases 1.2 to 2.4. It takes descriptors at the west edge, sends
 disparities at the east edge and talks to the memory fabric at the north
 edge. Chip integration needs only the views and these notes.
 
-These notes describe release 2.4, commit b3f2bef, whose release run
-rebuilt run R28's netlists, DEF and views byte for byte from a clean
-checkout and gave SIGNOFF PASS under the release bars. Every figure here
-is from run R28 unless another run is named. R28 ran ``make signoff`` on commit cd1c383 and
-rebuilt the layout of run S4 (commit a45215e) from the floorplan on, byte
-for byte. It passed every check of the sign-off command except two rows of
-``signoff/pending`` under which nothing failed any more and which the
-command asked to remove, and every one of the project's own checks.
-Release 2.3's figures are from its run R27, release 2.2's from R25 and
-release 2.1's from R24. Figures that pass through an SRAM rest on the
-macros' typical-only views and are estimates. Releases 1.0 to 1.2 are the
-1.0 GHz grade (see Release 1.2 below) and releases 2.0 to 2.3 the 1.2 GHz
-grade.
+These notes describe release 2.5 as run R29 built it from a clean checkout
+of commit ce06fde (``make signoff SIGNOFF_FLAGS=--record``). R29 gave
+SIGNOFF PASS, and every one of the project's own checks passed. Every
+figure here is from R29 unless another run is named. Release 2.4's figures
+are from its run R28 (commit cd1c383, released as b3f2bef), release 2.3's
+from R27, release 2.2's from R25 and release 2.1's from R24. Figures that
+pass through an SRAM rest on the macros' typical-only views and are
+estimates. Releases 1.0 to 1.2 are the 1.0 GHz grade (see Release 1.2
+below), releases 2.0 to 2.3 the 1.2 GHz grade and releases 2.4 and 2.5 the
+1.33 GHz grade.
+
+Release 2.5 against release 2.4
+-------------------------------
+
+Release 2.5 runs release 2.4's function at 0.750 ns in release 2.4's die
+and pins (Helmond-DRE specification, Speed grade). Its band-base queue
+holds three bases instead of four, which no port can see (Helmond-DRE
+specification, Band-base source). The LEF of R29 is byte for byte release
+2.4's, so a top built for release 2.4 keeps its floorplan and its routing
+to the block, and takes the new Liberty, SPEF, netlist and chain files. The
+layout is new from synthesis on. The north port registers take their clock
+from a branch of the clock entry, each SRAM clock feed has a BUFx8 at its
+tap and a BUFx16f repeater halfway, the ECO stage tunes the north feeds and
+the buffers on the port paths, and the west delay cells are fixed beside
+their pins. What changes for the integrator:
+
+====================================  ===================  ===================
+Figure                                Release 2.5 (R29)    Release 2.4 (R28)
+====================================  ===================  ===================
+Clock period                          750 ps               750 ps
+Clock tree path, slow (min, max)      155.17, 269.67 ps    141.43, 265.53 ps
+Clock tree path, fast (min, max)      111.65, 184.04 ps    105.65, 183.99 ps
+Registers, nominal arrival at SS      234.30 to 269.67 ps  231.64 to 265.53 ps
+Buffers in the clock tree             492 (all SLVT)       463 (all SLVT)
+Hold buffers                          310                  303
+Scan flops                            8,496                8,528
+Registers                             8,514                8,546
+Cells (without SRAMs, fill and taps)  49,221               49,069
+SLVT share of the cells               14.3%                25.3%
+Workload power, typical corner        114.3 mW             116.7 mW
+Scan chain outputs inverted           none                 none
+====================================  ===================  ===================
+
+``make report-views`` in R29 compared every Liberty entry with release
+2.4's, which the same run rebuilt from b3f2bef byte for byte as R28 had
+written them. An entry counts as changed when it moves by more than
+0.005 ps (or fF) at any table point:
+
+=========  =======  =======  =================
+View       Entries  Changed  By more than 1 ps
+=========  =======  =======  =================
+Slow (SS)  6,936    6,103    3,979
+Fast (FF)  6,936    6,106    3,911
+=========  =======  =======  =================
+
+We traced the changes on 26 ports, those with the largest change in each
+class, by timing their worst setup and hold paths in both routed databases,
+one corner a session, each with its own hand-off SPEF and under the
+constraints that its views were written from (``model.sdc``). Figures are
+at the slow corner unless a corner is named. Liberty changes are read at
+zero input slew and, for outputs, at the smallest load of release 2.4's
+tables.
+
+* Clock tree path. Its minimum is now the clock pin of row-store bank 3,
+  set B, at 155.17 ps (111.65 ps at FF), 13.7 ps later than release 2.4's
+  earliest sink, bank 0 of set A (6.0 ps later at FF). Each SRAM feed is a
+  BUFx8 at its tap with a BUFx16f repeater halfway to the gate, and the
+  eleven feeds hang on three upper nets of the tree. The SRAM clock pins
+  span 155.2 to 224.2 ps against 141.4 to 220.3 ps. The maximum is a
+  correlator register at 269.67 ps, 4.1 ps later than release 2.4's
+  ``span_data[219]`` (0.05 ps later at FF). The registers' window is
+  35.4 ps wide instead of 33.9 ps, and the tree has 492 buffers against
+  463, with the nine stages of the north branch, the eleven repeaters and
+  nine more in the register tree. Its registers still sit about nine
+  stages from the port (9.02 on average against 9.06).
+* ``desc_data`` setup and hold arcs. Every delay cell now stands within
+  4.1 um of its pin, where 70 stood 10 to 32 um away in R28. The port then
+  drives a short wire and the cell drives the rest, so these 70 bits' paths
+  are longer and their setup arcs rise by 22.6 ps on average (up to
+  76.9 ps) while their hold arcs fall by 8.5 ps. ``desc_data[374]``, for
+  example, has a setup path 47 ps longer, and its setup arc rises from
+  -68.9 to -24.8 ps. Eleven bits of header words 3 and 10 changed sides.
+  Their input buffer entries stand beside the limit, gain and offset
+  registers in one release and at the west strip in the other, 14 bits
+  east in R28 and 11 in R29. ``desc_data[100]``'s head register now stands
+  at x = 178.2 um instead of 3.1 um, behind four repair inverters, so its
+  setup path is 87 ps longer, its setup arc rises from -72.7 to +21.6 ps
+  and its hold arc falls from 153.8 to 83.0 ps. ``desc_data[341]`` went the
+  other way (setup -75.9 ps, hold +76.9 ps). The other 431 bits move by
+  -64 to +78 ps (setup) and -40 to +67 ps (hold) with the repair and the
+  register places behind their cells, 1.6 and 6.7 ps on average.
+* ``desc_valid``'s buffer stands at its pin (4.0 um, 27.9 um in R28) and
+  drives two repair inverters toward the input buffer's ready register. Its
+  setup path is 50 ps longer and its setup arc rises by 63.5 ps (from
+  -44.5 to +18.9 ps), and its hold path, which ends at a stall register, is
+  35 ps longer, so its hold arc falls by 38.1 ps. ``disp_ready``'s worst
+  setup path ends at the east buffer's count register instead of its read
+  pointer, 25 ps shorter (setup arc -34.3 ps falling, +4.1 ps rising).
+* North inputs. Their registers take the clock from the north branch
+  (Helmond-DRE specification, Clock tree). The coarse-map registers clock
+  about 5 ps earlier at SS than on their tree taps in R28, and
+  ``u_cmap.select_q[3]`` has a hold buffer at its input, so
+  ``cmap_ready``'s setup arcs rise by 5.1 and 8.1 ps and its hold arcs by
+  11.4 and 8.4 ps. ``rst_n``'s register is an SDFHx4 instead of an SDFHx2
+  and clocks 2.5 to 4.8 ps earlier, so its setup arc rises by
+  12.5 ps and its hold arc falls by 15.1 ps. The ECO stage retuned the
+  buffers between the prior port and its register, and ``prior_data`` moves
+  by -11.0 to +13.1 ps (setup) and -11.3 to +10.4 ps (hold), -0.1 and
+  +0.6 ps on average. ``prior_valid`` moves by less than 5 ps.
+* Scan inputs. The chains are stitched anew, and seven of the eight inputs
+  reach another first flop. ``scan_in[3]``'s setup arc falls by 16.5 ps and its hold arc
+  rises by 15.0 ps, and ``scan_in[7]`` moves the other way (+27.4 and
+  -21.5 ps).
+* Output clock-to-output arcs. The coarse-map registers launch about 5 ps
+  earlier on the branch, so ``cmap_data`` moves by -19.0 to +7.6 ps, 9.8 ps
+  earlier on average. ``desc_ready`` (-24.1 ps) and ``disp_valid``
+  (-16.7 ps) come from ``u_reset.pin_q``, whose clock is 4.8 ps earlier and
+  whose paths to these pins are 15 to 18 ps shorter. ``prior_ready`` moves
+  by -13.3 ps and ``cmap_valid`` by -5.3 ps. ``disp_data`` moves by -17.2
+  to +36.1 ps, 9.6 ps later on average, because repair built the ring's
+  read select anew and every ``disp_data`` pin now has a BUFx2, where R28
+  had BUFx3 on 24 bits and BUFx6f on 24. ``disp_data[66]``'s path, for
+  example, is 44 ps longer. The largest single table changes of the slow
+  view are on ``disp_data[85]``'s output transition (805 ps) and
+  ``disp_data[42]``'s clock-to-output (381 ps), at the largest load of
+  release 2.4's tables, where a BUFx6f is now a BUFx2.
+* Scan outputs. The chains end at other flops, and the arcs move by -67.9
+  to +43.2 ps.
+* Pin capacitances and limits. With the delay cells at their pins, 67
+  ``desc_data`` capacitances fall by more than 1 fF (``desc_data[64]`` from
+  6.98 to 1.10 fF) and none is above 3.0 fF (29 in R28), the largest
+  1.21 fF. ``desc_data[374]``'s ``max_transition`` rises by 5.7 ps.
+  ``desc_valid`` falls from 3.35 to 0.80 fF and ``desc_ready`` rises from
+  3.44 to 4.98 fF. ``scan_out[2]``'s
+  buffer stands 52 um from its pin instead of 116 um, so its capacitance
+  falls from 16.68 to 6.48 fF, and ``scan_in[3]``'s rises from 7.12 to
+  11.36 fF. ``max_capacitance`` is 92.16 fF instead of 184.32 fF on
+  ``prior_ready``, 20 ``cmap_data`` bits and the 24 ``disp_data`` bits that
+  had a BUFx6f.
+* Minimum period and pulse width at ``clk``. The minimum period is
+  735.21 ps against 721.08 ps (532.66 against 513.49 ps at FF). The worst
+  register-to-register path at SS is now the warper's u accumulator
+  (``acc_u_q[3]`` to ``acc_u_q[26]``) with 14.79 ps of slack, and at FF it
+  runs from row-store bank 3, set A to ``span_data[90]``. The falling pulse
+  width rose from 138.14 to 156.85 ps (73.76 to 75.23 ps at FF), and we
+  have not traced it to a clock pin.
+
+The scan chains hold 32 flops fewer and are stitched anew, so a test
+program must be regenerated from the new chain file. No chain's output is
+inverted.
+
+The LEF of R29, in the hand-off and final folders, has the same SHA-256 as
+release 2.4's hand-off LEF (``sha256sum``), and ``make report-views``
+finds ``dre.lef`` unchanged. The final DEFs have the same die area and the
+same PINS section, supply pins included, ``scripts/pin_table.py`` gives the
+same output on both, and the sign-off command's frozen check in R29 found
+no change of ports, pins, pin order or outline against release 2.4's final
+DEF.
+
+The budgets stay at 350, 400 and 550 ps. Under the views' constraints they
+count from a reference register that the clock reaches at 233.5 ps (early)
+and 272.0 ps (late) at SS and at 161.3 and 187.6 ps at FF, against 229.1,
+270.2, 159.2 and 185.4 ps in R28 (``dre_insertion.txt``). An integrator
+who times the block under the views adds these arrivals to the budgets as
+described under Timing model. Without port drivers, read on the flat block
+in the same sessions, the worst setup slack of each interface is:
+
+=================  =============================  =============================
+Interface, SS      R29                            R28
+=================  =============================  =============================
+Descriptor input   +54.7 ps (``desc_data[103]``)  +53.1 ps (``desc_data[328]``)
+``desc_ready``     +63.6 ps                       +46.6 ps
+``disp_ready``     +80.9 ps                       +52.3 ps
+Disparity output   +47.3 ps (``disp_data[85]``)   +41.5 ps (``disp_data[68]``)
+Prior input        +16.6 ps (``prior_data[36]``)  +19.3 ps (``prior_data[43]``)
+``prior_ready``    +28.5 ps                       +26.4 ps
+``cmap_ready``     +9.3 ps                        +19.2 ps
+Coarse-map output  +7.0 ps (``cmap_data[32]``)    +9.1 ps (``cmap_data[35]``)
+``rst_n``          +21.2 ps                       +27.5 ps
+=================  =============================  =============================
+
+Both columns come from our sessions on the two databases. Without the
+driver the worst port hold check is +9.8 ps at SS (``prior_valid``) and
++0.3 ps at FF (``prior_valid``) in R29. The same reading of release 2.4's
+database gives -1.7 ps at FF on ``prior_data[28]``, where earlier sessions
+gave +2.6 ps (Release 2.4 against release 2.3, Port budgets), and we have
+not traced the difference.
+With the BUFx2 drivers of the functional constraints, ``make check-model``
+reads ``cmap_ready``'s setup at -1.70 ps on the flat block at SS and the
+model reads -1.74 ps, while the sign-off command reads +1.57 ps on the same
+port with its own extraction (Timing). A top that times the block under the
+model with that driver and the full 550 ps budget sees this port fail by
+about 1.7 ps.
+
+We traced 26 of the 754 timed ports and did not rebuild the arcs from the
+paths, traced the minimum period at its ends only and did not trace the
+pulse widths.
 
 Release 2.4 against release 2.3
 -------------------------------
@@ -619,13 +803,13 @@ Pins
 
 Every signal pin lies on the west, north or east edge, on M4 at the west
 and east edges and on M5 at the north edge. The south edge has none. The
-outline and every pin are release 1.2's. The LEF of R28 is byte for byte
-release 2.3's, which is that of releases 2.2 to 2.0, and the sign-off
-command's frozen check in R28 found no change of ports, pins, pin order or
-outline against release 2.3's final DEF. The table is generated by
+outline and every pin are release 1.2's. The LEF of R29 is byte for byte
+release 2.4's, which is that of releases 2.3 to 2.0, and the sign-off
+command's frozen check in R29 found no change of ports, pins, pin order or
+outline against release 2.4's final DEF. The table is generated by
 ``scripts/pin_table.py`` from the final DEF
-(``python3 scripts/pin_table.py build/dre/final/dre.def``), and R28's DEF
-gives the same output as release 2.3's.
+(``python3 scripts/pin_table.py build/dre/final/dre.def``), and R29's DEF
+gives the same output as release 2.4's.
 Positions are pin centres in um from the die's south-west corner, along y
 at the west and east edges and along x at the north edge.
 
@@ -644,7 +828,7 @@ East   Disparity output   ``disp_data[95:0]``, ``disp_ready``, ``disp_valid``   
 Each pin is a 24 x 84 nm rectangle at the edge. The layout tool places the
 pins within the ranges that the layout script gives each interface, so a
 pin's exact place may change from run to run, and the top should take it
-from the LEF of the release. Releases 2.0 to 2.4 hold every pin where
+from the LEF of the release. Releases 2.0 to 2.5 hold every pin where
 release 1.2 placed it.
 
 Supply
@@ -679,26 +863,26 @@ takes the same current back. The straps share it evenly only in the mean,
 because the SRAMs and the comparators of the centre band draw more than
 the rest.
 
-=====================================  ==================================  ==================================
-Figure                                 Release 2.4 (R28)                   Release 2.3 (R27)
-=====================================  ==================================  ==================================
-Workload power, typical corner         116.7 mW                            105.7 mW
-SRAM share, views and allowances       60.0 mW                             57.7 mW
-Clock tree share                       6.9 mW                              6.0 mW
-Current per rail at 0.70 V             167 mA                              151 mA
-Mean current per M9 strap              15.2 mA (VDD), 13.9 mA (VSS)        13.7 mA (VDD), 12.6 mA (VSS)
-Static drop inside the block           1.16% (8.15 mV) on VDD,             0.81% (5.63 mV) on VDD,
-                                       1.51% (10.60 mV) on VSS             1.10% (7.73 mV) on VSS
-=====================================  ==================================  ==================================
+=================================  ============================  ============================
+Figure                             Release 2.5 (R29)             Release 2.4 (R28)
+=================================  ============================  ============================
+Workload power, typical corner     114.3 mW                      116.7 mW
+SRAM share, views and allowances   60.0 mW                       60.0 mW
+Clock tree share                   7.2 mW                        6.9 mW
+Current per rail at 0.70 V         163 mA                        167 mA
+Mean current per M9 strap          14.8 mA (VDD), 13.6 mA (VSS)  15.2 mA (VDD), 13.9 mA (VSS)
+Static drop inside the block, VDD  0.97% (6.79 mV)               1.16% (8.15 mV)
+Static drop inside the block, VSS  1.36% (9.51 mV)               1.51% (10.60 mV)
+=================================  ============================  ============================
 
-In R28 the workload ran ``clk`` at the signed-off 0.750 ns, and in R27 at
-0.834 ns against the signed-off 0.833 ns. The largest drop is on
-repair buffers at about x = 89 to 91 um, y = 120 um on both rails.
-Release 2.2 drew 104.3 mW (149 mA) with a drop of 0.92% and 1.13%,
-release 2.1 105.0 mW (150 mA) with 0.93% and 1.07%, release 2.0 124.0 mW
-(177 mA) with 1.01% and 1.02%, and release 1.2 109.9 mW (157 mA) at
-1.0 GHz with 0.88% and 0.94%. Each SRAM's
-clock now runs only in cycles in which the macro is accessed, so the SRAMs'
+In R29 and R28 the workload ran ``clk`` at the signed-off 0.750 ns. The
+largest drop in R29 is on repair buffers at about x = 45 to 48 um,
+y = 120 um on both rails (x = 89 to 91 um in R28). Release 2.3 drew
+105.7 mW (151 mA) at 0.833 ns with a drop of 0.81% and 1.10%, release 2.2
+104.3 mW (149 mA) with 0.92% and 1.13%, release 2.1 105.0 mW (150 mA) with
+0.93% and 1.07%, release 2.0 124.0 mW (177 mA) with 1.01% and 1.02%, and
+release 1.2 109.9 mW (157 mA) at 1.0 GHz with 0.88% and 0.94%. Each SRAM's
+clock runs only in cycles in which the macro is accessed, so the SRAMs'
 share of the current follows the workload more than in release 2.0.
 
 The drop was analysed with ideal supplies at the block's M9 pins, and the
@@ -717,13 +901,15 @@ Clock
 between the row store and the prior band, so that the block's port buffer
 stands right under the pin and the driver outside sees a short wire. Every
 pin of the tree, the SRAM clock pins and their clock gates included, stays
-within 60 ps of slew at the slow and the fast corner. In R28 the worst was
-57.0 ps at the slow corner and 53.0 ps at the fast corner, both at the
-clock pin of the clock gate of row-store bank 0, set B, and the worst SRAM
-clock pin had 48.1 and 43.6 ps (bank 1, set A). In R27 the worst was
-48.8 and 42.9 ps, both at the clock pin of bank 1, set B. Each SRAM clock pin has a clock gate of its own, fed
-from the register tree at a tap chosen by arrival (Helmond-DRE
-specification, Clock tree).
+within 60 ps of slew at the slow and the fast corner. In R29 the worst was
+47.0 ps at the slow corner and 42.3 ps at the fast corner, both at the
+clock pin of row-store bank 0, set A. In R28 it was 57.0 and 53.0 ps at
+the clock pin of the clock gate of bank 0, set B, at the end of a 125 um
+feed. Each SRAM clock pin has a clock gate of its own, fed from the
+register tree at a tap chosen by arrival through a BUFx8 at the tap and a
+BUFx16f repeater halfway. The registers at the north pins take their
+clock from a branch of the clock entry instead (Helmond-DRE specification,
+Clock tree).
 
 The block builds its own tree. The top must balance its clock to the
 ``clk`` pin against the block's insertion delay, which the Liberty model
@@ -738,38 +924,44 @@ over the registers and the SRAM clock pins together. The clock gates are
 not counted. The check fails when either end differs from the model by
 more than 1 ps.
 
-======================================  ===============  ===============
-R28, ps from the edge at clk            Slow             Fast
-======================================  ===============  ===============
-Registers, nominal                      231.6 to 265.5   157.3 to 184.0
-Registers, with 5% derates              220.1 to 278.8   149.4 to 193.2
-SRAM clock pins, nominal                141.4 to 220.3   105.7 to 151.3
-Clock gates, nominal                    79.8 to 235.3    60.9 to 166.0
-Mean register arrival, derated          249.7            172.3
-Model clock tree path                   141.43, 265.53   105.65, 183.99
-======================================  ===============  ===============
+==============================  ==============  ==============
+R29, ps from the edge at clk    Slow            Fast
+==============================  ==============  ==============
+Registers, nominal              234.3 to 269.7  161.7 to 184.0
+Registers, with 5% derates      222.6 to 283.2  153.6 to 193.2
+SRAM clock pins, nominal        155.2 to 224.2  111.7 to 158.7
+Clock gates, nominal            98.6 to 243.3   70.4 to 167.0
+Mean register arrival, derated  252.8           174.4
+Model clock tree path           155.17, 269.67  111.65, 184.04
+==============================  ==============  ==============
 
 Both ends agree with the model to 0.01 ps at both corners. At both corners
 the earliest sink is the clock pin of the row-store bank
-``g_bank[0].u_set_a`` and the latest is the row-store register
-``span_data[219]``. Every SRAM clock pin comes before the registers, so
-that the registers that write an SRAM meet its 50 ps hold without padding.
+``g_bank[3].u_set_b``. The latest is a correlator register at the slow
+corner and the row-store register ``right_q[91]`` at the fast corner. In
+R28 the earliest was bank 0 of set A, 13.7 ps earlier at the slow corner,
+and the latest ``span_data[219]``. Every SRAM clock pin comes before the
+registers, so that the registers that write an SRAM meet its 50 ps hold
+with little padding (12 hold buffers into SRAM pins in R29, none in R28).
 ``make report-sram-clocks`` gives each SRAM clock's arrival against the
-registers that write and read it, with the slack of its pins. In R28 the
-SRAM clock pins arrive 39 to 116 ps before the mean register arrival at
-the slow corner (27 to 71 ps at the fast corner), and the least hold slack
-at an SRAM input is 73.7 ps at the slow corner and 11.7 ps at the fast
-corner, both at the prior band. These figures rest on the SRAMs'
-typical-only views and are estimates. The register figures include the 18
-spare flops (8,546 registers in all). The sign-off port register skew is
-9.1 ps at the slow corner (9.9 ps in R27). The arrivals of
+registers that write and read it, with the slack of its pins. In R29 the
+SRAM clock pins arrive 37 to 103 ps before the mean register arrival at
+the slow corner (21 to 66 ps at the fast corner, against 27 to 71 ps in
+R28), and the least hold slack at an SRAM input is 77.1 ps at the slow
+corner and 10.9 ps at the fast corner, both at the prior band (73.7 and
+11.7 ps in R28). These figures rest on the SRAMs' typical-only views and
+are estimates. The register figures include the 18 spare flops (8,514
+registers in all). The north port registers stand within 7.5 ps of their
+aims at the slow corner and 5.0 ps at the fast one (the insertion report
+lists them). The sign-off port register skew is 11.1 ps at the slow corner
+(9.6 ps in R28). The arrivals of
 all eleven SRAM clock pins (the seed store has two) are in
 ``dre_insertion.txt``. The insertion delay
 grows with the slew at ``clk``, and the model's table holds that as well.
 At a slew of 40 ps both ends were about 10 ps later at the slow corner and
 about 6 ps later at the fast corner than at 0 (measured on S2, and not
 measured since). The port register skew is the sign-off's
-figure, the largest distance of the clock arrival at one of the 1,531
+figure, the largest distance of the clock arrival at one of the 1,529
 registers at the ports from their mean, against a limit of 37.5 ps (5% of
 the period).
 
@@ -807,31 +999,30 @@ Reset                North  550 ps         2.5 ns
 Scan                 North  350 ps         2.5 ns
 ===================  =====  =============  =============
 
-=============================  ==================  ==================
-Sign-off result                Release 2.4 (R28)   Release 2.3 (R27)
-=============================  ==================  ==================
-Setup, SS, func                +2.06 ps            +23.4 ps
-Hold, FF, func                 +2.02 ps            +2.7 ps
-Hold, SS, func                 +17.4 ps            +16.1 ps
-Setup, SS, shift               +7.14 ns            +7.05 ns
-Clock skew, sign-off figure    20 ps               23 ps
-=============================  ==================  ==================
+===========================  =================  =================
+Sign-off result              Release 2.5 (R29)  Release 2.4 (R28)
+===========================  =================  =================
+Setup, SS, func              +1.57 ps           +2.06 ps
+Hold, FF, func               +0.94 ps           +2.02 ps
+Hold, SS, func               +11.1 ps           +17.4 ps
+Setup, SS, shift             +7.14 ns           +7.14 ns
+Clock skew, sign-off figure  21 ps              20 ps
+===========================  =================  =================
 
-In R28 the worst setup path runs from ``prior_data[30]`` into the prior
-port register (``u_prior.port_word_q[55]``), and the worst hold path at the
-fast corner from ``prior_data[58]`` into the same register
-(``u_prior.port_word_q[46]``). At the slow corner the worst hold path runs
-from ``rst_n`` into the reset pin register. The worst output paths are
-``cmap_data[35]`` for setup (+42.1 ps) and ``cmap_data[32]`` for hold
-(+31.5 ps at the fast corner). The margins are thin at the north inputs,
-whose registers must take their input within 200 ps of the cycle
-(Helmond-DRE specification, Speed grade). In R27 the worst setup path ran
-from ``cmap_ready`` into the coarse-map count register, and the worst hold
-path at the fast corner from ``cmap_ready`` into a coarse-map word register.
-Release 2.2 closed with +17.6 ps of setup
-and +5.7 ps of hold, release 2.1 with +19.9 ps and +7.3 ps, release 2.0
-with +19.8 ps and +10.0 ps.
-Release 1.2 closed at 1.0 GHz with +65.2 ps of setup.
+In R29 the worst setup path runs from ``cmap_ready`` into the coarse-map
+select register ``u_cmap.select_q[3]``, and the worst hold path at both
+corners from ``cmap_ready`` into the count register ``u_cmap.count_q[0]``.
+The worst output paths are ``cmap_data[32]`` for setup (+41.9 ps) and
+``cmap_data[53]`` for hold (+36.8 ps at the fast corner). The margins are
+thin at the north inputs, whose registers must take their input within
+200 ps of the cycle (Helmond-DRE specification, Speed grade). At the fast
+corner 57 ends at the north inputs have less than 7.5 ps of hold, against
+28 in R28. In R28 the worst setup path ran from ``prior_data[30]`` into the
+prior port register, and the worst hold path at the fast corner from
+``prior_data[58]`` into the same register. Release 2.3 closed at 0.833 ns
+with +23.4 ps of setup and +2.7 ps of hold, release 2.2 with +17.6 and
++5.7 ps, release 2.1 with +19.9 and +7.3 ps, and release 2.0 with +19.8
+and +10.0 ps. Release 1.2 closed at 1.0 GHz with +65.2 ps of setup.
 
 Timing model
 ~~~~~~~~~~~~
@@ -898,16 +1089,19 @@ moved a port's slack by 1.5 ps at most. From run S3 on, the scan inputs
 that enter over the north banks run 53 um to their first cell, and
 ``scan_in[2]`` differed by 2.76 ps at the fast corner in R21, so we allow
 3 ps. In run R22 a timing-repair inverter straight behind ``desc_data[347]``
-made that port differ by 6.5 ps, and the check failed. R28 differs by
-2.11 ps at most (``scan_in[3]``, setup at the fast corner), and R27 by
-2.31 ps (``prior_data[47]``, hold at the fast corner). Run R26, the first build of release 2.3, failed the check by
+made that port differ by 6.5 ps, and the check failed. R29 differs by
+2.27 ps at most (``scan_in[3]``, hold at the fast corner), and R28 by
+2.11 ps (``scan_in[3]``, setup at the fast corner). Run R26, the first
+build of release 2.3, failed the check by
 up to 4.7 ps on three ``desc_data`` ports, whose delay cells the placer had
 drawn east and whose port nets its repair had rebuffered, so each port
 drove a long net that the model's lumped pin capacitance does not follow.
 The flow now places every input's buffer at its pin and keeps it out of
-every repair (``runs/signoff_r26.rst``). In R28 legalization left 70
-``desc_data`` delay cells more than 10 um from their pins, and those ports
-still differ by 1.24 ps at most. Run S4 failed the check on
+every repair (``runs/signoff_r26.rst``). In R28 setup repair had moved 70
+``desc_data`` delay cells 10 to 32 um from their pins, and those ports
+still differed by 1.24 ps at most. Placement now fixes the cells beside
+their pins, and in R29 every ``desc_data`` port differs by 0.10 ps at most.
+Run S4 failed the check on
 ``cmap_ready``'s hold at the slow corner, as described above, and R28 reads
 it within 0.02 ps. A
 difference beyond that is taken as a fault of the model. Any
@@ -915,24 +1109,27 @@ port of the netlist that is missing from the model, a port that is timed on
 one side only, a missing report and an unreadable line fail the check as
 well.
 
-=========================================  ==============================  ==============================
-R28, functional, with drivers              Slow                            Fast
-=========================================  ==============================  ==============================
-Ports timed on both sides                  754                             754
-Reference register arrival, early, late    240.8 ps, 286.2 ps              164.9 ps, 192.9 ps
-Setup, model less flat                     -2.01 ps (``scan_in[3]``)       -2.11 ps (``scan_in[3]``)
-Hold, model less flat                      +1.73 ps (``scan_in[3]``)       +1.82 ps (``scan_in[3]``)
-Credit of the flat timing at outputs       13.75 ps (38.6 at most)         8.64 ps (17.74 at most)
-Setup, model less credited flat, worst     -38.46 ps (``scan_out[2]``)     -18.02 ps (``scan_out[1]``)
-Hold, model less credited flat, worst      -38.72 ps (``scan_out[2]``)     -17.87 ps (``scan_out[0]``)
-Result                                     pass                            pass
-=========================================  ==============================  ==============================
+=======================================  ===========================  =============================
+R29, functional, with drivers            Slow                         Fast
+=======================================  ===========================  =============================
+Ports timed on both sides                754                          754
+Reference register arrival, early, late  245.3 ps, 288.0 ps           167.0 ps, 195.1 ps
+Setup, model less flat                   -2.13 ps (``scan_in[3]``)    -2.15 ps (``scan_in[3]``)
+Hold, model less flat                    +1.85 ps (``scan_in[3]``)    +2.27 ps (``scan_in[3]``)
+Credit of the flat timing at outputs     19.94 ps (6.12 to 24.97)     17.43 ps (3.06 to 17.44)
+Setup, model less credited flat, worst   -24.91 ps (``scan_out[2]``)  -17.93 ps (``disp_data[85]``)
+Hold, model less credited flat, worst    -25.21 ps (``scan_out[2]``)  -17.71 ps (``disp_data[45]``)
+Result                                   pass                         pass
+=======================================  ===========================  =============================
 
-In R27 the model differed from the flat block by -2.08 ps for setup
-(``scan_in[2]``, slow corner) and +2.31 ps for hold (``prior_data[47]``,
-fast corner), and the credit was 24.9 ps at the slow corner and 11.7 ps at
-the fast corner. The largest credit of R28, 38.6 ps, is that of
-``scan_out[2]``.
+The credit is given for most outputs, with its range. In R28 the model
+differed from the flat block by -2.11 ps for setup and +1.82 ps for hold
+(both ``scan_in[3]`` at the fast corner), and the credit was 13.75 ps at
+the slow corner and 8.64 ps at the fast corner, 38.6 ps at most
+(``scan_out[2]``). The flat side of R29 reads ``cmap_ready``'s setup at
+-1.70 ps at the slow corner and the model -1.74 ps, so the check passes on
+a port that misses its budget in this timing (Release 2.5 against release
+2.4). The sign-off command reads +1.57 ps there.
 
 Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
 function, and ``prior_data`` bits 12 to 14 and 60 to 63, which no register
@@ -950,26 +1147,27 @@ The kit's scan flop has only an inverted output, so a chain's output is
 inverted when its flops and the inverters on its scan path add up to an
 odd number.
 
-=====  ===========  ===================  ==================
-Chain  Flops        Inverters on path    Output inverted
-=====  ===========  ===================  ==================
-0      1,066        6                    no
-1      1,066        18                   no
-2      1,066        30                   no
-3      1,066        72                   no
-4      1,066        30                   no
-5      1,066        12                   no
-6      1,066        6                    no
-7      1,066        4                    no
-=====  ===========  ===================  ==================
+=====  =====  =================  ===============
+Chain  Flops  Inverters on path  Output inverted
+=====  =====  =================  ===============
+0      1,062  2                  no
+1      1,062  16                 no
+2      1,062  30                 no
+3      1,062  80                 no
+4      1,062  30                 no
+5      1,062  22                 no
+6      1,062  12                 no
+7      1,062  2                  no
+=====  =====  =================  ===============
 
-The chains hold all 8,528 scan flops of release 2.4 (R28's chain file).
-Release 2.3's chains held 1,057 flops each, and every one of them was
-inverted. In release 2.4 no chain is inverted, every chain starts at
-another flop, seven of the eight end at another flop, and the chains visit
-their flops in a new order. A test program written for release 2.3 must
-therefore be regenerated from the new chain file. The spare flops (see Layout) are plain
-flops outside the chains.
+The chains hold all 8,496 scan flops of release 2.5 (R29's chain file).
+Release 2.4's chains held 1,066 flops each. In release 2.5 no chain is
+inverted, as in release 2.4, but chains 1 to 7 start at another flop,
+every chain ends at another flop, and the chains visit their flops in a
+new order. A test program written for release 2.4 must therefore be
+regenerated from the new chain file. Release 2.3's chains held 1,057 flops
+each, and every one of them was inverted. The spare flops (see Layout) are
+plain flops outside the chains.
 
 Scan chain file
 ~~~~~~~~~~~~~~~
@@ -1015,8 +1213,8 @@ chains as the file says, checks the QN of every flop, and checks every bit
 of the unload at the scan outputs. It does so twelve times, once with all
 zeros and then once for each bit of the position number, so a flop in the
 wrong place or with the wrong inversion fails in at least one load. Both pass in
-R28 (8,528 flops loaded and unloaded twelve times, no error), as they did in
-the release runs of releases 1.0 to 2.3. The script writes no file on a dead end, a branch or loop of the
+R29 (8,496 flops loaded and unloaded twelve times, no error), as they did in
+the release runs of releases 1.0 to 2.4. The script writes no file on a dead end, a branch or loop of the
 scan path, a chain that ends at another chain's output, or a flop in two
 chains or in none.
 
@@ -1040,38 +1238,42 @@ dont_touch, and the flops are clocked from the tree with their inputs tied
 low. The flops are not in the scan chains, so a fix that uses one must be
 covered by a functional test. The specification (Helmond-DRE
 specification, Spare cells) gives the groups and their places. Releases 2.0
-to 2.4 are new layouts, and their use of spare cells was not counted for
-these notes. Release 2.4's 8,546 registers are the 8,528 scan flops and the
+to 2.5 are new layouts, and their use of spare cells was not counted for
+these notes. Release 2.5's 8,514 registers are the 8,496 scan flops and the
 18 spare flops.
 
 What is not checked
 -------------------
 
-* The DRC deck ran on a sample of 94 of the die's 468 windows in R28, and
-  the rest of the die is unchecked. The 69,899 markers in 14 rules that
+* The DRC deck ran on a sample of 94 of the die's 468 windows in R29, and
+  the rest of the die is unchecked. The 68,714 markers in 14 rules that
   stock blocks break too were not judged.
-* The sign-off command's proof of the netlist against the RTL rests 33 of
-  its 28,150 compare points, all of them registers of the prior warper
-  (``high5_q`` and ``low5_q``), on 20,000 random cycles. The equivalence
-  checker proves the whole final netlist equal to the RTL, but both compare
-  with ``scan_en`` at 0 only.
+* The sign-off command's proof of the netlist against the RTL rests 83 of
+  its 28,054 compare points on 20,000 random cycles, 44 registers of the
+  prior warper (``high5_q``, ``low5_q`` and ``lane2_q``) and 39 of the
+  subpixel fitter's ``operand_triple`` registers (33 warper registers in
+  R28). The equivalence checker proves the whole final netlist equal to
+  the RTL, but both compare with ``scan_en`` at 0 only.
 * The SRAM views are typical only. Slack through the macros, the power and
   the drop are estimates, and the SRAM delays carry a 10% derate for it.
-* Four mutants survived the testbench in R28: ``u_cmap.reset_pin`` in
-  the logic of ``prior_valid``, ``u_argmin.rst`` in the logic of
-  ``u_sequencer.step_q``, the row store's read tracking held in reset
-  (``a_kept_valid``), which only turns the read reuse off, and, new in
-  release 2.4, the term ``word_valid_q && reset_pin`` held at 0 in the
-  coarse-map output's ``valid_taken``. Two control mutants were set aside
-  by rule without proof. R27 had the first three survivors.
+* Four mutants survived the testbench in R29, the same as in R28:
+  ``u_cmap.reset_pin`` in the logic of ``prior_valid``, ``u_argmin.rst``
+  in the logic of ``u_sequencer.step_q``, the row store's read tracking
+  held in reset (``a_kept_valid``), which only turns the read reuse off,
+  and the term ``word_valid_q && reset_pin`` held at 0 in the coarse-map
+  output's ``valid_taken``. One control mutant was set aside by rule
+  without proof (two in R28).
 * The kit has no antenna rules and no current-density limits, so neither
   was judged, on the M9 straps or elsewhere.
 * The timing model was compared with the flat block in the functional mode
-  only, and it holds no arc from ``scan_en``.
-* The sign-off command ended R28 with SIGNOFF FAIL on two rows of
-  ``signoff/pending`` (``dre:faults:dropped_arc`` and ``dre:record``),
-  under which nothing failed any more and which it asked to remove. Every
-  other check passed.
+  only, and it holds no arc from ``scan_en``. Under the functional
+  constraints it reads ``cmap_ready``'s setup at -1.74 ps at the slow
+  corner, where the sign-off command reads +1.57 ps.
+* Hold at the fast corner is under the layout's 7.5 ps aim on 57 ends at
+  the north inputs, the least 0.94 ps (``cmap_ready`` into
+  ``u_cmap.count_q[0]``).
+* Release 2.5 has no release run yet. R29 is a recording run, so the
+  release-only faults were not planted.
 
 Release 1.2
 -----------
