@@ -7,14 +7,14 @@ pyramid levels and four passes, fits each minimum to 1/16 of a pixel, and
 seeds the next frame from a coarse map of this one. A frame's header may set
 a cost limit, and each result whose best match is weaker is then sent as a
 marking code for the post-filter to fill. The block is a flat ASAP7 hard
-macro with about 42,500 cells and ten SRAM macros. Release 2.4, the last
+macro with about 42,300 cells and ten SRAM macros. Release 2.5, the last
 signed off, runs at 1.33 GHz (0.750 ns at SS, 0.63 V, 100 C), enough for
-twelve camera pairs, and draws about 117 mW on its workload. Release 2.3
-is the same function at 1.2 GHz in the same die and pins.
+twelve camera pairs, and draws about 114 mW on its workload. It is release
+2.4's function, grade, die and pins with release 2.4's open items closed.
 
-![Routed layout](runs/route_r28.png)
+![Routed layout](runs/route_r29.png)
 
-The picture is the routed layout of run R28, release 2.4's layout (north
+The picture is the routed layout of run R29, release 2.5's layout (north
 up; row-store banks along the north and south edges, prior band at the east
 edge, comparators in the centre band).
 
@@ -22,6 +22,7 @@ Releases:
 
 | Release | Commit | Tag | Grade | What it is | Record |
 |---|---|---|---|---|---|
+| 2.5 | 9c3c212 | `v2.5` | 1.33 GHz | release 2.4's function, grade, die and pins with its open items closed: a three-entry band-base queue, the north registers on a branch of the clock entry, three more bench runs | `runs/release_2_5.rst` |
 | 2.4 | b3f2bef | `v2.4` | 1.33 GHz | release 2.3's function, die and pins at 0.750 ns: registers at the north pins with clock feeds of their own, an SLVT clock tree | `runs/release_2_4.rst` |
 | 2.3 | 637a865 | `v2.3` | 1.2 GHz | release 2.2's die and pins with the weak-match marking: a cost limit in the header, the code 0xFF1 on the east port | `runs/release_2_3.rst` |
 | 2.2 | 599c915 | `v2.2` | 1.2 GHz | release 2.1's function, die and pins in a new layout: SRAM clocks fed ahead of their writers, 211 hold buffers, the final netlist proved equal to the RTL | `runs/release_2_2.rst` |
@@ -30,6 +31,24 @@ Releases:
 | 1.2 | bedb006 | `v1.2` | 1.0 GHz | release 1.1 with bit 0 of the frame-start beat as the prior flag, a metal-only ECO | `runs/release_1_2.rst` |
 | 1.1 | 31f4a8a | `v1.1` | 1.0 GHz | layout of run S6 (delay cells on the input ports, BUFx24 at the SRAM clock pins, spare cells) | `runs/release_1_1.rst` |
 | 1.0 | 9bebad3 | `v1.0` | 1.0 GHz | first sign-off, layout of run S3 | `runs/release_1_0.rst` |
+
+Release 2.5 keeps release 2.4's ports cycle for cycle, its grade and its
+die and pins (the LEF is byte for byte release 2.4's), and closes what
+release 2.4 left open. The band-base queue has three entries, the most that
+the source's admission rule and the input buffer's request rule let it
+hold, and the RTL asserts it (specification, Band-base source). Three more
+bench runs cover a reset between a frame's next header and its last east
+beat (design review, finding 23), the band writer's staging and the
+descriptor rate at full speed (interface document, Descriptor rate), and
+they run on the gate netlists as well (`make bench-netlist-extra`). The
+north port registers take their clock from a branch of the clock entry, a
+chain of the tree's own buffers, with aims at both corners that the
+hand-off's insertion report holds them to, and the ECO stage tunes the
+north feeds and the port paths on extracted wires. The SRAM clock feeds
+have a repeater halfway, and the west delay cells stay at their pins
+(`runs/north_clock_trials.rst`; specification, Clock tree). `make
+release-2.4` rebuilds release 2.4 from its commit, in `build/release-2.4`,
+as the start of the frozen check and the reference of the views report.
 
 Release 2.4 runs release 2.3's function at 0.750 ns in release 2.3's die
 and pins, as a drop-in for release 2.3: the LEF is byte for byte release
@@ -43,9 +62,7 @@ north ones a clock feed buffer each, and builds the clock tree from SLVT
 buffers (specification, Speed grade; `runs/grade_133_trials.rst`). The
 Liberty models are written with a false path from `scan_en` in place of its
 case analysis, because with the case analysis the model writer read
-`cmap_ready`'s hold 5.1 ps off the block. `make release-2.3` rebuilds
-release 2.3 from its commit, in `build/release-2.3`, as the start of the
-frozen check and the reference of the views report.
+`cmap_ready`'s hold 5.1 ps off the block.
 
 Release 2.3 adds the weak-match marking to release 2.2. Header word 3,
 bits 31:24, holds the frame's cost limit L (0 to 32), or 0x3C, the header
@@ -63,8 +80,7 @@ ECO stage repairs hold to 10.6 ps, the 7.5 ps aim plus the largest
 difference found between its timer and the sign-off command's, and
 placement keeps the west inputs' delay cells at their pins, where the block's
 timing model follows them (`runs/weak_marks_layout.rst`). The die, pins and
-LEF are release 2.2's; `make release-2.2` rebuilds release 2.2 from its
-commit, in `build/release-2.2`.
+LEF are release 2.2's.
 
 Release 2.2 keeps release 2.1's function, RTL, die and pins in a new layout
 from the clock tree on: each SRAM clock gate is fed from the register tree
@@ -75,101 +91,119 @@ of at most 110 mW, with a clock gate on each SRAM clock pin and no re-read
 of a word that a stopped macro still holds (`runs/power_trials.rst`).
 Release 2.0 ran release 1.2's function at 0.833 ns in release 1.2's die and
 pins, with a registered prior port and output full flags off the ready
-ports (specification, Speed grade). `make release-2.2`, `make release-2.1`,
-`make release-2.0` and `make release-1.2` rebuild those releases; each fails plainly where its
-commit is missing from the clone, as in a shallow one.
+ports (specification, Speed grade). `make release-2.3`, `make release-2.2`,
+`make release-2.1`, `make release-2.0` and `make release-1.2` rebuild those
+releases; each fails plainly where its commit is missing from the clone, as
+in a shallow one.
 
 ## Targets and results
 
-Release 2.4's figures are from run R28 of commit cd1c383
-(`runs/signoff_r28.rst`) and release 2.3's from run R27 of commit d8e04c9
-(`runs/signoff_r27.rst`), the recording sign-offs of the layouts that the
+Release 2.5's figures are from run R29 of commit ce06fde
+(`runs/signoff_r29.rst`) and release 2.4's from run R28 of commit cd1c383
+(`runs/signoff_r28.rst`), the recording sign-offs of the layouts that the
 release runs rebuilt. Slack, power and drop through the SRAMs rest on their
 typical-only views and are estimates.
 
-| Target | Specification | Release 2.4 (R28) | Release 2.3 (R27) | Status (release 2.4) |
+| Target | Specification | Release 2.5 (R29) | Release 2.4 (R28) | Status (release 2.5) |
 |---|---|---|---|---|
-| Clock, SS | 0.750 ns (2.4), 0.833 ns (2.0 to 2.3) | 0.750 ns, judged as a goal | 0.833 ns, judged as a goal | met |
-| Workload power, typical corner | at most 120 mW (2.4), 110 mW (2.1 to 2.3) | 116.66 mW, judged as a goal | 105.67 mW | met, estimate |
-| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +2.06 ps | +23.4 ps | met |
-| Hold at FF and SS, 8 ps uncertainty | no violation | +2.02 ps (FF), +17.4 ps (SS) | +2.7 ps (FF), +16.1 ps (SS) | met, 28 north input ends under the 7.5 ps aim at FF |
-| Scan shift mode, 100 MHz | no violation | +7.14 ns setup | +7.05 ns | met |
-| Clock-pin slew, SS and FF | at most 60 ps | 57.0 ps (SS), 53.0 ps (FF) | 48.8 ps (SS), 42.9 ps (FF) | met |
+| Clock, SS | 0.750 ns (2.4, 2.5), 0.833 ns (2.0 to 2.3) | 0.750 ns, judged as a goal | 0.750 ns, judged as a goal | met |
+| Workload power, typical corner | at most 120 mW (2.4, 2.5), 110 mW (2.1 to 2.3) | 114.26 mW, judged as a goal | 116.66 mW | met, estimate |
+| Setup at SS, 30 ps uncertainty, 5% OCV | no violation | +1.58 ps | +2.06 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | no violation | +0.94 ps (FF), +11.1 ps (SS) | +2.02 ps (FF), +17.4 ps (SS) | met, 57 north input ends under the 7.5 ps aim at FF |
+| Scan shift mode, 100 MHz | no violation | +7.14 ns setup | +7.14 ns | met |
+| Clock-pin slew, SS and FF | at most 60 ps | 47.0 ps (SS), 42.3 ps (FF) | 57.0 ps (SS), 53.0 ps (FF) | met, 13 ps of margin |
+| North registers against their aims | within 12 ps at SS and FF (layout settings) | 7.42 ps at most | not held (taps up to 57 ps off in V23, V25) | met |
 | Frame cycles, 1920x48 workload | at most 66,000 | 62,347 | 62,347 | met |
 | Full 1920x1200 frame | at most 1.65 M | 1,531,147 (`make frame-full`) | 1,531,147 | met |
 | Latency, arrival to departure | at most 12 cycles | 11 | 11 | met |
-| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists | the same | met |
-| Weak-match marking | specified, modelled, reviewed, tested | unchanged from release 2.3 | three runs with limits, release 2.2's nine cases unchanged | met |
-| Equivalence with the RTL | proof in CI and at sign-off | final netlist proved, 15 s, no accepted unknown; placed netlist in CI | placed and final netlists proved, 24 s and 23 s | met |
-| Interface of the release before | same die and pins | `frozen` against release 2.3, 4 of 4; LEF byte for byte release 2.3's | `frozen` against release 2.2, 4 of 4 | met |
-| Cells | about 50,000 (ceiling 100,000) | 42,512 synthesized, 49,069 final | 42,621, 49,406 | met, below plan |
-| Hold buffers | none asked | 303 | 313 | |
-| Utilization | 56% | 57.3% routed | 56.9% | met |
+| Bit-exact against the model | every beat | twelve runs pass on the RTL and the synthesized and final netlists; the three extra runs on the RTL and, from three random starts and all ones, on both netlists | twelve runs | met |
+| Equivalence with the RTL | proof in CI and at sign-off | final netlist proved, 15 s, no accepted unknown; placed netlist in CI | final netlist proved, 15 s | met |
+| Interface of the release before | same die and pins | `frozen` against release 2.4, 4 of 4; LEF byte for byte release 2.4's | `frozen` against release 2.3, 4 of 4 | met |
+| Cells | about 50,000 (ceiling 100,000) | 42,298 synthesized, 49,221 final | 42,512, 49,069 | met, below plan |
+| Cell area | none asked | 7,653 um2 | 7,710 um2 | |
+| Hold buffers | none asked | 310 | 303 | |
+| Utilization | 56% | 57.2% routed | 57.3% | met |
 | Outline | die at most 43,605 um2 | 253.53 x 171.99 um, 43,604.6 um2 | same | met |
-| SLVT share | at most 35% of cells | 25.3% of the final netlist | 9.2% | met |
+| SLVT share | at most 35% of cells | 14.3% of the final netlist | 25.3% | met |
 | Signal layers | M1 to M7 | M2 to M7 | same | met |
-| Static IR drop | 2% per rail | 1.16% VDD, 1.51% VSS | 0.81%, 1.10% | met |
+| Static IR drop | 2% per rail | 0.97% VDD, 1.36% VSS | 1.16%, 1.51% | met |
+| Clock skew, insertion (SS) | none asked | 21.5 ps, 267 ps | 19.8 ps, 266 ps | |
 | DRC, LVS | no class beyond a stock block's | no marker, LVS clean | same | met |
-| Coverage | 90% lines and branches | 99.7% lines, 100% branches | same | met |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | met |
-| Timing model against the block | within 3 ps a port | 2.11 ps at most | 2.31 ps at most | met |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 99.7%, 100% | met |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20; with `--seed 7` and the extra runs 29 of 30, 19 of 20 | 29 of 30, 17 of 20 | met |
+| Timing model against the block | within 3 ps a port | 2.27 ps at most | 2.11 ps at most | met |
 
 ## Status
 
 Signed off: releases 1.0 (9bebad3), 1.1 (31f4a8a) and 1.2 (bedb006) at
 1.0 GHz, release 2.0 (36eb30b) at 1.2 GHz, release 2.1 (40c2aa1) at
 1.2 GHz and 105.0 mW, release 2.2 (599c915) at 1.2 GHz and 104.3 mW,
-release 2.3 (637a865) at 1.2 GHz and 105.7 mW, and release 2.4 (b3f2bef)
-at 1.33 GHz and 116.7 mW, each with SIGNOFF PASS under the release bars
-from a clean checkout and every own check passing (`runs/release_2_4.rst`).
-Nothing is pending.
+release 2.3 (637a865) at 1.2 GHz and 105.7 mW, release 2.4 (b3f2bef) at
+1.33 GHz and 116.7 mW, and release 2.5 (9c3c212) at 1.33 GHz and
+114.3 mW, each with SIGNOFF PASS under the release bars from a clean
+checkout and every own check passing (`runs/release_2_5.rst`). Nothing is
+pending.
 
-The figures in this README come from commit cd1c383 (run R28) for release
-2.4 and d8e04c9 (run R27) for release 2.3.
+The figures in this README come from commit ce06fde (run R29) for release
+2.5 and cd1c383 (run R28) for release 2.4.
 
-Still open in release 2.4, and not judged by the sign-off command:
+Closed in release 2.5: the band-base queue's unused fourth entry (removed,
+ports unchanged cycle for cycle in all twelve runs, 32 flops and a clock
+gate fewer); a run for design review finding 23 (`reset_header`); kept cases
+for the two gaps of the mutant draw with `--seed 7` (`band_stage`,
+`narrow_rate`), which that draw now catches; the north registers' clock set
+by structure and held to its aims in two netlists (`runs/north_clock_trials.rst`);
+the worst clock pin, now 47.0 ps; and the west delay cells, traced to the
+setup repair after the tree and fixed at their pins.
 
-- The north inputs have thin margins. Setup is +2.06 ps, and 28 ends lie
-  under the ECO stage's 7.5 ps hold aim at the fast corner (27 bits of the
-  prior port register, 2.0 to 7.5 ps, and `rst_n` into the reset pin
-  register, 2.5 ps), because a register at a north pin has 200 ps of the
-  cycle and pays the derates on the whole clock path of the reference and
-  the capturing register. The worst clock pin is 57.0 ps against 60 ps.
-- The north registers' clock feeds take their taps from the tree that
-  placement happens to give, and a netlist change moved them off their aim
-  by up to 57 ps (runs V23 and V25).
+Still open in release 2.5, and not judged by the sign-off command:
+
+- The north inputs keep thin margins, and the aim of every north end at
+  7.5 ps of hold at the fast corner is not met: setup is +1.58 ps and 57 of
+  the 70 north input ends lie under the aim (0.94 to 7.47 ps, with 1.6 to
+  19.6 ps of setup at the slow corner), more than release 2.4's 28. A
+  north register has 200 ps of the cycle and pays the 5% derates on about
+  250 ps of clock path, its own and the reference register's; the ECO stage
+  reads these ends' hold up to 5.8 ps better than sign-off, against the
+  3.1 ps that its floor allows for; and tuning a shared port buffer for
+  one end's setup took hold from the others. Three attempts (release 2.4's
+  positions on the branch, the ECO stage's port path tuning, hold mends at
+  the margin) are recorded with their figures in
+  `runs/north_clock_trials.rst`; the best, run N32, left 7 ends under the
+  aim but failed the clock slew.
+- The clock tree was not shortened. Its mean register path is nine stages,
+  215 ps in cells (19 ps of it in the clock gates) and 45 ps in wire at the
+  slow corner, from an entry at the north-east of the die whose pins are
+  frozen (`runs/north_clock_trials.rst`).
+- The ECO stage judges a north feed's move to another stage of the branch
+  from the stages' arrivals, which missed by up to 11 ps, and its reading
+  of a register against its aims differs from the hand-off's by about
+  5 ps; the 12 ps tolerance allows for both.
+- With the functional constraints' BUFx2 port drivers, our model check
+  reads `cmap_ready`'s setup at -1.70 ps on the flat block at the slow
+  corner and -1.74 ps on the Liberty model, where the sign-off command
+  reads +1.57 ps with its own extraction. The model check passes, since it
+  compares the model with the flat block, and a top that times the block
+  through the model with that driver sees the port fail by about 1.7 ps;
+  the difference from the sign-off reading was not traced (integration
+  notes).
 - The Liberty models are written with a false path from `scan_en` instead
-  of its case analysis. With the case analysis, the model writer put
-  `cmap_ready`'s hold 5.1 ps off the block, following the scan enable of a
-  register on no path from that port; we found that by bisection and did
-  not trace it further inside the tool.
-- 70 of the 513 west input delay cells stand more than 10 um from their
-  pins, up to 32 um (`desc_data[374]`), although placement puts each at its
-  pin before global placement; the timing model still follows the block
-  within 1.3 ps on those ports. 14 input buffer entries stand east of
-  x = 60 um, by the registers that they load.
+  of its case analysis; the model writer's behaviour with the case analysis
+  was found by bisection and not traced inside the tool.
 - The DRC deck ran on a sample of 94 of the die's 468 windows, and the SRAM
   views are typical only, so power, drop and slack through the macros are
   estimates.
-- The `rtl` check rests 33 of its 28,150 compare points (prior warper
-  registers) on random cycles, although the equivalence checker proves the
-  whole final netlist equal to the RTL. That checker ends a netlist that
-  differs from the RTL undecided at its time budget rather than with a
-  difference, and both proofs hold with `scan_en` at 0 only.
-- Four mutant survivors (one of 30, three of 20), which the verification
-  document (Mutants) argues change no output, and two survivors of a
-  second draw with another seed that can change an output (a gap in the
-  band writer's staging that every pass recentres away, and a timing gap in
-  the sequencer's interlock on short rows), which the locked testbench
-  cannot yet catch.
-- No run places a reset between a frame's next header and the last east
-  beat of the frame before (design review, finding 23). The seed-store
-  reuse bench drives the band-base source alone, the fourth entry of the
-  band-base queue cannot be reached by the twelve runs, and clearing the
-  prior flag at reset cannot be seen at the ports.
-- The SRAM clock taps miss their aim on the clock tree stage's estimate
-  where no earlier tap lies within reach.
-- The Liberty views' changes against release 2.3 are traced by class of
+- The `rtl` check rests 83 of its 28,054 compare points (prior warper
+  registers) on random cycles, although the
+  equivalence checker proves the whole final netlist equal to the RTL. That
+  checker ends a netlist that differs from the RTL undecided at its time
+  budget rather than with a difference, and both proofs hold with `scan_en`
+  at 0 only.
+- Mutant survivors are argued in the verification document (Mutants): four
+  of the default draw and two of the draw with `--seed 7`, none of them
+  shown to change an output. `reset_header` fails on the planted reset
+  faults that it was tried on, but so do the older reset runs.
+- The Liberty views' changes against release 2.4 are traced by class of
   arc, not table point by table point (integration notes).
 - The cell HB4xp67 at the west inputs and the fillers FILLERxp5 come from
   the platform's list of cells not to use, for the reason that the
@@ -193,20 +227,24 @@ eq-place`, about half a minute) and the four-state reset check.
 `make signoff` builds the level from a clean checkout to GDS and the
 hand-off views (`build/dre/handoff`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF and the SDC of each mode, the scan chain file and the
-clock insertion delay), rebuilds release 2.3 by `make release-2.3` for the
-frozen check, runs the sign-off command and our own checks on the final
-layout, among them the proof that the final netlist equals the RTL (`make
-eq-final`), the hold buffers by class (`make report-hold`), each SRAM
-clock's arrival against its writers and readers (`make
-report-sram-clocks`), the report on the views against release 2.3's and the
-power table (`make power-table`). It takes about 40 minutes. Other targets:
-`make eq-place`, `make power-table`, `make release-2.3`, `make release-2.2`, `make release-2.1`, `make
+clock insertion delay with the north registers against their aims),
+rebuilds release 2.4 by `make release-2.4` for the frozen check, runs the
+sign-off command and our own checks on the final layout, among them the
+proof that the final netlist equals the RTL (`make eq-final`), the extra
+bench's runs on the synthesized and final netlists (`make
+bench-netlist-extra`), the hold buffers by class (`make report-hold`), each
+SRAM clock's arrival against its writers and readers (`make
+report-sram-clocks`), the report on the views against release 2.4's and the
+power table (`make power-table`). It takes about an hour at four threads.
+Other targets: `make eq-place`, `make power-table`, `make release-2.4`,
+`make release-2.3`, `make release-2.2`, `make release-2.1`, `make
 release-2.0`, `make release-1.2`, `make pin-list`, `make report-views`,
-`make bench-netlist`, `make synth`, `make place`, `make route`, `make eco`,
-`make handoff`, `make frame-full`, `make check-seed-reuse`, `make
-report-hold-ends`, and `python3
-tests/cases/make_cases.py`, which regenerates the cases and their expected
-streams with the model.
+`make bench-netlist`, `make bench-netlist-extra`, `make synth`, `make
+place`, `make route`, `make eco`, `make handoff`, `make frame-full`, `make
+check-seed-reuse`, `make check-clock-slew`, `make report-hold-ends`, and the
+case generators in `tests/cases` (`make_cases.py`, `make_port_cases.py`,
+`make_band_case.py`), which write the cases and their expected streams
+with the model.
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools listed in `tools/README.rst`, Verilator, OpenROAD and
