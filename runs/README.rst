@@ -219,10 +219,12 @@ The N rows are the north clock trials (``north_clock_trials.rst``), each
 taken from the clock tree stage to the hand-off views. WNS, TNS and Hold are
 the ECO stage's own on extracted wires, Overflow is the route stage's last
 global route in tracks, and DRC counts the ECO route's markers. N2 ran in
-the main build on release 2.4's RTL, and N22 to N34 on this release's RTL
-(ba4581c) or on release 2.4's (b3f2bef). N32 is the flow of 57b29ed, and
-N33 and N34 limit the SRAM feeds to two a tap net. Of N22 only the setup
-figure was kept, and of N30 none. N34 stopped at the clock tree stage.
+the main build on release 2.4's RTL, and N22 to N38 on this release's RTL
+(ba4581c) or on release 2.4's (b3f2bef). N32 is the flow of 57b29ed, N33
+and N34 limit the SRAM feeds to two a tap net and N35 and N36 to three, and
+N37 and N38 are the final flow of ce06fde, whose layout the sign-off runs S7
+and R29 and release 2.5's release run rebuilt. Of N22 only the setup figure
+was kept, and of N30 none. N34 and N35 stopped at the clock tree stage.
 
 The SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
