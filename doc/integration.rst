@@ -775,7 +775,9 @@ Skid buffers
 
 The engine stops taking descriptor beats and stops sending one cycle after
 its stall is raised, and its handshake outputs come from registers. The
-neighbours size their skid buffers for that one-cycle delay. No multicycle
+neighbours size their skid buffers for that one-cycle delay. What still
+moves while the engine is stalled is given with the stall in the interface
+document (Helmond-DRE interface, Timing at the ports). No multicycle
 or false path is used on the stall or on the broadcast descriptors.
 
 In release 2.0 the stall's full flags come from registers and from the
@@ -793,8 +795,9 @@ and ``prior_ready`` comes from a register chosen from registered
 candidates. A word offered in a stalled cycle is therefore still taken. The
 prior input buffer holds four words (the port register and three entries
 behind it), and the search looks at one word in three cycles, against one
-in two in release 1.2. At a full-rate prior stream the engine takes about
-three words in every four cycles. A fabric that relied on release 1.2's
+in two in release 1.2, and holds while the engine is stalled (Helmond-DRE
+interface, Coarse map and prior map). At a full-rate prior stream the
+engine takes about three words in every four cycles. A fabric that relied on release 1.2's
 search rate must not assume a word is taken sooner than the interface
 document (Helmond-DRE interface, Prior input) allows.
 
@@ -1272,8 +1275,6 @@ What is not checked
 * Hold at the fast corner is under the layout's 7.5 ps aim on 57 ends at
   the north inputs, the least 0.94 ps (``cmap_ready`` into
   ``u_cmap.count_q[0]``).
-* Release 2.5 has no release run yet. R29 is a recording run, so the
-  release-only faults were not planted.
 
 Release 1.2
 -----------

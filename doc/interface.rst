@@ -297,7 +297,8 @@ meets maps tagged 0x1F and then 0x21 drops the first, takes the second and
 starts with a beat of all ones. Had it met a map tagged 0x22 first, it would
 run on the default seed and start with 0xFFE in pixel 0.
 
-The search looks at one word every three cycles. ``prior_ready`` comes from
+The search looks at one word every three cycles and holds while the engine
+is stalled. ``prior_ready`` comes from
 a register, and ``prior_valid`` and ``prior_data`` go straight into a port
 register, so a word offered in a stalled cycle is still taken. The engine's
 prior input buffer holds four words, the port register and three entries
@@ -306,10 +307,12 @@ the band, and its writes wait while the engine is stalled and while the
 warper reads the band. The engine takes the map at its own pace. Before
 level-0 row y starts, rows 0 to min(y + 6, prior_h/4 - 1) must have arrived,
 and prior row v is taken only when the warper no longer needs row v - 12, so
-rows 0 to 11 never wait for the warper. The whole map is taken before the
-next frame's header is taken. At a full-rate prior stream with nothing else
-waiting, the engine takes about three words in every four cycles, and a
-frame start costs about 160 cycles a prior row for the first seven rows.
+rows 0 to 11 never wait for the warper. The next frame's header can cross
+the port before the whole map is taken. It then waits in the input buffer,
+and the frame's first descriptor beat is taken only after the last word of
+the map. At a full-rate prior stream with nothing else waiting, the engine
+takes about three words in every four cycles, and a frame start costs
+about 160 cycles a prior row for the first seven rows.
 
 While the first seven rows arrive, only the input buffer can hold
 ``prior_ready`` low. The warper reads nothing until row 6 is in, and the
@@ -317,8 +320,9 @@ frame can raise no stall before it has a seed, once the frames before have
 sent their results. This gives a rule that the ports show. It covers every
 cycle that starts at an edge from the transfer of word 1 of the map to the
 transfer of the last word of row min(6, prior_h/4 - 1), the last of these
-only if that word is not the map's last, and at least four cycles after the
-last east beat and coarse-map word of the frames before have been taken:
+only if that word is not the map's last, and that starts at edge T + 4 or
+later, where T is the edge at which the last east beat or coarse-map word
+of the frames before was taken:
 
 * ``prior_ready`` is low in a cycle only if a word was taken at the edge
   that starts the cycle, so it is never low in two cycles in a row.
@@ -432,7 +436,12 @@ Stall                    the engine stops taking and sending one
                          backs up. An output counts as backed up
                          when its buffer (three beats east, two
                          north) would be full if no word left it in
-                         that cycle
+                         that cycle. While stalled, no beat enters an output
+                         buffer, and the output buffers still send
+                         what they hold. The input buffer can still
+                         take beats until it holds two, and between
+                         frames it goes on dropping beats that are
+                         not a valid header
 Scan                     8 chains, ``scan_in[i]`` to ``scan_out[i]``;
                          the chains invert (see the specification)
 =======================  ===========================================

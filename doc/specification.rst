@@ -10,10 +10,10 @@ to the memory fabric to seed the same pair's next frame.
 
 The block is one flat ASAP7 hard macro with ten SRAM macros, timed at the
 slow corner (SS, 0.63 V, 100 C). Its constraints ask for 1.33 GHz
-(0.750 ns), the speed grade of release 2.4 for twelve camera pairs, which is
-not closed yet (Speed grade). Releases 2.0 to 2.3 run at 1.2 GHz (0.833 ns)
-for ten pairs, and releases 1.0 to 1.2 ran the same function at 1.0 GHz for
-eight. What is seen at the ports
+(0.750 ns), the speed grade of release 2.4 for twelve camera pairs (Speed
+grade). Releases 2.0 to 2.3 run at 1.2 GHz (0.833 ns) for ten pairs, and
+releases 1.0 to 1.2 ran the same function at 1.0 GHz for eight. What is
+seen at the ports
 is specified in the interface document (Helmond-DRE interface), and the test
 data in Helmond-DRE verification. This document covers the inside: the
 pipeline, the memories, the stall, reset and clocking, and the floorplan.
