@@ -201,8 +201,8 @@ Bit 0  The frame
 =====  =====================================================================
 1      took its prior map: prior_en was 1, and the search found the map
        whose word 0 carries the header's prior_tag
-0      ran on the default seed: prior_en was 0, or the search met a newer
-       map first
+0      ran on the default seed: prior_en was 0, or the search ended
+       without the map (see Coarse map and prior map)
 =====  =====================================================================
 
 Every 12-bit field of the beat is therefore 0xFFE or 0xFFF. A post-filter
@@ -273,29 +273,63 @@ The tag is the header's map_tag. A prior map has the same format. It is the
 coarse map of the earlier frame of the same camera pair, as returned by the
 fabric, ``prior_w/16`` words a row and ``prior_h/4`` rows.
 
+The fabric closes a loop. It returns every coarse map that the engine has
+sent in full, in the order sent, each as the prior of the same camera
+pair's next frame, and the pairs take their turns in a fixed order. The
+next complete map in the stream is then the one that the next frame names,
+unless a reset or a dropped header has broken the loop. A map that the
+engine never sent in full (its frame was abandoned by a reset) never
+arrives, and a map whose next frame was dropped arrives although no frame
+asks for it.
+
+The engine therefore keeps a list of the maps that are due. It holds the
+map_tag of each of the last twelve frames whose header was taken since the
+reset, not counting the frame now searching, until a flagged word with that
+tag is taken or dropped. Each map on the list comes back, because its frame
+was not abandoned. A reset empties the list.
+
 When prior_en is 1, the engine looks for the map's word 0 after taking the
 header. It takes and drops every prior word without the flag. On a flagged
-word it compares the word's tag T with prior_tag, modulo 256:
+word it compares the word's tag T with prior_tag:
 
 * T = prior_tag: the word is word 0 of the prior map. The engine takes all
   ``prior_w/16 x prior_h/4`` words of the map and uses it for the frame.
-* T - prior_tag from 128 to 255 (an older map): the word is dropped and the
-  search goes on.
-* T - prior_tag from 1 to 127 (a newer map): the word is not used. The
-  frame runs as if prior_en were 0. The word has crossed the port into the
-  engine's prior input buffer, where it waits as the first word that the
-  next frame's search looks at. A reset discards it, and the search after
-  the reset then finds the next map's word 0.
+* T differs and prior_tag is on the list: the map named is still to come,
+  so the word belongs to a map that no frame will ask for. It is dropped
+  and the search goes on.
+* T differs and prior_tag is not on the list: the map named was lost or
+  never made, or it was sent before the last reset and did not come first.
+  The word is not used, and the frame runs as if prior_en were 0. The word
+  has crossed the port into the engine's prior input buffer, where it waits
+  as the first word that the next frame's search looks at, because a later
+  frame may name it. A reset discards it.
+
+While the search has no word to look at, it waits as long as the list
+holds a map, since that map will come. With the list empty, which happens
+only in the first frame after a reset, it waits at most 1,024 cycles in a
+row without a word. The frame then runs as if prior_en were 0.
 
 When prior_en is 0 the engine takes no prior word for the frame. Only the
 flag and, in a flagged word, the tag are read of the upper bits; every other
 upper bit is ignored.
 
 The outcome of the search is what the prior flag of the frame-start beat
-shows (see Disparity output). For example, a frame with prior_tag 0x21 that
-meets maps tagged 0x1F and then 0x21 drops the first, takes the second and
-starts with a beat of all ones. Had it met a map tagged 0x22 first, it would
-run on the default seed and start with 0xFFE in pixel 0.
+shows (see Disparity output). For example, a frame with prior_tag 0x21,
+whose list holds 0x1F and 0x21, meets maps tagged 0x1F and then 0x21. It
+drops the first, takes the second and starts with a beat of all ones. With
+0x21 not on the list, it would leave the map 0x1F waiting, run on the
+default seed and start with 0xFFE in pixel 0.
+
+Three pairs in turn show how the loop recovers. Pair B's frame with
+prior_tag 0x42 is reset while it takes map 0x42, and the front end sends
+the frame again. The search after the reset drops the rest of map 0x42,
+meets pair C's map 0x17, which pair C's next frame names, leaves it
+waiting and runs on the default seed. Pair C's frame then takes map 0x17,
+pair A's frame the map after it, and pair B's next frame the map that pair
+B's repeated frame sent. With one pair and no map in the stream at all, as
+after a reset that abandoned the frame whose map the next frame names, the
+first frame after the reset runs on the default seed after 1,024 cycles,
+and the frame after it takes that frame's map.
 
 The search looks at one word every three cycles and holds while the engine
 is stalled. ``prior_ready`` comes from
@@ -372,7 +406,11 @@ end and the fabric should restart their streams at a frame boundary with the
 engine's reset. When they do not, the header pattern and the prior map's
 flag and tag recover the framing: the rest of an abandoned frame's beats is
 dropped until the next valid header, and the rest of an abandoned prior map
-is dropped until a flagged word whose tag the next header names.
+is dropped until the next flagged word. The list of due maps then decides
+each search (see Coarse map and prior map). A frame whose map was lost or
+never made runs on its default seed and sends its own coarse map, and every
+later frame takes its map once the loop has brought it, with one pair or
+several, after a reset at any point and after a dropped header.
 
 Memory clocks
 -------------

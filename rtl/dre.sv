@@ -291,6 +291,7 @@ module dre #(
     .cfg_prior_en (header[95]),
     .cfg_seed     (header[103:96]),
     .cfg_prior_tag(header[119:112]),
+    .cfg_map_tag  (header[111:104]),
     .cfg_axx      (header[151:128]),
     .cfg_axy      (header[183:160]),
     .cfg_ax0      (header[215:192]),

@@ -1,10 +1,12 @@
 // Prior path: the north prior input, the band writer and the warper. After a
 // header asks for the prior we search the stream for the map's flagged word 0
 // with the expected tag, then take the map row by row, each row only once the
-// warper has finished the row whose ring slot it reuses. Words land in a port
-// register first, and the search and the map position work from there. The
-// warper turns the band into one level-0 seed a group and queues the seeds
-// for the sequencer.
+// warper has finished the row whose ring slot it reuses. A list of the maps
+// still due from the fabric's loop decides whether another map's word 0 is
+// dropped or left for a later frame, and whether the search may wait. Words
+// land in a port register first, and the search and the map position work
+// from there. The warper turns the band into one level-0 seed a group and
+// queues the seeds for the sequencer.
 // The band width and the low bits of the sizes and of each prior entry play
 // no part in the prior path, so lint is told to expect them unused.
 // verilator lint_off UNUSEDPARAM
@@ -24,6 +26,7 @@ module dre_prior #(
   input  logic        cfg_prior_en,
   input  logic [7:0]  cfg_seed,
   input  logic [7:0]  cfg_prior_tag,
+  input  logic [7:0]  cfg_map_tag,
   input  logic [23:0] cfg_axx,
   input  logic [23:0] cfg_axy,
   input  logic [23:0] cfg_ax0,
@@ -57,6 +60,7 @@ module dre_prior #(
   logic [8:0]         prior_rows_q;
   logic [7:0]         seed_q;
   logic [7:0]         tag_q;
+  logic [7:0]         map_tag_q;
   logic signed [23:0] axx_q;
   logic signed [23:0] axy_q;
   logic signed [23:0] ayx_q;
@@ -81,6 +85,7 @@ module dre_prior #(
     prior_rows_q <= cfg_prior_h[10:2];
     seed_q <= cfg_seed;
     tag_q <= cfg_prior_tag;
+    map_tag_q <= cfg_map_tag;
     axx_q <= cfg_axx;
     axy_q <= cfg_axy;
     ayx_q <= cfg_ayx;
@@ -186,25 +191,88 @@ module dre_prior #(
     end
   end
 
+  // Maps due from the loop
+  // At each header the map tag of the frame before joins the list, so a
+  // frame never waits for its own map. A flagged word that is taken or
+  // dropped leaves it. Whether the frame's prior tag is on the list, and
+  // whether the list holds anything, are fixed for the whole search: a word
+  // that leaves during the search either ends it or is not the one named.
+  localparam int DUE_MAPS = 12;
+
+  logic [DUE_MAPS-1:0]      due_valid_q;
+  logic [DUE_MAPS-1:0][7:0] due_tag_q;
+  logic                     framed_q;
+  logic                     named_due_q;
+  logic                     any_due_q;
+  logic [DUE_MAPS-1:0]      due_leaves;
+  logic [DUE_MAPS-1:0]      due_shifted;
+  logic                     named_due;
+  logic                     due_clk;
+
+  dre_clock_gate u_due_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (due_clk)
+  );
+
+  always_ff @(posedge due_clk) begin
+    due_tag_q <= {due_tag_q[DUE_MAPS-2:0], map_tag_q};
+    named_due_q <= named_due;
+    any_due_q <= |due_shifted;
+  end
+
+  always_comb begin
+    due_shifted = {due_valid_q[DUE_MAPS-2:0], framed_q};
+    named_due = framed_q && map_tag_q == cfg_prior_tag;
+    for (int i = 0; i < DUE_MAPS - 1; i++) begin
+      named_due = named_due || (due_valid_q[i] && due_tag_q[i] == cfg_prior_tag);
+    end
+  end
+
   // Map search on the word in the port register
+  // With nothing due, the first search after a reset gives up after 1,024
+  // cycles without a word, since no map may ever come.
   logic       searching_q;
   logic       using_q;
+  logic [9:0] waited_q;
   logic       port_flag;
   logic [7:0] port_tag;
-  logic [7:0] tag_step;
   logic       examine;
   logic       found;
   logic       drop;
-  logic       newer;
+  logic       passed;
+  logic       given_up;
 
   assign {port_tag, port_flag} = port_word_q[56:48];
 
   always_comb begin
-    tag_step = port_tag - tag_q;
     examine = searching_q && port_valid && !stall;
-    found = examine && port_flag && tag_step == 8'd0;
-    drop = examine && (!port_flag || tag_step[7]);
-    newer = examine && port_flag && tag_step != 8'd0 && !tag_step[7];
+    found = examine && port_flag && port_tag == tag_q;
+    drop = examine && (!port_flag || (port_tag != tag_q && named_due_q));
+    passed = examine && port_flag && port_tag != tag_q && !named_due_q;
+    given_up = searching_q && !any_due_q && !port_valid && waited_q == 10'd1023;
+    for (int i = 0; i < DUE_MAPS; i++) begin
+      due_leaves[i] = examine && port_flag && !passed && due_tag_q[i] == port_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_valid_q <= '0;
+      framed_q <= 1'b0;
+      waited_q <= 10'd0;
+    end else begin
+      due_valid_q <= (start ? due_shifted : due_valid_q) & ~due_leaves;
+      if (start) begin
+        framed_q <= 1'b1;
+      end
+      if (!searching_q || port_valid) begin
+        waited_q <= 10'd0;
+      end else if (!any_due_q) begin
+        waited_q <= waited_q + 10'd1;
+      end
+    end
   end
 
   // Map position and the ready candidates
@@ -236,13 +304,13 @@ module dre_prior #(
   // port register at this edge, and ready_pushed also assumes one at the
   // next. The band writer's takes in those two cycles are not counted, which
   // costs an entry, so the buffer has three. While searching we hold at most
-  // one word, so that a newer map's word 0 waits alone for the next frame.
+  // one word, so that a word 0 left for a later frame waits alone.
   always_comb begin
     pop = word_take;
     move = port_valid && using_q && count_kept != 2'd3;
     move_row_end = take_col_q == prior_words_q - 7'd1;
 
-    searching_next = start ? cfg_prior_en : searching_q && !found && !newer;
+    searching_next = start ? cfg_prior_en : searching_q && !found && !passed && !given_up;
     using_next = !start && (using_q || found);
 
     words_kept = 3'(count_kept) + 3'(port_valid && !drop);

@@ -1,16 +1,22 @@
 # Earlier releases, rebuilt from their commits in this repository's history
 #
-# make release-2.4 extracts release 2.4's commit into build/release-2.4/src and runs its own
-# make there for the layout and the hand-off views. Release 2.4's final DEF is the start of the
-# frozen check of this layout, and report-views compares this layout's views with release 2.4's.
-# make release-2.3, make release-2.2, make release-2.1 and make release-2.0 do the same for
-# releases 2.3, 2.2, 2.1 and 2.0 in build/release-2.3/src and so on.
+# make release-2.5 extracts release 2.5's commit into build/release-2.5/src and runs its own
+# make there for the layout and the hand-off views. Release 2.5's final DEF is the start of the
+# frozen check of this layout, and report-views compares this layout's views with release 2.5's.
+# make release-2.4, make release-2.3, make release-2.2, make release-2.1 and make release-2.0 do
+# the same for releases 2.4, 2.3, 2.2, 2.1 and 2.0 in build/release-2.4/src and so on.
 #
 # make release-1.2 does the same for release 1.2 in build/release-1.2/src: release 1.1's layout
 # as the base (build/base of that tree, with its hand-off views) and release 1.2's metal-only
 # ECO on it (build/dre of that tree, with its hand-off views). Its final DEF gives the pin list.
 #
 # Each target fails where its commit is not in the clone, as in a shallow one.
+
+RELEASE_2_5_COMMIT := 9c3c2129394665bbc204c94365ede8a2c06dbaf8
+RELEASE_2_5_DIR    ?= build/release-2.5
+RELEASE_2_5_SRC     = $(RELEASE_2_5_DIR)/src
+RELEASE_2_5_DEF     = $(RELEASE_2_5_SRC)/build/dre/final/$(DESIGN_NAME).def
+RELEASE_2_5_HANDOFF = $(RELEASE_2_5_SRC)/build/dre/handoff
 
 RELEASE_2_4_COMMIT := b3f2bef14e91819f1e52eeb42bf141c971b5dd27
 RELEASE_2_4_DIR    ?= build/release-2.4
@@ -49,7 +55,7 @@ RELEASE_1_2_DEF     = $(RELEASE_1_2_SRC)/build/dre/final/$(DESIGN_NAME).def
 RELEASE_1_2_HANDOFF = $(RELEASE_1_2_SRC)/build/dre/handoff
 RELEASE_1_1_HANDOFF = $(RELEASE_1_2_SRC)/build/base/handoff
 
-.PHONY: release-2.4 release-2.4-source release-2.3 release-2.3-source release-2.2 release-2.2-source release-2.1 release-2.1-source release-2.0 release-2.0-source release-1.2 release-1.2-source report-views pin-list
+.PHONY: release-2.5 release-2.5-source release-2.4 release-2.4-source release-2.3 release-2.3-source release-2.2 release-2.2-source release-2.1 release-2.1-source release-2.0 release-2.0-source release-1.2 release-1.2-source report-views pin-list
 
 # Release source: $(call extract_release,RELEASE,COMMIT,FOLDER)
 define extract_release
@@ -71,6 +77,14 @@ endef
 # inputs' content changed. The command stands in a variable because env -i drops the -n of a
 # dry run: written out in the recipe, make -n would build the release for real.
 RELEASE_MAKE = env -i PATH="$$PATH" HOME="$$HOME" PYTHON_EXE="$$PYTHON_EXE" $(MAKE) --no-print-directory
+
+release-2.5-source:
+	$(call extract_release,2.5,$(RELEASE_2_5_COMMIT),$(RELEASE_2_5_SRC))
+
+release-2.5: release-2.5-source
+	$(RELEASE_MAKE) -C $(RELEASE_2_5_SRC) layout handoff
+
+$(RELEASE_2_5_DEF): release-2.5
 
 release-2.4-source:
 	$(call extract_release,2.4,$(RELEASE_2_4_COMMIT),$(RELEASE_2_4_SRC))
@@ -120,15 +134,15 @@ release-1.2: release-1.2-source
 
 $(RELEASE_1_2_DEF): release-1.2
 
-# What changed in the hand-off views from release 2.4: each Liberty arc against release 2.4's,
+# What changed in the hand-off views from release 2.5: each Liberty arc against release 2.5's,
 # the other files byte for byte, save the GDS, which carries its time of writing. A report for
 # the integration notes, with no bar; it fails only when a view is missing or cannot be read.
-VIEWS_FIRST  ?= $(RELEASE_2_4_HANDOFF)
+VIEWS_FIRST  ?= $(RELEASE_2_5_HANDOFF)
 VIEWS_SECOND ?= $(HANDOFF_DIR)
 VIEWS_REPORT ?= $(LAYOUT_DIR)/compare/views.txt
 
 report-views:
-	@if [ "$(VIEWS_FIRST)" = "$(RELEASE_2_4_HANDOFF)" ]; then $(MAKE) --no-print-directory release-2.4; fi
+	@if [ "$(VIEWS_FIRST)" = "$(RELEASE_2_5_HANDOFF)" ]; then $(MAKE) --no-print-directory release-2.5; fi
 	@mkdir -p $(dir $(VIEWS_REPORT))
 	python3 scripts/compare_views.py --first $(VIEWS_FIRST) --second $(VIEWS_SECOND) \
 		--liberty $(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).lib) \
