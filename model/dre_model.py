@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Bit-exact reference model of the Helmond-DRE engine at its ports.
 
-A case is a list of frames. For every frame we decode the header, take the
-prior map from the concatenated prior stream by the flag and tag rules, and
-compute the three levels with all rows of a level at once, which gives the
-same numbers as the engine's row order because a row depends only on the
-level below. The east stream and the coarse maps are then written as hex.
+A case is a list of frames. For every frame we decode the header, search the
+concatenated prior stream for the map by the flag, the tag and the list of
+maps due, and compute the three levels with all rows of a level at once,
+which gives the same numbers as the engine's row order because a row depends
+only on the level below. The east stream and the coarse maps are then
+written as hex.
 """
 
 import argparse
@@ -148,6 +149,12 @@ def decode_header(words):
 
 # case files
 
+# word 23, bits above the prior distance
+RESET_AFTER_BIT = 8
+MAP_LOST_BIT = 9
+SEARCH_CUT_BIT = 10
+
+
 @dataclass
 class Frame:
     header_words: list
@@ -160,6 +167,10 @@ class Frame:
     prior_seed: int = 0
     prior_map_tag: int = 0
     pattern: int = 0
+    prior_distance: int = 0
+    reset_after: bool = False
+    map_lost: bool = False
+    search_cut: bool = False
     header: Header = field(init=False, repr=False)
     problems: list = field(init=False, repr=False)
 
@@ -178,11 +189,18 @@ class Frame:
     def height(self):
         return self.header.height
 
+    @property
+    def source_distance(self):
+        """How many case frames back a mode-2 map comes from; 0 reads as 1."""
+        return self.prior_distance or 1
+
     def words(self):
         ramp = (self.dbase & 0xFF) | ((self.dx & 0xFF) << 8) | ((self.dy & 0xFF) << 16)
+        loop = (self.prior_distance | int(self.reset_after) << RESET_AFTER_BIT
+                | int(self.map_lost) << MAP_LOST_BIT | int(self.search_cut) << SEARCH_CUT_BIT)
         return list(self.header_words) + [
             self.gen_seed, ramp, self.noise, self.prior_mode,
-            self.prior_seed, self.prior_map_tag, self.pattern, 0,
+            self.prior_seed, self.prior_map_tag, self.pattern, loop,
         ]
 
 
@@ -209,13 +227,16 @@ def parse_case(text):
     for k in range(count):
         chunk = words[1 + 24 * k: 25 + 24 * k]
         ramp = chunk[17]
+        loop = chunk[23]
         frame = Frame(
             header_words=chunk[:16], gen_seed=chunk[16], dbase=ramp & 0xFF,
             dx=signed8((ramp >> 8) & 0xFF), dy=signed8((ramp >> 16) & 0xFF),
             noise=chunk[18], prior_mode=chunk[19], prior_seed=chunk[20],
-            prior_map_tag=chunk[21], pattern=chunk[22],
+            prior_map_tag=chunk[21], pattern=chunk[22], prior_distance=loop & 0xFF,
+            reset_after=bool(loop >> RESET_AFTER_BIT & 1), map_lost=bool(loop >> MAP_LOST_BIT & 1),
+            search_cut=bool(loop >> SEARCH_CUT_BIT & 1),
         )
-        if ramp >> 24 or chunk[23] or chunk[21] > 255:
+        if ramp >> 24 or loop >> (SEARCH_CUT_BIT + 1) or chunk[21] > 255:
             raise CaseError(f"frame {k}: unused bits of words 17, 21 or 23 are set")
         if frame.prior_mode not in (0, 1, 2):
             raise CaseError(f"frame {k}: prior mode {frame.prior_mode} is not 0, 1 or 2")
@@ -269,52 +290,91 @@ def frame_beats(frame):
 
 # prior stream
 
-def tag_relation(tag, prior_tag):
-    step = (tag - prior_tag) % 256
-    if step == 0:
-        return "equal"
-    return "newer" if step < 128 else "older"
+DUE_MAPS = 12
 
 
-class PriorStream:
-    """The concatenated prior stream with the engine's read position."""
+class PriorSearch:
+    """The prior stream as the engine meets it, with the list of maps due from the fabric's loop.
+
+    The list holds the map tags of the last DUE_MAPS frames whose header was
+    taken since the last reset, newest first, not counting the frame now
+    searching. A passed map clears its entries but leaves them in place, so a
+    frame falls off after DUE_MAPS headers whether its map came or not.
+    """
 
     def __init__(self):
         self.words = np.zeros(0, dtype=np.uint64)
         self.position = 0
-        self.blocked = False
+        self.complete = True
+        self.waiting = False
+        self.due = []
+        self.last_tag = None
 
     def append(self, words):
         self.words = np.concatenate([self.words, np.asarray(words, dtype=np.uint64)])
 
-    def starved(self, what):
-        if self.blocked:
-            raise CaseError(f"{what} needs the next frame's own coarse map, which the engine has not made yet")
-        raise CaseError(f"prior stream ends while {what}")
+    def header(self, map_tag):
+        """A valid header is taken: the frame before joins the list."""
+        if self.last_tag is not None:
+            self.due = [self.last_tag] + self.due[:DUE_MAPS - 1]
+        self.last_tag = map_tag
 
-    def take(self, prior_tag, prior_w, prior_h, stats):
-        """Search for the map named by prior_tag; its entries and the older maps dropped, or None when a newer map waits."""
-        older = 0
+    def reset(self):
+        """A reset empties the list and discards a word left waiting in the prior input buffer."""
+        self.due = []
+        self.last_tag = None
+        if self.waiting:
+            self.position += 1
+            self.waiting = False
+
+    def passed(self, tag):
+        self.due = [None if entry == tag else entry for entry in self.due]
+
+    def search(self, prior_tag, prior_w, prior_h, stats):
+        """The frame's prior outcome and the entries of the map it takes, or None.
+
+        Whether prior_tag is on the list, and whether the list holds anything,
+        are fixed when the header is taken.
+        """
+        named = prior_tag in self.due
+        any_due = any(entry is not None for entry in self.due)
+        drops = 0
         while True:
             flags = np.flatnonzero(self.words[self.position:] & np.uint64(dre_gen.FLAG))
             if len(flags) == 0:
-                self.starved("the frame looks for a flagged prior word")
+                stats["prior_words_dropped"] += len(self.words) - self.position
+                self.position = len(self.words)
+                if any_due:
+                    due = " ".join(f"{entry:#04x}" for entry in self.due if entry is not None)
+                    raise CaseError(f"the search waits for ever: the list of due maps holds {due}, and the prior "
+                                    + ("stream ends" if self.complete else
+                                       "stream's next map is the coarse map of this frame or a later one"))
+                # The engine gives up after 1,024 cycles in a row without a word.
+                stats["prior_given_up"] += 1
+                return "given up", None
+
             stats["prior_words_dropped"] += int(flags[0])
             self.position += int(flags[0])
-            relation = tag_relation(dre_gen.map_tag(self.words[self.position]), prior_tag)
-            stats[f"prior_{relation}"] += 1
-            if relation == "newer":
-                return None, older
-            if relation == "older":
-                older += 1
+            self.waiting = False
+            tag = dre_gen.map_tag(self.words[self.position])
+            if tag == prior_tag:
+                size = prior_w // 16 * prior_h // 4
+                if self.position + size > len(self.words):
+                    raise CaseError("the prior stream ends inside the map that the frame takes")
+                words = self.words[self.position: self.position + size]
+                self.position += size
+                self.passed(tag)
+                stats["prior_taken"] += 1
+                return "taken after drops" if drops else "taken", dre_gen.map_entries(words, prior_w // 4, prior_h // 4)
+            if named:
                 self.position += 1
+                self.passed(tag)
+                drops += 1
+                stats["prior_dropped"] += 1
                 continue
-            size = prior_w // 16 * prior_h // 4
-            if self.position + size > len(self.words):
-                self.starved("the frame takes its prior map")
-            words = self.words[self.position: self.position + size]
-            self.position += size
-            return dre_gen.map_entries(words, prior_w // 4, prior_h // 4), older
+            self.waiting = True
+            stats["prior_waiting"] += 1
+            return "left waiting", None
 
 
 # correlation, argmin, subpixel
@@ -461,8 +521,8 @@ def new_stats():
     keys = [
         "frames", "frames_dropped", "argmin_tie", "half_positive", "half_negative",
         "base_zero", "base_top", "window_left", "warp_used", "warp_outside_map",
-        "warp_outside_window", "prior_equal", "prior_older", "prior_newer", "prior_words_dropped",
-        "flag_set", "flag_clear", "results_limited", "results_marked",
+        "warp_outside_window", "prior_taken", "prior_dropped", "prior_waiting", "prior_given_up",
+        "prior_words_dropped", "flag_set", "flag_clear", "results_limited", "results_marked",
     ]
     return dict.fromkeys(keys, 0)
 
@@ -473,60 +533,71 @@ def check_prior_modes(frames):
             raise CaseError(f"frame {k}: a frame with an illegal header cannot add a prior map")
         if frame.prior_mode == 1 and not legal_size(frame.header.prior_w, frame.header.prior_h):
             raise CaseError(f"frame {k}: a generated prior map needs a legal prior_w and prior_h")
-        if frame.prior_mode == 2 and (k == 0 or not frames[k - 1].valid):
-            raise CaseError(f"frame {k}: prior mode 2 needs a valid frame before it")
+        if frame.prior_distance and frame.prior_mode != 2:
+            raise CaseError(f"frame {k}: a prior distance needs prior mode 2")
+        source = k - frame.source_distance
+        if frame.prior_mode == 2 and (source < 0 or not frames[source].valid):
+            raise CaseError(f"frame {k}: prior mode 2 needs a valid frame {frame.source_distance} frames before it")
+        if (frame.map_lost or frame.search_cut) and not frame.valid:
+            raise CaseError(f"frame {k}: a dropped header has no map to lose and no search to cut")
+        if frame.search_cut and not (frame.reset_after and frame.map_lost):
+            raise CaseError(f"frame {k}: a search cut by a reset needs the reset after it and its map lost")
 
 
 def run_case(frames, band, stats=None, decisions=None, best_costs=None):
     """East beats and coarse-map words of a case, one array a frame (empty for a dropped header).
 
-    When decisions is a list, it gets each frame's prior outcome: dropped, disabled, newer, taken
-    or taken after older. When best_costs is a list, it gets one array a frame as run_frame gives it.
+    When decisions is a list, it gets each frame's prior outcome: taken, taken after drops, left
+    waiting, given up, disabled, search cut or dropped header. When best_costs is a list, it gets
+    one array a frame as run_frame gives it.
     """
     if not 12 <= band <= 16:
         raise CaseError(f"BAND = {band} is outside 12 to 16")
     check_prior_modes(frames)
     stats = new_stats() if stats is None else stats
-    stream = PriorStream()
+    stream = PriorSearch()
     appended = 0
     coarse_maps = {}
     east = []
     north = []
 
     for k, frame in enumerate(frames):
+        # Maps join the stream in case-frame order, a coarse map once its frame has run
         while appended < len(frames):
             source = frames[appended]
-            if source.prior_mode == 2 and appended > k:
-                break
+            origin = appended - source.source_distance
             if source.prior_mode == 1:
                 stream.append(dre_gen.prior_words(source, source.header.prior_w, source.header.prior_h))
-            elif source.prior_mode == 2:
-                stream.append(coarse_maps[appended - 1])
+            elif source.prior_mode == 2 and not frames[origin].map_lost:
+                if origin >= k:
+                    break
+                stream.append(coarse_maps[origin])
             appended += 1
-        stream.blocked = appended < len(frames)
+        stream.complete = appended == len(frames)
 
         if not frame.valid:
             stats["frames_dropped"] += 1
             east.append(np.zeros((0, 8), dtype=np.int64))
             north.append(np.zeros(0, dtype=np.uint64))
             if decisions is not None:
-                decisions.append("dropped")
+                decisions.append("dropped header")
             if best_costs is not None:
                 best_costs.append(np.zeros((0, 8), dtype=np.int64))
+            if frame.reset_after:
+                stream.reset()
             continue
 
         header = frame.header
+        stream.header(header.map_tag)
         entries = None
         decision = "disabled"
-        if header.prior_en:
+        if header.prior_en and frame.search_cut:
+            decision = "search cut"
+        elif header.prior_en:
             try:
-                entries, older = stream.take(header.prior_tag, header.prior_w, header.prior_h, stats)
+                decision, entries = stream.search(header.prior_tag, header.prior_w, header.prior_h, stats)
             except CaseError as error:
                 raise CaseError(f"frame {k}: {error}") from None
-            if entries is None:
-                decision = "newer"
-            else:
-                decision = "taken after older" if older else "taken"
         if decisions is not None:
             decisions.append(decision)
         stats["flag_set" if entries is not None else "flag_clear"] += 1
@@ -536,6 +607,8 @@ def run_case(frames, band, stats=None, decisions=None, best_costs=None):
         east.append(beats)
         north.append(coarse_maps[k])
         stats["frames"] += 1
+        if frame.reset_after:
+            stream.reset()
     return east, north, stats
 
 

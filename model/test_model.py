@@ -8,8 +8,11 @@ from fractions import Fraction
 import numpy as np
 import pytest
 
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, CASES_DIR)
 import dre_model as model  # noqa: E402
+import make_loop_cases as loop_cases  # noqa: E402
 
 
 def costs_with(band, values, rest=40):
@@ -75,32 +78,22 @@ def test_header_pattern():
     assert model.decode_header(bad_prior)[1]
 
 
-# prior tags
+# prior search
 
-def test_tag_relation():
-    assert model.tag_relation(7, 7) == "equal"
-    assert model.tag_relation(6, 7) == "older"
-    assert model.tag_relation(7 + 128, 7) == "older"
-    assert model.tag_relation(8, 7) == "newer"
-    assert model.tag_relation(7 + 127, 7) == "newer"
-    assert model.tag_relation(2, 250) == "newer"
-    assert model.tag_relation(250, 2) == "older"
-
-
-def small_frame(prior_en=0, prior_tag=0, mode=0, map_tag_of_prior=0, dbase=30):
+def small_frame(prior_en=0, prior_tag=0, mode=0, map_tag_of_prior=0, dbase=30, map_tag=0):
     header = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=prior_en,
-                          prior_tag=prior_tag, seed=120)
+                          prior_tag=prior_tag, seed=120, map_tag=map_tag)
     return model.Frame(model.build_header(header), gen_seed=0x5EED, dbase=dbase, dx=2, dy=1,
                        noise=0x00FF00FF, prior_mode=mode, prior_seed=0x77, prior_map_tag=map_tag_of_prior)
 
 
 def prior_search_frames():
     return [
-        small_frame(mode=1, map_tag_of_prior=5, dbase=250),
-        small_frame(prior_en=1, prior_tag=7, mode=1, map_tag_of_prior=7),
-        small_frame(prior_en=1, prior_tag=8, mode=1, map_tag_of_prior=9, dbase=60),
-        small_frame(prior_en=1, prior_tag=9),
-        small_frame(prior_en=0),
+        small_frame(mode=1, map_tag_of_prior=5, dbase=250, map_tag=1),
+        small_frame(prior_en=1, prior_tag=1, mode=1, map_tag_of_prior=1, map_tag=2),
+        small_frame(prior_en=1, prior_tag=8, mode=1, map_tag_of_prior=9, dbase=60, map_tag=3),
+        small_frame(prior_en=1, prior_tag=9, map_tag=4),
+        small_frame(prior_en=0, map_tag=5),
     ]
 
 
@@ -108,10 +101,10 @@ def test_prior_stream_search():
     frames = prior_search_frames()
     decisions = []
     east, _, stats = model.run_case(frames, 16, decisions=decisions)
-    assert decisions == ["disabled", "taken after older", "newer", "taken", "disabled"]
-    assert stats["prior_older"] == 1
-    assert stats["prior_newer"] == 1
-    assert stats["prior_equal"] == 2
+    assert decisions == ["disabled", "taken after drops", "left waiting", "taken", "disabled"]
+    assert stats["prior_dropped"] == 1
+    assert stats["prior_waiting"] == 1
+    assert stats["prior_taken"] == 2
     assert stats["prior_words_dropped"] == 4 * 4 - 1
 
     # frame 1 takes its own map, frame 2 runs on the default seed, frame 3 takes frame 2's map
@@ -121,6 +114,206 @@ def test_prior_stream_search():
     alone = [small_frame(mode=1, map_tag_of_prior=9, dbase=60), small_frame(prior_en=1, prior_tag=9)]
     assert np.array_equal(east[3], model.run_case(alone, 16)[0][1])
     assert not np.array_equal(east[3], east[4])
+
+
+def tagged(map_tag, prior_tag=None, source=None, carries=None, dbase=40, **loop):
+    """A 64x16 frame; source is the distance to the frame whose coarse map it adds to the stream, and
+    carries the tag of a generated map that it adds instead."""
+    header = model.Header(width=64, height=16, prior_w=64, prior_h=16, prior_en=int(prior_tag is not None),
+                          prior_tag=prior_tag or 0, seed=72, map_tag=map_tag)
+    mode = 2 if source is not None else 1 if carries is not None else 0
+    return model.Frame(model.build_header(header), gen_seed=0x1000 + map_tag, dbase=dbase, dx=1, dy=1,
+                       noise=0x0F0F0F0F, prior_mode=mode, prior_seed=map_tag, prior_map_tag=carries or 0,
+                       prior_distance=source or 0, **loop)
+
+
+def decide(frames):
+    decisions = []
+    east, north, stats = model.run_case(frames, 16, decisions=decisions)
+    return decisions, east, north, stats
+
+
+def start_flags(east):
+    return [int(beats[0, 0]) & 1 for beats in east if len(beats)]
+
+
+def taken_from(frame, words):
+    """East beats of a frame run on the map in words."""
+    entries = model.dre_gen.map_entries(words, frame.header.prior_w // 4, frame.header.prior_h // 4)
+    return model.run_frame(frame, entries, 16, model.new_stats())[0]
+
+
+def test_taken_map_leaves_list():
+    frames = [tagged(0x10), tagged(0x11, prior_tag=0x10, source=1), tagged(0x12, prior_tag=0x10, carries=0x0F)]
+    decisions, east, north, stats = decide(frames)
+    assert decisions == ["disabled", "taken", "left waiting"]
+    assert start_flags(east) == [0, 1, 0]
+    assert np.array_equal(east[1], taken_from(frames[1], north[0]))
+    assert stats["prior_taken"] == 1 and stats["prior_waiting"] == 1
+
+
+def test_map_dropped_while_named_map_due():
+    frames = [tagged(0x20), tagged(0x21, carries=0x30), tagged(0x22, prior_tag=0x20, source=2)]
+    decisions, east, north, stats = decide(frames)
+    assert decisions == ["disabled", "disabled", "taken after drops"]
+    assert stats["prior_dropped"] == 1 and stats["prior_words_dropped"] == 15
+    assert np.array_equal(east[2], taken_from(frames[2], north[0]))
+
+
+def test_map_left_waiting_for_later_frame():
+    frames = [tagged(0x40), tagged(0x41, prior_tag=0x50, carries=0x30), tagged(0x42, prior_tag=0x30)]
+    decisions, east, _, stats = decide(frames)
+    assert decisions == ["disabled", "left waiting", "taken"]
+    assert start_flags(east) == [0, 0, 1]
+    assert np.array_equal(east[1], model.run_frame(frames[1], None, 16, model.new_stats())[0])
+    words = model.dre_gen.prior_words(frames[1], 64, 16)
+    assert np.array_equal(east[2], taken_from(frames[2], words))
+    assert stats["prior_waiting"] == 1 and stats["prior_words_dropped"] == 0
+
+
+def test_give_up_with_empty_list():
+    # The first frame after the reset at time zero, with nothing in the stream
+    frames = [tagged(0x06, prior_tag=0x05), tagged(0x07, prior_tag=0x06, source=1)]
+    decisions, east, north, stats = decide(frames)
+    assert decisions == ["given up", "taken"]
+    assert start_flags(east) == [0, 1]
+    assert np.array_equal(east[0], model.run_frame(frames[0], None, 16, model.new_stats())[0])
+    assert np.array_equal(east[1], taken_from(frames[1], north[0]))
+    assert stats["prior_given_up"] == 1
+
+
+def test_wait_for_ever_is_case_error():
+    # 0x60 is due, so the map 0x70 is dropped, and nothing follows it
+    with pytest.raises(model.CaseError, match="waits for ever"):
+        model.run_case([tagged(0x60), tagged(0x61, prior_tag=0x60, carries=0x70)], 16)
+
+    # the next map in the stream is the frame's own coarse map
+    with pytest.raises(model.CaseError, match="this frame or a later one"):
+        model.run_case([tagged(0x60), tagged(0x61, prior_tag=0x60), tagged(0x62, prior_tag=0x61, source=1)], 16)
+
+
+def test_reset_empties_list():
+    def frames(reset):
+        return [tagged(0x80), tagged(0x81, reset_after=reset, map_lost=reset),
+                tagged(0x82, prior_tag=0x80, carries=0x7F)]
+
+    decisions, east, _, _ = decide(frames(True))
+    assert decisions == ["disabled", "disabled", "left waiting"]
+    with pytest.raises(model.CaseError, match="waits for ever"):
+        model.run_case(frames(False), 16)
+
+
+def test_reset_discards_waiting_word():
+    def frames(reset):
+        return [tagged(0xA0), tagged(0xA1, prior_tag=0xB0, carries=0xC0, reset_after=reset, map_lost=reset),
+                tagged(0xA2, prior_tag=0xC0)]
+
+    decisions, east, _, stats = decide(frames(True))
+    assert decisions == ["disabled", "left waiting", "given up"]
+    assert start_flags(east) == [0, 0, 0]
+    assert stats["prior_words_dropped"] == 15
+    assert decide(frames(False))[0] == ["disabled", "left waiting", "taken"]
+
+
+def test_search_cut_leaves_map():
+    def frames(cut):
+        return [tagged(0x90), tagged(0x91, prior_tag=0x90, source=1, reset_after=True, map_lost=True, search_cut=cut),
+                tagged(0x92, prior_tag=0x90)]
+
+    decisions, east, _, _ = decide(frames(True))
+    assert decisions == ["disabled", "search cut", "taken"]
+    assert start_flags(east) == [0, 0, 1]
+    assert decide(frames(False))[0] == ["disabled", "taken", "given up"]
+
+
+def test_list_holds_twelve_frames():
+    for before, decision in ((model.DUE_MAPS, "taken after drops"), (model.DUE_MAPS + 1, "left waiting")):
+        frames = [tagged(0x10 + k) for k in range(before - 1)]
+        frames.append(tagged(0x10 + before - 1, carries=0x40))
+        frames.append(tagged(0x30, prior_tag=0x10, carries=0x10))
+        assert decide(frames)[0][-1] == decision, before
+
+
+def test_prior_distance(tmp_path):
+    def frames(distance):
+        return [tagged(0x10, dbase=20), tagged(0x11, dbase=50), tagged(0x12, prior_tag=0x10, source=distance)]
+
+    decisions, east, north, _ = decide(frames(2))
+    assert decisions == ["disabled", "disabled", "taken"]
+    assert np.array_equal(east[2], taken_from(frames(2)[2], north[0]))
+
+    # D = 0 reads as 1, the frame before, whose map 0x11 is dropped while 0x10 is due
+    for distance in (0, 1):
+        with pytest.raises(model.CaseError, match="waits for ever"):
+            model.run_case(frames(distance), 16)
+
+    case = tmp_path / "distance.case"
+    model.write_case(str(case), frames(2))
+    words = [line for line in case.read_text().splitlines() if not line.startswith("//")]
+    assert int(words[1 + 24 * 2 + 23], 16) == 2
+    back = model.read_case(str(case))
+    assert back[2].prior_distance == 2 and back[2].source_distance == 2
+    assert back[0].source_distance == 1
+
+
+def test_loop_fields_checked(tmp_path):
+    generated = tagged(0x11, carries=0x10)
+    generated.prior_distance = 1
+    with pytest.raises(model.CaseError, match="distance needs prior mode 2"):
+        model.run_case([tagged(0x10), generated], 16)
+    with pytest.raises(model.CaseError, match="3 frames before it"):
+        model.run_case([tagged(0x10), tagged(0x11, prior_tag=0x10, source=3)], 16)
+    with pytest.raises(model.CaseError, match="needs the reset after it"):
+        model.run_case([tagged(0x10, prior_tag=0x0F, search_cut=True, map_lost=True)], 16)
+
+    case = tmp_path / "bits.case"
+    model.write_case(str(case), [tagged(0x10)])
+    lines = case.read_text().splitlines()
+    lines[-1] = f"{1 << 11:08x}"
+    case.write_text("\n".join(lines) + "\n")
+    with pytest.raises(model.CaseError, match="unused bits"):
+        model.read_case(str(case))
+
+
+# The cases of the loop runs: one pair with a reset, a dropped header, and
+# three pairs with a reset in a map load
+
+def test_loop_one_pair_reset():
+    decisions, east, _, _ = decide(loop_cases.loop_one_pair())
+    assert decisions == ["disabled", "taken", "given up", "taken", "taken"]
+    assert start_flags(east) == [0, 1, 0, 1, 1]
+
+    decisions, east, _, _ = decide(loop_cases.loop_one_pair_restart())
+    assert decisions == ["disabled", "taken", "given up", "taken", "taken", "taken"]
+    assert start_flags(east) == [0, 1, 0, 1, 1, 1]
+
+
+def test_loop_dropped_header():
+    frames = loop_cases.loop_dropped_header()
+    assert not frames[2].valid and frames[2].header.cost_limit == 40
+    assert frames[3].header.prior_tag == frames[2].header.map_tag
+    decisions, east, north, stats = decide(frames)
+    assert decisions == ["disabled", "taken", "dropped header", "left waiting", "taken after drops", "taken"]
+    assert start_flags(east) == [0, 1, 0, 1, 1]
+    assert np.array_equal(east[4], taken_from(frames[4], north[3]))
+    assert stats["prior_waiting"] == 1 and stats["prior_dropped"] == 1
+
+
+def test_loop_three_pairs_reset():
+    frames = loop_cases.loop_pairs()
+    tags = [(frame.header.map_tag, frame.header.prior_tag) for frame in frames]
+    assert tags[7] == tags[8] == (196, 195)
+    decisions, east, north, _ = decide(frames)
+    assert decisions == ["disabled"] * 3 + ["taken"] * 5 + ["left waiting"] + ["taken"] * 6
+    assert start_flags(east) == [0] * 3 + [1] * 5 + [0] + [1] * 6
+    # frame 9 takes pair C's map 108, frame 11 the map of the repeated frame 8
+    assert np.array_equal(east[9], taken_from(frames[9], north[5]))
+    assert np.array_equal(east[11], taken_from(frames[11], north[8]))
+
+    frames = loop_cases.loop_pairs_held()
+    assert [frame.header.map_tag for frame in frames[7:11]] == [196, 109, 244, 197]
+    decisions, east, _, _ = decide(frames)
+    assert decisions == ["disabled"] * 3 + ["taken"] * 7 + ["left waiting"] + ["taken"] * 3
 
 
 # frame-start beat
@@ -438,7 +631,6 @@ def test_illegal_limit_drops_header(value):
 
 RELEASE_2_2_CASES = ["smoke", "frame192", "workload", "latency", "reset_restart", "reset_held",
                      "reset_min", "b2b", "edges"]
-CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 
 # The files of these cases were written before the field existed, so they are
@@ -455,6 +647,39 @@ def test_release_2_2_header_unchanged(name, tmp_path):
     for suffix in (".disp", ".cmap"):
         with open(os.path.join(CASES_DIR, name + suffix), "rb") as handle:
             assert (tmp_path / (name + suffix)).read_bytes() == handle.read(), name + suffix
+
+
+CASE_NAMES = sorted(os.path.splitext(name)[0] for name in os.listdir(CASES_DIR) if name.endswith(".case"))
+
+
+# Every committed stream is the model's output for its case
+@pytest.mark.parametrize("name", [name for name in CASE_NAMES if name not in RELEASE_2_2_CASES])
+def test_committed_streams(name, tmp_path):
+    assert model.main([os.path.join(CASES_DIR, name + ".case"), "--out", str(tmp_path / name)]) == 0
+    for suffix in (".disp", ".cmap"):
+        with open(os.path.join(CASES_DIR, name + suffix), "rb") as handle:
+            assert (tmp_path / (name + suffix)).read_bytes() == handle.read(), name + suffix
+
+
+def generated_cases():
+    import make_band_case
+    import make_cases
+    import make_port_cases
+    for module in (make_cases, make_port_cases, loop_cases):
+        for name, build in module.CASES.items():
+            yield name, os.path.basename(module.__file__), build
+    yield make_band_case.NAME, "make_band_case.py", make_band_case.band_stage
+
+
+# Every committed case file is its generator's output
+@pytest.mark.parametrize("name, script, build", list(generated_cases()),
+                         ids=[name for name, _, _ in generated_cases()])
+def test_committed_cases(name, script, build, tmp_path):
+    assert sorted(name for name, _, _ in generated_cases()) == CASE_NAMES
+    case = tmp_path / (name + ".case")
+    model.write_case(str(case), build(), comment=f"{name}, written by tests/cases/{script}")
+    with open(os.path.join(CASES_DIR, name + ".case"), "rb") as handle:
+        assert case.read_bytes() == handle.read()
 
 
 @pytest.mark.parametrize("pattern", [0, 2])

@@ -24,7 +24,8 @@ def fixed(value, bits):
 def frame(width, height, gen_seed, dbase, dx=0, dy=0, noise=0, seed=None, map_tag=0,
           prior=None, prior_en=None, prior_tag=None, prior_mode=0, prior_map_tag=None,
           prior_seed=0, pattern=0, warp=(1.0, 0.0, 0.0, 0.0, 1.0, 0.0), gain=1.0, offset=0.0,
-          cost_limit=dre_model.NO_LIMIT):
+          cost_limit=dre_model.NO_LIMIT, prior_distance=0, reset_after=False, map_lost=False,
+          search_cut=False):
     """One frame; prior is (prior_w, prior_h) of the map the header names."""
     prior_w, prior_h = prior or (0, 0)
     if prior_en is None:
@@ -43,7 +44,8 @@ def frame(width, height, gen_seed, dbase, dx=0, dy=0, noise=0, seed=None, map_ta
     return Frame(
         header_words=dre_model.build_header(header), gen_seed=gen_seed, dbase=dbase, dx=dx, dy=dy,
         noise=noise, prior_mode=prior_mode, prior_seed=prior_seed, prior_map_tag=prior_map_tag,
-        pattern=pattern,
+        pattern=pattern, prior_distance=prior_distance, reset_after=reset_after, map_lost=map_lost,
+        search_cut=search_cut,
     )
 
 
@@ -95,25 +97,40 @@ def reset_case(first_tag, final_frames):
     return frames
 
 
+def cut_by_reset(frames, *indices, search=False):
+    """Mark the frames after whose header the run resets, each abandoned with its coarse map."""
+    for k in indices:
+        frames[k].reset_after = True
+        frames[k].map_lost = True
+        frames[k].search_cut = search
+    return frames
+
+
 # The last frame runs without the prior, so that the frames after the
-# mid-frame resets show the frame-start flag both set and clear.
+# mid-frame resets show the frame-start flag both set and clear. The three
+# resets fall in frames 0, 1 and 2.
 def reset_restart():
-    return reset_case(0x51, [(64, 32, True), (128, 16, True), (64, 16, False)])
+    return cut_by_reset(reset_case(0x51, [(64, 32, True), (128, 16, True), (64, 16, False)]), 0, 1, 2)
 
 
+# The first reset falls in frame 0, the second after frame 2's header and
+# before its map's word 0. Frame 3 is the first frame after it, so the list
+# of due maps is empty and it leaves frame 2's map waiting.
 def reset_held():
-    return reset_case(0x61, [(64, 32, True), (64, 16, True), (64, 16, True)])
+    frames = cut_by_reset(reset_case(0x61, [(64, 32, True), (64, 16, True), (64, 16, True)]), 0)
+    return cut_by_reset(frames, 2, search=True)
 
 
+# The first reset comes before any frame, the second in frame 1.
 def reset_min():
-    return [
+    return cut_by_reset([
         frame(64, 16, 0x5A0C6001, 9, dx=1, noise=0x0F0F0F0F, map_tag=0x71, prior=(64, 16),
               prior_mode=1, prior_seed=0x71),
         frame(128, 32, 0x5A0C6002, 17, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0x72, prior=(128, 32),
               prior_mode=1, prior_seed=0x72),
         frame(64, 16, 0x5A0C6003, 6, dy=2, noise=0x0F0F0F0F, map_tag=0x73, prior=(64, 16),
               prior_mode=1, prior_seed=0x73),
-    ]
+    ], 1)
 
 
 def b2b():
@@ -183,13 +200,13 @@ def limits_b2b():
 # The reset falls in the first frame, after marked results have left, and the
 # frames after it set no limit and then another one.
 def reset_limit():
-    return [
+    return cut_by_reset([
         frame(64, 64, 0x5A0CA000, 16, dx=2, dy=1, noise=0x0F0F0F0F, map_tag=0xD1, prior=(64, 64),
               prior_mode=1, prior_seed=0xD1, cost_limit=1),
         frame(64, 32, 0x5A0CA001, 22, dx=1, dy=2, noise=0x0F0F0F0F, map_tag=0xD2),
         frame(128, 16, 0x5A0CA002, 30, dx=-2, noise=0x0F0F0F0F, map_tag=0xD3, prior=(64, 32),
               prior_mode=2, warp=scaled_warp(128, 16, 64, 32), gain=2.0, cost_limit=2),
-    ]
+    ], 0)
 
 
 def edges():
@@ -198,8 +215,9 @@ def edges():
         # a pattern bit and a width that is no multiple of 32
         illegal(last, 15, 1 << 7),
         illegal(last, 1, 0x30),
-        # band base 0 with every window reaching left of the row start, seed 0
-        frame(64, 16, 0x5A0C8000, 2, seed=0, map_tag=0x90),
+        # band base 0 with every window reaching left of the row start, seed 0, and a first search
+        # after the reset that finds no map in the stream and gives up
+        frame(64, 16, 0x5A0C8000, 2, seed=0, map_tag=0x90, prior=(64, 16), prior_tag=0x8F),
         # band base 256-BAND, seed 250
         frame(320, 16, 0x5A0C8001, 250, seed=250, noise=0x01010101, map_tag=0x91),
         # a prior of entries near 255, with gain and offset clamping the seeds at 255
@@ -207,15 +225,15 @@ def edges():
               prior_mode=2, gain=1.5, offset=2.0),
         # warps outside the map and outside the row window, seeds clamped at 0
         frame(256, 16, 0x5A0C8003, 60, dx=1, noise=0x0F0F0F0F, map_tag=0x93, prior=(256, 64),
-              prior_tag=0x93, prior_mode=1, prior_seed=0x93,
+              prior_tag=0x92, prior_mode=1, prior_seed=0x93,
               warp=(1.0, 0.0, -6.0, 0.1, 1.0, 1.5), gain=-1.0, offset=10.0),
-        # an older map dropped, then the right map taken
-        frame(64, 16, 0x5A0C8004, 30, dx=2, map_tag=0xA2, prior=(64, 16), prior_tag=0xA1,
+        # the map named is due, so another map is dropped before it is taken
+        frame(64, 16, 0x5A0C8004, 30, dx=2, map_tag=0xA2, prior=(64, 16), prior_tag=0x93,
               prior_mode=1, prior_map_tag=0xA0, prior_seed=0xA0),
         # prior disabled, its map taken by the frame before; every cost zero
         frame(64, 16, 0x5A0C8005, 30, prior=(64, 16), prior_en=0, map_tag=0xA3, prior_mode=1,
-              prior_map_tag=0xA1, prior_seed=0xA1, pattern=1),
-        # a newer map left waiting; cost ties and exact halves
+              prior_map_tag=0x93, prior_seed=0xA1, pattern=1),
+        # the map named is not due, so the map met is left waiting; cost ties and exact halves
         frame(128, 16, 0x5A0C8006, 40, map_tag=0xB2, prior=(128, 16), prior_tag=0xB0,
               prior_mode=1, prior_map_tag=0xB1, prior_seed=0xB1, pattern=2),
         # the waiting map taken by the next frame
@@ -253,13 +271,13 @@ IN_FLIGHT_BEATS = 4
 # Edges that the directed case must reach, as the model counts them.
 EDGE_KEYS = [
     "frames_dropped", "argmin_tie", "half_positive", "half_negative", "base_zero", "base_top", "window_left",
-    "warp_used", "warp_outside_map", "warp_outside_window", "prior_equal", "prior_older",
-    "prior_newer", "prior_words_dropped",
+    "warp_used", "warp_outside_map", "warp_outside_window", "prior_taken", "prior_dropped",
+    "prior_waiting", "prior_given_up", "prior_words_dropped",
 ]
 
 
 # Prior outcomes that some run must show in a frame-start flag
-PRIOR_OUTCOMES = ["taken", "taken after older", "newer", "disabled"]
+PRIOR_OUTCOMES = ["taken", "taken after drops", "left waiting", "given up", "disabled"]
 
 # First frame after the bench's first mid-frame reset; the frames from there on must show both flags
 FIRST_FRAME_AFTER_RESET = {"reset_restart": 1}
@@ -348,7 +366,7 @@ def main():
         best_costs = []
         east, _, stats = dre_model.run_case(frames, args.band, decisions=decisions, best_costs=best_costs)
         flags, marked = start_flags(os.path.join(CASES_DIR, name + ".disp"))
-        expected = [int(d.startswith("taken")) for d in decisions if d != "dropped"]
+        expected = [int(d.startswith("taken")) for d in decisions if d != "dropped header"]
         if flags != expected:
             print(f"make_cases: {name}.disp has frame-start flags {flags}, the model decided {decisions}",
                   file=sys.stderr)
@@ -360,7 +378,7 @@ def main():
             failed = True
         shown = iter(flags)
         print(f"  {name:14s} " + "  ".join(
-            "-" if d == "dropped" else f"{next(shown)} ({d})" for d in decisions), flush=True)
+            "-" if d == "dropped header" else f"{next(shown)} ({d})" for d in decisions), flush=True)
         outcomes.update(decisions)
         for problem in check_limits(name, frames, east, best_costs):
             print(f"make_cases: {name}: {problem}", file=sys.stderr)

@@ -29,7 +29,8 @@ def reset_header():
             frames.append(frame(64, 16, 0x5A0CB000 + k, 10 + 3 * k, dx=k % 5 - 2, dy=1, noise=0x0F0F0F0F,
                                 map_tag=0xE0 + k, prior=(64, 16), prior_mode=1, prior_seed=0xE0 + k))
         else:
-            frames.append(frame(64, 16, 0x5A0CB000 + k, 60 + k, dx=1, noise=0x03030303, map_tag=0xE0 + k))
+            frames.append(frame(64, 16, 0x5A0CB000 + k, 60 + k, dx=1, noise=0x03030303, map_tag=0xE0 + k,
+                                reset_after=True, map_lost=True))
     return frames
 
 
