@@ -67,10 +67,11 @@ Case files
 
 ``tests/cases/NAME.case`` is written by ``tests/cases/make_cases.py``
 (reset_header and narrow_rate by ``tests/cases/make_port_cases.py``,
-band_stage by ``tests/cases/make_band_case.py``) and read by the testbench
-with ``$readmemh``. It holds 32-bit hex words, one a line
-(``//`` comments allowed). Word 0 is the number of frames F; then each frame
-takes 24 words:
+band_stage by ``tests/cases/make_band_case.py`` and the five loop cases by
+``tests/cases/make_loop_cases.py``) and read by the testbench with
+``$readmemh``. It holds 32-bit hex words, one a line (``//`` comments
+allowed). Word 0 is the number of frames F, and each frame then takes 24
+words:
 
 ======  =====================================================================
 Word    Content
@@ -79,42 +80,77 @@ Word    Content
 16      gen_seed
 17      dbase in bits 7:0, dx in bits 15:8 and dy in bits 23:16 (signed)
 18      noise mask
-19      prior mode: 0 none, 1 generated, 2 the previous frame's coarse map
+19      prior mode: 0 none, 1 generated, 2 the coarse map of an earlier frame
 20      prior_seed
 21      prior tag written into word 0 of a generated map
 22      directed pattern number (0 for the generator above)
-23      reserved, 0
+23      prior distance and resets (below)
 ======  =====================================================================
 
-A frame whose header is illegal is sent as that header beat alone. It
-gives no output, takes prior mode 0, and the frame after it takes no mode 2.
+Word 23 of case frame k holds these fields:
+
+=====  ============  ===========================================================
+Bits   Field         Meaning
+=====  ============  ===========================================================
+7:0    distance D    In prior mode 2 the map is the coarse map of case frame
+                     k - D, which must be a valid frame. D = 0 reads as 1, the
+                     frame before. D must be 0 in modes 0 and 1.
+8      reset after   A reset of the engine falls after this frame's header is
+                     taken and before the next header is taken.
+9      map lost      A reset cuts this frame's coarse map short, so the fabric
+                     never returns it.
+10     search cut    The reset falls before this frame's search meets a
+                     flagged word, so the search leaves the stream as it was.
+                     Bits 8 and 9 must be set as well.
+31:11  0
+=====  ============  ===========================================================
+
+Bits 8 to 10 describe the resets that the run makes, and the testbench
+checks its resets against them. The reset at time zero, before any frame,
+has no bit. Bit 9 can mark a frame other than the one with bit 8, for
+example the frame before a header that was taken just before the reset. A
+front end that restarts after a reset is written as the cut frame listed
+again (a new case frame with the same header), and a front end that goes
+on as the next frame after the cut one.
+
+A frame whose header is illegal is sent as that header beat alone, save in
+loop_dropped_header, which sends its 672 descriptor beats after it for the
+engine to drop. It gives no output, takes prior mode 0, and no mode-2 frame
+names it.
 
 The cost limit travels in the header words like every other field. The
 cases written before the field existed leave bits 31:24 of word 3 at the
-pattern (0x3C), so they set no limit, and ``make_cases.py`` still writes
-their files byte for byte. The model's tests hold the model to those files.
+pattern (0x3C), so they set no limit.
 
-The prior stream of a run is the concatenation, in frame order, of the maps
-of every frame whose prior mode is 1 or 2, whatever its prior_en. The
-engine takes from it by the rules of the interface, so a frame whose map
-carries another tag than its header's prior_tag tests the older and newer
-cases. A mode-2 map is the engine's own coarse map of the frame before,
-which the testbench captures and sends back.
+The prior stream of a run is the concatenation, in case-frame order, of the
+maps of every frame whose prior mode is 1 or 2, whatever its prior_en. The
+map of a mode-2 frame k is the engine's own coarse map of case frame k - D,
+which the testbench captures and sends back, so it joins the stream only
+after that frame has run. A mode-2 frame whose source has bit 9 set adds
+nothing. A generated
+map carries the tag of word 21, so a map that no frame names can be put in
+the stream. The engine takes from the stream by the rule of the interface
+and its list of due maps (Helmond-DRE interface, Coarse map and prior map).
+Every reset empties the list and discards a flagged word that a search left
+waiting, so that word is gone from the stream for every later search. A case
+in which a search would wait for ever, with a map on the list and nothing
+more in the stream, is refused by the model.
 
 ``NAME.disp`` lists the expected east beats of all frames in order (the
 frame-start beat included), 24 hex digits a line. ``NAME.cmap`` lists the
 expected coarse-map words, 16 hex digits a line. Each begins with a comment
 line naming the generator. The testbench derives the beat and word counts
-from the frame sizes.
+from the frame sizes. A frame that a reset cuts short is listed whole, and
+the testbench checks what of it leaves before the reset.
 
 Runs
 ----
 
-The testbench has fifteen runs. The sign-off command takes at most twelve
-from ``design.json``, so the other three (reset_header, narrow_rate and
-band_stage) stand in an extra bench of the same top in the sign-off
-configuration. The command's bench check runs the twelve only, and its
-coverage and mutant checks run all fifteen. Every run checks every
+The testbench has twenty runs. The sign-off command takes at most twelve
+from ``design.json``, so the other eight (reset_header, narrow_rate,
+band_stage and the five loop runs) stand in an extra bench of the same top
+in the sign-off configuration. The command's bench check runs the twelve
+only, and its coverage and mutant checks run all twenty. Every run checks every
 east beat and coarse-map word bit for bit with exact counts, then waits 100
 idle cycles and fails on any extra beat or word. It also checks that an
 offered output stays unchanged until it is taken, that no result leaves
@@ -128,87 +164,146 @@ least one beat on each output. In every frame whose limit is below 32 and
 which is not cut short by a reset, the run counts the marked (0xFF1) and
 the kept pixels that it checked, and fails unless it has seen both.
 
-=================  ==========================================================
-Run                What it does
-=================  ==========================================================
-smoke              one 64x16 frame, no prior, full rate
-frame192           192x120 with a generated prior, a quarter of the input
-                   beats withheld and a quarter of the output cycles
-                   backpressured on both outputs, prior words gapped; the
-                   prior source rests before the last word of prior row 6
-                   until ``prior_ready`` is high with nothing offered
-workload           one 1920x48 frame with the prior at full rate; prints
-                   ``FIGURE frame_cycles``
-latency            64x16 and 1920x16 at full rate; prints
-                   ``FIGURE latency_cycles``, the largest count from a
-                   level-2 pass-3 beat's arrival to its results' departure,
-                   and fails above 12
-reset_restart      reset in mid-frame with half of the prior map taken and
-                   both output buffers full; both streams restart at a new
-                   frame, offered in the first cycle after the reset; the
-                   prior source rests before row 7 as in frame192
-reset_held         resets in mid-traffic with the old streams held and
-                   continuing, one of them after a header but before its
-                   map's word 0 (the older map must then be dropped); the
-                   prior source rests before row 7 as in frame192
-reset_min          the minimum reset of four edges from a random start, with
-                   a transfer offered on every port in each reset cycle and
-                   the handshake outputs checked low in each; a frame; a
-                   second minimum reset in mid-frame
-b2b                back-to-back frames of different sizes, each frame's
-                   coarse map fed back as the next one's prior
-edges              seeds 0 and 250, prior entries near 255 with gain and
-                   offset, bases at 0 and 256 - BAND, patterns 1 and 2 (ties
-                   and exact halves of both signs), windows left of the row
-                   start, warps outside the map and the row window, prior
-                   disabled, a newer map left waiting, an older map dropped,
-                   junk beats and headers with a bad field or pattern bit
-frame192_limit     the frame192 stimulus with a cost limit of 2, which marks
-                   32.1% of the pixels, and the handshakes of frame192 under
-                   another seed
-limits_b2b         seven frames at full rate with the limits none, 1, none,
-                   3, 32, 0 and none, and four illegal headers among them:
-                   three with cost_limit 0x21, 0x3D and 0xFF, and one with
-                   prior_en set and a prior size of 64x18; fails unless
-                   every header crosses the port before the last east beat
-                   of the valid frame before it, unless each illegal header
-                   is illegal for its cost_limit alone or its prior size
-                   alone, with both kinds dropped, and unless the frame
-                   after each illegal header matches from its frame-start
-                   beat on
-reset_limit        a 64x64 frame with a limit of 1, reset (5 edges) with both
-                   output buffers full once half of its east beats have left;
-                   then a frame without a limit and one with a limit of 2;
-                   fails unless marked pixels of the first frame were checked
-                   before the reset
-reset_header       nine minimum resets (4 edges), each between the transfer
-                   of a header and the last east beat of the frame before
-                   it, at the header's own edge, one edge later and so on
-                   up to the edge that leaves one east beat of that frame;
-                   every port is offered a transfer in each reset cycle and
-                   in the first cycle after; fails unless the reset at the
-                   header's edge drops 8 beats and the last one drops 1
-narrow_rate        64x16, 96x16 with its prior and 128x16 at full rate;
-                   fails when a beat of pass 0 of level-2 rows 4r+1 and
-                   4r+3 or level-1 row 2r+1 finds ``desc_ready`` low, and
-                   prints how long every other pass waited
-band_stage         one 64x16 frame with a generated prior and pattern 1, at
-                   full rate as in b2b, whose seeds come from entries that
-                   the band writer moves through its staging entry 1
-                   (section Band-writer staging)
-=================  ==========================================================
+The testbench also plays the fabric. It offers a generated map (prior mode
+1) from the start and a returned coarse map (prior mode 2) once the last
+word of that map has left the north port, so a map that a reset cut short
+is never offered. It follows the prior stream that it sends with its own
+list of due maps (Helmond-DRE interface, Coarse map and prior map), which
+starts empty after every reset. Where the frame-start flag of the expected
+stream disagrees with that walk, the run fails with a case error. A frame
+whose search gives up in that walk must show at least 1,024 cycles in a
+row with ``prior_ready`` high and no word offered between its header and
+its first descriptor beat. At each reset the run notes the frame whose
+header it took last and every frame whose coarse map it cut short, and it
+fails with a case error unless word 23 of the case marks the same frames.
+A frame marked with a cut search must also leave the prior stream where the
+run goes on with it.
+
+=====================  =======================================================
+Run                    What it does
+=====================  =======================================================
+smoke                  one 64x16 frame, no prior, full rate
+frame192               192x120 with a generated prior, a quarter of the input
+                       beats withheld and a quarter of the output cycles
+                       backpressured on both outputs, prior words gapped; the
+                       prior source rests before the last word of prior row 6
+                       until ``prior_ready`` is high with nothing offered
+workload               one 1920x48 frame with the prior at full rate; prints
+                       ``FIGURE frame_cycles``
+latency                64x16 and 1920x16 at full rate; prints
+                       ``FIGURE latency_cycles``, the largest count from a
+                       level-2 pass-3 beat's arrival to its results'
+                       departure, and fails above 12
+reset_restart          reset in mid-frame with half of the prior map taken and
+                       both output buffers full; both streams restart at a new
+                       frame, offered in the first cycle after the reset; the
+                       prior source rests before row 7 as in frame192
+reset_held             resets in mid-traffic with the old streams held and
+                       continuing, one of them after a header but before its
+                       map's word 0 (the next frame then meets that map with
+                       an empty list and leaves it waiting); the prior source
+                       rests before row 7 as in frame192
+reset_min              the minimum reset of four edges from a random start,
+                       with a transfer offered on every port in each reset
+                       cycle and the handshake outputs checked low in each; a
+                       frame; a second minimum reset in mid-frame
+b2b                    back-to-back frames of different sizes, each frame's
+                       coarse map returned as the next one's prior
+edges                  seeds 0 and 250, prior entries near 255 with gain and
+                       offset, bases at 0 and 256 - BAND, patterns 1 and 2
+                       (ties and exact halves of both signs), windows left of
+                       the row start, warps outside the map and the row
+                       window, prior disabled, a first search that gives up, a
+                       map dropped while the map named is due, a map left
+                       waiting, junk beats and headers with a bad field or
+                       pattern bit
+frame192_limit         the frame192 stimulus with a cost limit of 2, which
+                       marks 32.1% of the pixels, and the handshakes of
+                       frame192 under another seed
+limits_b2b             seven frames at full rate with the limits none, 1,
+                       none, 3, 32, 0 and none, and four illegal headers among
+                       them: three with cost_limit 0x21, 0x3D and 0xFF, and
+                       one with prior_en set and a prior size of 64x18; fails
+                       unless every header crosses the port before the last
+                       east beat of the valid frame before it, unless each
+                       illegal header is illegal for its cost_limit alone or
+                       its prior size alone, with both kinds dropped, and
+                       unless the frame after each illegal header matches from
+                       its frame-start beat on
+reset_limit            a 64x64 frame with a limit of 1, reset (5 edges) with
+                       both output buffers full once half of its east beats
+                       have left; then a frame without a limit and one with a
+                       limit of 2; fails unless marked pixels of the first
+                       frame were checked before the reset
+reset_header           nine minimum resets (4 edges), each between the
+                       transfer of a header and the last east beat of the
+                       frame before it, at the header's own edge, one edge
+                       later and so on up to the edge that leaves one east
+                       beat of that frame; every port is offered a transfer in
+                       each reset cycle and in the first cycle after; fails
+                       unless the reset at the header's edge drops 8 beats and
+                       the last one drops 1
+narrow_rate            64x16, 96x16 with its prior and 128x16 at full rate;
+                       fails when a beat of pass 0 of level-2 rows 4r+1 and
+                       4r+3 or level-1 row 2r+1 finds ``desc_ready`` low, and
+                       prints how long every other pass waited
+band_stage             one 64x16 frame with a generated prior and pattern 1,
+                       at full rate as in b2b, whose seeds come from entries
+                       that the band writer moves through its staging entry 1
+                       (section Band-writer staging)
+loop_one_pair          one camera pair, a four-edge reset at level-2 row 4 of
+                       the second frame, both streams going on (section Prior
+                       loop after a reset or a dropped header)
+loop_one_pair_restart  as loop_one_pair, with the front end sending the second
+                       frame again from its header after the reset
+loop_dropped_header    one camera pair, no reset, the third header illegal for
+                       its cost limit (40) and sent with its 672 descriptor
+                       beats
+loop_pairs             three camera pairs in turn, a four-edge reset in the
+                       map load of pair B's third frame, which the front end
+                       sends again while the fabric goes on
+loop_pairs_held        as loop_pairs, with both streams going on
+=====================  =======================================================
 
 ``tests/cases/make_port_cases.py`` has the model write the ``.disp`` and
 ``.cmap`` files of its two cases, and fails unless every frame with a prior
 map takes it, so that each restart in reset_header shows the frame-start
-flag set. On commit 5902358 both generators write their cases, ``.disp``
-and ``.cmap`` files byte for byte as committed.
+flag set. The model's tests check that each generator writes its committed
+case files byte for byte and that the model writes the committed ``.disp``
+and ``.cmap`` files.
+
+``tests/cases/make_loop_cases.py`` prints the prior outcome of every frame
+of the five loop cases and fails unless each is the one that the interface's
+rule gives. The header seed of every loop frame lies above the level-0
+disparity of its scene, out of the search's reach, and the script also fails
+unless every frame that takes a map differs in each result beat from the
+same frame on its default seed. A frame that should take its map and does
+not therefore shows in every result beat, not only in the flag. For BAND 16
+the outcomes are:
+
+=====================  =====================================================
+Case                   Outcomes, frame by frame
+=====================  =====================================================
+loop_one_pair          disabled, taken (then the reset), given up, taken,
+                       taken
+loop_one_pair_restart  disabled, taken (then the reset), given up, taken,
+                       taken, taken
+loop_dropped_header    disabled, taken, dropped header, left waiting, taken
+                       after drops, taken
+loop_pairs             disabled in frames 0 to 2, taken in 3 to 7 (the reset
+                       in 7), left waiting in 8, taken in 9 to 14
+loop_pairs_held        disabled in frames 0 to 2, taken in 3 to 9 (the reset
+                       in 7), left waiting in 10, taken in 11 to 13
+=====================  =====================================================
 
 ``tests/cases/make_cases.py`` prints how many pixels of the edges case reach
 each edge, and fails if any count is zero. For BAND 16 these are 78,409
 argmin ties, 428 positive and 539 negative exact halves, 2,974 bases at 0 and
 2,169 at 240, 70,880 windows reaching left of the row start, 4 warps outside
-the map and 8 outside the row window, and one older and one newer map.
+the map and 8 outside the row window, four maps taken, one map dropped while
+the map named was due, one left waiting and one search given up. The script
+also fails unless its cases show, between them, every prior outcome: taken,
+taken after drops, left waiting, given up and disabled.
 
 For every frame with a limit, ``make_cases.py`` prints the share of its
 pixels that the model marks. It fails if a frame with a limit below 32 has
@@ -231,6 +326,114 @@ limits_b2b      8      0           902 of 1,024
 reset_limit     0      1           2,564 of 4,096
 reset_limit     2      2           688 of 2,048
 ==============  =====  ==========  =================
+
+Prior loop after a reset or a dropped header
+--------------------------------------------
+
+The five loop runs close the fabric's loop around the engine (Helmond-DRE
+interface, Coarse map and prior map). Every frame is 64x16, every port runs
+at full rate, and each frame after the first of its camera pair names the
+coarse map of the pair's frame before, which the testbench offers as soon
+as the last word of that map has left the north port. A reset or a dropped
+header then breaks the loop, and each run shows how the engine finds its
+way back. Frames are numbered from 0 as in the case files.
+
+=====================  =====================================================
+Run                    Break and recovery
+=====================  =====================================================
+loop_one_pair          A four-edge reset falls in pass 1 of level-2 row 4 of
+                       frame 1 (map tag 0x41), when 33 of its 129 east beats
+                       and 8 of its 16 coarse-map words have left. The front
+                       end goes on with the rest of frame 1, which the engine
+                       drops, and map 0x41 never comes. Frame 2 gives up its
+                       search, and frames 3 and 4 take their maps.
+loop_one_pair_restart  The same reset, after which the front end sends frame
+                       1 again from its header (frame 2). Frame 2 gives up,
+                       and frames 3 to 5 take their maps.
+loop_dropped_header    Frame 2 has a cost limit of 40 and is dropped with its
+                       672 descriptor beats. Frame 3 names map 0x42, which is
+                       never made, meets map 0x41 and leaves it waiting.
+                       Frame 4 drops map 0x41 and takes map 0x43, and frame 5
+                       takes its map.
+loop_pairs             Pairs A, B and C take turns. A four-edge reset falls
+                       once frame 7 (pair B, prior tag 195) has taken 7 of
+                       the 16 words of map 195 and frame 6 has sent its last
+                       results. The front end sends frame 7 again (frame 8),
+                       and the fabric goes on. Frame 8 drops the rest of map
+                       195 and leaves pair C's map 108 waiting. Frames 9 to
+                       14 take their maps.
+loop_pairs_held        The same reset with both streams going on. Frames 8
+                       and 9 take their maps. Frame 10 (pair B) names map
+                       196, which the reset cut short, and leaves map 109
+                       waiting. Frames 11 to 13 take their maps.
+=====================  =====================================================
+
+On top of the checks of every run, a loop run fails when a frame takes no
+descriptor beat within 2,048 cycles of its header, which is how a search
+that waits for a map that never comes shows at the ports. At the reset it
+checks the counts of east beats and coarse-map words, or of map words,
+given above. From the first frame after the reset on (from the first frame
+in loop_dropped_header), exactly one frame with the prior enabled must miss
+its map, by giving up in the two one-pair runs with a reset and by leaving
+a word waiting in the other three, and at least two later frames must take
+theirs. The run prints the outcome of each of these searches. In
+loop_one_pair and loop_one_pair_restart, frame 2 waits 1,024 cycles in a row
+with ``prior_ready`` high and nothing offered, and takes its first
+descriptor beat 1,035 cycles after its header. The runs take 10,652 to
+26,429 cycles.
+
+On release 2.5's RTL (commit 9c3c212), with the same testbench and case
+files, every loop run fails. In the first three the first search after the
+break waits for good with ``prior_ready`` high and nothing offered. By
+release 2.5's older and newer rule, frame 8 of loop_pairs drops map 108 and
+leaves map 243 waiting, so frame 9 runs on its default seed, and frame 10
+of loop_pairs_held drops map 109, so frame 11 runs on its default seed. In
+the last two, the coarse map and the east beats of that frame then differ
+as well, until the run stops after 20 errors. The first error of each run
+and its last line are:
+
+.. code-block:: text
+
+   loop_one_pair
+   ERROR cycle 5976: frame 2 (map tag 42, prior tag 41) took no descriptor beat in 2048 cycles after its header: desc_ready 0, prior_ready 1, prior_valid 0, prior at 16 of 16 offered
+   BENCH FAIL: test loop_one_pair, 1 errors
+   loop_one_pair_restart
+   ERROR cycle 4560: frame 2 (map tag 41, prior tag 40) took no descriptor beat in 2048 cycles after its header: desc_ready 0, prior_ready 1, prior_valid 0, prior at 16 of 16 offered
+   BENCH FAIL: test loop_one_pair_restart, 1 errors
+   loop_dropped_header
+   ERROR cycle 7799: frame 3 (map tag 43, prior tag 42) took no descriptor beat in 2048 cycles after its header: desc_ready 0, prior_ready 1, prior_valid 0, prior at 32 of 32 offered
+   BENCH FAIL: test loop_dropped_header, 1 errors
+   loop_pairs
+   ERROR cycle 15055: frame-start flag of frame 9: expected 1, seen 0
+   BENCH FAIL: test loop_pairs, stopped after 20 errors
+   loop_pairs_held
+   ERROR cycle 20819: frame-start flag of frame 11: expected 1, seen 0
+   BENCH FAIL: test loop_pairs_held, stopped after 20 errors
+
+The same testbench also fails edges and reset_held on release 2.5's RTL,
+whose case files now follow the list of due maps, and passes its other
+thirteen runs there. All twenty runs pass on the RTL of commit ad393f1, in
+the simulator and in Verilator, each run alone.
+
+The new checks were each seen to fail once. A copy of the current RTL that
+gives up after 1,023 cycles fails loop_one_pair and loop_one_pair_restart
+with ``frame 2 gave up its prior search after 1023 cycles in a row with
+prior_ready high and no word offered, at least 1024 expected``. With the
+case files as they were before word 23 carried reset marks, the five reset
+runs fail with a case error such as ``frame 0 is marked reset after 0, map
+lost 0 and search cut 0, but the run's resets give reset after 1 and map
+lost 1``, and reset_held also with ``after reset 3 the prior stream goes on
+at word 160, but with search cut 0 in frame 2 the case has it go on at word
+176``. A copy of the testbench that resets loop_one_pair at level-2 row 5
+fails on the counts (41 east beats where 33 are expected), and one that
+expects a give-up in loop_pairs fails its recovery check.
+
+No run resets the engine while a word waits in the prior input buffer, so
+the discard of a waiting word by a reset is not seen at the ports. No run
+decodes more than twelve frames between two resets, so the list of due maps
+never fills its twelve entries. A search gives up only where the stream has
+nothing more for it, never with a map that comes after 1,024 cycles, and
+the loop runs use 64x16 frames, full rate and four-edge resets only.
 
 Weak-match marks
 ----------------

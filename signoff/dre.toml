@@ -1,12 +1,12 @@
 include = "signoff/dre.limits.toml"
 design = "design.json"
 
-# The speed grade of releases 2.4 and 2.5: twelve camera pairs at 60 frames a second need 1,188 M cycles a second
+# The speed grade of releases 2.4 to 2.6: twelve camera pairs at 60 frames a second need 1,188 M cycles a second
 [[goal]]
 figure = "period_ns"
 max = 0.750
 
-# Power on the workload at the typical corner, the bound of releases 2.4 and 2.5
+# Power on the workload at the typical corner, the bound of releases 2.4 to 2.6
 [[goal]]
 figure = "power_mw"
 max = 120
@@ -16,11 +16,11 @@ synth = "build/dre/synth/dre.v"
 def = "build/dre/final/dre.def"
 gds = "build/dre/final/dre.gds"
 
-# Release 2.4's final layout, rebuilt from its commit by make release-2.4
+# Release 2.5's final layout, rebuilt from its commit by make release-2.5
 [frozen]
-start = "build/release-2.4/src/build/dre/final/dre.def"
+start = "build/release-2.5/src/build/dre/final/dre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "this layout is release 2.5, release 2.4's function and speed grade with its open items closed: it keeps release 2.4's ports, pin shapes, pin order and outline, which are release 2.3's, so that it drops into the same place in the floorplan of the chip; the logic, cells, macros, the clock tree and the hold repair may change"
+reason = "this layout is release 2.6, release 2.5's speed grade with the prior search mended and scan_en timed in shift mode: it keeps release 2.5's ports, pin shapes, pin order and outline, which are release 2.3's, so that it drops into the same place in the floorplan of the chip; the logic, cells, macros, the clock tree and the hold repair may change"
 
 [[mode]]
 name = "func"
@@ -105,10 +105,13 @@ timescale = "1ns/1ps"
 
 # Runs of the testbench beyond the twelve of design.json: resets between a
 # header and the last east beat of the frame before, desc_ready at full rate
-# on narrow rows, and a warp that reads the band writer's staged entries
+# on narrow rows, a warp that reads the band writer's staged entries, and the
+# prior loop after a reset or a dropped header, with one camera pair and three
 [[extra_bench]]
 top = "dre_tb"
 files = ["tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram7_2048x39.sv", "tb/macros/fakeregfile_128x64.sv",
          "tb/dre_tb_pkg.sv", "tb/dre_tb.sv"]
-plusargs = ["+test=reset_header", "+test=narrow_rate", "+test=band_stage"]
+plusargs = ["+test=reset_header", "+test=narrow_rate", "+test=band_stage",
+            "+test=loop_one_pair", "+test=loop_one_pair_restart", "+test=loop_dropped_header",
+            "+test=loop_pairs", "+test=loop_pairs_held"]
 timescale = "1ns/1ps"

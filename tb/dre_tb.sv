@@ -18,6 +18,9 @@ module dre_tb;
   localparam int LATENCY_LIMIT = 12;
   localparam int FILL_ROWS = 7;
   localparam int FILL_SETTLE = 4;
+  localparam int DUE_MAPS = 12;
+  localparam int GIVE_UP_CYCLES = 1024;
+  localparam int START_LIMIT = 2048;
 
   // Unread entries keep these values. Neither is a legal line of the model's
   // files, so a short or missing file shows up as a mismatch in length.
@@ -32,6 +35,16 @@ module dre_tb;
   localparam int RESET_RESTART = 0;
   localparam int RESET_OFFER = 1;
   localparam int RESET_HELD = 2;
+  localparam int RESET_FRONT = 3;
+
+  localparam int SEARCH_NONE = 0;
+  localparam int SEARCH_TAKEN = 1;
+  localparam int SEARCH_WAITING = 2;
+  localparam int SEARCH_GIVEN_UP = 3;
+
+  localparam int CUT_NONE = 0;
+  localparam int CUT_ROW = 1;
+  localparam int CUT_MAP = 2;
 
   localparam int STEP_LEVEL [7] = '{0, 1, 2, 2, 1, 2, 2};
   localparam int STEP_ROW [7] = '{0, 0, 0, 1, 1, 2, 3};
@@ -99,6 +112,10 @@ module dre_tb;
   logic [31:0] frame_prior_seed [MAX_FRAMES];
   logic [7:0] frame_prior_map_tag [MAX_FRAMES];
   int frame_pattern [MAX_FRAMES];
+  int frame_source [MAX_FRAMES];
+  bit frame_reset_after [MAX_FRAMES];
+  bit frame_map_lost [MAX_FRAMES];
+  bit frame_search_cut [MAX_FRAMES];
   int frame_width [MAX_FRAMES];
   int frame_height [MAX_FRAMES];
   int frame_junk [MAX_FRAMES];
@@ -128,6 +145,15 @@ module dre_tb;
   bit prior_rest = 1'b0;
   bit prior_rested = 1'b0;
   int map_start [MAX_FRAMES];
+
+  // prior search of each frame, as the bench follows it
+  int follow_first = 0;
+  int search_from [MAX_FRAMES];
+  int search_past [MAX_FRAMES];
+  int search_outcome [MAX_FRAMES];
+  int search_drops [MAX_FRAMES];
+  bit map_due [MAX_FRAMES];
+  logic [63:0] cmap_words [MAX_CMAP];
 
   // prior_ready while the first rows of a map arrive
   int fill_frame = -1;
@@ -208,6 +234,24 @@ module dre_tb;
   int reset_edge_a = -1;
   int reset_edge_b = -1;
   int reset_count = 0;
+
+  // resets against the marks of the case
+  int last_header = -1;
+  bit reset_after_seen [MAX_FRAMES];
+  bit map_cut_seen [MAX_FRAMES];
+  bit map_done [MAX_FRAMES];
+
+  // frame starts after a reset or a dropped header
+  bit loop_run = 1'b0;
+  bit dropped_bodies = 1'b0;
+  int loop_cut = CUT_NONE;
+  int loop_cut_tag = -1;
+  int loop_recovery = SEARCH_NONE;
+  int loop_first = 0;
+  int dropped_beats = 0;
+  int start_idle [MAX_FRAMES];
+  int start_idle_run = 0;
+  int first_beat_edge [MAX_FRAMES];
 
   // desc_ready at full rate, by step, pass and first or later beat of the pass
   bit rate_check = 1'b0;
@@ -360,7 +404,10 @@ module dre_tb;
       end
       PHASE_HEADER: begin
         header_edge[desc_frame] = edge_n;
-        if (!frame_valid[desc_frame]) begin
+        start_idle_run = 0;
+        if (frame_valid[desc_frame])
+          last_header = desc_frame;
+        else if (!dropped_bodies || !legal_size(frame_width[desc_frame], frame_height[desc_frame])) begin
           desc_start_frame(desc_frame + 1);
           return;
         end
@@ -439,7 +486,7 @@ module dre_tb;
 
   function automatic logic [7:0] map_tag_of(input int f);
     if (frame_prior_mode[f] == 2)
-      return header_map_tag(frame_header[f - 1]);
+      return header_map_tag(frame_header[frame_source[f]]);
     return frame_prior_map_tag[f];
   endfunction
 
@@ -447,41 +494,119 @@ module dre_tb;
     return header_prior_w(frame_header[f]) / 16 * (header_prior_h(frame_header[f]) / 4);
   endfunction
 
+  function automatic int next_map_word(input int position);
+    for (int p = position; p < prior_total; p++)
+      if (map_at(p) >= 0)
+        return p;
+    return prior_total;
+  endfunction
+
+  // A returned coarse map reaches the stream only once its frame has sent it
+  function automatic bit map_made_before(input int owner, input int f);
+    return frame_prior_mode[owner] != 2 || frame_source[owner] < f;
+  endfunction
+
+  // The list of due maps at the search of frame f: the map tags of the last
+  // twelve frames decoded from first on, each until a flagged word with its
+  // tag is taken or dropped
+  function automatic bit listed_due(input int first, input int f, input bit any_tag, input logic [7:0] tag);
+    int counted;
+    counted = 0;
+    for (int k = f - 1; k >= first && counted < DUE_MAPS; k--) begin
+      if (!frame_valid[k])
+        continue;
+      counted++;
+      if (map_due[k] && (any_tag || header_map_tag(frame_header[k]) == tag))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic clear_due(input int first, input int f, input logic [7:0] tag);
+    for (int k = first; k < f; k++)
+      if (header_map_tag(frame_header[k]) == tag)
+        map_due[k] = 1'b0;
+  endtask
+
   // Which map each frame from first on takes, and where the engine must
-  // leave the prior stream after them, by the flag and tag rules of the
-  // interface. A frame that finds no map of its own gets no map start.
+  // leave the prior stream after them, by the list of due maps (Helmond-DRE
+  // interface, Coarse map and prior map). The list starts empty, as after a
+  // reset. A frame that takes no map of its own gets no map start, and one
+  // that would wait for ever ends the walk with prior_end at -1 - f.
   task automatic follow_prior_stream(input int position, input int first);
     int owner;
-    logic [7:0] step;
+    bit named;
+    bit any;
+    bit waiting;
+    logic [7:0] tag;
     for (int f = 0; f < frame_total; f++)
       map_start[f] = -1;
+    follow_first = first;
+    waiting = 1'b0;
     for (int f = first; f < frame_total; f++) begin
-      if (!frame_valid[f] || !header_prior_en(frame_header[f]))
-        continue;
-      forever begin
-        if (position >= prior_total) begin
-          prior_end = -1 - f;
-          return;
-        end
-        owner = map_at(position);
-        if (owner < 0) begin
+      search_from[f] = position;
+      search_outcome[f] = SEARCH_NONE;
+      search_drops[f] = 0;
+      map_due[f] = 1'b0;
+      if (frame_valid[f] && header_prior_en(frame_header[f])) begin
+        named = listed_due(first, f, 1'b0, header_prior_tag(frame_header[f]));
+        any = listed_due(first, f, 1'b1, 8'd0);
+        forever begin
+          owner = position < prior_total ? map_at(position) : -1;
+          if (position < prior_total && owner < 0) begin
+            position++;
+            continue;
+          end
+
+          // nothing more that the fabric can send before this frame runs
+          if (owner < 0 || !map_made_before(owner, f)) begin
+            if (any) begin
+              prior_end = -1 - f;
+              return;
+            end
+            search_outcome[f] = SEARCH_GIVEN_UP;
+            break;
+          end
+
+          tag = map_tag_of(owner);
+          if (tag == header_prior_tag(frame_header[f])) begin
+            search_outcome[f] = SEARCH_TAKEN;
+            map_start[f] = position;
+            clear_due(first, f, tag);
+            position += map_words(f);
+            break;
+          end
+          if (!named) begin
+            search_outcome[f] = SEARCH_WAITING;
+            break;
+          end
+          clear_due(first, f, tag);
+          search_drops[f]++;
           position++;
-          continue;
         end
-        step = map_tag_of(owner) - header_prior_tag(frame_header[f]);
-        if (step == 0) begin
-          map_start[f] = position;
-          position += map_words(f);
-          break;
-        end
-        if (step >= 8'd128) begin
-          position++;
-          continue;
-        end
-        break;
+        waiting = search_outcome[f] == SEARCH_WAITING;
       end
+
+      // A word left waiting has crossed the port, so a reset discards it
+      search_past[f] = position + int'(search_outcome[f] == SEARCH_WAITING);
+      map_due[f] = frame_valid[f];
     end
-    prior_end = position;
+    prior_end = position + int'(waiting);
+  endtask
+
+  // A frame that would wait for ever is a case error, unless the case has a
+  // reset fall before its search ends
+  task automatic check_follow(input int first);
+    int stuck;
+    bit rescued;
+    if (prior_end >= 0)
+      return;
+    stuck = -1 - prior_end;
+    rescued = 1'b0;
+    for (int k = first; k <= stuck; k++)
+      rescued = rescued || frame_reset_after[k];
+    if (!rescued)
+      fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", stuck));
   endtask
 
   // Stream position of the last word of prior row min(6, last row) of the
@@ -516,10 +641,14 @@ module dre_tb;
 
   // transfers
   task automatic take_descriptor();
-    if (desc_phase == PHASE_BODY && desc_level == 2 && desc_pass == 3) begin
+    if (desc_phase == PHASE_BODY && frame_valid[desc_frame] && desc_level == 2 && desc_pass == 3) begin
       arrival_edge[arrivals % MAX_DISP] = edge_n;
       arrivals++;
     end
+    if (desc_phase == PHASE_BODY && desc_body_taken == 0)
+      first_beat_edge[desc_frame] = edge_n;
+    if (desc_phase == PHASE_BODY && !frame_valid[desc_frame])
+      dropped_beats++;
     desc_offer = 1'b0;
     desc_advance();
   endtask
@@ -594,13 +723,25 @@ module dre_tb;
     if (cmap_data !== cmap_expected[cmap_next])
       report_error($sformatf("coarse-map word %0d of frame %0d (line %0d): expected %h, got %h",
                              index, f, cmap_next, cmap_expected[cmap_next], cmap_data));
-    if (f + 1 < frame_total && frame_prior_mode[f + 1] == 2 && index < map_count[f + 1]) begin
-      prior_words[map_first[f + 1] + index] = cmap_data;
-      prior_filled[map_first[f + 1] + index] = 1'b1;
-      prior_update_avail();
-    end
+    cmap_words[cmap_next] = cmap_data;
     cmap_next++;
     cmap_checked++;
+    if (cmap_next == cmap_first[f + 1]) begin
+      map_done[f] = 1'b1;
+      return_map(f);
+    end
+  endtask
+
+  // The fabric offers a coarse map to the frames that name it once its last
+  // word has left, since it returns only maps sent in full
+  task automatic return_map(input int f);
+    for (int k = f + 1; k < frame_total; k++)
+      if (frame_prior_mode[k] == 2 && frame_source[k] == f)
+        for (int i = 0; i < map_count[k]; i++) begin
+          prior_words[map_first[k] + i] = cmap_words[cmap_first[f] + i];
+          prior_filled[map_first[k] + i] = 1'b1;
+        end
+    prior_update_avail();
   endtask
 
   // Rows 0 to 11 of a map never wait for the warper. Until row 6 is in, the
@@ -760,12 +901,66 @@ module dre_tb;
       window_offers++;
   endtask
 
+  // The case marks the frame whose header was the last taken before a reset
+  // (bit 8), each frame whose coarse map the reset cuts short (bit 9), and a
+  // frame whose search the reset cut before it met a flagged word (bit 10).
+  // Bit 10 decides where the case has the prior stream go on, which must be
+  // where the bench goes on.
+  task automatic note_reset_marks();
+    int f;
+    int resumed;
+    int expected;
+    f = last_header;
+    if (f < 0)
+      return;
+    reset_after_seen[f] = 1'b1;
+    for (int k = 0; k <= f; k++)
+      if (frame_valid[k] && !map_done[k])
+        map_cut_seen[k] = 1'b1;
+    if (f < follow_first)
+      return;
+    resumed = next_map_word(prior_next);
+    expected = next_map_word(frame_search_cut[f] ? search_from[f] : search_past[f]);
+    if (resumed != expected)
+      report_error($sformatf("case error: after reset %0d the prior stream goes on at word %0d, but with search cut %b in frame %0d the case has it go on at word %0d",
+                             reset_count, resumed, frame_search_cut[f], f, expected));
+  endtask
+
+  // A loop run resets the frame with its cut tag at level-2 row 4, when the
+  // east port has sent the frame-start beat and rows 0 to 3 and the north
+  // port level-0 rows 0 and 1, or while the frame takes its prior map, once
+  // the frames before have sent all their results.
+  task automatic note_loop_reset();
+    int f;
+    int east;
+    int north;
+    int words;
+    f = last_header;
+    if (f < 0 || int'(header_map_tag(frame_header[f])) != loop_cut_tag) begin
+      report_error($sformatf("reset %0d fell outside the frame with map tag %02h", reset_count + 1, loop_cut_tag));
+      return;
+    end
+    east = disp_next - disp_first[f];
+    north = cmap_next - cmap_first[f];
+    words = prior_next - map_start[f];
+    $display("reset %0d in frame %0d (map tag %02h): %0d east beats and %0d coarse-map words of the frame sent, %0d words of its prior map taken",
+             reset_count + 1, f, loop_cut_tag, east, north, map_start[f] < 0 ? 0 : words);
+    if (loop_cut == CUT_ROW && (east != 1 + 4 * (frame_width[f] / 8) || north != 2 * (frame_width[f] / 16)))
+      report_error($sformatf("reset %0d fell with %0d east beats and %0d coarse-map words of frame %0d sent, %0d and %0d expected at level-2 row 4",
+                             reset_count + 1, east, north, f, 1 + 4 * (frame_width[f] / 8), 2 * (frame_width[f] / 16)));
+    if (loop_cut == CUT_MAP && (map_start[f] < 0 || words < 1 || words >= map_words(f) || disp_next < disp_first[f]))
+      report_error($sformatf("reset %0d fell with %0d words of the prior map of frame %0d taken and %0d east beats of the frames before unsent, 1 to %0d and none expected",
+                             reset_count + 1, words, f, disp_first[f] - disp_next, map_words(f) - 1));
+  endtask
+
   // The transfers at E_a have been counted. From here on the frame in
   // progress is abandoned, and both output streams restart at the next frame.
   task automatic enter_reset();
     int next;
     if (window_run && checking)
       note_window_reset();
+    if (loop_cut != CUT_NONE && checking)
+      note_loop_reset();
     reset_count++;
     next = desc_phase == PHASE_BODY ? desc_frame + 1 : desc_frame;
     if (checking && disp_next > disp_first[next])
@@ -787,17 +982,40 @@ module dre_tb;
     departures = 0;
     if (reset_kind != RESET_HELD) begin
       desc_start_frame(next);
-      prior_next = first_map_from(next);
       desc_reload = 1'b1;
+      desc_pause = reset_kind == RESET_RESTART || reset_kind == RESET_FRONT;
+    end
+    if (reset_kind == RESET_RESTART || reset_kind == RESET_OFFER) begin
+      prior_next = first_map_from(next);
       prior_reload = 1'b1;
-      desc_pause = reset_kind == RESET_RESTART;
       prior_pause = reset_kind == RESET_RESTART;
     end
+    if (checking) begin
+      note_reset_marks();
+      loop_first = next;
+    end
     follow_prior_stream(prior_next, next);
-    if (prior_end < 0)
-      fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
+    check_follow(next);
     random_inputs = 1'b0;
     checking = 1'b1;
+  endtask
+
+  // Between a header and the first descriptor beat of its frame, a run of
+  // cycles with prior_ready high and no word offered is a search that waits.
+  task automatic note_frame_start();
+    int f;
+    f = desc_frame;
+    if (prior_ready === 1'b1 && prior_valid !== 1'b1) begin
+      start_idle_run++;
+      if (start_idle_run > start_idle[f])
+        start_idle[f] = start_idle_run;
+    end
+    else
+      start_idle_run = 0;
+    if (loop_run && edge_n - header_edge[f] > START_LIMIT)
+      fail_now($sformatf("frame %0d (map tag %02h, prior tag %02h) took no descriptor beat in %0d cycles after its header: desc_ready %b, prior_ready %b, prior_valid %b, prior at %0d of %0d offered",
+                         f, header_map_tag(frame_header[f]), header_prior_tag(frame_header[f]), START_LIMIT,
+                         desc_ready, prior_ready, prior_valid, prior_next, prior_avail));
   endtask
 
   // input drivers
@@ -886,6 +1104,9 @@ module dre_tb;
 
     if (rate_check && checking && !in_reset_window() && desc_phase == PHASE_BODY && desc_valid === 1'b1)
       check_desc_rate(desc_ready === 1'b1);
+    if (checking && !in_reset_window() && desc_phase == PHASE_BODY && desc_body_taken == 0 && frame_valid[desc_frame]
+        && header_edge[desc_frame] >= 0 && edge_n > header_edge[desc_frame])
+      note_frame_start();
     if (window_run && window_resets > 0 && (in_reset_window() || edge_n == reset_edge_b + 3))
       check_window_offer(desc_moved);
 
@@ -948,6 +1169,25 @@ module dre_tb;
         prior_rest = 1'b1;
       end
       "reset_min": ;
+      "loop_one_pair", "loop_one_pair_restart": begin
+        loop_run = 1'b1;
+        loop_cut = CUT_ROW;
+        loop_cut_tag = 'h41;
+        loop_recovery = SEARCH_GIVEN_UP;
+      end
+      "loop_pairs", "loop_pairs_held": begin
+        loop_run = 1'b1;
+        loop_cut = CUT_MAP;
+        loop_cut_tag = 196;
+        loop_recovery = SEARCH_WAITING;
+      end
+      // The front end sends the illegal frame whole, and the engine must
+      // drop its descriptor beats while it looks for the next header.
+      "loop_dropped_header": begin
+        loop_run = 1'b1;
+        dropped_bodies = 1'b1;
+        loop_recovery = SEARCH_WAITING;
+      end
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -957,6 +1197,7 @@ module dre_tb;
     int base;
     int width;
     int height;
+    logic [31:0] marks;
 
     for (int i = 0; i < CASE_WORDS; i++)
       case_words[i] = '0;
@@ -987,6 +1228,11 @@ module dre_tb;
       frame_prior_seed[f] = case_words[base + 20];
       frame_prior_map_tag[f] = case_words[base + 21][7:0];
       frame_pattern[f] = int'(case_words[base + 22]);
+      marks = case_words[base + 23];
+      frame_source[f] = f - (marks[7:0] == 8'd0 ? 1 : int'(marks[7:0]));
+      frame_reset_after[f] = marks[8];
+      frame_map_lost[f] = marks[9];
+      frame_search_cut[f] = marks[10];
       width = header_width(frame_header[f]);
       height = header_height(frame_header[f]);
       frame_width[f] = width;
@@ -995,7 +1241,9 @@ module dre_tb;
       frame_valid[f] = header_valid(frame_header[f]);
       if (!frame_valid[f] && frame_prior_mode[f] != 0)
         fail_now($sformatf("%s.case frame %0d has an illegal header and a prior map", path, f));
-      if (frame_prior_mode[f] == 2 && (f == 0 || !frame_valid[f - 1]))
+      if (marks[31:11] != '0 || (frame_prior_mode[f] != 2 && marks[7:0] != 8'd0))
+        fail_now($sformatf("%s.case frame %0d has word 23 at %h, with bits the format does not allow", path, f, marks));
+      if (frame_prior_mode[f] == 2 && (frame_source[f] < 0 || !frame_valid[frame_source[f]]))
         fail_now($sformatf("%s.case frame %0d takes the coarse map of a frame that makes none", path, f));
       disp_first[f + 1] = disp_first[f];
       cmap_first[f + 1] = cmap_first[f];
@@ -1004,6 +1252,11 @@ module dre_tb;
         cmap_first[f + 1] += width / 16 * (height / 4);
       end
       header_edge[f] = -1;
+      first_beat_edge[f] = -1;
+      start_idle[f] = 0;
+      reset_after_seen[f] = 1'b0;
+      map_cut_seen[f] = 1'b0;
+      map_done[f] = 1'b0;
       disp_done_edge[f] = -1;
       disp_frame_errors[f] = 0;
       marks_seen[f] = 0;
@@ -1037,8 +1290,8 @@ module dre_tb;
       map_count[f] = 0;
       if (frame_prior_mode[f] == 1)
         map_count[f] = header_prior_w(frame_header[f]) / 16 * (header_prior_h(frame_header[f]) / 4);
-      else if (frame_prior_mode[f] == 2 && f > 0)
-        map_count[f] = cmap_first[f] - cmap_first[f - 1];
+      else if (frame_prior_mode[f] == 2 && !frame_map_lost[frame_source[f]])
+        map_count[f] = cmap_first[frame_source[f] + 1] - cmap_first[frame_source[f]];
       prior_total += map_count[f];
     end
     if (prior_total > MAX_PRIOR)
@@ -1050,8 +1303,7 @@ module dre_tb;
         build_prior_map(f);
     prior_update_avail();
     follow_prior_stream(0, 0);
-    if (prior_end < 0)
-      fail_now($sformatf("case error: frame %0d waits for a prior map that the stream never brings", -1 - prior_end));
+    check_follow(0);
 
     $display("test %s: %0d frames, %0d east beats, %0d coarse-map words, %0d prior words, seed %0d",
              test_name, frame_total, disp_total, cmap_total, prior_total, seed);
@@ -1228,6 +1480,27 @@ module dre_tb;
     end
   endtask
 
+  // The reset falls in the first frame with the run's cut tag, during pass 1
+  // of level-2 row 4, or once four words of its prior map have been taken
+  // and the frames before have sent all their results.
+  task automatic run_loop_reset(input int kind);
+    int cut;
+    cut = -1;
+    for (int f = frame_total - 1; f >= 0; f--)
+      if (frame_valid[f] && int'(header_map_tag(frame_header[f])) == loop_cut_tag)
+        cut = f;
+    if (cut < 0)
+      fail_now($sformatf("case error: no frame has the map tag %02h of the reset", loop_cut_tag));
+    if (loop_cut == CUT_ROW)
+      while (!(desc_frame == cut && desc_phase == PHASE_BODY && desc_level == 2 && desc_row == 4 && desc_pass == 1))
+        @(negedge clk);
+    else
+      while (!(desc_frame == cut && desc_phase == PHASE_BODY && disp_next >= disp_first[cut] && cmap_next >= cmap_first[cut]
+               && map_start[cut] >= 0 && prior_next >= map_start[cut] + 4))
+        @(negedge clk);
+    request_reset(4, kind);
+  endtask
+
   task automatic run_reset_limit();
     while (!(disp_next >= disp_first[0] + (disp_first[1] - disp_first[0]) / 2))
       @(negedge clk);
@@ -1348,6 +1621,84 @@ module dre_tb;
              window_resets, window_offers);
   endtask
 
+  task automatic check_case_resets();
+    for (int f = 0; f < frame_total; f++)
+      if (frame_reset_after[f] !== reset_after_seen[f] || frame_map_lost[f] !== map_cut_seen[f]
+          || (frame_search_cut[f] && !frame_reset_after[f]))
+        report_error($sformatf("case error: frame %0d is marked reset after %b, map lost %b and search cut %b, but the run's resets give reset after %b and map lost %b",
+                               f, frame_reset_after[f], frame_map_lost[f], frame_search_cut[f],
+                               reset_after_seen[f], map_cut_seen[f]));
+  endtask
+
+  function automatic string outcome_name(input int f);
+    case (search_outcome[f])
+      SEARCH_TAKEN: return search_drops[f] > 0 ? $sformatf("taken, %0d flagged words dropped before", search_drops[f]) : "taken";
+      SEARCH_WAITING: return "left a word waiting";
+      SEARCH_GIVEN_UP: return "given up";
+      default: return "no search";
+    endcase
+  endfunction
+
+  // A frame whose search gives up must have waited 1,024 cycles in a row
+  // with prior_ready high and no word offered before its first descriptor
+  // beat (Helmond-DRE interface, Coarse map and prior map).
+  task automatic check_give_ups();
+    int given_up;
+    given_up = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      if (!frame_valid[f] || search_outcome[f] != SEARCH_GIVEN_UP || reset_after_seen[f])
+        continue;
+      given_up++;
+      if (first_beat_edge[f] < 0)
+        report_error($sformatf("frame %0d gave up its prior search and never took a descriptor beat", f));
+      else if (start_idle[f] < GIVE_UP_CYCLES)
+        report_error($sformatf("frame %0d gave up its prior search after %0d cycles in a row with prior_ready high and no word offered, at least %0d expected",
+                               f, start_idle[f], GIVE_UP_CYCLES));
+      else
+        $display("frame %0d gave up its prior search: %0d cycles in a row with prior_ready high and no word offered, first descriptor beat %0d cycles after the header",
+                 f, start_idle[f], first_beat_edge[f] - header_edge[f]);
+    end
+    if (loop_recovery == SEARCH_GIVEN_UP && given_up == 0)
+      report_error("no frame gave up its prior search");
+  endtask
+
+  // From the first frame after the reset (or from the start), exactly one
+  // frame with the prior enabled takes no map, in the way the run expects,
+  // and at least two later frames take theirs.
+  task automatic check_loop_recovery();
+    int missed;
+    int taken_after;
+    missed = -1;
+    taken_after = 0;
+    for (int f = loop_first; f < frame_total; f++) begin
+      if (!frame_valid[f]) begin
+        $display("frame %0d: header dropped (cost limit %0d)", f, header_cost_limit(frame_header[f]));
+        continue;
+      end
+      $display("frame %0d (map tag %02h, prior_en %0d, prior tag %02h): %s, prior flag %0d",
+               f, header_map_tag(frame_header[f]), header_prior_en(frame_header[f]), header_prior_tag(frame_header[f]),
+               outcome_name(f), map_start[f] >= 0);
+      if (!header_prior_en(frame_header[f]))
+        continue;
+      if (search_outcome[f] == SEARCH_TAKEN) begin
+        if (missed >= 0)
+          taken_after++;
+      end
+      else if (missed < 0 && search_outcome[f] == loop_recovery)
+        missed = f;
+      else
+        report_error($sformatf("case error: prior search of frame %0d %s, where the loop should have recovered",
+                               f, outcome_name(f)));
+    end
+    if (dropped_bodies)
+      $display("%0d descriptor beats sent after dropped headers", dropped_beats);
+    if (dropped_bodies && dropped_beats == 0)
+      report_error("no descriptor beat followed a dropped header");
+    if (missed < 0 || taken_after < 2)
+      report_error($sformatf("case error: from frame %0d on, no frame missed its map as the run expects, or fewer than two (%0d) took theirs after it",
+                             loop_first, taken_after));
+  endtask
+
   task automatic finish_run();
     finishing = 1'b1;
     repeat (DRAIN_CYCLES)
@@ -1376,6 +1727,10 @@ module dre_tb;
       report_desc_rate();
     if (window_run)
       check_window_resets();
+    check_case_resets();
+    check_give_ups();
+    if (loop_run)
+      check_loop_recovery();
 
     $display("checked %0d east beats, %0d coarse-map words; %0d prior words taken; %0d resets; %0d cycles",
              disp_checked, cmap_checked, prior_taken, reset_count, edge_n);
@@ -1413,6 +1768,8 @@ module dre_tb;
       "reset_min": run_reset_min();
       "reset_limit": run_reset_limit();
       "reset_header": run_reset_header();
+      "loop_one_pair", "loop_pairs_held": run_loop_reset(RESET_HELD);
+      "loop_one_pair_restart", "loop_pairs": run_loop_reset(RESET_FRONT);
       default: ;
     endcase
     while (!(desc_phase == PHASE_DONE && disp_next == disp_total && cmap_next == cmap_total))
