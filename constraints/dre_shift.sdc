@@ -19,9 +19,6 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_2048x39 */fakeregfil
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Every scan flop takes its scan input and every clock gate stays open while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
