@@ -100,7 +100,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff
 
-signoff: layout handoff release-2.4
+signoff: layout handoff release-2.5
 	@status=0; \
 	signoff run signoff/dre.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_MAKE) eq-final || status=1; \

@@ -347,3 +347,52 @@ result leaves between a reset and the copy's load by the next frame; the
 code never meets a result (at most 0xFF0) or the frame-start rule; the
 medians, seeds and coarse map take the unmarked results; the latency stays
 at 11 cycles and the flop count at 36.
+
+Faults found after release 2.5
+------------------------------
+
+Two faults were found in release 2.5 by working concrete streams through
+the documents and the RTL: the prior search could stop the engine for good,
+and the switching of ``scan_en`` was timed in neither sign-off mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The search ended only on the named map or on one whose tag read
+       newer, and dropped every map whose tag read older. One pair, a reset
+       in a frame that has taken its map, neither stream restarted: the next
+       frame names the abandoned frame's map, which never comes, and the
+       engine takes nothing on any port again. The same happens after a
+       dropped header, whose frame's map the next frame names. With three
+       pairs the tags of different pairs compare at random, so after a
+       reset the search drops the map that the next pair needs, and no
+       frame takes its map again.
+     - high
+     - A list of the maps due from the loop, the tags of the last twelve
+       frames since the reset, decides each flagged word: dropped when the
+       named map is still due, otherwise left for a later frame, and the
+       frame runs on its default seed. With nothing due, the first search
+       after a reset gives up after 1,024 cycles without a word. The
+       interface document (Coarse map and prior map, Reset), the
+       integration notes (Neighbours), the model and the specification
+       (Warper and prior band) carry the rule.
+     - the model's own tests, ``loop_one_pair``,
+       ``loop_one_pair_restart``, ``loop_dropped_header``, ``loop_pairs``,
+       ``loop_pairs_held``, ``edges``, ``reset_held``
+   * - 26
+     - Shift mode held ``scan_en`` at 1 and the functional mode at 0, and
+       the layout dropped its setup paths, so no sign-off mode timed a path
+       from ``scan_en`` to a scan enable or a clock gate's test enable. A
+       netlist change that slowed its tree, or broke its hold at the turn
+       from shift to capture, passed every check.
+     - medium
+     - Shift mode times ``scan_en`` as a port, with its 2.5 ns budget, at
+       both corners. The constraints README says so.
+     - sign-off timing of the shift mode

@@ -762,13 +762,22 @@ From release 1.2 bit 0 of the frame-start beat is 0 for a frame that ran
 without its prior map. A post-filter that compares all 96 bits with ones, as
 release 1.1 allowed, misses the start of every such frame.
 
+The fabric must return every coarse map that the engine sends in full,
+in the order sent, as the prior of the same pair's next frame, and the
+host must give each frame's header the tag of its own coarse map and the
+tag of the map that it expects as its prior. The pairs take their turns in
+a fixed order, and no two maps on their way back carry the same tag. The
+engine keeps a list of the maps still due from this loop and judges every
+map that it meets by it (Helmond-DRE interface, Coarse map and prior map).
+
 The front end and the fabric should restart their streams at a frame
 boundary when the engine is reset. If they do not, the engine recovers by
-itself: it drops descriptor beats until a valid header, and prior words
-until a map whose tag the header names. The host must give each frame's
-header the tag of its own coarse map and the tag of the map that it expects
-as its prior, and keep the tags of one camera pair increasing by one a
-frame (modulo 256), so that an older map is told from a newer one.
+itself: it drops descriptor beats until a valid header and prior words
+until the next flagged word. A frame whose map was lost with the reset or
+never made, as after a dropped header, runs on its default seed and sends
+its own coarse map, and every later frame takes its map once the loop has
+brought it, with one pair or several. The first frame after a reset, whose
+list is empty, waits at most 1,024 cycles for a prior word.
 
 Skid buffers
 ~~~~~~~~~~~~

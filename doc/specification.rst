@@ -234,8 +234,8 @@ twelve rows of three entries a word, and a row is written only into a slot
 whose old row no window still to be sampled can reach. The warper for
 level-0 row y may sample rows y - 5 to y + 6, so row y starts once row
 min(y + 6, last row) is in the band, and a frame starts after the first
-seven rows are in. With the prior disabled, or a newer map waiting, every
-seed is the default.
+seven rows are in. With the prior disabled, or a search that ended without
+the map, every seed is the default.
 
 The prior port is registered on both sides, so that its timing does not
 depend on where the prior control is placed, which can be some 120 um west
@@ -267,13 +267,22 @@ Register              Bits   Content
 ``count_q``           2      words in the input buffer
 ``take_col_q``,       7, 9   map position of the next word to move into the
 ``take_row_q``               input buffer
+``due_tag_q``,        12x9   list of due maps: tags and their valid bits,
+``due_valid_q``              newest first
+``framed_q``          1      a header was taken since the reset, so
+                             ``map_tag_q`` holds a tag for the list
+``named_due_q``,      2      prior_tag is on the list, and the list holds
+``any_due_q``                a map, both fixed at the header
+``waited_q``          10     cycles of the search without a word, with
+                             nothing due
 ====================  =====  ===============================================
 
 A word taken at edge E is in the port register in the cycle after E, which
 the control sees from ``ready_last_q`` and the register's valid bit. While
-the search runs, the word is examined there. A word without the flag or with
-an older tag is dropped, the frame's word 0 stays and starts the map, and a
-newer map's word 0 stays for the next frame's search. Once the map is in
+the search runs, the word is examined there. A word without the flag is
+dropped, the frame's word 0 stays and starts the map, and another map's
+word 0 is dropped or stays for the next frame's search by the list of due
+maps below. Once the map is in
 use, each word moves into the input buffer at the first edge with a free
 entry and takes its row-end mark from the map position on the way. The band
 writer takes words from the head of the buffer.
@@ -295,6 +304,41 @@ keeps the rate of the two-entry buffer that it replaces. While the search
 runs, a candidate is high only when no word is held and none is assumed, so
 the engine holds at most one word of a stream whose map it has not found,
 and the search looks at one word in three cycles (one in two before).
+
+The list of due maps carries the rule of the interface document (Coarse
+map and prior map) for a stream whose loop a reset or a dropped header has
+broken. When a header is taken, the tag of the frame before it (kept in
+``map_tag_q`` with the other frame settings) shifts in at the head of a
+twelve-entry list and the oldest entry falls out, so the list never holds
+the searching frame's own map, which cannot arrive before the frame has
+run. In the same cycle the header's prior_tag is compared with the eleven
+entries that stay and with the tag that joins, and the result is kept in
+``named_due_q`` for the whole search, with ``any_due_q`` for whether any
+entry is valid. A flagged word that is taken or dropped clears every entry
+with its tag. That cannot change either bit during the search: a word with
+the named tag ends it, and when the tag is not on the list no flagged word
+is dropped. The decisions on a flagged word in the port register are then:
+
+================================  ==========================================
+Word                              Outcome
+================================  ==========================================
+tag = prior_tag                   found: the map is used
+other tag, ``named_due_q`` set    dropped, the search goes on
+other tag, ``named_due_q`` clear  passed: the search ends, the word stays
+                                  in the port register for the next search
+================================  ==========================================
+
+With nothing due, a search with no word in the port register counts cycles
+in ``waited_q`` and ends in the 1,024th, since only the first frame after a
+reset has an empty list and no map may ever come for it. With any entry
+valid the search waits for as long as it takes, because every listed map
+comes back from the fabric once its frame has sent it. Twelve entries
+serve twelve camera pairs in turn, the most that the speed grade allows.
+With more pairs the named map drops off the list, and a frame still takes
+it when it comes first, but it could no longer drop a word that stands
+before it. The list costs 96 tag registers behind a clock gate of their
+own, 8 for the frame's own tag, two for the decisions and 23 that reset
+clears (the valid bits, ``framed_q`` and the count).
 
 The transfer selects the candidate at the register's input because the
 interface document lets ``prior_ready`` fall during the first seven prior
