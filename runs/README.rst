@@ -155,6 +155,8 @@ N37   b3f2bef RTL, ce06fde  ECO        -3.2      -6.3       +1.1   3         0  
 N38   ba4581c RTL, ce06fde  ECO        -1.0      -1.0       +4.1   5         0    23,887 (57.2%)  `<north_clock_trials.rst>`_
 S7    ce06fde               sign-off   +1.6      0.0        +0.9   5         0    23,887 (57.2%)  `<signoff_r29.rst>`_
 R29   ce06fde               sign-off   +1.6      0.0        +0.9   5         0    23,887 (57.2%)  `<signoff_r29.rst>`_
+Q1    ad393f1               ECO        +0.9      0.0        -1.5   4         0    23,845 (57.1%)  `<signoff_r30.rst>`_
+R30   d9fba3a               sign-off   +3.5      0.0        +0.4   4         0    23,845 (57.1%)  `<signoff_r30.rst>`_
 ====  ====================  =========  ========  =========  =====  ========  ===  ==============  =========================
 
 P8 was the content of ``build/dre/place``, from ``make place`` on the
@@ -225,6 +227,8 @@ and N34 limit the SRAM feeds to two a tap net and N35 and N36 to three, and
 N37 and N38 are the final flow of ce06fde, whose layout the sign-off runs S7
 and R29 and release 2.5's release run rebuilt. Of N22 only the setup figure
 was kept, and of N30 none. N34 and N35 stopped at the clock tree stage.
+Q1 is release 2.6's RTL through release 2.5's flow in a work tree of its
+own, and R30 the recording sign-off of the same layout.
 
 The SRAM views are typical only, so every figure that passes through a
 macro is an estimate.
