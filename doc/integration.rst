@@ -2,24 +2,89 @@ Integration notes
 =================
 
 Helmond-DRE is delivered as one flat ASAP7 hard macro, ``dre``, of
-253.53 x 171.99 um. Release 2.5 is the 1.33 GHz speed grade. It has the
-function of releases 2.3 and 2.4, weak-match marking included (Helmond-DRE
-interface, Weak matches), and runs on one clock, ``clk``, with a period of
-0.750 ns at the slow corner (SS, 0.63 V, 100 C), in the die and with the
-pins of releases 1.2 to 2.4. It takes descriptors at the west edge, sends
+253.53 x 171.99 um. Release 2.6 is the 1.33 GHz speed grade. It has the
+function of releases 2.3 to 2.5, weak-match marking included (Helmond-DRE
+interface, Weak matches), with a prior search that recovers the fabric's
+loop after a reset or a dropped header, and runs on one clock, ``clk``,
+with a period of 0.750 ns at the slow corner (SS, 0.63 V, 100 C), in the
+die and with the pins of releases 1.2 to 2.5. It takes descriptors at the west edge, sends
 disparities at the east edge and talks to the memory fabric at the north
 edge. Chip integration needs only the views and these notes.
 
-These notes describe release 2.5 as run R29 built it from a clean checkout
-of commit ce06fde (``make signoff SIGNOFF_FLAGS=--record``). R29 gave
+These notes describe release 2.6 as run R30 built it from a clean checkout
+of commit d9fba3a (``make signoff SIGNOFF_FLAGS=--record``). R30 gave
 SIGNOFF PASS, and every one of the project's own checks passed. Every
-figure here is from R29 unless another run is named. Release 2.4's figures
-are from its run R28 (commit cd1c383, released as b3f2bef), release 2.3's
-from R27, release 2.2's from R25 and release 2.1's from R24. Figures that
+figure here is from R30 unless another run is named. Release 2.5's figures
+are from its run R29 (commit ce06fde, released as 9c3c212), release 2.4's
+from R28 (commit cd1c383, released as b3f2bef), release 2.3's from R27,
+release 2.2's from R25 and release 2.1's from R24. Figures that
 pass through an SRAM rest on the macros' typical-only views and are
 estimates. Releases 1.0 to 1.2 are the 1.0 GHz grade (see Release 1.2
-below), releases 2.0 to 2.3 the 1.2 GHz grade and releases 2.4 and 2.5 the
+below), releases 2.0 to 2.3 the 1.2 GHz grade and releases 2.4 to 2.6 the
 1.33 GHz grade.
+
+Release 2.6 against release 2.5
+-------------------------------
+
+Release 2.6 runs at release 2.5's grade in release 2.5's die and pins. The
+LEF of R30 is byte for byte release 2.5's, so a top built for release 2.5
+keeps its floorplan and its routing to the block, and takes the new
+Liberty, SPEF, netlist and chain files. Two things change at the ports:
+
+* The prior search judges every flagged word by a list of the maps due
+  from the fabric's loop (Helmond-DRE interface, Coarse map and prior map).
+  A stream that keeps the loop, as Neighbours below asks, is taken exactly
+  as before. With this release's testbench and cases, the port traces of
+  release 2.5's RTL and of this one are the same cycle for cycle in 13 of
+  the 15 runs that release 2.5 had, in the simulator. The two that differ,
+  edges and reset_held, send streams that break the loop, and release
+  2.5's RTL fails them now. Where a reset or a dropped header has
+  broken the loop, release 2.5 could wait for ever or drop a map that
+  another pair needed. Release 2.6 runs such a frame on its default seed,
+  leaves a map that a later frame may name waiting, and the first frame
+  after a reset waits at most 1,024 cycles for a prior word when nothing
+  is due. The fabric and the host need no change, save that the maps on
+  their way back must carry distinct tags, which release 2.5's rule needed
+  as well.
+* The shift mode's constraints no longer hold ``scan_en`` at 1, and
+  sign-off times its switching to every scan enable and clock-gate test
+  enable against its 2.5 ns budget at both corners. The test controller's
+  budget is the same as before, and it is now met by sign-off rather than
+  assumed (Timing below).
+
+The layout is new from synthesis on, with release 2.5's flow. Every scan
+chain now holds an odd number of flops, so every chain's output is
+inverted (Scan below). What changes for the integrator:
+
+====================================  ===================  ===================
+Figure                                Release 2.6 (R30)    Release 2.5 (R29)
+====================================  ===================  ===================
+Clock period                          750 ps               750 ps
+Clock tree path, slow (min, max)      150.29, 258.18 ps    155.17, 269.67 ps
+Clock tree path, fast (min, max)      107.88, 176.41 ps    111.65, 184.04 ps
+Hold buffers                          266                  310
+Scan flops                            8,616                8,496
+Clock gates                           64                   63
+Cells (without SRAMs, fill and taps)  48,898               49,221
+SLVT share of the cells               13.4%                14.3%
+Workload power, typical corner        114.1 mW             114.3 mW
+Scan chain length                     1,077 flops          1,062 flops
+Scan chain outputs inverted           all eight            none
+====================================  ===================  ===================
+
+``make report-views`` in R30 compared every Liberty entry with release
+2.5's, which the same run rebuilt from 9c3c212. Of the 6,936 entries of
+each view, 5,780 (slow) and 5,783 (fast) moved by more than 0.005 ps or fF
+at some table point, and 3,803 and 3,759 by more than 1 ps. We traced only
+the largest. The coarse-map data outputs are driven by BUFx2 SLVT cells,
+where R29 had BUFx6f (and BUFx3) cells, so the pins' max capacitance falls
+to 92.16 fF, and at the large loads of the tables the output transition
+rises by up to 310 ps (``cmap_data[9]``) and the delay by up to 126 ps
+(``cmap_data[54]``). At the 10 fF load that the block was closed with, the
+outputs keep their 550 ps budget. A top that loads these pins more heavily
+must time them through the new views. The other changes, of up to 43 ps on
+the setup and hold arcs of ``disp_ready`` and ``desc_data``, come with the
+new placement and repair and were not traced class by class.
 
 Release 2.5 against release 2.4
 -------------------------------
@@ -815,13 +880,12 @@ Pins
 
 Every signal pin lies on the west, north or east edge, on M4 at the west
 and east edges and on M5 at the north edge. The south edge has none. The
-outline and every pin are release 1.2's. The LEF of R29 is byte for byte
-release 2.4's, which is that of releases 2.3 to 2.0, and the sign-off
-command's frozen check in R29 found no change of ports, pins, pin order or
-outline against release 2.4's final DEF. The table is generated by
+outline and every pin are release 1.2's. The LEF of R30 is byte for byte
+release 2.5's, which is that of releases 2.4 to 2.0, and the sign-off
+command's frozen check in R30 found no change of ports, pins, pin order or
+outline against release 2.5's final DEF. The table is generated by
 ``scripts/pin_table.py`` from the final DEF
-(``python3 scripts/pin_table.py build/dre/final/dre.def``), and R29's DEF
-gives the same output as release 2.4's.
+(``python3 scripts/pin_table.py build/dre/final/dre.def``).
 Positions are pin centres in um from the die's south-west corner, along y
 at the west and east edges and along x at the north edge.
 
@@ -840,7 +904,7 @@ East   Disparity output   ``disp_data[95:0]``, ``disp_ready``, ``disp_valid``   
 Each pin is a 24 x 84 nm rectangle at the edge. The layout tool places the
 pins within the ranges that the layout script gives each interface, so a
 pin's exact place may change from run to run, and the top should take it
-from the LEF of the release. Releases 2.0 to 2.5 hold every pin where
+from the LEF of the release. Releases 2.0 to 2.6 hold every pin where
 release 1.2 placed it.
 
 Supply
@@ -876,20 +940,22 @@ because the SRAMs and the comparators of the centre band draw more than
 the rest.
 
 =================================  ============================  ============================
-Figure                             Release 2.5 (R29)             Release 2.4 (R28)
+Figure                             Release 2.6 (R30)             Release 2.5 (R29)
 =================================  ============================  ============================
-Workload power, typical corner     114.3 mW                      116.7 mW
+Workload power, typical corner     114.1 mW                      114.3 mW
 SRAM share, views and allowances   60.0 mW                       60.0 mW
-Clock tree share                   7.2 mW                        6.9 mW
-Current per rail at 0.70 V         163 mA                        167 mA
-Mean current per M9 strap          14.8 mA (VDD), 13.6 mA (VSS)  15.2 mA (VDD), 13.9 mA (VSS)
-Static drop inside the block, VDD  0.97% (6.79 mV)               1.16% (8.15 mV)
-Static drop inside the block, VSS  1.36% (9.51 mV)               1.51% (10.60 mV)
+Clock tree share                   7.0 mW                        7.2 mW
+Current per rail at 0.70 V         163 mA                        163 mA
+Mean current per M9 strap          14.8 mA (VDD), 13.6 mA (VSS)  14.8 mA (VDD), 13.6 mA (VSS)
+Static drop inside the block, VDD  1.13% (7.88 mV)               0.97% (6.79 mV)
+Static drop inside the block, VSS  1.48% (10.34 mV)              1.36% (9.51 mV)
 =================================  ============================  ============================
 
-In R29 and R28 the workload ran ``clk`` at the signed-off 0.750 ns. The
-largest drop in R29 is on repair buffers at about x = 45 to 48 um,
-y = 120 um on both rails (x = 89 to 91 um in R28). Release 2.3 drew
+In R30 and R29 the workload ran ``clk`` at the signed-off 0.750 ns. The
+largest drop in R30 is on repair buffers, at x = 75 um, y = 52 um on VDD
+and x = 83 um, y = 120 um on VSS (about x = 45 to 48 um, y = 120 um on
+both rails in R29). Release 2.4 drew 116.7 mW (167 mA) with 1.16% and
+1.51%, release 2.3
 105.7 mW (151 mA) at 0.833 ns with a drop of 0.81% and 1.10%, release 2.2
 104.3 mW (149 mA) with 0.92% and 1.13%, release 2.1 105.0 mW (150 mA) with
 0.93% and 1.07%, release 2.0 124.0 mW (177 mA) with 1.01% and 1.02%, and
@@ -913,11 +979,10 @@ Clock
 between the row store and the prior band, so that the block's port buffer
 stands right under the pin and the driver outside sees a short wire. Every
 pin of the tree, the SRAM clock pins and their clock gates included, stays
-within 60 ps of slew at the slow and the fast corner. In R29 the worst was
-47.0 ps at the slow corner and 42.3 ps at the fast corner, both at the
-clock pin of row-store bank 0, set A. In R28 it was 57.0 and 53.0 ps at
-the clock pin of the clock gate of bank 0, set B, at the end of a 125 um
-feed. Each SRAM clock pin has a clock gate of its own, fed from the
+within 60 ps of slew at the slow and the fast corner. In R30 the worst was
+47.5 ps at the slow corner and 42.6 ps at the fast corner, both at the
+clock pin of row-store bank 0, set A (47.0 and 42.3 ps there in R29).
+Each SRAM clock pin has a clock gate of its own, fed from the
 register tree at a tap chosen by arrival through a BUFx8 at the tap and a
 BUFx16f repeater halfway. The registers at the north pins take their
 clock from a branch of the clock entry instead (Helmond-DRE specification,
@@ -937,36 +1002,35 @@ not counted. The check fails when either end differs from the model by
 more than 1 ps.
 
 ==============================  ==============  ==============
-R29, ps from the edge at clk    Slow            Fast
+R30, ps from the edge at clk    Slow            Fast
 ==============================  ==============  ==============
-Registers, nominal              234.3 to 269.7  161.7 to 184.0
-Registers, with 5% derates      222.6 to 283.2  153.6 to 193.2
-SRAM clock pins, nominal        155.2 to 224.2  111.7 to 158.7
-Clock gates, nominal            98.6 to 243.3   70.4 to 167.0
-Mean register arrival, derated  252.8           174.4
-Model clock tree path           155.17, 269.67  111.65, 184.04
+Registers, nominal              219.6 to 258.2  152.3 to 176.4
+Registers, with 5% derates      208.6 to 271.1  144.7 to 185.2
+SRAM clock pins, nominal        150.3 to 208.1  107.9 to 145.3
+Clock gates, nominal            93.6 to 223.2   66.3 to 154.8
+Mean register arrival, derated  241.3           164.2
+Model clock tree path           150.29, 258.18  107.88, 176.41
 ==============================  ==============  ==============
 
 Both ends agree with the model to 0.01 ps at both corners. At both corners
 the earliest sink is the clock pin of the row-store bank
-``g_bank[3].u_set_b``. The latest is a correlator register at the slow
-corner and the row-store register ``right_q[91]`` at the fast corner. In
-R28 the earliest was bank 0 of set A, 13.7 ps earlier at the slow corner,
-and the latest ``span_data[219]``. Every SRAM clock pin comes before the
-registers, so that the registers that write an SRAM meet its 50 ps hold
-with little padding (12 hold buffers into SRAM pins in R29, none in R28).
-``make report-sram-clocks`` gives each SRAM clock's arrival against the
-registers that write and read it, with the slack of its pins. In R29 the
-SRAM clock pins arrive 37 to 103 ps before the mean register arrival at
-the slow corner (21 to 66 ps at the fast corner, against 27 to 71 ps in
-R28), and the least hold slack at an SRAM input is 77.1 ps at the slow
-corner and 10.9 ps at the fast corner, both at the prior band (73.7 and
-11.7 ps in R28). These figures rest on the SRAMs' typical-only views and
-are estimates. The register figures include the 18 spare flops (8,514
-registers in all). The north port registers stand within 7.5 ps of their
-aims at the slow corner and 5.0 ps at the fast one (the insertion report
-lists them). The sign-off port register skew is 11.1 ps at the slow corner
-(9.6 ps in R28). The arrivals of
+``g_bank[3].u_set_b``, as in R29, and the latest register is a spare flop
+at the slow corner. The register clock paths have 9.03 stages on average,
+with 211.2 ps in cells (20.3 ps of it in the clock gates) and 36.5 ps in
+wires at the slow corner. Every SRAM clock pin comes before the registers,
+so that the registers that write an SRAM meet its 50 ps hold with little
+padding (one hold buffer into an SRAM pin in R30, 12 in R29). ``make
+report-sram-clocks`` gives each SRAM clock's arrival against the registers
+that write and read it, with the slack of its pins. In R30 the SRAM clock
+pins arrive 42 to 96 ps before the mean register arrival at the slow corner
+(24 to 59 ps at the fast corner), and the least hold slack at an SRAM input
+is 86.1 ps at the slow corner and 13.6 ps at the fast corner, both at the
+prior band (77.1 and 10.9 ps in R29). These figures rest on the SRAMs'
+typical-only views and are estimates. The register figures include the 18 spare flops (8,634
+registers in all). The north port registers stand within 6.1 ps of their
+aims at the slow corner and 7.6 ps at the fast one (the insertion report
+lists them). The sign-off port register skew is 13.1 ps at the slow corner
+(11.1 ps in R29). The arrivals of
 all eleven SRAM clock pins (the seed store has two) are in
 ``dre_insertion.txt``. The insertion delay
 grows with the slew at ``clk``, and the model's table holds that as well.
@@ -1012,29 +1076,36 @@ Scan                 North  350 ps         2.5 ns
 ===================  =====  =============  =============
 
 ===========================  =================  =================
-Sign-off result              Release 2.5 (R29)  Release 2.4 (R28)
+Sign-off result              Release 2.6 (R30)  Release 2.5 (R29)
 ===========================  =================  =================
-Setup, SS, func              +1.57 ps           +2.06 ps
-Hold, FF, func               +0.94 ps           +2.02 ps
-Hold, SS, func               +11.1 ps           +17.4 ps
-Setup, SS, shift             +7.14 ns           +7.14 ns
-Clock skew, sign-off figure  21 ps              20 ps
+Setup, SS, func              +3.46 ps           +1.57 ps
+Hold, FF, func               +0.40 ps           +0.94 ps
+Hold, SS, func               +22.3 ps           +11.1 ps
+Setup, SS, shift             +5.72 ns           +7.14 ns
+Clock skew, sign-off figure  29 ps              21 ps
 ===========================  =================  =================
 
-In R29 the worst setup path runs from ``cmap_ready`` into the coarse-map
-select register ``u_cmap.select_q[3]``, and the worst hold path at both
-corners from ``cmap_ready`` into the count register ``u_cmap.count_q[0]``.
-The worst output paths are ``cmap_data[32]`` for setup (+41.9 ps) and
-``cmap_data[53]`` for hold (+36.8 ps at the fast corner). The margins are
-thin at the north inputs, whose registers must take their input within
-200 ps of the cycle (Helmond-DRE specification, Speed grade). At the fast
-corner 57 ends at the north inputs have less than 7.5 ps of hold, against
-28 in R28. In R28 the worst setup path ran from ``prior_data[30]`` into the
-prior port register, and the worst hold path at the fast corner from
-``prior_data[58]`` into the same register. Release 2.3 closed at 0.833 ns
-with +23.4 ps of setup and +2.7 ps of hold, release 2.2 with +17.6 and
-+5.7 ps, release 2.1 with +19.9 and +7.3 ps, and release 2.0 with +19.8
-and +10.0 ps. Release 1.2 closed at 1.0 GHz with +65.2 ps of setup.
+In R30 the worst setup path runs from ``prior_data[45]`` into the prior
+port register ``u_prior.port_word_q[50]``, and the worst hold path at the
+fast corner from ``prior_data[34]`` into ``u_prior.port_word_q[26]``. The
+margins are thin at the north inputs, whose registers must take their
+input within 200 ps of the cycle (Helmond-DRE specification, Speed grade).
+At the fast corner 30 of the 70 ends at the north inputs have less than
+7.5 ps of hold, against 57 in R29.
+
+In shift mode ``scan_en`` is timed like every other port, with 2.5 ns
+outside the block, so its worst path, to the test enable of the east
+buffer's clock gates, sets the mode's setup figure. The least hold slack
+at a scan enable is +64.6 ps at the fast corner (R30, timed from the
+sign-off command's database and parasitics). In R29 shift mode held
+``scan_en`` at 1 and timed none of its paths. In R29 the worst setup path
+ran from ``cmap_ready`` into ``u_cmap.select_q[3]``, and the worst hold
+path at both corners from ``cmap_ready`` into ``u_cmap.count_q[0]``.
+Release 2.4 closed at 0.750 ns with +2.06 ps of setup and +2.02 ps of
+hold, release 2.3 at 0.833 ns with +23.4 ps of setup and +2.7 ps of hold,
+release 2.2 with +17.6 and +5.7 ps, release 2.1 with +19.9 and +7.3 ps,
+and release 2.0 with +19.8 and +10.0 ps. Release 1.2 closed at 1.0 GHz
+with +65.2 ps of setup.
 
 Timing model
 ~~~~~~~~~~~~
@@ -1101,9 +1172,10 @@ moved a port's slack by 1.5 ps at most. From run S3 on, the scan inputs
 that enter over the north banks run 53 um to their first cell, and
 ``scan_in[2]`` differed by 2.76 ps at the fast corner in R21, so we allow
 3 ps. In run R22 a timing-repair inverter straight behind ``desc_data[347]``
-made that port differ by 6.5 ps, and the check failed. R29 differs by
-2.27 ps at most (``scan_in[3]``, hold at the fast corner), and R28 by
-2.11 ps (``scan_in[3]``, setup at the fast corner). Run R26, the first
+made that port differ by 6.5 ps, and the check failed. R30 differs by
+2.27 ps at most (``scan_in[2]``, setup at the fast corner), R29 by 2.27 ps
+(``scan_in[3]``, hold at the fast corner), and R28 by 2.11 ps
+(``scan_in[3]``, setup at the fast corner). Run R26, the first
 build of release 2.3, failed the check by
 up to 4.7 ps on three ``desc_data`` ports, whose delay cells the placer had
 drawn east and whose port nets its repair had rebuffered, so each port
@@ -1112,7 +1184,8 @@ The flow now places every input's buffer at its pin and keeps it out of
 every repair (``runs/signoff_r26.rst``). In R28 setup repair had moved 70
 ``desc_data`` delay cells 10 to 32 um from their pins, and those ports
 still differed by 1.24 ps at most. Placement now fixes the cells beside
-their pins, and in R29 every ``desc_data`` port differs by 0.10 ps at most.
+their pins, and in R30 every ``desc_data`` port differs by 0.09 ps at most
+(0.10 ps in R29).
 Run S4 failed the check on
 ``cmap_ready``'s hold at the slow corner, as described above, and R28 reads
 it within 0.02 ps. A
@@ -1122,32 +1195,36 @@ one side only, a missing report and an unreadable line fail the check as
 well.
 
 =======================================  ===========================  =============================
-R29, functional, with drivers            Slow                         Fast
+R30, functional, with drivers            Slow                         Fast
 =======================================  ===========================  =============================
 Ports timed on both sides                754                          754
-Reference register arrival, early, late  245.3 ps, 288.0 ps           167.0 ps, 195.1 ps
-Setup, model less flat                   -2.13 ps (``scan_in[3]``)    -2.15 ps (``scan_in[3]``)
-Hold, model less flat                    +1.85 ps (``scan_in[3]``)    +2.27 ps (``scan_in[3]``)
-Credit of the flat timing at outputs     19.94 ps (6.12 to 24.97)     17.43 ps (3.06 to 17.44)
-Setup, model less credited flat, worst   -24.91 ps (``scan_out[2]``)  -17.93 ps (``disp_data[85]``)
-Hold, model less credited flat, worst    -25.21 ps (``scan_out[2]``)  -17.71 ps (``disp_data[45]``)
+Reference register arrival, early, late  232.8 ps, 277.4 ps           156.5 ps, 185.1 ps
+Setup, model less flat                   -2.15 ps (``scan_in[2]``)    -2.27 ps (``scan_in[2]``)
+Hold, model less flat                    +1.85 ps (``scan_in[2]``)    +1.95 ps (``scan_in[2]``)
+Credit at outputs, mean (range)          17.19 ps (6.12 to 33.30)     10.15 ps (3.06 to 21.17)
+Setup, model less credited flat, worst   -33.05 ps (``scan_out[4]``)  -21.24 ps (``scan_out[4]``)
+Hold, model less credited flat, worst    -33.53 ps (``scan_out[4]``)  -21.42 ps (``scan_out[4]``)
 Result                                   pass                         pass
 =======================================  ===========================  =============================
 
-The credit is given for most outputs, with its range. In R28 the model
-differed from the flat block by -2.11 ps for setup and +1.82 ps for hold
-(both ``scan_in[3]`` at the fast corner), and the credit was 13.75 ps at
-the slow corner and 8.64 ps at the fast corner, 38.6 ps at most
-(``scan_out[2]``). The flat side of R29 reads ``cmap_ready``'s setup at
--1.70 ps at the slow corner and the model -1.74 ps, so the check passes on
-a port that misses its budget in this timing (Release 2.5 against release
-2.4). The sign-off command reads +1.57 ps there.
+The credit is given for most outputs, with its range. In R29 the model
+differed from the flat block by -2.15 ps for setup and +2.27 ps for hold
+(``scan_in[3]``), and the credit was 24.97 ps at most at the slow corner.
+The flat side of R30 reads ``prior_valid``'s hold at the fast corner at
+-1.52 ps and the model -1.51 ps, so the check passes on a port that misses
+its budget in this timing. The sign-off command reads +1.42 ps at the same
+end (``u_prior.ready_q``). In R29 the flat side read ``cmap_ready``'s setup
+at the slow corner at -1.70 ps, where the sign-off command read +1.57 ps.
+Neither difference was traced. The reference register of this check is
+another than the sign-off command's, and each times with its own
+extraction.
 
 Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
 function, and ``prior_data`` bits 12 to 14 and 60 to 63, which no register
 reads. The model was checked in the functional mode only, and its minimum
 period and pulse width are not compared. Shift mode has no model of its
-own, and its ports have budgets of 2.5 ns in a 10 ns period.
+own, and its ports have budgets of 2.5 ns in a 10 ns period, which
+sign-off holds in that mode, ``scan_en`` included.
 
 Scan
 ----
@@ -1162,23 +1239,22 @@ odd number.
 =====  =====  =================  ===============
 Chain  Flops  Inverters on path  Output inverted
 =====  =====  =================  ===============
-0      1,062  2                  no
-1      1,062  16                 no
-2      1,062  30                 no
-3      1,062  80                 no
-4      1,062  30                 no
-5      1,062  22                 no
-6      1,062  12                 no
-7      1,062  2                  no
+0      1,077  0                  yes
+1      1,077  10                 yes
+2      1,077  12                 yes
+3      1,077  24                 yes
+4      1,077  26                 yes
+5      1,077  8                  yes
+6      1,077  4                  yes
+7      1,077  2                  yes
 =====  =====  =================  ===============
 
-The chains hold all 8,496 scan flops of release 2.5 (R29's chain file).
-Release 2.4's chains held 1,066 flops each. In release 2.5 no chain is
-inverted, as in release 2.4, but chains 1 to 7 start at another flop,
-every chain ends at another flop, and the chains visit their flops in a
-new order. A test program written for release 2.4 must therefore be
-regenerated from the new chain file. Release 2.3's chains held 1,057 flops
-each, and every one of them was inverted. The spare flops (see Layout) are
+The chains hold all 8,616 scan flops of release 2.6 (R30's chain file),
+1,077 a chain, so with an even number of inverters on every path every
+chain's output is inverted. Release 2.5's chains held 1,062 flops each and
+none was inverted. The chains also start and end at other flops and visit
+them in a new order, so a test program written for release 2.5 must be
+regenerated from the new chain file. The spare flops (see Layout) are
 plain flops outside the chains.
 
 Scan chain file
@@ -1225,8 +1301,8 @@ chains as the file says, checks the QN of every flop, and checks every bit
 of the unload at the scan outputs. It does so twelve times, once with all
 zeros and then once for each bit of the position number, so a flop in the
 wrong place or with the wrong inversion fails in at least one load. Both pass in
-R29 (8,496 flops loaded and unloaded twelve times, no error), as they did in
-the release runs of releases 1.0 to 2.4. The script writes no file on a dead end, a branch or loop of the
+R30 (8,616 flops loaded and unloaded twelve times, no error), as they did in
+the release runs of releases 1.0 to 2.5. The script writes no file on a dead end, a branch or loop of the
 scan path, a chain that ends at another chain's output, or a flop in two
 chains or in none.
 
@@ -1257,33 +1333,34 @@ these notes. Release 2.5's 8,514 registers are the 8,496 scan flops and the
 What is not checked
 -------------------
 
-* The DRC deck ran on a sample of 94 of the die's 468 windows in R29, and
-  the rest of the die is unchecked. The 68,714 markers in 14 rules that
+* The DRC deck ran on a sample of 94 of the die's 468 windows in R30, and
+  the rest of the die is unchecked. The 70,587 markers in 15 rules that
   stock blocks break too were not judged.
-* The sign-off command's proof of the netlist against the RTL rests 83 of
-  its 28,054 compare points on 20,000 random cycles, 44 registers of the
-  prior warper (``high5_q``, ``low5_q`` and ``lane2_q``) and 39 of the
-  subpixel fitter's ``operand_triple`` registers (33 warper registers in
-  R28). The equivalence checker proves the whole final netlist equal to
-  the RTL, but both compare with ``scan_en`` at 0 only.
+* The sign-off command's proof of the netlist against the RTL rests 33 of
+  its 28,414 compare points on 20,000 random cycles, registers of the prior
+  warper (``high5_q`` among them). The equivalence checker proves the
+  whole final netlist equal to the RTL, but both compare with ``scan_en``
+  at 0 only.
 * The SRAM views are typical only. Slack through the macros, the power and
   the drop are estimates, and the SRAM delays carry a 10% derate for it.
-* Four mutants survived the testbench in R29, the same as in R28:
+* Three mutants survived the testbench in R30, all three among R29's:
   ``u_cmap.reset_pin`` in the logic of ``prior_valid``, ``u_argmin.rst``
-  in the logic of ``u_sequencer.step_q``, the row store's read tracking
-  held in reset (``a_kept_valid``), which only turns the read reuse off,
-  and the term ``word_valid_q && reset_pin`` held at 0 in the coarse-map
-  output's ``valid_taken``. One control mutant was set aside by rule
-  without proof (two in R28).
+  in the logic of ``u_sequencer.step_q``, and the row store's read tracking
+  held in reset (``a_kept_valid``), which only turns the read reuse off.
+  One control mutant was set aside by rule without proof.
 * The kit has no antenna rules and no current-density limits, so neither
   was judged, on the M9 straps or elsewhere.
 * The timing model was compared with the flat block in the functional mode
   only, and it holds no arc from ``scan_en``. Under the functional
-  constraints it reads ``cmap_ready``'s setup at -1.74 ps at the slow
-  corner, where the sign-off command reads +1.57 ps.
-* Hold at the fast corner is under the layout's 7.5 ps aim on 57 ends at
-  the north inputs, the least 0.94 ps (``cmap_ready`` into
-  ``u_cmap.count_q[0]``).
+  constraints it reads ``prior_valid``'s hold at -1.51 ps at the fast
+  corner, where the sign-off command reads +1.42 ps at the same end.
+* Hold at the fast corner is under the layout's 7.5 ps aim on 30 ends at
+  the north inputs, the least 0.40 ps (``prior_data[34]`` into
+  ``u_prior.port_word_q[26]``).
+* The prior loop's recovery is run on 64x16 frames at full rate with
+  four-edge resets. No run resets the engine while a word waits in the
+  prior input buffer, fills the list of due maps, or sends a map more than
+  1,024 cycles into a first search after a reset.
 
 Release 1.2
 -----------

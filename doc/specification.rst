@@ -10,12 +10,13 @@ to the memory fabric to seed the same pair's next frame.
 
 The block is one flat ASAP7 hard macro with ten SRAM macros, timed at the
 slow corner (SS, 0.63 V, 100 C). Its constraints ask for 1.33 GHz
-(0.750 ns), the speed grade of release 2.4 for twelve camera pairs (Speed
-grade). Releases 2.0 to 2.3 run at 1.2 GHz (0.833 ns) for ten pairs, and
-releases 1.0 to 1.2 ran the same function at 1.0 GHz for eight. What is
-seen at the ports
-is specified in the interface document (Helmond-DRE interface), and the test
-data in Helmond-DRE verification. This document covers the inside: the
+(0.750 ns), the speed grade of releases 2.4 to 2.6 for twelve camera pairs
+(Speed grade). Release 2.6 recovers the prior loop after a reset or a
+dropped header (Warper and prior band). Releases 2.0 to 2.3 run at 1.2 GHz
+(0.833 ns) for ten pairs, and releases 1.0 to 1.2 ran the same function at
+1.0 GHz for eight. What is seen at the ports is specified in the interface
+document (Helmond-DRE interface), and the test data in Helmond-DRE
+verification. This document covers the inside: the
 pipeline, the memories, the stall, reset and clocking, and the floorplan.
 
 Frame budget
@@ -777,6 +778,13 @@ B1), while the budgets count from the mean, so such a path loses some
 Speed grade
 -----------
 
+Release 2.6 keeps release 2.5's grade, die and pins and its layout flow
+unchanged. Its RTL adds the list of due maps to the prior path (Warper and
+prior band), and its shift mode times ``scan_en``. Run R30 signed it off
+with +3.46 ps of setup at the slow corner, +0.40 ps of hold at the fast
+corner, +5.72 ns of setup in the shift mode and 114.07 mW, and the frozen
+check found release 2.5's ports, pins, pin order and outline unchanged.
+
 Release 2.5 keeps release 2.4's grade of 0.750 ns at the slow corner in
 release 2.4's die and pins, which are release 2.3's. Its RTL cuts the
 band-base queue to three entries (Band-base source). Its layout gives the
@@ -922,30 +930,34 @@ with extracted parasitics, with the activity of the testbench's workload
 (one 1920x48 frame) simulated on that netlist at the signed-off clock, plus
 the fixed allowances of 4 mW for each row-store bank, 3 mW for the prior
 band and 2 mW for the seed store (37 mW). The goal is at most 120 mW for
-the 0.750 ns grade (releases 2.4 and 2.5). Releases 2.1 to 2.3 had 110 mW
+the 0.750 ns grade (releases 2.4 to 2.6). Releases 2.1 to 2.3 had 110 mW
 at 0.833 ns. The SRAM views are typical only, so every figure here is an
 estimate. ``make power-table`` gives the power by class, unit and
 threshold voltage and the access rates of a sign-off run, and ``make
-signoff`` runs it. Grouped, release 2.5 (run R29) and release 2.4 (run
-R28) compare as follows:
+signoff`` runs it. Grouped, release 2.6 (run R30) and release 2.5 (run
+R29) compare as follows:
 
 =====================  ========  =====  ========  =====
-Group                  R29 (mW)  Share  R28 (mW)  Share
+Group                  R30 (mW)  Share  R29 (mW)  Share
 =====================  ========  =====  ========  =====
-SRAMs, by their views  23.05     20.2%  23.04     19.7%
-SRAM allowances        37.00     32.4%  37.00     31.7%
-Clock tree             7.23      6.3%   6.94      5.9%
-Registers              18.75     16.4%  19.95     17.1%
-Logic                  16.03     14.0%  17.65     15.1%
-Repair and ports       10.83     9.5%   10.61     9.1%
+SRAMs, by their views  22.96     20.1%  23.05     20.2%
+SRAM allowances        37.00     32.4%  37.00     32.4%
+Clock tree             7.01      6.1%   7.23      6.3%
+Registers              19.05     16.7%  18.75     16.4%
+Logic                  16.97     14.9%  16.03     14.0%
+Repair and ports       9.68      8.5%   10.83     9.5%
 Other                  0.03      0.0%   0.03      0.0%
-Leakage                1.39      1.2%   1.46      1.3%
-Total                  114.26           116.66
+Leakage                1.38      1.2%   1.39      1.2%
+Total                  114.07           114.26
 =====================  ========  =====  ========  =====
 
-The clock tree is 492 SLVT buffers (6.97 mW) and 63 clock gates (0.26 mW)
-in release 2.5, and 463 buffers (6.70 mW) and 64 gates (0.24 mW) in
-release 2.4. The 29 more buffers are the nine stages of the north branch,
+Release 2.6 draws 0.19 mW less than release 2.5. Its list of due maps is
+clocked only at a header and draws nothing that the table shows (the prior
+port and band's registers draw 0.23 mW), and the new layout moves about
+1 mW from repair to logic. The clock tree is 498 SLVT buffers (6.76 mW)
+and 64 clock gates (0.25 mW) in release 2.6, 492 buffers (6.97 mW) and 63
+gates (0.26 mW) in release 2.5, and 463 buffers (6.70 mW) and 64 gates
+(0.24 mW) in release 2.4. The 29 more buffers are the nine stages of the north branch,
 the eleven SRAM feed repeaters and nine of the register tree (Clock tree).
 Release 2.5 draws 2.40 mW less than release 2.4. Its window alignment flops
 are no longer upsized by setup repair, which takes 1.17 mW from the

@@ -609,19 +609,18 @@ Extra runs on the netlists
 --------------------------
 
 The sign-off command runs the twelve runs of ``design.json`` on the netlists
-but not those of the extra bench. ``make bench-netlist-extra`` runs the three
-on the synthesized and the final netlist, each from three random starts and
-from a start with every register at one, and fails unless every run ends
-with BENCH PASS. It is not part of ``make signoff``. It passed on the
-synthesized and final netlists of release 2.4 (four-entry queue), 24 runs
-in 48 minutes, and failed on a synthesized copy of that RTL with the
-sequencer mutant above, at the same line in narrow_rate. reset_header and
-band_stage passed on that copy, in 20,360 and 2,135 cycles instead of
-18,960 and 1,995, because neither judges the cycles that a beat waits.
-On commit 5902358 ``make bench-netlist-extra
-BENCH_EXTRA_NETLISTS=build/dre/synth/dre.v`` passes all 12 runs on the
-synthesized netlist of the three-entry RTL in 17 minutes, with the same
-cycle counts as on the RTL. That RTL's final netlist has not been run.
+but not those of the extra bench. ``make bench-netlist-extra``, which
+``make signoff`` runs, takes every run of the extra bench (eight from
+release 2.6) on the synthesized and the final netlist, each from three
+random starts and from a start with every register at one, and fails
+unless every run ends with BENCH PASS. The three runs of release 2.5
+passed on the synthesized and final netlists of release 2.4 (four-entry
+queue), 24 runs in 48 minutes, and failed on a synthesized copy of that RTL
+with the sequencer mutant above, at the same line in narrow_rate.
+reset_header and band_stage passed on that copy, in 20,360 and 2,135
+cycles instead of 18,960 and 1,995, because neither judges the cycles that
+a beat waits. The runs of release 2.6 on its netlists are given in the run
+record of its sign-off.
 
 Seed-store reuse
 ----------------
@@ -773,43 +772,41 @@ that the engine does not make.
 Mutants
 -------
 
-On commit 5902358, with the three-entry band-base queue and the fifteen
-runs, ``signoff run signoff/dre.toml --only
-lock,design,bench,coverage,mutants`` passes every check it was given: lock,
-design, bench (its 15 items, the twelve runs and three checks of the bench
-as a whole), coverage and mutants. Coverage is 100% of 769 lines and 100% of
-286 branches with both extra benches, and the design's own bench alone also
-reaches 100% of both. The mutant check passes with the command's default
-draw, and ``signoff run signoff/dre.toml --only mutants --seed 7`` passes
-with a second one:
+On commit d9fba3a, with the list of due maps and the twenty runs, ``signoff
+run signoff/dre.toml --only lock,design,bench,coverage,mutants`` passes
+every check it was given: lock, design, bench (its 15 items, the twelve
+runs and three checks of the bench as a whole), coverage and mutants.
+Coverage is 100% of lines and branches, by the design's own bench alone as
+well. The mutant check passes with the command's default draw, and
+``signoff run signoff/dre.toml --only mutants --seed 7`` passes with a
+second one:
 
 ==========  ===========================  ===========================  ==================================
 Draw        All logic                    Control logic                Survivors
 ==========  ===========================  ===========================  ==================================
-default     29 of 30 (96.7%), one more   17 of 20 (85%), one more     ``dre.sv`` line 303,
+default     29 of 30 (96.7%), one more   18 of 20 (90%), one more     ``dre.sv`` line 304,
             proved equivalent            set aside by the command's   ``dre_sequencer.sv`` line 90,
-                                         rule and redrawn             ``dre_row_store.sv`` line 164,
-                                                                      ``dre_cmap_output.sv`` line 104
-seed 7      29 of 30 (96.7%), one more   19 of 20 (95%), 17 of 20     ``dre_sram_seed.sv`` line 32,
-            proved equivalent            (85%) by the design's own    ``dre_band_writer.sv`` line 60
-                                         bench alone
+                                         rule and redrawn             ``dre_row_store.sv`` line 164
+seed 7      29 of 30 (96.7%), one more   20 of 20 (100%), one more    ``dre_sram_seed.sv`` line 32
+            proved equivalent            set aside and redrawn
 ==========  ===========================  ===========================  ==================================
 
-A release is judged by the design's own bench alone, which gives 96.7% and
-85% in both draws. The mutants that the command proved equivalent are a bit
-of the set-B read's OR in ``dre_row_store`` (line 213, default draw) and a
-bit of a constant in the band writer's staging index (line 110, seed 7).
-The one set aside, by the command's rule for a RAM's idle pins, unused
-reads, order of words or scan mode, is ``word_take`` inverted at the same
-line of the band writer.
+A release is judged by the design's own bench alone, which gives the same
+figures in both draws. The mutants that the command proved equivalent are a
+bit of the set-B read's OR in ``dre_row_store`` (line 213, default draw)
+and a bit of a constant in the band writer's staging index (line 110, seed
+7). The one set aside in the seed-7 draw is bit 8 of the band writer's
+``address_q`` reset value (line 60), argued below as a survivor of the
+draw on commit 5902358. Three mutants of the draw fall in the list of due
+maps and its count, and edges catches all three: ``given_up`` stuck at 0,
+``!named_due_q`` stuck at 1 in ``passed``, and a bit of ``waited_q``'s
+increment stuck at 0.
 
-The four survivors of the default draw are those of release 2.4, and the
+The three survivors of the default draw are among the four of release 2.5,
+whose fourth, in ``dre_cmap_output``, this draw does not take, and the
 survivor in ``dre_sram_seed`` is the one of release 2.3's seed-7 draw at
-line 34. Each is argued below. The two control mutants of the seed-7 draw
-that release 2.4's runs left are now caught by the extra runs: the band
-writer's ``write_go`` stuck at 0 in the multiplexer of staging entry 1 (line
-104) by band_stage, and ``step_q == 3'd1`` stuck at 1 in the sequencer (line
-148) by narrow_rate. The one new survivor changes no output:
+line 34. Each is argued below. On commit 5902358, with the fifteen runs,
+the seed-7 draw left one more control mutant, which changes no output:
 
 * ``dre_band_writer`` (line 60), bit 8 of ``address_q``'s reset value
   inverted, so that a reset leaves the band's write address at 256 instead

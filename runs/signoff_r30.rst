@@ -83,6 +83,19 @@ the new constraints in the sign-off command (``--only timing``), the
 shift mode passes with +6.04 ns of setup, and the least hold at a scan
 enable is +68.1 ps (slow) and +25.0 ps (fast).
 
+Ports against release 2.5
+-------------------------
+
+With this release's testbench and cases, we ran release 2.5's RTL
+(9c3c212) and this one (d9fba3a) in the simulator on the fifteen runs that
+release 2.5 had, each recording every port at every rising edge. The
+traces are the same cycle for cycle in 13 runs. They differ in edges (from
+cycle 1,094) and reset_held (from cycle 14,220), whose streams break the
+loop: release 2.5's RTL fails both (edges at its watchdog, reset_held on
+the frame-start flag of frame 3), and this RTL passes them. The five loop
+runs were not compared, since release 2.5's RTL stops in each. The trace
+module was a scratch file outside the repository.
+
 Against release 2.5
 -------------------
 
