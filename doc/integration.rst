@@ -1213,11 +1213,19 @@ differed from the flat block by -2.15 ps for setup and +2.27 ps for hold
 The flat side of R30 reads ``prior_valid``'s hold at the fast corner at
 -1.52 ps and the model -1.51 ps, so the check passes on a port that misses
 its budget in this timing. The sign-off command reads +1.42 ps at the same
-end (``u_prior.ready_q``). In R29 the flat side read ``cmap_ready``'s setup
-at the slow corner at -1.70 ps, where the sign-off command read +1.57 ps.
-Neither difference was traced. The reference register of this check is
-another than the sign-off command's, and each times with its own
-extraction.
+end (``u_prior.ready_q``). We traced that path. With the same Liberty
+files, the hand-off's parasitics, the same input slew of 6.4 ps and load of
+2.2 fF, the layout tool's timer gives the fall from A2 to Y of the
+AO33x2_ASAP7_75t_SL cell on it 11.0 ps and the sign-off command's timer
+15.2 ps. The cell's Liberty holds several arcs between those pins under
+``when`` conditions besides a default arc, and the two timers choose
+differently among them. Which choice the kit intends was not settled. The
+arc gives 4.2 ps of the difference, the reference register, which the two
+sessions pick 0.4 ps of early arrival apart, adds 0.4 ps, and the sign-off
+command's own extraction takes 1.6 ps back. The model is written by the layout tool and
+carries its reading, the stricter one for hold. In R29 the flat side read
+``cmap_ready``'s setup at the slow corner at -1.70 ps, where the sign-off
+command read +1.57 ps, which was not traced.
 
 Eight inputs are timed on neither side: ``scan_en``, which is held at 0 in
 function, and ``prior_data`` bits 12 to 14 and 60 to 63, which no register

@@ -171,6 +171,34 @@ tables the output transition rises by up to 310 ps and the delay by up to
 of the constraints the outputs keep their budget. The other arcs were not
 traced class by class.
 
+Model check against sign-off
+----------------------------
+
+``make check-model`` passes, but its flat timing of the block reads
+``prior_valid``'s hold at the fast corner at -1.52 ps, where the sign-off
+command reads +1.42 ps at the same end (``u_prior.ready_q``). We timed the
+path in both timers on R30's database. With the hand-off's SPEF and the
+sign-off command's Liberty list in the sign-off command's timer the end
+reads +3.06 ps, and the data path from the port to the register takes
+38.2 ps there against 34.0 ps in the layout tool's timer. That part of
+the difference sits in one arc, the fall from A2 to Y of
+``_083132_`` (AO33x2_ASAP7_75t_SL), at the same input slew (6.4 ps) and
+load (2.2 fF): 11.0 ps in the layout tool's timer and 15.2 ps in the
+sign-off command's. The cell's Liberty holds several arcs from A2 to Y
+under ``when`` conditions and a default arc, and the two timers choose
+among them differently. The arc gives 4.2 ps, 0.4 ps is the reference register
+(``u_pipeline.u_argmin.g_pixel[5].node[2][2]`` in our check,
+``u_pipeline.u_correlator.g_pixel[4].g_band[2].u_hamming.high_eights[0]``
+in the sign-off command's constraints), and the sign-off command's own
+extraction takes 1.6 ps back. Which arc the kit intends was not settled.
+
+::
+
+    layout tool:   _083132_/A2 (AO33x2_ASAP7_75t_SL)  slew 6.42  0.09  179.27 v
+                   _083132_/Y  cap 2.18  slew 8.14     11.02  190.29 v   slack -1.52
+    sign-off:      _083132_/A2 (AO33x2_ASAP7_75t_SL)  slew 6.41  0.09  179.69 v
+                   _083132_/Y  cap 2.18  slew 8.89     15.19  194.87 v   slack +3.06 (hand-off SPEF)
+
 Not checked
 -----------
 
