@@ -52,7 +52,10 @@ map; design review, finding 25). Five bench runs (`loop_one_pair`,
 sign-off times its switching to every scan enable and clock-gate test
 enable against its 2.5 ns budget at both corners (finding 26). Every other
 behaviour at the ports is release 2.5's. The layout is new from synthesis
-on, with release 2.5's flow unchanged (`runs/signoff_r30.rst`). `make
+on, with release 2.5's flow unchanged (`runs/signoff_r30.rst`). Its eight
+scan chains hold 1,077 flops each and every chain's output is now inverted,
+so test programs must be regenerated from the new chain file (integration
+notes, Scan). `make
 release-2.5` rebuilds release 2.5 from its commit, in `build/release-2.5`,
 as the start of the frozen check and the reference of the views report.
 
